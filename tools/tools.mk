@@ -1,0 +1,22 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools.
+# The root Makefile calls these and names no tool itself.
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# $(call synthesize,TOP,SOURCE_LIST,SDC,OUT_DIR,LOG,BLOCK_LIBS)
+synthesize = mkdir -p $(4) $(dir $(5)) && \
+  NUM_THREADS=$(NUM_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(6) > $(5) 2>&1 \
+  || { tail -30 $(5); exit 1; }
+
+# $(call place_and_route,ENVIRONMENT,SCRIPT,LOG)
+place_and_route = mkdir -p $(dir $(3)) && \
+  env $(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }
+
+tool-versions:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version | head -1; done
+
+.PHONY: tool-versions
