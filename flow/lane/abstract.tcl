@@ -1,0 +1,11 @@
+# the view leaves out the input driver, which would count into every arc
+set ::timing_view 1
+source $::env(FLOW_ROOT)/flow/common/stage.tcl
+source $::env(FLOW_ROOT)/flow/lane/settings.tcl
+open_stage 3_3_detail_place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+write_abstract_lef -bloat_occupied_layers $flow_dir/lsi_lane.lef
+write_timing_model -cell_name lsi_lane -library_name lsi_lane_ss $flow_dir/lsi_lane_ss.lib.tmp
+file rename -force $flow_dir/lsi_lane_ss.lib.tmp $flow_dir/lsi_lane_ss.lib

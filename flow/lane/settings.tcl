@@ -1,0 +1,19 @@
+# floorplan
+set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) : 0.58}]
+set aspect [expr {75.0 / 80.0}]
+set margin 1.08
+set pin_layer M5
+set phy_ports {rx_fclk rx_rst_n rx_data* tx_clk tx_rst_n tx_data* tx_fclk}
+set phy_pitch 0.432
+
+# power grid
+set power_pin_layer M6
+
+# placement and routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# scan
+set scan_chains {{0 core_clk} {1 core_clk} {2 rx_fclk} {3 tx_clk}}
+set scan_max_length 2000
