@@ -38,13 +38,13 @@ axis_tuser           in     16      core_clk      bit 2i valid of lane i, bit 2i
 evt_strobe           out    16      core_clk      event strobes, one core cycle each
 scan_en              in     1       -             scan shift enable
 test_mode            in     1       -             bypasses the reset synchronizers
-scan_in              in     36      chain clock   scan chain inputs
-scan_out             out    36      chain clock   scan chain outputs
+scan_in              in     38      chain clock   scan chain inputs
+scan_out             out    38      chain clock   scan chain outputs
 ===================  =====  ======  ============  ==========================================
 
 Scan chains 4i to 4i+3 are lane i's (two core_clk, one rx_fclk_i, one
-tx_clk_i). Chains 32 to 34 are the top's core_clk chains and chain 35 its
-pclk chain.
+tx_clk_i). Chains 32 to 36 are the top's core_clk chains and chain 37 its
+pclk chain. No chain is longer than 2,000 flip-flops.
 
 Event strobes
 -------------
@@ -145,6 +145,7 @@ offset  name        access  reset        fields
                                          any write clears
 0x14    DROP_CNT    RO/W1C  0            15:0 dropped commands, saturating; any write clears
 0x18    SB_COUNT    RO      0            15:0 super-block count
+0x1C    UNDERRUN    RO/W1C  0            15:0 launch FIFO underruns, saturating; any write clears
 ======  ==========  ======  ===========  =====================================================
 
 IMPAIR_CFG is staged. It takes effect on the lane when the link sequencer's

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second set of cases was worked through the plan later. Each row gives
+the failing case that was found, its severity, what the design does about it
+and the testbench run or layout run that covers it. Testbench runs are named
+by their ``+test`` argument. A row whose cover is marked open has no passing
+run yet, and ``signoff/pending`` lists it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Lane latency outside the bank differs between lanes. With two lanes at
+       delay 0 and Tx clocks of different phase, one launch FIFO sees its
+       write pointer one ``tx_clk`` edge later, so that lane stays one word
+       behind. Staggered Tx restarts leave the elastic buffers at different
+       start levels.
+     - serious
+     - All lanes of a link are released in one core cycle at the first slot
+       of a block, and each lane's launch is measured in ``core_clk``,
+       averaged over 64 super-blocks and trimmed by whole characters.
+     - ``skew_dp`` and ``skew_frl`` (random phases, staggered restarts)
+   * - DR-2
+     - Clock compensation decided per lane puts fill into lane 0 at
+       character n and into lane 3 at n+m, so the skew is off by one
+       character for m characters.
+     - serious
+     - The link sequencer orders every insertion and deletion for the whole
+       link at one super-block count.
+     - ``skew_dp`` and ``skew_frl`` (ppm offset between Rx and Tx)
+   * - DR-3
+     - Super-block counts have no common start. A bit error on one lane's
+       first marker after a rate change makes it lock one super-block late,
+       and every later command lands a super-block apart on that lane.
+     - serious
+     - The sequencer loads one count into every lane and checks it. Lanes
+       count through lost lock on a block timer, and a command for a count
+       already passed is dropped and reported.
+     - ``rate_change``
+   * - DR-4
+     - Generator traffic entered behind the tracker, so no scheduled
+       impairment ran in generator mode.
+     - serious
+     - The tracker follows the source select and locks on the generator's
+       block flags.
+     - ``impair_gen``
+   * - DR-5
+     - One AXI4-Stream beat for all lanes waited for room on every lane, so
+       one link at 6 Gb/s held the other at 6 Gb/s too.
+     - serious
+     - ``axis_tuser`` carries a valid bit per lane, and ``axis_tready``
+       depends only on the lanes that are valid in the beat.
+     - ``gen_rates``
+   * - DR-6
+     - A 16-word launch FIFO covers 25.0 ns at 12 Gb/s, against a demand
+       loop of up to 25.5 ns, so the Tx pins could see a gap.
+     - serious
+     - The launch FIFO holds 32 words. The specification derives the depth
+       from the loop.
+     - ``workload`` (``lane_gbps_min``)
+   * - DR-7
+     - A lane reset cleared one half of an asynchronous FIFO only, so the
+       other half resent or overwrote words. A restart from the core could
+       not reach a half whose clock was stopped.
+     - serious
+     - A reset of either half asserts the other half's reset at once, and
+       both are released only after each has seen the other's end.
+     - ``resets``
+   * - DR-8
+     - The Tx pin window fails. Data leaves a flip-flop about 60 ps later
+       than the clock leaves a clock gate at SS, so data switches about
+       72 ps after ``tx_fclk``.
+     - serious
+     - ``tx_fclk`` passes a fixed delay of about one clock-to-output after
+       its clock gate.
+     - per-lane Tx pin skew report on the routed top (open)
+   * - DR-9
+     - ``core_clk`` from a left-edge pin needs a 690 um trunk to lane 7,
+       over the 600 ps insertion target.
+     - serious
+     - ``core_clk`` enters at the inner corner of the L. The insertion is
+       split as 300 ps in the top, 250 ps in a lane and 50 ps of margin.
+     - clock insertion and skew on the routed top (open)
+   * - DR-10
+     - After reset or a delay increase the bank read unwritten words.
+     - minor
+     - The bank returns fill and skips the parity check until the delay is
+       covered.
+     - ``impair`` (large delay after reset, parity error count zero)
+   * - DR-11
+     - Sixteen RVT gate levels a stage come to about 920 ps with overheads.
+     - minor
+     - About 12 RVT levels a stage, and every lane port registered on both
+       sides.
+     - placed timing at SS
+   * - DR-12
+     - A 10% derate on the SRAM's typical view understates hold by about
+       18 ps against the kit's TT to SS scaling.
+     - minor
+     - The SRAM is budgeted at the kit's scaling, and figures that rest on it
+       are marked as estimates.
+     - SRAM path slack in the placed timing report
+   * - DR-13
+     - Supply straps above M7 at the top would block layers that the chip
+       owns.
+     - minor
+     - The top uses M1 to M7 for signals and supply, with power pins on M7.
+     - routing layer limits in the floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - Characters are still scrambled after decoding. A fill inserted for
+       clock compensation advances the sink's descrambler by one step, so the
+       data that follows decodes wrongly until the next scrambler reset.
+     - serious
+     - Open. The lane needs a descrambler ahead of the elastic buffer and a
+       scrambler after it, restarted at SR markers.
+     - open
+   * - DR-15
+     - ``tx_rst_n`` asserted just before a ``core_clk`` edge clears the
+       reset synchronizer of the launch FIFO's core half, whose output feeds
+       synchronous resets, so some pointer bits clear and others do not.
+     - serious
+     - Every reset synchronizer output passes two more flip-flops on the
+       destination clock before it drives a synchronous reset. The first
+       pair keeps its asynchronous clear, so a reset during a stopped clock
+       is remembered.
+     - ``resets``
+   * - DR-16
+     - A link in a rate change stops taking generator slots, and a beat with
+       its valid bits set holds ``axis_tready`` low, so the other link runs
+       dry.
+     - serious
+     - A lane whose Tx side is not ready reports room and drops its
+       generator slots, so a stopped link never holds the input.
+     - ``gen_rates``
+   * - DR-17
+     - With Rx skew, a count check right after the last load passes when two
+       lanes are one super-block apart.
+     - serious
+     - The sequencer compares the counts half a super-block after the last
+       lane has loaded, and loads again when they differ.
+     - ``rate_change``
+   * - DR-18
+     - A delay increase from D1 to D2 sent D2 fill slots and lost the slots
+       already stored.
+     - serious
+     - The bank sends D2 - D1 fill slots while its read position holds, then
+       continues with the next unsent slot. The written-slot count restarts
+       only at reset.
+     - ``impair``
+   * - DR-19
+     - In DP a slot holds two characters, but the block flag and the launch
+       marker identify only the slot, so a lane that locked an odd number of
+       characters later is one character late at the pins with a measured
+       offset of zero.
+     - serious
+     - Open. The half that holds the block's first character must travel
+       with the marker through the bank and the launch FIFO and be counted
+       in link start and trim.
+     - open

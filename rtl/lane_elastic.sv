@@ -1,0 +1,427 @@
+module lane_elastic #(
+  parameter int EB_DEPTH = 32
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        mode,
+  input  logic        track_valid,
+  input  logic [18:0] track_slot,
+  input  logic        track_fill,
+  input  logic        track_sb_start,
+  input  logic [15:0] sb_count,
+  input  logic        link_cmd_valid,
+  input  logic [2:0]  link_cmd_op,
+  input  logic [15:0] link_cmd_sb,
+  input  logic [15:0] link_cmd_arg,
+  input  logic        read_demand,
+  output logic        read_valid,
+  output logic [18:0] read_slot,
+  output logic        read_impair_go,
+  output logic        read_half_go,
+  output logic        read_half,
+  output logic [6:0]  level,
+  output logic        released,
+  output logic        gen_space,
+  output logic        cmd_drop,
+  output logic        elastic_error
+);
+
+  localparam logic [6:0] FULL_LEVEL = 7'(EB_DEPTH);
+  localparam logic [6:0] START_LEVEL = 7'(EB_DEPTH / 2);
+  localparam logic [6:0] SPACE_LEVEL = 7'(EB_DEPTH - 12);
+  localparam logic [6:0] INSERT_LIMIT = 7'(EB_DEPTH - 8);
+
+  localparam logic [2:0] OP_RELEASE = 3'd1;
+  localparam logic [2:0] OP_HOLD = 3'd2;
+  localparam logic [2:0] OP_INSERT = 3'd3;
+  localparam logic [2:0] OP_DELETE = 3'd4;
+  localparam logic [2:0] OP_IMPAIR = 3'd5;
+  localparam logic [2:0] OP_HALF = 3'd7;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    FILL,
+    RUN
+  } state_t;
+
+  state_t state;
+
+  logic [18:0] fill_slot;
+
+  assign fill_slot = mode ? {1'b0, 2'b10, 16'h04FB} : {1'b0, 1'b1, 8'hF7, 1'b1, 8'hF7};
+
+  // command stages: register, then check the count against the write side
+  logic        command_valid;
+  logic [2:0]  command_op;
+  logic [15:0] command_sb;
+  logic [15:0] command_arg;
+  logic [15:0] command_ahead;
+  logic        check_valid;
+  logic [2:0]  check_op;
+  logic [15:0] check_sb;
+  logic [15:0] check_arg;
+  logic        check_passed;
+  logic        command_timed;
+
+  assign command_ahead = command_sb - sb_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      command_valid <= 1'b0;
+      command_op <= '0;
+      command_sb <= '0;
+      command_arg <= '0;
+      check_valid <= 1'b0;
+      check_op <= '0;
+      check_sb <= '0;
+      check_arg <= '0;
+      check_passed <= 1'b0;
+    end else begin
+      command_valid <= link_cmd_valid;
+      if (link_cmd_valid) begin
+        command_op <= link_cmd_op;
+        command_sb <= link_cmd_sb;
+        command_arg <= link_cmd_arg;
+      end
+      check_valid <= command_valid;
+      if (command_valid) begin
+        check_op <= command_op;
+        check_sb <= command_sb;
+        check_arg <= command_arg;
+        check_passed <= (command_ahead == 16'd0) || command_ahead[15];
+      end
+    end
+  end
+
+  assign command_timed = (check_op == OP_INSERT) || (check_op == OP_DELETE) ||
+                         (check_op == OP_IMPAIR) || (check_op == OP_HALF);
+
+  logic accept_insert;
+  logic accept_delete;
+  logic accept_impair;
+  logic accept_half;
+  logic command_refused;
+
+  assign accept_insert = check_valid && (check_op == OP_INSERT) && !check_passed && (check_arg != 16'd0);
+  assign accept_delete = check_valid && (check_op == OP_DELETE) && !check_passed && (check_arg != 16'd0);
+  assign accept_impair = check_valid && (check_op == OP_IMPAIR) && !check_passed;
+  assign accept_half = check_valid && (check_op == OP_HALF) && !check_passed;
+  assign command_refused = check_valid && command_timed && check_passed;
+
+  // storage, with one-hot pointers
+  logic [19:0]         memory [EB_DEPTH];
+  logic [EB_DEPTH-1:0] write_pointer;
+  logic [EB_DEPTH-1:0] read_pointer;
+  logic [19:0]         head;
+  logic [6:0]          sb_held;
+  logic [15:0]         last_sb_count;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < EB_DEPTH; i++) begin
+      head = head | ({20{read_pointer[i]}} & memory[i]);
+    end
+  end
+
+  logic        consume;
+  logic        insert_start;
+  logic        insert_busy;
+  logic [6:0]  insert_left;
+  logic        hold_pending;
+  logic        hold_now;
+  logic        underflow;
+  logic        head_block;
+  logic        head_sb;
+  logic        empty;
+
+  logic        insert_pending;
+  logic [15:0] insert_sb;
+  logic [6:0]  insert_arg;
+  logic        impair_pending;
+  logic [15:0] impair_sb;
+  logic        half_pending;
+  logic [15:0] half_sb;
+  logic        half_value;
+
+  logic [15:0] held_after_head;
+  logic [15:0] head_count;
+  logic        insert_match;
+  logic        impair_match;
+  logic        half_match;
+  logic        insert_passed;
+  logic        impair_passed;
+  logic        half_passed;
+  logic        read_drop;
+  logic [15:0] insert_behind;
+  logic [15:0] impair_behind;
+  logic [15:0] half_behind;
+
+  // write side: delete, overflow and the flush at release
+  logic        delete_pending;
+  logic [15:0] delete_sb;
+  logic [15:0] delete_arg;
+  logic        delete_active;
+  logic [15:0] delete_left;
+  logic        delete_now;
+  logic        delete_match;
+  logic        delete_passed;
+  logic [15:0] delete_behind;
+  logic        full;
+  logic        reading;
+  logic        write;
+  logic        drop_oldest;
+  logic        overflow;
+  logic        flush;
+
+  assign full = level == FULL_LEVEL;
+  assign reading = state == RUN;
+  assign delete_now = track_valid && track_fill && delete_active && (delete_left != 16'd0);
+  assign delete_match = delete_pending && (sb_count == delete_sb);
+  assign delete_behind = sb_count - delete_sb;
+  assign delete_passed = delete_pending && (delete_behind != 16'd0) && !delete_behind[15];
+  assign flush = (state == WAIT) && track_valid && track_slot[18];
+
+  // a full buffer while reading is already a fault, so the incoming slot is
+  // dropped without waiting for the read decision of the same cycle
+  assign overflow = track_valid && !delete_now && full && reading;
+  assign write = track_valid && !delete_now && !overflow;
+  assign drop_oldest = write && full && !reading && !flush;
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < EB_DEPTH; i++) begin
+      if (write && write_pointer[i]) begin
+        memory[i] <= {track_sb_start, track_slot};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      delete_pending <= 1'b0;
+      delete_sb <= '0;
+      delete_arg <= '0;
+      delete_active <= 1'b0;
+      delete_left <= '0;
+    end else begin
+      if (delete_now) begin
+        delete_left <= delete_left - 16'd1;
+      end
+      if (track_valid && track_sb_start) begin
+        delete_active <= delete_match;
+        if (delete_match) begin
+          delete_left <= delete_arg;
+        end
+        if (delete_match || delete_passed) begin
+          delete_pending <= 1'b0;
+        end
+      end
+      if (accept_delete) begin
+        delete_pending <= 1'b1;
+        delete_sb <= check_sb;
+        delete_arg <= check_arg;
+      end
+    end
+  end
+
+  // read side
+  assign empty = level == 7'd0;
+  assign head_block = head[18];
+  assign head_sb = head[19];
+  assign insert_busy = insert_left != 7'd0;
+  assign hold_now = read_demand && reading && hold_pending && !empty && head_block && !insert_busy;
+  assign insert_start = read_demand && reading && !hold_now && !insert_busy && !empty && head_sb && insert_match;
+  assign underflow = read_demand && reading && !hold_now && !insert_busy && !insert_start && empty;
+  assign consume = read_demand && reading && !hold_now && !insert_busy && !insert_start && !empty;
+  assign read_drop = consume && head_sb && (insert_passed || impair_passed || half_passed);
+
+  assign insert_behind = head_count - insert_sb;
+  assign impair_behind = head_count - impair_sb;
+  assign half_behind = head_count - half_sb;
+
+  // the count of the oldest super-block start held follows from the last
+  // count written, so a load moves the older starts with it; the matches lag
+  // the buffer by three cycles, which a super-block start always spends in
+  // the buffer at an operating level of four or more
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_after_head <= '0;
+      head_count <= '0;
+      insert_match <= 1'b0;
+      impair_match <= 1'b0;
+      half_match <= 1'b0;
+      insert_passed <= 1'b0;
+      impair_passed <= 1'b0;
+      half_passed <= 1'b0;
+    end else begin
+      held_after_head <= 16'(sb_held) - 16'd1;
+      head_count <= last_sb_count - held_after_head;
+      insert_match <= insert_pending && (head_count == insert_sb);
+      impair_match <= impair_pending && (head_count == impair_sb);
+      half_match <= half_pending && (head_count == half_sb);
+      insert_passed <= insert_pending && (insert_behind != 16'd0) && !insert_behind[15];
+      impair_passed <= impair_pending && (impair_behind != 16'd0) && !impair_behind[15];
+      half_passed <= half_pending && (half_behind != 16'd0) && !half_behind[15];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      insert_pending <= 1'b0;
+      insert_sb <= '0;
+      insert_arg <= '0;
+      insert_left <= '0;
+      impair_pending <= 1'b0;
+      impair_sb <= '0;
+      half_pending <= 1'b0;
+      half_sb <= '0;
+      half_value <= 1'b0;
+    end else begin
+      if (insert_start) begin
+        insert_left <= insert_arg - 7'd1;
+        insert_pending <= 1'b0;
+      end else if (read_demand && reading && insert_busy) begin
+        insert_left <= insert_left - 7'd1;
+      end
+      if (consume && head_sb) begin
+        if (insert_passed) begin
+          insert_pending <= 1'b0;
+        end
+        if (impair_match || impair_passed) begin
+          impair_pending <= 1'b0;
+        end
+        if (half_match || half_passed) begin
+          half_pending <= 1'b0;
+        end
+      end
+      if (accept_insert) begin
+        insert_pending <= 1'b1;
+        insert_sb <= check_sb;
+        insert_arg <= (check_arg > 16'(INSERT_LIMIT)) ? INSERT_LIMIT : check_arg[6:0];
+      end
+      if (accept_impair) begin
+        impair_pending <= 1'b1;
+        impair_sb <= check_sb;
+      end
+      if (accept_half) begin
+        half_pending <= 1'b1;
+        half_sb <= check_sb;
+        half_value <= check_arg[0];
+      end
+    end
+  end
+
+  // release and hold
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      state <= IDLE;
+      hold_pending <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (check_valid && (check_op == OP_RELEASE)) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (check_valid && (check_op == OP_HOLD)) begin
+            state <= IDLE;
+          end else if (flush) begin
+            state <= FILL;
+          end
+        end
+        FILL: begin
+          if (check_valid && (check_op == OP_HOLD)) begin
+            state <= IDLE;
+          end else if (level >= START_LEVEL) begin
+            state <= RUN;
+          end
+        end
+        default: begin
+          if (hold_now) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+      if (hold_now || (state != RUN)) begin
+        hold_pending <= 1'b0;
+      end
+      if ((state == RUN) && check_valid && (check_op == OP_HOLD)) begin
+        hold_pending <= 1'b1;
+      end
+    end
+  end
+
+  // pointers and counts
+  logic [6:0] level_up;
+  logic [6:0] level_down;
+  logic [6:0] sb_held_up;
+  logic [6:0] sb_held_down;
+
+  assign level_up = level + 7'd1;
+  assign level_down = level - 7'd1;
+  assign sb_held_up = sb_held + 7'd1;
+  assign sb_held_down = sb_held - 7'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_pointer <= EB_DEPTH'(1);
+      read_pointer <= EB_DEPTH'(1);
+      level <= '0;
+      sb_held <= '0;
+      last_sb_count <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= {write_pointer[EB_DEPTH-2:0], write_pointer[EB_DEPTH-1]};
+      end
+      if (write && track_sb_start) begin
+        last_sb_count <= sb_count;
+      end
+      if (flush) begin
+        read_pointer <= write_pointer;
+        level <= 7'd1;
+        sb_held <= 7'(track_sb_start);
+      end else begin
+        if (consume || drop_oldest) begin
+          read_pointer <= {read_pointer[EB_DEPTH-2:0], read_pointer[EB_DEPTH-1]};
+        end
+        case ({write, consume || drop_oldest})
+          2'b10: level <= level_up;
+          2'b01: level <= level_down;
+          default: level <= level;
+        endcase
+        case ({write && track_sb_start, (consume || drop_oldest) && head_sb})
+          2'b10: sb_held <= sb_held_up;
+          2'b01: sb_held <= sb_held_down;
+          default: sb_held <= sb_held;
+        endcase
+      end
+    end
+  end
+
+  // read port and status
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_valid <= 1'b0;
+      read_slot <= '0;
+      read_impair_go <= 1'b0;
+      read_half_go <= 1'b0;
+      read_half <= 1'b0;
+      released <= 1'b0;
+      gen_space <= 1'b0;
+      cmd_drop <= 1'b0;
+      elastic_error <= 1'b0;
+    end else begin
+      read_valid <= read_demand;
+      read_slot <= consume ? head[18:0] : fill_slot;
+      read_impair_go <= consume && head_sb && impair_match;
+      read_half_go <= consume && head_sb && half_match;
+      read_half <= half_value;
+      released <= state != IDLE;
+      gen_space <= (level <= SPACE_LEVEL) || (state != RUN);
+      cmd_drop <= command_refused || read_drop || (track_valid && track_sb_start && delete_passed);
+      elastic_error <= overflow || underflow;
+    end
+  end
+
+endmodule

@@ -1,0 +1,336 @@
+module lane_impair (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        mode,
+  input  logic [1:0]  cfg_parity_mode,
+  input  logic        cfg_move_sr,
+  input  logic        cfg_move_sb,
+  input  logic [7:0]  cfg_move_count,
+  input  logic [15:0] cfg_corrupt_mask,
+  input  logic        read_valid,
+  input  logic [18:0] read_slot,
+  input  logic        read_impair_go,
+  input  logic        read_half_go,
+  input  logic        read_half,
+  output logic        impair_valid,
+  output logic [18:0] impair_slot
+);
+
+  localparam int QUEUE = 4;
+
+  localparam logic [17:0] FRL_FILL = {2'b10, 16'h04FB};
+  localparam logic [17:0] DP_FILL = {9'd0, 1'b1, 8'hF7};
+
+  // a queued character: {block start, fill, value}; DP uses value bits 8:0
+  typedef struct packed {
+    logic        start;
+    logic        fill;
+    logic [17:0] value;
+  } char_t;
+
+  logic        frl_mode;
+  logic        restart;
+  logic        mode_restart;
+  logic [17:0] fill_char;
+
+  assign fill_char = frl_mode ? FRL_FILL : DP_FILL;
+
+  always_ff @(posedge core_clk) begin
+    frl_mode <= mode;
+  end
+
+  // a mode change restarts the unit; registering it keeps the mode compare
+  // off the reset fanout
+  always_ff @(posedge core_clk) begin
+    mode_restart <= mode != frl_mode;
+  end
+
+  assign restart = !core_rst_n || mode_restart;
+
+  // stage 1: input register, character decode and configuration in force
+  logic        valid_1;
+  logic        half_go_1;
+  logic        half_1;
+  char_t       in_char [2];
+  logic [1:0]  in_marker;
+  logic [1:0]  parity_mode;
+  logic        move_sr;
+  logic        move_sb;
+  logic [7:0]  move_count;
+  logic [15:0] corrupt_mask;
+
+  logic [1:0]  is_sb;
+  logic [1:0]  is_sr;
+  logic [1:0]  is_fill;
+
+  always_comb begin
+    if (frl_mode) begin
+      is_sb = {1'b0, (read_slot[17:16] == 2'b10) && (read_slot[15:0] == 16'h02FD)};
+      is_sr = {1'b0, (read_slot[17:16] == 2'b10) && (read_slot[15:0] == 16'h03FC)};
+      is_fill = {1'b0, (read_slot[17:16] == 2'b10) && (read_slot[15:0] == 16'h04FB)};
+    end else begin
+      is_sb = {read_slot[17:9] == 9'h13C, read_slot[8:0] == 9'h13C};
+      is_sr = {read_slot[17:9] == 9'h11C, read_slot[8:0] == 9'h11C};
+      is_fill = {read_slot[17:9] == 9'h1F7, read_slot[8:0] == 9'h1F7};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      valid_1 <= 1'b0;
+      half_go_1 <= 1'b0;
+      half_1 <= 1'b0;
+      in_char[0] <= '0;
+      in_char[1] <= '0;
+      in_marker <= '0;
+      parity_mode <= '0;
+      move_sr <= 1'b0;
+      move_sb <= 1'b0;
+      move_count <= '0;
+      corrupt_mask <= '0;
+    end else begin
+      valid_1 <= read_valid;
+      if (read_valid) begin
+        half_go_1 <= read_half_go;
+        half_1 <= read_half;
+        in_char[0].start <= read_slot[18];
+        in_char[0].fill <= is_fill[0];
+        in_char[0].value <= frl_mode ? read_slot[17:0] : {9'd0, read_slot[8:0]};
+        in_char[1].start <= 1'b0;
+        in_char[1].fill <= is_fill[1];
+        in_char[1].value <= {9'd0, read_slot[17:9]};
+        in_marker <= (is_sb & {2{read_impair_go ? cfg_move_sb : move_sb}}) |
+                     (is_sr & {2{read_impair_go ? cfg_move_sr : move_sr}});
+      end
+      if (read_valid && read_impair_go) begin
+        parity_mode <= cfg_parity_mode;
+        move_sr <= cfg_move_sr;
+        move_sb <= cfg_move_sb;
+        move_count <= cfg_move_count;
+        corrupt_mask <= cfg_corrupt_mask;
+      end
+    end
+  end
+
+  // stage 2: marker move and half-slot shift on a character queue
+  char_t       queue [QUEUE];
+  logic [3:0]  queue_count;
+  logic        half;
+  logic        holding;
+  logic [7:0]  hold_left;
+  logic [17:0] held_value;
+  logic        start_pending;
+
+  char_t       push [4];
+  logic [2:0]  push_count;
+  logic        next_holding;
+  logic [7:0]  next_hold_left;
+  logic [17:0] next_held_value;
+  logic        next_start_pending;
+  logic        next_half;
+  logic        half_insert;
+  logic        half_remove;
+  logic [3:0]  kept_count;
+  char_t       line [QUEUE + 4];
+  logic [1:0]  pop_count;
+
+  assign half_insert = valid_1 && !frl_mode && half_go_1 && half_1 && !half;
+  assign half_remove = valid_1 && !frl_mode && half_go_1 && !half_1 && half;
+  assign next_half = (valid_1 && half_go_1 && !frl_mode) ? half_1 : half;
+
+  // each incoming character in line order; a held marker leaves ahead of the
+  // next block start or fill, or after move_count characters of its block,
+  // and a half-slot insertion puts its fill ahead of the super-block start
+  always_comb begin
+    char_t current;
+    char_t held;
+    held = '0;
+    for (int p = 0; p < 4; p++) begin
+      push[p] = '0;
+    end
+    push_count = '0;
+    next_holding = holding;
+    next_hold_left = hold_left;
+    next_held_value = held_value;
+    next_start_pending = start_pending;
+
+    for (int c = 0; c < 2; c++) begin
+      current = in_char[c];
+      if (valid_1 && (frl_mode ? (c == 0) : 1'b1)) begin
+        if (next_holding && (current.start || current.fill)) begin
+          held = '{start: next_start_pending, fill: 1'b0, value: next_held_value};
+          push[push_count[1:0]] = held;
+          push_count = push_count + 3'd1;
+          next_holding = 1'b0;
+          next_start_pending = 1'b0;
+        end
+        if ((c == 0) && half_insert) begin
+          push[push_count[1:0]] = '{start: 1'b0, fill: 1'b1, value: DP_FILL};
+          push_count = push_count + 3'd1;
+        end
+        if (next_holding) begin
+          current.start = next_start_pending;
+          push[push_count[1:0]] = current;
+          push_count = push_count + 3'd1;
+          next_start_pending = 1'b0;
+          next_hold_left = next_hold_left - 8'd1;
+          if (next_hold_left == 8'd0) begin
+            held = '{start: 1'b0, fill: 1'b0, value: next_held_value};
+            push[push_count[1:0]] = held;
+            push_count = push_count + 3'd1;
+            next_holding = 1'b0;
+          end
+        end else if (in_marker[c] && current.start && (move_count != 8'd0)) begin
+          next_holding = 1'b1;
+          next_hold_left = move_count;
+          next_held_value = current.value;
+          next_start_pending = 1'b1;
+        end else begin
+          push[push_count[1:0]] = current;
+          push_count = push_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  // the queue keeps one slot of characters (DP) or one character (FRL), plus
+  // one character while the half-slot shift is on; removing the shift drops
+  // the character just ahead of the super-block start
+  assign kept_count = half_remove ? queue_count - 4'd1 : queue_count;
+  assign pop_count = frl_mode ? 2'd1 : 2'd2;
+
+  always_comb begin
+    for (int j = 0; j < QUEUE + 4; j++) begin
+      line[j] = '0;
+      for (int k = 0; k <= QUEUE; k++) begin
+        if (kept_count == 4'(k)) begin
+          if (j < k) begin
+            line[j] = queue[j];
+          end else if (j - k < 4) begin
+            line[j] = push[j - k];
+          end
+        end
+      end
+    end
+  end
+
+  logic        valid_2;
+  logic [18:0] slot_2;
+  logic        fill_2;
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      for (int j = 0; j < QUEUE; j++) begin
+        queue[j] <= '{start: 1'b0, fill: 1'b1, value: fill_char};
+      end
+      queue_count <= frl_mode ? 4'd1 : 4'd2;
+      half <= 1'b0;
+      holding <= 1'b0;
+      hold_left <= '0;
+      held_value <= '0;
+      start_pending <= 1'b0;
+      valid_2 <= 1'b0;
+      slot_2 <= '0;
+      fill_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+      if (valid_1) begin
+        for (int j = 0; j < QUEUE; j++) begin
+          queue[j] <= line[j + int'(pop_count)];
+        end
+        queue_count <= kept_count + 4'(push_count) - 4'(pop_count);
+        half <= next_half;
+        holding <= next_holding;
+        hold_left <= next_hold_left;
+        held_value <= next_held_value;
+        start_pending <= next_start_pending;
+        if (frl_mode) begin
+          slot_2 <= {line[0].start, line[0].value};
+        end else begin
+          slot_2 <= {line[0].start || line[1].start, line[1].value[8:0], line[0].value[8:0]};
+        end
+        fill_2 <= line[0].fill;
+      end
+    end
+  end
+
+  // stages 3 and 4: codeword position and parity (FRL); the parity settings
+  // are taken at each codeword start so a change never splits a codeword
+  logic [6:0]  position;
+  logic [6:0]  char_position;
+  logic        codeword_char;
+  logic        parity_char;
+  logic        parity_enable;
+  logic [1:0]  word_parity_mode;
+  logic [15:0] word_corrupt_mask;
+  logic [1:0]  char_parity_mode;
+
+  assign char_position = slot_2[18] ? 7'd0 : position;
+  assign char_parity_mode = slot_2[18] ? parity_mode : word_parity_mode;
+  assign parity_enable = frl_mode && (char_parity_mode != 2'd0);
+  assign codeword_char = valid_2 && !fill_2 && (char_position < 7'd99);
+  assign parity_char = char_position >= 7'd94;
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      position <= 7'd99;
+      word_parity_mode <= '0;
+      word_corrupt_mask <= '0;
+    end else if (codeword_char) begin
+      position <= char_position + 7'd1;
+      if (slot_2[18]) begin
+        word_parity_mode <= parity_mode;
+        word_corrupt_mask <= corrupt_mask;
+      end
+    end
+  end
+
+  logic [15:0] parity_word;
+
+  lane_rs_parity u_parity (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .char_valid   (codeword_char && parity_enable),
+    .char_first   (char_position == 7'd0),
+    .char_parity  (parity_char),
+    .char_payload (slot_2[15:0]),
+    .parity_word  (parity_word)
+  );
+
+  logic        valid_3;
+  logic [18:0] slot_3;
+  logic        replace_3;
+  logic        corrupt_3;
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      valid_3 <= 1'b0;
+      slot_3 <= '0;
+      replace_3 <= 1'b0;
+      corrupt_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+      if (valid_2) begin
+        slot_3 <= slot_2;
+        replace_3 <= codeword_char && parity_enable && parity_char;
+        corrupt_3 <= (char_parity_mode == 2'd2) && (char_position == 7'd94);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      impair_valid <= 1'b0;
+      impair_slot <= '0;
+    end else begin
+      impair_valid <= valid_3;
+      if (valid_3) begin
+        impair_slot <= slot_3;
+        if (replace_3) begin
+          impair_slot[15:0] <= parity_word ^ (corrupt_3 ? word_corrupt_mask : 16'h0000);
+        end
+      end
+    end
+  end
+
+endmodule
