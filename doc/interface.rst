@@ -1,6 +1,10 @@
 Hirson-LSI interface
 ====================
 
+This is what is seen at the ports and registers of ``hirson_lsi`` and of its
+lane partition ``lsi_lane``. The behaviour behind them, the sizes and the
+margins are in the Hirson-LSI specification.
+
 Top ports
 ---------
 
@@ -27,12 +31,12 @@ apb_pwrite           in     1       pclk
 apb_paddr            in     12      pclk          byte address
 apb_pprot            in     3       pclk          ignored
 apb_pwdata           in     32      pclk
-apb_pstrb            in     4       pclk
+apb_pstrb            in     4       pclk          must be ``4'hF`` on writes
 apb_prdata           out    32      pclk
 apb_pready           out    1       pclk
 apb_pslverr          out    1       pclk
 axis_tvalid          in     1       core_clk
-axis_tready          out    1       core_clk
+axis_tready          out    1       core_clk      depends on ``axis_tuser`` of the offered beat
 axis_tdata           in     144     core_clk      slot bits 17:0 of lane i in 18i+17:18i
 axis_tuser           in     16      core_clk      bit 2i valid of lane i, bit 2i+1 block flag
 evt_strobe           out    16      core_clk      event strobes, one core cycle each
@@ -42,54 +46,90 @@ scan_in              in     38      chain clock   scan chain inputs
 scan_out             out    38      chain clock   scan chain outputs
 ===================  =====  ======  ============  ==========================================
 
-Scan chains 4i to 4i+3 are lane i's (two core_clk, one rx_fclk_i, one
-tx_clk_i). Chains 32 to 36 are the top's core_clk chains and chain 37 its
-pclk chain. No chain is longer than 2,000 flip-flops.
+Scan chains 4i to 4i+3 are lane i's: 4i and 4i+1 on ``core_clk``, 4i+2 on
+``rx_fclk_i`` and 4i+3 on ``tx_clk_i``. Chains 32 to 36 are the top's
+``core_clk`` chains and chain 37 its ``pclk`` chain. No chain is longer than
+2,000 flip-flops. ``scan_en`` and ``test_mode`` are 0 in functional operation.
+
+``tx_fclk_i`` runs while lane i is enabled and its Tx side is out of reset
+and ready, and is stopped low otherwise. ``tx_data_i`` carries the fill word
+``20'hAAAAA`` whenever ``tx_fclk_i`` is stopped, from a start until the launch
+FIFO holds 16 words, and after an underrun until it holds 16 words again.
 
 Event strobes
 -------------
 
 Each strobe is a pulse of one core cycle, enabled by its bit of ``EVT_MASK``.
+A strobe leaves two core cycles after the lane reports the event.
 
 ========  ===============================================================
 bit       event
 ========  ===============================================================
-i         lane i started a super-block on its received stream
-8 + i     lane i error: code or disparity error, lock lost or a dropped
-          command
+i         lane i started a super-block on its selected stream
+8 + i     lane i error: code or disparity error, dropped command, elastic
+          overflow or underflow, or a fall of character lock or block lock
 ========  ===============================================================
 
 AXI4-Stream generator input
 ---------------------------
 
-A beat moves when ``axis_tvalid`` and ``axis_tready`` are both high. The
-beat carries one slot for each lane whose valid bit is set; a lane whose
-valid bit is clear takes nothing. ``axis_tready`` depends only on the lanes
-whose valid bit is set in the offered beat: it is high when each of them has
-room. A lane that does not select the generator drops the slots it is given.
+A beat moves when ``axis_tvalid`` and ``axis_tready`` are both high. The beat
+carries one slot for each lane whose valid bit is set; a lane whose valid bit
+is clear takes nothing. ``axis_tready`` is high when the block is out of reset
+and every lane whose valid bit is set in the offered beat reports room, so it
+depends combinationally on the valid bits of ``axis_tuser``. A beat without
+valid bits is always accepted out of reset. The generator sets the valid bits
+of all lanes of a link together and paces each link on its own.
+
+A lane reports room while its elastic buffer holds at most 52 slots, while its
+reads are not running, while its Tx side is not ready and while it selects the
+receiver. A lane that does not select the generator, or whose Tx side is not
+ready, takes the slots it is given and drops them. A slot reaches the lane
+three cycles after its beat is accepted.
 
 APB4 port
 ---------
 
-Registers are 32 bits at word addresses. A transfer completes after the
-request has crossed into the core domain and back, so ``apb_pready`` is low
-for several ``pclk`` cycles in every access phase. A write whose
-``apb_pstrb`` is not ``4'b1111``, and any access to an address that is not
-in the map, completes with ``apb_pslverr`` high and changes nothing; such a
-read returns zero.
+Registers are 32 bits at word addresses. One transfer is handled at a time. A
+transfer completes after the request has crossed into the core domain, been
+carried out and been acknowledged back, so ``apb_pready`` is low for several
+``pclk`` cycles in every access phase: 4 to 5 access-phase cycles for a lane
+register, 5 to 6 ``pclk`` cycles per transfer with its setup phase, also back
+to back. A write has taken effect in its unit when ``apb_pready`` rises.
+
+A write whose ``apb_pstrb`` is not ``4'hF``, and any access to an address that
+is not in the map, completes with ``apb_pslverr`` high and changes nothing;
+such a read returns zero. ``apb_pstrb`` is ignored on reads. A write to a
+read-only register completes without error and changes nothing.
 
 Register map
 ------------
 
-=================  ============  ===================================
+=================  ============  ==========================================
 address            block         registers
-=================  ============  ===================================
-0x000 to 0x0FF     global        ID, EVT_MASK, SCRATCH
-0x100 to 0x17F     link 0        link sequencer 0
-0x180 to 0x1FF     link 1        link sequencer 1
-0x400 + 0x80 i     lane i        lane registers, 0x00 to 0x3F
-0x440 + 0x80 i     bank i        bank registers, 0x00 to 0x3F
-=================  ============  ===================================
+=================  ============  ==========================================
+0x000 to 0x0FF     global        ID 0x000, EVT_MASK 0x008, SCRATCH 0x00C
+0x100 + 0x80 n     link n        0x00 to 0x10 and 0x20 to 0x3C
+0x400 + 0x80 i     lane i        0x00 to 0x18
+0x440 + 0x80 i     bank i        0x00 and 0x04
+=================  ============  ==========================================
+
+Every other address is unmapped, among them 0x004, link offsets 0x14 to 0x1C,
+lane offsets 0x1C to 0x3C, bank offsets 0x08 to 0x3C, 0x200 to 0x3FF, 0x800
+and above, and any address whose bits 1:0 are not zero.
+
+Access types:
+
+======  ====================================================================
+type    meaning
+======  ====================================================================
+RW      read and write
+RO      read only; a write completes and changes nothing
+WC      a counter; any write clears it, whatever the written value
+W1P     writing 1 starts a one-cycle action; the bit reads 0
+======  ====================================================================
+
+Counters saturate at ``0xFFFF`` and reset to 0.
 
 Global
 ~~~~~~
@@ -103,69 +143,147 @@ offset  name        access  reset        fields
 ======  ==========  ======  ===========  =================================
 
 Link sequencer (base 0x100 + 0x80 n)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ==========  ======  ===========  =====================================================
-offset  name        access  reset        fields
-======  ==========  ======  ===========  =====================================================
-0x00    LINK_CTRL   RW      0x000000F0   0 enable, 1 trim enable, 2 restart (reads 0),
-                                         7:4 lane mask (bit k is lane 4n+k)
-0x04    LINK_STATUS RO      0            2:0 state (0 idle, 1 wait, 2 count, 3 trim, 4 run),
-                                         8 counts agree, 9 trim done,
-                                         23:16 count mismatches, saturating
-0x08    SCHED_SB    RW      0            15:0 super-block count of the next scheduled command
-0x0C    SCHED_CMD   RW      0            write: 2:0 op (3 insert, 4 delete, 5 impair),
-                                         15:8 fill count, 19:16 lane mask;
-                                         read: 31 pending, other bits as written
-0x10    FILL_BAND   RW      0x00001808   7:0 low level, 15:8 high level, in slots
-0x20+4k TRIM_k      RO      0            15:0 signed trim in characters, 31:16 signed measured
-                                         offset in core cycles, of lane 4n+k
-0x30+4k DELAY_k     RW      0            13:0 delay of lane 4n+k in characters
-======  ==========  ======  ===========  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 12 56
 
-A write to SCHED_CMD while a command is pending is ignored. The command is
-sent to the selected lanes when it is accepted and applies at the super-block
-count in SCHED_SB.
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - LINK_CTRL
+     - RW, W1P
+     - 0x000000F0
+     - 0 enable, 1 trim enable, 2 restart (W1P), 7:4 lane mask (bit k is lane
+       4n+k). A write that changes enable or the lane mask, or sets restart,
+       restarts the link.
+   * - 0x04
+     - LINK_STATUS
+     - RO
+     - 0
+     - 2:0 state (0 idle, 1 wait, 2 count, 3 trim, 4 run), 8 counts agree,
+       9 trim done, 23:16 count mismatches (saturating at 255, cleared by
+       reset only)
+   * - 0x08
+     - SCHED_SB
+     - RW
+     - 0
+     - 15:0 super-block count for the next scheduled command
+   * - 0x0C
+     - SCHED_CMD
+     - RW
+     - 0
+     - write: 2:0 op (3 insert, 4 delete, 5 impair), 15:8 fill count, 19:16
+       lane mask (bit k is lane 4n+k). Read: 31 pending, 19:16, 15:8 and 2:0
+       of the last accepted command.
+   * - 0x10
+     - FILL_BAND
+     - RW
+     - 0x00001808
+     - 7:0 low level, 15:8 high level, in slots
+   * - 0x20 + 4k
+     - TRIM_k
+     - RO
+     - 0
+     - 15:0 signed trim of lane 4n+k in characters, 31:16 signed mean
+       measured offset from the reference lane in core cycles
+   * - 0x30 + 4k
+     - DELAY_k
+     - RW
+     - 0
+     - 13:0 delay of lane 4n+k in characters
+
+The reference lane is the lowest lane in the lane mask. A write to SCHED_CMD
+with op 3, 4 or 5 while no command is pending is accepted: it takes the count
+in SCHED_SB at that moment and sets pending. The command goes out in the run
+state to the lanes in both its own and the link's lane mask, with the fill
+count as its argument, and pending clears. The effective delay of a lane is
+DELAY_k plus TRIM_k, clamped to 0 to 4,096 in FRL and 0 to 8,192 in DP, and
+it is 0 on the enabled lanes while the trim is measured.
 
 Lane (base 0x400 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ==========  ======  ===========  =====================================================
-offset  name        access  reset        fields
-======  ==========  ======  ===========  =====================================================
-0x00    LANE_CTRL   RW      0            0 enable, 1 mode (0 DP, 1 FRL), 2 source
-                                         (0 Rx, 1 generator), 3 restart (reads 0)
-0x04    LANE_STATUS RO      0            0 character lock, 1 block lock, 2 Tx ready,
-                                         3 released, 15:8 elastic level
-0x08    BLOCK_CFG   RW      0x00000463   7:0 BLOCK_LEN in slots, 11:8 SB_BLOCKS
-0x0C    IMPAIR_CFG  RW      0            1:0 parity mode (0 pass, 1 recompute, 2 corrupt),
-                                         2 move SR, 3 move SB, 15:8 marker move in
-                                         characters, 31:16 corrupt mask
-0x10    CODE_ERR    RO/W1C  0            15:0 code and disparity errors, saturating;
-                                         any write clears
-0x14    DROP_CNT    RO/W1C  0            15:0 dropped commands, saturating; any write clears
-0x18    SB_COUNT    RO      0            15:0 super-block count
-0x1C    UNDERRUN    RO/W1C  0            15:0 launch FIFO underruns, saturating; any write clears
-======  ==========  ======  ===========  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 12 56
 
-IMPAIR_CFG is staged. It takes effect on the lane when the link sequencer's
-impair command applies.
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - LANE_CTRL
+     - RW, W1P
+     - 0
+     - 0 enable, 1 mode (0 DP, 1 FRL), 2 source (0 Rx, 1 generator), 3 restart
+       (W1P)
+   * - 0x04
+     - LANE_STATUS
+     - RO
+     - 0
+     - 0 character lock, 1 block lock, 2 Tx ready, 3 released, 14:8 elastic
+       level in slots (0 to 64)
+   * - 0x08
+     - BLOCK_CFG
+     - RW
+     - 0x00000463
+     - 7:0 BLOCK_LEN in slots (0 means 256), 11:8 SB_BLOCKS (0 means 16)
+   * - 0x0C
+     - IMPAIR_CFG
+     - RW
+     - 0
+     - 1:0 parity mode (0 pass, 1 recompute, 2 corrupt, 3 as 1), 2 move SR,
+       3 move SB, 7:4 reserved (read 0), 15:8 marker move in characters,
+       31:16 corrupt mask
+   * - 0x10
+     - CODE_ERR
+     - WC
+     - 0
+     - 15:0 code and disparity errors, one per character
+   * - 0x14
+     - DROP_CNT
+     - WC
+     - 0
+     - 15:0 dropped link commands
+   * - 0x18
+     - SB_COUNT
+     - RO
+     - 0
+     - 15:0 super-block count
+
+Writes to IMPAIR_CFG have no effect on the stream until an IMPAIR command
+applies. The lane then takes the register's value with the first slot of the
+command's super-block. After a reset, a restart or a change of
+``LANE_CTRL.mode`` the lane passes the stream unchanged until the next IMPAIR
+command.
+
+The lane also keeps a launch underrun counter (15:0, WC, reset 0) at offset
+0x1C, but the register bus does not map that offset, so an APB access to it
+completes with ``apb_pslverr`` and returns zero.
 
 Bank (base 0x440 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ===========  ======  ======  ============================================
-offset  name         access  reset   fields
-======  ===========  ======  ======  ============================================
-0x00    BANK_STATUS  RO/W1C  0       15:0 parity errors, saturating; 16 covered
-0x04    BANK_DELAY   RO      0       12:0 delay in force, in slots
-======  ===========  ======  ======  ============================================
+======  ===========  ========  ======  ============================================
+offset  name         access    reset   fields
+======  ===========  ========  ======  ============================================
+0x00    BANK_STATUS  WC, RO    0       15:0 parity errors (WC); 16 covered (RO),
+                                       1 while the delay in force equals the
+                                       programmed delay
+0x04    BANK_DELAY   RO        0       12:0 delay in force, in slots
+======  ===========  ========  ======  ============================================
 
 Lane partition ports
 --------------------
 
-Every core-side port of ``lsi_lane`` is registered inside the lane, and the
-top registers it on its side too.
+Every core-side port of ``lsi_lane`` is registered inside the lane, and the top
+registers it on its side too.
 
 ================  =====  =====  =========  ==================================================
 port              dir    width  clock      function
@@ -182,7 +300,7 @@ core_rst_n        in     1      core_clk   core reset, already synchronized, syn
 bank_out_valid    out    1      core_clk   slot to the bank
 bank_out_slot     out    19     core_clk
 bank_in_valid     in     1      core_clk   delayed slot from the bank
-bank_in_slot      in     19     core_clk
+bank_in_slot      in     19     core_clk   bit 18 is not used
 gen_valid         in     1      core_clk   generator slot
 gen_slot          in     19     core_clk
 gen_room          out    1      core_clk   the lane can take generator slots
@@ -190,14 +308,14 @@ cfg_req           in     1      core_clk   register request, one cycle
 cfg_write         in     1      core_clk
 cfg_addr          in     6      core_clk   byte offset 0x00 to 0x3F
 cfg_wdata         in     32     core_clk
-cfg_ack           out    1      core_clk   register response, one cycle
-cfg_rdata         out    32     core_clk
+cfg_ack           out    1      core_clk   response, one cycle, 2 cycles after cfg_req
+cfg_rdata         out    32     core_clk   read data with cfg_ack, else 0
 link_cmd_valid    in     1      core_clk   sequencer command
-link_cmd_op       in     3      core_clk   see below
+link_cmd_op       in     3      core_clk   see Link commands
 link_cmd_sb       in     16     core_clk   super-block count at which it applies
 link_cmd_arg      in     16     core_clk
 link_locked       out    1      core_clk   block lock
-link_tx_ready     out    1      core_clk   Tx clock running, launch FIFO out of reset
+link_tx_ready     out    1      core_clk   Tx half running and Tx clock seen
 link_released     out    1      core_clk   elastic reads released
 link_level        out    7      core_clk   elastic level in slots
 link_sb_count     out    16     core_clk   super-block count
@@ -212,6 +330,12 @@ scan_in           in     4      chain      chains 0 and 1 core_clk, 2 rx_fclk, 3
 scan_out          out    4      chain
 ================  =====  =====  =========  ==================================================
 
+``link_marker`` changes 3 to 4 core cycles after the ``tx_clk`` edge that
+launches the marked word, the same on every lane. A Tx reset returns it to 0
+while ``link_tx_ready`` is low, and the sequencer ignores marker changes
+while ``link_tx_ready`` is low. ``link_tx_ready`` falls after 31 core cycles
+without a ``tx_clk`` edge seen.
+
 Link commands
 ~~~~~~~~~~~~~
 
@@ -219,17 +343,151 @@ Link commands
 op      name         action
 ======  ===========  ===============================================================
 0       NOP
-1       RELEASE      start elastic reads at the first slot of the next block
+1       RELEASE      start elastic reads at the first block start written after
+                     this command, once the level has reached 32
 2       HOLD         stop elastic reads and send fill until the next RELEASE
-3       INSERT       insert ``arg`` fill slots ahead of the first block marker of
-                     super-block ``sb``
-4       DELETE       delete up to ``arg`` fill slots between blocks during
-                     super-block ``sb``
-5       IMPAIR       apply the staged IMPAIR_CFG from super-block ``sb``
+3       INSERT       insert ``arg`` fill slots (at most 56) ahead of the SB or SR
+                     marker of super-block ``sb``
+4       DELETE       delete the first ``arg`` fill slots of super-block ``sb``
+5       IMPAIR       apply IMPAIR_CFG from the first slot of super-block ``sb``
 6       LOAD_COUNT   load ``arg`` as the super-block count at the next super-block
                      start
-7       HALF         set the half-slot shift to ``arg[0]`` at super-block ``sb``
+7       HALF         set the DP half-slot shift to ``arg[0]`` at super-block ``sb``
 ======  ===========  ===============================================================
 
-The timed commands (INSERT, DELETE, IMPAIR and HALF) act on the read side of
-the elastic buffer, where the super-block count of each slot is known.
+INSERT, DELETE, IMPAIR and HALF are timed. INSERT, IMPAIR and HALF act on the
+read side of the elastic buffer, where the super-block count of each slot is
+known, and DELETE on its write side. INSERT and DELETE with an argument of 0 do
+nothing. The sequencer sends its own timed commands for its reference lane's
+count plus 3.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, counter, buffer or port, the
+outcome is as follows. Where no order is stated, the two requests do not
+interact.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - APB write to a register that the sequencer also writes: TRIM_k,
+       LINK_STATUS
+     - The write is ignored. The sequencer's values stand.
+   * - SCHED_CMD write while a command is pending, including the cycle in
+       which the pending command is sent
+     - The write is ignored and completes without error. SCHED_CMD reads back
+       the pending command. A write with an op other than 3, 4 or 5 is
+       ignored the same way.
+   * - SCHED_SB write while a command is pending
+     - SCHED_SB changes. The pending command keeps the count it took when it
+       was accepted.
+   * - LINK_CTRL write in the same cycle as a sequencer state change (lock
+       lost, counts compared, trim finished)
+     - A write that changes enable or the lane mask, or sets restart, wins: it
+       sends HOLD to all four lanes and starts the link again, or leaves it
+       idle when disabled. Any other LINK_CTRL write changes only the trim
+       enable, and the state change goes ahead with the value from before the
+       write.
+   * - DELAY_k write in the cycle in which a trim result is stored
+     - Both take effect together. The effective delay is the new DELAY_k plus
+       the new trim.
+   * - DELAY_k write while the trim is measured
+     - The value is stored. The bank keeps delay 0 on the enabled lanes until
+       the measurement ends.
+   * - IMPAIR_CFG write in the cycle in which an IMPAIR command applies
+     - The lane takes the value from before the write. The new value waits for
+       the next IMPAIR command.
+   * - LANE_CTRL write that changes the mode
+     - The bank's copy of the mode can change up to 4 core cycles before the
+       lane's own register, so the bank's fill slots take the new format that
+       much sooner.
+   * - EVT_MASK write and an event in the same cycle
+     - The mask in force when the event reaches the output register applies.
+   * - Clearing write to CODE_ERR, DROP_CNT or BANK_STATUS while the counter
+       increments
+     - The count after the write is the increment of that cycle (1, or 2 for
+       two character errors in one DP slot). No event is lost.
+   * - APB access while the core is in reset
+     - ``apb_pready`` stays low. The access is carried out after the reset
+       ends, so a write lands after the reset values.
+   * - APB access during ``presetn``
+     - The request is dropped. The core side may still complete an access that
+       it had already started.
+
+Link commands and the elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two link commands ready in one cycle
+     - The sequencer sends one command per cycle per link: HOLD, RELEASE or
+       LOAD_COUNT first, then a scheduled command, then compensation, then
+       HALF. The others wait for a later cycle.
+   * - a timed command that arrives for a count already passed, or for the
+       lane's current count
+     - The lane drops it, adds one to DROP_CNT, pulses its error event and
+       ``link_cmd_drop``. In the trim and run states the link restarts.
+   * - a second timed command of the same kind while one is pending
+     - The newer command replaces the older, which is neither applied nor
+       counted.
+   * - a pending command whose super-block passes without a match (after a
+       LOAD_COUNT moved the count)
+     - Dropped and reported as above when a later super-block start is read
+       (INSERT, IMPAIR, HALF) or written (DELETE).
+   * - two drops in one cycle
+     - One pulse, and DROP_CNT adds one.
+   * - INSERT, IMPAIR and HALF for the same super-block
+     - The fill slots go first, then the marker slot with IMPAIR and HALF
+       applied to it.
+   * - INSERT and DELETE for the same super-block
+     - Both apply, the deletion on the write side and the insertion on the
+       read side.
+   * - LOAD_COUNT that arrives in the cycle of a super-block start
+     - That start counts on. The load applies at the next super-block start.
+   * - RELEASE while released
+     - Ignored.
+   * - HOLD before reading has started, or while reading
+     - Before reading, the buffer returns to held at once. While reading, HOLD
+       takes effect when the next block start reaches the read side.
+   * - a slot written to a full buffer while reading, in a cycle with a read
+     - The slot is dropped and counts as an elastic error. The write does not
+       wait for the read of the same cycle.
+
+Generator input and bank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a beat during a rate change of one link
+     - The changing link's lanes are not ready on the Tx side, so they report
+       room and drop their slots. The beat is accepted when the other valid
+       lanes have room, so the other link is not held.
+   * - a beat with the valid bit of a lane in reset or restart
+     - ``axis_tready`` stays low until that lane reports room again.
+   * - a beat for a lane that selects the receiver
+     - Accepted. The lane drops its slot.
+   * - a bank read and write of one word
+     - The write takes the port. A word is read only in a cycle without a
+       write and only after its own write was issued, so a read returns the
+       data written. The read of a word reaches the SRAM before the write that
+       reuses its address, at every delay up to 4,096 slots.
+   * - a delay change and a slot in the same cycle
+     - The new delay applies to that slot.
+   * - a launch FIFO write when full
+     - The word is dropped. The demand threshold keeps the FIFO at most 28
+       words full, so this does not happen in operation.
