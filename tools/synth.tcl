@@ -45,7 +45,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize
+
+# the stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/stages
 
 # results
 report_results

@@ -16,6 +16,19 @@ place_and_route = mkdir -p $(dir $(3)) && \
   env $(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 \
   || { tail -30 $(3); exit 1; }
 
+# $(call layout_rules,ENVIRONMENT,LOG): placement, macro, supply and constraint checks on a
+# stage's database; the timer only warns of a constraint that matches nothing, so the log is
+# searched for that warning
+UNMATCHED_CONSTRAINT := ^\[WARNING STA-[0-9]+\] .*(not found|does nothing)
+layout_rules = mkdir -p $(dir $(2)) && \
+  { env $(1) $(PNR_TOOL) -exit scripts/check_placed.tcl > $(2) 2>&1 || { tail -12 $(2); exit 1; }; } && \
+  { ! grep -E '$(UNMATCHED_CONSTRAINT)' $(2) || { echo "$(2): a constraint matches nothing"; exit 1; }; } && \
+  grep '^check_placed' $(2)
+
+# $(call equivalence,DESIGN,SOURCE_LIST,FLOW_DIR,STAGE,WORK_DIR): the stage's netlist against the RTL
+EQUIV_BUDGET ?= 1800
+equivalence = NUM_THREADS=$(NUM_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv/run.sh $(1) $(2) $(3) $(4) $(5)
+
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version | head -1; done
 
