@@ -52,7 +52,7 @@ module cfg_bus (
       end else if (bus_addr[11:8] == 4'h1) begin
         link_hit = (bus_addr[6:0] <= 7'h10) || (bus_addr[6:5] == 2'b01);
       end else if (bus_addr[11:10] == 2'b01) begin
-        lane_hit = !bus_addr[6] && (bus_addr[5:0] <= 6'h18);
+        lane_hit = !bus_addr[6] && (bus_addr[5:0] <= 6'h1C);
         bank_hit = bus_addr[6] && (bus_addr[5:3] == 3'b000);
       end
     end

@@ -28,6 +28,9 @@ module lane_elastic #(
 
   localparam logic [6:0] FULL_LEVEL = 7'(EB_DEPTH);
   localparam logic [6:0] START_LEVEL = 7'(EB_DEPTH / 2);
+  // Generator beats that the top forwards before it sees the room flag fall
+  // still arrive, 11 after the level first passes SPACE_LEVEL, so the level
+  // peaks at exactly EB_DEPTH when reads have stopped.
   localparam logic [6:0] SPACE_LEVEL = 7'(EB_DEPTH - 12);
   localparam logic [6:0] INSERT_LIMIT = 7'(EB_DEPTH - 8);
 

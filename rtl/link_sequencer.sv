@@ -77,7 +77,7 @@ module link_sequencer (
   logic [7:0]  fill_low;
   logic [7:0]  fill_high;
   logic [13:0] delay_chars [4];
-  logic [15:0] trim_chars [4];
+  logic [12:0] trim_chars [4];
   logic [15:0] offset_cycles [4];
   logic        counts_agree;
   logic        trim_done;
@@ -239,8 +239,10 @@ module link_sequencer (
       if (ref_toggle && (rounds <= 7'd64)) begin
         rounds <= rounds + 7'd1;
       end
+      // Rounds start at the second reference toggle. A lane that launched
+      // just before sampling began would otherwise be taken a period late.
       for (int k = 0; k < 4; k++) begin
-        if (ref_toggle && (rounds < 7'd64) && lane_mask[k] && !ref_select[k]) begin
+        if (ref_toggle && window_open && lane_mask[k] && !ref_select[k]) begin
           // lane k launched within half a period before the reference
           if (marker_toggle[k]) begin
             offset_pending[k] <= 1'b0;
@@ -272,10 +274,14 @@ module link_sequencer (
   assign remainder_shift = {remainder, dividend_bit};
   assign remainder_fits  = remainder_shift >= {1'b0, window_cycles};
 
-  // offset in characters: sum times rate over 64 and 2^16, one lane at a time
+  // trim in characters: the lane's distance behind the latest lane, times the
+  // rate over 64 and 2^16, one lane at a time
   logic [1:0]  lane_index;
+  logic [1:0]  next_index;
   logic [21:0] sum_now;
-  logic        sum_negative;
+  logic [21:0] latest_sum;
+  logic [21:0] first_gap;
+  logic [21:0] next_gap;
   logic [39:0] product;
   logic [39:0] multiplicand;
   logic [17:0] multiplier;
@@ -284,8 +290,10 @@ module link_sequencer (
   logic [12:0] offset_chars_reg;
   logic [15:0] cycles_rounded;
 
+  assign next_index     = lane_index + 2'd1;
   assign sum_now        = offset_sum[lane_index];
-  assign sum_negative   = sum_now[21];
+  assign first_gap      = latest_sum - offset_sum[0];
+  assign next_gap       = latest_sum - offset_sum[next_index];
   assign offset_rounded = 18'((product + 40'h20_0000) >> 22);
   assign offset_chars   = (offset_rounded > 18'd8191) ? 13'd8191 : offset_rounded[12:0];
   assign cycles_rounded = 16'((sum_now + 22'd32) >> 6);
@@ -298,9 +306,9 @@ module link_sequencer (
 
   // effective delay of each lane in characters and its bank delay in slots
   logic        measuring;
-  logic [16:0] effective [4];
-  logic [16:0] effective_reg [4];
-  logic [16:0] effective_limit [4];
+  logic [14:0] effective [4];
+  logic [14:0] effective_reg [4];
+  logic [14:0] effective_limit [4];
   logic [12:0] delay_slots [4];
   logic [3:0]  half_target;
 
@@ -312,14 +320,12 @@ module link_sequencer (
       if (measuring && lane_mask[k]) begin
         effective[k] = '0;
       end else begin
-        effective[k] = {3'd0, delay_chars[k]} + {trim_chars[k][15], trim_chars[k]};
+        effective[k] = {1'b0, delay_chars[k]} + {2'd0, trim_chars[k]};
       end
-      if (effective_reg[k][16]) begin
-        effective_limit[k] = '0;
-      end else if (lane_frl[k] && (effective_reg[k] > 17'd4096)) begin
-        effective_limit[k] = 17'd4096;
-      end else if (!lane_frl[k] && (effective_reg[k] > 17'd8192)) begin
-        effective_limit[k] = 17'd8192;
+      if (lane_frl[k] && (effective_reg[k] > 15'd4096)) begin
+        effective_limit[k] = 15'd4096;
+      end else if (!lane_frl[k] && (effective_reg[k] > 15'd8192)) begin
+        effective_limit[k] = 15'd8192;
       end else begin
         effective_limit[k] = effective_reg[k];
       end
@@ -422,6 +428,7 @@ module link_sequencer (
       remainder    <= '0;
       rate         <= '0;
       lane_index   <= '0;
+      latest_sum   <= '0;
       product      <= '0;
       multiplicand <= '0;
       multiplier   <= '0;
@@ -510,11 +517,13 @@ module link_sequencer (
         end
         S_SAMPLE: begin
           if ((rounds > 7'd64) && (offset_pending == '0)) begin
-            step      <= 6'd40;
-            dividend  <= window_chars;
-            remainder <= '0;
-            rate      <= '0;
-            state     <= S_DIVIDE;
+            step       <= 6'd40;
+            dividend   <= window_chars;
+            remainder  <= '0;
+            rate       <= '0;
+            lane_index <= '0;
+            latest_sum <= '0;
+            state      <= S_DIVIDE;
           end
         end
         S_DIVIDE: begin
@@ -522,10 +531,16 @@ module link_sequencer (
             lane_index   <= '0;
             step         <= 6'd19;
             product      <= '0;
-            multiplicand <= {18'd0, offset_sum[0][21] ? (22'd0 - offset_sum[0]) : offset_sum[0]};
+            multiplicand <= {18'd0, first_gap};
             multiplier   <= rate;
             state        <= S_MULTIPLY;
           end else begin
+            // find the latest lane during the division; the reference lane
+            // and the lanes outside the mask keep a zero sum
+            lane_index <= next_index;
+            if ($signed(sum_now) > $signed(latest_sum)) begin
+              latest_sum <= sum_now;
+            end
             step      <= step - 6'd1;
             dividend  <= {dividend[22:0], 1'b0};
             remainder <= remainder_fits ? 24'(remainder_shift - {1'b0, window_cycles}) : remainder_shift[23:0];
@@ -534,14 +549,12 @@ module link_sequencer (
         end
         S_MULTIPLY: begin
           if (step == 6'd0) begin
-            trim_chars[lane_index]    <= sum_negative ? {3'd0, offset_chars_reg} : (16'd0 - {3'd0, offset_chars_reg});
+            trim_chars[lane_index]    <= offset_chars_reg;
             offset_cycles[lane_index] <= cycles_rounded;
-            lane_index                <= lane_index + 2'd1;
+            lane_index                <= next_index;
             step                      <= 6'd19;
             product                   <= '0;
-            multiplicand              <= {18'd0, offset_sum[lane_index + 2'd1][21]
-                                                 ? (22'd0 - offset_sum[lane_index + 2'd1])
-                                                 : offset_sum[lane_index + 2'd1]};
+            multiplicand              <= {18'd0, next_gap};
             multiplier                <= rate;
             if (lane_index == 2'd3) begin
               trim_done <= 1'b1;
@@ -612,8 +625,8 @@ module link_sequencer (
       sched_mask    <= '0;
       sched_target  <= '0;
       sched_pending <= 1'b0;
-      fill_low      <= 8'h08;
-      fill_high     <= 8'h18;
+      fill_low      <= 8'h18;
+      fill_high     <= 8'h28;
       for (int k = 0; k < 4; k++) begin
         delay_chars[k] <= '0;
       end
@@ -668,10 +681,10 @@ module link_sequencer (
       7'h08:   read_value = {16'd0, sched_sb};
       7'h0C:   read_value = {sched_pending, 11'd0, sched_mask, sched_fill, 5'd0, sched_op};
       7'h10:   read_value = {16'd0, fill_high, fill_low};
-      7'h20:   read_value = {offset_cycles[0], trim_chars[0]};
-      7'h24:   read_value = {offset_cycles[1], trim_chars[1]};
-      7'h28:   read_value = {offset_cycles[2], trim_chars[2]};
-      7'h2C:   read_value = {offset_cycles[3], trim_chars[3]};
+      7'h20:   read_value = {offset_cycles[0], 3'd0, trim_chars[0]};
+      7'h24:   read_value = {offset_cycles[1], 3'd0, trim_chars[1]};
+      7'h28:   read_value = {offset_cycles[2], 3'd0, trim_chars[2]};
+      7'h2C:   read_value = {offset_cycles[3], 3'd0, trim_chars[3]};
       7'h30:   read_value = {18'd0, delay_chars[0]};
       7'h34:   read_value = {18'd0, delay_chars[1]};
       7'h38:   read_value = {18'd0, delay_chars[2]};
