@@ -39,7 +39,7 @@ $(LANE_DIR)/1_synth.hash: $(LANE_DIR)/1_synth/sources.txt FORCE
 $(LANE_DIR)/1_synth/lsi_lane.v: $(LANE_DIR)/1_synth.hash
 	$(call synthesize,lsi_lane,$(LANE_DIR)/1_synth/sources.txt,constraints/lsi_lane.func.sdc,$(LANE_DIR)/1_synth,$(LANE_DIR)/logs/1_synth.log)
 
-$(TOP_DIR)/1_synth.hash: $(TOP_DIR)/1_synth/sources.txt FORCE
+$(TOP_DIR)/1_synth.hash: $(TOP_DIR)/1_synth/sources.txt $(LANE_DIR)/lsi_lane_ss.lib FORCE
 	@scripts/content_hash.sh $@ $(TOP_RTL) $< tools/synth.tcl constraints/hirson_lsi.func.sdc $(LANE_DIR)/lsi_lane_ss.lib
 $(TOP_DIR)/1_synth/hirson_lsi.v: $(TOP_DIR)/1_synth.hash
 	$(call synthesize,hirson_lsi,$(TOP_DIR)/1_synth/sources.txt,constraints/hirson_lsi.func.sdc,$(TOP_DIR)/1_synth,$(TOP_DIR)/logs/1_synth.log,$(LANE_DIR)/lsi_lane_ss.lib)
@@ -64,8 +64,10 @@ $(eval $(call stage,$(LANE_DIR),3_3_detail_place,flow/lane/detail_place.tcl,$(LA
 $(LANE_DIR)/abstract.hash: $(LANE_DIR)/3_3_detail_place.odb FORCE
 	@STAGE_SETTINGS='$(LANE_ENV)' scripts/content_hash.sh $@ flow/lane/abstract.tcl flow/lane/settings.tcl $(FLOW_COMMON) $<
 $(LANE_DIR)/lsi_lane_ss.lib: $(LANE_DIR)/abstract.hash
-	$(call place_and_route,$(LANE_ENV),flow/lane/abstract.tcl,$(LANE_DIR)/logs/abstract.log)
-$(LANE_DIR)/lsi_lane.lef: $(LANE_DIR)/lsi_lane_ss.lib
+	$(call place_and_route,$(LANE_ENV) CORNER=SS,flow/lane/abstract.tcl,$(LANE_DIR)/logs/abstract_ss.log)
+	$(call place_and_route,$(LANE_ENV) CORNER=TT,flow/lane/abstract.tcl,$(LANE_DIR)/logs/abstract_tt.log)
+	$(call place_and_route,$(LANE_ENV) CORNER=FF,flow/lane/abstract.tcl,$(LANE_DIR)/logs/abstract_ff.log)
+$(LANE_DIR)/lsi_lane.lef $(LANE_DIR)/lsi_lane_tt.lib $(LANE_DIR)/lsi_lane_ff.lib: $(LANE_DIR)/lsi_lane_ss.lib
 
 $(eval $(call stage,$(TOP_DIR),2_1_floorplan,flow/top/floorplan.tcl,$(TOP_DIR)/1_synth/hirson_lsi.v constraints/hirson_lsi.func.sdc $(LANE_DIR)/lsi_lane.lef,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),2_2_power,flow/top/power.tcl,$(TOP_DIR)/2_1_floorplan.odb,$(TOP_ENV)))

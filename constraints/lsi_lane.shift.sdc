@@ -44,10 +44,8 @@ set_input_delay {*}$rx_mean $port_budget [get_ports {rx_data[*] scan_in[2]}]
 set_output_delay {*}$rx_mean $port_budget [get_ports {scan_out[2]}]
 set tx_mean [at_mean_arrival tx_clk]
 set_input_delay {*}$tx_mean $port_budget [get_ports {scan_in[3]}]
-set_output_delay {*}$tx_mean $port_budget [get_ports {tx_data[*] scan_out[3]}]
-# tx_fclk carries both edges of the gated clock as data; a zero delay only
-# marks its port as constrained
-set_output_delay {*}$tx_mean 0 [get_ports tx_fclk]
+# tx_fclk is not a clock in shift; its gated copy of tx_clk is timed as data
+set_output_delay {*}$tx_mean $port_budget [get_ports {tx_data[*] tx_fclk scan_out[3]}]
 
 # asynchronous resets, each given the clock that releases it
 set_input_delay -clock rx_fclk 0 [get_ports rx_rst_n]

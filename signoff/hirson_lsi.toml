@@ -13,7 +13,7 @@ name = "fakeram7_2048x39"
 name = "lsi_lane"
 lef = "build/flow/lane/lsi_lane.lef"
 gds = "build/flow/lane/6_final.gds"
-lib = { slow = "build/flow/lane/lsi_lane_ss.lib", fast = "build/flow/lane/lsi_lane_ff.lib" }
+lib = { slow = "build/flow/lane/lsi_lane_ss.lib", typical = "build/flow/lane/lsi_lane_tt.lib", fast = "build/flow/lane/lsi_lane_ff.lib" }
 
 [[mode]]
 name = "func"
