@@ -55,6 +55,7 @@ module bank_ctrl (
   logic [11:0] words_written;
   logic [11:0] fetch_word;
   logic [18:0] pair_slot;
+  logic        pair_parity;
 
   // slot decision
   logic        behind;
@@ -108,7 +109,9 @@ module bank_ctrl (
   logic [38:0] write_word;
 
   assign write_now  = in_valid_reg && write_pos[0];
-  assign write_word = {^{in_slot_reg, pair_slot}, in_slot_reg, pair_slot};
+  // the first slot's parity is taken when it is paired, so the write cycle
+  // xors one slot, not two, ahead of the SRAM's write data
+  assign write_word = {pair_parity ^ (^in_slot_reg), in_slot_reg, pair_slot};
 
   // read one word ahead into the read buffer
   logic [11:0] fetch_lead;
@@ -150,7 +153,8 @@ module bank_ctrl (
 
   always_ff @(posedge clk) begin
     if (in_valid_reg && !write_pos[0]) begin
-      pair_slot <= in_slot_reg;
+      pair_slot   <= in_slot_reg;
+      pair_parity <= ^in_slot_reg;
     end
   end
 
