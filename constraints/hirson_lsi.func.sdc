@@ -72,7 +72,7 @@ foreach lane $lanes {
   set_output_delay -clock tx_clk_$lane 0 [get_ports tx_fclk_$lane]
 }
 
-# scan: chains 4i to 4i+3 are lane i's, 32 to 34 the top's core_clk chains, 35 its pclk chain
+# scan: chains 4i to 4i+3 are lane i's, 32 to 36 the top's core_clk chains, 37 its pclk chain
 # scan_en is static in functional operation and free here, so that the flow
 # also repairs hold on shift paths. Scan ports take a tenth of the period, and
 # the route from the left edge to the far lanes the rest of each lane's share.
@@ -90,10 +90,10 @@ foreach lane $lanes {
   set_input_delay {*}$tx_mean $lane_scan [get_ports "scan_in\[[expr {4 * $lane + 3}]\]"]
   set_output_delay {*}$tx_mean $lane_scan [get_ports "scan_out\[[expr {4 * $lane + 3}]\]"]
 }
-set_input_delay {*}$core_mean $core_scan [get_ports {scan_in[32] scan_in[33] scan_in[34]}]
-set_output_delay {*}$core_mean $core_scan [get_ports {scan_out[32] scan_out[33] scan_out[34]}]
-set_input_delay {*}$apb_mean 5000 [get_ports {scan_in[35]}]
-set_output_delay {*}$apb_mean 5000 [get_ports {scan_out[35]}]
+set_input_delay {*}$core_mean $core_scan [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36]}]
+set_output_delay {*}$core_mean $core_scan [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36]}]
+set_input_delay {*}$apb_mean 5000 [get_ports {scan_in[37]}]
+set_output_delay {*}$apb_mean 5000 [get_ports {scan_out[37]}]
 
 # asynchronous resets, each given the clock that releases it
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

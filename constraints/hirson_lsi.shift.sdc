@@ -38,13 +38,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 set port_budget [expr {0.5 * $shift_period}]
 set core_mean [at_mean_arrival core_clk]
 set_input_delay {*}$core_mean $port_budget [get_ports {axis_tvalid axis_tdata[*] axis_tuser[*]
-  scan_in[32] scan_in[33] scan_in[34]}]
+  scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36]}]
 set_output_delay {*}$core_mean $port_budget [get_ports {axis_tready evt_strobe[*]
-  scan_out[32] scan_out[33] scan_out[34]}]
+  scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36]}]
 set apb_mean [at_mean_arrival pclk]
 set_input_delay {*}$apb_mean $port_budget [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*]
-  apb_pprot[*] apb_pwdata[*] apb_pstrb[*] scan_in[35]}]
-set_output_delay {*}$apb_mean $port_budget [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[35]}]
+  apb_pprot[*] apb_pwdata[*] apb_pstrb[*] scan_in[37]}]
+set_output_delay {*}$apb_mean $port_budget [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[37]}]
 foreach lane $lanes {
   set core_chains [list "scan_in\[[expr {4 * $lane}]\]" "scan_in\[[expr {4 * $lane + 1}]\]"]
   set_input_delay {*}$core_mean $port_budget [get_ports $core_chains]
@@ -54,10 +54,8 @@ foreach lane $lanes {
   set_output_delay {*}$rx_mean $port_budget [get_ports "scan_out\[[expr {4 * $lane + 2}]\]"]
   set tx_mean [at_mean_arrival tx_clk_$lane]
   set_input_delay {*}$tx_mean $port_budget [get_ports "scan_in\[[expr {4 * $lane + 3}]\]"]
-  set_output_delay {*}$tx_mean $port_budget [get_ports "tx_data_${lane}[*] scan_out\[[expr {4 * $lane + 3}]\]"]
-  # tx_fclk carries both edges of the gated clock as data; a zero delay only
-  # marks its port as constrained
-  set_output_delay {*}$tx_mean 0 [get_ports tx_fclk_$lane]
+  # tx_fclk is not a clock in shift; its gated copy of tx_clk is timed as data
+  set_output_delay {*}$tx_mean $port_budget [get_ports "tx_data_${lane}[*] tx_fclk_$lane scan_out\[[expr {4 * $lane + 3}]\]"]
 }
 
 # asynchronous resets, each given the clock that releases it

@@ -86,7 +86,7 @@ foreach bterm [$block getBTerms] {
   if {[near $y1 $bar_height 0.2] && $x0 >= $arm_width - 0.2} { set edge notch }
   set wanted other
   if {[regexp {^(rx|tx)_} $name]} { set wanted bottom }
-  foreach pattern $left_ports { if {[string match $pattern $name]} { set wanted left } }
+  foreach pattern [concat $left_ports $strip_ports] { if {[string match $pattern $name]} { set wanted left } }
   if {[regexp {^(core_clk|evt_strobe)} $name]} { set wanted notch }
   if {$edge ne $wanted} { fault "pin $name is on the $edge edge, not the $wanted" }
 }

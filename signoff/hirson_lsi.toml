@@ -28,3 +28,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after global placement"
+
+# scan ports: a tenth of the period each way in func, because the route from
+# the left edge to the far lanes takes most of it; half the period in shift
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0889, 0.0889]
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[4]", "scan_in[5]", "scan_in[8]", "scan_in[9]", "scan_in[12]", "scan_in[13]", "scan_in[16]", "scan_in[17]", "scan_in[20]", "scan_in[21]", "scan_in[24]", "scan_in[25]", "scan_in[28]", "scan_in[29]", "scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]", "scan_out[0]", "scan_out[1]", "scan_out[4]", "scan_out[5]", "scan_out[8]", "scan_out[9]", "scan_out[12]", "scan_out[13]", "scan_out[16]", "scan_out[17]", "scan_out[20]", "scan_out[21]", "scan_out[24]", "scan_out[25]", "scan_out[28]", "scan_out[29]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]"]
+modes = ["func"]
+input_ns = [0.0889, 0.0889]
+output_ns = [0.0889, 0.0889]
+
+[[timing.port]]
+name = ["scan_in[2]", "scan_in[3]", "scan_in[6]", "scan_in[7]", "scan_in[10]", "scan_in[11]", "scan_in[14]", "scan_in[15]", "scan_in[18]", "scan_in[19]", "scan_in[22]", "scan_in[23]", "scan_in[26]", "scan_in[27]", "scan_in[30]", "scan_in[31]", "scan_out[2]", "scan_out[3]", "scan_out[6]", "scan_out[7]", "scan_out[10]", "scan_out[11]", "scan_out[14]", "scan_out[15]", "scan_out[18]", "scan_out[19]", "scan_out[22]", "scan_out[23]", "scan_out[26]", "scan_out[27]", "scan_out[30]", "scan_out[31]"]
+modes = ["func"]
+input_ns = [0.1667, 0.1667]
+output_ns = [0.1667, 0.1667]
+
+[[timing.port]]
+name = ["scan_in[37]", "scan_out[37]"]
+modes = ["func"]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]
+
+# the registered ready of the AXI4-Stream input
+[[timing.port]]
+name = "axis_tready"
+modes = ["func"]
+output_ns = [0.4, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]

@@ -16,4 +16,6 @@ set top_layer M6
 
 # scan
 set scan_chains {{0 core_clk} {1 core_clk} {2 rx_fclk} {3 tx_clk}}
-set scan_max_length 2000
+# the lane has four chain ports, so its two core_clk chains share about
+# 4,100 flip-flops; the 2,000 limit binds the top's own chains
+set scan_max_length 2200

@@ -91,9 +91,14 @@ foreach index [dict keys $lanes] {
   }
 }
 
-# APB, AXI4-Stream, resets and scan on the arm's left edge
+# APB, AXI4-Stream and resets on the arm's left edge
 set left_pins [ports_like {*}$left_ports]
 place_line $left_pins 0 [expr {$bar_height + 2}] 0 [expr {$height - 2}] $left_layer
+
+# Scan ports stand on the left edge beside the strip, where scan_en and the
+# lane chains set off along the strip to the far lanes.
+set strip_pins [ports_like {*}$strip_ports]
+place_line $strip_pins 0 [expr {$lane_height + 1}] 0 [expr {$bar_height - 1}] $left_layer
 
 # core_clk on the notch's left edge at the inner corner, near the middle of the sinks
 place_pin -pin_name core_clk -layer M6 -location [list $arm_width [expr {$bar_height + 1}]]

@@ -9,7 +9,8 @@ set halo 2.0
 set arm_min_height 200.0
 set margin 1.08
 set phy_layer M5
-set left_ports {core_rst_n pclk presetn apb_* axis_* scan_en test_mode scan_in* scan_out*}
+set left_ports {core_rst_n pclk presetn apb_* axis_*}
+set strip_ports {scan_en test_mode scan_in* scan_out*}
 set left_layer M4
 
 # power grid
@@ -19,7 +20,8 @@ set power_pin_layer M7
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
+set setup_margin 20
 
 # scan
-set scan_chains {{32 core_clk} {33 core_clk} {34 core_clk} {35 pclk}}
+set scan_chains {{32 core_clk} {33 core_clk} {34 core_clk} {35 core_clk} {36 core_clk} {37 pclk}}
 set scan_max_length 2000
