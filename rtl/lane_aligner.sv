@@ -5,13 +5,16 @@ module lane_aligner (
   input  logic        mode,
   input  logic        rx_word_valid,
   input  logic [19:0] rx_word,
+  input  logic        slip_request,
   output logic        align_valid,
   output logic [19:0] align_word,
   output logic        char_lock
 );
 
-  localparam logic [9:0] COMMA_NEGATIVE = 10'h17C;
-  localparam logic [9:0] COMMA_POSITIVE = 10'h283;
+  // the seven-bit comma of K28.1, K28.5 and K28.7, so a stream whose markers
+  // are all SB or SR still aligns
+  localparam logic [6:0] COMMA_NEGATIVE = 7'h7C;
+  localparam logic [6:0] COMMA_POSITIVE = 7'h03;
   localparam int BUFFER_BITS = 80;
   localparam int INSERT_LIMIT = BUFFER_BITS - 20;
 
@@ -68,7 +71,7 @@ module lane_aligner (
 
   always_comb begin
     for (int p = 0; p < 20; p++) begin
-      comma_found[p] = (window[p +: 10] == COMMA_NEGATIVE) || (window[p +: 10] == COMMA_POSITIVE);
+      comma_found[p] = (window[p +: 7] == COMMA_NEGATIVE) || (window[p +: 7] == COMMA_POSITIVE);
     end
   end
 
@@ -260,7 +263,8 @@ module lane_aligner (
     end
   end
 
-  // frl: lock after 64 good headers, unlock at 16 bad headers in 64
+  // frl: lock after 64 good headers, unlock at 16 bad headers in 64 or when
+  // the tracker finds no blocks at this position
   logic       frl_checked;
   logic       frl_header_good;
   logic [5:0] frl_good_count;
@@ -281,7 +285,11 @@ module lane_aligner (
       if (frl_slip) begin
         frl_slip_pending <= 1'b0;
       end
-      if (frl_checked) begin
+      if (frl_lock && slip_request) begin
+        frl_lock <= 1'b0;
+        frl_slip_pending <= 1'b1;
+        frl_good_count <= '0;
+      end else if (frl_checked) begin
         if (!frl_lock) begin
           if (!frl_header_good) begin
             frl_slip_pending <= 1'b1;

@@ -118,7 +118,8 @@ module lane_elastic #(
   logic [EB_DEPTH-1:0] read_pointer;
   logic [19:0]         head;
   logic [6:0]          sb_held;
-  logic [15:0]         last_sb_count;
+  logic [15:0]         last_count_next;
+  logic [8:0]          last_high_less;
 
   always_comb begin
     head = '0;
@@ -147,7 +148,8 @@ module lane_elastic #(
   logic [15:0] half_sb;
   logic        half_value;
 
-  logic [15:0] held_after_head;
+  logic [6:0]  held_copy;
+  logic [7:0]  head_low;
   logic [15:0] head_count;
   logic        insert_match;
   logic        impair_match;
@@ -172,6 +174,17 @@ module lane_elastic #(
   logic [15:0] delete_behind;
   logic        full;
   logic        reading;
+  logic        release_command;
+  logic        release_pending;
+  logic        mark_valid;
+  logic        mark_start;
+  logic        restart_read;
+  logic        jump_pending;
+  logic [EB_DEPTH-1:0] mark_pointer;
+  logic [6:0]  mark_level;
+  logic [6:0]  mark_sb_held;
+  logic [6:0]  mark_level_up;
+  logic [6:0]  mark_sb_held_up;
   logic        write;
   logic        drop_oldest;
   logic        overflow;
@@ -184,6 +197,16 @@ module lane_elastic #(
   assign delete_behind = sb_count - delete_sb;
   assign delete_passed = delete_pending && (delete_behind != 16'd0) && !delete_behind[15];
   assign flush = (state == WAIT) && track_valid && track_slot[18];
+
+  // A RELEASE that meets a pending HOLD marks the first block start written
+  // after it. In the cycle after the HOLD takes effect the read side jumps to
+  // the mark, as if the buffer had been flushed there, so this lane starts on
+  // the same block as a lane that was already held.
+  assign release_command = check_valid && (check_op == OP_RELEASE);
+  assign mark_start = release_pending && !mark_valid && write && track_slot[18];
+  assign restart_read = hold_now && (mark_valid || mark_start);
+  assign mark_level_up = mark_level + 7'd1;
+  assign mark_sb_held_up = mark_sb_held + 7'd1;
 
   // a full buffer while reading is already a fault, so the incoming slot is
   // dropped without waiting for the read decision of the same cycle
@@ -242,13 +265,18 @@ module lane_elastic #(
   assign impair_behind = head_count - impair_sb;
   assign half_behind = head_count - half_sb;
 
-  // the count of the oldest super-block start held follows from the last
-  // count written, so a load moves the older starts with it; the matches lag
-  // the buffer by three cycles, which a super-block start always spends in
-  // the buffer at an operating level of four or more
+  // The count of the oldest super-block start held is the last count
+  // written plus one, less the starts held, so a load moves the older starts
+  // with it. Only the low seven bits are subtracted. The upper bits take the
+  // last count or that count less 128, both prepared when the count is
+  // written, which keeps a 16-bit borrow chain out of the cycle. The matches
+  // lag the buffer by three cycles, which a super-block start always spends
+  // in the buffer at an operating level of four or more.
+  assign head_low = {1'b0, last_count_next[6:0]} - {1'b0, held_copy};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      held_after_head <= '0;
+      held_copy <= '0;
       head_count <= '0;
       insert_match <= 1'b0;
       impair_match <= 1'b0;
@@ -257,8 +285,8 @@ module lane_elastic #(
       impair_passed <= 1'b0;
       half_passed <= 1'b0;
     end else begin
-      held_after_head <= 16'(sb_held) - 16'd1;
-      head_count <= last_sb_count - held_after_head;
+      held_copy <= sb_held;
+      head_count <= {head_low[7] ? last_high_less : last_count_next[15:7], head_low[6:0]};
       insert_match <= insert_pending && (head_count == insert_sb);
       impair_match <= impair_pending && (head_count == impair_sb);
       half_match <= half_pending && (head_count == half_sb);
@@ -319,7 +347,10 @@ module lane_elastic #(
     if (!core_rst_n) begin
       state <= IDLE;
       hold_pending <= 1'b0;
+      release_pending <= 1'b0;
+      jump_pending <= 1'b0;
     end else begin
+      jump_pending <= restart_read;
       case (state)
         IDLE: begin
           if (check_valid && (check_op == OP_RELEASE)) begin
@@ -336,21 +367,53 @@ module lane_elastic #(
         FILL: begin
           if (check_valid && (check_op == OP_HOLD)) begin
             state <= IDLE;
-          end else if (level >= START_LEVEL) begin
+          end else if (!jump_pending && (level >= START_LEVEL)) begin
             state <= RUN;
           end
         end
         default: begin
-          if (hold_now) begin
+          if (restart_read) begin
+            state <= FILL;
+          end else if (hold_now && (release_pending || release_command)) begin
+            state <= WAIT;
+          end else if (hold_now) begin
             state <= IDLE;
           end
         end
       endcase
       if (hold_now || (state != RUN)) begin
         hold_pending <= 1'b0;
+        release_pending <= 1'b0;
       end
       if ((state == RUN) && check_valid && (check_op == OP_HOLD)) begin
         hold_pending <= 1'b1;
+        release_pending <= 1'b0;
+      end
+      if ((state == RUN) && !hold_now && hold_pending && release_command) begin
+        release_pending <= 1'b1;
+      end
+    end
+  end
+
+  // deferred flush mark
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mark_valid <= 1'b0;
+      mark_pointer <= EB_DEPTH'(1);
+      mark_level <= '0;
+      mark_sb_held <= '0;
+    end else begin
+      if (mark_start) begin
+        mark_valid <= 1'b1;
+        mark_pointer <= write_pointer;
+        mark_level <= 7'd1;
+        mark_sb_held <= 7'(track_sb_start);
+      end else if (mark_valid && write) begin
+        mark_level <= mark_level_up;
+        mark_sb_held <= track_sb_start ? mark_sb_held_up : mark_sb_held;
+      end
+      if ((state != RUN) || (check_valid && (check_op == OP_HOLD))) begin
+        mark_valid <= 1'b0;
       end
     end
   end
@@ -372,18 +435,24 @@ module lane_elastic #(
       read_pointer <= EB_DEPTH'(1);
       level <= '0;
       sb_held <= '0;
-      last_sb_count <= '0;
+      last_count_next <= 16'd1;
+      last_high_less <= 9'h1FF;
     end else begin
       if (write) begin
         write_pointer <= {write_pointer[EB_DEPTH-2:0], write_pointer[EB_DEPTH-1]};
       end
       if (write && track_sb_start) begin
-        last_sb_count <= sb_count;
+        last_count_next <= sb_count + 16'd1;
+        last_high_less <= 9'((sb_count - 16'd127) >> 7);
       end
       if (flush) begin
         read_pointer <= write_pointer;
         level <= 7'd1;
         sb_held <= 7'(track_sb_start);
+      end else if (jump_pending) begin
+        read_pointer <= mark_pointer;
+        level <= write ? mark_level_up : mark_level;
+        sb_held <= (write && track_sb_start) ? mark_sb_held_up : mark_sb_held;
       end else begin
         if (consume || drop_oldest) begin
           read_pointer <= {read_pointer[EB_DEPTH-2:0], read_pointer[EB_DEPTH-1]};

@@ -16,7 +16,8 @@ module lane_tracker (
   output logic        track_fill,
   output logic        track_sb_start,
   output logic [15:0] sb_count,
-  output logic        block_lock
+  output logic        block_lock,
+  output logic        slip_request
 );
 
   localparam logic [2:0] OP_LOAD_COUNT = 3'd6;
@@ -87,6 +88,9 @@ module lane_tracker (
   logic [3:0]  blocks_left;
   logic        good_seen;
   logic        bad_last;
+  logic        phase_known;
+  logic        phase_lost;
+  logic [1:0]  blocks_unmarked;
   logic        load_pending;
   logic [15:0] load_value;
   logic        block_start;
@@ -95,6 +99,12 @@ module lane_tracker (
   logic        bad_block;
 
   assign counted = valid_1 && !fill_1;
+
+  // A CB marker off the timer, or where the timer expects a super-block
+  // start, leaves the super-block position unknown. Lock waits for an SB or
+  // SR marker, because a lock on CB markers alone can take the super-block
+  // position some blocks off and fall again at every super-block.
+  assign phase_lost = marker_1 && !sbsr_1 && (!expect_start || expect_sb);
 
   // in lock the timer places blocks and markers are only checked
   always_comb begin
@@ -121,6 +131,7 @@ module lane_tracker (
       blocks_left <= '0;
       good_seen <= 1'b0;
       bad_last <= 1'b0;
+      phase_known <= 1'b0;
     end else begin
       if (counted) begin
         if (block_start) begin
@@ -146,6 +157,7 @@ module lane_tracker (
         lock <= 1'b0;
         good_seen <= 1'b0;
         bad_last <= 1'b0;
+        phase_known <= 1'b0;
       end else if (counted && lock) begin
         if (good_block) begin
           bad_last <= 1'b0;
@@ -153,11 +165,17 @@ module lane_tracker (
           lock <= 1'b0;
           good_seen <= 1'b0;
           bad_last <= 1'b0;
+          phase_known <= 1'b0;
         end else if (bad_block) begin
           bad_last <= 1'b1;
         end
       end else if (counted) begin
-        if (good_block && good_seen) begin
+        if (marker_1 && sbsr_1) begin
+          phase_known <= 1'b1;
+        end else if (phase_lost) begin
+          phase_known <= 1'b0;
+        end
+        if (good_block && good_seen && (phase_known || sbsr_1)) begin
           lock <= 1'b1;
           good_seen <= 1'b0;
         end else if (good_block) begin
@@ -169,7 +187,36 @@ module lane_tracker (
     end
   end
 
-  // super-block count, loaded at the first super-block start after the command
+  // Character lock with no marker in four block periods asks the aligner
+  // for the next bit position, because an FRL aligner can hold a false lock
+  // on a steady bit pair inside unscrambled payloads, where no marker ever
+  // decodes. Fill is not counted, so an idle stream never slips.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      blocks_unmarked <= '0;
+      slip_request <= 1'b0;
+    end else begin
+      slip_request <= 1'b0;
+      if (lock || !received_1 || !char_lock) begin
+        blocks_unmarked <= '0;
+      end else if (counted && marker_1) begin
+        blocks_unmarked <= '0;
+      end else if (counted && expect_start) begin
+        blocks_unmarked <= blocks_unmarked + 2'd1;
+        slip_request <= blocks_unmarked == 2'd3;
+      end
+    end
+  end
+
+  // Super-block count, loaded at the first super-block start after the
+  // command. The lower byte's carry is added on its own, which keeps the start
+  // condition off the carry chain.
+  logic [15:0] sb_count_up;
+  logic        low_carry;
+
+  assign low_carry = &sb_count[7:0];
+  assign sb_count_up = {sb_count[15:8] + 8'(low_carry), sb_count[7:0] + 8'd1};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       load_pending <= 1'b0;
@@ -177,7 +224,7 @@ module lane_tracker (
       sb_count <= '0;
     end else begin
       if (counted && sb_start) begin
-        sb_count <= load_pending ? load_value : sb_count + 16'd1;
+        sb_count <= load_pending ? load_value : sb_count_up;
         load_pending <= 1'b0;
       end
       if (link_cmd_valid && (link_cmd_op == OP_LOAD_COUNT)) begin

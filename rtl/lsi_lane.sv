@@ -236,6 +236,7 @@ module lsi_lane #(
   logic        align_valid;
   logic [19:0] align_word;
   logic [17:0] rx_slot;
+  logic        slip_request;
 
   lane_aligner u_aligner (
     .core_clk      (core_clk),
@@ -244,6 +245,7 @@ module lsi_lane #(
     .mode          (lane_mode),
     .rx_word_valid (rx_word_valid),
     .rx_word       (rx_word),
+    .slip_request  (slip_request),
     .align_valid   (align_valid),
     .align_word    (align_word),
     .char_lock     (char_lock)
@@ -304,7 +306,8 @@ module lsi_lane #(
     .track_fill      (track_fill),
     .track_sb_start  (track_sb_start),
     .sb_count        (sb_count),
-    .block_lock      (block_lock)
+    .block_lock      (block_lock),
+    .slip_request    (slip_request)
   );
 
   // elastic buffer and impairment
