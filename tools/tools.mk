@@ -29,6 +29,13 @@ layout_rules = mkdir -p $(dir $(2)) && \
 EQUIV_BUDGET ?= 1800
 equivalence = NUM_THREADS=$(NUM_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv/run.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call simulate,SOURCE_LIST,TOP,LOG,INCLUDE_DIRS,DEFINES): four-state simulation from X, with cell
+# models untimed; fails on a compile error, an $error or a failed assertion
+simulate = mkdir -p $(dir $(3)) && \
+  $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --seed 1 \
+    $(addprefix -I ,$(4)) $(addprefix -D ,$(5)) > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }
+
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version | head -1; done
 
