@@ -108,7 +108,7 @@ lane partition      74.952 x 70.200 um, eight in R0 along the bottom
 
 The die is the L polygon. The notch holds no row, cell, strap or route of the
 block, and the trigger and timestamp unit can abut both notch edges. Between
-the lanes lie 10 um channels, and above them a 35 um strip of top logic. The
+the lanes lie channels of about 9.4 um, and above them a 35 um strip of top logic. The
 eight SRAMs stand along the bottom of the arm, 2 um above the strip, in four
 pairs around 25 um logic columns.
 
@@ -310,10 +310,10 @@ chains  clock             content
 37      ``pclk``          the top's APB side
 ======  ================  ===========================================
 
-Chains are stitched by location after the first global placement, none is
-longer than 2,000 flip-flops, and none crosses a clock domain, so shift needs
-no lockup latches. The lane's chains hold 1,968, 1,967, 202 and 57 flip-flops
-at the present netlist. In shift ``scan_en`` and ``test_mode`` are 1, every
+Chains are stitched by location after the first global placement, and none
+crosses a clock domain, so shift needs no lockup latches. The top's own chains
+hold at most 2,000 flip-flops. The lane's chains hold 2,010, 2,010, 202 and 57
+flip-flops at the present netlist, as the scan shift check measures. In shift ``scan_en`` and ``test_mode`` are 1, every
 clock port is driven at 100 MHz, and the reset ports act directly through the
 bypassed synchronizers. The reset synchronizers' own flip-flops are not on a
 chain. The top's chains 32 to 37 are not stitched yet, and their ``scan_out``

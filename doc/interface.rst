@@ -48,8 +48,9 @@ scan_out             out    38      chain clock   scan chain outputs
 
 Scan chains 4i to 4i+3 are lane i's: 4i and 4i+1 on ``core_clk``, 4i+2 on
 ``rx_fclk_i`` and 4i+3 on ``tx_clk_i``. Chains 32 to 36 are the top's
-``core_clk`` chains and chain 37 its ``pclk`` chain. No chain is longer than
-2,000 flip-flops. ``scan_en`` and ``test_mode`` are 0 in functional operation.
+``core_clk`` chains and chain 37 its ``pclk`` chain. The top's own chains
+hold at most 2,000 flip-flops each. A lane has only four chain ports, so its
+two ``core_clk`` chains hold about 2,010 flip-flops each. ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
 ``tx_fclk_i`` runs while lane i is enabled and its Tx side is out of reset
 and ready, and is stopped low otherwise. ``tx_data_i`` carries the fill word

@@ -781,7 +781,7 @@ Floorplan
 
 The outline is an L. The bottom bar runs the full width and the eight partitions
 abut its bottom edge in lane order, lane 0 at the left, all in R0, with channels
-of 10 um (at most 12 um). Above them a top-level strip of 35 um carries the
+of about 9.4 um (at most 12 um). Above them a top-level strip of 35 um carries the
 channel stages, the generator distribution, the ``core_clk`` trunk and the
 horizontal top routing, because partitions use M1 to M6 and the top can only
 cross them on M7, which is vertical. The upper-left arm holds the banks and the
