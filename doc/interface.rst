@@ -36,7 +36,7 @@ apb_prdata           out    32      pclk
 apb_pready           out    1       pclk
 apb_pslverr          out    1       pclk
 axis_tvalid          in     1       core_clk
-axis_tready          out    1       core_clk      depends on ``axis_tuser`` of the offered beat
+axis_tready          out    1       core_clk      registered, high while the input has a free entry
 axis_tdata           in     144     core_clk      slot bits 17:0 of lane i in 18i+17:18i
 axis_tuser           in     16      core_clk      bit 2i valid of lane i, bit 2i+1 block flag
 evt_strobe           out    16      core_clk      event strobes, one core cycle each
@@ -76,17 +76,20 @@ AXI4-Stream generator input
 
 A beat moves when ``axis_tvalid`` and ``axis_tready`` are both high. The beat
 carries one slot for each lane whose valid bit is set; a lane whose valid bit
-is clear takes nothing. ``axis_tready`` is high when the block is out of reset
-and every lane whose valid bit is set in the offered beat reports room, so it
-depends combinationally on the valid bits of ``axis_tuser``. A beat without
-valid bits is always accepted out of reset. The generator sets the valid bits
+is clear takes nothing. The input holds up to two beats in a skid buffer, and
+``axis_tready`` is a register that is high while the buffer has a free entry,
+so no path runs from the inputs to it. The oldest held beat goes on to its
+lanes when every lane whose valid bit is set in it reports room, and beats
+behind it wait. A beat therefore waits only for the lanes that are valid in
+it, and a link that has no room holds the input only while one of its own
+beats is at the head. The generator sets the valid bits
 of all lanes of a link together and paces each link on its own.
 
 A lane reports room while its elastic buffer holds at most 52 slots, while its
 reads are not running, while its Tx side is not ready and while it selects the
 receiver. A lane that does not select the generator, or whose Tx side is not
 ready, takes the slots it is given and drops them. A slot reaches the lane
-three cycles after its beat is accepted.
+three or more cycles after its beat is accepted.
 
 APB4 port
 ---------
@@ -184,7 +187,7 @@ Link sequencer (base 0x100 + 0x80 n)
    * - 0x10
      - FILL_BAND
      - RW
-     - 0x00001808
+     - 0x00002818
      - 7:0 low level, 15:8 high level, in slots
    * - 0x20 + 4k
      - TRIM_k
@@ -264,9 +267,8 @@ command's super-block. After a reset, a restart or a change of
 ``LANE_CTRL.mode`` the lane passes the stream unchanged until the next IMPAIR
 command.
 
-The lane also keeps a launch underrun counter (15:0, WC, reset 0) at offset
-0x1C, but the register bus does not map that offset, so an APB access to it
-completes with ``apb_pslverr`` and returns zero.
+UNDERRUN (offset 0x1C, WC, reset 0) counts launch FIFO underruns in bits
+15:0, saturating.
 
 Bank (base 0x440 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,7 +481,8 @@ Generator input and bank
        room and drop their slots. The beat is accepted when the other valid
        lanes have room, so the other link is not held.
    * - a beat with the valid bit of a lane in reset or restart
-     - ``axis_tready`` stays low until that lane reports room again.
+     - The beat waits at the head of the skid buffer until that lane reports
+       room again. ``axis_tready`` falls once both entries are held.
    * - a beat for a lane that selects the receiver
      - Accepted. The lane drops its slot.
    * - a bank read and write of one word

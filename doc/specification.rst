@@ -433,10 +433,9 @@ the link absorbs is limited three ways:
 
 - under half a super-block (198 FRL characters at the reset block structure),
   by the count check and the half-period sampling window;
-- for a lane that lags the reference lane, by its own ``DELAY_k``, because the
-  trim lowers that lane's delay and the sum is clamped at zero;
-- for a lane that leads, by 4,096 FRL or 8,192 DP characters less its
-  ``DELAY_k``.
+- for a lane that leads the latest lane, by 4,096 FRL or 8,192 DP characters
+  less its ``DELAY_k``, because the trim delays every lane up to the latest
+  one and never lowers a delay.
 
 Software therefore programs every lane of a link with a common base delay of
 at least the expected skew, and sets the wanted skew on top of it.
@@ -554,14 +553,15 @@ Tx side and 32 for it to fall behind before compensation must act.
 The generator room signal is high while the level is at most
 ``EB_DEPTH - 12`` = 52, and also while reads are not running, while the Tx side
 is not ready and while the lane selects the receiver. The loop has 5 register
-stages from the level to ``axis_tready`` (room register, source register, lane
-port register, two top stages) and 8 from an accepted beat to the level (input
-register, two distribution stages, lane port register, source, two tracker
-stages, elastic write). A beat accepted in any of the 12 cycles from 7 before to
-4 after the level first exceeds 52 is still written, so the level can reach
-53 + 12 = 65 when no slot is read meanwhile, one over the depth. Any read in
-those 13 cycles avoids the loss, and a generator that paces itself to the link
-rate never reaches the threshold.
+stages from the level to the room flag that the top's skid buffer reads (room
+register, source register, lane port register, two top stages) and 7 from the
+cycle in which a held beat goes on to the level (two distribution stages, lane
+port register, source, two tracker stages, elastic write). A beat that goes on
+in cycle f sees the level of cycle f - 5 and changes the level in cycle f + 7,
+so when the level first reads 53 the beats that went on in the 11 cycles from
+6 before to 4 after are still written. The level then peaks at
+53 + 11 = 64 with no slot read, which is the depth, and nothing is lost. Beats
+held in the skid buffer are not in flight, because they wait for room.
 
 One INSERT inserts at most ``EB_DEPTH - 8`` = 56 fill slots in a row (56 FRL
 or 112 DP characters), and a larger argument is clamped. An inserted slot
@@ -570,9 +570,7 @@ follows from a compensation insertion at a level below 8: 7 + 56 = 63 fits in
 64. A scheduled burst of N slots fits when the level before it plus N is at
 most 64, so at the start level of 32 a burst of at most 32 slots fits.
 
-The reset ``FILL_BAND`` (low 8, high 24) lies below the start level of 32, so
-after each start the sequencer orders deletions until the level is 24 or less.
-Software sets the band around 32 for this depth.
+The reset ``FILL_BAND`` (low 24, high 40) is centred on the start level of 32.
 
 Clocking
 --------
@@ -866,21 +864,18 @@ Limitations
   is not carried through the bank and the launch FIFO, so a lane that locked
   an odd number of characters later leaves one character late with a measured
   offset of zero.
-- The trim can lower a lane's delay only down to zero, so a lane that lags the
-  reference lane is corrected only up to its own ``DELAY_k``. Launch trim
-  takes offsets within half a super-block, and it must run with marker moves
-  off, because the launch marker follows a moved marker.
+- The trim delays the lanes that launch early up to the latest lane, so a
+  lane can lead by at most 4,096 FRL or 8,192 DP characters less its
+  ``DELAY_k``. Launch trim takes offsets within half a super-block, and it
+  must run with marker moves off, because the launch marker follows a moved
+  marker.
 - A delay change, from a ``DELAY_k`` write, a trim result or the zero delay
   during trim, reaches the bank at once and not at a super-block boundary, so
   its fill slots or skipped slots fall inside a block. In DP the half-slot part
   of the same change applies at a later super-block.
 - Removing the half-slot shift drops the character ahead of the marker, which
   is data when the source sends no fill between super-blocks.
-- The generator room loop can bring one slot more than the buffer holds when a
-  generator sends a slot every cycle to a lane whose reads have stopped.
-- The reset ``FILL_BAND`` is set for a depth of 32, not 64.
 - A fill burst fits only when the level plus the burst is at most 64, and
   compensation corrects at most one slot per 7 super-blocks and deletes only
   where the stream has fill.
-- ``UNDERRUN`` is kept in the lane but the register bus does not map its
-  offset, so an APB access to it ends with ``apb_pslverr``.
+
