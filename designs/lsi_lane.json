@@ -83,7 +83,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew_dp",
+      "+test=skew_frl",
+      "+test=rate_change",
+      "+test=impair",
+      "+test=impair_gen",
+      "+test=gen_rates",
+      "+test=apb",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_lane"

@@ -1,0 +1,1475 @@
+module hirson_lsi_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsi_model::*;
+
+  // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_EVT_MASK = 12'h008;
+  localparam logic [11:0] REG_SCRATCH = 12'h00C;
+  localparam logic [11:0] LINK_CTRL = 12'h00;
+  localparam logic [11:0] LINK_STATUS = 12'h04;
+  localparam logic [11:0] SCHED_SB = 12'h08;
+  localparam logic [11:0] SCHED_CMD = 12'h0C;
+  localparam logic [11:0] FILL_BAND = 12'h10;
+  localparam logic [11:0] TRIM_0 = 12'h20;
+  localparam logic [11:0] DELAY_0 = 12'h30;
+  localparam logic [11:0] LANE_CTRL = 12'h00;
+  localparam logic [11:0] LANE_STATUS = 12'h04;
+  localparam logic [11:0] BLOCK_CFG = 12'h08;
+  localparam logic [11:0] IMPAIR_CFG = 12'h0C;
+  localparam logic [11:0] CODE_ERR = 12'h10;
+  localparam logic [11:0] DROP_CNT = 12'h14;
+  localparam logic [11:0] SB_COUNT = 12'h18;
+  localparam logic [11:0] UNDERRUN = 12'h1C;
+  localparam logic [11:0] BANK_STATUS = 12'h00;
+  localparam logic [11:0] BANK_DELAY = 12'h04;
+
+  localparam int OP_INSERT = 3;
+  localparam int OP_DELETE = 4;
+  localparam int OP_IMPAIR = 5;
+
+  localparam int STATE_RUN = 4;
+  localparam int BASE_DELAY = 12;
+
+  // minimum reset lengths
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam real LANE_RESET_NS = 1.0;
+
+  function automatic logic [11:0] link_reg(int link, logic [11:0] offset);
+    return 12'h100 + 12'(link) * 12'h080 + offset;
+  endfunction
+
+  function automatic logic [11:0] lane_reg(int lane, logic [11:0] offset);
+    return 12'h400 + 12'(lane) * 12'h080 + offset;
+  endfunction
+
+  function automatic logic [11:0] bank_reg(int lane, logic [11:0] offset);
+    return 12'h440 + 12'(lane) * 12'h080 + offset;
+  endfunction
+
+  // pins
+  logic core_clk;
+  logic core_rst_n;
+  logic [7:0] rx_fclk;
+  logic [7:0] rx_rst_n;
+  logic [19:0] rx_data [0:7];
+  logic [7:0] tx_clk;
+  logic [7:0] tx_rst_n;
+  logic [19:0] tx_data [0:7];
+  logic [7:0] tx_fclk;
+  logic pclk;
+  logic presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [2:0] apb_pprot;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic axis_tvalid;
+  logic axis_tready;
+  logic [143:0] axis_tdata;
+  logic [15:0] axis_tuser;
+  logic [15:0] evt_strobe;
+  logic scan_en;
+  logic test_mode;
+  logic [37:0] scan_in;
+  logic [37:0] scan_out;
+
+  // bench state
+  real core_period;
+  real rx_period [0:7];
+  real tx_period [0:7];
+  real rx_start [0:7];
+  real tx_start [0:7];
+  logic [7:0] rx_run;
+  logic [7:0] tx_run;
+  stream_cfg_t lane_cfg [0:7];
+  int lead [0:7];
+  logic [7:0] rx_restart;
+  logic [7:0] error_request;
+  int error_chars [0:7];
+  logic [7:0] marker_request;
+  logic [1:0] gen_restart;
+  logic [7:0] gen_lanes;
+  logic [1:0] gen_links;
+  logic [1:0] gen_hold;
+  int gen_stall;
+  int gen_ppm;
+  string test;
+  int seed;
+  int sb_frl;
+  int sb_dp;
+  int dp_block;
+  int frl_block;
+  int ppm;
+  bit bad_parity;
+  logic [31:0] fill_band;
+  int evt_sb [0:7];
+  int evt_error [0:7];
+  bit apb_busy;
+  bit debug;
+
+  // clocks
+  initial begin
+    real next_edge;
+    core_clk = 0;
+    next_edge = 0.0;
+    wait (core_period > 0.0);
+    forever begin
+      next_edge += core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane_clock
+    initial begin
+      real next_edge;
+      rx_fclk[i] = 0;
+      forever begin
+        if (!rx_run[i])
+          @(posedge rx_run[i]);
+        #(rx_start[i]);
+        next_edge = $realtime;
+        while (rx_run[i]) begin
+          rx_fclk[i] = 1;
+          next_edge += rx_period[i] / 2.0;
+          #(next_edge - $realtime);
+          rx_fclk[i] = 0;
+          next_edge += rx_period[i] / 2.0;
+          #(next_edge - $realtime);
+        end
+      end
+    end
+
+    initial begin
+      real next_edge;
+      tx_clk[i] = 0;
+      forever begin
+        if (!tx_run[i])
+          @(posedge tx_run[i]);
+        #(tx_start[i]);
+        next_edge = $realtime;
+        while (tx_run[i]) begin
+          tx_clk[i] = 1;
+          next_edge += tx_period[i] / 2.0;
+          #(next_edge - $realtime);
+          tx_clk[i] = 0;
+          next_edge += tx_period[i] / 2.0;
+          #(next_edge - $realtime);
+        end
+      end
+    end
+
+    lsi_rx_source u_rx_source (
+      .fclk(rx_fclk[i]),
+      .lane(i),
+      .restart(rx_restart[i]),
+      .cfg(lane_cfg[i]),
+      .lead_chars(lead[i]),
+      .error_request(error_request[i]),
+      .error_chars(error_chars[i]),
+      .marker_request(marker_request[i]),
+      .data(rx_data[i])
+    );
+
+    lsi_tx_monitor u_tx_monitor (
+      .fclk(tx_fclk[i]),
+      .data(tx_data[i]),
+      .lane(i)
+    );
+  end
+
+  lsi_axis_source u_axis_source (
+    .clk(core_clk),
+    .restart(gen_restart),
+    .lanes_on(gen_lanes),
+    .links_on(gen_links),
+    .stall_percent(gen_stall),
+    .ppm(gen_ppm),
+    .hold(gen_hold),
+    .axis_tready(axis_tready),
+    .axis_tvalid(axis_tvalid),
+    .axis_tdata(axis_tdata),
+    .axis_tuser(axis_tuser)
+  );
+
+  // events
+  always @(posedge core_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (evt_strobe[i] === 1'b1)
+        evt_sb[i]++;
+      if (evt_strobe[8 + i] === 1'b1)
+        evt_error[i]++;
+    end
+  end
+
+  hirson_lsi dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_fclk_0(rx_fclk[0]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .rx_data_0(rx_data[0]),
+    .tx_clk_0(tx_clk[0]),
+    .tx_rst_n_0(tx_rst_n[0]),
+    .tx_data_0(tx_data[0]),
+    .tx_fclk_0(tx_fclk[0]),
+    .rx_fclk_1(rx_fclk[1]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .rx_data_1(rx_data[1]),
+    .tx_clk_1(tx_clk[1]),
+    .tx_rst_n_1(tx_rst_n[1]),
+    .tx_data_1(tx_data[1]),
+    .tx_fclk_1(tx_fclk[1]),
+    .rx_fclk_2(rx_fclk[2]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .rx_data_2(rx_data[2]),
+    .tx_clk_2(tx_clk[2]),
+    .tx_rst_n_2(tx_rst_n[2]),
+    .tx_data_2(tx_data[2]),
+    .tx_fclk_2(tx_fclk[2]),
+    .rx_fclk_3(rx_fclk[3]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .rx_data_3(rx_data[3]),
+    .tx_clk_3(tx_clk[3]),
+    .tx_rst_n_3(tx_rst_n[3]),
+    .tx_data_3(tx_data[3]),
+    .tx_fclk_3(tx_fclk[3]),
+    .rx_fclk_4(rx_fclk[4]),
+    .rx_rst_n_4(rx_rst_n[4]),
+    .rx_data_4(rx_data[4]),
+    .tx_clk_4(tx_clk[4]),
+    .tx_rst_n_4(tx_rst_n[4]),
+    .tx_data_4(tx_data[4]),
+    .tx_fclk_4(tx_fclk[4]),
+    .rx_fclk_5(rx_fclk[5]),
+    .rx_rst_n_5(rx_rst_n[5]),
+    .rx_data_5(rx_data[5]),
+    .tx_clk_5(tx_clk[5]),
+    .tx_rst_n_5(tx_rst_n[5]),
+    .tx_data_5(tx_data[5]),
+    .tx_fclk_5(tx_fclk[5]),
+    .rx_fclk_6(rx_fclk[6]),
+    .rx_rst_n_6(rx_rst_n[6]),
+    .rx_data_6(rx_data[6]),
+    .tx_clk_6(tx_clk[6]),
+    .tx_rst_n_6(tx_rst_n[6]),
+    .tx_data_6(tx_data[6]),
+    .tx_fclk_6(tx_fclk[6]),
+    .rx_fclk_7(rx_fclk[7]),
+    .rx_rst_n_7(rx_rst_n[7]),
+    .rx_data_7(rx_data[7]),
+    .tx_clk_7(tx_clk[7]),
+    .tx_rst_n_7(tx_rst_n[7]),
+    .tx_data_7(tx_data[7]),
+    .tx_fclk_7(tx_fclk[7]),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pprot(apb_pprot),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .axis_tvalid(axis_tvalid),
+    .axis_tready(axis_tready),
+    .axis_tdata(axis_tdata),
+    .axis_tuser(axis_tuser),
+    .evt_strobe(evt_strobe),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
+    int waited;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? wdata : 32'd0;
+    apb_pstrb <= write ? strobe : 4'd0;
+    apb_pprot <= 3'b010;
+    @(posedge pclk);
+    apb_penable <= 1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 4000 && presetn === 1'b1);
+    if (waited >= 4000)
+      lsi_checker::fail($sformatf("APB access to %03h never completed", address));
+    rdata = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_busy = 0;
+  endtask
+
+  // setup phase at the next pclk edge
+  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    @(posedge pclk);
+    apb_access(1, address, value, 4'hF, rdata, error);
+    if (error)
+      lsi_checker::fail($sformatf("APB write to %03h answered with pslverr", address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    @(posedge pclk);
+    apb_access(0, address, 32'd0, 4'h0, value, error);
+    if (error)
+      lsi_checker::fail($sformatf("APB read of %03h answered with pslverr", address));
+    if ($isunknown(value))
+      lsi_checker::fail($sformatf("APB read of %03h returned unknown bits %08h", address, value));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      lsi_checker::fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
+  // stream shape of a lane at a rate
+  function automatic stream_cfg_t stream_for(int lane, int rate);
+    stream_cfg_t c;
+    c = '0;
+    c.frl = rate_is_frl(rate);
+    c.block_len = c.frl ? 8'(frl_block) : 8'(dp_block);
+    c.sb_blocks = c.frl ? 4'(sb_frl) : 4'(sb_dp);
+    c.sr_period = 8'd4;
+    c.fill_slots = 4'd1;
+    c.fill_extra = 4'd1;
+    c.bad_parity = bad_parity;
+    c.lane = 3'(lane);
+    return c;
+  endfunction
+
+  function automatic real block_ns(int lane);
+    return real'(block_chars(lane_cfg[lane]) + 3) * char_time_ns(lsi_checker::rate[lane]);
+  endfunction
+
+  function automatic real random_ns(real limit);
+    return real'(lsi_checker::random(int'(limit * 1000.0) + 1)) / 1000.0;
+  endfunction
+
+  // lane clocks of a link at a rate; Rx and Tx offsets in ppm
+  task automatic link_clocks(int link, int rate, int rx_ppm, int tx_ppm, real stagger_ns);
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      rx_period[lane] = word_period_ns(rate) / (1.0 + real'(rx_ppm) * 1.0e-6);
+      tx_period[lane] = word_period_ns(rate) / (1.0 + real'(tx_ppm) * 1.0e-6);
+      rx_start[lane] = random_ns(stagger_ns);
+      tx_start[lane] = random_ns(stagger_ns);
+      lsi_checker::rate[lane] = rate;
+    end
+    for (int k = 0; k < 4; k++) begin
+      rx_run[4 * link + k] = 1;
+      tx_run[4 * link + k] = 1;
+    end
+  endtask
+
+  task automatic link_clocks_stop(int link);
+    for (int k = 0; k < 4; k++) begin
+      rx_run[4 * link + k] = 0;
+      tx_run[4 * link + k] = 0;
+    end
+  endtask
+
+  // streams and lane registers of a link
+  task automatic link_program(int link, int rate, bit generator, logic [3:0] mask);
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      lane_cfg[lane] = stream_for(lane, rate);
+      lsi_checker::cfg[lane] = lane_cfg[lane];
+      lsi_checker::enabled[lane] = mask[k];
+      lsi_checker::impair_now[lane] = '0;
+      lsi_checker::impair_pending[lane] = 0;
+      lsi_checker::restart_lane(lane);
+      apb_write(lane_reg(lane, BLOCK_CFG), {20'd0, lane_cfg[lane].sb_blocks, lane_cfg[lane].block_len});
+      apb_write(lane_reg(lane, IMPAIR_CFG), 32'd0);
+      apb_write(lane_reg(lane, LANE_CTRL), {29'd0, generator, rate_is_frl(rate), mask[k]});
+      apb_write(link_reg(link, DELAY_0 + 12'(4 * k)), 32'(lsi_checker::delay_chars[lane]));
+    end
+    apb_write(link_reg(link, FILL_BAND), fill_band);
+  endtask
+
+  task automatic link_enable(int link, bit trim, logic [3:0] mask, bit restart);
+    lsi_checker::check_skew[link] = trim;
+    apb_write(link_reg(link, LINK_CTRL), {24'd0, mask, 1'b0, restart, trim, 1'b1});
+  endtask
+
+  // wait for the run state, and for the trim when it is enabled
+  task automatic link_wait(int link, bit trim, real limit_ns, output bit ok);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    ok = 0;
+    status = '0;
+    while (!ok && $realtime < deadline) begin
+      logic [31:0] previous;
+      previous = status;
+      apb_read(link_reg(link, LINK_STATUS), status);
+      if (status != previous)
+        lsi_checker::note($sformatf("link %0d LINK_STATUS %08h", link, status));
+      if (debug && status == previous) begin
+        logic [31:0] lane_status [0:3];
+        logic [31:0] lane_errors [0:3];
+        for (int k = 0; k < 4; k++) begin
+          apb_read(lane_reg(4 * link + k, LANE_STATUS), lane_status[k]);
+          apb_read(lane_reg(4 * link + k, CODE_ERR), lane_errors[k]);
+        end
+        lsi_checker::note($sformatf("link %0d LANE_STATUS %08h %08h %08h %08h CODE_ERR %0d %0d %0d %0d", link,
+                                    lane_status[0], lane_status[1], lane_status[2], lane_status[3],
+                                    lane_errors[0], lane_errors[1], lane_errors[2], lane_errors[3]));
+      end
+      ok = status[2:0] == 3'(STATE_RUN) && (!trim || status[9]);
+      if (!ok)
+        #200.0;
+    end
+    if (!ok)
+      lsi_checker::fail($sformatf("link %0d not running after %0.0f ns, LINK_STATUS %08h", link, limit_ns, status));
+    else
+      lsi_checker::note($sformatf("link %0d running, LINK_STATUS %08h", link, status));
+  endtask
+
+  task automatic link_report(int link);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      if (lsi_checker::enabled[4 * link + k]) begin
+        apb_read(link_reg(link, TRIM_0 + 12'(4 * k)), value);
+        lsi_checker::note($sformatf("lane %0d delay %0d trim %0d offset %0d", 4 * link + k,
+                                    lsi_checker::delay_chars[4 * link + k], $signed(value[15:0]), $signed(value[31:16])));
+      end
+    end
+  endtask
+
+  // checked traffic on a link for a number of blocks
+  task automatic link_window(int link, int blocks);
+    int skew_before;
+    int seen_before [0:3];
+    logic [31:0] errors_before [0:3];
+    logic [31:0] underruns_before [0:3];
+    int events_before [0:3];
+    real duration;
+    skew_before = lsi_checker::skew_checks[link];
+    for (int k = 0; k < 4; k++)
+      seen_before[k] = lsi_checker::blocks_seen[4 * link + k];
+    duration = real'(blocks) * block_ns(4 * link);
+    lsi_checker::set_strict(link, 1);
+    for (int k = 0; k < 4; k++) begin
+      apb_read(lane_reg(4 * link + k, CODE_ERR), errors_before[k]);
+      apb_read(lane_reg(4 * link + k, UNDERRUN), underruns_before[k]);
+    end
+    for (int k = 0; k < 4; k++)
+      events_before[k] = evt_error[4 * link + k];
+    #(duration);
+    for (int k = 0; k < 4; k++)
+      if (lsi_checker::enabled[4 * link + k] && evt_error[4 * link + k] != events_before[k])
+        lsi_checker::fail($sformatf("lane %0d: %0d error events on a clean stream", 4 * link + k,
+                                    evt_error[4 * link + k] - events_before[k]));
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] errors_after;
+      apb_read(lane_reg(4 * link + k, CODE_ERR), errors_after);
+      if (lsi_checker::enabled[4 * link + k] && errors_after[15:0] != errors_before[k][15:0])
+        lsi_checker::fail($sformatf("lane %0d: CODE_ERR went from %0d to %0d on a clean stream", 4 * link + k,
+                                    errors_before[k][15:0], errors_after[15:0]));
+      apb_read(lane_reg(4 * link + k, UNDERRUN), errors_after);
+      if (lsi_checker::enabled[4 * link + k] && errors_after[15:0] != underruns_before[k][15:0])
+        lsi_checker::fail($sformatf("lane %0d: %0d launch underruns in a checked window", 4 * link + k,
+                                    errors_after[15:0] - underruns_before[k][15:0]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      if (lsi_checker::enabled[lane]) begin
+        if (!lsi_checker::confirmed[lane])
+          lsi_checker::fail($sformatf("lane %0d: no checked block stream at the Tx pins", lane));
+        if (lsi_checker::blocks_seen[lane] - seen_before[k] < blocks / 2)
+          lsi_checker::fail($sformatf("lane %0d: %0d blocks in %0.0f ns", lane,
+                                      lsi_checker::blocks_seen[lane] - seen_before[k], duration));
+      end
+    end
+    if (lsi_checker::check_skew[link] && lsi_checker::skew_checks[link] - skew_before < blocks / 2)
+      lsi_checker::fail($sformatf("link %0d: only %0d skew checks in the window", link,
+                                  lsi_checker::skew_checks[link] - skew_before));
+  endtask
+
+  task automatic link_errors_clean(int link);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      if (lsi_checker::enabled[lane]) begin
+        apb_read(bank_reg(lane, BANK_STATUS), value);
+        if (value[15:0] != 0)
+          lsi_checker::fail($sformatf("lane %0d: %0d bank parity errors", lane, value[15:0]));
+        if (!value[16])
+          lsi_checker::fail($sformatf("lane %0d: bank delay not covered", lane));
+      end
+    end
+  endtask
+
+  // a timed command on a link; returns the first block of its super-block
+  task automatic schedule(int link, int op, int count, logic [3:0] mask, int ahead, output int first_block,
+                          output int last_block);
+    logic [31:0] value;
+    int lane;
+    int block_before;
+    int block_after;
+    int blocks;
+    lane = 4 * link;
+    while (!lsi_checker::enabled[lane])
+      lane++;
+    apb_read(link_reg(link, SCHED_CMD), value);
+    while (value[31]) begin
+      #100.0;
+      apb_read(link_reg(link, SCHED_CMD), value);
+    end
+    block_before = lsi_checker::rx_block_now[lane];
+    apb_read(lane_reg(lane, SB_COUNT), value);
+    block_after = lsi_checker::rx_block_now[lane];
+    blocks = sb_length(lane_cfg[lane]);
+    first_block = (block_before / blocks + ahead - 1) * blocks;
+    last_block = (block_after / blocks + ahead + 1) * blocks;
+    apb_write(link_reg(link, SCHED_SB), {16'd0, value[15:0] + 16'(ahead)});
+    apb_write(link_reg(link, SCHED_CMD), {12'd0, mask, 8'(count), 5'd0, 3'(op)});
+  endtask
+
+  task automatic impair(int link, logic [3:0] mask, logic [31:0] value, int ahead);
+    int first;
+    int last;
+    for (int k = 0; k < 4; k++)
+      if (mask[k])
+        apb_write(lane_reg(4 * link + k, IMPAIR_CFG), value);
+    schedule(link, OP_IMPAIR, 0, mask, ahead, first, last);
+    for (int k = 0; k < 4; k++)
+      if (mask[k] && lsi_checker::enabled[4 * link + k])
+        lsi_checker::expect_impair(4 * link + k, value, first, last);
+    lsi_checker::note($sformatf("link %0d impairment %08h on lanes %b from block %0d to %0d", link, value, mask, first, last));
+  endtask
+
+  // every lane of the mask took the impairment at the same block
+  task automatic impair_settled(int link, logic [3:0] mask, real limit_ns);
+    real deadline;
+    bit pending;
+    int first;
+    deadline = $realtime + limit_ns;
+    do begin
+      #100.0;
+      pending = 0;
+      for (int k = 0; k < 4; k++)
+        if (mask[k] && lsi_checker::enabled[4 * link + k] && lsi_checker::impair_pending[4 * link + k])
+          pending = 1;
+    end while (pending && $realtime < deadline);
+    if (pending)
+      lsi_checker::fail($sformatf("link %0d: impairment still pending after %0.0f ns", link, limit_ns));
+    first = -2;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      if (mask[k] && lsi_checker::enabled[lane] && lsi_checker::impair_applied[lane] >= 0) begin
+        if (first == -2)
+          first = lsi_checker::impair_applied[lane];
+        else if (lsi_checker::impair_applied[lane] != first)
+          lsi_checker::fail($sformatf("link %0d: lane %0d took the impairment at block %0d, another lane at %0d",
+                                      link, lane, lsi_checker::impair_applied[lane], first));
+      end
+    end
+  endtask
+
+  // resets
+  task automatic reset_all();
+    core_rst_n = 0;
+    presetn = 0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    #50.0;
+    @(posedge pclk);
+    presetn <= 1;
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    #100.0;
+  endtask
+
+  // a common base above the Rx skew, and the wanted skew on top
+  task automatic random_delays(int link, int limit);
+    for (int k = 0; k < 4; k++)
+      lsi_checker::delay_chars[4 * link + k] = BASE_DELAY + lsi_checker::random(limit + 1);
+  endtask
+
+  // Rx skew in characters; whole slots in DP
+  task automatic random_leads(int link, int limit, bit frl);
+    for (int k = 0; k < 4; k++)
+      lead[4 * link + k] = frl ? lsi_checker::random(limit + 1) : 2 * lsi_checker::random(limit / 2 + 1);
+  endtask
+
+  // a link from stopped clocks to checked traffic
+  task automatic link_up(int link, int rate, bit generator, int rx_ppm, int tx_ppm, bit trim, bit restart);
+    for (int k = 0; k < 4; k++)
+      rx_restart[4 * link + k] = 1;
+    gen_restart[link] = 1;
+    link_clocks_stop(link);
+    link_program(link, rate, generator, 4'hF);
+    #20.0;
+    if (!generator)
+      for (int k = 0; k < 4; k++)
+        rx_restart[4 * link + k] = 0;
+    link_clocks(link, rate, generator ? 0 : rx_ppm, tx_ppm, 2.0 * word_period_ns(rate));
+    if (generator)
+      generator_start(link);
+    link_enable(link, trim, 4'hF, restart);
+  endtask
+
+  // the generator starts a link's pattern once every lane's Tx side is ready
+  task automatic generator_start(int link);
+    logic [31:0] value;
+    bit ready;
+    real deadline;
+    deadline = $realtime + 5000.0;
+    do begin
+      ready = 1;
+      for (int k = 0; k < 4; k++) begin
+        apb_read(lane_reg(4 * link + k, LANE_STATUS), value);
+        if (!value[2])
+          ready = 0;
+      end
+    end while (!ready && $realtime < deadline);
+    if (!ready)
+      lsi_checker::fail($sformatf("link %0d: Tx sides not ready for the generator", link));
+    for (int k = 0; k < 4; k++)
+      lsi_checker::restart_lane(4 * link + k);
+    @(posedge core_clk);
+    gen_restart[link] <= 0;
+    gen_lanes[4 * link +: 4] <= 4'hF;
+    gen_links[link] <= 1;
+  endtask
+
+  // settle for the HALF commands that follow a trim, 3 super-blocks ahead
+  task automatic link_ready(int link, bit trim);
+    bit ok;
+    real super_block;
+    super_block = real'(sb_length(lane_cfg[4 * link])) * block_ns(4 * link);
+    link_wait(link, trim, 20000.0 + 80.0 * super_block, ok);
+    link_report(link);
+    #(6.0 * super_block + 2.0 * block_ns(4 * link));
+  endtask
+
+  // the lowest delivered rate over the lanes
+  task automatic figure_rate();
+    real lowest;
+    lowest = 1.0e9;
+    for (int lane = 0; lane < 8; lane++) begin
+      real gbps;
+      gbps = lsi_checker::lane_gbps(lane);
+      lsi_checker::note($sformatf("lane %0d delivered %0.4f Gb/s, %0d characters in %0.3f ns", lane, gbps,
+                                  lsi_checker::rate_chars[lane], lsi_checker::rate_last[lane] - lsi_checker::rate_first[lane]));
+      if (gbps < lowest)
+        lowest = gbps;
+    end
+    lowest = real'(longint'(lowest * 1000.0)) / 1000.0;
+    $display("FIGURE lane_gbps_min %0.3f", lowest);
+    if (lowest < 12.0)
+      lsi_checker::fail($sformatf("lowest lane delivers %0.3f Gb/s", lowest));
+  endtask
+
+  task automatic test_workload();
+    sb_frl = 1;
+    void'($value$plusargs("sb_frl=%d", sb_frl));
+    for (int link = 0; link < 2; link++) begin
+      random_delays(link, 40);
+      random_leads(link, 4, 1);
+      link_up(link, RATE_FRL12, 0, 0, 0, 1, 0);
+    end
+    link_ready(0, 1);
+    link_ready(1, 1);
+    lsi_checker::set_strict(0, 1);
+    lsi_checker::set_strict(1, 1);
+    #(2.0 * block_ns(0));
+    lsi_checker::rate_start();
+    fork
+      link_window(0, 30);
+      link_window(1, 30);
+    join
+    figure_rate();
+    link_errors_clean(0);
+    link_errors_clean(1);
+  endtask
+
+  // every rate of a kind, with Rx faster on link 0 and slower on link 1
+  task automatic test_skew(bit frl);
+    int rates [0:2][0:1];
+    int phases;
+    if (frl) begin
+      rates = '{'{RATE_FRL12, RATE_FRL10}, '{RATE_FRL8, RATE_FRL6}, '{RATE_FRL3, RATE_FRL8}};
+      phases = 3;
+    end else begin
+      rates = '{'{RATE_DP810, RATE_DP540}, '{RATE_DP270, RATE_DP162}, '{RATE_DP810, RATE_DP810}};
+      phases = 2;
+    end
+    sb_frl = 1;
+    sb_dp = 2;
+    dp_block = 8;
+    for (int phase = 0; phase < phases; phase++) begin
+      frl_block = phase == 0 ? 99 : 33;
+      for (int link = 0; link < 2; link++) begin
+        lsi_checker::set_strict(link, 0);
+        random_leads(link, 4, frl);
+        if (frl) begin
+          random_delays(link, 24);
+        end else begin
+          int base;
+          base = BASE_DELAY + lsi_checker::random(16);
+          lsi_checker::delay_chars[4 * link] = base;
+          lsi_checker::delay_chars[4 * link + 1] = base + 1;
+          lsi_checker::delay_chars[4 * link + 2] = base + 2 + lsi_checker::random(3);
+          lsi_checker::delay_chars[4 * link + 3] = base + lsi_checker::random(20);
+        end
+      end
+      if (phase > 0) begin
+        link_clocks_stop(0);
+        link_clocks_stop(1);
+        #(100.0 + random_ns(300.0));
+      end
+      link_up(0, rates[phase][0], 0, ppm, 0, 1, phase > 0);
+      #(random_ns(50.0));
+      link_up(1, rates[phase][1], 0, -ppm, 0, 1, phase > 0);
+      fork
+        begin
+          link_ready(0, 1);
+          link_window(0, 16);
+        end
+        begin
+          link_ready(1, 1);
+          link_window(1, 16);
+        end
+      join
+      lsi_checker::note($sformatf("%s and %s: %0d and %0d skew checks, worst %0.2f and %0.2f characters, %0d and %0d fill changes",
+                                  rate_name(rates[phase][0]), rate_name(rates[phase][1]),
+                                  lsi_checker::skew_checks[0], lsi_checker::skew_checks[1],
+                                  lsi_checker::skew_worst[0], lsi_checker::skew_worst[1],
+                                  lsi_checker::compensations[0], lsi_checker::compensations[1]));
+      link_errors_clean(0);
+      link_errors_clean(1);
+    end
+  endtask
+
+  // fill added ahead of blocks first..last of a lane, against the source
+  function automatic int fill_change(int lane, int first, int last);
+    int total;
+    int slot;
+    total = 0;
+    for (int b = first; b <= last; b++) begin
+      slot = b % lsi_checker::RING;
+      if (lsi_checker::ring_block[lane][slot] == b && lsi_checker::ring_gap_known[lane][slot])
+        total += lsi_checker::ring_gap[lane][slot] - lsi_checker::rx_gap_chars(lane, b);
+    end
+    return total;
+  endfunction
+
+  function automatic int max_delay(int link);
+    int most;
+    most = 0;
+    for (int k = 0; k < 4; k++)
+      if (lsi_checker::delay_chars[4 * link + k] > most)
+        most = lsi_checker::delay_chars[4 * link + k];
+    return most;
+  endfunction
+
+  task automatic fill_burst(int link, int op, int count);
+    int first;
+    int last;
+    int blocks;
+    int change;
+    int unit;
+    blocks = sb_length(lane_cfg[4 * link]);
+    unit = lane_cfg[4 * link].frl ? 1 : 2;
+    schedule(link, op, count, 4'hF, 3, first, last);
+    #(real'(3 * blocks + 6) * block_ns(4 * link) + real'(max_delay(link)) * char_time_ns(lsi_checker::rate[4 * link]));
+    for (int k = 0; k < 4; k++) begin
+      change = fill_change(4 * link + k, first, last + blocks);
+      if (op == OP_INSERT && change != count * unit)
+        lsi_checker::fail($sformatf("lane %0d: %0d fill characters inserted, programmed %0d slots", 4 * link + k, change, count));
+      if (op == OP_DELETE && (change > -unit || change < -count * unit))
+        lsi_checker::fail($sformatf("lane %0d: %0d fill characters deleted, programmed up to %0d slots", 4 * link + k, -change, count));
+    end
+    lsi_checker::note($sformatf("link %0d fill %s of %0d slots at block %0d", link, op == OP_INSERT ? "insertion" : "deletion", count, first));
+  endtask
+
+  task automatic code_errors(int lane, int count);
+    logic [31:0] value;
+    int link;
+    link = lane / 4;
+    lsi_checker::set_strict(link, 0);
+    error_chars[lane] = count;
+    error_request[lane] = ~error_request[lane];
+    #(3.0 * block_ns(lane));
+    apb_read(lane_reg(lane, CODE_ERR), value);
+    if (value[15:0] < 16'(count))
+      lsi_checker::fail($sformatf("lane %0d: CODE_ERR %0d after %0d bad characters", lane, value[15:0], count));
+    apb_write(lane_reg(lane, CODE_ERR), 32'h1);
+    apb_expect(lane_reg(lane, CODE_ERR), 32'd0, 32'hFFFF);
+  endtask
+
+  // impairments on the streams of both links
+  task automatic test_impair(bit generator);
+    sb_frl = 2;
+    sb_dp = 2;
+    bad_parity = 1;
+    lsi_checker::delay_chars[0] = BASE_DELAY + 3;
+    lsi_checker::delay_chars[1] = BASE_DELAY;
+    lsi_checker::delay_chars[2] = BASE_DELAY + 17;
+    lsi_checker::delay_chars[3] = generator ? BASE_DELAY + 40 : 1500;
+    lsi_checker::delay_chars[4] = BASE_DELAY + 5;
+    lsi_checker::delay_chars[5] = BASE_DELAY + 6;
+    lsi_checker::delay_chars[6] = BASE_DELAY + 9;
+    lsi_checker::delay_chars[7] = BASE_DELAY + 22;
+    random_leads(0, 3, 1);
+    random_leads(1, 3, 0);
+    if (generator) begin
+      gen_stall = 20;
+      gen_ppm = 0;
+    end
+    link_up(0, RATE_FRL12, generator, 0, 0, 1, 0);
+    link_up(1, RATE_DP540, generator, 0, 0, 1, 0);
+    link_ready(0, 1);
+    link_ready(1, 1);
+    fork
+      link_window(0, 8);
+      link_window(1, 8);
+    join
+    link_errors_clean(0);
+
+    // marker moves with parity recomputed, and SR moves on DP
+    impair(0, 4'hF, 32'h0000_0509, 3);
+    impair(1, 4'hF, 32'h0000_0304, 3);
+    fork
+      impair_settled(0, 4'hF, 20.0 * block_ns(0));
+      impair_settled(1, 4'hF, 20.0 * block_ns(4));
+    join
+    fork
+      link_window(0, 8);
+      link_window(1, 8);
+    join
+
+    // corrupted parity and both markers moved on two lanes only
+    impair(0, 4'b0101, 32'h00FF_090E, 3);
+    impair(1, 4'b0110, 32'h0000_070C, 3);
+    fork
+      impair_settled(0, 4'b0101, 20.0 * block_ns(0));
+      impair_settled(1, 4'b0110, 20.0 * block_ns(4));
+    join
+
+    // fill bursts
+    fork
+      fill_burst(0, OP_INSERT, 6);
+      fill_burst(1, OP_INSERT, 5);
+    join
+    fork
+      fill_burst(0, OP_DELETE, 2);
+      fill_burst(1, OP_DELETE, 2);
+    join
+    fork
+      link_window(0, 8);
+      link_window(1, 8);
+    join
+
+    // odd DP delays raised in traffic
+    lsi_checker::set_strict(1, 0);
+    lsi_checker::delay_chars[4] = BASE_DELAY + 12;
+    lsi_checker::delay_chars[5] = BASE_DELAY + 13;
+    lsi_checker::delay_chars[6] = BASE_DELAY + 9;
+    lsi_checker::delay_chars[7] = BASE_DELAY + 31;
+    for (int k = 0; k < 4; k++) begin
+      apb_write(link_reg(1, DELAY_0 + 12'(4 * k)), 32'(lsi_checker::delay_chars[4 + k]));
+      lsi_checker::restart_lane(4 + k);
+    end
+    #(8.0 * real'(sb_length(lane_cfg[4])) * block_ns(4));
+    link_ready(1, 1);
+    #(12.0 * block_ns(4));
+    for (int k = 0; k < 4; k++)
+      lsi_checker::restart_lane(4 + k);
+    #(4.0 * block_ns(4));
+    link_window(1, 12);
+    link_errors_clean(1);
+
+    // code errors and their counter, last because they may restart the links
+    if (!generator) begin
+      code_errors(6, 3);
+      code_errors(1, 5);
+    end
+  endtask
+
+  // generator with the links at different rates, and link 1 through a rate change
+  task automatic test_gen_rates();
+    sb_frl = 1;
+    random_delays(0, 30);
+    random_delays(1, 30);
+    gen_stall = 30;
+    link_up(0, RATE_FRL12, 1, 0, 0, 1, 0);
+    link_up(1, RATE_FRL6, 1, 0, 0, 1, 0);
+    link_ready(0, 1);
+    link_ready(1, 1);
+    fork
+      link_window(0, 12);
+      link_window(1, 6);
+    join
+
+    // a generator stall between blocks on link 0, shorter than the buffer level
+    gen_hold = 2'b01;
+    #(16.0 * char_time_ns(RATE_FRL12));
+    gen_hold = 2'b00;
+    fork
+      link_window(0, 8);
+      link_window(1, 4);
+    join
+
+    // link 1 stops and comes back at 8 Gb/s while both links are offered
+    fork
+      link_window(0, 16);
+      begin
+        lsi_checker::set_strict(1, 0);
+        for (int k = 4; k < 8; k++)
+          tx_run[k] = 0;
+        #300.0;
+        for (int k = 4; k < 8; k++) begin
+          lsi_checker::rate[k] = RATE_FRL8;
+          lsi_checker::restart_lane(k);
+          tx_period[k] = word_period_ns(RATE_FRL8);
+          tx_start[k] = random_ns(5.0);
+        end
+        for (int k = 4; k < 8; k++)
+          tx_run[k] = 1;
+      end
+    join
+    link_ready(1, 1);
+    fork
+      link_window(0, 8);
+      link_window(1, 6);
+    join
+  endtask
+
+  // training rate change with stopped clocks and no software action
+  task automatic test_rate_change();
+    logic [31:0] value;
+    sb_frl = 1;
+    sb_dp = 1;
+    random_delays(0, 20);
+    random_delays(1, 20);
+    random_leads(0, 3, 1);
+    random_leads(1, 3, 0);
+    link_up(0, RATE_FRL12, 0, 0, 0, 1, 0);
+    link_up(1, RATE_DP540, 0, 0, 0, 1, 0);
+    link_ready(0, 1);
+    link_ready(1, 1);
+    fork
+      link_window(0, 8);
+      link_window(1, 8);
+    join
+
+    // link 0 to 10 Gb/s while link 1 is checked
+    fork
+      link_window(1, 20);
+      begin
+        lsi_checker::set_strict(0, 0);
+        link_clocks_stop(0);
+        #(500.0 + random_ns(200.0));
+        for (int k = 0; k < 4; k++)
+          lsi_checker::restart_lane(k);
+        link_clocks(0, RATE_FRL10, 0, 0, 4.0);
+      end
+    join
+    link_ready(0, 1);
+    link_window(0, 8);
+
+    // back to 12 Gb/s with a bad first super-block marker on lane 2
+    lsi_checker::set_strict(0, 0);
+    link_clocks_stop(0);
+    #400.0;
+    for (int k = 0; k < 4; k++)
+      lsi_checker::restart_lane(k);
+    marker_request[2] = ~marker_request[2];
+    link_clocks(0, RATE_FRL12, 0, 0, 4.0);
+    link_ready(0, 1);
+    link_window(0, 8);
+    apb_read(link_reg(0, LINK_STATUS), value);
+    if (!value[8])
+      lsi_checker::fail($sformatf("link 0: super-block counts disagree after relock, LINK_STATUS %08h", value));
+    impair(0, 4'hF, 32'h00FF_0002, 3);
+    impair_settled(0, 4'hF, 20.0 * block_ns(0));
+    link_window(0, 6);
+
+    // lane 1 loses lock across a command; the link restarts and every lane
+    // must still agree on the impairment in force
+    impair(0, 4'hF, 32'h1234_0002, 3);
+    lsi_checker::set_strict(0, 0);
+    error_chars[1] = 500;
+    error_request[1] = ~error_request[1];
+    #(600.0 * char_time_ns(RATE_FRL12));
+    link_ready(0, 1);
+    for (int k = 0; k < 4; k++) begin
+      lsi_checker::restart_lane(k);
+      lsi_checker::impair_first[k] = 0;
+      lsi_checker::impair_last[k] = 32'h3FFF_FFFF;
+    end
+    #(4.0 * block_ns(0));
+    link_window(0, 12);
+    for (int k = 1; k < 4; k++)
+      if (lsi_checker::impair_pending[k] != lsi_checker::impair_pending[0]
+          || (!lsi_checker::impair_pending[k] && lsi_checker::impair_applied[k] != lsi_checker::impair_applied[0]))
+        lsi_checker::fail($sformatf("lane %0d and lane 0 disagree on the impairment after lock was lost across it", k));
+    apb_read(lane_reg(1, DROP_CNT), value);
+    lsi_checker::note($sformatf("lane 1 DROP_CNT %0d, impairment %s", value[15:0],
+                                lsi_checker::impair_pending[0] ? "not yet applied" : "applied"));
+    apb_read(link_reg(0, LINK_STATUS), value);
+    if (!value[8])
+      lsi_checker::fail($sformatf("link 0: super-block counts disagree, LINK_STATUS %08h", value));
+  endtask
+
+  // registers from APB
+  task automatic apb_check_error(bit write, logic [11:0] address, logic [3:0] strobe);
+    logic [31:0] rdata;
+    bit error;
+    @(posedge pclk);
+    apb_access(write, address, 32'hFFFF_FFFF, strobe, rdata, error);
+    if (!error)
+      lsi_checker::fail($sformatf("%s of %03h with strobes %b completed without pslverr", write ? "write" : "read", address, strobe));
+    if (!write && rdata !== 32'd0)
+      lsi_checker::fail($sformatf("read of unmapped %03h returned %08h", address, rdata));
+  endtask
+
+  task automatic apb_check_rw(logic [11:0] address, logic [31:0] mask, logic [31:0] restore);
+    logic [31:0] patterns [0:3];
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    for (int k = 0; k < 4; k++) begin
+      apb_write(address, patterns[k]);
+      apb_expect(address, patterns[k] & mask, 32'hFFFF_FFFF);
+    end
+    apb_write(address, restore);
+  endtask
+
+  task automatic apb_check_ro(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] rdata;
+    bit error;
+    apb_expect(address, expected, mask);
+    @(posedge pclk);
+    apb_access(1, address, 32'hFFFF_FFFF, 4'hF, rdata, error);
+    if (error)
+      lsi_checker::fail($sformatf("write to read-only %03h answered with pslverr", address));
+    apb_expect(address, expected, mask);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] value;
+    bit error;
+
+    // reset values
+    apb_expect(REG_ID, 32'h4C53_0001, 32'hFFFF_FFFF);
+    apb_expect(REG_EVT_MASK, 32'd0, 32'hFFFF_FFFF);
+    apb_expect(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF);
+    for (int link = 0; link < 2; link++) begin
+      apb_expect(link_reg(link, LINK_CTRL), 32'h0000_00F0, 32'hFFFF_FFFF);
+      apb_expect(link_reg(link, LINK_STATUS), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(link_reg(link, SCHED_SB), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(link_reg(link, SCHED_CMD), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(link_reg(link, FILL_BAND), 32'h0000_2818, 32'hFFFF_FFFF);
+      for (int k = 0; k < 4; k++) begin
+        apb_expect(link_reg(link, TRIM_0 + 12'(4 * k)), 32'd0, 32'hFFFF_FFFF);
+        apb_expect(link_reg(link, DELAY_0 + 12'(4 * k)), 32'd0, 32'hFFFF_FFFF);
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_expect(lane_reg(lane, LANE_CTRL), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, LANE_STATUS), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, BLOCK_CFG), 32'h0000_0463, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, IMPAIR_CFG), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, CODE_ERR), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, DROP_CNT), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, SB_COUNT), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(lane_reg(lane, UNDERRUN), 32'd0, 32'hFFFF_FFFF);
+      apb_expect(bank_reg(lane, BANK_STATUS), 32'd0, 32'h0000_FFFF);
+      apb_expect(bank_reg(lane, BANK_DELAY), 32'd0, 32'hFFFF_FFFF);
+    end
+
+    // read and write
+    apb_check_rw(REG_EVT_MASK, 32'h0000_FFFF, 32'd0);
+    apb_check_rw(REG_SCRATCH, 32'hFFFF_FFFF, 32'd0);
+    for (int link = 0; link < 2; link++) begin
+      apb_check_rw(link_reg(link, LINK_CTRL), 32'h0000_00F3, 32'h0000_00F0);
+      apb_check_rw(link_reg(link, SCHED_SB), 32'h0000_FFFF, 32'd0);
+      apb_check_rw(link_reg(link, FILL_BAND), 32'h0000_FFFF, 32'h0000_2818);
+      for (int k = 0; k < 4; k++)
+        apb_check_rw(link_reg(link, DELAY_0 + 12'(4 * k)), 32'h0000_3FFF, 32'd0);
+      // a NOP is ignored; an idle link keeps an accepted command pending
+      apb_write(link_reg(link, SCHED_CMD), 32'h000A_5A00);
+      apb_expect(link_reg(link, SCHED_CMD), 32'd0, 32'hFFFF_FFFF);
+      apb_write(link_reg(link, SCHED_SB), 32'h0000_1234);
+      apb_write(link_reg(link, SCHED_CMD), 32'h000A_5A03);
+      apb_expect(link_reg(link, SCHED_CMD), 32'h800A_5A03, 32'hFFFF_FFFF);
+      apb_write(link_reg(link, SCHED_CMD), 32'h0005_0704);
+      apb_expect(link_reg(link, SCHED_CMD), 32'h800A_5A03, 32'hFFFF_FFFF);
+      apb_write(link_reg(link, SCHED_SB), 32'h0000_0042);
+      apb_expect(link_reg(link, SCHED_SB), 32'h0000_0042, 32'hFFFF_FFFF);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_check_rw(lane_reg(lane, LANE_CTRL), 32'h0000_0007, 32'd0);
+      apb_check_rw(lane_reg(lane, BLOCK_CFG), 32'h0000_0FFF, 32'h0000_0463);
+      apb_check_rw(lane_reg(lane, IMPAIR_CFG), 32'hFFFF_FF0F, 32'd0);
+    end
+
+    // read-only and write-one-to-clear
+    apb_check_ro(REG_ID, 32'h4C53_0001, 32'hFFFF_FFFF);
+    for (int link = 0; link < 2; link++) begin
+      apb_check_ro(link_reg(link, LINK_STATUS), 32'd0, 32'hFFFF_FFFF);
+      apb_check_ro(link_reg(link, TRIM_0), 32'd0, 32'hFFFF_FFFF);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_check_ro(lane_reg(lane, LANE_STATUS), 32'd0, 32'hFFFF_FFFF);
+      apb_check_ro(lane_reg(lane, SB_COUNT), 32'd0, 32'hFFFF_FFFF);
+      apb_check_ro(lane_reg(lane, CODE_ERR), 32'd0, 32'hFFFF_FFFF);
+      apb_check_ro(lane_reg(lane, DROP_CNT), 32'd0, 32'hFFFF_FFFF);
+      apb_check_ro(lane_reg(lane, UNDERRUN), 32'd0, 32'hFFFF_FFFF);
+      apb_check_ro(bank_reg(lane, BANK_STATUS), 32'd0, 32'h0000_FFFF);
+      apb_check_ro(bank_reg(lane, BANK_DELAY), 32'd0, 32'hFFFF_FFFF);
+    end
+
+    // partial strobes and unmapped addresses
+    apb_write(REG_SCRATCH, 32'h1234_5678);
+    apb_check_error(1, REG_SCRATCH, 4'b0011);
+    apb_check_error(1, REG_SCRATCH, 4'b0000);
+    apb_check_error(1, lane_reg(3, LANE_CTRL), 4'b1110);
+    apb_expect(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF);
+    apb_expect(lane_reg(3, LANE_CTRL), 32'd0, 32'hFFFF_FFFF);
+    for (int k = 0; k < 14; k++) begin
+      logic [11:0] unmapped [0:13];
+      unmapped = '{12'h004, 12'h010, 12'h0FC, 12'h114, 12'h17C, 12'h1C0, 12'h200, 12'h3FC,
+                   12'h420, 12'h43C, 12'h448, 12'h7FC, 12'h00E, 12'h401};
+      apb_check_error(0, unmapped[k], 4'h0);
+      apb_check_error(1, unmapped[k], 4'hF);
+    end
+    apb_expect(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF);
+
+    // an access in the first cycle after presetn
+    presetn <= 0;
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    presetn <= 1;
+    apb_access(0, REG_ID, 32'd0, 4'h0, value, error);
+    if (error || value !== 32'h4C53_0001)
+      lsi_checker::fail($sformatf("first access after presetn read %08h, error %0d", value, error));
+    apb_expect(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF);
+    presetn <= 0;
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    presetn <= 1;
+    apb_access(1, REG_SCRATCH, 32'hCAFE_0001, 4'hF, value, error);
+    if (error)
+      lsi_checker::fail("first write after presetn answered with pslverr");
+    apb_expect(REG_SCRATCH, 32'hCAFE_0001, 32'hFFFF_FFFF);
+  endtask
+
+  // a lane reset at its minimum length, at any phase of the lane clock
+  task automatic lane_reset_pulse(bit transmit, int lane);
+    if (transmit)
+      tx_rst_n[lane] = 0;
+    else
+      rx_rst_n[lane] = 0;
+    #(LANE_RESET_NS);
+    if (transmit)
+      tx_rst_n[lane] = 1;
+    else
+      rx_rst_n[lane] = 1;
+  endtask
+
+  task automatic link_recover(int link);
+    lsi_checker::set_strict(link, 0);
+    link_ready(link, 0);
+    for (int k = 0; k < 4; k++)
+      lsi_checker::restart_lane(4 * link + k);
+    #(4.0 * block_ns(4 * link));
+    link_window(link, 8);
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    core_rst_n <= 1;
+  endtask
+
+  // an access that starts in the first pclk cycle after core_rst_n ends
+  task automatic access_after_core_reset(int offset);
+    logic [31:0] value;
+    bit error;
+    fork
+      begin
+        @(posedge pclk);
+        apb_access(1, REG_SCRATCH, 32'h5555_0000 + 32'(offset), 4'hF, value, error);
+      end
+      begin
+        repeat (offset) @(posedge core_clk);
+        core_reset_pulse();
+      end
+    join
+    @(posedge pclk);
+    apb_access(0, REG_ID, 32'd0, 4'h0, value, error);
+    if (error || value !== 32'h4C53_0001)
+      lsi_checker::fail($sformatf("access after core reset at offset %0d read %08h, error %0d", offset, value, error));
+    apb_write(REG_SCRATCH, 32'h3C3C_0000 + 32'(offset));
+    apb_expect(REG_SCRATCH, 32'h3C3C_0000 + 32'(offset), 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit error;
+    sb_frl = 1;
+    sb_dp = 1;
+    random_delays(0, 20);
+    random_delays(1, 20);
+    random_leads(0, 3, 1);
+    random_leads(1, 3, 0);
+    link_up(0, RATE_FRL12, 0, 0, 0, 0, 0);
+    link_up(1, RATE_DP270, 0, 0, 0, 0, 0);
+    link_ready(0, 0);
+    link_ready(1, 0);
+    fork
+      link_window(0, 6);
+      link_window(1, 6);
+    join
+
+    // each lane reset alone at its minimum length
+    lsi_checker::set_strict(0, 0);
+    lane_reset_pulse(0, 1);
+    link_recover(0);
+    lsi_checker::set_strict(1, 0);
+    lane_reset_pulse(1, 6);
+    link_recover(1);
+
+    // in each cycle of the FIFO transfers
+    lsi_checker::set_strict(0, 0);
+    for (int k = 0; k < 9; k++) begin
+      @(posedge rx_fclk[2]);
+      #(real'(k) * rx_period[2] / 8.0);
+      lane_reset_pulse(0, 2);
+      repeat (k + 3) @(posedge rx_fclk[2]);
+    end
+    for (int k = 0; k < 34; k++) begin
+      @(posedge tx_clk[3]);
+      #(real'(k % 8) * tx_period[3] / 8.0);
+      lane_reset_pulse(1, 3);
+      repeat (k + 3) @(posedge tx_clk[3]);
+    end
+    link_recover(0);
+
+    // with the lane clock stopped
+    lsi_checker::set_strict(1, 0);
+    tx_run[5] = 0;
+    rx_run[7] = 0;
+    #50.0;
+    tx_rst_n[5] = 0;
+    rx_rst_n[7] = 0;
+    #20.0;
+    tx_rst_n[5] = 1;
+    rx_rst_n[7] = 1;
+    apb_write(lane_reg(5, LANE_CTRL), 32'h0000_0009);
+    #100.0;
+    tx_run[5] = 1;
+    rx_run[7] = 1;
+    link_recover(1);
+
+    // presetn in traffic, with accesses in the first cycle after it
+    apb_read(lane_reg(0, LANE_CTRL), value);
+    fork
+      link_window(0, 8);
+      link_window(1, 4);
+      begin
+        for (int k = 0; k < 6; k++) begin
+          fork
+            begin
+              @(posedge pclk);
+              apb_access(0, REG_SCRATCH, 32'd0, 4'h0, value, error);
+            end
+            begin
+              repeat (k) @(posedge pclk);
+              presetn <= 0;
+              repeat (APB_RESET_CYCLES) @(posedge pclk);
+              presetn <= 1;
+            end
+          join
+          apb_access(0, REG_ID, 32'd0, 4'h0, value, error);
+          if (error || value !== 32'h4C53_0001)
+            lsi_checker::fail($sformatf("first access after presetn at offset %0d read %08h", k, value));
+        end
+      end
+    join
+    apb_expect(lane_reg(0, LANE_CTRL), 32'h0000_0003, 32'hFFFF_FFFF);
+
+    // core reset in each cycle of a register transfer
+    lsi_checker::set_strict(0, 0);
+    lsi_checker::set_strict(1, 0);
+    for (int offset = 0; offset < 48; offset += 3)
+      access_after_core_reset(offset);
+    apb_expect(lane_reg(0, LANE_CTRL), 32'd0, 32'hFFFF_FFFF);
+    apb_expect(lane_reg(0, BLOCK_CFG), 32'h0000_0463, 32'hFFFF_FFFF);
+
+    // every reset together, then a long delay right after
+    core_rst_n = 0;
+    presetn = 0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    @(posedge pclk);
+    presetn <= 1;
+    core_rst_n = 1;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    apb_access(0, REG_ID, 32'd0, 4'h0, value, error);
+    if (error || value !== 32'h4C53_0001)
+      lsi_checker::fail($sformatf("first access after every reset read %08h", value));
+    lsi_checker::delay_chars[3] = 3000;
+    link_up(0, RATE_FRL12, 0, 0, 0, 0, 0);
+    link_up(1, RATE_DP270, 0, 0, 0, 0, 0);
+    link_ready(0, 0);
+    link_ready(1, 0);
+    #(real'(3000 + 200) * char_time_ns(RATE_FRL12));
+    for (int k = 0; k < 8; k++)
+      lsi_checker::restart_lane(k);
+    #(4.0 * block_ns(0));
+    fork
+      link_window(0, 6);
+      link_window(1, 4);
+    join
+    link_errors_clean(0);
+    link_errors_clean(1);
+  endtask
+
+  // no port takes a transfer in reset
+  // the reset reaches the top's registers at the 5th edge
+  int reset_cycles;
+  always @(posedge core_clk) begin
+    reset_cycles = core_rst_n === 1'b0 ? reset_cycles + 1 : 0;
+    if (reset_cycles > 6 && axis_tready === 1'b1)
+      lsi_checker::fail("axis_tready high during core reset");
+  end
+
+  initial begin
+    core_period = 0.0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.8889;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    debug = $test$plusargs("debug");
+    lsi_model::init();
+    lsi_checker::init();
+    lsi_checker::seed(seed);
+    lsi_checker::core_period = core_period;
+    sb_frl = 1;
+    sb_dp = 1;
+    dp_block = 16;
+    frl_block = 99;
+    if (!$value$plusargs("ppm=%d", ppm))
+      ppm = 1000;
+    bad_parity = 0;
+    fill_band = 32'h0000_2818;
+    apb_busy = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pprot = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    rx_restart = '1;
+    error_request = '0;
+    marker_request = '0;
+    gen_restart = '1;
+    gen_lanes = '0;
+    gen_links = '0;
+    gen_hold = '0;
+    gen_stall = 0;
+    gen_ppm = 2000;
+    for (int i = 0; i < 8; i++) begin
+      rx_run[i] = 0;
+      tx_run[i] = 0;
+      rx_period[i] = word_period_ns(RATE_FRL12);
+      tx_period[i] = word_period_ns(RATE_FRL12);
+      rx_start[i] = 0.0;
+      tx_start[i] = 0.0;
+      lane_cfg[i] = stream_for(i, RATE_FRL12);
+      lead[i] = 0;
+      error_chars[i] = 0;
+      evt_sb[i] = 0;
+      evt_error[i] = 0;
+    end
+    $display("test %s seed %0d core period %0.4f ns", test, seed, core_period);
+    reset_all();
+    if (test != "apb")
+      apb_write(REG_EVT_MASK, 32'h0000_FFFF);
+    case (test)
+      "workload": test_workload();
+      "skew_frl": test_skew(1);
+      "skew_dp": test_skew(0);
+      "rate_change": test_rate_change();
+      "impair": test_impair(0);
+      "impair_gen": test_impair(1);
+      "gen_rates": test_gen_rates();
+      "apb": test_apb();
+      "resets": test_resets();
+      default: lsi_checker::fail($sformatf("unknown test %s", test));
+    endcase
+    for (int link = 0; link < 2; link++)
+      lsi_checker::note($sformatf("link %0d: %0d skew checks, worst %0.2f characters off, %0d within the trim margin, %0d fill checks, %0d fill changes",
+                                  link, lsi_checker::skew_checks[link], lsi_checker::skew_worst[link],
+                                  lsi_checker::near_half_count[link], lsi_checker::gap_checks[link],
+                                  lsi_checker::compensations[link]));
+    if (lsi_checker::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", lsi_checker::errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    real limit;
+    limit = 150000.0;
+    void'($value$plusargs("limit_ns=%f", limit));
+    #(limit);
+    $display("BENCH FAIL: watchdog at %0.0f ns", limit);
+    $finish;
+  end
+
+endmodule

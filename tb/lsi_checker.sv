@@ -1,0 +1,466 @@
+package lsi_checker;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsi_model::*;
+
+  localparam int RING = 256;
+  localparam int MESSAGE_LIMIT = 40;
+
+  int errors;
+  int messages;
+  int warnings;
+  logic [31:0] random_state = 32'h2545F491;
+
+  function automatic void seed(int value);
+    random_state = 32'(value) * 32'h9E3779B1 + 32'h2545F491;
+    if (random_state == 0)
+      random_state = 32'h1;
+  endfunction
+
+  // xorshift, the same in every simulator
+  function automatic int random(int range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    if (range <= 1)
+      return 0;
+    return int'(random_state % 32'(range));
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (messages < MESSAGE_LIMIT)
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+    else if (messages == MESSAGE_LIMIT)
+      $display("ERROR further messages suppressed");
+    messages++;
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // expectations, set by the test
+  stream_cfg_t cfg [0:LANES-1];
+  int rate [0:LANES-1];
+  bit enabled [0:LANES-1];
+  int delay_chars [0:LANES-1];
+  logic [31:0] impair_now [0:LANES-1];
+  logic [31:0] impair_next [0:LANES-1];
+  bit impair_pending [0:LANES-1];
+  int impair_first [0:LANES-1];
+  int impair_last [0:LANES-1];
+  int impair_applied [0:LANES-1];
+  bit strict [0:1];
+  bit check_skew [0:1];
+  int compensations [0:1];
+  int rx_block_now [0:LANES-1];
+
+  // lane stream state
+  bit synced [0:LANES-1];
+  bit confirmed [0:LANES-1];
+  int block [0:LANES-1];
+  int position [0:LANES-1];
+  int gap [0:LANES-1];
+  bit gap_known [0:LANES-1];
+  bit match_now [0:LANES-1];
+  bit match_next [0:LANES-1];
+  char_t expect_now [0:LANES-1][0:MAX_CHARS-1];
+  char_t expect_next [0:LANES-1][0:MAX_CHARS-1];
+  int dp_pending [0:LANES-1];
+  char_t dp_held [0:LANES-1][0:1];
+  real dp_time [0:LANES-1];
+  int code_errors [0:LANES-1];
+  int chars_seen [0:LANES-1];
+  int blocks_seen [0:LANES-1];
+  int fills_seen [0:LANES-1];
+
+  // block starts at the Tx pins
+  int ring_block [0:LANES-1][0:RING-1];
+  real ring_time [0:LANES-1][0:RING-1];
+  int ring_gap [0:LANES-1][0:RING-1];
+  bit ring_gap_known [0:LANES-1][0:RING-1];
+
+  // link results
+  int skew_checks [0:1];
+  int gap_checks [0:1];
+  real skew_worst [0:1];
+  real skew_reported [0:LANES-1];
+  bit near_half [0:LANES-1];
+  int near_half_count [0:1];
+  real core_period = 0.8889;
+
+  // a quarter core cycle of error in the trim's mean offset
+  localparam real TRIM_MARGIN_CYCLES = 0.25;
+  int last_checked [0:1];
+
+  // delivered rate
+  bit rate_window;
+  real rate_first [0:LANES-1];
+  real rate_last [0:LANES-1];
+  longint rate_chars [0:LANES-1];
+  int rate_prev_block [0:LANES-1];
+
+  function automatic void reset_lane(int lane);
+    synced[lane] = 0;
+    confirmed[lane] = 0;
+    gap_known[lane] = 0;
+    gap[lane] = 0;
+    dp_pending[lane] = 0;
+  endfunction
+
+  function automatic void init();
+    errors = 0;
+    messages = 0;
+    warnings = 0;
+    rate_window = 0;
+    for (int l = 0; l < LANES; l++) begin
+      cfg[l] = '0;
+      rate[l] = RATE_FRL12;
+      enabled[l] = 0;
+      delay_chars[l] = 0;
+      impair_now[l] = '0;
+      impair_next[l] = '0;
+      impair_pending[l] = 0;
+      impair_applied[l] = -1;
+      rx_block_now[l] = 0;
+      code_errors[l] = 0;
+      skew_reported[l] = 1.0e6;
+      near_half[l] = 0;
+      chars_seen[l] = 0;
+      blocks_seen[l] = 0;
+      fills_seen[l] = 0;
+      rate_chars[l] = 0;
+      rate_prev_block[l] = -1;
+      for (int r = 0; r < RING; r++)
+        ring_block[l][r] = -1;
+      reset_lane(l);
+    end
+    for (int k = 0; k < 2; k++) begin
+      strict[k] = 0;
+      check_skew[k] = 1;
+      compensations[k] = 0;
+      skew_checks[k] = 0;
+      gap_checks[k] = 0;
+      skew_worst[k] = 0.0;
+      near_half_count[k] = 0;
+      last_checked[k] = -1;
+    end
+  endfunction
+
+  function automatic int link_of(int lane);
+    return lane / 4;
+  endfunction
+
+  function automatic void set_strict(int link, bit value);
+    strict[link] = value;
+    last_checked[link] = -1;
+  endfunction
+
+  // forget what was seen, for a lane whose stream restarts
+  function automatic void restart_lane(int lane);
+    reset_lane(lane);
+    for (int r = 0; r < RING; r++)
+      ring_block[lane][r] = -1;
+    rate_prev_block[lane] = -1;
+  endfunction
+
+  // an impairment command whose super-block lies within blocks first..last
+  function automatic void expect_impair(int lane, logic [31:0] value, int first, int last);
+    impair_next[lane] = value;
+    impair_pending[lane] = 1;
+    impair_first[lane] = first;
+    impair_last[lane] = last;
+    impair_applied[lane] = -1;
+  endfunction
+
+  function automatic void build_expect(int lane);
+    tx_block(cfg[lane], impair_now[lane], block[lane], expect_now[lane]);
+    if (impair_pending[lane])
+      tx_block(cfg[lane], impair_next[lane], block[lane], expect_next[lane]);
+    match_now[lane] = 1;
+    match_next[lane] = impair_pending[lane];
+  endfunction
+
+  function automatic int resolve_block(int lane, int low8);
+    int reference;
+    int candidate;
+    reference = rx_block_now[lane] + 2;
+    candidate = (reference & ~255) | low8;
+    if (candidate > reference)
+      candidate = candidate - 256;
+    return candidate;
+  endfunction
+
+  function automatic void lane_error(int lane, string text);
+    if (strict[link_of(lane)] && confirmed[lane])
+      fail($sformatf("lane %0d block %0d position %0d: %s (source at block %0d)", lane, block[lane], position[lane], text,
+                     rx_block_now[lane]));
+    reset_lane(lane);
+  endfunction
+
+  function automatic void start_sync(int lane, int b, int p);
+    synced[lane] = 1;
+    confirmed[lane] = 0;
+    block[lane] = b;
+    position[lane] = p;
+    gap_known[lane] = 0;
+    build_expect(lane);
+  endfunction
+
+  function automatic void record_block_start(int lane, real t);
+    int slot;
+    int link;
+    slot = block[lane] % RING;
+    if (slot < 0)
+      slot = slot + RING;
+    ring_block[lane][slot] = block[lane];
+    ring_time[lane][slot] = t;
+    ring_gap[lane][slot] = gap[lane];
+    ring_gap_known[lane][slot] = gap_known[lane] && confirmed[lane];
+    blocks_seen[lane]++;
+
+    // delivered characters
+    if (rate_window && confirmed[lane]) begin
+      if (rate_prev_block[lane] == block[lane] - 1) begin
+        rate_chars[lane] += block_chars(cfg[lane]);
+        if (gap_known[lane])
+          rate_chars[lane] += (gap[lane] < rx_gap_chars(lane, block[lane])) ? gap[lane] : rx_gap_chars(lane, block[lane]);
+        rate_last[lane] = t;
+      end else begin
+        rate_first[lane] = t;
+        rate_last[lane] = t;
+        rate_chars[lane] = 0;
+      end
+      rate_prev_block[lane] = block[lane];
+    end
+    link = link_of(lane);
+    link_check(link, block[lane]);
+  endfunction
+
+  function automatic int rx_gap_chars(int lane, int b);
+    return fill_before(cfg[lane], b) * (cfg[lane].frl ? 1 : 2);
+  endfunction
+
+  // same block on every enabled lane of a link: skew and compensation
+  function automatic void link_check(int link, int b);
+    int slot;
+    int reference;
+    int delta_reference;
+    real dt;
+    real measured;
+    real margin;
+    int expected;
+    int delta;
+    int lane;
+    if (!strict[link])
+      return;
+    slot = b % RING;
+    if (slot < 0)
+      slot = slot + RING;
+    reference = -1;
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * link + k;
+      if (enabled[lane]) begin
+        if (ring_block[lane][slot] != b || !confirmed[lane])
+          return;
+        if (reference < 0)
+          reference = lane;
+      end
+    end
+    if (reference < 0 || b <= last_checked[link])
+      return;
+    last_checked[link] = b;
+    delta_reference = ring_gap[reference][slot] - rx_gap_chars(reference, b);
+    if (ring_gap_known[reference][slot] && delta_reference != 0)
+      compensations[link]++;
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * link + k;
+      if (enabled[lane] && lane != reference) begin
+        dt = ring_time[lane][slot] - ring_time[reference][slot];
+        measured = dt / char_time_ns(rate[lane]);
+        margin = TRIM_MARGIN_CYCLES * core_period / char_time_ns(rate[lane]);
+        expected = expected_skew(delay_chars[lane], delay_chars[reference]);
+        if (check_skew[link]) begin
+          if (measured - expected > skew_worst[link])
+            skew_worst[link] = measured - expected;
+          if (expected - measured > skew_worst[link])
+            skew_worst[link] = expected - measured;
+          skew_checks[link]++;
+          if ((measured - expected >= 0.5 || expected - measured > 0.5)
+              && (measured - expected <= 0.5 + margin && expected - measured <= 0.5 + margin)) begin
+            if (!near_half[lane])
+              note($sformatf("link %0d block %0d: lane %0d leaves %0.2f characters after lane %0d, programmed %0d, within the trim's measurement margin",
+                             link, b, lane, measured, reference, expected));
+            near_half[lane] = 1;
+            near_half_count[link]++;
+          end else if (measured - expected >= 0.5 || expected - measured > 0.5) begin
+            if (measured - skew_reported[lane] > 0.05 || skew_reported[lane] - measured > 0.05)
+              fail($sformatf("link %0d block %0d: lane %0d leaves %0.2f characters after lane %0d, programmed %0d",
+                             link, b, lane, measured, reference, expected));
+            else
+              errors++;
+            skew_reported[lane] = measured;
+          end
+        end
+        if (ring_gap_known[lane][slot] && ring_gap_known[reference][slot]) begin
+          delta = ring_gap[lane][slot] - rx_gap_chars(lane, b);
+          gap_checks[link]++;
+          if (delta != delta_reference)
+            fail($sformatf("link %0d block %0d: fill ahead of the block changed by %0d on lane %0d and by %0d on lane %0d",
+                           link, b, delta, lane, delta_reference, reference));
+        end
+      end
+    end
+  endfunction
+
+  // the block just finished: judge pending impairments
+  function automatic void close_block(int lane);
+    int b;
+    int sb_first;
+    b = block[lane];
+    if (impair_pending[lane]) begin
+      sb_first = b - (b % sb_length(cfg[lane]));
+      if (match_next[lane] && !match_now[lane]) begin
+        if (sb_first < impair_first[lane] || sb_first > impair_last[lane])
+          lane_error(lane, $sformatf("impairment applied from block %0d, expected blocks %0d to %0d",
+                                     sb_first, impair_first[lane], impair_last[lane]));
+        impair_now[lane] = impair_next[lane];
+        impair_pending[lane] = 0;
+        impair_applied[lane] = sb_first;
+      end else if (!match_now[lane] && !match_next[lane]) begin
+        lane_error(lane, "block matches neither the old nor the new impairment");
+      end else if (match_now[lane] && !match_next[lane] && b >= impair_last[lane] + sb_length(cfg[lane]) - 1) begin
+        lane_error(lane, $sformatf("impairment not applied by block %0d", b));
+      end else if (match_now[lane] && match_next[lane] && b >= impair_last[lane]) begin
+        impair_now[lane] = impair_next[lane];
+        impair_pending[lane] = 0;
+      end
+    end else if (!match_now[lane]) begin
+      lane_error(lane, "block differs from the model");
+      return;
+    end
+    confirmed[lane] = synced[lane];
+    block[lane] = b + 1;
+    position[lane] = 0;
+    gap[lane] = 0;
+    gap_known[lane] = 1;
+    build_expect(lane);
+  endfunction
+
+  function automatic void check_char(int lane, char_t c, real t);
+    int kind;
+    int p;
+    kind = char_kind(cfg[lane].frl, c);
+    p = position[lane];
+    if (kind == KIND_FILL) begin
+      fills_seen[lane]++;
+      if (p != 0)
+        lane_error(lane, "fill inside a block");
+      else
+        gap[lane]++;
+      return;
+    end
+    if (p == 0)
+      record_block_start(lane, t);
+    if (c != expect_now[lane][p]) begin
+      if (match_now[lane] && !impair_pending[lane]) begin
+        lane_error(lane, $sformatf("character %05h, model %05h", c, expect_now[lane][p]));
+        return;
+      end
+      match_now[lane] = 0;
+    end
+    if (impair_pending[lane] && c != expect_next[lane][p])
+      match_next[lane] = 0;
+    if (impair_pending[lane] && !match_now[lane] && !match_next[lane]) begin
+      lane_error(lane, $sformatf("character %05h, model %05h or %05h", c, expect_now[lane][p], expect_next[lane][p]));
+      return;
+    end
+    position[lane] = p + 1;
+    if (position[lane] == block_chars(cfg[lane]))
+      close_block(lane);
+  endfunction
+
+  // a character from the Tx pins
+  function automatic void take_char(int lane, char_t c, real t, bit code_error);
+    int kind;
+    logic [15:0] place;
+    int low8;
+    int p;
+    chars_seen[lane]++;
+    if (code_error) begin
+      code_errors[lane]++;
+      lane_error(lane, "code error at the Tx pins");
+      return;
+    end
+    if (synced[lane]) begin
+      check_char(lane, c, t);
+      return;
+    end
+    kind = char_kind(cfg[lane].frl, c);
+
+    // FRL: a late data character names its block and place
+    if (cfg[lane].frl) begin
+      if (kind != KIND_DATA)
+        return;
+      place = data_place(int'(cfg[lane].lane), c[15:0]);
+      low8 = int'(place[15:8]);
+      p = int'(place[7:0]);
+      if (p < 16 || p >= (has_parity(cfg[lane]) ? 94 : block_chars(cfg[lane])))
+        return;
+      start_sync(lane, resolve_block(lane, low8), p);
+      check_char(lane, c, t);
+      return;
+    end
+
+    // DP: a marker followed by the block number
+    if (dp_pending[lane] == 0) begin
+      if (is_marker_kind(kind)) begin
+        dp_held[lane][0] = c;
+        dp_time[lane] = t;
+        dp_pending[lane] = 1;
+      end
+    end else if (kind != KIND_DATA) begin
+      dp_pending[lane] = is_marker_kind(kind) ? 1 : 0;
+      dp_held[lane][0] = c;
+      dp_time[lane] = t;
+    end else if (dp_pending[lane] == 1) begin
+      dp_held[lane][1] = c;
+      dp_pending[lane] = 2;
+    end else begin
+      dp_pending[lane] = 0;
+      start_sync(lane, int'({c[7:0], dp_held[lane][1][7:0]}), 0);
+      position[lane] = 0;
+      check_char(lane, dp_held[lane][0], dp_time[lane]);
+      if (synced[lane])
+        check_char(lane, dp_held[lane][1], dp_time[lane]);
+      if (synced[lane])
+        check_char(lane, c, t);
+    end
+  endfunction
+
+  function automatic void lost_alignment(int lane);
+    if (synced[lane] && confirmed[lane] && strict[link_of(lane)])
+      fail($sformatf("lane %0d: character alignment lost at the Tx pins", lane));
+    reset_lane(lane);
+  endfunction
+
+  function automatic void rate_start();
+    rate_window = 1;
+    for (int l = 0; l < LANES; l++) begin
+      rate_chars[l] = 0;
+      rate_prev_block[l] = -1;
+      rate_first[l] = 0.0;
+      rate_last[l] = 0.0;
+    end
+  endfunction
+
+  function automatic real lane_gbps(int lane);
+    if (rate_last[lane] <= rate_first[lane])
+      return 0.0;
+    return real'(rate_chars[lane]) * real'(char_bits(cfg[lane].frl)) / (rate_last[lane] - rate_first[lane]);
+  endfunction
+
+endpackage

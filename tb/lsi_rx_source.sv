@@ -1,0 +1,135 @@
+module lsi_rx_source (
+  input logic fclk,
+  input int lane,
+  input logic restart,
+  input lsi_model::stream_cfg_t cfg,
+  input int lead_chars,
+  input logic error_request,
+  input int error_chars,
+  input logic marker_request,
+  output logic [19:0] data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsi_model::*;
+
+  char_t blk [0:MAX_CHARS-1];
+  int block;
+  int position;
+  int fill_left;
+  int lead_left;
+  int errors_left;
+  bit corrupt_marker;
+  logic error_seen;
+  logic marker_seen;
+  bit disparity;
+  logic [63:0] bits;
+  int count;
+
+  initial begin
+    data = '0;
+    error_seen = 0;
+    marker_seen = 0;
+    begin_stream();
+  end
+
+  function automatic void begin_stream();
+    block = 0;
+    position = 0;
+    fill_left = 0;
+    lead_left = lead_chars;
+    errors_left = 0;
+    corrupt_marker = 0;
+    disparity = 0;
+    bits = '0;
+    count = 0;
+    rx_block(cfg, 0, blk);
+    lsi_checker::rx_block_now[lane] = 0;
+  endfunction
+
+  function automatic void push(logic [63:0] value, int width);
+    bits = bits | (value << count);
+    count = count + width;
+  endfunction
+
+  function automatic void send(char_t c, bit invalid);
+    logic [10:0] encoded;
+    if (cfg.frl) begin
+      if (invalid)
+        c[17:16] = 2'b00;
+      push(64'({c[15:0], c[17:16]}), 18);
+    end else if (invalid) begin
+      push(64'(10'b1111111000), 10);
+    end else begin
+      encoded = encode_8b10b(c[7:0], c[8], disparity);
+      disparity = encoded[10];
+      push(64'(encoded[9:0]), 10);
+    end
+  endfunction
+
+  function automatic void next_char();
+    char_t c;
+    int kind;
+    if (lead_left > 0) begin
+      lead_left--;
+      send(fill_char(cfg.frl), 0);
+      return;
+    end
+    if (fill_left > 0) begin
+      fill_left--;
+      send(fill_char(cfg.frl), 0);
+      return;
+    end
+    c = blk[position];
+    kind = char_kind(cfg.frl, c);
+    if (corrupt_marker && position == 0 && (kind == KIND_SB || kind == KIND_SR)) begin
+      corrupt_marker = 0;
+      if (cfg.frl)
+        c[15:0] = c[15:0] ^ 16'h0100;
+      else
+        c[7:0] = DP_CB;
+    end
+    position++;
+    if (position == block_chars(cfg)) begin
+      block++;
+      position = 0;
+      fill_left = fill_before(cfg, block) * (cfg.frl ? 1 : 2);
+      rx_block(cfg, block, blk);
+      lsi_checker::rx_block_now[lane] = block;
+    end
+    if (errors_left > 0 && kind == KIND_DATA) begin
+      errors_left--;
+      send(c, 1);
+    end else begin
+      send(c, 0);
+    end
+  endfunction
+
+  // a restart must reach a source whose clock is stopped
+  always @(restart)
+    begin_stream();
+
+  // center-aligned: change data on the falling edge
+  always @(negedge fclk) begin
+    if (restart) begin
+      data <= '0;
+    end else begin
+      if (error_request != error_seen) begin
+        error_seen = error_request;
+        errors_left = error_chars;
+      end
+      if (marker_request != marker_seen) begin
+        marker_seen = marker_request;
+        corrupt_marker = 1;
+      end
+      while (count < 20)
+        next_char();
+      data <= bits[19:0];
+      bits = bits >> 20;
+      count = count - 20;
+    end
+  end
+
+endmodule

@@ -1,0 +1,165 @@
+module lsi_tx_monitor (
+  input logic fclk,
+  input logic [19:0] data,
+  input int lane
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsi_model::*;
+
+  logic [63:0] bits;
+  int count;
+  real time_now;
+  real time_before;
+  real unit;
+  bit aligned;
+  int bad_run;
+  int good_run;
+  bit disparity;
+  bit frl;
+  int rate_seen;
+
+  initial begin
+    bits = '0;
+    count = 0;
+    aligned = 0;
+    time_now = 0.0;
+    time_before = 0.0;
+    rate_seen = -1;
+  end
+
+  // time of the bit at offset q from the oldest bit held
+  function automatic real bit_time(int q);
+    int from_end;
+    from_end = count - q;
+    if (from_end <= 20)
+      return time_now + real'(20 - from_end) * unit;
+    return time_before + real'(40 - from_end) * unit;
+  endfunction
+
+  function automatic void drop(int n);
+    bits = bits >> n;
+    count = count - n;
+  endfunction
+
+  function automatic void unalign();
+    if (aligned)
+      lsi_checker::lost_alignment(lane);
+    aligned = 0;
+    bad_run = 0;
+  endfunction
+
+  function automatic bit frl_start_pattern(logic [17:0] v);
+    return v[1:0] == HDR_CTRL
+        && (v[17:2] == FRL_CB || v[17:2] == FRL_SB || v[17:2] == FRL_SR || v[17:2] == FRL_FILL);
+  endfunction
+
+  function automatic void search();
+    int found;
+    found = -1;
+    if (frl) begin
+      for (int q = 0; q + 18 <= count && found < 0; q++)
+        if (frl_start_pattern(18'(bits >> q)))
+          found = q;
+    end else begin
+      for (int q = 0; q + 10 <= count && found < 0; q++)
+        if (is_comma(10'(bits >> q)))
+          found = q;
+    end
+    if (found < 0) begin
+      if (count > 19)
+        drop(count - 19);
+      return;
+    end
+    drop(found);
+    aligned = 1;
+    bad_run = 0;
+    good_run = 0;
+    if (!frl)
+      disparity = bits[6:0] == 7'b1111100 ? 1'b0 : 1'b1;
+  endfunction
+
+  function automatic void take_frl();
+    logic [17:0] v;
+    real t;
+    bit bad;
+    v = 18'(bits);
+    t = bit_time(0);
+    drop(18);
+    bad = v[1:0] != HDR_DATA && v[1:0] != HDR_CTRL;
+    if (bad) begin
+      bad_run++;
+      if (bad_run >= 4) begin
+        unalign();
+        return;
+      end
+    end else begin
+      bad_run = 0;
+    end
+    lsi_checker::take_char(lane, {v[1:0], v[17:2]}, t, bad);
+  endfunction
+
+  function automatic void take_dp();
+    logic [9:0] symbol;
+    logic [10:0] entry;
+    real t;
+    bit bad;
+    symbol = 10'(bits);
+    t = bit_time(0);
+    drop(10);
+    entry = decode_table[disparity][symbol];
+    bad = 0;
+    if (!entry[10]) begin
+      bad = 1;
+      entry = decode_table[!disparity][symbol];
+    end
+    if (entry[10]) begin
+      disparity = entry[9];
+    end
+    if (bad) begin
+      bad_run++;
+      if (bad_run >= 4) begin
+        unalign();
+        return;
+      end
+    end else begin
+      bad_run = 0;
+    end
+    lsi_checker::take_char(lane, {9'd0, entry[8:0]}, t, bad);
+  endfunction
+
+  always @(posedge fclk) begin
+    time_before = time_now;
+    time_now = $realtime;
+  end
+
+  // edge-aligned: the word launched at the rising edge is read at the falling one
+  always @(negedge fclk) begin
+    if (rate_seen != lsi_checker::rate[lane] || frl != lsi_checker::cfg[lane].frl) begin
+      rate_seen = lsi_checker::rate[lane];
+      frl = lsi_checker::cfg[lane].frl;
+      bits = '0;
+      count = 0;
+      unalign();
+    end
+    unit = word_period_ns(rate_seen) / 20.0;
+    if (time_now - time_before > 1.5 * 20.0 * unit) begin
+      bits = '0;
+      count = 0;
+      unalign();
+    end
+    bits = bits | (64'(data) << count);
+    count = count + 20;
+    if (!aligned)
+      search();
+    while (aligned && count >= (frl ? 18 : 10)) begin
+      if (frl)
+        take_frl();
+      else
+        take_dp();
+    end
+  end
+
+endmodule
