@@ -44,8 +44,12 @@ set_input_delay {*}$rx_mean $port_budget [get_ports {rx_data[*] scan_in[2]}]
 set_output_delay {*}$rx_mean $port_budget [get_ports {scan_out[2]}]
 set tx_mean [at_mean_arrival tx_clk]
 set_input_delay {*}$tx_mean $port_budget [get_ports {scan_in[3]}]
-# tx_fclk is not a clock in shift; its gated copy of tx_clk is timed as data
-set_output_delay {*}$tx_mean $port_budget [get_ports {tx_data[*] tx_fclk scan_out[3]}]
+set_output_delay {*}$tx_mean $port_budget [get_ports {tx_data[*] scan_out[3]}]
+# tx_fclk is not a clock in shift, and its gated copy of tx_clk is timed as data.
+# Each of its edges follows the same edge of tx_clk, so its rise is given the
+# budget against the rising edge and its fall against the falling edge.
+set_output_delay {*}$tx_mean -rise $port_budget [get_ports tx_fclk]
+set_output_delay {*}$tx_mean -clock_fall -fall -add_delay $port_budget [get_ports tx_fclk]
 
 # asynchronous resets, each given the clock that releases it
 set_input_delay -clock rx_fclk 0 [get_ports rx_rst_n]

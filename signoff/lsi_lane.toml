@@ -69,3 +69,61 @@ output_ns = [5.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["bank_in_slot[18]"]
+reason = "the block flag of a returning slot is not used: the lane takes block starts from its own tracker"
+
+# clock-domain crossings
+# The synchronizers' own clears come from the lane's reset handshake (run_reg,
+# the reset synchronizers' last stage) or from the registered core reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_capture.write_gray_reg", "u_rx_fifo.read_gray_reg"]
+gated_by = ["u_rx_reset.run_reg", "u_rx_reset.u_lane_reset_sync.reset_stage2_reg"]
+reason = "Gray write and read pointers of the Rx FIFO, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray_reg", "u_tx_launch.read_gray_reg", "u_regs.ctrl_reg[0]"]
+gated_by = ["u_tx_reset.run_reg", "u_tx_reset.u_lane_reset_sync.reset_stage2_reg"]
+reason = "Gray write and read pointers of the launch FIFO, and the lane enable, which crosses with the write pointer and is static while the lane runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_reset.request_reg", "u_rx_reset.run_reg", "u_rx_reset.u_echo_sync.sync_out_reg", "u_rx_reset.u_lane_reset_sync.reset_stage2_reg",
+        "u_tx_reset.request_reg", "u_tx_reset.run_reg", "u_tx_reset.u_echo_sync.sync_out_reg", "u_tx_reset.u_lane_reset_sync.reset_stage2_reg"]
+gated_by = ["u_rx_reset.u_lane_reset_sync.reset_stage2_reg", "u_tx_reset.u_lane_reset_sync.reset_stage2_reg", "core_rst_n_reg"]
+reason = "request, echo, lane-half reset and run levels of the FIFO reset handshake, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_launch.clock_toggle_reg", "u_tx_launch.marker_toggle_reg", "u_tx_launch.underrun_toggle_reg"]
+gated_by = ["core_rst_n_reg", "u_regs.restart_reg"]
+reason = "toggles of the Tx clock watch, the launch marker and the underrun count, one change per several tx_clk cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_capture.word_reg"]
+to = ["u_rx_fifo.word_reg"]
+reason = "Rx FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.word_reg"]
+to = ["u_tx_launch.tx_data_reg", "u_tx_launch.marker_toggle_reg"]
+reason = "launch FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "u_rx_reset.request_reg"]
+to = ["u_rx_reset.u_lane_reset_sync.reset_meta_reg", "u_rx_reset.u_lane_reset_sync.reset_sync_reg", "u_rx_reset.u_pin_reset_sync.reset_meta_reg", "u_rx_reset.u_pin_reset_sync.reset_sync_reg"]
+reason = "the Rx PHY reset and the core's request clear the lane half's and the core's reset synchronizers at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n", "u_tx_reset.request_reg"]
+to = ["u_tx_reset.u_lane_reset_sync.reset_meta_reg", "u_tx_reset.u_lane_reset_sync.reset_sync_reg", "u_tx_reset.u_pin_reset_sync.reset_meta_reg", "u_tx_reset.u_pin_reset_sync.reset_sync_reg"]
+reason = "the Tx PHY reset and the core's request clear the lane half's and the core's reset synchronizers at once"

@@ -1,11 +1,20 @@
 # the view leaves out the input driver, which would count into every arc
 set ::timing_view 1
+set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/lane/settings.tcl
-open_stage 3_3_detail_place
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+if {$view_stage eq "6_final"} {
+  open_stage 6_final
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $extraction_rules
+} else {
+  # a placed lane lets the top start before the lane is routed
+  set ::clock_tree_built 0
+  open_stage $view_stage
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $flow_dir/lsi_lane.lef
 }

@@ -32,7 +32,7 @@ set rx_pins [concat rx_rst_n [lrange [ports_like rx_data*] 0 9] rx_fclk [lrange 
 set tx_pins [concat tx_rst_n tx_clk [lrange [ports_like tx_data*] 0 9] tx_fclk [lrange [ports_like tx_data*] 10 19]]
 foreach {pins center} [list $rx_pins [expr {$die_width / 4}] $tx_pins [expr {3 * $die_width / 4}]] {
   set half [expr {$phy_pitch * ([llength $pins] - 1) / 2}]
-  place_line $pins [expr {$center - $half}] 0 [expr {$center + $half}] 0 $pin_layer
+  place_line $pins [expr {$center - $half}] 0 [expr {$center + $half}] 0 $pin_layer 1
 }
 
 # core-side pins on the top edge, core_clk in the middle
@@ -40,7 +40,7 @@ set core_pins [ports_like cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rda
   bank_out_* bank_in_* evt_* core_rst_n scan_en test_mode scan_in* scan_out*]
 set middle [expr {[llength $core_pins] / 2}]
 set core_pins [linsert $core_pins $middle core_clk]
-place_line $core_pins [expr {$margin + 1}] $die_height [expr {$die_width - $margin - 1}] $die_height $pin_layer
+place_line $core_pins [expr {$margin + 1}] $die_height [expr {$die_width - $margin - 1}] $die_height $pin_layer 1
 
 # well taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

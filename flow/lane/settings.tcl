@@ -19,3 +19,22 @@ set scan_chains {{0 core_clk} {1 core_clk} {2 rx_fclk} {3 tx_clk}}
 # the lane has four chain ports, so its two core_clk chains share about
 # 4,100 flip-flops; the 2,000 limit binds the top's own chains
 set scan_max_length 2200
+
+# clock tree
+# slew aim at SS, so that register clock pins stay under 60 ps at TT
+set clock_max_slew 60
+set clock_max_skew 20
+set clock_wire_layer M5
+
+# timing repair
+set setup_margin 10
+set hold_margin 10
+
+# fill: plain fillers, since decap cells placed after routing can break spacing to wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# forwarded clock: the fixed delay after the tx_fclk gate, sized on the routed lane
+# so that tx_data leads tx_fclk at the pins, and the port buffer of every Tx pin
+set tx_fclk_delay_cell HB1xp67_ASAP7_75t_R
+set tx_port_buffer BUFx2_ASAP7_75t_R
