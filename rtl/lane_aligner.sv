@@ -11,8 +11,10 @@ module lane_aligner (
   output logic        char_lock
 );
 
-  // the seven-bit comma of K28.1, K28.5 and K28.7, so a stream whose markers
-  // are all SB or SR still aligns
+  // The comma symbols K28.1, K28.5 and K28.7 of either disparity, so a
+  // stream whose markers are all SB or SR still aligns. The whole symbol is
+  // matched, because an invalid symbol such as 0001111111 holds the seven-bit
+  // comma one bit off and two of them in a row would otherwise drop lock.
   localparam logic [6:0] COMMA_NEGATIVE = 7'h7C;
   localparam logic [6:0] COMMA_POSITIVE = 7'h03;
   localparam int BUFFER_BITS = 80;
@@ -69,9 +71,15 @@ module lane_aligner (
 
   assign window = {word[18:0], previous_word};
 
+  // ghj of K28.7, K28.5 and K28.1 are 000, 010 and 100 after the negative
+  // comma (bit g first) and their complements after the positive one
+  logic [2:0] comma_tail [20];
+
   always_comb begin
     for (int p = 0; p < 20; p++) begin
-      comma_found[p] = (window[p +: 7] == COMMA_NEGATIVE) || (window[p +: 7] == COMMA_POSITIVE);
+      comma_tail[p] = window[p + 7 +: 3];
+      comma_found[p] = ((window[p +: 7] == COMMA_NEGATIVE) && (comma_tail[p] inside {3'b000, 3'b010, 3'b100}))
+                    || ((window[p +: 7] == COMMA_POSITIVE) && (comma_tail[p] inside {3'b111, 3'b101, 3'b011}));
     end
   end
 

@@ -100,17 +100,36 @@ module lane_elastic #(
   assign command_timed = (check_op == OP_INSERT) || (check_op == OP_DELETE) ||
                          (check_op == OP_IMPAIR) || (check_op == OP_HALF);
 
+  logic hold_pending;
+  logic insert_pending;
+  logic delete_pending;
+  logic impair_pending;
+  logic half_pending;
   logic accept_insert;
   logic accept_delete;
   logic accept_impair;
   logic accept_half;
   logic command_refused;
+  logic command_held;
+  logic hold_command;
+  logic hold_drop;
+  logic fill_replaced;
 
-  assign accept_insert = check_valid && (check_op == OP_INSERT) && !check_passed && (check_arg != 16'd0);
-  assign accept_delete = check_valid && (check_op == OP_DELETE) && !check_passed && (check_arg != 16'd0);
-  assign accept_impair = check_valid && (check_op == OP_IMPAIR) && !check_passed;
-  assign accept_half = check_valid && (check_op == OP_HALF) && !check_passed;
-  assign command_refused = check_valid && command_timed && check_passed;
+  // A link restart holds the buffer, so a timed command that is pending at
+  // the HOLD, or that arrives while the buffer is held, is dropped and
+  // reported rather than applied after the count has been loaded again.
+  assign hold_command = check_valid && (check_op == OP_HOLD);
+  assign command_held = (state == IDLE) || hold_pending;
+  assign accept_insert = check_valid && (check_op == OP_INSERT) && !check_passed && !command_held && (check_arg != 16'd0);
+  assign accept_delete = check_valid && (check_op == OP_DELETE) && !check_passed && !command_held && (check_arg != 16'd0);
+  assign accept_impair = check_valid && (check_op == OP_IMPAIR) && !check_passed && !command_held;
+  assign accept_half = check_valid && (check_op == OP_HALF) && !check_passed && !command_held;
+  assign command_refused = check_valid && command_timed && (check_passed || command_held);
+  assign hold_drop = hold_command && (insert_pending || delete_pending || impair_pending || half_pending);
+
+  // an INSERT or DELETE that replaces a pending one of its kind leaves the
+  // older one unapplied, which is reported as a drop
+  assign fill_replaced = (accept_insert && insert_pending) || (accept_delete && delete_pending);
 
   // storage, with one-hot pointers
   logic [19:0]         memory [EB_DEPTH];
@@ -132,19 +151,15 @@ module lane_elastic #(
   logic        insert_start;
   logic        insert_busy;
   logic [6:0]  insert_left;
-  logic        hold_pending;
   logic        hold_now;
   logic        underflow;
   logic        head_block;
   logic        head_sb;
   logic        empty;
 
-  logic        insert_pending;
   logic [15:0] insert_sb;
   logic [6:0]  insert_arg;
-  logic        impair_pending;
   logic [15:0] impair_sb;
-  logic        half_pending;
   logic [15:0] half_sb;
   logic        half_value;
 
@@ -163,7 +178,6 @@ module lane_elastic #(
   logic [15:0] half_behind;
 
   // write side: delete, overflow and the flush at release
-  logic        delete_pending;
   logic [15:0] delete_sb;
   logic [15:0] delete_arg;
   logic        delete_active;
@@ -242,6 +256,9 @@ module lane_elastic #(
           delete_pending <= 1'b0;
         end
       end
+      if (hold_command) begin
+        delete_pending <= 1'b0;
+      end
       if (accept_delete) begin
         delete_pending <= 1'b1;
         delete_sb <= check_sb;
@@ -256,7 +273,9 @@ module lane_elastic #(
   assign head_sb = head[19];
   assign insert_busy = insert_left != 7'd0;
   assign hold_now = read_demand && reading && hold_pending && !empty && head_block && !insert_busy;
-  assign insert_start = read_demand && reading && !hold_now && !insert_busy && !empty && head_sb && insert_match;
+  // insert_match lags insert_pending by a cycle, so the pending flag also
+  // gates the start and a one-slot insertion cannot start twice
+  assign insert_start = read_demand && reading && !hold_now && !insert_busy && !empty && head_sb && insert_pending && insert_match;
   assign underflow = read_demand && reading && !hold_now && !insert_busy && !insert_start && empty;
   assign consume = read_demand && reading && !hold_now && !insert_busy && !insert_start && !empty;
   assign read_drop = consume && head_sb && (insert_passed || impair_passed || half_passed);
@@ -269,14 +288,21 @@ module lane_elastic #(
   // written plus one, less the starts held, so a load moves the older starts
   // with it. Only the low seven bits are subtracted. The upper bits take the
   // last count or that count less 128, both prepared when the count is
-  // written, which keeps a 16-bit borrow chain out of the cycle. The matches
-  // lag the buffer by three cycles, which a super-block start always spends
-  // in the buffer at an operating level of four or more.
-  assign head_low = {1'b0, last_count_next[6:0]} - {1'b0, held_copy};
+  // written, which keeps a 16-bit borrow chain out of the cycle. The count
+  // and the number of starts held are copied in the same cycle, so a start
+  // just written never shows the next count for one cycle. The matches lag
+  // the buffer by three cycles, which a super-block start always spends in
+  // the buffer at an operating level of four or more.
+  logic [15:0] last_count_copy;
+  logic [8:0]  last_high_less_copy;
+
+  assign head_low = {1'b0, last_count_copy[6:0]} - {1'b0, held_copy};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       held_copy <= '0;
+      last_count_copy <= 16'd1;
+      last_high_less_copy <= 9'h1FF;
       head_count <= '0;
       insert_match <= 1'b0;
       impair_match <= 1'b0;
@@ -286,7 +312,9 @@ module lane_elastic #(
       half_passed <= 1'b0;
     end else begin
       held_copy <= sb_held;
-      head_count <= {head_low[7] ? last_high_less : last_count_next[15:7], head_low[6:0]};
+      last_count_copy <= last_count_next;
+      last_high_less_copy <= last_high_less;
+      head_count <= {head_low[7] ? last_high_less_copy : last_count_copy[15:7], head_low[6:0]};
       insert_match <= insert_pending && (head_count == insert_sb);
       impair_match <= impair_pending && (head_count == impair_sb);
       half_match <= half_pending && (head_count == half_sb);
@@ -324,6 +352,11 @@ module lane_elastic #(
         if (half_match || half_passed) begin
           half_pending <= 1'b0;
         end
+      end
+      if (hold_command) begin
+        insert_pending <= 1'b0;
+        impair_pending <= 1'b0;
+        half_pending <= 1'b0;
       end
       if (accept_insert) begin
         insert_pending <= 1'b1;
@@ -491,7 +524,7 @@ module lane_elastic #(
       read_half <= half_value;
       released <= state != IDLE;
       gen_space <= (level <= SPACE_LEVEL) || (state != RUN);
-      cmd_drop <= command_refused || read_drop || (track_valid && track_sb_start && delete_passed);
+      cmd_drop <= command_refused || read_drop || hold_drop || fill_replaced || (track_valid && track_sb_start && delete_passed);
       elastic_error <= overflow || underflow;
     end
   end

@@ -99,6 +99,16 @@ module lane_encoder (
   logic [37:0] frl_merged;
   logic        frl_emit;
   logic        frl_marker_pending;
+  logic [4:0]  marker_phase;
+  logic [5:0]  marker_phase_sum;
+  logic        marker_late;
+
+  // The launch marker times a word, but an FRL marker character starts at
+  // bit 0 to 18 of it. The marker moves to the next word whenever the bit
+  // offsets added up pass a whole word, so over many super-blocks its mean
+  // time is the character's own, within one word over the number averaged.
+  assign marker_phase_sum = {1'b0, marker_phase} + {1'b0, frl_count};
+  assign marker_late = marker_phase_sum >= 6'd20;
 
   always_comb begin
     frl_merged = {18'd0, frl_buffer};
@@ -116,6 +126,7 @@ module lane_encoder (
       frl_count <= '0;
       frl_position <= 20'd1;
       frl_marker_pending <= 1'b0;
+      marker_phase <= '0;
       tx_word_valid <= 1'b0;
       tx_word <= '0;
       tx_word_sb <= 1'b0;
@@ -126,13 +137,16 @@ module lane_encoder (
         frl_count <= frl_count - 5'd2;
         frl_position <= frl_position >> 2;
         tx_word <= frl_merged[19:0];
-        tx_word_sb <= marker_1 || frl_marker_pending;
-        frl_marker_pending <= 1'b0;
+        tx_word_sb <= (marker_1 && !marker_late) || frl_marker_pending;
+        frl_marker_pending <= marker_1 && marker_late;
+        if (marker_1) begin
+          marker_phase <= marker_late ? 5'(marker_phase_sum - 6'd20) : marker_phase_sum[4:0];
+        end
       end else if (valid_1) begin
         frl_buffer <= frl_merged[19:0];
         frl_count <= frl_count + 5'd18;
         frl_position <= frl_position << 18;
-        frl_marker_pending <= marker_1;
+        frl_marker_pending <= marker_1 || frl_marker_pending;
       end
     end else begin
       tx_word_valid <= valid_1;

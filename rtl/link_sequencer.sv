@@ -44,6 +44,14 @@ module link_sequencer (
   localparam logic [2:0] SETTLE_BLOCKS = 3'd4;
   localparam logic [2:0] COMPENSATE_HOLDOFF = 3'd6;
 
+  // A fill command is taken as applied on every lane this many super-blocks
+  // after its count, the same allowance that the compensation holdoff gives.
+  localparam logic [15:0] FILL_SETTLE = 16'd4;
+
+  // Compensation waits for a scheduled INSERT or DELETE due this close, so
+  // that its own command has been applied before the scheduled one goes out.
+  localparam logic [15:0] SCHEDULE_NEAR = COMMAND_LEAD + FILL_SETTLE + COMMAND_LEAD;
+
   typedef enum logic [3:0] {
     S_IDLE,
     S_HOLD,
@@ -59,6 +67,7 @@ module link_sequencer (
     S_SAMPLE,
     S_DIVIDE,
     S_MULTIPLY,
+    S_APPLY,
     S_RUN
   } state_t;
 
@@ -274,14 +283,19 @@ module link_sequencer (
   assign remainder_shift = {remainder, dividend_bit};
   assign remainder_fits  = remainder_shift >= {1'b0, window_cycles};
 
-  // trim in characters: the lane's distance behind the latest lane, times the
-  // rate over 64 and 2^16, one lane at a time
+  // Each lane's offset from the reference is rounded to characters on its
+  // own, and the trims are taken from those rounded offsets. Rounding the
+  // distance to the latest lane instead would add two rounding errors, one
+  // character in all, between a lane and the reference.
   logic [1:0]  lane_index;
   logic [1:0]  next_index;
   logic [21:0] sum_now;
-  logic [21:0] latest_sum;
-  logic [21:0] first_gap;
-  logic [21:0] next_gap;
+  logic [21:0] first_sum;
+  logic [21:0] next_sum;
+  logic [13:0] offset_signed;
+  logic [13:0] offset_chars_signed [4];
+  logic [13:0] latest_chars;
+  logic [14:0] trim_wide [4];
   logic [39:0] product;
   logic [39:0] multiplicand;
   logic [17:0] multiplier;
@@ -292,8 +306,9 @@ module link_sequencer (
 
   assign next_index     = lane_index + 2'd1;
   assign sum_now        = offset_sum[lane_index];
-  assign first_gap      = latest_sum - offset_sum[0];
-  assign next_gap       = latest_sum - offset_sum[next_index];
+  assign first_sum      = offset_sum[0];
+  assign next_sum       = offset_sum[next_index];
+  assign offset_signed  = sum_now[21] ? 14'(-{1'b0, offset_chars_reg}) : {1'b0, offset_chars_reg};
   assign offset_rounded = 18'((product + 40'h20_0000) >> 22);
   assign offset_chars   = (offset_rounded > 18'd8191) ? 13'd8191 : offset_rounded[12:0];
   assign cycles_rounded = 16'((sum_now + 22'd32) >> 6);
@@ -302,6 +317,13 @@ module link_sequencer (
   // rounded product when the step count reaches zero.
   always_ff @(posedge clk) begin
     offset_chars_reg <= offset_chars;
+  end
+
+  // the latest lane gets no trim and every other lane waits for it
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      trim_wide[k] = 15'($signed(latest_chars) - $signed(offset_chars_signed[k]));
+    end
   end
 
   // effective delay of each lane in characters and its bank delay in slots
@@ -313,7 +335,8 @@ module link_sequencer (
   logic [3:0]  half_target;
 
   assign measuring = (state == S_SETTLE) || (state == S_SAMPLE)
-                  || (state == S_DIVIDE) || (state == S_MULTIPLY);
+                  || (state == S_DIVIDE) || (state == S_MULTIPLY)
+                  || (state == S_APPLY);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -358,8 +381,18 @@ module link_sequencer (
   logic       compensate_delete;
   logic [2:0] compensate_holdoff;
   logic       send_sched;
+  logic       send_flush;
   logic       send_compensate;
   logic       send_half;
+  logic       flush_pending;
+  logic       sched_fill_op;
+  logic [15:0] sched_ahead;
+  logic       sched_due;
+  logic       sched_near;
+  logic       user_fill_outstanding;
+  logic [15:0] user_fill_target;
+  logic [15:0] user_fill_behind;
+  logic       user_fill_settled;
 
   assign aligned   = measuring || (state == S_RUN);
   assign half_need = lane_mask & (~half_known | (half_state ^ half_target));
@@ -374,9 +407,43 @@ module link_sequencer (
     end
   end
 
-  assign send_sched      = (state == S_RUN) && sched_pending;
+  // scheduled commands go out three super-blocks ahead of their count, like
+  // the sequencer's own, so that they meet no compensation command in a lane
+  assign sched_fill_op     = (sched_op == OP_INSERT) || (sched_op == OP_DELETE);
+  assign sched_ahead       = sched_target - ref_count;
+  assign sched_due         = $signed(sched_ahead) <= $signed(COMMAND_LEAD);
+  assign sched_near        = sched_pending && sched_fill_op && ($signed(sched_ahead) < $signed(SCHEDULE_NEAR));
+  assign user_fill_behind  = ref_count - user_fill_target;
+  assign user_fill_settled = !user_fill_behind[15] && (user_fill_behind >= FILL_SETTLE);
+
+  assign send_flush      = flush_pending && (state != S_HOLD);
+  assign send_sched      = (state == S_RUN) && sched_pending && sched_due;
   assign send_compensate = aligned && !send_sched && compensate_pending;
   assign send_half       = aligned && !send_sched && !compensate_pending && (half_need != '0);
+
+  // A restart drops the scheduled command. It is sent to its lanes right
+  // after the HOLD, where a held lane refuses it and counts it in DROP_CNT.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+    end else if (state == S_HOLD) begin
+      flush_pending <= sched_pending;
+    end else if (send_flush) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == S_HOLD)) begin
+      user_fill_outstanding <= 1'b0;
+      user_fill_target      <= '0;
+    end else if (send_sched && sched_fill_op) begin
+      user_fill_outstanding <= 1'b1;
+      user_fill_target      <= sched_target;
+    end else if (user_fill_settled) begin
+      user_fill_outstanding <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || (state == S_HOLD)) begin
@@ -389,6 +456,8 @@ module link_sequencer (
     end else if (aligned && ref_sb_start) begin
       if (compensate_holdoff != '0) begin
         compensate_holdoff <= compensate_holdoff - 3'd1;
+      end else if (sched_near || user_fill_outstanding) begin
+        compensate_pending <= 1'b0;
       end else if (level_high && !level_low) begin
         compensate_pending <= 1'b1;
         compensate_delete  <= 1'b1;
@@ -428,13 +497,14 @@ module link_sequencer (
       remainder    <= '0;
       rate         <= '0;
       lane_index   <= '0;
-      latest_sum   <= '0;
+      latest_chars <= '0;
       product      <= '0;
       multiplicand <= '0;
       multiplier   <= '0;
       for (int k = 0; k < 4; k++) begin
-        trim_chars[k]    <= '0;
-        offset_cycles[k] <= '0;
+        trim_chars[k]          <= '0;
+        offset_cycles[k]       <= '0;
+        offset_chars_signed[k] <= '0;
       end
     end else if (restart_request) begin
       state <= ((state == S_IDLE) && !cfg_wdata[0]) ? S_IDLE : S_HOLD;
@@ -521,8 +591,6 @@ module link_sequencer (
             dividend   <= window_chars;
             remainder  <= '0;
             rate       <= '0;
-            lane_index <= '0;
-            latest_sum <= '0;
             state      <= S_DIVIDE;
           end
         end
@@ -530,17 +598,13 @@ module link_sequencer (
           if (step == 6'd0) begin
             lane_index   <= '0;
             step         <= 6'd19;
-            product      <= '0;
-            multiplicand <= {18'd0, first_gap};
+            // the magnitude of a negative sum is its complement plus one, so
+            // the product starts at one times the rate instead of a carry chain
+            product      <= first_sum[21] ? {22'd0, rate} : '0;
+            multiplicand <= {18'd0, first_sum ^ {22{first_sum[21]}}};
             multiplier   <= rate;
             state        <= S_MULTIPLY;
           end else begin
-            // find the latest lane during the division; the reference lane
-            // and the lanes outside the mask keep a zero sum
-            lane_index <= next_index;
-            if ($signed(sum_now) > $signed(latest_sum)) begin
-              latest_sum <= sum_now;
-            end
             step      <= step - 6'd1;
             dividend  <= {dividend[22:0], 1'b0};
             remainder <= remainder_fits ? 24'(remainder_shift - {1'b0, window_cycles}) : remainder_shift[23:0];
@@ -549,22 +613,45 @@ module link_sequencer (
         end
         S_MULTIPLY: begin
           if (step == 6'd0) begin
-            trim_chars[lane_index]    <= offset_chars_reg;
-            offset_cycles[lane_index] <= cycles_rounded;
-            lane_index                <= next_index;
-            step                      <= 6'd19;
-            product                   <= '0;
-            multiplicand              <= {18'd0, next_gap};
-            multiplier                <= rate;
+            offset_chars_signed[lane_index] <= offset_signed;
+            offset_cycles[lane_index]       <= cycles_rounded;
+            lane_index                      <= next_index;
+            step                            <= 6'd19;
+            product                         <= next_sum[21] ? {22'd0, rate} : '0;
+            multiplicand                    <= {18'd0, next_sum ^ {22{next_sum[21]}}};
+            multiplier                      <= rate;
             if (lane_index == 2'd3) begin
-              trim_done <= 1'b1;
-              state     <= S_RUN;
+              step         <= 6'd4;
+              latest_chars <= '0;
+              state        <= S_APPLY;
             end
           end else begin
             step         <= step - 6'd1;
             product      <= multiplier[0] ? (product + multiplicand) : product;
             multiplicand <= {multiplicand[38:0], 1'b0};
             multiplier   <= {1'b0, multiplier[17:1]};
+          end
+        end
+        S_APPLY: begin
+          // the reference lane and the lanes outside the mask hold offset 0
+          if (step != 6'd0) begin
+            if ($signed(offset_chars_signed[lane_index]) > $signed(latest_chars)) begin
+              latest_chars <= offset_chars_signed[lane_index];
+            end
+            lane_index <= next_index;
+            step       <= step - 6'd1;
+          end else begin
+            for (int k = 0; k < 4; k++) begin
+              if (!lane_mask[k]) begin
+                trim_chars[k] <= '0;
+              end else if (trim_wide[k] > 15'd8191) begin
+                trim_chars[k] <= 13'd8191;
+              end else begin
+                trim_chars[k] <= trim_wide[k][12:0];
+              end
+            end
+            trim_done <= 1'b1;
+            state     <= S_RUN;
           end
         end
         default: begin
@@ -588,6 +675,11 @@ module link_sequencer (
       if (!restart_request && (state == S_HOLD)) begin
         cmd_valid <= 4'hF;
         cmd_op    <= OP_HOLD;
+      end else if (send_flush) begin
+        cmd_valid <= sched_mask & lane_mask;
+        cmd_op    <= sched_op;
+        cmd_sb    <= sched_target;
+        cmd_arg   <= {8'd0, sched_fill};
       end else if (!restart_request && !lock_lost && (state == S_RELEASE)) begin
         cmd_valid <= lane_mask;
         cmd_op    <= OP_RELEASE;
@@ -645,7 +737,7 @@ module link_sequencer (
         sched_mask    <= cfg_wdata[19:16];
         sched_target  <= sched_sb;
         sched_pending <= 1'b1;
-      end else if (send_sched) begin
+      end else if (send_sched || send_flush) begin
         sched_pending <= 1'b0;
       end
       if (cfg_req && cfg_write && (cfg_addr == 7'h10)) begin
@@ -668,7 +760,7 @@ module link_sequencer (
       S_IDLE:                           state_code = 3'd0;
       S_HOLD, S_WAIT, S_RELEASE:        state_code = 3'd1;
       S_SETTLE, S_SAMPLE, S_DIVIDE,
-      S_MULTIPLY:                       state_code = 3'd3;
+      S_MULTIPLY, S_APPLY:              state_code = 3'd3;
       S_RUN:                            state_code = 3'd4;
       default:                          state_code = 3'd2;
     endcase
