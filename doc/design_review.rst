@@ -2,11 +2,15 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second set of cases was worked through the plan later. Each row gives
-the failing case that was found, its severity, what the design does about it
-and the testbench run or layout run that covers it. Testbench runs are named
-by their ``+test`` argument. A row whose cover is marked open has no passing
-run yet, and ``signoff/pending`` lists it.
+and a second set of cases was worked through the plan later. The third table
+keeps the design faults that the top-level testbench found in the RTL. Each
+row gives the failing case, its severity, what the design does about it and
+the testbench run or layout check that covers it. Testbench runs are named by
+their ``+test`` argument: ``workload``, ``skew_dp``, ``skew_frl``,
+``rate_change``, ``impair``, ``impair_gen``, ``gen_rates``, ``apb`` and
+``resets``. Every run also checks each lane's Tx stream against the reference
+model and the skew of every block at the Tx pins. A row marked open has no
+passing cover yet.
 
 First review
 ------------
@@ -30,7 +34,8 @@ First review
      - All lanes of a link are released in one core cycle at the first slot
        of a block, and each lane's launch is measured in ``core_clk``,
        averaged over 64 super-blocks and trimmed by whole characters.
-     - ``skew_dp`` and ``skew_frl`` (random phases, staggered restarts)
+     - ``skew_dp``, ``skew_frl``, ``workload``, ``rate_change`` (random
+       phases, staggered clock starts, Rx skew up to 4 characters)
    * - DR-2
      - Clock compensation decided per lane puts fill into lane 0 at
        character n and into lane 3 at n+m, so the skew is off by one
@@ -38,7 +43,8 @@ First review
      - serious
      - The link sequencer orders every insertion and deletion for the whole
        link at one super-block count.
-     - ``skew_dp`` and ``skew_frl`` (ppm offset between Rx and Tx)
+     - ``skew_dp``, ``skew_frl`` (Rx ±1,000 ppm from Tx), ``gen_rates``
+       (generator 2,000 ppm fast); equal fill on every lane checked
    * - DR-3
      - Super-block counts have no common start. A bit error on one lane's
        first marker after a rate change makes it lock one super-block late,
@@ -47,7 +53,9 @@ First review
      - The sequencer loads one count into every lane and checks it. Lanes
        count through lost lock on a block timer, and a command for a count
        already passed is dropped and reported.
-     - ``rate_change``
+     - ``rate_change`` (bad first SB marker after a relock, lock lost across
+       an IMPAIR), ``impair``, ``impair_gen`` (every timed command on the
+       same block on every lane)
    * - DR-4
      - Generator traffic entered behind the tracker, so no scheduled
        impairment ran in generator mode.
@@ -61,7 +69,7 @@ First review
      - serious
      - ``axis_tuser`` carries a valid bit per lane, and ``axis_tready``
        depends only on the lanes that are valid in the beat.
-     - ``gen_rates``
+     - ``gen_rates`` (links at 12 and 6 Gb/s, link 1 restarted at 8 Gb/s)
    * - DR-6
      - A 16-word launch FIFO covers 25.0 ns at 12 Gb/s, against a demand
        loop of up to 25.5 ns, so the Tx pins could see a gap.
@@ -76,7 +84,8 @@ First review
      - serious
      - A reset of either half asserts the other half's reset at once, and
        both are released only after each has seen the other's end.
-     - ``resets``
+     - ``resets`` (each FIFO half reset at every pointer position, and with
+       the lane clock stopped)
    * - DR-8
      - The Tx pin window fails. Data leaves a flip-flop about 60 ps later
        than the clock leaves a clock gate at SS, so data switches about
@@ -84,20 +93,25 @@ First review
      - serious
      - ``tx_fclk`` passes a fixed delay of about one clock-to-output after
        its clock gate.
-     - per-lane Tx pin skew report on the routed top (open)
+     - routed lane's sign-off: window met, slack 16.8 ps setup and 11.4 ps
+       hold at SS, 13.0 and 36.8 ps at FF, data leading by about 35 ps at
+       SS; per-lane report on the routed top (open)
    * - DR-9
      - ``core_clk`` from a left-edge pin needs a 690 um trunk to lane 7,
        over the 600 ps insertion target.
      - serious
      - ``core_clk`` enters at the inner corner of the L. The insertion is
        split as 300 ps in the top, 250 ps in a lane and 50 ps of margin.
-     - clock insertion and skew on the routed top (open)
+     - routed lane: 127.2 ps of ``core_clk`` insertion in the lane at SS,
+       7.7 ps skew, against 250 ps; trunk and flat insertion on the routed
+       top (open)
    * - DR-10
      - After reset or a delay increase the bank read unwritten words.
      - minor
      - The bank returns fill and skips the parity check until the delay is
        covered.
-     - ``impair`` (large delay after reset, parity error count zero)
+     - ``impair`` (1,500 characters right after reset), ``resets`` (3,000
+       after every reset); parity errors 0 and delay covered
    * - DR-11
      - Sixteen RVT gate levels a stage come to about 920 ps with overheads.
      - minor
@@ -147,7 +161,7 @@ Second review
        destination clock before it drives a synchronous reset. The first
        pair keeps its asynchronous clear, so a reset during a stopped clock
        is remembered.
-     - ``resets``
+     - ``resets`` (1 ns resets at 9 Rx and 34 Tx phases in traffic)
    * - DR-16
      - A link in a rate change stops taking generator slots, and a beat with
        its valid bits set holds ``axis_tready`` low, so the other link runs
@@ -162,7 +176,7 @@ Second review
      - serious
      - The sequencer compares the counts half a super-block after the last
        lane has loaded, and loads again when they differ.
-     - ``rate_change``
+     - ``rate_change``, and every run with Rx skew
    * - DR-18
      - A delay increase from D1 to D2 sent D2 fill slots and lost the slots
        already stored.
@@ -170,7 +184,7 @@ Second review
      - The bank sends D2 - D1 fill slots while its read position holds, then
        continues with the next unsent slot. The written-slot count restarts
        only at reset.
-     - ``impair``
+     - ``impair`` (DP delays raised to odd values in traffic)
    * - DR-19
      - In DP a slot holds two characters, but the block flag and the launch
        marker identify only the slot, so a lane that locked an odd number of
@@ -180,4 +194,70 @@ Second review
      - Open. The half that holds the block's first character must travel
        with the marker through the bank and the launch FIFO and be counted
        in link start and trim.
-     - open
+     - open; ``skew_dp`` and ``impair`` cover odd DP delays, and the
+       testbench applies only whole-slot DP Rx skew
+
+Testbench findings
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - The trim was rounded twice. Each lane's distance to the latest lane
+       was rounded, so a lane and the reference lane each carried up to half
+       a character. In FRL at 12 Gb/s, lane 6 measured 1 core cycle before
+       lane 4, both got a trim of 2, and lane 6 left 14.30 characters after
+       lane 4 against 15 programmed. The FRL launch marker also timed the
+       word holding a character's first bit, up to one character apart
+       between lanes.
+     - serious
+     - Each offset is rounded once against the reference lane, and
+       trim_k = latest - offset_k. The FRL marker is dithered by its start
+       bit, so its mean time is the character's. The residual is stated as
+       0.70 FRL and 0.73 DP characters.
+     - ``workload``, ``skew_frl``, ``rate_change`` (at most 0.57 characters)
+   * - DR-21
+     - Compensation fill differed between lanes. With Rx 1,000 ppm slower
+       than Tx in FRL, a one-slot INSERT started twice on a lane whose read
+       demand came in two cycles in a row, so one block carried 2 added fill
+       slots on lane 4 and 1 on lane 7, and lane 7 left 1.37 characters off.
+     - serious
+     - An insertion starts only while its command is still pending. The read
+       side's super-block count is taken from copies made in one cycle, so
+       it is never one ahead.
+     - ``skew_frl``, ``skew_dp``, ``gen_rates`` (equal fill on every lane)
+   * - DR-22
+     - A timed command stayed pending across a link restart. An IMPAIR was
+       due 3 super-blocks ahead when lane 1 lost lock. The link restarted
+       and loaded count 0, and the IMPAIR waited, unreported, to apply late
+       when the new count reached the old one.
+     - serious
+     - A HOLD drops every pending timed command with one report, a timed
+       command that reaches a held lane is dropped and reported, and a
+       restart sends the pending scheduled command into the held lanes.
+     - ``rate_change`` (lane 1 counts one drop, the IMPAIR is not applied)
+   * - DR-23
+     - Compensation could replace a scheduled fill command. With the
+       generator 2,000 ppm fast, the sequencer's DELETE 1 replaced a
+       scheduled DELETE 2 on link 0, which removed no fill and reported
+       nothing.
+     - minor
+     - No compensation is ordered near a scheduled INSERT or DELETE, and a
+       replaced INSERT or DELETE is reported as a drop.
+     - ``impair_gen`` (scheduled bursts exact); the meeting itself has no run
+       (open)
+   * - DR-24
+     - In DP the aligner matched the 7-bit comma alone. The invalid symbol
+       ``0001111111`` holds it one bit off, so two such symbols in a row
+       dropped character lock and the next bad character was never decoded
+       or counted: three bad characters read as 2 in ``CODE_ERR``.
+     - minor
+     - The aligner matches a whole K28.1, K28.5 or K28.7 symbol.
+     - ``impair`` (bad DP characters counted one each)

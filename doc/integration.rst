@@ -34,11 +34,12 @@ top reads its abstract and timing view.
      - lane, top
      - ``make lane-place``, ``lane/3_3_detail_place.def``;
        ``make top-place``, ``top/3_3_detail_place.def``
-     - lane built; top stops at the scan stitch
-   * - lane abstract LEF and slow timing view
+     - built
+   * - routed lane, GDS, abstract LEF, timing views and SPEF
      - lane
-     - ``make lane-place``, ``lane/lsi_lane.lef``, ``lane/lsi_lane_ss.lib``
-     - built, for the top's own use
+     - ``make lane-final``, ``lane/6_final.gds``, ``lane/lsi_lane.lef``,
+       ``lane/lsi_lane_ss.lib`` and its FF and TT views
+     - built, for the top's own use; the lane is not yet signed off
    * - layout picture
      - lane, top
      - ``make lane-image``, ``make top-image``
@@ -72,9 +73,10 @@ top reads its abstract and timing view.
      - not yet a target
      - not built
 
-The flow currently ends at detailed placement. The clock tree, routing and the
-views that rest on them (GDS, block LEF, Liberty per corner, routed netlist,
-SPEF and the skew report) are still to be added as Makefile targets.
+The lane is taken through clock trees, routing and fill to its GDS and timing
+views. The top's clock tree, routing and the views that rest on them (GDS,
+block LEF, Liberty per corner, routed netlist, SPEF and the skew report) are
+not yet built.
 
 Constraints
 ~~~~~~~~~~~
@@ -174,8 +176,9 @@ clock         source                     func         insertion from    skew
                                          period       the block pin
 ============  =========================  ===========  ================  ==========
 core_clk      chip PLL                   0.8889 ns    600 ps            100 ps
-rx_fclk_i     Rx PHY, forwarded with     up to        about 200 ps at   80 ps
-              lane i's data              1.6667 ns    SS, at most 350
+rx_fclk_i     Rx PHY, forwarded with     up to        74 ps at SS in    80 ps
+              lane i's data              1.6667 ns    the routed lane,
+                                                      at most 350
 tx_clk_i      Tx PHY                     up to        at most 350 ps    80 ps
                                          1.6667 ns
 tx_fclk_i     the block, from tx_clk_i,  as tx_clk_i  output             -
@@ -292,9 +295,11 @@ way. What a reset of one domain alone does to the others is given in the
 specification's Resets section.
 
 After reset, software enables the lanes (``LANE_CTRL``), sets ``BLOCK_CFG``
-for DP, a ``FILL_BAND`` around 32 slots and a common base delay on every lane
-of a link (``DELAY_k``), enables the link with its trim, and waits for
-``LINK_STATUS.state`` 4.
+for DP, a ``FILL_BAND`` around 32 slots and the wanted delay of every lane
+(``DELAY_k``), enables the link with its trim, and waits for
+``LINK_STATUS.state`` 4. The trim only adds delay, so no common base delay is
+needed. The offset between a link's Rx and Tx rates must stay within the
+specification's Clock offset range.
 
 Scan
 ----

@@ -183,7 +183,7 @@ Link sequencer (base 0x100 + 0x80 n)
      - 0
      - write: 2:0 op (3 insert, 4 delete, 5 impair), 15:8 fill count, 19:16
        lane mask (bit k is lane 4n+k). Read: 31 pending, 19:16, 15:8 and 2:0
-       of the last accepted command.
+       of the last accepted command. See below for when it is sent.
    * - 0x10
      - FILL_BAND
      - RW
@@ -193,8 +193,8 @@ Link sequencer (base 0x100 + 0x80 n)
      - TRIM_k
      - RO
      - 0
-     - 15:0 signed trim of lane 4n+k in characters, 31:16 signed mean
-       measured offset from the reference lane in core cycles
+     - 12:0 trim of lane 4n+k in characters (never negative), 31:16 signed
+       mean measured offset from the reference lane in core cycles
    * - 0x30 + 4k
      - DELAY_k
      - RW
@@ -204,10 +204,18 @@ Link sequencer (base 0x100 + 0x80 n)
 The reference lane is the lowest lane in the lane mask. A write to SCHED_CMD
 with op 3, 4 or 5 while no command is pending is accepted: it takes the count
 in SCHED_SB at that moment and sets pending. The command goes out in the run
-state to the lanes in both its own and the link's lane mask, with the fill
-count as its argument, and pending clears. The effective delay of a lane is
-DELAY_k plus TRIM_k, clamped to 0 to 4,096 in FRL and 0 to 8,192 in DP, and
-it is 0 on the enabled lanes while the trim is measured.
+state once its count less the reference lane's count is at most 3, as a
+signed 16-bit number, so a count already passed goes out at once and the
+lanes drop it. It goes to the lanes in both its own and the link's lane mask,
+with the fill count as its argument, and pending clears. A link restart drops
+a pending command: it is sent to its lanes right after the HOLD, each refuses
+it and counts a drop, and pending clears. While an INSERT or DELETE is
+pending within 10 super-blocks of its count, and after it is sent until the
+reference count is 4 past it, the sequencer orders no compensation.
+
+TRIM_k is the latest lane's rounded offset less lane k's own. The effective
+delay of a lane is DELAY_k plus TRIM_k, clamped to 0 to 4,096 in FRL and 0 to
+8,192 in DP, and it is 0 on the enabled lanes while the trim is measured.
 
 Lane (base 0x400 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +262,10 @@ Lane (base 0x400 + 0x80 i)
      - DROP_CNT
      - WC
      - 0
-     - 15:0 dropped link commands
+     - 15:0 drops of timed commands, counted once per cycle: a command
+       refused, a pending command whose super-block passed, a HOLD that
+       cleared pending commands (one for all of them), and an INSERT or
+       DELETE replaced by a newer one
    * - 0x18
      - SB_COUNT
      - RO
@@ -333,10 +344,13 @@ scan_in           in     4      chain      chains 0 and 1 core_clk, 2 rx_fclk, 3
 scan_out          out    4      chain
 ================  =====  =====  =========  ==================================================
 
-``link_marker`` changes 3 to 4 core cycles after the ``tx_clk`` edge that
-launches the marked word, the same on every lane. A Tx reset returns it to 0
-while ``link_tx_ready`` is low, and the sequencer ignores marker changes
-while ``link_tx_ready`` is low. ``link_tx_ready`` falls after 31 core cycles
+``link_marker`` toggles 3 to 4 core cycles after the ``tx_clk`` edge that
+launches a marked word, the same on every lane. In DP a word is marked when
+its slot holds SB or SR. In FRL the marked word is the one in which an SB or
+SR character starts, or the next word when the running sum of those start
+bits reaches 20, so the mean marker time over many super-blocks is the
+characters' own. A Tx reset returns it to 0 while ``link_tx_ready`` is low,
+and the sequencer ignores marker changes while ``link_tx_ready`` is low. ``link_tx_ready`` falls after 31 core cycles
 without a ``tx_clk`` edge seen.
 
 Link commands
@@ -348,7 +362,8 @@ op      name         action
 0       NOP
 1       RELEASE      start elastic reads at the first block start written after
                      this command, once the level has reached 32
-2       HOLD         stop elastic reads and send fill until the next RELEASE
+2       HOLD         stop elastic reads and send fill until the next RELEASE,
+                     and drop the pending timed commands
 3       INSERT       insert ``arg`` fill slots (at most 56) ahead of the SB or SR
                      marker of super-block ``sb``
 4       DELETE       delete the first ``arg`` fill slots of super-block ``sb``
@@ -362,7 +377,9 @@ INSERT, DELETE, IMPAIR and HALF are timed. INSERT, IMPAIR and HALF act on the
 read side of the elastic buffer, where the super-block count of each slot is
 known, and DELETE on its write side. INSERT and DELETE with an argument of 0 do
 nothing. The sequencer sends its own timed commands for its reference lane's
-count plus 3.
+count plus 3, and a scheduled command for its SCHED_SB count. A timed command
+is refused when its count is not later than the lane's count, or when it
+arrives while the buffer is held or a HOLD is pending.
 
 Requests that meet
 ------------------
@@ -434,16 +451,30 @@ Link commands and the elastic buffer
    * - case
      - outcome
    * - two link commands ready in one cycle
-     - The sequencer sends one command per cycle per link: HOLD, RELEASE or
-       LOAD_COUNT first, then a scheduled command, then compensation, then
-       HALF. The others wait for a later cycle.
-   * - a timed command that arrives for a count already passed, or for the
-       lane's current count
+     - The sequencer sends one command per cycle per link: HOLD, a scheduled
+       command dropped by a restart, RELEASE or LOAD_COUNT, a scheduled
+       command, compensation, HALF. The others wait for a later cycle.
+   * - a timed command that arrives for a count already passed, for the
+       lane's current count, or while the buffer is held or a HOLD is pending
      - The lane drops it, adds one to DROP_CNT, pulses its error event and
        ``link_cmd_drop``. In the trim and run states the link restarts.
+   * - a timed command pending when a link restart sends HOLD
+     - The HOLD drops every pending timed command of the lane and reports one
+       drop if any was pending. An insertion already started completes. A
+       scheduled command still held by the sequencer is sent into the held
+       lanes and dropped there. No command waits for the reloaded count, and
+       these drops, reported while the link waits, do not restart it again.
    * - a second timed command of the same kind while one is pending
-     - The newer command replaces the older, which is neither applied nor
-       counted.
+     - The newer command replaces the older. A replaced INSERT or DELETE is
+       reported as a drop as above. A replaced IMPAIR or HALF is neither
+       applied nor counted.
+   * - a scheduled INSERT or DELETE and compensation
+     - They do not meet in a lane. The sequencer orders no compensation while
+       a scheduled INSERT or DELETE is pending within 10 super-blocks of its
+       count, nor until the reference count is 4 past it after it was sent.
+       A compensation command already in a lane when a scheduled one of the
+       same kind arrives is replaced and reported, which restarts the link in
+       the trim and run states.
    * - a pending command whose super-block passes without a match (after a
        LOAD_COUNT moved the count)
      - Dropped and reported as above when a later super-block start is read
@@ -458,11 +489,16 @@ Link commands and the elastic buffer
        read side.
    * - LOAD_COUNT that arrives in the cycle of a super-block start
      - That start counts on. The load applies at the next super-block start.
-   * - RELEASE while released
+   * - RELEASE while released, with no HOLD pending
      - Ignored.
    * - HOLD before reading has started, or while reading
      - Before reading, the buffer returns to held at once. While reading, HOLD
        takes effect when the next block start reaches the read side.
+   * - RELEASE while a HOLD is pending
+     - The RELEASE is kept and the first block start written after it is
+       marked. When the HOLD takes effect the read side restarts at the mark,
+       or at the next block start written, as a held lane does, and
+       ``released`` stays 1. A later HOLD cancels the kept RELEASE.
    * - a slot written to a full buffer while reading, in a cycle with a read
      - The slot is dropped and counts as an elastic error. The write does not
        wait for the read of the same cycle.

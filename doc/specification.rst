@@ -15,7 +15,8 @@ The lanes of one link share one Tx rate but their clocks have unknown phases,
 so lane-to-lane skew is handled as a property of the link. The link starts,
 counts super-blocks and compensates clock offsets as one, and each lane's
 launch is measured and trimmed, so that the skew at the Tx pins equals the
-programmed delay difference to the character.
+programmed delay difference to the character, within the residual given in
+Trim residual.
 
 The ports, registers and link commands are listed in the Hirson-LSI interface.
 The hand-off views, pin placement and budgets for the chip are in the
@@ -24,24 +25,17 @@ Hirson-LSI integration notes.
 Levels and size
 ---------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 50 18 18
-
-   * - level
-     - contents
-     - planned cells
-     - first synthesis
-   * - ``hirson_lsi``
-     - eight delay banks (one 2048x39 SRAM each), channel stages, two link
-       sequencers, generator input, APB4 registers, event strobes, reset
-       control and eight ``lsi_lane`` instances
-     - 15,000 own
-     - 28,970 own, 8,261 registers
-   * - ``lsi_lane``
-     - one lane, hardened once and placed eight times
-     - 22,000
-     - 17,730, 4,202 registers
+==============  ==========================================  ==========  ===================
+level           contents                                    planned     first synthesis
+                                                            cells
+==============  ==========================================  ==========  ===================
+``hirson_lsi``  eight delay banks (one 2048x39 SRAM each),  15,000 own  28,970 own,
+                channel stages, two link sequencers,                    8,261 registers
+                generator input, APB4 registers, event
+                strobes, reset control, eight ``lsi_lane``
+``lsi_lane``    one lane, hardened once and placed eight    22,000      17,730, 4,202
+                times                                                   registers
+==============  ==========================================  ==========  ===================
 
 The sizing parameter is ``EB_DEPTH`` of ``lsi_lane``, the elastic buffer depth
 in slots, with an accepted range of 16 to 64. It was set at the first
@@ -152,14 +146,18 @@ Capture and Rx FIFO
   storage and write pointer, and the lane half of the reset handshake.
 
 Aligner
-  In DP the aligner searches the last two words for the K28.5 comma of either
-  disparity at each of the 20 bit positions. A comma sets a candidate
+  In DP the aligner searches the last two words, at each of the 20 bit
+  positions, for a whole K28.1, K28.5 or K28.7 symbol of either disparity.
+  A comma sets a candidate
   position, and a second comma at that position locks, with the comma in
   character 0. Two commas in a row at another position drop lock and lock
-  again at the new position on its next comma. In FRL every invalid header
-  slips the character boundary by one bit while hunting, and 64 valid headers
-  in a row lock. In lock, the 16th invalid header in a window of 64 characters
-  drops lock. Both modes drop lock after 256 core cycles without a word,
+  again at the new position on its next comma. The whole symbol is matched
+  because an invalid symbol such as ``0001111111`` holds the 7-bit comma one
+  bit off, and two of them would otherwise move the alignment. In FRL every
+  invalid header slips the character boundary by one bit while hunting, and
+  64 valid headers in a row lock. In lock, the 16th invalid header in a window
+  of 64 characters, or a slip request from the tracker, drops lock and slips
+  one bit. Both modes drop lock after 256 core cycles without a word,
   which covers lane clocks that stop for a rate change. Only characters
   received in lock are passed on. Clearing ``LANE_CTRL.enable`` or changing
   ``LANE_CTRL.mode`` clears the aligner.
@@ -180,13 +178,26 @@ Tracker
   received ones. In generator mode a block starts at the slot's block flag,
   and SB or SR content there makes it a super-block start. Fill slots are
   passed with the flag clear and are not counted. While unlocked every marker
-  starts a block, and two blocks of exactly ``BLOCK_LEN`` slots in a row lock
-  (at the third marker). In lock a block timer places the block and
-  super-block starts, a block start with the expected marker is good, and two
-  bad blocks in a row drop lock. The timer keeps counting through lost lock.
+  starts a block. Lock needs two blocks of exactly ``BLOCK_LEN`` slots in a
+  row and the super-block position, which an SB or SR marker gives. The
+  position is lost when lock falls and at a CB marker that is off the timer's
+  block start or stands where the timer expects a super-block start. Lock is
+  thus taken at the later of the third marker and the first SB or SR marker,
+  at most ``SB_BLOCKS`` + 2 blocks after the first marker of a clean stream,
+  and never on CB markers alone, which could place the super-block some
+  blocks off. In lock a block timer places the block and super-block starts,
+  a block start with the expected marker is good, and two bad blocks in a row
+  drop lock. The timer keeps counting through lost lock.
   The super-block count increments at every super-block start and loads
   ``LOAD_COUNT``'s argument at the first super-block start after the command.
   Character lock low clears block lock while the receiver is selected.
+
+  While the receiver is selected and character lock is up without block lock,
+  the fourth block period of the timer in a row without a marker sends the
+  aligner a slip request. Fill is not counted, so an idle stream never slips.
+  DP ignores the request, since a comma cannot align at a wrong position. In
+  FRL it breaks a false header lock on a steady bit pair inside unscrambled
+  payloads, where no marker ever decodes.
 
 Elastic buffer
   ``EB_DEPTH`` (64) slots, written with every slot of the selected stream and
@@ -203,9 +214,14 @@ Encoder and launch
   The encoder turns slots back into 8b/10b symbols or FRL characters and packs
   them into 20-bit words. The 32-word launch FIFO crosses into ``tx_clk``.
   ``lane_tx_launch`` registers ``tx_data``, drives ``tx_fclk`` through a clock
-  gate and a fixed delay, and toggles the launch marker when it launches the
-  word holding the first bit of an SB or SR character (FRL), or a DP word whose
-  slot holds SB or SR in either character.
+  gate and a fixed delay, and toggles the launch marker when it launches a
+  marked word. In DP a word is marked when its slot holds SB or SR in either
+  character. An FRL SB or SR character starts at bit 0 to 18 of its word, a
+  bit that differs between lanes. The encoder adds these start bits up and
+  marks the word in which the character starts, or the next word when the
+  sum reaches 20, which then takes 20 off the sum. The mean of N marker times
+  is thus within 20/N bits of the characters' mean start (0.017 FRL
+  characters over 64).
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -229,10 +245,25 @@ to held at once. HOLD while reading takes effect when the next block start
 reaches the read side, so fill never cuts a block. An overflow, or a read of an
 empty buffer while reading, is an elastic error.
 
+A RELEASE that arrives while such a HOLD is pending is kept, and the first
+block start written after it is marked. When the HOLD takes effect the buffer
+moves to filling and the read side jumps to the mark, dropping the slots ahead
+of it, or waits for a block start as in the held state. Every lane of a link
+thus restarts on the first block start written after the common RELEASE,
+whether its HOLD had taken effect or not, and ``released`` stays 1. A later
+HOLD cancels the kept RELEASE. A RELEASE while reading with no HOLD pending is
+ignored.
+
 Timed commands (INSERT, DELETE, IMPAIR, HALF) are checked two cycles after
-they reach the lane. A command whose super-block count is not later than the
-lane's current count is dropped and reported. One command of each kind can be
-pending, and a newer one of the same kind replaces it. INSERT puts its fill
+they reach the lane. A command is dropped and reported when its super-block
+count is not later than the lane's current count, or when it arrives while
+the buffer is held or a HOLD is pending. A HOLD drops every pending timed
+command with one report, so none waits across a link restart for the
+reloaded count, and an insertion already started completes. A report adds
+one to ``DROP_CNT`` and pulses the error event and ``link_cmd_drop``. One
+command of each kind can be pending, and a newer one of the same kind
+replaces it. A replaced INSERT or DELETE is
+reported as a drop, and a replaced IMPAIR or HALF is not. INSERT puts its fill
 slots on the read side ahead of the SB or SR marker of super-block ``sb``,
 without reading. DELETE removes the first ``arg`` fill slots of super-block
 ``sb`` as they are written, so every lane removes the same slots whatever its
@@ -276,25 +307,15 @@ the read position, into a two-word read buffer. The read therefore always
 reaches the SRAM before the write that reuses its address, even at a delay of
 4,096 slots. Every word read is checked for parity.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - stage
-     - register
-     - work in the cycle
-   * - 1
-     - input register (slot, valid, delay, lane mode)
-     - pairing, write and read-ahead decisions, delay decision
-   * - 2
-     - SRAM request register, slot pipe
-     - SRAM access at the end of the cycle
-   * - 3
-     - slot pipe, read buffer captured from the SRAM output
-     - bypass and read-buffer multiplexer
-   * - 4
-     - output register
-     -
+=====  ================================================  ================================
+stage  register                                          work in the cycle
+=====  ================================================  ================================
+1      input register (slot, valid, delay, lane mode)    pairing, write, read-ahead and
+                                                         delay decisions
+2      SRAM request register, slot pipe                  SRAM access at the end
+3      slot pipe, read buffer from the SRAM output       bypass and read-buffer mux
+4      output register
+=====  ================================================  ================================
 
 Effective delays 0 to 3 are served from the stage-3 slot and a history of the
 three slots before it. Delays 4 to 4,096 are served from the read buffer. The
@@ -380,8 +401,11 @@ mask``). The lowest enabled lane is the reference lane.
    reference lane, the sequencer orders DELETE 1 for every enabled lane when
    some lane is above ``FILL_BAND.high`` and none below ``FILL_BAND.low``, and
    INSERT 1 in the opposite case. It then skips 6 super-block starts, so it
-   corrects at most one slot per 7 super-blocks: 1 / (7 x 396) = 361 ppm at
-   the reset block structure. A deletion needs fill in the stream.
+   corrects at most one slot per 7 super-blocks (see Clock offset range). A
+   deletion needs fill in the stream. No compensation is ordered while a
+   scheduled INSERT or DELETE is pending and due within 10 super-blocks
+   (3 to send it, 4 to apply it, 3 more), nor after one has gone out until
+   the reference count is 4 past its count, so the two never meet in a lane.
 4. Launch trim (``LINK_CTRL.trim``). All enabled lanes are set to delay 0,
    since the marker position depends on the bank delay and equal delays keep
    the offsets small. After 4 reference super-blocks the sequencer samples 64
@@ -390,17 +414,24 @@ mask``). The lowest enabled lane is the reference lane.
    toggle, and any other lane contributes the cycles from the reference to its
    next toggle. Over the same window it counts cycles and the reference lane's
    characters, and computes the rate r = characters x 2^16 / cycles (40-step
-   division). A lane's offset in characters is the magnitude of its sum
-   times r / 2^22, which is the mean offset in cycles times characters per
-   cycle, rounded to nearest and saturated at 8,191. The trim has the sign
-   opposite to the offset, so a lane that launches later than the reference
-   gets less delay. ``TRIM_k`` shows the trim and the mean offset in cycles.
+   division). Each lane's offset from the reference lane is rounded to the
+   nearest character on its own, half away from zero:
+   offset_k = round(sum_k x r / 2^22), the mean offset in cycles times
+   characters per cycle. The reference lane and the lanes outside the mask
+   have offset 0. The latest lane has the largest offset, and
+   trim_k = latest - offset_k, saturated at 8,191, so the trim is never
+   negative. Rounding the distance to the latest lane instead would add a
+   second rounding. ``TRIM_k`` shows the trim and the mean offset in cycles.
 
-Timed commands from the sequencer carry the reference count plus 3, which leaves
-at least two whole super-blocks for the path. HOLD and RELEASE act on arrival,
-and LOAD_COUNT at the lane's next super-block start. One command goes out per cycle per link, with this priority:
-HOLD, RELEASE or LOAD_COUNT, then a scheduled command, then compensation, then
-HALF. In DP, E bit 0 of each lane is sent as HALF whenever it changes, and every
+The sequencer's own timed commands (compensation and HALF) carry the
+reference count plus 3, which leaves at least two whole super-blocks for the
+path. A scheduled command carries its ``SCHED_SB`` count and goes out in the
+run state once the reference count is within 3 of it, or at once for a count
+already passed, which the lanes drop. HOLD and RELEASE act on arrival, and
+LOAD_COUNT at the lane's next super-block start. One command goes out per
+cycle per link, with this priority: HOLD, a scheduled command dropped by a
+restart, RELEASE or LOAD_COUNT, a scheduled command, compensation, HALF. In
+DP, E bit 0 of each lane is sent as HALF whenever it changes, and every
 enabled lane gets one HALF after each start once the counts agree.
 
 The sequencer restarts the link (HOLD to all four lanes, trims and flags
@@ -408,19 +439,53 @@ cleared, then start again) on a ``LINK_CTRL`` write that changes enable or the
 lane mask or sets restart, when an enabled lane loses block lock or its Tx side
 after release, and when an enabled lane drops a command in the trim or run
 states, because a dropped INSERT, DELETE or HALF leaves that lane off by a slot.
+A restart also drops a pending scheduled command: it is sent right after the
+HOLD, every held lane of its mask refuses it and reports a drop, and
+``SCHED_CMD`` pending clears. These reports come while the link waits, so
+they do not restart it again.
 
 Trim residual
 ~~~~~~~~~~~~~
 
-A marker toggle reaches the sequencer through a two-stage synchronizer, so each
-sample is uncertain by one core cycle, 0.593 FRL characters at 12 Gb/s. The
-lane clocks are asynchronous to ``core_clk``, so the sampling phase moves from
-round to round and the mean of 64 rounds is known to a small fraction of a
-cycle. The offset between two lanes is a whole number of characters plus the
-fraction set by their Tx clock phases. Rounding the mean to the nearest
-character leaves a residual under half a character, except where the true
-offset lies within the error of the mean of a half character. The
-testbench's workload run measured at most 0.43 characters on all eight lanes.
+The offset between two lanes is a whole number of characters plus a fraction
+set by their Tx clock phases, and only whole characters can be trimmed. After
+the trim each lane launches within 0.5 character plus E of the reference lane,
+where E = 0.25 core cycle + 0.05 character is the error of the 64-round mean.
+That is 0.5 + 0.25 x 0.593 + 0.05 = 0.70 FRL characters at 12 Gb/s and
+0.5 + 0.25 x 0.72 + 0.05 = 0.73 DP characters at 8.1 Gb/s, less at lower
+rates. The terms of E:
+
+- Synchronizer. Each sample is whole core cycles, set by the phase of the
+  launching ``tx_clk`` edge against ``core_clk``. The 64-round mean difference
+  of two lanes is within 1/m cycle when that phase takes m or more evenly used
+  values. m is at least 4 unless the Tx clock is locked to ``core_clk`` at a
+  ratio whose denominator is below 4. At 600 MHz the Tx period is 15/8 core
+  cycles, so m is 8.
+- Marker dither. An FRL marker's mean time is within 0.017 character of its
+  character's (see Encoder and launch), 0.035 between two lanes. DP has none.
+- Rate. r is measured over the same window to about one part in 25,000,
+  under 0.01 character for offsets under half a 396-slot super-block.
+
+The bound holds against the reference lane. Two other lanes carry one
+rounding each, so between them the residual can reach twice the bound. The
+testbench measured at most 0.57 characters against the reference lane in its
+nine runs and 16 more runs of ``workload`` and ``skew_frl`` at other seeds.
+
+Clock offset range
+~~~~~~~~~~~~~~~~~~
+
+Compensation corrects at most one slot per 7 super-blocks of S slots, a rate
+offset of 1 / (7 S) between a lane's Rx stream and its Tx demand: 361 ppm at
+the reset block structure (S = 396) and 1,443 ppm at S = 99. The supported
+offset is ±1,000 ppm with super-blocks of at most 142 slots, and 1 / (7 S)
+with longer ones. The testbench runs Rx 1,000 ppm faster than Tx on link 0
+and 1,000 ppm slower on link 1, with super-blocks of 16 to 99 slots.
+
+Beyond that range, or without fill to delete, a fast Rx stream fills the
+buffer until an arriving slot is dropped, and a slow one empties it until a
+fill slot goes out inside a block. Either is an elastic error with an error
+event and leaves that lane a slot off the others. The sequencer does not
+restart the link for it, so software does.
 
 Rx skew
 ~~~~~~~
@@ -435,10 +500,12 @@ the link absorbs is limited three ways:
   by the count check and the half-period sampling window;
 - for a lane that leads the latest lane, by 4,096 FRL or 8,192 DP characters
   less its ``DELAY_k``, because the trim delays every lane up to the latest
-  one and never lowers a delay.
+  one and never lowers a delay;
+- in DP, to whole slots, because an odd number of characters is not seen
+  (see Limitations).
 
-Software therefore programs every lane of a link with a common base delay of
-at least the expected skew, and sets the wanted skew on top of it.
+The trim only adds delay, so the wanted skew is programmed in ``DELAY_k``
+directly and needs no common base delay.
 
 Top units
 ---------
@@ -604,6 +671,11 @@ that a local path does not. The lane's core-side port budgets count from the
 mean ``core_clk`` arrival for that reason. Lane clocks have 350 ps of insertion
 and 80 ps of skew.
 
+The routed lane's trees, on sign-off extraction at SS, are ``core_clk``
+127.2 ps of insertion inside the lane with 7.7 ps of skew (against its 250 ps
+share), ``rx_fclk`` 74.2 ps (against the planned 200) and ``tx_clk``
+43.6 ps. The trunk and the flat insertion are measured on the routed top.
+
 Rx capture window
 ~~~~~~~~~~~~~~~~~
 
@@ -634,9 +706,11 @@ The 20 bits of a lane must reach their capture flip-flops within 100 ps of one
 another. The slowest bit sets the setup slack and the fastest the hold slack,
 so a spread of 100 ps costs at most 105 ps of the setup slack and leaves about
 350 ps at SS. The capture registers sit in a region just above their 9 um wide
-pin group, which keeps the spread well under the limit. These are planning
-figures, and the per-lane skew report on the routed top gives the measured
-margins.
+pin group, which keeps the spread well under the limit.
+
+These are planning figures. The routed lane's 74 ps tree adds hold margin,
+and its worst ``rx_fclk`` path keeps 316.8 ps of setup slack at SS. The
+per-lane skew report on the routed top gives the margins at the block's pins.
 
 Tx pin window
 ~~~~~~~~~~~~~
@@ -669,38 +743,43 @@ hold side: 1.05 clock - 0.95 data                  45.4      29.7
 slack against 50 ps before the clock               4.6       20.3
 =================================================  ========  ========
 
-Data leads the clock by about 20 ps at both corners on the setup side. The
-hold side at SS has under 5 ps in this estimate, so the per-lane Tx pin skew
-report on the routed top decides it.
+In this plan data leads the clock by about 20 ps on the setup side, and the
+hold side at SS has under 5 ps. In the routed lane no repair touches the
+``tx_data`` paths or the forwarded clock's delay and port buffer, all 21 Tx
+pins leave through BUFx2, and the fixed delay cell (HB1xp67) was chosen on
+sign-off timing. Data leads
+``tx_fclk`` at the pins by about 35 ps at SS, more than planned, because a
+falling data edge leaves the register about 10 ps sooner than a rising one.
+The routed lane's slacks on sign-off extraction:
+
+======================  ========  ========
+slack (ps)              SS        FF
+======================  ========  ========
+setup, data late        16.8      13.0
+hold, data early        11.4      36.8
+======================  ========  ========
+
+The per-lane Tx pin skew report on the routed top is still to come.
 
 Resets
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - reset
-     - minimum low
-     - reason
-   * - ``core_rst_n``
-     - 16 ``core_clk`` cycles (17.8 ns)
-     - 6 cycles until every top, bank and lane register is in reset, 2 more to
-       flush the command, status and distribution stages that have no reset,
-       doubled for margin
-   * - ``presetn``
-     - 4 ``pclk`` cycles (40 ns)
-     - 2 synchronizer stages and the registers' own edge, plus one
-   * - ``rx_rst_n_i``
-     - 1 ns, no clock needed
-     - clears both reset synchronizers of the Rx FIFO at once; the handshake
-       holds both halves until it ends
-   * - ``tx_rst_n_i``
-     - 1 ns, no clock needed
-     - as ``rx_rst_n_i``, for the launch FIFO
-   * - ``LANE_CTRL.restart``
-     - one write
-     - a one-cycle pulse in the lane
+=====================  ==================  ===============================================
+reset                  minimum low         reason
+=====================  ==================  ===============================================
+``core_rst_n``         16 ``core_clk``     6 cycles until every top, bank and lane register
+                       cycles (17.8 ns)    is in reset, 2 more to flush the command, status
+                                           and distribution stages that have no reset,
+                                           doubled for margin
+``presetn``            4 ``pclk`` cycles   2 synchronizer stages and the registers' own
+                       (40 ns)             edge, plus one
+``rx_rst_n_i``         1 ns, no clock      clears both reset synchronizers of the Rx FIFO
+                       needed              at once; the handshake holds both halves until
+                                           it ends
+``tx_rst_n_i``         1 ns, no clock      as ``rx_rst_n_i``, for the launch FIFO
+                       needed
+``LANE_CTRL.restart``  one write           a one-cycle pulse in the lane
+=====================  ==================  ===============================================
 
 Every reset asserts asynchronously at its synchronizer and releases
 synchronously. ``lsi_reset_sync`` is a pair of flip-flops with an asynchronous
@@ -861,21 +940,22 @@ Limitations
   and a scrambler after it are not built.
 - In DP the block flag and the launch marker identify a slot, not the
   character within it. The half of a slot that holds a block's first character
-  is not carried through the bank and the launch FIFO, so a lane that locked
-  an odd number of characters later leaves one character late with a measured
-  offset of zero.
-- The trim delays the lanes that launch early up to the latest lane, so a
-  lane can lead by at most 4,096 FRL or 8,192 DP characters less its
-  ``DELAY_k``. Launch trim takes offsets within half a super-block, and it
-  must run with marker moves off, because the launch marker follows a moved
-  marker.
+  is not carried through the bank and the launch FIFO, so DP Rx skew of an odd
+  number of characters is not removed: that lane leaves one character late
+  with a measured offset of zero.
+- A Tx clock locked to ``core_clk`` at a small ratio, such as 1:2, keeps one
+  sampling phase, so E can reach one core cycle. The residual bound holds
+  against the reference lane only (see Trim residual).
+- Launch trim takes offsets within half a super-block, and must run with
+  marker moves off, because the launch marker follows a moved marker.
 - A delay change, from a ``DELAY_k`` write, a trim result or the zero delay
   during trim, reaches the bank at once and not at a super-block boundary, so
   its fill slots or skipped slots fall inside a block. In DP the half-slot part
   of the same change applies at a later super-block.
 - Removing the half-slot shift drops the character ahead of the marker, which
   is data when the source sends no fill between super-blocks.
-- A fill burst fits only when the level plus the burst is at most 64, and
-  compensation corrects at most one slot per 7 super-blocks and deletes only
-  where the stream has fill.
-
+- A fill burst fits only when the level plus the burst is at most 64.
+  Compensation covers the offsets given in Clock offset range, and deletes
+  only where the stream has fill.
+- A DP stream whose markers are all SR (K28.0) holds no comma, so the aligner
+  cannot lock on it.
