@@ -1,10 +1,12 @@
 # continuous integration steps
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := lock,design,bench
+# the top's mutants are drawn over every module, the lane's included
+TOP_SIGNOFF_CHECKS := $(SIGNOFF_CHECKS),mutants
 CASE_DIR = $(LANE_DIR)/cases
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv \
-  ci-early-lane ci-early-top ci-lane-check ci-lane-check-test
+  ci-early-lane ci-early-top ci-lane-check ci-lane-check-test ci-scan-lane ci-reset-x
 
 .PHONY: ci $(CI_STEPS)
 
@@ -41,7 +43,7 @@ endef
 ci-signoff-lane:
 	$(call signoff_run,signoff/lsi_lane.toml,$(SIGNOFF_OUT)/ci_lane,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
 ci-signoff-top:
-	$(call signoff_run,signoff/hirson_lsi.toml,$(SIGNOFF_OUT)/ci_top,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
+	$(call signoff_run,signoff/hirson_lsi.toml,$(SIGNOFF_OUT)/ci_top,--only $(TOP_SIGNOFF_CHECKS),PARTIAL|OPEN)
 
 # the lane from synthesis through detailed placement, with scan swapped and stitched
 ci-lane-place: lane-place
@@ -79,3 +81,12 @@ ci-early-top: lane-place top-synth
 # floorplan and scan chains of the placed lane, and the check's own test
 ci-lane-check: lane-check
 ci-lane-check-test: lane-check-test
+
+# scan shift through every lane chain, and no unknown control output after
+# reset, each with the test that it refuses a bad input
+ci-scan-lane: lane-place
+	$(MAKE) --no-print-directory check-scan-lane
+	$(MAKE) --no-print-directory check-scan-test
+ci-reset-x:
+	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-reset-x-test
