@@ -97,6 +97,7 @@ module hirson_lsi_tb;
   logic [7:0] error_request;
   int error_chars [0:7];
   logic [7:0] marker_request;
+  logic [7:0] marker_skip;
   logic [1:0] gen_restart;
   logic [7:0] gen_lanes;
   logic [1:0] gen_links;
@@ -183,6 +184,7 @@ module hirson_lsi_tb;
       .error_request(error_request[i]),
       .error_chars(error_chars[i]),
       .marker_request(marker_request[i]),
+      .marker_skip(marker_skip[i]),
       .data(rx_data[i])
     );
 
@@ -354,6 +356,13 @@ module hirson_lsi_tb;
     apb_read(address, value);
     if ((value & mask) !== (expected & mask))
       lsi_checker::fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
+  // LANE_STATUS: reserved bits read 0 and the level is at most EB_DEPTH
+  task automatic lane_status(int lane, output logic [31:0] value);
+    apb_read(lane_reg(lane, LANE_STATUS), value);
+    if ((value & 32'hFFFF_80F0) != 0 || value[14:8] > 7'd64)
+      lsi_checker::fail($sformatf("lane %0d LANE_STATUS %08h", lane, value));
   endtask
 
   // stream shape of a lane at a rate
@@ -660,7 +669,7 @@ module hirson_lsi_tb;
     do begin
       ready = 1;
       for (int k = 0; k < 4; k++) begin
-        apb_read(lane_reg(4 * link + k, LANE_STATUS), value);
+        lane_status(4 * link + k, value);
         if (!value[2])
           ready = 0;
       end
@@ -703,8 +712,19 @@ module hirson_lsi_tb;
       lsi_checker::fail($sformatf("lowest lane delivers %0.3f Gb/s", lowest));
   endtask
 
+  // a LINK_CTRL write that changes neither enable nor the mask leaves the link running
+  task automatic link_ctrl_same(int link);
+    logic [31:0] value;
+    apb_write(link_reg(link, LINK_CTRL), 32'h0000_00F3);
+    apb_read(link_reg(link, LINK_STATUS), value);
+    if (value[2:0] != 3'(STATE_RUN) || !value[8] || !value[9])
+      lsi_checker::fail($sformatf("link %0d: LINK_STATUS %08h after a LINK_CTRL write that keeps enable and mask", link, value));
+    apb_expect(link_reg(link, LINK_CTRL), 32'h0000_00F3, 32'hFFFF_FFFF);
+  endtask
+
   task automatic test_workload();
     sb_frl = 1;
+    bad_parity = 1;
     void'($value$plusargs("sb_frl=%d", sb_frl));
     for (int link = 0; link < 2; link++) begin
       random_delays(link, 40);
@@ -713,8 +733,18 @@ module hirson_lsi_tb;
     end
     link_ready(0, 1);
     link_ready(1, 1);
+    link_ctrl_same(0);
+    link_ctrl_same(1);
     lsi_checker::set_strict(0, 1);
     lsi_checker::set_strict(1, 1);
+
+    // parity recomputed on every codeword, mode 3 acting as 1
+    impair(0, 4'hF, 32'h0000_0001, 3);
+    impair(1, 4'hF, 32'h0000_0003, 3);
+    fork
+      impair_settled(0, 4'hF, 20.0 * block_ns(0));
+      impair_settled(1, 4'hF, 20.0 * block_ns(4));
+    join
     #(2.0 * block_ns(0));
     lsi_checker::rate_start();
     fork
@@ -1054,6 +1084,15 @@ module hirson_lsi_tb;
     apb_read(link_reg(0, LINK_STATUS), value);
     if (!value[8])
       lsi_checker::fail($sformatf("link 0: super-block counts disagree, LINK_STATUS %08h", value));
+
+    // sixteen bad headers in a window of 64 drop character lock
+    lsi_checker::set_strict(0, 0);
+    error_chars[3] = 300;
+    error_request[3] = ~error_request[3];
+    #(120.0 * char_time_ns(RATE_FRL12));
+    lane_status(3, value);
+    if (value[0])
+      lsi_checker::fail($sformatf("lane 3 keeps character lock in a run of bad headers, LANE_STATUS %08h", value));
   endtask
 
   // registers from APB
@@ -1089,9 +1128,46 @@ module hirson_lsi_tb;
     apb_expect(address, expected, mask);
   endtask
 
+  // transfers with no idle cycle between them; reads expect data[k]
+  task automatic apb_chain(input bit write [0:7], input logic [11:0] address [0:7], input logic [31:0] data [0:7],
+                           input bit lane_register);
+    int cycles;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    @(posedge pclk);
+    for (int k = 0; k < 8; k++) begin
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= write[k];
+      apb_paddr <= address[k];
+      apb_pwdata <= write[k] ? data[k] : 32'd0;
+      apb_pstrb <= write[k] ? 4'hF : 4'h0;
+      @(posedge pclk);
+      apb_penable <= 1;
+      cycles = 1;
+      do begin
+        @(posedge pclk);
+        cycles++;
+      end while (apb_pready !== 1'b1 && cycles < 4000);
+      if (apb_pslverr !== 1'b0)
+        lsi_checker::fail($sformatf("back-to-back %s of %03h answered with pslverr", write[k] ? "write" : "read", address[k]));
+      if (!write[k] && apb_prdata !== data[k])
+        lsi_checker::fail($sformatf("back-to-back read of %03h returned %08h, expected %08h", address[k], apb_prdata, data[k]));
+      if (lane_register && (cycles < 5 || cycles > 6))
+        lsi_checker::fail($sformatf("back-to-back transfer to %03h took %0d pclk cycles", address[k], cycles));
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_busy = 0;
+  endtask
+
   task automatic test_apb();
     logic [31:0] value;
     bit error;
+    bit chain_write [0:7];
+    logic [11:0] chain_address [0:7];
+    logic [31:0] chain_data [0:7];
 
     // reset values
     apb_expect(REG_ID, 32'h4C53_0001, 32'hFFFF_FFFF);
@@ -1178,6 +1254,18 @@ module hirson_lsi_tb;
       apb_check_error(1, unmapped[k], 4'hF);
     end
     apb_expect(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF);
+
+    // back to back
+    chain_write = '{1, 0, 1, 0, 0, 1, 1, 0};
+    chain_address = '{12'h508, 12'h508, 12'h68C, 12'h68C, 12'h400, 12'h508, 12'h68C, 12'h508};
+    chain_data = '{32'h0000_0A21, 32'h0000_0A21, 32'h1234_5607, 32'h1234_5607,
+                   32'd0, 32'h0000_0463, 32'd0, 32'h0000_0463};
+    apb_chain(chain_write, chain_address, chain_data, 1);
+    chain_address = '{REG_SCRATCH, REG_SCRATCH, REG_EVT_MASK, REG_EVT_MASK, REG_ID, REG_SCRATCH, REG_EVT_MASK, REG_SCRATCH};
+    chain_data = '{32'h89AB_CDEF, 32'h89AB_CDEF, 32'h0000_5AA5, 32'h0000_5AA5,
+                   32'h4C53_0001, 32'h1234_5678, 32'd0, 32'h1234_5678};
+    apb_chain(chain_write, chain_address, chain_data, 0);
+    apb_expect(lane_reg(5, IMPAIR_CFG), 32'd0, 32'hFFFF_FFFF);
 
     // an access in the first cycle after presetn
     presetn <= 0;
@@ -1369,6 +1457,83 @@ module hirson_lsi_tb;
     join
     link_errors_clean(0);
     link_errors_clean(1);
+    resets_hold_and_restart();
+    resets_block_lock();
+  endtask
+
+  // a lane whose characters stop holds the rest of its link on fill
+  task automatic resets_hold_and_restart();
+    logic [31:0] value;
+    int chars_before [0:3];
+    int others_before [0:3];
+    int first;
+    int last;
+    lsi_checker::set_strict(0, 0);
+    lsi_checker::delay_chars[3] = BASE_DELAY + 5;
+    apb_write(link_reg(0, DELAY_0 + 12'd12), 32'(lsi_checker::delay_chars[3]));
+    #200.0;
+
+    // the restart's HOLD drops a timed command pending in the lanes, with one report
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, DROP_CNT), 32'd0);
+    schedule(0, OP_IMPAIR, 0, 4'hF, 3, first, last);
+    apb_read(link_reg(0, SCHED_CMD), value);
+    if (value[31])
+      lsi_checker::fail($sformatf("link 0: IMPAIR for 3 super-blocks ahead still held, SCHED_CMD %08h", value));
+    apb_write(link_reg(0, LINK_CTRL), 32'h0000_00F5);
+    rx_run[1] = 0;
+    #900.0;
+    for (int k = 0; k < 4; k++) begin
+      chars_before[k] = lsi_checker::chars_seen[k];
+      others_before[k] = lsi_checker::others_seen[k];
+    end
+    #1000.0;
+    for (int k = 0; k < 4; k++) begin
+      if (k == 1)
+        continue;
+      if (lsi_checker::chars_seen[k] - chars_before[k] < 300 || lsi_checker::others_seen[k] != others_before[k])
+        lsi_checker::fail($sformatf("lane %0d: %0d characters, %0d of them not fill, while its link was held", k,
+                                    lsi_checker::chars_seen[k] - chars_before[k], lsi_checker::others_seen[k] - others_before[k]));
+      lane_status(k, value);
+      if (value[3:0] != 4'b0111 || value[14:8] != 7'd64)
+        lsi_checker::fail($sformatf("lane %0d held and locked with a full buffer, LANE_STATUS %08h", k, value));
+    end
+
+    for (int k = 0; k < 4; k++)
+      apb_expect(lane_reg(k, DROP_CNT), 32'd1, 32'hFFFF_FFFF);
+
+    // a restart from LANE_CTRL only
+    apb_write(lane_reg(3, IMPAIR_CFG), 32'h0000_0008);
+    lane_status(3, value);
+    if (!value[1])
+      lsi_checker::fail($sformatf("lane 3 lost block lock on an IMPAIR_CFG write, LANE_STATUS %08h", value));
+    apb_write(lane_reg(3, IMPAIR_CFG), 32'd0);
+    apb_write(lane_reg(3, LANE_CTRL), 32'h0000_000B);
+    lane_status(3, value);
+    if (value[1] || value[3])
+      lsi_checker::fail($sformatf("lane 3 still locked or released after LANE_CTRL.restart, LANE_STATUS %08h", value));
+    apb_expect(lane_reg(3, LANE_CTRL), 32'h0000_0003, 32'hFFFF_FFFF);
+    rx_run[1] = 1;
+    link_recover(0);
+  endtask
+
+  // markers on every other block give single good blocks, never lock
+  task automatic resets_block_lock();
+    logic [31:0] value;
+    lsi_checker::set_strict(1, 0);
+    marker_skip[7:4] = 4'hF;
+    for (int k = 4; k < 8; k++)
+      rx_rst_n[k] = 0;
+    #(LANE_RESET_NS);
+    for (int k = 4; k < 8; k++)
+      rx_rst_n[k] = 1;
+    #(20.0 * block_ns(4));
+    for (int k = 4; k < 8; k++) begin
+      lane_status(k, value);
+      if (value[1:0] != 2'b01)
+        lsi_checker::fail($sformatf("lane %0d with a marker on every other block: LANE_STATUS %08h", k, value));
+    end
+    marker_skip = '0;
   endtask
 
   // no port takes a transfer in reset
@@ -1378,6 +1543,8 @@ module hirson_lsi_tb;
     reset_cycles = core_rst_n === 1'b0 ? reset_cycles + 1 : 0;
     if (reset_cycles > 6 && axis_tready === 1'b1)
       lsi_checker::fail("axis_tready high during core reset");
+    if (reset_cycles > 6 && evt_strobe !== 16'd0)
+      lsi_checker::fail($sformatf("evt_strobe %04h during core reset", evt_strobe));
   end
 
   initial begin
@@ -1415,6 +1582,7 @@ module hirson_lsi_tb;
     rx_restart = '1;
     error_request = '0;
     marker_request = '0;
+    marker_skip = '0;
     gen_restart = '1;
     gen_lanes = '0;
     gen_links = '0;

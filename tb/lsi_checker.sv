@@ -76,6 +76,7 @@ package lsi_checker;
   int chars_seen [0:LANES-1];
   int blocks_seen [0:LANES-1];
   int fills_seen [0:LANES-1];
+  int others_seen [0:LANES-1];
 
   // block starts at the Tx pins
   int ring_block [0:LANES-1][0:RING-1];
@@ -132,6 +133,7 @@ package lsi_checker;
       chars_seen[l] = 0;
       blocks_seen[l] = 0;
       fills_seen[l] = 0;
+      others_seen[l] = 0;
       rate_chars[l] = 0;
       rate_prev_block[l] = -1;
       for (int r = 0; r < RING; r++)
@@ -390,6 +392,8 @@ package lsi_checker;
     int low8;
     int p;
     chars_seen[lane]++;
+    if (code_error || char_kind(cfg[lane].frl, c) != KIND_FILL)
+      others_seen[lane]++;
     if (code_error) begin
       code_errors[lane]++;
       lane_error(lane, "code error at the Tx pins");

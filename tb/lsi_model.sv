@@ -32,6 +32,7 @@ package lsi_model;
   localparam int PARITY_PASS = 0;
   localparam int PARITY_RECOMPUTE = 1;
   localparam int PARITY_CORRUPT = 2;
+  localparam int PARITY_AS_RECOMPUTE = 3;
 
   // rates
   localparam int RATES = 9;
@@ -230,6 +231,8 @@ package lsi_model;
     return {left, right};
   endfunction
 
+  localparam logic [7:0] DP_CONTROLS [0:6] = '{8'h5C, 8'h7C, 8'h9C, 8'hDC, 8'hFB, 8'hFD, 8'hFE};
+
   function automatic char_t data_char(stream_cfg_t cfg, int b, int p);
     logic [15:0] payload;
     logic [7:0] value;
@@ -238,11 +241,15 @@ package lsi_model;
       return {HDR_DATA, payload};
     end
     if (p == 1)
-      value = b[7:0];
-    else if (p == 2)
-      value = b[15:8];
-    else
-      value = 8'(b * 61 + p * 7 + int'(cfg.lane) * 37);
+      return {9'd0, 1'b0, b[7:0]};
+    if (p == 2)
+      return {9'd0, 1'b0, b[15:8]};
+
+    // control characters that are neither marker, fill nor comma, in both
+    // characters of a slot
+    if (p == 3 || p == 4)
+      return {9'd0, 1'b1, DP_CONTROLS[(b + p) % 7]};
+    value = 8'(b * 61 + p * 7 + int'(cfg.lane) * 37);
     return {9'd0, 1'b0, value};
   endfunction
 
@@ -349,7 +356,7 @@ package lsi_model;
     end
     if (has_parity(cfg)) begin
       case (impair_parity(impair))
-        PARITY_RECOMPUTE: rs_fill_parity(block);
+        PARITY_RECOMPUTE, PARITY_AS_RECOMPUTE: rs_fill_parity(block);
         PARITY_CORRUPT: begin
           rs_fill_parity(block);
           block[94][15:0] = block[94][15:0] ^ impair[31:16];

@@ -7,6 +7,7 @@ module lsi_rx_source (
   input logic error_request,
   input int error_chars,
   input logic marker_request,
+  input logic marker_skip,
   output logic [19:0] data
 );
 
@@ -91,6 +92,8 @@ module lsi_rx_source (
       else
         c[7:0] = DP_CB;
     end
+    if (marker_skip && position == 0 && block % 2 == 1 && is_marker_kind(kind))
+      c = cfg.frl ? {HDR_DATA, 16'h5A5A} : {9'd0, 1'b0, 8'h4A};
     position++;
     if (position == block_chars(cfg)) begin
       block++;
