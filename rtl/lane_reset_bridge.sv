@@ -56,18 +56,30 @@ module lane_reset_bridge (
   );
 
   // request, drop, run handshake
+  logic lane_reset_seen_reg;
   logic run_reg;
 
+  // The echo and the last two lane reset stages have no clear and keep their
+  // power-up values while the lane clock is stopped, so they can fake a
+  // finished handshake. The core therefore drops the request only with the
+  // lane half seen in reset, and runs only after it has seen the echo gone
+  // with the lane half still in reset. test_mode bypasses the lane reset
+  // stages and so skips that state.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || restart || !lane_pin_rst_n) begin
-      request_reg <= 1'b1;
-      run_reg     <= 1'b0;
+      request_reg         <= 1'b1;
+      lane_reset_seen_reg <= 1'b0;
+      run_reg             <= 1'b0;
     end else if (request_reg) begin
-      if (echo_seen) begin
+      if (echo_seen && !lane_released) begin
         request_reg <= 1'b0;
       end
+    end else if (!lane_reset_seen_reg) begin
+      if (!echo_seen && (!lane_released || test_mode)) begin
+        lane_reset_seen_reg <= 1'b1;
+      end
     end else if (!run_reg) begin
-      if (!echo_seen && lane_released) begin
+      if (lane_released) begin
         run_reg <= 1'b1;
       end
     end
