@@ -127,6 +127,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 foreach lane $lanes {
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks "rx_fclk_$lane tx_clk_$lane"]
 }
+# scan_en is static in functional operation and reaches the lane clocks' scan
+# flip-flops only to shift, where every clock runs at 100 MHz. Once the tree
+# is built its input delay carries the mean core_clk arrival, which the bound
+# above does not take off, so scan_en gets one lane period instead.
+foreach lane $lanes {
+  set_max_delay -ignore_clock_latency $lane_period -from [get_ports scan_en] -to [get_clocks "rx_fclk_$lane tx_clk_$lane"]
+}
 # the synchronizers take the place of a hold relation between unrelated clocks
 foreach lane $lanes {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks "rx_fclk_$lane tx_clk_$lane"]

@@ -54,8 +54,12 @@ foreach lane $lanes {
   set_output_delay {*}$rx_mean $port_budget [get_ports "scan_out\[[expr {4 * $lane + 2}]\]"]
   set tx_mean [at_mean_arrival tx_clk_$lane]
   set_input_delay {*}$tx_mean $port_budget [get_ports "scan_in\[[expr {4 * $lane + 3}]\]"]
-  # tx_fclk is not a clock in shift; its gated copy of tx_clk is timed as data
-  set_output_delay {*}$tx_mean $port_budget [get_ports "tx_data_${lane}[*] tx_fclk_$lane scan_out\[[expr {4 * $lane + 3}]\]"]
+  set_output_delay {*}$tx_mean $port_budget [get_ports "tx_data_${lane}[*] scan_out\[[expr {4 * $lane + 3}]\]"]
+  # tx_fclk is not a clock in shift, and its gated copy of tx_clk is timed as
+  # data. Each of its edges follows the same edge of tx_clk, so its rise is
+  # given the budget against the rising edge and its fall against the falling edge.
+  set_output_delay {*}$tx_mean -rise $port_budget [get_ports tx_fclk_$lane]
+  set_output_delay {*}$tx_mean -clock_fall -fall -add_delay $port_budget [get_ports tx_fclk_$lane]
 }
 
 # asynchronous resets, each given the clock that releases it

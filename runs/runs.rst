@@ -6,8 +6,10 @@ corner with 5% OCV, setup uncertainty, scan flip-flops and ideal clocks, from
 the detailed placement log of the run. WNS and TNS are for ``core_clk``.
 Rows of routed runs instead give sign-off's worst slack over every clock,
 mode and corner, on its own extraction; those routes had no overflow and no
-DRC marker. Figures that rest on the SRAM's typical-only timing view are
-estimates.
+DRC marker. Rows from top-12 on give the top's own timing on extracted
+wires, one corner a session: the worst setup slack over every clock at SS,
+and hold at SS and FF. Figures that rest on the SRAM's typical-only timing
+view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +95,69 @@ estimates.
      - 36,014
      - 36.9%
      - :doc:`top_placement`
+   * - top-12
+     - hirson_lsi, first clock tree and route
+     - global routing; detailed routing stopped with no access point on any lane pin
+     - not reported
+     - not reported
+     - not reported
+     - about 41,000
+     - 37%
+     - :doc:`top_route`
+   * - top-13
+     - hirson_lsi, lanes on the M5 pitch
+     - detailed routing, 127 markers at the notch
+     - +2.4 (global routes)
+     - 0
+     - +15.0 SS
+     - about 41,000
+     - 37%
+     - :doc:`top_route`
+   * - top-14
+     - hirson_lsi, pins inside the edges
+     - GDS, 0 markers
+     - +2.4
+     - 0
+     - +15.0 SS, -0.1 FF
+     - about 41,000
+     - 37%
+     - :doc:`top_route`
+   * - top-16
+     - hirson_lsi, largest buffer on long clock trunks
+     - GDS, 0 markers; taken back
+     - +2.3
+     - 0
+     - +14.9 SS, +5.0 FF
+     - about 41,000
+     - 37%
+     - :doc:`top_route`
+   * - top-18
+     - hirson_lsi, leaf clock buffers at least BUFx8
+     - GDS, 0 markers
+     - +1.6
+     - 0
+     - +15.6 SS, -0.6 FF
+     - about 41,000
+     - 37%
+     - :doc:`top_route`
+   * - top-19
+     - hirson_lsi, FF hold repair on the global routes
+     - GDS, 0 markers, no overflow
+     - +1.6 (tx_fclk), +65.7 (core_clk)
+     - 0
+     - +15.6 SS, +12.1 FF
+     - 41,384
+     - 37%
+     - :doc:`top_route`
+   * - top-20
+     - hirson_lsi, port buffers kept
+     - GDS, 0 markers, no overflow
+     - +1.6 (tx_fclk), +80.0 (core_clk)
+     - 0
+     - +15.6 SS, +17.7 FF
+     - 40,574
+     - 37%
+     - :doc:`top_route`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

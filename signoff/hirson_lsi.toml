@@ -23,6 +23,12 @@ sdc = ["constraints/hirson_lsi.func.sdc"]
 name = "shift"
 sdc = ["constraints/hirson_lsi.shift.sdc"]
 
+# The chip feeds the block's M7 straps from its own straps above, taken as
+# one point on every fifth strap of each net every 54 um along it.
+[power]
+sources.VDD = [["M7", 3.720, 27.0], ["M7", 3.720, 81.0], ["M7", 3.720, 135.0], ["M7", 3.720, 189.0], ["M7", 3.720, 243.0], ["M7", 3.720, 297.0], ["M7", 57.720, 27.0], ["M7", 57.720, 81.0], ["M7", 57.720, 135.0], ["M7", 57.720, 189.0], ["M7", 57.720, 243.0], ["M7", 57.720, 297.0], ["M7", 111.720, 27.0], ["M7", 111.720, 81.0], ["M7", 111.720, 135.0], ["M7", 111.720, 189.0], ["M7", 111.720, 243.0], ["M7", 111.720, 297.0], ["M7", 165.720, 27.0], ["M7", 165.720, 81.0], ["M7", 165.720, 135.0], ["M7", 165.720, 189.0], ["M7", 165.720, 243.0], ["M7", 165.720, 297.0], ["M7", 219.720, 27.0], ["M7", 219.720, 81.0], ["M7", 219.720, 135.0], ["M7", 219.720, 189.0], ["M7", 219.720, 243.0], ["M7", 219.720, 297.0], ["M7", 273.720, 27.0], ["M7", 273.720, 81.0], ["M7", 273.720, 135.0], ["M7", 273.720, 189.0], ["M7", 273.720, 243.0], ["M7", 273.720, 297.0], ["M7", 327.720, 27.0], ["M7", 327.720, 81.0], ["M7", 327.720, 135.0], ["M7", 327.720, 189.0], ["M7", 327.720, 243.0], ["M7", 327.720, 297.0], ["M7", 381.720, 27.0], ["M7", 381.720, 81.0], ["M7", 435.720, 27.0], ["M7", 435.720, 81.0], ["M7", 489.720, 27.0], ["M7", 489.720, 81.0], ["M7", 543.720, 27.0], ["M7", 543.720, 81.0], ["M7", 597.720, 27.0], ["M7", 597.720, 81.0], ["M7", 651.720, 27.0], ["M7", 651.720, 81.0]]
+sources.VSS = [["M7", 3.080, 27.0], ["M7", 3.080, 81.0], ["M7", 3.080, 135.0], ["M7", 3.080, 189.0], ["M7", 3.080, 243.0], ["M7", 3.080, 297.0], ["M7", 57.080, 27.0], ["M7", 57.080, 81.0], ["M7", 57.080, 135.0], ["M7", 57.080, 189.0], ["M7", 57.080, 243.0], ["M7", 57.080, 297.0], ["M7", 111.080, 27.0], ["M7", 111.080, 81.0], ["M7", 111.080, 135.0], ["M7", 111.080, 189.0], ["M7", 111.080, 243.0], ["M7", 111.080, 297.0], ["M7", 165.080, 27.0], ["M7", 165.080, 81.0], ["M7", 165.080, 135.0], ["M7", 165.080, 189.0], ["M7", 165.080, 243.0], ["M7", 165.080, 297.0], ["M7", 219.080, 27.0], ["M7", 219.080, 81.0], ["M7", 219.080, 135.0], ["M7", 219.080, 189.0], ["M7", 219.080, 243.0], ["M7", 219.080, 297.0], ["M7", 273.080, 27.0], ["M7", 273.080, 81.0], ["M7", 273.080, 135.0], ["M7", 273.080, 189.0], ["M7", 273.080, 243.0], ["M7", 273.080, 297.0], ["M7", 327.080, 27.0], ["M7", 327.080, 81.0], ["M7", 327.080, 135.0], ["M7", 327.080, 189.0], ["M7", 327.080, 243.0], ["M7", 327.080, 297.0], ["M7", 381.080, 27.0], ["M7", 381.080, 81.0], ["M7", 435.080, 27.0], ["M7", 435.080, 81.0], ["M7", 489.080, 27.0], ["M7", 489.080, 81.0], ["M7", 543.080, 27.0], ["M7", 543.080, 81.0], ["M7", 597.080, 27.0], ["M7", 597.080, 81.0], ["M7", 651.080, 27.0], ["M7", 651.080, 81.0]]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -65,3 +71,46 @@ name = "*"
 modes = ["shift"]
 input_ns = [5.0, 5.0]
 output_ns = [5.0, 5.0]
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "APB protection attributes are accepted and ignored: every register answers every access type"
+
+# clock-domain crossings of the top's own logic; those inside a lane are
+# judged at the lane's own sign-off
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "request and acknowledge of the four-phase APB bridge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_strobe_ok"]
+to = ["u_apb.bus_write", "u_apb.bus_addr", "u_apb.bus_wdata", "u_apb.bus_strobe_ok"]
+reason = "APB request fields, held while the request is high and taken in core_clk once the synchronized request shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_rdata", "u_apb.response_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "core response, held while the acknowledge is high and taken in pclk once the synchronized acknowledge shows it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.reset_meta_reg", "u_reset.u_core_sync.reset_sync_reg"]
+reason = "the core reset asserts at any time and is released through reset_ctrl's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.reset_meta_reg", "u_reset.u_apb_sync.reset_sync_reg"]
+reason = "the APB reset asserts at any time and is released through reset_ctrl's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n_*", "tx_rst_n_*"]
+to = ["g_lane[*].u_lane.rx_rst_n", "g_lane[*].u_lane.tx_rst_n"]
+reason = "each lane's PHY resets go straight to the lane, whose reset bridge synchronizes them; the lane's own sign-off checks that structure"

@@ -50,10 +50,13 @@ foreach inst [$block getInsts] {
   dict set lanes $index $inst
 }
 if {[dict size $lanes] != 8} { error "found [dict size $lanes] lanes, not 8" }
+# Each lane stands on the pitch of its pin layer: its pins lie on its own
+# tracks, and the router reaches no pin that is off the top's tracks.
+set pin_pitch [microns [[[ord::get_db_tech] findLayer $phy_layer] getPitchX]]
 foreach index [lsort -integer [dict keys $lanes]] {
   set lane [dict get $lanes $index]
   $lane setOrient R0
-  $lane setLocation [expr {round(($margin + $index * ($lane_width + $channel)) * $dbu)}] 0
+  $lane setLocation [expr {round([snap [expr {$margin + $index * ($lane_width + $channel)}] $pin_pitch] * $dbu)}] 0
   $lane setPlacementStatus FIRM
 }
 
@@ -86,19 +89,19 @@ foreach index [dict keys $lanes] {
     if {[$box yMin] > 0} continue
     foreach bterm [$net getBTerms] {
       set x [expr {$lane_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-      place_pin -pin_name [$bterm getName] -layer $phy_layer -location [list $x 0]
+      place_pin -pin_name [$bterm getName] -layer $phy_layer -location [list $x 0] -force_to_die_boundary
     }
   }
 }
 
 # APB, AXI4-Stream and resets on the arm's left edge
 set left_pins [ports_like {*}$left_ports]
-place_line $left_pins 0 [expr {$bar_height + 2}] 0 [expr {$height - 2}] $left_layer
+place_line $left_pins 0 [expr {$bar_height + 2}] 0 [expr {$height - 2}] $left_layer 1
 
 # Scan ports stand on the left edge beside the strip, where scan_en and the
 # lane chains set off along the strip to the far lanes.
 set strip_pins [ports_like {*}$strip_ports]
-place_line $strip_pins 0 [expr {$lane_height + 1}] 0 [expr {$bar_height - 1}] $left_layer
+place_line $strip_pins 0 [expr {$lane_height + 1}] 0 [expr {$bar_height - 1}] $left_layer 1
 
 # core_clk on the notch's left edge at the inner corner, near the middle of the sinks
 place_pin -pin_name core_clk -layer M6 -location [list $arm_width [expr {$bar_height + 1}]]
@@ -108,6 +111,35 @@ set starts [lrange [ports_like evt_strobe*] 0 7]
 set errors [lrange [ports_like evt_strobe*] 8 15]
 place_line $starts [expr {$arm_width + 10}] $bar_height [expr {$arm_width + 50}] $bar_height M5
 place_line $errors $arm_width [expr {$bar_height + 10}] $arm_width [expr {$bar_height + 50}] M4
+
+# The router takes the notch for an obstruction, so each pin on its edges
+# stands on a track and a spacing inside the arm or the bar.
+proc nearest_track {layer axis value} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set best ""
+  foreach track [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+    if {$best eq "" || abs($track - $value) < abs($best - $value)} { set best $track }
+  }
+  return $best
+}
+set notch_x [expr {round($arm_width * $dbu)}]
+set notch_y [expr {round($bar_height * $dbu)}]
+set gap [expr {round($notch_pin_gap * $dbu)}]
+foreach name [concat core_clk $starts $errors] {
+  set pin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [$pin getBBox]
+  set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y <= $notch_y} {
+    set x [nearest_track $layer x $x]
+    set y [expr {$notch_y - [$box dy] / 2 - $gap}]
+  } else {
+    set x [expr {$notch_x - [$box dx] / 2 - $gap}]
+    set y [nearest_track $layer y $y]
+  }
+  place_pin -pin_name $name -layer $layer -location [list [microns $x] [microns $y]]
+}
 
 # well taps and end caps, clear of the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -12,6 +12,7 @@ set phy_layer M5
 set left_ports {core_rst_n pclk presetn apb_* axis_*}
 set strip_ports {scan_en test_mode scan_in* scan_out*}
 set left_layer M4
+set notch_pin_gap 0.08
 
 # power grid
 set power_pin_layer M7
@@ -25,3 +26,24 @@ set setup_margin 20
 # scan
 set scan_chains {{32 core_clk} {33 core_clk} {34 core_clk} {35 core_clk} {36 core_clk} {37 pclk}}
 set scan_max_length 2000
+
+# clock tree
+# The slew aim at the register pins is below the tree's own, and leaves
+# drive at most 24 pins, because the routed leaves in the bank columns came
+# out 40% over the estimate; this keeps register clock pins under 60 ps at
+# TT. The skew bound leaves room for the lanes' own trees within the
+# block's 100 ps.
+set clock_max_slew 60
+set clock_max_sink_slew 43
+set clock_leaf_size 24
+set clock_max_skew 40
+set clock_wire_layer M5
+
+# timing repair
+set port_buffer BUFx2_ASAP7_75t_R
+# the SRAM inputs lost 10 ps of hold at FF from placement to routing
+set hold_margin 20
+
+# fill: plain fillers, since decap cells placed after routing can break spacing to wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
