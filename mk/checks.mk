@@ -129,3 +129,12 @@ check-partition-test:
 	python3 tests/cases/partition_bad.py $(CHECK_LANE_DEF) $(CHECK_TOP_DEF) $(CHECK_CASE_DIR)/partition
 	@$(call expect_failure,half-empty lane,$(MAKE) --no-print-directory check-partition PARTITION_LANE_DEF=$(CHECK_CASE_DIR)/partition/lane.def,$(CHECK_CASE_DIR)/partition_lane.log,is outside 45% to 70%)
 	@$(call expect_failure,wide channel,$(MAKE) --no-print-directory check-partition PARTITION_TOP_DEF=$(CHECK_CASE_DIR)/partition/top.def,$(CHECK_CASE_DIR)/partition_top.log,um, over 12.0 um)
+
+# every level from RTL to GDS, the sign-off command on each, then the
+# project's own checks; a FAIL of the command or of a check stops it
+.PHONY: signoff
+signoff: lane-final top-final
+	signoff run signoff/lsi_lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/hirson_lsi.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory top-skew
+	$(MAKE) --no-print-directory checks

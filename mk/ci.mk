@@ -2,8 +2,8 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := lock,design,bench
-# the top's mutants are drawn over every module, the lane's included
-TOP_SIGNOFF_CHECKS := $(SIGNOFF_CHECKS),mutants
+# the top's coverage and mutants count every module, the lane's included
+TOP_SIGNOFF_CHECKS := $(SIGNOFF_CHECKS),coverage,mutants
 CASE_DIR = $(LANE_DIR)/cases
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv \
   ci-early-lane ci-early-top ci-lane-check ci-lane-check-test ci-scan-lane ci-reset-x
