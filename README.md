@@ -15,17 +15,20 @@ hardened lane partition (`lsi_lane`).
 ## Status
 
 The design is not signed off. Both levels are built at full size to GDS on
-the planned floorplan. The lane's whole sign-off run is open on two items
-(the mutant count over the lane's own modules and one gate-level run from a
-random start); the top's whole run is described in `runs/` and its open items
-stand in `signoff/pending`. The RTL is frozen at commit `cd859dc`; after it, every RTL change needs a
+the planned floorplan. The lane's whole sign-off run is open on two items (the
+mutant count over the lane's own modules and one gate-level run from a random
+start), and the top's whole run on a few more; `signoff/pending` lists each
+with its figure and cause.
+
+The RTL is frozen at commit `cd859dc`. After it, every RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message. The sign-off figures below come from the whole runs on the RTL of
-commit `d9165e0` (lane) and `cd859dc` less its last fix (top), and from the
-runs named in `runs/runs.rst`. The lane rerouted on the frozen RTL has
-+12.8 ps of setup slack at SS and +7.0 ps of hold at FF by the flow's own
-report; its whole sign-off run has not been repeated. Figures that rest on
-the SRAM's typical-only view are estimates.
+message. The sign-off figures below come from the whole runs of both levels on
+the RTL of commit `d9165e0` with the flow of commit `4ed97c8`, and from the
+runs named in `runs/runs.rst`. The frozen RTL adds one reset handshake fix; the
+lane rerouted on it has +12.8 ps of setup slack at SS and +7.0 ps of hold at
+FF by the flow's own report, and neither level's whole sign-off run has been
+repeated on it. CI passed on commit `d15f6e9` in 20 minutes. Figures that rest
+on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
