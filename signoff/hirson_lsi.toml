@@ -40,19 +40,19 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0889, 0.0889]
+input_ns = [0.08889, 0.08889]
 
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[4]", "scan_in[5]", "scan_in[8]", "scan_in[9]", "scan_in[12]", "scan_in[13]", "scan_in[16]", "scan_in[17]", "scan_in[20]", "scan_in[21]", "scan_in[24]", "scan_in[25]", "scan_in[28]", "scan_in[29]", "scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]", "scan_out[0]", "scan_out[1]", "scan_out[4]", "scan_out[5]", "scan_out[8]", "scan_out[9]", "scan_out[12]", "scan_out[13]", "scan_out[16]", "scan_out[17]", "scan_out[20]", "scan_out[21]", "scan_out[24]", "scan_out[25]", "scan_out[28]", "scan_out[29]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]"]
 modes = ["func"]
-input_ns = [0.0889, 0.0889]
-output_ns = [0.0889, 0.0889]
+input_ns = [0.08889, 0.08889]
+output_ns = [0.08889, 0.08889]
 
 [[timing.port]]
 name = ["scan_in[2]", "scan_in[3]", "scan_in[6]", "scan_in[7]", "scan_in[10]", "scan_in[11]", "scan_in[14]", "scan_in[15]", "scan_in[18]", "scan_in[19]", "scan_in[22]", "scan_in[23]", "scan_in[26]", "scan_in[27]", "scan_in[30]", "scan_in[31]", "scan_out[2]", "scan_out[3]", "scan_out[6]", "scan_out[7]", "scan_out[10]", "scan_out[11]", "scan_out[14]", "scan_out[15]", "scan_out[18]", "scan_out[19]", "scan_out[22]", "scan_out[23]", "scan_out[26]", "scan_out[27]", "scan_out[30]", "scan_out[31]"]
 modes = ["func"]
-input_ns = [0.1667, 0.1667]
-output_ns = [0.1667, 0.1667]
+input_ns = [0.16667, 0.16667]
+output_ns = [0.16667, 0.16667]
 
 [[timing.port]]
 name = ["scan_in[37]", "scan_out[37]"]
