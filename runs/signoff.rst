@@ -1,0 +1,75 @@
+Whole sign-off runs
+===================
+
+Both levels were run whole, in the func and shift modes at SS, TT and FF,
+on the RTL of commit ``d9165e0``. Neither is signed off.
+
+Lane
+----
+
+The first whole lane run failed on the testbench: the workload's lane skew
+missed the programmed delay by up to 0.76 characters. The cause was in the
+RTL (double rounding of the trim, the FRL launch marker on the wrong word, a
+one-slot insertion started twice). After those fixes the second whole run
+read ``SIGNOFF OPEN``::
+
+    PASS  slack        36 of 36 items passed, 494 s
+    PASS  drc          3 of 3 items passed, 1822 s
+    OPEN  gatesim      17 of 18 items passed, 2154 s
+            fail final/test=impair_gen: fails from seed1: BENCH FAIL: 8 errors,
+            after: ERROR 28583.519 ns: lane 4: 139 error events on a clean stream
+    OPEN  mutants      1 of 2 items passed, 2649 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught
+    figures: bench_lane_gbps_min=12 synth_cells=18370 power_mw=9.2618
+             setup_slack_ns=0.008061 hold_slack_ns=0.003081
+
+Every layout, timing, equivalence, crossing, DRC and LVS check passed. The
+gate-level miss came from the FIFO reset handshake, which trusted lane-clock
+registers that keep their power-up values while the lane clock is stopped;
+the frozen RTL (``cd859dc``) fixes it, and the whole run has not been
+repeated on it. The ``record`` check also asks for the workload and power
+figures to be recorded.
+
+Top
+---
+
+The top's whole run passed lock, size, structure, design, equiv, bench,
+coverage, rtl, crossings, lvs, placement, grid, slack (42 of 42), corners,
+power, mutants, clocks, constrained, exceptions, macros and routing. It
+failed these::
+
+    FAIL  gatesim      16 of 18 items passed, 1377 s
+            fail synth/test=resets,...: lane 6: 1 launch underruns in a checked window
+    FAIL  parasitics   0 of 3 items passed, 2944 s
+            fail SS: 360 of 42633 loaded nets have no or partial parasitics: rx_data_0[0] ...
+    FAIL  electrical   12 of 13 items passed, 2944 s
+            fail port_buffers: 344 ports meet logic with no buffer or pad between
+    FAIL  sdc          35 of 37 items passed, 4831 s
+    FAIL  ir           0 of 2 items passed, 5105 s
+            fail drop/VDD: 4.5381 % (at most 2), 31.8 mV at g_lane[1].u_lane
+
+The PHY ports lie exactly on their lanes' pins, so those nets have no metal
+of their own and no top buffer; the sdc failure was a rounding of the scan
+port budgets in the configuration, since corrected; the drop peaks inside
+lane 1, whose own share has not been separated. The run stopped before DRC,
+levels, goals and record had finished; those were run again on their own
+(see the README for the result).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup slack (ps)
+     - hold slack (ps)
+     - power
+     - verdict
+   * - lsi_lane, second run
+     - +8.1
+     - +3.1
+     - 9.26 mW
+     - OPEN
+   * - hirson_lsi
+     - met (42 of 42 slack items)
+     - met
+     - measured, passes
+     - FAIL (see above)
