@@ -52,8 +52,19 @@ The PHY ports lie exactly on their lanes' pins, so those nets have no metal
 of their own and no top buffer; the sdc failure was a rounding of the scan
 port budgets in the configuration, since corrected; the drop peaks inside
 lane 1, whose own share has not been separated. The run stopped before DRC,
-levels, goals and record had finished; those were run again on their own
-(see the README for the result).
+levels, goals and record had finished, and DRC, levels and goals were run
+again on their own::
+
+    FAIL  drc          2 of 3 items passed, 1480 s
+            fail gds/cells: 1 cells differ between the GDS and the database:
+            lsi_lane is not drawn as in its library
+            note: 122376 markers lie in 15 rules that stock blocks break too
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lsi_lane: no run of its own has judged this GDS
+
+The deck found no marker beyond those that stock blocks also show. Both
+failures come from the lane being rerouted on the frozen RTL after the top's
+GDS was streamed; the goal figure is only measured by a whole run.
 
 .. list-table::
    :header-rows: 1
