@@ -117,8 +117,8 @@ def next_steps(modules, module, index, wire, inverts, cache, depth=0):
             found.append((out, inner_length, inverts + inner_inversions, name, 0))
         elif pin == "SI" and cell.startswith("SDFH"):
             found.append((output_of(cell, connections), 1, inverts + 1, name, 1))
-        elif re.match(r"(BUF|HB|INV)", cell) and pin == "A" and depth < 40:
-            inverted = inverts + (1 if cell.startswith("INV") else 0)
+        elif re.match(r"(BUF|HB|INV|CKINVDC)", cell) and pin == "A" and depth < 40:
+            inverted = inverts + (1 if re.match(r"(INV|CKINVDC)", cell) else 0)
             found += next_steps(modules, module, index, output_of(cell, connections), inverted, cache, depth + 1)
     return found
 
