@@ -36,6 +36,12 @@ proc is_first_stage {inst} {
   string match {*sync_meta_reg*} [$inst getName]
 }
 
+# nor may a Tx launch register: the wire to the scan output would load its
+# launch to the PHY pin (15 ps at SS on tx_data[19])
+proc ends_no_chain {inst} {
+  expr {[is_first_stage $inst] || [string match {*tx_data_reg*} [$inst getName]]}
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -100,10 +106,10 @@ proc stitch_scan_chains {chains max_length} {
     foreach index $indexes {
       set chain [lrange $order 0 [expr {$length - 1}]]
       set order [lrange $order $length end]
-      if {[llength $chain] && [is_first_stage [lindex $chain end]]} {
+      if {[llength $chain] && [ends_no_chain [lindex $chain end]]} {
         set keep [llength $chain]
-        while {[incr keep -1] >= 0 && [is_first_stage [lindex $chain $keep]]} {}
-        if {$keep < 0} { error "scan: chain $index holds only synchronizer first stages" }
+        while {[incr keep -1] >= 0 && [ends_no_chain [lindex $chain $keep]]} {}
+        if {$keep < 0} { error "scan: chain $index holds only registers that may not end it" }
         set chain [concat [lreplace $chain $keep $keep] [list [lindex $chain $keep]]]
       }
       set previous [port_net "scan_in\[$index\]"]
