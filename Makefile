@@ -214,9 +214,10 @@ top-check: $(TOP_DIR)/3_3_detail_place.odb
 	  || { tail -20 $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
 	@tail -3 $(TOP_DIR)/logs/check_floorplan.log
 
-# the check must refuse a channel of 13 um between two lanes
+# the check must refuse a channel of 13 um between two lanes, and a PHY port off its lane pin
 top-check-test: $(TOP_DIR)/3_3_detail_place.odb
 	python3 tests/cases/check_floorplan_wide_channel.py $(TOP_DIR)/3_3_detail_place.def $(TOP_LEFS)
+	python3 tests/cases/check_floorplan_phy_off_pin.py $(TOP_DIR)/3_3_detail_place.def $(TOP_LEFS)
 
 lane-image: $(LANE_DIR)/3_3_detail_place.odb
 	QT_QPA_PLATFORM=offscreen LEFS="$(LANE_LEFS)" DEF=$(LANE_DIR)/3_3_detail_place.def IMAGE=$(LANE_DIR)/lsi_lane.png \

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} { fault "[$inst getName] lies in the notch" }
 }
 
-# lanes along the bottom edge in lane order, R0, with narrow channels
+# lanes abut the bottom edge in lane order, R0, with narrow channels
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lsi_lane"} continue
@@ -44,9 +44,7 @@ foreach lane [lsort -real -index 0 $lanes] {
   lassign $lane x port inst
   if {$port ne "rx_fclk_$index"} { fault "lane at x $x takes $port, not rx_fclk_$index" }
   if {[$inst getOrient] ne "R0"} { fault "[$inst getName] is [$inst getOrient], not R0" }
-  if {[[$inst getBBox] yMin] != round($phy_stub * $dbu)} {
-    fault "[$inst getName] stands at y [microns [[$inst getBBox] yMin]] um, not $phy_stub um above the bottom edge"
-  }
+  if {[[$inst getBBox] yMin] != 0} { fault "[$inst getName] does not abut the bottom edge" }
   if {$previous ne ""} {
     set gap [microns [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
     if {$gap > $channel_limit || $gap < 0} { fault "channel of [format %.2f $gap] um before [$inst getName]" }
@@ -95,5 +93,28 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(core_clk|evt_strobe)} $name]} { set wanted notch }
   if {$edge ne $wanted} { fault "pin $name is on the $edge edge, not the $wanted" }
 }
+
+# each PHY port lies on its lane's pin, on the same layer, so that the PHY net
+# needs no top wire
+set phy_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(rx|tx)_} $name]} continue
+  lassign [pin_box $name] x0 y0 x1 y1 layer
+  set lane_pins [lmap iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "lsi_lane"} continue
+    set iterm
+  }]
+  if {[llength $lane_pins] != 1} { fault "port $name meets [llength $lane_pins] lane pins, not one"; continue }
+  set iterm [lindex $lane_pins 0]
+  set box [$iterm getBBox]
+  set lane_layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+  if {$layer ne $lane_layer || $x0 < [microns [$box xMin]] || $x1 > [microns [$box xMax]] ||
+      $y0 < [microns [$box yMin]] || $y1 > [microns [$box yMax]]} {
+    fault "port $name on $layer at [format %.3f $x0] um does not lie on its lane pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $lane_layer"
+  }
+  incr phy_ports
+}
+puts "PHY ports on their lane pins: $phy_ports"
 lassign [pin_box core_clk] x0 y0 x1 y1
 if {![near $x1 $arm_width 0.2] || $y0 > $bar_height + 5} { fault "core_clk is not at the notch's inner corner" }

@@ -19,7 +19,7 @@ set lane_master [$db findMaster lsi_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 set bar_width [snap [expr {8 * $lane_width + 7 * $channel + 2 * $margin}] 0.216]
-set bar_height [snap [expr {$phy_stub + $lane_height + $strip}] 0.54]
+set bar_height [snap [expr {$lane_height + $strip}] 0.54]
 
 # banks: four facing pairs, each around a column for its two bank controllers
 set sram_master [$db findMaster fakeram7_2048x39]
@@ -41,7 +41,7 @@ set core [list $margin $margin [expr {$bar_width - $margin}] $margin \
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
-# lanes along the bottom edge in lane order; a lane's index is that of the rx_fclk port it takes
+# lanes abut the bottom edge in lane order; a lane's index is that of the rx_fclk port it takes
 set lanes {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $lane_master} continue
@@ -56,8 +56,7 @@ set pin_pitch [microns [[[ord::get_db_tech] findLayer $phy_layer] getPitchX]]
 foreach index [lsort -integer [dict keys $lanes]] {
   set lane [dict get $lanes $index]
   $lane setOrient R0
-  $lane setLocation [expr {round([snap [expr {$margin + $index * ($lane_width + $channel)}] $pin_pitch] * $dbu)}] \
-    [expr {round($phy_stub * $dbu)}]
+  $lane setLocation [expr {round([snap [expr {$margin + $index * ($lane_width + $channel)}] $pin_pitch] * $dbu)}] 0
   $lane setPlacementStatus FIRM
 }
 
@@ -78,7 +77,8 @@ foreach pair {0 1 2 3} {
     -location [list [expr {$x + $sram_width + $pair_column}] $bank_y] -orientation R0
 }
 
-# PHY pins straight under the lane pins that they feed
+# PHY pins on the lane pins that they feed: a PHY net has no top wire, and its
+# wire from the edge to the lane's pin buffer is the lane's own
 foreach index [dict keys $lanes] {
   set lane [dict get $lanes $index]
   set lane_x [microns [lindex [$lane getLocation] 0]]

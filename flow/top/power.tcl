@@ -21,8 +21,10 @@ add_pdn_connect -grid top -layers {M5 M6}
 # pdngen's own V6 arrays stand closer than the deck's cut spacing
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# lanes: their M6 power pins meet the M7 straps that cross them
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells lsi_lane
+# lanes: their M6 power pins meet the M7 straps that cross them; the top's M5
+# and M6 straps keep 2 um clear of the lanes' top edge, where the router
+# reaches the lanes' M5 pins and turns onto M4 and M6
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells lsi_lane -halo {0 0 0 2.0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # banks: the SRAMs' M4 pins meet M5 straps of their own, which join the top's M6

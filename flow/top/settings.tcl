@@ -9,10 +9,6 @@ set halo 2.0
 set arm_min_height 200.0
 set margin 1.08
 set phy_layer M5
-# The lanes stand this far above the bottom edge, so that each PHY port on the
-# edge reaches its lane pin through a short wire of its own. Abutting, the port
-# would lie on the lane pin, with no metal that extraction can see.
-set phy_stub 0.192
 set left_ports {core_rst_n pclk presetn apb_* axis_*}
 set strip_ports {scan_en test_mode scan_in* scan_out*}
 set left_layer M4
