@@ -1596,6 +1596,8 @@ module hirson_lsi_tb;
     if (!value[8])
       lsi_checker::fail($sformatf("link 0: super-block counts disagree, LINK_STATUS %08h", value));
 
+    header_errors_kept(3, 15);
+
     // sixteen bad headers in a window of 64 drop character lock
     lsi_checker::set_strict(0, 0);
     error_chars[3] = 300;
@@ -2128,6 +2130,24 @@ module hirson_lsi_tb;
         lsi_checker::fail($sformatf("lane %0d with a marker on every other block: LANE_STATUS %08h", k, value));
     end
     marker_skip = '0;
+  endtask
+
+  // Fewer than 16 bad headers in a window of 64 characters keep character
+  // lock, so every one of them reaches CODE_ERR.
+  task automatic header_errors_kept(int lane, int count);
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [31:0] status;
+    lsi_checker::set_strict(lane / 4, 0);
+    apb_read(lane_reg(lane, CODE_ERR), errors_before);
+    error_chars[lane] = count;
+    error_request[lane] = ~error_request[lane];
+    #(3.0 * block_ns(lane));
+    apb_read(lane_reg(lane, CODE_ERR), errors_after);
+    lane_status(lane, status);
+    if (errors_after[15:0] - errors_before[15:0] != 16'(count) || !status[0])
+      lsi_checker::fail($sformatf("lane %0d: %0d bad headers in lock added %0d to CODE_ERR, LANE_STATUS %08h; expected %0d and character lock kept",
+                                  lane, count, errors_after[15:0] - errors_before[15:0], status, count));
   endtask
 
   // no port takes a transfer in reset
