@@ -1825,6 +1825,8 @@ module hirson_lsi_tb;
       lsi_checker::fail("first write after presetn answered with pslverr");
     apb_expect(REG_SCRATCH, 32'hCAFE_0001, 32'hFFFF_FFFF);
 
+    apb_slow_core_chain();
+
     // last, because in a netlist scan_en also shifts the scan chains
     scan_opens_tx_fclk();
   endtask
@@ -2148,6 +2150,27 @@ module hirson_lsi_tb;
     if (errors_after[15:0] - errors_before[15:0] != 16'(count) || !status[0])
       lsi_checker::fail($sformatf("lane %0d: %0d bad headers in lock added %0d to CODE_ERR, LANE_STATUS %08h; expected %0d and character lock kept",
                                   lane, count, errors_after[15:0] - errors_before[15:0], status, count));
+  endtask
+
+  // The four-phase handshake raises a request only once the previous
+  // acknowledge has fallen, at any ratio of the clocks. With core_clk slower
+  // than pclk the acknowledge falls several pclk cycles after the transfer,
+  // and a request raised before then would complete on the old response.
+  task automatic apb_slow_core_chain();
+    bit chain_write [0:7];
+    logic [11:0] chain_address [0:7];
+    logic [31:0] chain_data [0:7];
+    real nominal;
+    nominal = core_period;
+    core_period = 30.0;
+    #100.0;
+    chain_write = '{1, 0, 1, 0, 0, 1, 1, 0};
+    chain_address = '{REG_SCRATCH, REG_SCRATCH, REG_EVT_MASK, REG_EVT_MASK, REG_ID, REG_SCRATCH, REG_EVT_MASK, REG_SCRATCH};
+    chain_data = '{32'h0F1E_2D3C, 32'h0F1E_2D3C, 32'h0000_A55A, 32'h0000_A55A,
+                   32'h4C53_0001, 32'h7766_5544, 32'd0, 32'h7766_5544};
+    apb_chain(chain_write, chain_address, chain_data, 0);
+    core_period = nominal;
+    #100.0;
   endtask
 
   // no port takes a transfer in reset
