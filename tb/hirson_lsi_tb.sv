@@ -982,6 +982,8 @@ module hirson_lsi_tb;
       frl_block = phase == 0 ? 99 : 33;
       skew_phase(rates[phase][0], rates[phase][1], 0, phase > 0, phase == 1);
     end
+    if (frl)
+      frl_link_limits(1);
   endtask
 
   // one rate on both links, +ends for delays at both ends of the range
@@ -2171,6 +2173,111 @@ module hirson_lsi_tb;
     apb_chain(chain_write, chain_address, chain_data, 0);
     core_period = nominal;
     #100.0;
+  endtask
+
+  // A tx_clk stop shorter than the clock watch's 31 core cycles is not seen,
+  // so a gap of 30.5 cycles between two tx_clk edges leaves the Tx side
+  // ready and the link running. The lane is late by the stop afterwards.
+  task automatic tx_clock_short_stop(int lane);
+    logic [31:0] value;
+    int link;
+    real deadline;
+    link = lane / 4;
+    lsi_checker::set_strict(link, 0);
+    lsi_checker::check_skew[link] = 0;
+    apb_read(link_reg(link, LINK_STATUS), value);
+    if (value[2:0] != 3'(STATE_RUN))
+      lsi_checker::fail($sformatf("link %0d not running before the tx_clk stop, LINK_STATUS %08h", link, value));
+    @(posedge tx_clk[lane]);
+    tx_run[lane] = 0;
+    tx_start[lane] = 1.0;
+    #(30.5 * core_period - tx_start[lane]);
+    tx_run[lane] = 1;
+    deadline = $realtime + 1500.0;
+    while ($realtime < deadline && value[2:0] == 3'(STATE_RUN))
+      apb_read(link_reg(link, LINK_STATUS), value);
+    if (value[2:0] != 3'(STATE_RUN))
+      lsi_checker::fail($sformatf("lane %0d: link %0d left the run state after a tx_clk gap of 30.5 core cycles, LINK_STATUS %08h; the Tx side must stay ready below 31",
+                                  lane, link, value));
+  endtask
+
+  // Sixteen bad headers in a window of 64 characters drop character lock.
+  // The lane's Rx clock stops for longer than the idle timeout, which drops
+  // lock and keeps the character boundary, so the aligner locks again on the
+  // 64th character after the restart and its first window in lock holds the
+  // next 64. The bad headers start about 38 characters into that window.
+  task automatic header_window_after_lock(int lane);
+    logic [31:0] value;
+    int first;
+    real deadline;
+    bit fell;
+    lsi_checker::set_strict(lane / 4, 0);
+    lsi_checker::check_skew[lane / 4] = 0;
+    rx_run[lane] = 0;
+    #(4.0 * rx_period[lane]);
+    // the last two words sent are not yet through the capture register
+    first = 20 * (lsi_checker::rx_words[lane] - 2) / 18 + 64 + 38;
+    #400.0;
+    rx_start[lane] = 1.0;
+    rx_run[lane] = 1;
+    while (lsi_checker::rx_chars[lane] < first)
+      @(posedge rx_fclk[lane]);
+    error_chars[lane] = 16;
+    error_request[lane] = ~error_request[lane];
+    fell = 0;
+    deadline = $realtime + 120.0 * char_time_ns(lsi_checker::rate[lane]);
+    while ($realtime < deadline && !fell) begin
+      lane_status(lane, value);
+      fell = !value[0];
+    end
+    if (!fell)
+      lsi_checker::fail($sformatf("lane %0d kept character lock with 16 bad headers from about character 38 of its first window of 64 in lock",
+                                  lane));
+  endtask
+
+  // Counts that differ at the compare add one to the mismatch count and load
+  // again. One lane with four blocks to the super-block against one on the
+  // others fails every compare, so LINK_STATUS 23:16 steps by one at each.
+  task automatic count_mismatch_steps(int lane);
+    logic [31:0] value;
+    int link;
+    int last;
+    int steps;
+    real deadline;
+    link = lane / 4;
+    lsi_checker::set_strict(link, 0);
+    lsi_checker::check_skew[link] = 0;
+    lane_cfg[lane].sb_blocks = 4'd4;
+    lsi_checker::cfg[lane] = lane_cfg[lane];
+    apb_write(lane_reg(lane, BLOCK_CFG), {20'd0, lane_cfg[lane].sb_blocks, lane_cfg[lane].block_len});
+    rx_restart[lane] = 1;
+    #20.0;
+    rx_restart[lane] = 0;
+    link_enable(link, 1, 4'hF, 1);
+    apb_read(link_reg(link, LINK_STATUS), value);
+    last = int'(value[23:16]);
+    steps = 0;
+    deadline = $realtime + 20000.0;
+    while (steps < 3 && $realtime < deadline) begin
+      apb_read(link_reg(link, LINK_STATUS), value);
+      if (int'(value[23:16]) != last) begin
+        if (int'(value[23:16]) != last + 1)
+          lsi_checker::fail($sformatf("link %0d: count mismatches went from %0d to %0d at one compare, expected %0d",
+                                      link, last, value[23:16], last + 1));
+        last = int'(value[23:16]);
+        steps++;
+      end
+    end
+    if (steps < 3)
+      lsi_checker::fail($sformatf("link %0d: %0d count mismatches in 20 us with lane %0d at four blocks to the super-block, expected one at every compare",
+                                  link, steps, lane));
+  endtask
+
+  // limits of an FRL link's receive and transmit watches, then its count check
+  task automatic frl_link_limits(int link);
+    tx_clock_short_stop(4 * link + 1);
+    header_window_after_lock(4 * link + 1);
+    count_mismatch_steps(4 * link + 3);
   endtask
 
   // no port takes a transfer in reset

@@ -514,4 +514,8 @@ package lsi_checker;
     return real'(rate_chars[lane]) * real'(char_bits(cfg[lane].frl)) / (rate_last[lane] - rate_first[lane]);
   endfunction
 
+  // characters made and words sent by each Rx source since its stream began
+  int rx_chars [0:LANES-1];
+  int rx_words [0:LANES-1];
+
 endpackage

@@ -50,6 +50,8 @@ module lsi_rx_source (
     count = 0;
     rx_block(cfg, 0, blk);
     lsi_checker::rx_block_now[lane] = 0;
+    lsi_checker::rx_chars[lane] = 0;
+    lsi_checker::rx_words[lane] = 0;
   endfunction
 
   function automatic void push(logic [63:0] value, int width);
@@ -87,6 +89,7 @@ module lsi_rx_source (
     char_t c;
     int kind;
     bit marker_error;
+    lsi_checker::rx_chars[lane]++;
     if (lead_left > 0) begin
       lead_left--;
       send(fill_char(cfg.frl), 0, 0);
@@ -142,6 +145,7 @@ module lsi_rx_source (
       while (count < 20)
         next_char();
       data <= bits[19:0];
+      lsi_checker::rx_words[lane]++;
       bits = bits >> 20;
       count = count - 20;
     end
