@@ -422,7 +422,9 @@ ratios.
      - minor
      - An underrun shows as the Tx side lost for a cycle and restarts the
        link. A stop shorter than the clock watch is a stated limitation.
-     - open: no run forces an underrun in the run state
+     - ``workload`` (lane 0's ``tx_clk`` at 0.75 ns forces underruns from
+       the run state, each counted once and each followed by the fill words
+       of 16 refilled words)
    * - DR-38
      - A HOLD from the run state sets the bank delay and the bit offset to 0
        at once, which cuts blocks in the bank and drops bits inside one.

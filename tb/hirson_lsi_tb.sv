@@ -824,6 +824,7 @@ module hirson_lsi_tb;
     figure_rate();
     link_errors_clean(0);
     link_errors_clean(1);
+    launch_underruns(0);
   endtask
 
   function automatic int rate_from_name(string name);
@@ -2128,6 +2129,83 @@ module hirson_lsi_tb;
         lsi_checker::fail($sformatf("lane %0d with a marker on every other block: LANE_STATUS %08h", k, value));
     end
     marker_skip = '0;
+  endtask
+
+  // A launch FIFO underrun is counted in UNDERRUN and sends fill words until
+  // the launch side holds 16 words again. The write side adds at most one
+  // word per core cycle, so the fill run that ends an underrun lasts at least
+  // 1 + floor(15 core periods / tx_clk period) words at the pins.
+  bit underrun_watch [0:7];
+  int underrun_runs [0:7];
+  int underrun_shortest [0:7];
+
+  for (genvar i = 0; i < 8; i++) begin : g_underrun_watch
+    int run = 0;
+    bit after_data = 0;
+    realtime last_edge = -1.0;
+
+    always @(negedge tx_fclk[i]) begin
+      int least;
+      if (!underrun_watch[i] || $realtime - last_edge > 1.5 * tx_period[i]) begin
+        run = 0;
+        after_data = 0;
+      end
+      last_edge = $realtime;
+      if (underrun_watch[i] && tx_data[i] === 20'hAAAAA) begin
+        if (after_data)
+          run++;
+      end else if (underrun_watch[i]) begin
+        if (run > 0) begin
+          least = 1 + int'($floor(15.0 * core_period / tx_period[i]));
+          underrun_runs[i]++;
+          if (underrun_runs[i] == 1 || run < underrun_shortest[i])
+            underrun_shortest[i] = run;
+          if (run < least)
+            lsi_checker::fail($sformatf("lane %0d: %0d fill words after an underrun, at least %0d expected before the launch holds 16 words again",
+                                        i, run, least));
+        end
+        run = 0;
+        after_data = 1;
+      end
+    end
+  end
+
+  // lane's tx_clk faster than the core can fill its launch FIFO; each
+  // underrun also restarts the link
+  task automatic launch_underruns(int lane);
+    logic [31:0] underruns_before;
+    logic [31:0] underruns_after;
+    logic [31:0] status;
+    real period;
+    real deadline;
+    lsi_checker::set_strict(lane / 4, 0);
+    apb_read(lane_reg(lane, UNDERRUN), underruns_before);
+    underrun_runs[lane] = 0;
+    underrun_watch[lane] = 1;
+    period = tx_period[lane];
+    tx_period[lane] = 0.75;
+    fork
+      begin
+        deadline = $realtime + 1000.0;
+        do
+          apb_read(link_reg(lane / 4, LINK_STATUS), status);
+        while (status[2:0] == 3'(STATE_RUN) && $realtime < deadline);
+        if (status[2:0] == 3'(STATE_RUN))
+          lsi_checker::fail($sformatf("link %0d still running 1,000 ns into underruns of lane %0d", lane / 4, lane));
+      end
+      #1000.0;
+    join
+    tx_period[lane] = period;
+    #300.0;
+    underrun_watch[lane] = 0;
+    apb_read(lane_reg(lane, UNDERRUN), underruns_after);
+    lsi_checker::note($sformatf("lane %0d: %0d underruns at the pins, the shortest followed by %0d fill words, UNDERRUN from %0d to %0d",
+                                lane, underrun_runs[lane], underrun_shortest[lane], underruns_before[15:0], underruns_after[15:0]));
+    if (underrun_runs[lane] < 2)
+      lsi_checker::fail($sformatf("lane %0d: %0d underruns in 1,000 ns with tx_clk at 0.75 ns", lane, underrun_runs[lane]));
+    if (int'(underruns_after[15:0] - underruns_before[15:0]) != underrun_runs[lane])
+      lsi_checker::fail($sformatf("lane %0d: UNDERRUN went up by %0d for %0d underruns at the pins", lane,
+                                  underruns_after[15:0] - underruns_before[15:0], underrun_runs[lane]));
   endtask
 
   // no port takes a transfer in reset
