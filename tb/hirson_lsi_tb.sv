@@ -1519,6 +1519,7 @@ module hirson_lsi_tb;
       link_window(0, 8);
       link_window(1, 6);
     join
+    generator_tx_stopped(0);
   endtask
 
   // training rate change with stopped clocks and no software action
@@ -2206,6 +2207,30 @@ module hirson_lsi_tb;
     if (int'(underruns_after[15:0] - underruns_before[15:0]) != underrun_runs[lane])
       lsi_checker::fail($sformatf("lane %0d: UNDERRUN went up by %0d for %0d underruns at the pins", lane,
                                   underruns_after[15:0] - underruns_before[15:0], underrun_runs[lane]));
+  endtask
+
+  // A lane whose Tx side has stopped keeps its generator room high and drops
+  // the slots, so the generator input of its link goes on.
+  task automatic generator_tx_stopped(int lane);
+    logic [31:0] value;
+    longint beats_before;
+    int taken;
+    int offered;
+    lsi_checker::set_strict(lane / 4, 0);
+    tx_run[lane] = 0;
+    #300.0;
+    lane_status(lane, value);
+    beats_before = u_axis_source.beats[lane / 4];
+    #1000.0;
+    taken = int'(u_axis_source.beats[lane / 4] - beats_before);
+    offered = int'(1000.0 * rate_gbps(lsi_checker::rate[lane]) / real'(char_bits(lsi_checker::cfg[lane].frl))
+                   / (lsi_checker::cfg[lane].frl ? 1.0 : 2.0));
+    lsi_checker::note($sformatf("lane %0d with tx_clk stopped at level %0d: link %0d generator took %0d beats in 1,000 ns",
+                                lane, value[14:8], lane / 4, taken));
+    if (taken < offered / 2)
+      lsi_checker::fail($sformatf("link %0d generator took %0d beats in 1,000 ns, at least %0d expected, while lane %0d's Tx side was not ready",
+                                  lane / 4, taken, offered / 2, lane));
+    tx_run[lane] = 1;
   endtask
 
   // no port takes a transfer in reset
