@@ -1606,6 +1606,7 @@ module hirson_lsi_tb;
     lane_status(3, value);
     if (value[0])
       lsi_checker::fail($sformatf("lane 3 keeps character lock in a run of bad headers, LANE_STATUS %08h", value));
+    tracker_slip_request();
   endtask
 
   // registers from APB
@@ -2232,6 +2233,40 @@ module hirson_lsi_tb;
                                   lane / 4, taken, offered / 2, lane));
     tx_run[lane] = 1;
   endtask
+
+  // Lane 0 in FRL with character lock and no block lock: the tracker asks
+  // for a slip at the fourth block period in a row without a marker, never
+  // sooner. A marker on every third block keeps character lock, and one on
+  // every fifth block gets a slip, which drops it.
+  task automatic tracker_slip_request();
+    logic [31:0] value;
+    real deadline;
+    bit lost;
+    lsi_checker::set_strict(0, 0);
+    lsi_checker::marker_period[0] = 3;
+    #(6.0 * block_ns(0));
+    lost = 0;
+    deadline = $realtime + 16.0 * block_ns(0);
+    while ($realtime < deadline) begin
+      lane_status(0, value);
+      if (!value[0])
+        lost = 1;
+    end
+    if (lost)
+      lsi_checker::fail("lane 0 lost character lock with a marker on every third block: a slip request is due only at the fourth block period without one");
+    lsi_checker::marker_period[0] = 5;
+    lost = 0;
+    deadline = $realtime + 16.0 * block_ns(0);
+    while (!lost && $realtime < deadline) begin
+      lane_status(0, value);
+      if (!value[0])
+        lost = 1;
+    end
+    if (!lost)
+      lsi_checker::fail("lane 0 kept character lock with a marker on every fifth block: no slip request at the fourth block period without one");
+    lsi_checker::marker_period[0] = 0;
+  endtask
+
 
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge

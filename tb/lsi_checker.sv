@@ -62,6 +62,9 @@ package lsi_checker;
   bit settling [0:1];
   bit tolerant [0:LANES-1];
 
+  // the Rx source sends a marker only on every n-th block when n > 1
+  int marker_period [0:LANES-1];
+
   // lane stream state
   bit synced [0:LANES-1];
   bit confirmed [0:LANES-1];
@@ -131,6 +134,7 @@ package lsi_checker;
       for (int m = 0; m < LANES; m++)
         skew_reported[l][m] = 1.0e6;
       tolerant[l] = 0;
+      marker_period[l] = 0;
       fill_inside[l] = 0;
       skipped[l] = 0;
       chars_seen[l] = 0;

@@ -106,6 +106,9 @@ module lsi_rx_source (
     end
     if (marker_skip && position == 0 && block % 2 == 1 && is_marker_kind(kind))
       c = cfg.frl ? {HDR_DATA, 16'h5A5A} : {9'd0, 1'b0, 8'h4A};
+    if (lsi_checker::marker_period[lane] > 1 && position == 0 && block % lsi_checker::marker_period[lane] != 0
+        && is_marker_kind(kind))
+      c = cfg.frl ? {HDR_DATA, 16'h5A5A} : {9'd0, 1'b0, 8'h4A};
     position++;
     if (position == block_chars(cfg)) begin
       block++;
