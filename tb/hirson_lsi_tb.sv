@@ -2210,6 +2210,245 @@ module hirson_lsi_tb;
                                   underruns_after[15:0] - underruns_before[15:0], underrun_runs[lane]));
   endtask
 
+  // After a core reset or a LANE_CTRL.restart the scrambler starts from
+  // 16'hFFFF and steps on every character that it sends, fill included.
+  // Character n after the reset starts at pin bit 18 n + b in FRL and
+  // 10 n + b in DP, counted from the first word of the launch FIFO after the
+  // reset has stopped tx_fclk, where b is the bit offset (below 18 in FRL
+  // and below 20 in DP, which leaves two candidates for n). Until the first
+  // SR every data character therefore descrambles from the state n
+  // characters after 16'hFFFF and matches its place in its block. The first
+  // word must be fill of the lane's mode: words sent before the mode was set
+  // leave that reset unchecked.
+  int core_resets = 0;
+
+  always @(posedge core_rst_n)
+    core_resets++;
+
+  for (genvar i = 0; i < 8; i++) begin : g_reset_scrambler
+    int resets_seen = 0;
+    int restarts = 0;
+    int restarts_seen = 0;
+    realtime last_edge = 0.0;
+    bit waiting = 0;
+    bit armed = 0;
+    bit counting = 0;
+    bit frl;
+    int width;
+    bit aligned;
+    bit in_blocks;
+    bit disparity;
+    logic [63:0] held;
+    int held_count;
+    longint held_first;
+    int fills;
+    int position;
+    int block_number [0:1];
+    bit live [0:1];
+    longint cache_index [0:1];
+    logic [15:0] cache_state [0:1];
+    int checked;
+
+    // the scrambler state ahead of character n, for candidate k
+    function automatic logic [15:0] state_at(int k, longint n);
+      if (n < cache_index[k]) begin
+        cache_index[k] = 0;
+        cache_state[k] = SCRAMBLER_RESET;
+      end
+      cache_state[k] = scrambler_step(cache_state[k], (frl ? 16 : 8) * int'(n - cache_index[k]));
+      cache_index[k] = n;
+      return cache_state[k];
+    endfunction
+
+    // the character at bit q of held; bit 18 set for a DP symbol that is
+    // no code in either disparity
+    function automatic logic [18:0] character_at(int q, output bit next_disparity);
+      logic [17:0] v;
+      logic [10:0] entry;
+      next_disparity = disparity;
+      if (frl) begin
+        v = 18'(held >> q);
+        return {1'b0, v[1:0], v[17:2]};
+      end
+      entry = decode_table[disparity][10'(held >> q)];
+      if (!entry[10])
+        entry = decode_table[!disparity][10'(held >> q)];
+      if (!entry[10])
+        return {1'b1, 18'd0};
+      next_disparity = entry[9];
+      return {10'd0, entry[8:0]};
+    endfunction
+
+    function automatic void stop(string text);
+      counting = 0;
+      if (text != "")
+        lsi_checker::fail($sformatf("lane %0d: %s", i, text));
+      else if (checked > 0)
+        lsi_checker::note($sformatf("lane %0d: %0d data characters after the reset descrambled from 16'hFFFF", i, checked));
+    endfunction
+
+    function automatic void check_data(char_t c, longint n);
+      char_t plain;
+      logic [15:0] place;
+      char_t wanted;
+      if (frl) begin
+        plain = scramble(1, state_at(0, n), c);
+        place = data_place(int'(lsi_checker::cfg[i].lane), plain[15:0]);
+        if (c[17:16] != HDR_DATA || place[7:0] != 8'(position)
+            || (block_number[0] >= 0 && place[15:8] != 8'(block_number[0]))) begin
+          stop($sformatf("character %0d after the reset is %05h, which descrambles from 16'hFFFF to block %0d position %0d, expected data at position %0d",
+                         n, c, place[15:8], place[7:0], position));
+          return;
+        end
+        block_number[0] = int'(place[15:8]);
+        checked++;
+        return;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (!live[k] || n - k < 0) begin
+          live[k] = 0;
+          continue;
+        end
+        plain = scramble(0, state_at(k, n - k), c);
+        if (position == 1)
+          block_number[k] = int'(plain[7:0]);
+        else if (position == 2)
+          block_number[k] = block_number[k] | (int'(plain[7:0]) << 8);
+        else if (position >= 5) begin
+          wanted = data_char(lsi_checker::cfg[i], block_number[k], position);
+          if (plain != wanted)
+            live[k] = 0;
+        end
+      end
+      if (!live[0] && !live[1]) begin
+        stop($sformatf("character %0d or %0d after the reset is %03h, which descrambles from 16'hFFFF to no character of block position %0d",
+                       n - 1, n, c, position));
+        return;
+      end
+      if (position >= 5)
+        checked++;
+    endfunction
+
+    function automatic void take();
+      logic [18:0] found;
+      char_t c;
+      bit next_disparity;
+      longint n;
+      found = character_at(0, next_disparity);
+      c = found[17:0];
+      n = held_first / width;
+      held = held >> width;
+      held_count -= width;
+      held_first += width;
+      if (found[18]) begin
+        aligned = 0;
+        in_blocks = 0;
+        fills = 0;
+        position = 0;
+        return;
+      end
+      disparity = next_disparity;
+      if (position == 0) begin
+        if (c == fill_char(frl)) begin
+          fills++;
+        end else if (is_scrambler_reset(frl, c) && (fills >= 2 || in_blocks)) begin
+          stop("");
+        end else if ((c == marker_char(frl, KIND_CB) || c == marker_char(frl, KIND_SB)) && (fills >= 2 || in_blocks)) begin
+          position = 1;
+          block_number[0] = -1;
+          block_number[1] = -1;
+          live[0] = 1;
+          live[1] = !frl;
+        end else begin
+          aligned = 0;
+          in_blocks = 0;
+          fills = 0;
+        end
+        return;
+      end
+      if (position <= (has_parity(lsi_checker::cfg[i]) ? 93 : block_chars(lsi_checker::cfg[i]) - 1))
+        check_data(c, n);
+      if (!counting)
+        return;
+      position++;
+      if (position == block_chars(lsi_checker::cfg[i])) begin
+        position = 0;
+        in_blocks = 1;
+        fills = 0;
+      end
+    endfunction
+
+    always @(posedge pclk)
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && apb_pwrite && apb_paddr == lane_reg(i, LANE_CTRL)
+          && apb_pwdata[3])
+        restarts++;
+
+    always @(negedge tx_fclk[i]) begin
+      logic [18:0] found;
+      bit next_disparity;
+      int at;
+      if (resets_seen != core_resets || restarts_seen != restarts) begin
+        resets_seen = core_resets;
+        restarts_seen = restarts;
+        waiting = 1;
+        armed = 0;
+        counting = 0;
+      end
+      if (waiting && $realtime - last_edge > 1.5 * tx_period[i]) begin
+        waiting = 0;
+        armed = 1;
+      end
+      last_edge = $realtime;
+      if (armed && tx_data[i] !== 20'hAAAAA) begin
+        armed = 0;
+        frl = lsi_checker::cfg[i].frl;
+        width = frl ? 18 : 10;
+        disparity = 0;
+        held = 64'(tx_data[i]);
+        found = character_at(0, next_disparity);
+        counting = !found[18] && found[17:0] == fill_char(frl);
+        aligned = 1;
+        in_blocks = 0;
+        held = '0;
+        held_count = 0;
+        held_first = 0;
+        fills = 0;
+        position = 0;
+        cache_index = '{0, 0};
+        cache_state = '{SCRAMBLER_RESET, SCRAMBLER_RESET};
+        checked = 0;
+      end
+      if (counting) begin
+        held = held | (64'(tx_data[i]) << held_count);
+        held_count += 20;
+        while (counting && held_count >= width) begin
+          if (!aligned) begin
+            at = -1;
+            for (int q = 0; q + width <= held_count && at < 0; q++) begin
+              for (int d = 0; d < 2 && at < 0; d++) begin
+                disparity = d[0];
+                found = character_at(q, next_disparity);
+                if (!found[18] && found[17:0] == fill_char(frl))
+                  at = q;
+              end
+            end
+            if (at < 0) begin
+              held_first += held_count - width + 1;
+              held = held >> (held_count - width + 1);
+              held_count = width - 1;
+              break;
+            end
+            held = held >> at;
+            held_count -= at;
+            held_first += at;
+            aligned = 1;
+          end
+          take();
+        end
+      end
+    end
+  end
+
   // A lane whose Tx side has stopped keeps its generator room high and drops
   // the slots, so the generator input of its link goes on.
   task automatic generator_tx_stopped(int lane);
