@@ -203,3 +203,6 @@ The hand-off views of the routed top and their drop-in check are recorded in
 
 The flat hold fault at the lanes' input ports, whose cause was lane timing
 views written without wires, is recorded in :doc:`flat_hold`.
+
+The lane mutants that survived the whole run on commit ``0065a0e`` and the
+checks that answer them are recorded in :doc:`lane_mutants`.

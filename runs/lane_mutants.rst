@@ -1,0 +1,153 @@
+Lane mutants
+============
+
+The lane's whole sign-off run on commit ``0065a0e`` caught 25 of the 30
+mutants drawn over the lane's own modules (83.3%, against at least 85%) and
+17 of the 20 in control logic. Each survivor was worked through against the
+specification, and checks were added to runs that the sign-off set already
+holds (``workload``, ``gen_rates`` and ``rate_change``, and a passive check in
+every run). No run was added. ``signoff run signoff/lsi_lane.toml --only
+mutants -j 4`` on commit ``26801fc`` then gave::
+
+    mutants_percent 93.3 (28 of 30), control_mutants_percent 80.0 (16 of 20)
+
+The draw was the same 30 and 20 mutants as in the whole run, and the item
+took 1,113 s. Its one failing item was the pending row ``lsi_lane:mutants``,
+under which nothing failed any more, so the row is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 26 26 20
+
+   * - mutant
+     - change
+     - what it breaks
+     - check and run
+     - result
+   * - 15
+     - ``lane_tx_launch``: ``write_binary_seen[3]`` held at 1
+     - After an underrun the launch starts again with 8 to 15 words instead
+       of 16, whenever bit 3 of the write pointer is 0 at the restart.
+     - ``workload``: lane 0's ``tx_clk`` at 0.75 ns for 1,000 ns from the run
+       state. Every fill run that ends an underrun lasts at least
+       1 + floor(15 core periods / ``tx_clk`` period) words (18), ``UNDERRUN``
+       counts each underrun and the link leaves the run state.
+     - caught: "lane 0: 17 fill words after an underrun, at least 18
+       expected before the launch holds 16 words again". The RTL gives 25
+       underruns, the shortest followed by 22 fill words.
+   * - 21
+     - ``lane_source``: ``!tx_ready`` held at 0 in the room term
+     - A lane whose Tx side has stopped holds back its link's generator
+       input once its level is above 52.
+     - ``gen_rates``: lane 0's ``tx_clk`` stopped at level 58, and link 0's
+       generator must take at least half of its 666 beats in 1,000 ns.
+     - caught, first by the run's existing check ("lane 7 block 92 position
+       4: fill inside a block"); the new check reads 0 beats, the RTL 669.
+   * - 25
+     - ``lane_tracker``: bit 1 of ``blocks_unmarked`` held at 1 in its
+       increment
+     - The slip request comes at the second block period without a marker
+       instead of the fourth.
+     - ``rate_change``: lane 0's source sends a marker only on every third
+       block, and character lock must hold, then on every fifth, and it must
+       fall.
+     - caught: "lane 0 lost character lock with a marker on every third
+       block".
+   * - 19
+     - ``lane_scrambler``: the core reset term of ``restart`` held at 0
+     - After a core reset or ``LANE_CTRL.restart`` the scrambler keeps its
+       state, so data before the first SR is scrambled from a wrong state.
+     - every run: after each core reset or lane restart, every data character
+       before the first SR is descrambled from ``16'hFFFF``, counted from the
+       launch FIFO's first word, and must match its place in its block.
+     - survives (see below)
+   * - 24
+     - ``lane_aligner``: a slip in a cycle without a word is not taken off
+       ``frl_count``
+     - The aligner's bit count drifts one bit high per such slip.
+     - none
+     - survives (see below)
+
+The scrambler check passes in every run of the sign-off set on the RTL. In
+most runs it checks 66 to 279 data characters per lane after the first
+reset, where the first start puts data ahead of the first SR. It misses
+mutant 19 for two reasons. In FRL the ``LANE_CTRL`` write that sets the mode
+after a core reset also restarts the scrambler, so only DP lanes after a core
+reset, and lanes after ``LANE_CTRL.restart``, can show the fault. In the
+``resets`` run every such start (link 1 after each core reset, and the
+restarts of lanes 3 and 5) happens to begin its data at an SR super-block, so
+no data precedes the first SR and the window is empty. A run whose restart
+leads to a data start on an SB super-block would catch it.
+
+Mutant 24 changes only the count that guards the aligner's buffer against
+overflow, not the buffer or the slip itself. Slips happen only while the
+aligner hunts, and lock needs 64 valid headers without a slip, over which the
+count passes through all its values, so an overflow that the drift causes
+falls while hunting and only restarts the hunt. It is seen at the ports only
+as a later character lock after several hunts without an aligner reset, and
+the specification gives no acquisition time. It stays a survivor.
+
+The control draw passes with four survivors:
+
+- 92 (``lane_elastic``, a DELETE whose super-block has passed reported in
+  every cycle instead of at the next super-block start) needs a DELETE that
+  a lane skips over, which no run makes.
+- 99 (``lane_decoder``, the DP running disparity also updated in FRL) is
+  equivalent at the ports: FRL never uses it, and a mode change clears the
+  aligner, whose lost character lock clears the disparity.
+- 100 (``lane_source``, the generator room not cleared by the lane's reset)
+  differs only in the single cycle of a ``LANE_CTRL.restart``, when the
+  lane's Tx side is not ready and drops generator slots anyway.
+- 104 (``lane_elastic``, flag 0 of a MARK one fill slot later, the count
+  loaded with 1 instead of 0) was caught in the whole run by ``resets`` ("fill
+  ahead of the block changed by 0 on lane 7 and by 2 on lane 4" at 28,530 ns).
+  With the new checks in the bench, the unmutated ``resets`` run already takes
+  another course from about 25 us (link 1 counts one super-block count
+  mismatch at its restart instead of two), and the mutant then passes. The
+  cause of that change is not traced. One possibility is that the generator
+  source and the test draw from one random state, the source in every core
+  cycle, so added processes can change the order of two draws in one time
+  step.
+
+All nine runs pass in ``signoff run signoff/lsi_lane.toml --only bench -j 4``
+on commit ``26801fc``, on a machine with a load of about 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated (us)
+     - wall (s)
+   * - ``workload``
+     - 18
+     - 2.0
+   * - ``skew_dp``
+     - 53
+     - 4.4
+   * - ``skew_frl``
+     - 33
+     - 3.7
+   * - ``rate_change``
+     - 43
+     - 4.4
+   * - ``impair``
+     - 39
+     - 3.7
+   * - ``impair_gen``
+     - 32
+     - 3.2
+   * - ``gen_rates``
+     - 29
+     - 3.1
+   * - ``apb``
+     - 44
+     - 1.9
+   * - ``resets``
+     - 69
+     - 6.5
+   * - all nine
+     - 360
+     - 32.9
+
+The added checks lengthen ``workload`` from 16 to 18 us, ``gen_rates`` from
+28 to 29 us and ``rate_change`` from 38 to 43 us of simulated time.
