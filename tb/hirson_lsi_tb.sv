@@ -824,6 +824,7 @@ module hirson_lsi_tb;
     figure_rate();
     link_errors_clean(0);
     link_errors_clean(1);
+    launch_underruns(0);
   endtask
 
   function automatic int rate_from_name(string name);
@@ -1520,6 +1521,7 @@ module hirson_lsi_tb;
       link_window(0, 8);
       link_window(1, 6);
     join
+    generator_tx_stopped(0);
   endtask
 
   // training rate change with stopped clocks and no software action
@@ -1608,6 +1610,7 @@ module hirson_lsi_tb;
     lane_status(3, value);
     if (value[0])
       lsi_checker::fail($sformatf("lane 3 keeps character lock in a run of bad headers, LANE_STATUS %08h", value));
+    tracker_slip_request();
   endtask
 
   // registers from APB
@@ -2279,6 +2282,380 @@ module hirson_lsi_tb;
     header_window_after_lock(4 * link + 1);
     count_mismatch_steps(4 * link + 3);
   endtask
+
+  // A launch FIFO underrun is counted in UNDERRUN and sends fill words until
+  // the launch side holds 16 words again. The write side adds at most one
+  // word per core cycle, so the fill run that ends an underrun lasts at least
+  // 1 + floor(15 core periods / tx_clk period) words at the pins.
+  bit underrun_watch [0:7];
+  int underrun_runs [0:7];
+  int underrun_shortest [0:7];
+
+  for (genvar i = 0; i < 8; i++) begin : g_underrun_watch
+    int run = 0;
+    bit after_data = 0;
+    realtime last_edge = -1.0;
+
+    always @(negedge tx_fclk[i]) begin
+      int least;
+      if (!underrun_watch[i] || $realtime - last_edge > 1.5 * tx_period[i]) begin
+        run = 0;
+        after_data = 0;
+      end
+      last_edge = $realtime;
+      if (underrun_watch[i] && tx_data[i] === 20'hAAAAA) begin
+        if (after_data)
+          run++;
+      end else if (underrun_watch[i]) begin
+        if (run > 0) begin
+          least = 1 + int'($floor(15.0 * core_period / tx_period[i]));
+          underrun_runs[i]++;
+          if (underrun_runs[i] == 1 || run < underrun_shortest[i])
+            underrun_shortest[i] = run;
+          if (run < least)
+            lsi_checker::fail($sformatf("lane %0d: %0d fill words after an underrun, at least %0d expected before the launch holds 16 words again",
+                                        i, run, least));
+        end
+        run = 0;
+        after_data = 1;
+      end
+    end
+  end
+
+  // lane's tx_clk faster than the core can fill its launch FIFO; each
+  // underrun also restarts the link
+  task automatic launch_underruns(int lane);
+    logic [31:0] underruns_before;
+    logic [31:0] underruns_after;
+    logic [31:0] status;
+    real period;
+    real deadline;
+    lsi_checker::set_strict(lane / 4, 0);
+    apb_read(lane_reg(lane, UNDERRUN), underruns_before);
+    underrun_runs[lane] = 0;
+    underrun_watch[lane] = 1;
+    period = tx_period[lane];
+    tx_period[lane] = 0.75;
+    fork
+      begin
+        deadline = $realtime + 1000.0;
+        do
+          apb_read(link_reg(lane / 4, LINK_STATUS), status);
+        while (status[2:0] == 3'(STATE_RUN) && $realtime < deadline);
+        if (status[2:0] == 3'(STATE_RUN))
+          lsi_checker::fail($sformatf("link %0d still running 1,000 ns into underruns of lane %0d", lane / 4, lane));
+      end
+      #1000.0;
+    join
+    tx_period[lane] = period;
+    #300.0;
+    underrun_watch[lane] = 0;
+    apb_read(lane_reg(lane, UNDERRUN), underruns_after);
+    lsi_checker::note($sformatf("lane %0d: %0d underruns at the pins, the shortest followed by %0d fill words, UNDERRUN from %0d to %0d",
+                                lane, underrun_runs[lane], underrun_shortest[lane], underruns_before[15:0], underruns_after[15:0]));
+    if (underrun_runs[lane] < 2)
+      lsi_checker::fail($sformatf("lane %0d: %0d underruns in 1,000 ns with tx_clk at 0.75 ns", lane, underrun_runs[lane]));
+    if (int'(underruns_after[15:0] - underruns_before[15:0]) != underrun_runs[lane])
+      lsi_checker::fail($sformatf("lane %0d: UNDERRUN went up by %0d for %0d underruns at the pins", lane,
+                                  underruns_after[15:0] - underruns_before[15:0], underrun_runs[lane]));
+  endtask
+
+  // After a core reset or a LANE_CTRL.restart the scrambler starts from
+  // 16'hFFFF and steps on every character that it sends, fill included.
+  // Character n after the reset starts at pin bit 18 n + b in FRL and
+  // 10 n + b in DP, counted from the first word of the launch FIFO after the
+  // reset has stopped tx_fclk, where b is the bit offset (below 18 in FRL
+  // and below 20 in DP, which leaves two candidates for n). Until the first
+  // SR every data character therefore descrambles from the state n
+  // characters after 16'hFFFF and matches its place in its block. The first
+  // word must be fill of the lane's mode: words sent before the mode was set
+  // leave that reset unchecked.
+  int core_resets = 0;
+
+  always @(posedge core_rst_n)
+    core_resets++;
+
+  for (genvar i = 0; i < 8; i++) begin : g_reset_scrambler
+    int resets_seen = 0;
+    int restarts = 0;
+    int restarts_seen = 0;
+    realtime last_edge = 0.0;
+    bit waiting = 0;
+    bit armed = 0;
+    bit counting = 0;
+    bit frl;
+    int width;
+    bit aligned;
+    bit in_blocks;
+    bit disparity;
+    logic [63:0] held;
+    int held_count;
+    longint held_first;
+    int fills;
+    int position;
+    int block_number [0:1];
+    bit live [0:1];
+    longint cache_index [0:1];
+    logic [15:0] cache_state [0:1];
+    int checked;
+
+    // the scrambler state ahead of character n, for candidate k
+    function automatic logic [15:0] state_at(int k, longint n);
+      if (n < cache_index[k]) begin
+        cache_index[k] = 0;
+        cache_state[k] = SCRAMBLER_RESET;
+      end
+      cache_state[k] = scrambler_step(cache_state[k], (frl ? 16 : 8) * int'(n - cache_index[k]));
+      cache_index[k] = n;
+      return cache_state[k];
+    endfunction
+
+    // the character at bit q of held; bit 18 set for a DP symbol that is
+    // no code in either disparity
+    function automatic logic [18:0] character_at(int q, output bit next_disparity);
+      logic [17:0] v;
+      logic [10:0] entry;
+      next_disparity = disparity;
+      if (frl) begin
+        v = 18'(held >> q);
+        return {1'b0, v[1:0], v[17:2]};
+      end
+      entry = decode_table[disparity][10'(held >> q)];
+      if (!entry[10])
+        entry = decode_table[!disparity][10'(held >> q)];
+      if (!entry[10])
+        return {1'b1, 18'd0};
+      next_disparity = entry[9];
+      return {10'd0, entry[8:0]};
+    endfunction
+
+    function automatic void stop(string text);
+      counting = 0;
+      if (text != "")
+        lsi_checker::fail($sformatf("lane %0d: %s", i, text));
+      else if (checked > 0)
+        lsi_checker::note($sformatf("lane %0d: %0d data characters after the reset descrambled from 16'hFFFF", i, checked));
+    endfunction
+
+    function automatic void check_data(char_t c, longint n);
+      char_t plain;
+      logic [15:0] place;
+      char_t wanted;
+      if (frl) begin
+        plain = scramble(1, state_at(0, n), c);
+        place = data_place(int'(lsi_checker::cfg[i].lane), plain[15:0]);
+        if (c[17:16] != HDR_DATA || place[7:0] != 8'(position)
+            || (block_number[0] >= 0 && place[15:8] != 8'(block_number[0]))) begin
+          stop($sformatf("character %0d after the reset is %05h, which descrambles from 16'hFFFF to block %0d position %0d, expected data at position %0d",
+                         n, c, place[15:8], place[7:0], position));
+          return;
+        end
+        block_number[0] = int'(place[15:8]);
+        checked++;
+        return;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (!live[k] || n - k < 0) begin
+          live[k] = 0;
+          continue;
+        end
+        plain = scramble(0, state_at(k, n - k), c);
+        if (position == 1)
+          block_number[k] = int'(plain[7:0]);
+        else if (position == 2)
+          block_number[k] = block_number[k] | (int'(plain[7:0]) << 8);
+        else if (position >= 5) begin
+          wanted = data_char(lsi_checker::cfg[i], block_number[k], position);
+          if (plain != wanted)
+            live[k] = 0;
+        end
+      end
+      if (!live[0] && !live[1]) begin
+        stop($sformatf("character %0d or %0d after the reset is %03h, which descrambles from 16'hFFFF to no character of block position %0d",
+                       n - 1, n, c, position));
+        return;
+      end
+      if (position >= 5)
+        checked++;
+    endfunction
+
+    function automatic void take();
+      logic [18:0] found;
+      char_t c;
+      bit next_disparity;
+      longint n;
+      found = character_at(0, next_disparity);
+      c = found[17:0];
+      n = held_first / width;
+      held = held >> width;
+      held_count -= width;
+      held_first += width;
+      if (found[18]) begin
+        aligned = 0;
+        in_blocks = 0;
+        fills = 0;
+        position = 0;
+        return;
+      end
+      disparity = next_disparity;
+      if (position == 0) begin
+        if (c == fill_char(frl)) begin
+          fills++;
+        end else if (is_scrambler_reset(frl, c) && (fills >= 2 || in_blocks)) begin
+          stop("");
+        end else if ((c == marker_char(frl, KIND_CB) || c == marker_char(frl, KIND_SB)) && (fills >= 2 || in_blocks)) begin
+          position = 1;
+          block_number[0] = -1;
+          block_number[1] = -1;
+          live[0] = 1;
+          live[1] = !frl;
+        end else begin
+          aligned = 0;
+          in_blocks = 0;
+          fills = 0;
+        end
+        return;
+      end
+      if (position <= (has_parity(lsi_checker::cfg[i]) ? 93 : block_chars(lsi_checker::cfg[i]) - 1))
+        check_data(c, n);
+      if (!counting)
+        return;
+      position++;
+      if (position == block_chars(lsi_checker::cfg[i])) begin
+        position = 0;
+        in_blocks = 1;
+        fills = 0;
+      end
+    endfunction
+
+    always @(posedge pclk)
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && apb_pwrite && apb_paddr == lane_reg(i, LANE_CTRL)
+          && apb_pwdata[3])
+        restarts++;
+
+    always @(negedge tx_fclk[i]) begin
+      logic [18:0] found;
+      bit next_disparity;
+      int at;
+      if (resets_seen != core_resets || restarts_seen != restarts) begin
+        resets_seen = core_resets;
+        restarts_seen = restarts;
+        waiting = 1;
+        armed = 0;
+        counting = 0;
+      end
+      if (waiting && $realtime - last_edge > 1.5 * tx_period[i]) begin
+        waiting = 0;
+        armed = 1;
+      end
+      last_edge = $realtime;
+      if (armed && tx_data[i] !== 20'hAAAAA) begin
+        armed = 0;
+        frl = lsi_checker::cfg[i].frl;
+        width = frl ? 18 : 10;
+        disparity = 0;
+        held = 64'(tx_data[i]);
+        found = character_at(0, next_disparity);
+        counting = !found[18] && found[17:0] == fill_char(frl);
+        aligned = 1;
+        in_blocks = 0;
+        held = '0;
+        held_count = 0;
+        held_first = 0;
+        fills = 0;
+        position = 0;
+        cache_index = '{0, 0};
+        cache_state = '{SCRAMBLER_RESET, SCRAMBLER_RESET};
+        checked = 0;
+      end
+      if (counting) begin
+        held = held | (64'(tx_data[i]) << held_count);
+        held_count += 20;
+        while (counting && held_count >= width) begin
+          if (!aligned) begin
+            at = -1;
+            for (int q = 0; q + width <= held_count && at < 0; q++) begin
+              for (int d = 0; d < 2 && at < 0; d++) begin
+                disparity = d[0];
+                found = character_at(q, next_disparity);
+                if (!found[18] && found[17:0] == fill_char(frl))
+                  at = q;
+              end
+            end
+            if (at < 0) begin
+              held_first += held_count - width + 1;
+              held = held >> (held_count - width + 1);
+              held_count = width - 1;
+              break;
+            end
+            held = held >> at;
+            held_count -= at;
+            held_first += at;
+            aligned = 1;
+          end
+          take();
+        end
+      end
+    end
+  end
+
+  // A lane whose Tx side has stopped keeps its generator room high and drops
+  // the slots, so the generator input of its link goes on.
+  task automatic generator_tx_stopped(int lane);
+    logic [31:0] value;
+    longint beats_before;
+    int taken;
+    int offered;
+    lsi_checker::set_strict(lane / 4, 0);
+    tx_run[lane] = 0;
+    #300.0;
+    lane_status(lane, value);
+    beats_before = u_axis_source.beats[lane / 4];
+    #1000.0;
+    taken = int'(u_axis_source.beats[lane / 4] - beats_before);
+    offered = int'(1000.0 * rate_gbps(lsi_checker::rate[lane]) / real'(char_bits(lsi_checker::cfg[lane].frl))
+                   / (lsi_checker::cfg[lane].frl ? 1.0 : 2.0));
+    lsi_checker::note($sformatf("lane %0d with tx_clk stopped at level %0d: link %0d generator took %0d beats in 1,000 ns",
+                                lane, value[14:8], lane / 4, taken));
+    if (taken < offered / 2)
+      lsi_checker::fail($sformatf("link %0d generator took %0d beats in 1,000 ns, at least %0d expected, while lane %0d's Tx side was not ready",
+                                  lane / 4, taken, offered / 2, lane));
+    tx_run[lane] = 1;
+  endtask
+
+  // Lane 0 in FRL with character lock and no block lock: the tracker asks
+  // for a slip at the fourth block period in a row without a marker, never
+  // sooner. A marker on every third block keeps character lock, and one on
+  // every fifth block gets a slip, which drops it.
+  task automatic tracker_slip_request();
+    logic [31:0] value;
+    real deadline;
+    bit lost;
+    lsi_checker::set_strict(0, 0);
+    lsi_checker::marker_period[0] = 3;
+    #(6.0 * block_ns(0));
+    lost = 0;
+    deadline = $realtime + 16.0 * block_ns(0);
+    while ($realtime < deadline) begin
+      lane_status(0, value);
+      if (!value[0])
+        lost = 1;
+    end
+    if (lost)
+      lsi_checker::fail("lane 0 lost character lock with a marker on every third block: a slip request is due only at the fourth block period without one");
+    lsi_checker::marker_period[0] = 5;
+    lost = 0;
+    deadline = $realtime + 16.0 * block_ns(0);
+    while (!lost && $realtime < deadline) begin
+      lane_status(0, value);
+      if (!value[0])
+        lost = 1;
+    end
+    if (!lost)
+      lsi_checker::fail("lane 0 kept character lock with a marker on every fifth block: no slip request at the fourth block period without one");
+    lsi_checker::marker_period[0] = 0;
+  endtask
+
 
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
