@@ -771,8 +771,9 @@ module hirson_lsi_tb;
     for (int lane = 0; lane < 8; lane++) begin
       real gbps;
       gbps = lsi_checker::lane_gbps(lane);
-      lsi_checker::note($sformatf("lane %0d delivered %0.4f Gb/s, %0d characters in %0.3f ns", lane, gbps,
-                                  lsi_checker::rate_chars[lane], lsi_checker::rate_last[lane] - lsi_checker::rate_first[lane]));
+      lsi_checker::note($sformatf("lane %0d delivered %0.4f Gb/s, %0d characters in %0.3f ns less %0d compensation fill",
+                                  lane, gbps, lsi_checker::rate_chars[lane],
+                                  lsi_checker::rate_last[lane] - lsi_checker::rate_first[lane], lsi_checker::rate_fill[lane]));
       if (gbps < lowest)
         lowest = gbps;
     end
@@ -793,6 +794,9 @@ module hirson_lsi_tb;
   endtask
 
   task automatic test_workload();
+    int window_insert;
+    logic [3:0] window_mask;
+    window_mask = 4'hF;
     sb_frl = 1;
     bad_parity = 1;
     void'($value$plusargs("sb_frl=%d", sb_frl));
@@ -816,6 +820,16 @@ module hirson_lsi_tb;
       impair_settled(1, 4'hF, 20.0 * block_ns(4));
     join
     #(2.0 * block_ns(0));
+
+    // fill slots inserted on link 0 inside the window, as compensation
+    // would (one slot on every lane) or as a gap of the lanes would
+    if ($value$plusargs("window_insert=%d", window_insert)) begin
+      int first;
+      int last;
+      void'($value$plusargs("window_mask=%h", window_mask));
+      schedule(0, OP_INSERT, window_insert, window_mask, command_ahead(0), first, last);
+      lsi_checker::note($sformatf("link 0 insertion of %0d slots on lanes %b at block %0d", window_insert, window_mask, first));
+    end
     lsi_checker::rate_start();
     fork
       link_window(0, 30);

@@ -103,6 +103,8 @@ package lsi_checker;
   real rate_last [0:LANES-1];
   longint rate_chars [0:LANES-1];
   int rate_prev_block [0:LANES-1];
+  int rate_first_block [0:LANES-1];
+  int rate_fill [0:LANES-1];
 
   function automatic void reset_lane(int lane);
     synced[lane] = 0;
@@ -242,6 +244,8 @@ package lsi_checker;
         rate_first[lane] = t;
         rate_last[lane] = t;
         rate_chars[lane] = 0;
+        rate_first_block[lane] = block[lane];
+        rate_fill[lane] = 0;
       end
       rate_prev_block[lane] = block[lane];
     end
@@ -251,6 +255,24 @@ package lsi_checker;
 
   function automatic int rx_gap_chars(int lane, int b);
     return fill_before(cfg[lane], b) * (cfg[lane].frl ? 1 : 2);
+  endfunction
+
+  // One fill slot inserted ahead of block b on every enabled lane is the
+  // link's compensation, which carries no received character but is no gap
+  // of the lane either. Its time is taken out of each lane's rate window.
+  // Fill that one lane alone inserts, or a longer insertion, stays a gap.
+  function automatic void compensation_fill(int link, int b, int slot, int chars);
+    int lane;
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * link + k;
+      if (enabled[lane] && (!ring_gap_known[lane][slot] || ring_gap[lane][slot] - rx_gap_chars(lane, b) != chars))
+        return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * link + k;
+      if (enabled[lane] && rate_window && rate_first_block[lane] < b && rate_prev_block[lane] >= b)
+        rate_fill[lane] += chars;
+    end
   endfunction
 
   // same block on every enabled lane of a link: the skew of every pair of
@@ -291,6 +313,8 @@ package lsi_checker;
       else
         deletions[link]++;
     end
+    if (ring_gap_known[reference][slot] && delta_reference == (cfg[reference].frl ? 1 : 2))
+      compensation_fill(link, b, slot, delta_reference);
     for (int k = 0; k < 4; k++) begin
       lane = 4 * link + k;
       if (!enabled[lane])
@@ -505,13 +529,17 @@ package lsi_checker;
       rate_prev_block[l] = -1;
       rate_first[l] = 0.0;
       rate_last[l] = 0.0;
+      rate_first_block[l] = 0;
+      rate_fill[l] = 0;
     end
   endfunction
 
   function automatic real lane_gbps(int lane);
-    if (rate_last[lane] <= rate_first[lane])
+    real span;
+    span = rate_last[lane] - rate_first[lane] - real'(rate_fill[lane]) * char_time_ns(rate[lane]);
+    if (span <= 0.0)
       return 0.0;
-    return real'(rate_chars[lane]) * real'(char_bits(cfg[lane].frl)) / (rate_last[lane] - rate_first[lane]);
+    return real'(rate_chars[lane]) * real'(char_bits(cfg[lane].frl)) / span;
   endfunction
 
 endpackage
