@@ -17,8 +17,10 @@ that the ``tx_data`` bits and the ``tx_fclk`` rising edge leave on the same
 line of ``tb/directed_runs.txt``, four at a time. It prints one line per run
 and fails on a BENCH FAIL or a missing BENCH PASS. Before the runs it checks
 that the bench refuses the bad inputs of ``tests/cases/bench_faults.txt``
-(tx_data 10 ps off its ``tx_clk`` edge must fail ``tx_same_edge``). The first
-ten lines are the sign-off set of ``designs/hirson_lsi.json``.
+(tx_data 10 ps off its ``tx_clk`` edge must fail ``tx_same_edge``, and a fill
+slot inserted on one lane alone inside the workload's window must fail the
+throughput figure). The first ten lines are the sign-off set of
+``designs/hirson_lsi.json``.
 
 Runs
 ----

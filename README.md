@@ -35,7 +35,7 @@ open:
 | top PHY port buffers | 344 ports, listed as a `tool:` row | the lanes abut the bottom edge (0.192 um above it), so no top cell can stand there; every lane buffers each PHY pin itself and the lane's own `electrical:port_buffers` passes on every PHY pin |
 | hand-off drop-in check | 650 of 3,280 boundary figures over 2 ps or 1%, on the layout before this release (the views were not rebuilt on it) | Liberty carries no clock reconvergence credit on the Tx paths, nor the RC of the long AXI4-Stream input wires |
 | top output setup on the lane view | -4.6 ps on 8 of 249 tx_data endpoints at SS | the view carries no clock reconvergence credit for the lane's shared last tx_clk buffer; flat timing gives every Tx bit +4.3 ps or more |
-| top gate-level runs | `workload` from random start 3: lowest lane 11.997 Gb/s against 12.0 | not traced |
+| top gate-level runs | `workload` from random start 3: lowest lane 11.997 Gb/s against 12.0 in the whole run | a testbench fault: the figure counted the link's compensation slot as a lost character; with the checker corrected, the run passes on both netlists of that run (run record "Gate-level runs from a random start"), but no whole sign-off has run since |
 | top routing | 85 rule markers along the lanes' top edge | not traced; the top routed clean on the shorter lane of the previous layout |
 | top scan shift check | chain 17 stops at `scan_in[17]` after 0 flip-flops | not traced (the lane's own chains pass) |
 | partition check | the lanes stand 0.192 um above the bottom edge, which the check refuses | the offset gives every PHY net its own metal for extraction |
