@@ -195,16 +195,16 @@ top's outline is built around it, so they move when the lane's size changes.
 ==================  ===============================================
 item                figure
 ==================  ===============================================
-outline vertices    (0, 0), (663.336, 0), (663.336, 104.760),
-                    (339.768, 104.760), (339.768, 305.640),
-                    (0, 305.640), in um
-bounding box        663.336 x 305.640 um (202,742 um2)
-bottom bar          663.336 x 104.760 um
+outline vertices    (0, 0), (680.616, 0), (680.616, 106.380),
+                    (339.768, 106.380), (339.768, 307.260),
+                    (0, 307.260), in um
+bounding box        680.616 x 307.260 um (209,126 um2)
+bottom bar          680.616 x 106.380 um
 upper-left arm      339.768 x 200.880 um, above the bar
-notch               323.568 x 200.880 um, outside the outline
-lane partition      73.872 x 69.120 um, eight in R0 along the bottom
-                    edge, lane i at x = 1.08 + 83.872 i um rounded
-                    up to the 0.048 um M5 pitch, and at y = 0.192 um
+notch               340.848 x 200.880 um, outside the outline
+lane partition      76.032 x 71.280 um, eight in R0 abutting the
+                    bottom edge, lane i at x = 1.08 + 86.032 i um
+                    rounded up to the 0.048 um M5 pitch
 ==================  ===============================================
 
 The die is the L polygon. The notch holds no row, cell, strap or route of the
@@ -216,9 +216,8 @@ pairs around 25 um logic columns.
 Pins
 ----
 
-Every PHY pin is on the bottom edge on M5, straight under the lane pin that it
-feeds, and joined to it by an M5 stub of 0.108 um, because the lanes stand
-0.192 um above the edge. Each lane has its Rx group centred a quarter of the lane width from the
+Every PHY pin is on the bottom edge on M5 and lies on the lane pin that it
+feeds, since the lanes abut the edge. Each lane has its Rx group centred a quarter of the lane width from the
 lane's left edge and its Tx group at three quarters, with the forwarded clock
 amid its data bits, at 0.432 um pitch. From left to right the Rx group is
 ``rx_rst_n_i``, ``rx_data_i[0]`` to ``[9]``, ``rx_fclk_i`` and

@@ -1213,13 +1213,13 @@ polygon itself, so the notch holds no row, cell or strap.
 ==================  ===========================  ================================
 region              plan (22,000-cell lanes)     built (present lane netlist)
 ==================  ===========================  ================================
-lane partition      80 x 75 um at 58%            73.87 x 69.12 um, routed cells
-                                                 at 58.1% of the core
-bottom bar          about 710 x 110 um           663.34 x 104.76 um
+lane partition      80 x 75 um at 58%            76.03 x 71.28 um, routed cells
+                                                 at 58.2% of the core
+bottom bar          about 710 x 110 um           680.62 x 106.38 um
 upper-left arm      about 340 x 200 um           339.77 x 200.88 um
-notch               about 370 x 200 um           323.57 x 200.88 um
-bounding box        at most 218,000 um2          663.34 x 305.64 um,
-                                                 202,742 um2
+notch               about 370 x 200 um           340.85 x 200.88 um
+bounding box        at most 218,000 um2          680.62 x 307.26 um,
+                                                 209,126 um2
 ==================  ===========================  ================================
 
 The lane's core is sized for its routed cells at 58% utilization, in the 80 by
@@ -1227,8 +1227,7 @@ The lane's core is sized for its routed cells at 58% utilization, in the 80 by
 area, every flip-flop counted at its scan twin, times 1.074 for the taps, port
 buffers, ``scan_en`` tree, clock trees and repairs that the layout adds. The bar is
 eight lanes, seven 10 um channels and a 1.08 um margin at each end, by the lane
-height plus the strip and 0.192 um below the lanes, rounded up to the 0.54 um
-row height. The top's floorplan takes the lane's size from its LEF. The arm is a 45 um left column and four SRAM pairs of
+height plus the strip, rounded up to the 0.54 um row height. The top's floorplan takes the lane's size from its LEF. The arm is a 45 um left column and four SRAM pairs of
 20.33 + 25 + 20.33 um with 8 um between pairs, by 200.88 um.
 
 The SRAMs stand upright along the bottom of the arm, 2 um above the strip,
@@ -1248,10 +1247,10 @@ thirds of each lane's route, and near lanes keep the same count.
 Each partition has its PHY pins on its bottom edge on M5 (the Rx group centred
 at a quarter of the width with ``rx_fclk`` amid the data, the Tx group at three
 quarters with ``tx_fclk`` amid the data, at 0.432 um pitch) and its core-side
-pins on its top edge. The top's PHY pins stand on the bottom edge straight
-under the lane pins. The lanes stand 0.192 um above that edge, so that each
-PHY net has an M5 stub of its own from the block's pin to the lane's pin.
-Abutting, the two pins would coincide, leaving no wire for extraction.
+pins on its top edge. The lanes abut the bottom edge, and each of the top's
+PHY pins lies on the lane pin that it feeds, on M5. A PHY net so has no top
+wire: its wire from the edge to the lane's pin buffer is the lane's own and
+lies in the lane's extraction.
 The ``rx_fclk`` registers, and the ``tx_clk`` registers with the ``tx_fclk``
 gate and delay, sit in regions just above their pin groups.
 
@@ -1259,7 +1258,9 @@ Partitions route on M1 to M6 and the top on M1 to M7, for signals and supply
 alike, so the block leaves M8 and up to the chip. A partition's grid is its M1
 and M2 rails with M5 and M6 straps at 5.4 um pitch and power pins on M6. The
 top adds M7 straps at 10.8 um pitch across the whole outline, which are the
-block's power pins, joined to the lanes' M6. The SRAMs' M4 supply pins are
+block's power pins, joined to the lanes' M6. The top's M5 and M6 straps keep
+2 um clear of the lanes' top edge, where the router turns from the lanes' M5
+pins onto M4 and M6. The SRAMs' M4 supply pins are
 joined by M5 straps at 2.7 um pitch. Each SRAM counts as 5 mW for static IR
 drop, and the 3% budget is split as 1% inside a partition and 2% at the top.
 
