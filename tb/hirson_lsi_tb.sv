@@ -143,7 +143,11 @@ module hirson_lsi_tb;
   for (genvar i = 0; i < 8; i++) begin : g_lane_clock
     initial begin
       real next_edge;
-      rx_fclk[i] = 0;
+      // A lane clock idles high until it first runs. A netlist's clock net
+      // may start from either value, and the falling edge before the first
+      // rising one makes it follow the pin; a clock first started low could
+      // clock its registers one event late in simulation.
+      rx_fclk[i] = 1;
       forever begin
         if (!rx_run[i])
           @(posedge rx_run[i]);
@@ -162,7 +166,7 @@ module hirson_lsi_tb;
 
     initial begin
       real next_edge;
-      tx_clk[i] = 0;
+      tx_clk[i] = 1;
       forever begin
         if (!tx_run[i])
           @(posedge tx_run[i]);
@@ -211,16 +215,20 @@ module hirson_lsi_tb;
     always @(posedge tx_clk[i])
       tx_clk_rise = $realtime;
 
+    // values that settle at time zero, before any clock or reset, are not judged
     always @(posedge tx_fclk[i]) begin
-      tx_fclk_rise = $realtime;
-      tx_edge_armed = 1;
+      if ($realtime > 0.0) begin
+        tx_fclk_rise = $realtime;
+        tx_edge_armed = 1;
+      end
     end
 
     // tx_pin_skew_ns moves the data as the check sees it, to show that it fails
     always @(tx_data[i]) begin
       if (tx_pin_skew > 0.0)
         #(tx_pin_skew);
-      tx_data_change = $realtime;
+      if ($realtime > 0.0)
+        tx_data_change = $realtime;
     end
 
     always @(negedge tx_clk[i]) begin : tx_same_edge
