@@ -459,7 +459,7 @@ pitch                   one ``VDD`` and one ``VSS`` strap in every 21.6 um
 position                ``VDD`` centred at y = 10.8 + 21.6 k um and ``VSS``
                         at y = 21.6 + 21.6 k um from the block's origin
 joins                   a V7 via stack wherever an M8 strap crosses an M7
-                        strap of its own net (593 ``VDD`` and 568 ``VSS``
+                        strap of its own net (603 ``VDD`` and 572 ``VSS``
                         crossings at the present outline)
 supply at the joins     the chip's own drop down to M8, within the chip's
                         share of the budget
@@ -467,6 +467,7 @@ supply at the joins     the chip's own drop down to M8, within the chip's
 
 Static IR drop is budgeted at 3% per rail, counted from the M8 joins down: 2%
 in the top and 1% inside a lane, with each SRAM counted at 5 mW. Under this
-feed the top drops at most 0.96% on ``VDD`` and 1.05% on ``VSS``, and a lane
-fed over its M6 pins 0.28% and 0.30%, as the specification's Floorplan
-section gives with their runs. The chip's drop above M8 adds to these.
+feed the top drops at most 0.971% on ``VDD`` and 1.111% on ``VSS``, and a lane
+fed over its M6 pins 0.256% and 0.239% (whole runs of release 1.1, estimates
+on the SRAM's typical-only view), as the specification's Floorplan section
+gives. The chip's drop above M8 adds to these.

@@ -1272,20 +1272,19 @@ The drops of the two levels add, and together they stay within 3% on each
 rail.
 
 ==========  =====================  =====================  ===================
-rail        top, worst point       lane, worst point      top at a lane plus
-                                                          the lane
+rail        top, worst point       lane, worst point      top plus the lane
 ==========  =====================  =====================  ===================
-``VDD``     0.96% (6.75 mV) at     0.28% (1.98 mV)        0.96% + 0.28% =
-            lane 3                                        1.25%
-``VSS``     1.05% (7.33 mV) at     0.30% (2.08 mV)        1.05% + 0.30% =
-            lane 3                                        1.35%
+``VDD``     0.971% (6.80 mV) in    0.256% (1.79 mV)       0.971% + 0.256% =
+            the arm                                       1.227%
+``VSS``     1.111% (7.78 mV) in    0.239% (1.67 mV)       1.111% + 0.239% =
+            the arm                                       1.350%
 ==========  =====================  =====================  ===================
 
-The top's figures come from ``signoff run signoff/hirson_lsi.toml --only ir``
-on the routed top built on the 73.872 x 69.120 um lane, at 170 mW on the
-workload, with each lane counted at 10 mW and each SRAM at 8.2 mW. The lane's
-come from ``signoff run signoff/lsi_lane.toml --only ir`` on that lane's routed
-layout, fed over its M6 pins. Both rest on the SRAM's typical-only view and
+The figures come from the whole runs of release 1.1 (commit ``bad35ae``):
+the top at 169.0 mW on the workload, with each lane counted at 10 mW and
+each SRAM at 5 mW, and the lane fed over its M6 pins. The top's worst points
+lie in the arm, so adding the lane's worst drop bounds the drop at any
+register. Both rest on the SRAM's typical-only view and
 are estimates.
 
 Scan and test

@@ -77,6 +77,15 @@ view are estimates.
      - 18,989
      - 58.2%
      - :doc:`signoff`
+   * - lane-7
+     - lsi_lane, no scan chain ending on a Tx launch register, release 1.1 whole sign-off
+     - GDS, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +7.7
+     - 19,039
+     - 58.1%
+     - :doc:`signoff`
    * - top-0
      - hirson_lsi
      - global placement
@@ -192,6 +201,15 @@ view are estimates.
      - -36.7
      - +7.3 (sign-off), +5.5 flat FF
      - 42,371
+     - 37%
+     - :doc:`signoff`
+   * - top-23
+     - hirson_lsi with the lanes abutting the bottom edge and M5/M6 straps 2 um clear of their top edge, release 1.1 whole sign-off
+     - GDS, 0 markers, SIGNOFF OPEN on two tool rows
+     - +6.1 (sign-off, tx_data on the lane view), +39.9 flat
+     - 0
+     - +6.8 (sign-off), +7.9 flat FF
+     - 42,205
      - 37%
      - :doc:`signoff`
 

@@ -1,6 +1,61 @@
 Whole sign-off runs
 ===================
 
+Release 1.1
+-----------
+
+``make signoff`` from a clean clone on commit ``05a9b6a`` built both levels
+from RTL to GDS and judged the lane whole. The lane failed only its
+gate-level ``apb`` run, from random starts (a testbench clock start, recorded
+in :doc:`closure`), and ``make signoff`` stopped there. In the same clone, on
+commit ``bad35ae`` (the testbench fix and the pending list; the layout inputs
+are the same), the lane was judged whole again, with ``--record``::
+
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  drc          3 of 3 items passed, 1210 s
+    PASS  ir           2 of 2 items passed, 1378 s
+    PASS  gatesim      18 of 18 items passed, 1395 s
+    PASS  mutants      2 of 2 items passed, 1630 s
+    figures: bench_lane_gbps_min=12 bench_skew_pair_worst_chars=0.053 synth_cells=17488
+             die_area_um2=5419.6 cell_area_um2=2943.7 power_mw=9.5241
+             setup_slack_ns=0.012857 hold_slack_ns=0.007742
+    SIGNOFF PASS lsi_lane: 26 passed; not applicable: lock, frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+Its worst setup slack is +12.9 ps (``tx_data[3]`` at FF) and its worst hold
+slack +7.7 ps (FF); the static IR drop is 0.256% on VDD and 0.239% on VSS,
+mutants 28 of 30 and 17 of 20, coverage 98.6% of lines and 98.0% of branches.
+
+The top was then built on that lane's GDS and views and judged whole, with
+``--record``::
+
+    PASS  gatesim      20 of 20 items passed, 1270 s
+    OPEN  electrical   12 of 13 items passed, 2648 s
+            fail port_buffers: 344 ports meet logic with no buffer or pad between [open: tool: ...]
+    OPEN  parasitics   0 of 3 items passed, 2653 s
+            fail SS: 360 of 44312 loaded nets have no or partial parasitics [open: tool: ...]
+    PASS  slack        42 of 42 items passed, 2654 s
+    PASS  mutants      2 of 2 items passed, 2946 s
+    PASS  drc          3 of 3 items passed, 3429 s
+    PASS  sdc          37 of 37 items passed, 3916 s
+    PASS  ir           2 of 2 items passed, 4345 s
+    PASS  routing      6 of 6 items passed, 4380 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN hirson_lsi (not signed off): 26 passed; open: parasitics, electrical
+
+The two open items are ``tool:`` rows of ``signoff/pending``: the lanes abut
+the bottom edge and each PHY port lies on its lane pin, so no top buffer can
+stand between them and the PHY nets have no top wire to extract. The top's
+worst setup slack is +6.1 ps (``tx_data_0[3]`` at SS, on the lane's view)
+and its worst hold slack +6.8 ps (``tx_data_0[1]`` at SS); its static IR
+drop is 0.971% on VDD and 1.111% on VSS under the chip feed, its power
+169.0 mW on the workload at TT, and its bounding box 209,126 um2 (both
+estimates where they rest on the SRAM's typical-only view). ``make top-skew``
+then printed SKEW REPORT PASS (:doc:`skew_report`), and ``make checks``
+passed all six checks, the top's scan shift through 38 chains and 45,155
+scan flip-flops among them.
+
 Release 1.0
 -----------
 
