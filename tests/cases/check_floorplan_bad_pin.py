@@ -5,9 +5,9 @@ Run from the repository root after the lane is placed:
 """
 import os
 import re
-import subprocess
 import sys
-import tempfile
+
+from floorplan_case import require_refusal
 
 good_def = sys.argv[1] if len(sys.argv) > 1 else "build/flow/lane/3_3_detail_place.def"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -21,17 +21,7 @@ if not pin.search(text):
     sys.exit("rx_data[0] has no placed pin in " + good_def)
 bad = pin.sub(lambda m: f"{m.group(1)}{m.group(2)} {die_top}{m.group(4)}S", text, count=1)
 
-with tempfile.TemporaryDirectory() as folder:
-    bad_def = os.path.join(folder, "bad_pin.def")
-    open(bad_def, "w").write(bad)
-    run = subprocess.run(
-        ["openroad", "-no_init", "-no_splash", "-exit", "scripts/check_floorplan.tcl"],
-        env=dict(os.environ, LEFS=lefs, DEF=bad_def, LEVEL="lane"),
-        capture_output=True, text=True)
-
-output = run.stdout + run.stderr
-expected = "PHY pin rx_data[0] is not on the bottom edge"
-print("\n".join(line for line in output.splitlines() if line.startswith(("FAIL", "check_floorplan"))))
-if run.returncode == 0 or expected not in output:
-    sys.exit("the check passed a lane with rx_data[0] on the top edge")
-print("check_floorplan refused the moved pin, as it must")
+require_refusal(bad, lefs, "lane", "bad_pin", "PHY pin rx_data[0] is not on the bottom edge",
+                lambda line: line.startswith(("FAIL", "check_floorplan")),
+                "the check passed a lane with rx_data[0] on the top edge",
+                "check_floorplan refused the moved pin, as it must")

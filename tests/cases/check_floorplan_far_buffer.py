@@ -5,9 +5,9 @@ Run from the repository root after the lane is placed:
 """
 import os
 import re
-import subprocess
 import sys
-import tempfile
+
+from floorplan_case import require_refusal
 
 good_def = sys.argv[1] if len(sys.argv) > 1 else "build/flow/lane/3_3_detail_place.def"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -24,17 +24,7 @@ if not place.search(text):
     sys.exit(f"{net.group(1)} is not placed in {good_def}")
 bad = place.sub(lambda m: f"{m.group(1)}{m.group(2)} {int(m.group(3)) + 21600}", text, count=1)
 
-with tempfile.TemporaryDirectory() as folder:
-    bad_def = os.path.join(folder, "far_buffer.def")
-    open(bad_def, "w").write(bad)
-    run = subprocess.run(
-        ["openroad", "-no_init", "-no_splash", "-exit", "scripts/check_floorplan.tcl"],
-        env=dict(os.environ, LEFS=lefs, DEF=bad_def, LEVEL="lane"),
-        capture_output=True, text=True)
-
-output = run.stdout + run.stderr
-expected = "PHY pin rx_data[5] has its buffer"
-print("\n".join(line for line in output.splitlines() if line.startswith(("FAIL", "check_floorplan"))))
-if run.returncode == 0 or expected not in output:
-    sys.exit("the check passed a lane with the rx_data[5] buffer far from its pin")
-print("check_floorplan refused the far buffer, as it must")
+require_refusal(bad, lefs, "lane", "far_buffer", "PHY pin rx_data[5] has its buffer",
+                lambda line: line.startswith(("FAIL", "check_floorplan")),
+                "the check passed a lane with the rx_data[5] buffer far from its pin",
+                "check_floorplan refused the far buffer, as it must")

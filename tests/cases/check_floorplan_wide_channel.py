@@ -4,11 +4,10 @@ Lane 1 is moved 3 um to the right in a copy of the placed top's DEF, which widen
 the channel before it to about 13 um and narrows the one after it. Run from the repository root:
     python3 tests/cases/check_floorplan_wide_channel.py build/flow/top/3_3_detail_place.def LEF...
 """
-import os
 import re
-import subprocess
 import sys
-import tempfile
+
+from floorplan_case import require_refusal
 
 good_def = sys.argv[1]
 lefs = " ".join(sys.argv[2:])
@@ -19,17 +18,7 @@ if not lane.search(text):
     sys.exit("lane 1 is not placed in " + good_def)
 bad = lane.sub(lambda m: f"{m.group(1)}{int(m.group(2)) + 3 * units}{m.group(3)}", text, count=1)
 
-with tempfile.TemporaryDirectory() as folder:
-    bad_def = os.path.join(folder, "wide_channel.def")
-    open(bad_def, "w").write(bad)
-    run = subprocess.run(
-        ["openroad", "-no_init", "-no_splash", "-exit", "scripts/check_floorplan.tcl"],
-        env=dict(os.environ, LEFS=lefs, DEF=bad_def, LEVEL="top"),
-        capture_output=True, text=True)
-
-output = run.stdout + run.stderr
-expected = "um before g_lane"
-print("\n".join(line for line in output.splitlines() if "channel" in line or line.startswith("check_floorplan")))
-if run.returncode == 0 or expected not in output:
-    sys.exit("the check passed a 13 um channel before lane 1")
-print("check_floorplan refused the wide channel, as it must")
+require_refusal(bad, lefs, "top", "wide_channel", "um before g_lane",
+                lambda line: "channel" in line or line.startswith("check_floorplan"),
+                "the check passed a 13 um channel before lane 1",
+                "check_floorplan refused the wide channel, as it must")
