@@ -249,3 +249,20 @@ copied skew report is that of run top-20 with the lane before its reroute;
 ``make top-skew`` has not been repeated on the present lane, and its Rx hold
 figure (149.5 ps at SS) differs from this run's flat boundary figures. The
 LEF was not read by a chip-level router, only by OpenROAD's timing run.
+
+Release 1.1
+-----------
+
+``make handoff`` and ``make handoff-check`` ran again in the clone of the
+release 1.1 whole runs (commit ``bad35ae``), on its final databases. The check
+compared 3,280 figures: 2,640 within 2 ps or 1%, 96 that Liberty does not carry
+(clock insertion and the Rx bit spread, which the integration notes give from
+the flat report), 48 unconstrained in both runs, and 640 over::
+
+    drop-in check: 3280 figures compared, 640 over or missing; FAIL
+
+All 640 are the setup and hold slack of the 160 ``tx_data`` bits at SS and FF,
+8.90 to 8.95 ps lower on the views at SS and 4.71 to 4.77 ps lower at FF: the
+reconvergence credit of the lane's shared ``tx_clk`` buffers, as above. The
+AXI4-Stream inputs, over on the earlier layout, are now within. The Tx window
+of every bit and every other interface agree with flat timing.
