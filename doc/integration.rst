@@ -118,19 +118,15 @@ run are in the run record of the hand-off. A view cannot carry the spread of
 a lane's Rx bits, the clock insertion, or the reset bound, which ignores the
 clock latency. These notes give them from the flat report.
 
-The check fails on two groups of figures that the Liberty views cannot carry,
-and in both the chip-level figure is the lower one. Each lane's ``tx_data``
-and ``tx_fclk`` share one leaf buffer of the ``tx_clk`` tree, whose early and
-late difference the flat timing takes back on every ``tx_data`` check. In the
-view they are two separate arcs from ``tx_clk_i``, so a chip-level run reads
-every ``tx_data`` setup and hold slack lower by that credit, while the Tx
-window (the arrivals of the bits against the ``tx_fclk_i`` edge) agrees. Eight
-AXI4-Stream inputs drive a long top wire before their first cell. A
-chip-level run loads the input driver with that wire as the pin's lumped
-capacitance instead of its extracted RC, so their setup slack reads up to
-3.5 ps lower and their hold slack up to 3.2 ps higher. The flat figures of
-both groups come from the drop-in check's flat timing of the routed top of
-run top-20 with the rerouted lane, in ps:
+The check fails on one group of figures that the Liberty views cannot carry,
+and there the chip-level figure is the lower one. Each lane's ``tx_data``
+and ``tx_fclk`` share the lane's ``tx_clk`` buffers down to one leaf, whose
+early and late difference the flat timing takes back on every ``tx_data``
+check. In the view they are two separate arcs from ``tx_clk_i``, so a
+chip-level run reads every ``tx_data`` setup and hold slack lower by that
+credit, while the Tx window (the arrivals of the bits against the
+``tx_fclk_i`` edge) agrees. The flat figures come from the drop-in check's
+flat timing of the routed top of release 1.1 (commit ``bad35ae``), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -142,41 +138,15 @@ run top-20 with the rerouted lane, in ps:
      - flat, FF
      - views, FF
    * - ``tx_data_i`` setup, least of each lane
-     - 9.64
-     - 2.98
-     - 12.26
-     - 8.89
+     - 15.01
+     - 6.11
+     - 12.84
+     - 8.13
    * - ``tx_data_i`` hold, least of each lane
-     - 10.53
-     - 3.86
-     - 34.97
-     - 31.66
-   * - ``axis_tuser[2]`` setup
-     - 138.07
-     - 134.59
-     - 278.96
-     - 275.60
-   * - ``axis_tdata[133]`` setup
-     - 133.81
-     - 131.23
-     - 281.59
-     - 279.11
-   * - ``axis_tdata[141]`` setup
-     - 173.65
-     - 170.47
-     - 298.32
-     - 295.35
-   * - ``axis_tdata[143]`` setup
-     - 156.85
-     - 154.19
-     - 289.50
-     - 286.25
-   * - ``axis_tuser[11]``, ``axis_tdata[107]``, ``[115]`` and ``[135]``
-       setup
-     - 147.04 to 176.72
-     - 144.57 to 174.68
-     - 282.58 to 297.74
-     - 279.87 to 295.67
+     - 15.74
+     - 6.79
+     - 38.27
+     - 33.51
 
 The eight lanes give the same ``tx_data_i`` figures. The flat figures hold
 under the port budgets of the hand-off constraints, and the chip can take
@@ -188,7 +158,7 @@ checked through ``tx_data_i``.
 Outline
 -------
 
-The figures below are those of the routed top of run top-20, read from its
+The figures below are those of the routed top of release 1.1, read from its
 final DEF. The lane is sized from its netlist at 58% utilization, and the
 top's outline is built around it, so they move when the lane's size changes.
 
@@ -295,10 +265,16 @@ early/late                          80.3      49.2
 early/late                          50.5      28.3
 ==================================  ========  ========
 
+These reference figures were not taken again on the layout of release 1.1.
+Its skew report gives the ``core_clk`` insertion as 295.7 to 402.7 ps at SS
+and 176.4 to 256.6 ps at FF, and the lane clocks' insertion from their block
+pins (``rx_fclk_i`` 86.2 ps, ``tx_clk_i`` 62.3 ps and ``tx_fclk_i`` 192.9 ps
+at SS).
+
 A timing view counts these insertions into its arcs and cannot give them
 apart, and it cannot give the spread of a lane's 20 Rx bits to their capture
-registers either. The per-lane skew report gives the spread (7.1 ps at SS and
-4.2 ps at FF in run top-20) and the Tx pin window of every lane.
+registers either. The per-lane skew report gives the spread (6.5 ps at SS and
+3.4 ps at FF in release 1.1) and the Tx pin window of every lane.
 
 Port timing
 -----------
