@@ -48,8 +48,8 @@ the parity and scrambler behind the bank (design review DR-14, DR-25, DR-26),
 the character-exact launch of every lane (DR-19, DR-27 to DR-29) and the
 reset handshake recovery from a random start. Later RTL changes need a reason
 from a report, a review or a failing test in their commit message. CI passed
-on commit `e225787` in 21 minutes 51 seconds, "13 passed, 0 failed", from a
-clean clone with an empty HOME, beside the top's whole run. Figures that rest
+on commit `51e42d8` in 20 minutes 7 seconds, "13 passed, 0 failed", from a
+clean clone with an empty HOME. Figures that rest
 on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
