@@ -16,7 +16,7 @@ copies of one hardened lane partition (`lsi_lane`).
 ## Status
 
 Release 1.1 is commit `bad35ae`; the commits after it add records and
-documents, and run the floorplan check's bad-input cases through one helper. **The lane, `lsi_lane`, is signed off (SIGNOFF PASS). The
+documents, and run the floorplan check's bad-input cases through one shared function. **The lane, `lsi_lane`, is signed off (SIGNOFF PASS). The
 top, `hirson_lsi`, is not: it ends SIGNOFF OPEN, with every item passing but
 two that the sign-off command cannot judge on this floorplan**, each a
 `tool:` row in `signoff/pending`, where the project's own check stands in:
