@@ -243,33 +243,30 @@ clock port at 100 MHz, and ``tx_fclk_i`` follows ``tx_clk_i`` because
 
 The block's port budgets count from the clock arrival at its registers, so the
 chip clocks the partner registers of those ports at the clock pin arrival plus
-the insertion below, for balancing. The figures are from the flat routed top
-of run top-20 with the lanes routed after it (the hand-off run), midway
-between early and late at each register, in ps. The reference is the register
-that the hand-off constraints name, nearest the mean.
+the insertion below, for balancing. The figures are from release 1.1, midway between early and late at each
+register for the earliest and latest register (its skew report) and early and
+late at the reference register (its hand-off constraints), in ps. The
+reference is the register that the hand-off constraints name, nearest the
+clock's mean arrival.
 
 ==================================  ========  ========
 figure (ps)                         SS        FF
 ==================================  ========  ========
-``core_clk``, earliest register     299.9     184.8
-``core_clk``, mean                  366.2     228.0
-``core_clk``, latest register       396.3     250.1
-``core_clk`` reference, early/late  360.2,    225.9,
-                                    423.9     264.7
-``pclk``, mean                      81.2      46.7
-``pclk`` reference, early/late      74.6,     42.6,
-                                    87.3      49.5
-``rx_fclk_i`` reference,            66.1,     41.1,
-early/late                          80.3      49.2
-``tx_clk_i`` reference,             39.9,     23.0,
-early/late                          50.5      28.3
+``core_clk``, earliest register     295.7     176.4
+``core_clk``, latest register       402.7     256.6
+``core_clk`` reference, early/late  313.5,    187.3,
+                                    364.5     216.0
+``pclk`` reference, early/late      67.1,     38.5,
+                                    78.8      44.8
+``rx_fclk_i`` reference,            70.0,     42.4,
+early/late                          85.0      50.7
+``tx_clk_i`` reference,             45.6,     27.5,
+early/late                          55.3      32.7
 ==================================  ========  ========
 
-These reference figures were not taken again on the layout of release 1.1.
-Its skew report gives the ``core_clk`` insertion as 295.7 to 402.7 ps at SS
-and 176.4 to 256.6 ps at FF, and the lane clocks' insertion from their block
-pins (``rx_fclk_i`` 86.2 ps, ``tx_clk_i`` 62.3 ps and ``tx_fclk_i`` 192.9 ps
-at SS).
+The lane clocks' insertion from their block pins is ``rx_fclk_i`` 86.2 ps,
+``tx_clk_i`` 62.3 ps and ``tx_fclk_i`` 192.9 ps at SS (skew report of
+release 1.1).
 
 A timing view counts these insertions into its arcs and cannot give them
 apart, and it cannot give the spread of a lane's 20 Rx bits to their capture
