@@ -73,6 +73,14 @@ as a ``tool:`` row: those nets have no top wire, and a wire over the pin metal
 stops the sign-off extraction (ODB-0420). The bar is 0.54 um lower
 (680.616 x 106.380 um) and the chip feed points follow it.
 
+After release 1.1 the installed sign-off command, still reporting version
+1.6d, was run again on the release layout with ``signoff run
+signoff/hirson_lsi.toml --only electrical,parasitics -j 8``. It now extracts
+the abutted PHY nets and passes ``parasitics`` at SS, TT and FF ("3 of 3
+items passed"), with the note that nothing fails under the pending row, so
+the row is removed. ``electrical:port_buffers`` still fails on the 344 PHY
+ports and stays a ``tool:`` row.
+
 Gate-level apb run
 ------------------
 
