@@ -114,6 +114,7 @@ module hirson_lsi_tb;
   int frl_block;
   int ppm;
   bit bad_parity;
+  bit sr_stagger;
   logic [31:0] fill_band;
   int evt_sb [0:7];
   int evt_error [0:7];
@@ -428,6 +429,7 @@ module hirson_lsi_tb;
     c.block_len = c.frl ? 8'(frl_block) : 8'(dp_block);
     c.sb_blocks = c.frl ? 4'(sb_frl) : 4'(sb_dp);
     c.sr_period = 8'd4;
+    c.sr_offset = sr_stagger ? 8'(lane % 4) : 8'd0;
     c.fill_slots = 4'd1;
     c.fill_extra = 4'd1;
     c.bad_parity = bad_parity;
@@ -1921,11 +1923,15 @@ module hirson_lsi_tb;
       lsi_checker::fail($sformatf("link %0d still running %0.0f ns after a reset of one of its lanes", link, limit_ns));
   endtask
 
+  // Each lane of a link resets its scrambler at a different super-block, so
+  // whatever super-block a start releases, three lanes send data ahead of
+  // their first SR and the scrambler check after each reset sees it.
   task automatic test_resets();
     logic [31:0] value;
     bit error;
     sb_frl = 1;
     sb_dp = 1;
+    sr_stagger = 1;
     random_delays(0, 20);
     random_delays(1, 20);
     random_leads(0, 3, 1);

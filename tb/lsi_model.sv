@@ -97,6 +97,7 @@ package lsi_model;
     logic [7:0] block_len;
     logic [3:0] sb_blocks;
     logic [7:0] sr_period;
+    logic [7:0] sr_offset;
     logic [3:0] fill_slots;
     logic [3:0] fill_extra;
     logic bad_parity;
@@ -135,7 +136,7 @@ package lsi_model;
       return KIND_CB;
     sb = b / sb_length(cfg);
     period = int'(cfg.sr_period);
-    if (period != 0 && sb % period == 0)
+    if (period != 0 && (sb + int'(cfg.sr_offset)) % period == 0)
       return KIND_SR;
     return KIND_SB;
   endfunction
