@@ -60,7 +60,15 @@ under which nothing failed any more, so the row is removed.
      - every run: after each core reset or lane restart, every data character
        before the first SR is descrambled from ``16'hFFFF``, counted from the
        launch FIFO's first word, and must match its place in its block.
-     - survives (see below)
+       ``resets`` now sends the SR of lane k at super-blocks 4n - (k mod 4)
+       of its source, so one lane of a link in four resets its scrambler at
+       any super-block.
+     - caught by ``resets``, run by hand on a copy of the RTL with the
+       mutant: "lane 5: character 418 or 419 after the reset is 029, which
+       descrambles from 16'hFFFF to no character of block position 5" at
+       42,142 ns, and the same on lanes 6 and 7, after the core reset of
+       every reset together. The RTL checks 81, 54 and 27 data characters
+       on lanes 5, 6 and 7 there and passes.
    * - 24
      - ``lane_aligner``: a slip in a cycle without a word is not taken off
        ``frl_count``
@@ -70,14 +78,31 @@ under which nothing failed any more, so the row is removed.
 
 The scrambler check passes in every run of the sign-off set on the RTL. In
 most runs it checks 66 to 279 data characters per lane after the first
-reset, where the first start puts data ahead of the first SR. It misses
-mutant 19 for two reasons. In FRL the ``LANE_CTRL`` write that sets the mode
-after a core reset also restarts the scrambler, so only DP lanes after a core
-reset, and lanes after ``LANE_CTRL.restart``, can show the fault. In the
-``resets`` run every such start (link 1 after each core reset, and the
-restarts of lanes 3 and 5) happens to begin its data at an SR super-block, so
-no data precedes the first SR and the window is empty. A run whose restart
-leads to a data start on an SB super-block would catch it.
+reset, where the first start puts data ahead of the first SR. It missed
+mutant 19 in the whole run for two reasons. In FRL the ``LANE_CTRL`` write
+that sets the mode after a core reset also restarts the scrambler, so only DP
+lanes after a core reset, and lanes after ``LANE_CTRL.restart``, can show the
+fault. In the ``resets`` run every such start (link 1 after each core reset,
+and the restarts of lanes 3 and 5) began its data at an SR super-block, so no
+data preceded the first SR and the window was empty. The lanes of a link
+start their data at one super-block count and their sources sent SR at the
+same super-blocks, so each start tried one SR phase for all four lanes. Why
+every start in the run fell on an SR was not traced.
+
+The ``resets`` run now staggers the SR phase of the four lanes of each link.
+Whatever super-block a start releases, three lanes then send one to three
+super-blocks of data ahead of their first SR. The lanes scramble
+independently, so the stagger changes nothing that the lane must do, and the
+stream model, the sink model and the scrambler check all take the SR places
+from the same stream description. The run's simulated time grows from 68.8
+to 69.3 us. To show the catch, the mutant was applied by hand to a copy of
+``rtl/lane_scrambler.sv`` (``restart`` reduced to ``mode_restart``), the
+bench was built from that copy with the same simulator command as the
+sign-off's bench item, and the ``resets`` run was started with the sign-off's
+arguments (``+verilator+seed+1 +test=resets +verilator+rand+reset+2
++verilator+seed+7 +period_ns=0.8889``). The mutant fails as quoted above
+and the unmodified RTL passes. The first start of link 1 (lanes 4 and 5
+checked) passes with the mutant as well, which was not traced.
 
 Mutant 24 changes only the count that guards the aligner's buffer against
 overflow, not the buffer or the slip itself. Slips happen only while the
@@ -85,19 +110,36 @@ aligner hunts, and lock needs 64 valid headers without a slip, over which the
 count passes through all its values, so an overflow that the drift causes
 falls while hunting and only restarts the hunt. It is seen at the ports only
 as a later character lock after several hunts without an aligner reset, and
-the specification gives no acquisition time. It stays a survivor.
+the specification gives no acquisition time. It stays a survivor. A bound on
+the hunt would be a new requirement. The specification states how the
+aligner slips and locks, and a hunt's length depends on the headers that the
+stream happens to show at the wrong positions, so no bound follows from it,
+and a user sees the lock only through ``LANE_STATUS`` and the link start,
+which waits for it.
 
 The control draw passes with four survivors:
 
 - 92 (``lane_elastic``, a DELETE whose super-block has passed reported in
   every cycle instead of at the next super-block start) needs a DELETE that
-  a lane skips over, which no run makes.
+  a lane skips over, which no run makes. ``DROP_CNT`` would show it, but no
+  sequence at the ports that the specification describes leaves a DELETE
+  pending across a jump of the count. Timed commands are accepted only from
+  ARM on, the count rises by one at each super-block start, and
+  ``LOAD_COUNT`` comes only in the COUNT state, after the HOLD that drops
+  every pending command. This is a reading of the specification, not a
+  proof, and no check was added.
 - 99 (``lane_decoder``, the DP running disparity also updated in FRL) is
   equivalent at the ports: FRL never uses it, and a mode change clears the
   aligner, whose lost character lock clears the disparity.
 - 100 (``lane_source``, the generator room not cleared by the lane's reset)
   differs only in the single cycle of a ``LANE_CTRL.restart``, when the
-  lane's Tx side is not ready and drops generator slots anyway.
+  lane's Tx side is not ready and drops generator slots anyway. The slots
+  that the lane and the other lanes send are the same. What remains is one
+  cycle in which the top's skid buffer holds a beat for that lane, and
+  ``axis_tready`` falls only if both entries are held then. The cycle in
+  which a ``LANE_CTRL`` write reaches the lane follows the APB crossing,
+  which the specification does not fix to the cycle, so no check of it was
+  added.
 - 104 (``lane_elastic``, flag 0 of a MARK one fill slot later, the count
   loaded with 1 instead of 0) was caught in the whole run by ``resets`` ("fill
   ahead of the block changed by 0 on lane 7 and by 2 on lane 4" at 28,530 ns).
@@ -109,8 +151,10 @@ The control draw passes with four survivors:
   cycle, so added processes can change the order of two draws in one time
   step.
 
-All nine runs pass in ``signoff run signoff/lsi_lane.toml --only bench -j 4``
-on commit ``26801fc``, on a machine with a load of about 10:
+All nine runs pass in ``signoff run signoff/lsi_lane.toml --only bench -j 3``
+on commit ``5779911``, whose bench differs from that of release 1.1 only in
+the staggered SR of ``resets``, on a machine with a load of about 8. The
+bench item took 330 s, most of it to build the bench.
 
 .. list-table::
    :header-rows: 1
@@ -120,34 +164,39 @@ on commit ``26801fc``, on a machine with a load of about 10:
      - wall (s)
    * - ``workload``
      - 18
-     - 2.0
+     - 2.1
    * - ``skew_dp``
      - 53
-     - 4.4
+     - 3.1
    * - ``skew_frl``
-     - 33
-     - 3.7
+     - 38
+     - 3.6
    * - ``rate_change``
      - 43
-     - 4.4
+     - 4.3
    * - ``impair``
      - 39
-     - 3.7
+     - 4.0
    * - ``impair_gen``
      - 32
      - 3.2
    * - ``gen_rates``
      - 29
-     - 3.1
+     - 3.0
    * - ``apb``
-     - 44
-     - 1.9
+     - 46
+     - 1.7
    * - ``resets``
      - 69
-     - 6.5
+     - 6.0
    * - all nine
-     - 360
-     - 32.9
+     - 367
+     - 31.0
 
-The added checks lengthen ``workload`` from 16 to 18 us, ``gen_rates`` from
-28 to 29 us and ``rate_change`` from 38 to 43 us of simulated time.
+The checks added after the whole run lengthened ``workload`` from 16 to
+18 us, ``gen_rates`` from 28 to 29 us and ``rate_change`` from 38 to 43 us
+of simulated time. The staggered SR lengthens ``resets`` from 68.8 to
+69.3 us, and its wall time went from 5.8 s in the bench item of release 1.1
+to 6.0 s, which is within the spread of a loaded machine. The other eight
+runs keep their simulated times. ``apb`` and ``skew_frl`` had already grown
+to 46 and 38 us by release 1.1.
