@@ -121,13 +121,16 @@ The control draw passes with four survivors:
 
 - 92 (``lane_elastic``, a DELETE whose super-block has passed reported in
   every cycle instead of at the next super-block start) needs a DELETE that
-  a lane skips over, which no run makes. ``DROP_CNT`` would show it, but no
-  sequence at the ports that the specification describes leaves a DELETE
-  pending across a jump of the count. Timed commands are accepted only from
-  ARM on, the count rises by one at each super-block start, and
-  ``LOAD_COUNT`` comes only in the COUNT state, after the HOLD that drops
-  every pending command. This is a reading of the specification, not a
-  proof, and no check was added.
+  a lane skips over, which no run makes. The interface gives the outcome (one
+  drop, reported when a later super-block start is written, after a
+  ``LOAD_COUNT`` moved the count), and ``DROP_CNT`` would show the mutant's
+  extra drops. At the top's ports, which are all that the bench drives, the
+  case cannot be made. Only the sequencer sends ``LOAD_COUNT``, and only in
+  the COUNT state, after the HOLD that drops every pending command. A
+  DELETE goes out only in the run state, and the count otherwise rises by
+  one at each super-block start. This is a reading of the specification,
+  not a proof, and no check was added. A bench of the lane alone could
+  drive the case at the lane's command port.
 - 99 (``lane_decoder``, the DP running disparity also updated in FRL) is
   equivalent at the ports: FRL never uses it, and a mode change clears the
   aligner, whose lost character lock clears the disparity.
@@ -135,8 +138,9 @@ The control draw passes with four survivors:
   differs only in the single cycle of a ``LANE_CTRL.restart``, when the
   lane's Tx side is not ready and drops generator slots anyway. The slots
   that the lane and the other lanes send are the same. What remains is one
-  cycle in which the top's skid buffer holds a beat for that lane, and
-  ``axis_tready`` falls only if both entries are held then. The cycle in
+  cycle in which the RTL's skid buffer holds a beat for that lane and the
+  mutant's does not, and ``axis_tready`` differs only if both entries are
+  held then. The cycle in
   which a ``LANE_CTRL`` write reaches the lane follows the APB crossing,
   which the specification does not fix to the cycle, so no check of it was
   added.
