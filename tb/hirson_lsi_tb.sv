@@ -846,6 +846,7 @@ module hirson_lsi_tb;
     figure_rate();
     link_errors_clean(0);
     link_errors_clean(1);
+    launch_never_underran();
     bank_parity_count();
     launch_underruns(0);
   endtask
@@ -2677,6 +2678,17 @@ module hirson_lsi_tb;
     if (!lost)
       lsi_checker::fail("lane 0 kept character lock with a marker on every fifth block: no slip request at the fourth block period without one");
     lsi_checker::marker_period[0] = 0;
+  endtask
+
+  // The launch side starts at 16 words and the demand loop keeps its FIFO
+  // from running dry, so a lane at its nominal tx_clk never underruns.
+  task automatic launch_never_underran();
+    logic [31:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_read(lane_reg(lane, UNDERRUN), value);
+      if (value[15:0] != 0)
+        lsi_checker::fail($sformatf("lane %0d: UNDERRUN %0d with tx_clk at its nominal period", lane, value[15:0]));
+    end
   endtask
 
   // Every word that a bank reads is checked for parity, and BANK_STATUS
