@@ -1854,6 +1854,9 @@ module hirson_lsi_tb;
       lsi_checker::fail("first write after presetn answered with pslverr");
     apb_expect(REG_SCRATCH, 32'hCAFE_0001, 32'hFFFF_FFFF);
 
+    link_ctrl_restarts(0);
+    link_ctrl_restarts(1);
+
     apb_slow_core_chain();
 
     // last, because in a netlist scan_en also shifts the scan chains
@@ -2678,6 +2681,31 @@ module hirson_lsi_tb;
     if (!lost)
       lsi_checker::fail("lane 0 kept character lock with a marker on every fifth block: no slip request at the fourth block period without one");
     lsi_checker::marker_period[0] = 0;
+  endtask
+
+  // A LINK_CTRL write restarts the link only when it changes enable or the
+  // lane mask or sets restart, and a restart drops the pending command. An
+  // enabled link without lane clocks waits and keeps its command pending, so
+  // SCHED_CMD bit 31 tells whether a write restarted the link.
+  task automatic link_ctrl_restarts(int link);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] mask;
+      mask = ~(4'd1 << k);
+      apb_write(link_reg(link, LINK_CTRL), {24'd0, mask, 4'b0001});
+      apb_write(link_reg(link, SCHED_CMD), 32'h000A_5A03);
+      apb_write(link_reg(link, LINK_CTRL), {24'd0, mask, 4'b0011});
+      apb_read(link_reg(link, SCHED_CMD), value);
+      if (!value[31])
+        lsi_checker::fail($sformatf("link %0d: a LINK_CTRL write that kept enable and lane mask %b dropped the pending command",
+                                    link, mask));
+      apb_write(link_reg(link, LINK_CTRL), 32'h0000_00F3);
+      apb_read(link_reg(link, SCHED_CMD), value);
+      if (value[31])
+        lsi_checker::fail($sformatf("link %0d: a LINK_CTRL write that set lane mask bit %0d kept the pending command",
+                                    link, k));
+    end
+    apb_write(link_reg(link, LINK_CTRL), 32'h0000_00F0);
   endtask
 
   // The launch side starts at 16 words and the demand loop keeps its FIFO
