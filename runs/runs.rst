@@ -225,6 +225,9 @@ views written without wires, is recorded in :doc:`flat_hold`.
 The lane mutants that survived the whole run on commit ``0065a0e`` and the
 checks that answer them are recorded in :doc:`lane_mutants`.
 
+The top mutants that survived the release sign-off and the checks that answer
+them are recorded in :doc:`top_mutants`.
+
 The misses of release 1.0 and the fixes that closed them (the Tx launch
 register at a scan chain's end, the top's straps above the lanes, the scan
 tracer, the abutted lanes and the gate-level clock start) are recorded in

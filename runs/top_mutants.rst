@@ -1,0 +1,223 @@
+Top mutants
+===========
+
+The top's last whole sign-off run caught 27 of the 30 mutants of the "all"
+draw and 17 of the 20 of the control draw. Each of the six survivors was
+worked through against the specification. Checks were added to runs that the
+sign-off set already holds (``workload``, ``apb``, ``skew_frl`` and
+``skew_dp``). No run was added.
+
+The bank check needs SRAM reads with bad parity, which no port can cause. A
+module bound into every ``fakeram7_2048x39`` (``tb/lsi_ram_fault.sv``) turns
+the parity bit of the next words written on a lane when the bench asks for
+it, after the write has landed, and counts every read of a word whose stored
+parity is odd. It takes its lane from the instance path and reaches the
+model's array by the module's name, so it works with the kit's model that the
+sign-off bench uses and with the bench's own ``tb/fakeram7_2048x39.sv``,
+whose array is now named ``mem`` as in the kit's model. The data bits are
+untouched, so the run's data checks go on as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 26 26 20
+
+   * - mutant
+     - change
+     - what it breaks
+     - check and run
+     - result
+   * - 110
+     - ``bank_ctrl``: bit 8 of ``parity_errors + 1`` held at 0, lane 1
+     - ``BANK_STATUS`` parity errors wrap from 255 to 0 instead of counting
+       on to 0xFFFF.
+     - ``workload``, after the data windows: every ``BANK_STATUS`` is
+       cleared, the parity bit of the next 300 words written on each lane is
+       turned, and each count must equal the reads of odd words that the
+       model counted (at least 300), then read 0 after a write.
+     - caught: "lane 1: BANK_STATUS counts 44 parity errors for 300 words
+       read with odd parity". The RTL counts 300 on every lane.
+   * - 4
+     - ``link_sequencer``: bit 2 of link 1's ``lane_mask`` held at 1 in the
+       restart compare
+     - A ``LINK_CTRL`` write that keeps lane mask 1011 restarts link 1, and
+       one that sets mask bit 2 does not.
+     - ``apb``, on both links for each mask bit k: enable with bit k clear,
+       accept a ``SCHED_CMD``, write the same enable and mask with the trim
+       enable changed (the command must stay pending), then set bit k (the
+       restart must drop it). The links have no lane clocks, so they wait.
+     - caught: "link 1: a LINK_CTRL write that kept enable and lane mask 1011
+       dropped the pending command".
+   * - 27
+     - ``lane_tx_launch``: bit 2 of ``read_binary_reg`` held at 1 while the
+       launch waits to start, lane 1
+     - At the first start the read pointer jumps from 0 to 4 while its Gray
+       copy stays 0, so the launch sees 60 words held, starts, finds the FIFO
+       empty and counts underruns, and later sends stale words. After an
+       underrun it skips up to four words.
+     - ``workload``, before lane 0's forced underruns: every lane's
+       ``UNDERRUN`` must read 0, since at the nominal ``tx_clk`` the demand
+       loop keeps the launch FIFO from running dry (Launch FIFO depth in the
+       specification).
+     - caught: "lane 1: UNDERRUN 6 with tx_clk at its nominal period".
+   * - 102
+     - ``link_sequencer``: ``loaded`` not cleared in GUARD, link 0
+     - From the second start on, the lane marks of the previous start remain,
+       so COUNT compares half a super-block after the guard instead of half a
+       super-block after the last lane's mark, and may find unequal counts.
+     - ``skew_frl`` and ``skew_dp``: link 0's ``LINK_STATUS`` count
+       mismatches must not change over its ``LINK_CTRL`` restart with every
+       lane locked and the run's Rx skew of a few characters, far under half a
+       super-block (Count in the specification).
+     - caught in ``skew_frl``: "link 0: count mismatches went from 1 to 2
+       over a LINK_CTRL restart with every lane locked". ``skew_dp`` passes
+       with the mutant (its compare happened to find equal counts).
+   * - 9
+     - ``lane_aligner``: the idle time-out compare at 255 instead of 254,
+       lane 5
+     - Lock drops after 257 core cycles without a word instead of 256; the
+       time-out then stays high for as long as no word comes, which clears
+       the same state again.
+     - none
+     - survives (see below)
+   * - 104
+     - ``lane_elastic``: ``flag_now`` held at 0 in ``go_match``, lane 6
+     - GO is never matched in the cycle of its flag and is always taken one
+       cycle later by ``go_late``.
+     - none
+     - equivalent at the ports (see below)
+
+Mutant 9 moves a threshold by one core cycle. The specification gives the
+256 cycles at the aligner's input, which the ports reach only through the Rx
+FIFO and its pointer synchronizer, whose phase moves the gap seen by the
+aligner by a cycle against the gap of ``rx_fclk`` at the pins. A port check
+would have to place a clock stop to within that cycle, from the Rx path's
+latency, which the specification does not give. The repeated time-out of the
+mutant clears state that the first one has already cleared. It stays a
+survivor.
+
+Mutant 104 is equivalent. ``go_late`` fires in the cycle after the flag, when
+``flag_number`` has reached ``go_flag``, and loads ``start_left`` with
+``START_READS`` plus the trim less that cycle's read, which is the value that
+the matched path reaches by its decrement in the same cycle. No start read can
+fall in between, since ``start_left`` is at least 2 there, the next flag is
+seven reads away, and a GO is refused either way while one is pending or
+counting. The only difference is a BITS command in the cycle of the flag,
+which the sequencer never sends while a GO is pending (SET comes before ARM
+and GO).
+
+Shown by hand
+-------------
+
+Each mutant was applied by hand to a scratch copy of the RTL in the build
+folder, each behind its own plusarg and instance path, and the bench was built
+as the sign-off builds it (its Verilator and make commands, with the kit's
+SRAM model) and run with the sign-off's arguments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - with the mutant
+     - without
+   * - 110
+     - ``workload``
+     - fails, message above
+     - passes
+   * - 4
+     - ``apb``
+     - fails, message above
+     - passes
+   * - 27
+     - ``workload``
+     - fails, message above
+     - passes
+   * - 102
+     - ``skew_frl``
+     - fails, message above
+     - passes
+   * - 9
+     - all ten runs
+     - all pass
+     - pass
+   * - 104
+     - all ten runs
+     - all pass
+     - pass
+
+The hand runs used the sign-off's seed and period and a scratch build of
+this tree's bench. The mutants item of the sign-off was not run.
+
+All ten runs pass in ``signoff run signoff/hirson_lsi.toml --only bench -j 3``
+on commit ``d2f0b82``, on a machine with a load of about 9. The item took
+352 s, most of it the build. Against the release sign-off's bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated (us), release
+     - simulated (us), now
+     - wall (s), release
+     - wall (s), now
+   * - ``workload``
+     - 18
+     - 21
+     - 2.1
+     - 3.0
+   * - ``skew_dp``
+     - 53
+     - 53
+     - 2.8
+     - 3.2
+   * - ``skew_frl``
+     - 38
+     - 37
+     - 3.6
+     - 3.5
+   * - ``rate_change``
+     - 43
+     - 43
+     - 4.0
+     - 4.1
+   * - ``impair``
+     - 39
+     - 39
+     - 3.8
+     - 3.8
+   * - ``impair_gen``
+     - 32
+     - 32
+     - 3.4
+     - 3.2
+   * - ``gen_rates``
+     - 29
+     - 29
+     - 2.9
+     - 2.9
+   * - ``apb``
+     - 46
+     - 49
+     - 1.7
+     - 1.9
+   * - ``resets``
+     - 69
+     - 69
+     - 5.8
+     - 5.9
+   * - ``delay_change``
+     - 28
+     - 28
+     - 3.0
+     - 3.1
+   * - all ten
+     - 395
+     - 400
+     - 33.0
+     - 34.6
+
+The checks add 3 us to ``workload`` (the bank check and the ``UNDERRUN``
+reads) and 3 us to ``apb`` (the eight restart steps of each link). The two
+``LINK_STATUS`` reads around link 0's restart move the later steps of the
+skew runs, so ``skew_frl`` takes another course and ends 1 us earlier; its
+checks pass on it.
