@@ -848,6 +848,8 @@ module hirson_lsi_tb;
     figure_rate();
     link_errors_clean(0);
     link_errors_clean(1);
+    launch_never_underran();
+    bank_parity_count();
     launch_underruns(0);
   endtask
 
@@ -969,6 +971,7 @@ module hirson_lsi_tb;
       for (int k = 0; k < 4; k++)
         lsi_checker::restart_lane(4 * link + k);
     end
+    mismatches_before_restart(0);
     fork
       link_enable(0, 1, 4'hF, 1);
       begin
@@ -985,6 +988,7 @@ module hirson_lsi_tb;
       link_restarted(0);
       link_restarted(1);
     join
+    mismatches_after_restart(0);
     skew_note(0, "restart");
     skew_note(1, "restart");
     link_errors_clean(0);
@@ -1854,6 +1858,9 @@ module hirson_lsi_tb;
       lsi_checker::fail("first write after presetn answered with pslverr");
     apb_expect(REG_SCRATCH, 32'hCAFE_0001, 32'hFFFF_FFFF);
 
+    link_ctrl_restarts(0);
+    link_ctrl_restarts(1);
+
     apb_slow_core_chain();
 
     // last, because in a netlist scan_en also shifts the scan chains
@@ -2682,6 +2689,117 @@ module hirson_lsi_tb;
     if (!lost)
       lsi_checker::fail("lane 0 kept character lock with a marker on every fifth block: no slip request at the fourth block period without one");
     lsi_checker::marker_period[0] = 0;
+  endtask
+
+  // A LINK_CTRL write restarts the link only when it changes enable or the
+  // lane mask or sets restart, and a restart drops the pending command. An
+  // enabled link without lane clocks waits and keeps its command pending, so
+  // SCHED_CMD bit 31 tells whether a write restarted the link.
+  task automatic link_ctrl_restarts(int link);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] mask;
+      mask = ~(4'd1 << k);
+      apb_write(link_reg(link, LINK_CTRL), {24'd0, mask, 4'b0001});
+      apb_write(link_reg(link, SCHED_CMD), 32'h000A_5A03);
+      apb_write(link_reg(link, LINK_CTRL), {24'd0, mask, 4'b0011});
+      apb_read(link_reg(link, SCHED_CMD), value);
+      if (!value[31])
+        lsi_checker::fail($sformatf("link %0d: a LINK_CTRL write that kept enable and lane mask %b dropped the pending command",
+                                    link, mask));
+      apb_write(link_reg(link, LINK_CTRL), 32'h0000_00F3);
+      apb_read(link_reg(link, SCHED_CMD), value);
+      if (value[31])
+        lsi_checker::fail($sformatf("link %0d: a LINK_CTRL write that set lane mask bit %0d kept the pending command",
+                                    link, k));
+    end
+    apb_write(link_reg(link, LINK_CTRL), 32'h0000_00F0);
+  endtask
+
+  // A LINK_CTRL restart of a running link keeps every lane locked, and with
+  // Rx skew under half a super-block the count compare at mid super-block
+  // after the last lane's mark finds equal counts at once.
+  int mismatches_seen [0:1];
+
+  task automatic mismatches_before_restart(int link);
+    logic [31:0] value;
+    apb_read(link_reg(link, LINK_STATUS), value);
+    mismatches_seen[link] = int'(value[23:16]);
+  endtask
+
+  task automatic mismatches_after_restart(int link);
+    logic [31:0] value;
+    apb_read(link_reg(link, LINK_STATUS), value);
+    if (int'(value[23:16]) != mismatches_seen[link])
+      lsi_checker::fail($sformatf("link %0d: count mismatches went from %0d to %0d over a LINK_CTRL restart with every lane locked",
+                                  link, mismatches_seen[link], value[23:16]));
+  endtask
+
+  // The launch side starts at 16 words and the demand loop keeps its FIFO
+  // from running dry, so a lane at its nominal tx_clk never underruns.
+  task automatic launch_never_underran();
+    logic [31:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_read(lane_reg(lane, UNDERRUN), value);
+      if (value[15:0] != 0)
+        lsi_checker::fail($sformatf("lane %0d: UNDERRUN %0d with tx_clk at its nominal period", lane, value[15:0]));
+    end
+  endtask
+
+  // Every word that a bank reads is checked for parity, and BANK_STATUS
+  // counts the errors up to 0xFFFF until a write clears it. The SRAM model
+  // turns the parity bit of the next 300 words written on each lane and
+  // counts the reads of words with odd parity, so the count passes 255.
+  int ram_fault_words [0:7];
+  int ram_odd_reads [0:7];
+
+  bind fakeram7_2048x39 lsi_ram_fault u_ram_fault (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+
+  task automatic bank_parity_count();
+    logic [31:0] value;
+    int reads_before [0:7];
+    int left;
+    int reads;
+    int previous;
+    int counted;
+    int least;
+    int most;
+    real deadline;
+    for (int lane = 0; lane < 8; lane++)
+      apb_write(bank_reg(lane, BANK_STATUS), 32'd0);
+    for (int lane = 0; lane < 8; lane++) begin
+      reads_before[lane] = ram_odd_reads[lane];
+      ram_fault_words[lane] = 300;
+    end
+    deadline = $realtime + 5000.0;
+    reads = 0;
+    do begin
+      previous = reads;
+      #200.0;
+      left = 0;
+      reads = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        left += ram_fault_words[lane];
+        reads += ram_odd_reads[lane];
+      end
+    end while ((left > 0 || reads != previous) && $realtime < deadline);
+    for (int lane = 0; lane < 8; lane++) begin
+      ram_fault_words[lane] = 0;
+      counted = ram_odd_reads[lane] - reads_before[lane];
+      least = lane == 0 || counted < least ? counted : least;
+      most = lane == 0 || counted > most ? counted : most;
+      apb_read(bank_reg(lane, BANK_STATUS), value);
+      if (counted < 300)
+        lsi_checker::fail($sformatf("lane %0d: %0d reads of the 300 words written with a turned parity bit", lane, counted));
+      if (int'(value[15:0]) != counted)
+        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS counts %0d parity errors for %0d words read with odd parity",
+                                    lane, value[15:0], counted));
+      apb_write(bank_reg(lane, BANK_STATUS), 32'd0);
+      apb_read(bank_reg(lane, BANK_STATUS), value);
+      if (value[15:0] != 0)
+        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS counts %0d parity errors after a write", lane, value[15:0]));
+    end
+    lsi_checker::note($sformatf("bank parity: %0d to %0d reads of words with odd parity on each lane", least, most));
   endtask
 
 
