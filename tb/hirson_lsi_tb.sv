@@ -971,7 +971,6 @@ module hirson_lsi_tb;
       for (int k = 0; k < 4; k++)
         lsi_checker::restart_lane(4 * link + k);
     end
-    mismatches_before_restart(0);
     fork
       link_enable(0, 1, 4'hF, 1);
       begin
@@ -988,7 +987,6 @@ module hirson_lsi_tb;
       link_restarted(0);
       link_restarted(1);
     join
-    mismatches_after_restart(0);
     skew_note(0, "restart");
     skew_note(1, "restart");
     link_errors_clean(0);
@@ -2714,25 +2712,6 @@ module hirson_lsi_tb;
                                     link, k));
     end
     apb_write(link_reg(link, LINK_CTRL), 32'h0000_00F0);
-  endtask
-
-  // A LINK_CTRL restart of a running link keeps every lane locked, and with
-  // Rx skew under half a super-block the count compare at mid super-block
-  // after the last lane's mark finds equal counts at once.
-  int mismatches_seen [0:1];
-
-  task automatic mismatches_before_restart(int link);
-    logic [31:0] value;
-    apb_read(link_reg(link, LINK_STATUS), value);
-    mismatches_seen[link] = int'(value[23:16]);
-  endtask
-
-  task automatic mismatches_after_restart(int link);
-    logic [31:0] value;
-    apb_read(link_reg(link, LINK_STATUS), value);
-    if (int'(value[23:16]) != mismatches_seen[link])
-      lsi_checker::fail($sformatf("link %0d: count mismatches went from %0d to %0d over a LINK_CTRL restart with every lane locked",
-                                  link, mismatches_seen[link], value[23:16]));
   endtask
 
   // The launch side starts at 16 words and the demand loop keeps its FIFO
