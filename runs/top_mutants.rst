@@ -4,8 +4,9 @@ Top mutants
 The top's last whole sign-off run caught 27 of the 30 mutants of the "all"
 draw and 17 of the 20 of the control draw. Each of the six survivors was
 worked through against the specification. Checks were added to runs that the
-sign-off set already holds (``workload``, ``apb``, ``skew_frl`` and
-``skew_dp``). No run was added.
+sign-off set already holds (``workload`` and ``apb``). No run was added. A
+check tried for mutant 102 in ``skew_frl`` and ``skew_dp`` was taken out
+again because it failed on the unmutated RTL (see mutant 102 below).
 
 The bank check needs SRAM reads with bad parity, which no port can cause. A
 module bound into every ``fakeram7_2048x39`` (``tb/lsi_ram_fault.sv``) turns
@@ -63,14 +64,12 @@ untouched, so the run's data checks go on as before.
      - ``link_sequencer``: ``loaded`` not cleared in GUARD, link 0
      - From the second start on, the lane marks of the previous start remain,
        so COUNT compares half a super-block after the guard instead of half a
-       super-block after the last lane's mark, and may find unequal counts.
-     - ``skew_frl`` and ``skew_dp``: link 0's ``LINK_STATUS`` count
-       mismatches must not change over its ``LINK_CTRL`` restart with every
-       lane locked and the run's Rx skew of a few characters, far under half a
-       super-block (Count in the specification).
-     - caught in ``skew_frl``: "link 0: count mismatches went from 1 to 2
-       over a LINK_CTRL restart with every lane locked". ``skew_dp`` passes
-       with the mutant (its compare happened to find equal counts).
+       super-block after the last lane's mark, and may find unequal counts;
+       the sequencer then counts a mismatch and loads again, and the start
+       goes on as before.
+     - none: a check that link 0's count mismatches stay the same over its
+       ``LINK_CTRL`` restart was tried and taken out (see below)
+     - survives
    * - 9
      - ``lane_aligner``: the idle time-out compare at 255 instead of 254,
        lane 5
@@ -85,6 +84,23 @@ untouched, so the run's data checks go on as before.
        cycle later by ``go_late``.
      - none
      - equivalent at the ports (see below)
+
+Mutant 102 only adds a count mismatch, and the unmutated sequencer counts
+mismatches too. The check tried first required link 0's count mismatches
+(``LINK_STATUS`` bits 23:16) to stay the same over its ``LINK_CTRL`` restart.
+It caught the mutant in ``skew_frl`` ("link 0: count mismatches went from 1
+to 2 over a LINK_CTRL restart with every lane locked"), but
+``make bench-directed`` then failed ``skew_rate`` at FRL 3 Gb/s on the
+unmutated RTL: "link 0: count mismatches went from 0 to 1" at 58,995 ns. Each
+lane loads its count at its own next super-block start, so when the guard
+ends between the super-block starts of two skewed lanes, they load one
+super-block apart, the compare finds unequal counts, and the sequencer counts
+a mismatch and loads again, as Count in the specification provides. The
+``skew_frl`` run of the hand runs had one such mismatch at its first start.
+The count of mismatches therefore does not tell the mutant from a correct
+start, and the check was taken out. A sound check would have to know each
+lane's super-block phase at the guard's end, which the ports do not give.
+Mutant 102 stays a survivor.
 
 Mutant 9 moves a threshold by one core cycle. The specification gives the
 256 cycles at the aligner's input, which the ports reach only through the Rx
@@ -133,7 +149,7 @@ SRAM model) and run with the sign-off's arguments:
      - fails, message above
      - passes
    * - 102
-     - ``skew_frl``
+     - ``skew_frl``, with the check taken out since
      - fails, message above
      - passes
    * - 9
