@@ -233,7 +233,11 @@ on commit ``d2f0b82``, on a machine with a load of about 9. The item took
      - 34.6
 
 The checks add 3 us to ``workload`` (the bank check and the ``UNDERRUN``
-reads) and 3 us to ``apb`` (the eight restart steps of each link). The two
-``LINK_STATUS`` reads around link 0's restart move the later steps of the
-skew runs, so ``skew_frl`` takes another course and ends 1 us earlier; its
-checks pass on it.
+reads) and 3 us to ``apb`` (the eight restart steps of each link). The
+"now" columns were taken on commit ``d2f0b82``, which still held the check
+tried for mutant 102; its two ``LINK_STATUS`` reads around link 0's restart
+moved the later steps of the skew runs, so ``skew_frl`` took another course
+and ended 1 us earlier. Without that check, ``signoff run
+signoff/hirson_lsi.toml --only bench -j 4`` on the tree of commit ``bc90bc8``
+passed all ten runs in 810 s with ``skew_frl`` ending at 38 us, as in the
+release, and the lane's ``--only bench`` passed its nine runs in 783 s.
