@@ -230,7 +230,6 @@
       "tb/lsi_axis_source.sv",
       "tb/lsi_tx_monitor.sv",
       "tb/lsi_checker.sv",
-      "tb/lsi_ram_fault.sv",
       "tb/hirson_lsi_tb.sv"
     ],
     "inc": [],

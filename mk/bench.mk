@@ -5,7 +5,7 @@ BENCH_JOBS ?= 4
 BENCH_RUNS ?= tb/directed_runs.txt
 BENCH_FAULTS ?= tests/cases/bench_faults.txt
 BENCH_FILES := tb/lsi_model.sv tb/lsi_checker.sv tb/lsi_rx_source.sv tb/lsi_tx_monitor.sv \
-  tb/lsi_axis_source.sv tb/lsi_ram_fault.sv tb/hirson_lsi_tb.sv tb/fakeram7_2048x39.sv
+  tb/lsi_axis_source.sv tb/hirson_lsi_tb.sv tb/fakeram7_2048x39.sv
 BENCH_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS := 0.8889

@@ -12,20 +12,20 @@ module fakeram7_2048x39 (
   input  logic        ce_in
 );
 
-  logic [38:0] mem [2048];
+  logic [38:0] memory [2048];
 
   always @(posedge clk) begin
     if (ce_in === 1'b0) begin
       rd_out <= 'x;
     end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
-      rd_out <= mem[addr_in];
+      rd_out <= memory[addr_in];
     end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
-      mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+      memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
     end else begin
       // unknown control: a write may have landed anywhere
       if (we_in !== 1'b0) begin
-        for (int word = 0; word < 2048; word++) mem[word] <= 'x;
+        for (int word = 0; word < 2048; word++) memory[word] <= 'x;
       end
       rd_out <= 'x;
     end

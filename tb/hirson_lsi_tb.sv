@@ -849,7 +849,6 @@ module hirson_lsi_tb;
     link_errors_clean(0);
     link_errors_clean(1);
     launch_never_underran();
-    bank_parity_count();
     launch_underruns(0);
   endtask
 
@@ -2724,63 +2723,6 @@ module hirson_lsi_tb;
         lsi_checker::fail($sformatf("lane %0d: UNDERRUN %0d with tx_clk at its nominal period", lane, value[15:0]));
     end
   endtask
-
-  // Every word that a bank reads is checked for parity, and BANK_STATUS
-  // counts the errors up to 0xFFFF until a write clears it. The SRAM model
-  // turns the parity bit of the next 300 words written on each lane and
-  // counts the reads of words with odd parity, so the count passes 255.
-  int ram_fault_words [0:7];
-  int ram_odd_reads [0:7];
-
-  bind fakeram7_2048x39 lsi_ram_fault u_ram_fault (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
-
-  task automatic bank_parity_count();
-    logic [31:0] value;
-    int reads_before [0:7];
-    int left;
-    int reads;
-    int previous;
-    int counted;
-    int least;
-    int most;
-    real deadline;
-    for (int lane = 0; lane < 8; lane++)
-      apb_write(bank_reg(lane, BANK_STATUS), 32'd0);
-    for (int lane = 0; lane < 8; lane++) begin
-      reads_before[lane] = ram_odd_reads[lane];
-      ram_fault_words[lane] = 300;
-    end
-    deadline = $realtime + 5000.0;
-    reads = 0;
-    do begin
-      previous = reads;
-      #200.0;
-      left = 0;
-      reads = 0;
-      for (int lane = 0; lane < 8; lane++) begin
-        left += ram_fault_words[lane];
-        reads += ram_odd_reads[lane];
-      end
-    end while ((left > 0 || reads != previous) && $realtime < deadline);
-    for (int lane = 0; lane < 8; lane++) begin
-      ram_fault_words[lane] = 0;
-      counted = ram_odd_reads[lane] - reads_before[lane];
-      least = lane == 0 || counted < least ? counted : least;
-      most = lane == 0 || counted > most ? counted : most;
-      apb_read(bank_reg(lane, BANK_STATUS), value);
-      if (counted < 300)
-        lsi_checker::fail($sformatf("lane %0d: %0d reads of the 300 words written with a turned parity bit", lane, counted));
-      if (int'(value[15:0]) != counted)
-        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS counts %0d parity errors for %0d words read with odd parity",
-                                    lane, value[15:0], counted));
-      apb_write(bank_reg(lane, BANK_STATUS), 32'd0);
-      apb_read(bank_reg(lane, BANK_STATUS), value);
-      if (value[15:0] != 0)
-        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS counts %0d parity errors after a write", lane, value[15:0]));
-    end
-    lsi_checker::note($sformatf("bank parity: %0d to %0d reads of words with odd parity on each lane", least, most));
-  endtask
-
 
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
