@@ -4,19 +4,11 @@ Top mutants
 The top's last whole sign-off run caught 27 of the 30 mutants of the "all"
 draw and 17 of the 20 of the control draw. Each of the six survivors was
 worked through against the specification. Checks were added to runs that the
-sign-off set already holds (``workload`` and ``apb``). No run was added. A
-check tried for mutant 102 in ``skew_frl`` and ``skew_dp`` was taken out
-again because it failed on the unmutated RTL (see mutant 102 below).
-
-The bank check needs SRAM reads with bad parity, which no port can cause. A
-module bound into every ``fakeram7_2048x39`` (``tb/lsi_ram_fault.sv``) turns
-the parity bit of the next words written on a lane when the bench asks for
-it, after the write has landed, and counts every read of a word whose stored
-parity is odd. It takes its lane from the instance path and reaches the
-model's array by the module's name, so it works with the kit's model that the
-sign-off bench uses and with the bench's own ``tb/fakeram7_2048x39.sv``,
-whose array is now named ``mem`` as in the kit's model. The data bits are
-untouched, so the run's data checks go on as before.
+sign-off set already holds (``workload`` and ``apb``). No run was added. Two
+checks were tried and taken out again: one for mutant 102 in ``skew_frl`` and
+``skew_dp``, because it failed on the unmutated RTL, and one for mutant 110 in
+``workload``, because the sign-off refuses the way it reached the SRAMs (both
+below). Four of the six stay: 110, 102, 9, and 104, which is equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +23,8 @@ untouched, so the run's data checks go on as before.
      - ``bank_ctrl``: bit 8 of ``parity_errors + 1`` held at 0, lane 1
      - ``BANK_STATUS`` parity errors wrap from 255 to 0 instead of counting
        on to 0xFFFF.
-     - ``workload``, after the data windows: every ``BANK_STATUS`` is
-       cleared, the parity bit of the next 300 words written on each lane is
-       turned, and each count must equal the reads of odd words that the
-       model counted (at least 300), then read 0 after a write.
-     - caught: "lane 1: BANK_STATUS counts 44 parity errors for 300 words
-       read with odd parity". The RTL counts 300 on every lane.
+     - none: a check in ``workload`` was tried and taken out (see below)
+     - survives
    * - 4
      - ``link_sequencer``: bit 2 of link 1's ``lane_mask`` held at 1 in the
        restart compare
@@ -84,6 +72,18 @@ untouched, so the run's data checks go on as before.
        cycle later by ``go_late``.
      - none
      - equivalent at the ports (see below)
+
+Mutant 110 needs more than 255 SRAM reads with bad parity, which no port can
+cause: the bank writes its own parity. The check tried for it bound a module
+into every ``fakeram7_2048x39`` that turned the parity bit of the next 300
+words written on each lane and counted the reads of words with odd parity;
+``workload`` then required each ``BANK_STATUS`` count to equal the model's
+count and to read 0 after a write. It caught the mutant ("lane 1: BANK_STATUS
+counts 44 parity errors for 300 words read with odd parity"; the RTL counted
+300 on every lane). The lane's sign-off refused that bench in its design
+item: "bench/inside: 1 places where the bench reaches inside the design" at
+the bind. The module and the check were taken out, and mutant 110 stays a
+survivor.
 
 Mutant 102 only adds a count mismatch, and the unmutated sequencer counts
 mismatches too. The check tried first required link 0's count mismatches
@@ -137,7 +137,7 @@ SRAM model) and run with the sign-off's arguments:
      - with the mutant
      - without
    * - 110
-     - ``workload``
+     - ``workload``, with the check taken out since
      - fails, message above
      - passes
    * - 4
@@ -164,80 +164,9 @@ SRAM model) and run with the sign-off's arguments:
 The hand runs used the sign-off's seed and period and a scratch build of
 this tree's bench. The mutants item of the sign-off was not run.
 
-All ten runs pass in ``signoff run signoff/hirson_lsi.toml --only bench -j 3``
-on commit ``d2f0b82``, on a machine with a load of about 9. The item took
-352 s, most of it the build. Against the release sign-off's bench:
+Bench time
+----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - simulated (us), release
-     - simulated (us), now
-     - wall (s), release
-     - wall (s), now
-   * - ``workload``
-     - 18
-     - 21
-     - 2.1
-     - 3.0
-   * - ``skew_dp``
-     - 53
-     - 53
-     - 2.8
-     - 3.2
-   * - ``skew_frl``
-     - 38
-     - 37
-     - 3.6
-     - 3.5
-   * - ``rate_change``
-     - 43
-     - 43
-     - 4.0
-     - 4.1
-   * - ``impair``
-     - 39
-     - 39
-     - 3.8
-     - 3.8
-   * - ``impair_gen``
-     - 32
-     - 32
-     - 3.4
-     - 3.2
-   * - ``gen_rates``
-     - 29
-     - 29
-     - 2.9
-     - 2.9
-   * - ``apb``
-     - 46
-     - 49
-     - 1.7
-     - 1.9
-   * - ``resets``
-     - 69
-     - 69
-     - 5.8
-     - 5.9
-   * - ``delay_change``
-     - 28
-     - 28
-     - 3.0
-     - 3.1
-   * - all ten
-     - 395
-     - 400
-     - 33.0
-     - 34.6
-
-The checks add 3 us to ``workload`` (the bank check and the ``UNDERRUN``
-reads) and 3 us to ``apb`` (the eight restart steps of each link). The
-"now" columns were taken on commit ``d2f0b82``, which still held the check
-tried for mutant 102; its two ``LINK_STATUS`` reads around link 0's restart
-moved the later steps of the skew runs, so ``skew_frl`` took another course
-and ended 1 us earlier. Without that check, ``signoff run
-signoff/hirson_lsi.toml --only bench -j 4`` on the tree of commit ``bc90bc8``
-passed all ten runs in 810 s with ``skew_frl`` ending at 38 us, as in the
-release, and the lane's ``--only bench`` passed its nine runs in 783 s.
+The checks that stay add eight register reads to ``workload`` (each lane's
+``UNDERRUN``) and 3 us to ``apb`` (the eight restart steps of each link). The
+bench's figures of the whole sign-off run are in ``runs/runs.rst``.
