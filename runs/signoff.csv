@@ -10,7 +10,7 @@ hirson_lsi,hold_slack_ns,0.006816
 hirson_lsi,max_delays_ns,12.5556
 hirson_lsi,multicycles,-1
 hirson_lsi,period_ns,0.8889
-hirson_lsi,power_mw,169.031
+hirson_lsi,power_mw,169.081
 hirson_lsi,setup_slack_ns,0.006083
 hirson_lsi,synth_cells,32368
 hirson_lsi,timed_endpoints,47675
@@ -26,7 +26,7 @@ lsi_lane,hold_slack_ns,0.007742
 lsi_lane,max_delays_ns,12.7556
 lsi_lane,multicycles,-1
 lsi_lane,period_ns,0.8889
-lsi_lane,power_mw,9.52406
+lsi_lane,power_mw,9.53224
 lsi_lane,setup_slack_ns,0.012857
 lsi_lane,synth_cells,17488
 lsi_lane,timed_endpoints,22949
