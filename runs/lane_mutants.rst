@@ -12,7 +12,10 @@ mutants -j 4`` on commit ``26801fc`` then gave::
     mutants_percent 93.3 (28 of 30), control_mutants_percent 80.0 (16 of 20)
 
 The draw was the same 30 and 20 mutants as in the whole run, and the item
-took 1,113 s. Its one failing item was the pending row ``lsi_lane:mutants``,
+took 1,113 s. The whole sign-off run of commit ``a270878``, with the
+staggered SR of ``resets`` below, caught 29 of the 30 (96.7%, survivor 24)
+and 17 of the 20 in control logic (85%, survivors 92, 99 and 100); it caught
+19 and 104. Its one failing item was the pending row ``lsi_lane:mutants``,
 under which nothing failed any more, so the row is removed.
 
 .. list-table::

@@ -1,14 +1,16 @@
 Top mutants
 ===========
 
-The top's last whole sign-off run caught 27 of the 30 mutants of the "all"
-draw and 17 of the 20 of the control draw. Each of the six survivors was
+The release 1.1 whole sign-off run of the top caught 27 of the 30 mutants of
+the "all" draw and 17 of the 20 of the control draw. Each of the six survivors was
 worked through against the specification. Checks were added to runs that the
 sign-off set already holds (``workload`` and ``apb``). No run was added. Two
 checks were tried and taken out again: one for mutant 102 in ``skew_frl`` and
 ``skew_dp``, because it failed on the unmutated RTL, and one for mutant 110 in
 ``workload``, because the sign-off refuses the way it reached the SRAMs (both
-below). Four of the six stay: 110, 102, 9, and 104, which is equivalent.
+below). The whole sign-off run of commit ``a270878`` caught 29 of 30 of the
+"all" draw (96.7%) and 18 of 20 of the control draw (90%); 9, 104 and 110
+survive.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +57,10 @@ below). Four of the six stay: 110, 102, 9, and 104, which is equivalent.
        super-block after the last lane's mark, and may find unequal counts;
        the sequencer then counts a mismatch and loads again, and the start
        goes on as before.
-     - none: a check that link 0's count mismatches stay the same over its
-       ``LINK_CTRL`` restart was tried and taken out (see below)
-     - survives
+     - none of its own: a check that link 0's count mismatches stay the same
+       over its ``LINK_CTRL`` restart was tried and taken out (see below)
+     - caught in the whole run of commit ``a270878`` by ``resets``, whose
+       course the staggered SR of the lane's record changed
    * - 9
      - ``lane_aligner``: the idle time-out compare at 255 instead of 254,
        lane 5
@@ -100,7 +103,8 @@ a mismatch and loads again, as Count in the specification provides. The
 The count of mismatches therefore does not tell the mutant from a correct
 start, and the check was taken out. A sound check would have to know each
 lane's super-block phase at the guard's end, which the ports do not give.
-Mutant 102 stays a survivor.
+The whole run of commit ``a270878`` caught mutant 102 in ``resets``, whose
+start sequence the staggered SR changed; no check aimed at it stays.
 
 Mutant 9 moves a threshold by one core cycle. The specification gives the
 256 cycles at the aligner's input, which the ports reach only through the Rx
