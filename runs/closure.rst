@@ -70,7 +70,7 @@ The top floorplan check requires that of every PHY port (360 of 360) and
 refuses a port moved 0.192 um off its pin. The sign-off's ``parasitics`` item
 then finds the 360 PHY nets without parasitics, as before the stubs, and stands
 as a ``tool:`` row: those nets have no top wire, and a wire over the pin metal
-stops the sign-off extraction (ODB-0420). The bar is 0.54 um lower
+stops the sign-off extraction (a port inside an instance pin). The bar is 0.54 um lower
 (680.616 x 106.380 um) and the chip feed points follow it.
 
 After release 1.1 the installed sign-off command, still reporting version
@@ -78,8 +78,10 @@ After release 1.1 the installed sign-off command, still reporting version
 signoff/hirson_lsi.toml --only electrical,parasitics -j 8``. It now extracts
 the abutted PHY nets and passes ``parasitics`` at SS, TT and FF ("3 of 3
 items passed"), with the note that nothing fails under the pending row, so
-the row is removed. ``electrical:port_buffers`` still fails on the 344 PHY
-ports and stays a ``tool:`` row.
+the row was removed. ``electrical:port_buffers`` still fails on the 344 PHY
+ports and stays a ``tool:`` row. The whole sign-off run of commit
+``a270878``, on the same layout, then failed ``parasitics`` on the same 360
+PHY nets at SS, TT and FF, so the row is listed again (:doc:`signoff`).
 
 Gate-level apb run
 ------------------

@@ -212,6 +212,15 @@ view are estimates.
      - 42,205
      - 37%
      - :doc:`signoff`
+   * - top-24
+     - hirson_lsi, the layout of top-23 built again from a clean clone on commit ``a270878`` by ``make signoff``
+     - GDS, 0 markers, SIGNOFF FAIL on ``parasitics`` (its pending row removed before the run), open on ``port_buffers``
+     - +6.1 (sign-off, tx_data on the lane view), +39.9 flat
+     - 0
+     - +6.8 (sign-off), +7.9 flat FF
+     - 42,205
+     - 37%
+     - :doc:`signoff`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

@@ -1,6 +1,65 @@
 Whole sign-off runs
 ===================
 
+Commit a270878
+--------------
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone on
+commit ``a270878`` built the lane from RTL to GDS and judged it whole, then
+built the top on that same lane GDS and views and judged it whole, each with
+``--record``. The layout came out the same as that of release 1.1 (every
+recorded figure but the workload power is the same, and ``make top-skew``
+wrote the same report). The lane::
+
+    PASS  coverage     3 of 3 items passed, 1875 s
+    PASS  drc          3 of 3 items passed, 1881 s
+    PASS  gatesim      18 of 18 items passed, 1978 s
+    PASS  power        5 of 5 items passed, 2030 s
+    PASS  ir           2 of 2 items passed, 2072 s
+    PASS  mutants      2 of 2 items passed, 2226 s
+    figures: bench_lane_gbps_min=12 bench_skew_pair_worst_chars=0.053 synth_cells=17488
+             die_area_um2=5419.6 cell_area_um2=2943.7 power_mw=9.5322
+             setup_slack_ns=0.012857 hold_slack_ns=0.007742
+    SIGNOFF PASS lsi_lane: 26 passed; not applicable: lock, frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+Its worst setup slack is +12.9 ps (FF) and its worst hold slack +7.7 ps (FF);
+the static IR drop is 0.256% on VDD and 0.239% on VSS; mutants 29 of 30
+(survivor 24) and 17 of 20 (survivors 92, 99 and 100); coverage 98.6% of
+lines and 98.0% of branches.
+
+The top::
+
+    PASS  bench        30 of 30 items passed, 2105 s
+    PASS  gatesim      20 of 20 items passed, 2264 s
+    PASS  mutants      2 of 2 items passed, 3543 s
+    OPEN  electrical   12 of 13 items passed, 4093 s
+            fail port_buffers: 344 ports meet logic with no buffer or pad between [open: tool: ...]
+    FAIL  parasitics   0 of 3 items passed, 4095 s
+            fail SS: 360 of 44312 loaded nets have no or partial parasitics (unrouted or open?)
+    PASS  slack        42 of 42 items passed, 4099 s
+    PASS  drc          3 of 3 items passed, 4101 s
+    PASS  sdc          37 of 37 items passed, 6090 s
+    PASS  ir           2 of 2 items passed, 7088 s
+    PASS  routing      6 of 6 items passed, 7204 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL hirson_lsi (not signed off): 26 passed; failed: parasitics; open:
+    electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``parasitics`` failed because its pending row had been removed after a run
+of only the electrical and parasitics items on the release 1.1 layout passed
+it; the whole run finds the same 360 abutted PHY nets without parasitics as
+release 1.1 did. The row is listed again (commit ``3a8c9cf``); the top was
+not judged whole again with it. The top's worst setup slack is +6.1 ps and
+its worst hold slack +6.8 ps (both on the lane's view); IR drop 0.972% on VDD
+and 1.112% on VSS under the chip feed; power 169.1 mW on the workload at TT
+(estimates where they rest on the SRAM's typical-only view); mutants 29 of 30
+(survivor 9) and 18 of 20 (survivors 104 and 110); coverage 98.2% of lines
+and 97.5% of branches. ``make signoff`` stops at the top's verdict, so
+``make top-skew`` (SKEW REPORT PASS) and ``make checks`` ("6 passed, 0
+failed") were run next in the same clone.
+
 Release 1.1
 -----------
 

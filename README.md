@@ -15,42 +15,47 @@ copies of one hardened lane partition (`lsi_lane`).
 
 ## Status
 
-Release 1.1 is commit `bad35ae`; the commits after it add records and
-documents, and run the floorplan check's bad-input cases through one shared function. **The lane, `lsi_lane`, is signed off (SIGNOFF PASS). The
-top, `hirson_lsi`, is not: it ends SIGNOFF OPEN, with every item passing but
-two that the sign-off command cannot judge on this floorplan**, each a
-`tool:` row in `signoff/pending`, where the project's own check stands in:
+The figures come from one `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8` from a
+clean clone on commit `a270878`; the commits after it change records,
+documents and the pending list only. **The lane, `lsi_lane`, is signed off
+(SIGNOFF PASS, 26 items). The top, `hirson_lsi`, is not**: its run passed 26
+items and ended SIGNOFF FAIL on `parasitics`, whose pending row had been
+removed before the run and is listed again since, and open on
+`electrical:port_buffers`. Both are items that the sign-off command cannot
+judge on this floorplan, each a `tool:` row in `signoff/pending`, where the
+project's own check stands in. The top was not judged whole again with the
+row restored.
 
 | item | figure | own check that stands in |
 |---|---|---|
-| top `electrical:port_buffers` | 344 PHY ports meet a lane pin with no top buffer (tried again on sign-off 1.6d) | the lanes abut the bottom edge, as the floorplan requirement asks, so no top cell can stand there; every lane buffers each PHY pin itself, and the lane's own `electrical:port_buffers` passes on every PHY pin |
-| top `parasitics` | 360 PHY nets without parasitics at SS, TT and FF | each PHY port lies on its lane pin, so the net has no top wire; the top floorplan check requires that of all 360 ports and refuses a port moved off its pin; the lane's extraction holds each pin's wire |
+| top `electrical:port_buffers` | 344 PHY ports meet a lane pin with no top buffer (sign-off 1.6d) | the lanes abut the bottom edge, as the floorplan requirement asks, so no top cell can stand there; every lane buffers each PHY pin itself, and the lane's own `electrical:port_buffers` passes on every PHY pin |
+| top `parasitics` | 360 PHY nets without parasitics at SS, TT and FF in the whole run; a run of only the electrical and parasitics items on the same layout passed it | each PHY port lies on its lane pin, so the net has no top wire; the top floorplan check requires that of all 360 ports and refuses a port moved off its pin; the lane's extraction holds each pin's wire |
 
-The figures come from whole runs from a clean clone. `make signoff` on
-commit `05a9b6a` built both levels and judged the lane, which failed only its
-gate-level `apb` run (a testbench clock start, see `runs/closure.rst`), and
-stopped. In the same clone, on commit `bad35ae`, whose changes are that
-testbench fix and the pending list, the lane was judged whole again and the
-top built and judged whole, then `make top-skew` and `make checks`; the
-layout inputs are the same at both commits. The lane passed all 26 of its items; the top passed 26, with
-`levels` reading the lane's PASS on the same GDS, and `routing`, `drc`,
-`lvs`, `slack` (42 of 42), `ir`, `sdc`, `gatesim` (20 of 20) and `mutants`
-among them. `make top-skew` printed SKEW REPORT PASS and `make checks`
-"6 passed, 0 failed" (scan shift of all 38 chains, four-state reset, SLVT
-share, partition utilization and channels). The hand-off drop-in check
-(`make handoff-check`) still fails on the Tx figures of the Liberty view,
-which cannot carry the clock reconvergence credit that flat timing gives
-(`signoff/pending`, row `handoff`).
+The lane passed all 26 of its items. The top passed 26, with `levels`
+reading the lane's PASS on the same GDS, and `routing`, `drc`, `lvs`,
+`slack` (42 of 42), `ir`, `sdc` (37 of 37), `bench` (30 of 30), `gatesim`
+(20 of 20) and `mutants` among them. `make signoff` stops at the top's
+verdict, so `make top-skew` (SKEW REPORT PASS) and `make checks` ("6 passed,
+0 failed": scan shift of all 38 chains, four-state reset, SLVT share,
+partition utilization and channels) were run next in the same clone. The
+layout is the same as that of release 1.1 (commit `bad35ae`): every recorded
+figure but the workload power is unchanged, and the picture above is drawn
+from the release 1.1 GDS. The hand-off drop-in check (`make handoff-check`)
+still fails on the Tx figures of the Liberty view, which cannot carry the
+clock reconvergence credit that flat timing gives (`signoff/pending`, row
+`handoff`).
 
 The RTL is frozen at commit `0065a0e`, after the revision that fixed the
 open function faults of the first pass: the descrambler after the decoder and
 the parity and scrambler behind the bank (design review DR-14, DR-25, DR-26),
 the character-exact launch of every lane (DR-19, DR-27 to DR-29) and the
 reset handshake recovery from a random start. Later RTL changes need a reason
-from a report, a review or a failing test in their commit message. CI passed
-on commit `51e42d8` in 20 minutes 7 seconds, "13 passed, 0 failed", from a
-clean clone with an empty HOME. Figures that rest
-on the SRAM's typical-only view are estimates.
+from a report, a review or a failing test in their commit message; there
+have been none. CI passed on commit `a270878` in 40 minutes 40 seconds, "13
+passed, 0 failed", from a clean clone with an empty HOME, while the whole
+sign-off ran beside it on the same machine; on commit `51e42d8`, alone, it
+took 20 minutes 7 seconds. Figures that rest on the SRAM's typical-only view
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,9 +76,9 @@ on the SRAM's typical-only view are estimates.
 | top bounding box | at most 218,000 um2 | 209,126 um2 (680.616 x 307.260 um) | top sign-off |
 | channels between partitions | at most 12 um | 9.98 to 10.03 um | partition check |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) at both levels | SLVT check |
-| static IR drop | 3% per rail, shared out | lane 0.256% VDD, 0.239% VSS (1% share); top 0.971% VDD, 1.111% VSS under the chip feed that the integration notes require (estimate, with the SRAMs at 5 mW and each lane at 10 mW) (2% share) | whole sign-off runs |
-| power, workload at TT | no limit | lane 9.52 mW, top 169.0 mW (estimate) | whole sign-off runs |
-| mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 93.3% / 85.0%, 98.6% / 98.0%; top 90.0% / 85.0%, 97.9% / 97.3% | whole sign-off runs |
+| static IR drop | 3% per rail, shared out | lane 0.256% VDD, 0.239% VSS (1% share); top 0.972% VDD, 1.112% VSS under the chip feed that the integration notes require (estimate, with the SRAMs at 5 mW and each lane at 10 mW) (2% share) | whole sign-off runs |
+| power, workload at TT | no limit | lane 9.53 mW, top 169.1 mW (estimate) | whole sign-off runs |
+| mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 96.7% / 85.0%, 98.6% / 98.0%; top 96.7% / 90.0%, 98.2% / 97.5% | whole sign-off runs |
 
 `signoff/pending` holds every open item with its figure, and the design review
 (`doc/design_review.rst`) every fault found and the test that covers it. The
