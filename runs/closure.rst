@@ -81,7 +81,9 @@ items passed"), with the note that nothing fails under the pending row, so
 the row was removed. ``electrical:port_buffers`` still fails on the 344 PHY
 ports and stays a ``tool:`` row. The whole sign-off run of commit
 ``a270878``, on the same layout, then failed ``parasitics`` on the same 360
-PHY nets at SS, TT and FF, so the row is listed again (:doc:`signoff`).
+PHY nets at SS, TT and FF, and so did a run of only the electrical and
+parasitics items on it, so the row is listed again (:doc:`signoff`) and the
+earlier pass is not explained.
 
 Gate-level apb run
 ------------------

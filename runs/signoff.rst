@@ -51,7 +51,14 @@ The top::
 of only the electrical and parasitics items on the release 1.1 layout passed
 it; the whole run finds the same 360 abutted PHY nets without parasitics as
 release 1.1 did. The row is listed again (commit ``3a8c9cf``); the top was
-not judged whole again with it. The top's worst setup slack is +6.1 ps and
+not judged whole again with it. ``signoff run signoff/hirson_lsi.toml --only
+electrical,parasitics -j 8`` in the same clone on commit ``3a8c9cf`` gave::
+
+    OPEN  electrical   12 of 13 items passed, 1408 s
+    OPEN  parasitics   0 of 3 items passed, 1412 s
+    SIGNOFF PARTIAL hirson_lsi (not signed off): 0 passed; open: parasitics, electrical
+
+so the earlier pass of that run on the release 1.1 layout is not explained. The top's worst setup slack is +6.1 ps and
 its worst hold slack +6.8 ps (both on the lane's view); IR drop 0.972% on VDD
 and 1.112% on VSS under the chip feed; power 169.1 mW on the workload at TT
 (estimates where they rest on the SRAM's typical-only view); mutants 29 of 30

@@ -24,12 +24,14 @@ removed before the run and is listed again since, and open on
 `electrical:port_buffers`. Both are items that the sign-off command cannot
 judge on this floorplan, each a `tool:` row in `signoff/pending`, where the
 project's own check stands in. The top was not judged whole again with the
-row restored.
+row restored; `signoff run signoff/hirson_lsi.toml --only
+electrical,parasitics` on the same layout with it gives both items OPEN under
+their rows.
 
 | item | figure | own check that stands in |
 |---|---|---|
 | top `electrical:port_buffers` | 344 PHY ports meet a lane pin with no top buffer (sign-off 1.6d) | the lanes abut the bottom edge, as the floorplan requirement asks, so no top cell can stand there; every lane buffers each PHY pin itself, and the lane's own `electrical:port_buffers` passes on every PHY pin |
-| top `parasitics` | 360 PHY nets without parasitics at SS, TT and FF in the whole run; a run of only the electrical and parasitics items on the same layout passed it | each PHY port lies on its lane pin, so the net has no top wire; the top floorplan check requires that of all 360 ports and refuses a port moved off its pin; the lane's extraction holds each pin's wire |
+| top `parasitics` | 360 PHY nets without parasitics at SS, TT and FF in the whole run, and in a run of only the electrical and parasitics items with the row back (both items OPEN) | each PHY port lies on its lane pin, so the net has no top wire; the top floorplan check requires that of all 360 ports and refuses a port moved off its pin; the lane's extraction holds each pin's wire |
 
 The lane passed all 26 of its items. The top passed 26, with `levels`
 reading the lane's PASS on the same GDS, and `routing`, `drc`, `lvs`,
