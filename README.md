@@ -53,10 +53,12 @@ the parity and scrambler behind the bank (design review DR-14, DR-25, DR-26),
 the character-exact launch of every lane (DR-19, DR-27 to DR-29) and the
 reset handshake recovery from a random start. Later RTL changes need a reason
 from a report, a review or a failing test in their commit message; there
-have been none. CI passed on commit `a270878` in 40 minutes 40 seconds, "13
-passed, 0 failed", from a clean clone with an empty HOME, while the whole
-sign-off ran beside it on the same machine; on commit `51e42d8`, alone, it
-took 20 minutes 7 seconds. Figures that rest on the SRAM's typical-only view
+have been none. CI passed on commit `7b65c5e` in 34 minutes 56 seconds, "13
+passed, 0 failed", from a clean clone with an empty HOME (a sign-off run of
+two items shared the machine for its first 15 minutes), and on commit
+`a270878` in 40 minutes 40 seconds beside the whole sign-off. Its longest
+step is the top's function checks with mutants (30 minutes); on commit
+`51e42d8`, before the added testbench checks, CI took 20 minutes 7 seconds. Figures that rest on the SRAM's typical-only view
 are estimates.
 
 | target | specification | measured | run |
