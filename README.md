@@ -58,7 +58,7 @@ passed, 0 failed", from a clean clone with an empty HOME (a sign-off run of
 two items shared the machine for its first 15 minutes), and on commit
 `a270878` in 40 minutes 40 seconds beside the whole sign-off. Its longest
 step is the top's function checks with mutants (30 minutes); on commit
-`51e42d8`, before the added testbench checks, CI took 20 minutes 7 seconds. Figures that rest on the SRAM's typical-only view
+`51e42d8` CI took 20 minutes 7 seconds. Figures that rest on the SRAM's typical-only view
 are estimates.
 
 | target | specification | measured | run |
