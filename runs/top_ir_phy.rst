@@ -51,8 +51,8 @@ PHY nets
 The previous run found 360 of 42,633 loaded nets without parasitics at every
 corner: ``rx_*`` and ``tx_*`` of every lane. Each top pin lay on its lane's pin,
 so the router drew nothing. A wire drawn over the pin metal was tried first.
-The router's checker passed it, but the sign-off extraction stopped with
-ODB-0420, since a port inside an instance pin is not allowed there. Metal
+The router's checker passed it, but the sign-off extraction stopped with an
+error, since a port inside an instance pin is not allowed there. Metal
 beside the pin lies in the lane's obstruction and gave 1,080 markers (short,
 wrong-way and width). The lanes now stand 0.192 um above the bottom edge, and
 the router joins each PHY port to its lane pin with an M5 stub of 0.108 um.
