@@ -1,6 +1,11 @@
 # the views for the chip integrator, from the final databases of both levels;
-# make lane-final top-final first, since these rules never rebuild the layout
+# make lane-final top-final first, since these rules never rebuild the layout.
+# HANDOFF_TOP_DIR can name another final top database of the same names, such
+# as an ECO's, with HANDOFF_SKEW_REPORT its skew report; the lane is taken
+# from its own flow folder
 HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_SKEW_REPORT ?= $(SKEW_DIR)/skew_report.rst
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -10,9 +15,9 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hirson_lsi_$(
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 # the final files of both levels, copied as they are
-HANDOFF_COPIES := $(TOP_DIR)/6_final.gds:hirson_lsi.gds $(TOP_DIR)/6_final.v:hirson_lsi.v \
+HANDOFF_COPIES := $(HANDOFF_TOP_DIR)/6_final.gds:hirson_lsi.gds $(HANDOFF_TOP_DIR)/6_final.v:hirson_lsi.v \
   $(LANE_DIR)/6_final.v:lsi_lane.v $(LANE_DIR)/lsi_lane.lef:lsi_lane.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/6_final_$(corner).spef:hirson_lsi_$(corner).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/6_final_$(corner).spef:hirson_lsi_$(corner).spef \
     $(LANE_DIR)/6_final_$(corner).spef:lsi_lane_$(corner).spef $(LANE_DIR)/lsi_lane_$(corner).lib:lsi_lane_$(corner).lib)
 
 .PHONY: handoff handoff-files handoff-check handoff-check-test
@@ -31,22 +36,22 @@ handoff-files:
 	  $(call need_file,$$source,run make lane-final top-final); \
 	  ln -f $$source $$target 2>/dev/null || cp $$source $$target; \
 	done
-	@if [ -f $(SKEW_DIR)/skew_report.rst ]; then cp $(SKEW_DIR)/skew_report.rst $(HANDOFF_DIR)/skew_report.rst; \
-	  else echo "$(SKEW_DIR)/skew_report.rst is missing: run make top-skew"; exit 1; fi
+	@if [ -f $(HANDOFF_SKEW_REPORT) ]; then cp $(HANDOFF_SKEW_REPORT) $(HANDOFF_DIR)/skew_report.rst; \
+	  else echo "$(HANDOFF_SKEW_REPORT) is missing: run make top-skew"; exit 1; fi
 
 # the flat routed top at one corner: $(call handoff_flat,CORNER,SCRIPT,LOG,ENVIRONMENT)
-handoff_flat = $(call place_and_route,$(FLOW_ENV) CORNER=$(call upper,$(1)) TOP_NETLIST=$(TOP_DIR)/6_final.v \
-  LANE_NETLIST=$(LANE_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final_$(1).spef LANE_SPEF=$(LANE_DIR)/6_final_$(1).spef $(4),$(2),$(3))
-handoff_flat_inputs = $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v $(TOP_DIR)/6_final_$(1).spef $(LANE_DIR)/6_final_$(1).spef
+handoff_flat = $(call place_and_route,$(FLOW_ENV) CORNER=$(call upper,$(1)) TOP_NETLIST=$(HANDOFF_TOP_DIR)/6_final.v \
+  LANE_NETLIST=$(LANE_DIR)/6_final.v TOP_SPEF=$(HANDOFF_TOP_DIR)/6_final_$(1).spef LANE_SPEF=$(LANE_DIR)/6_final_$(1).spef $(4),$(2),$(3))
+handoff_flat_inputs = $(HANDOFF_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final_$(1).spef $(LANE_DIR)/6_final_$(1).spef
 
 # the block's LEF: the router's abstract with obstructions over the L alone, and its check
 $(HANDOFF_WORK)/lef.hash: FORCE
 	@scripts/content_hash.sh $@ flow/top/handoff.tcl scripts/handoff/block_lef.py scripts/handoff/outline.py \
-	  $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final_ss.spef $(LANE_DIR)/lsi_lane.lef $(LANE_DIR)/lsi_lane_ss.lib
+	  $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_TOP_DIR)/6_final_ss.spef $(LANE_DIR)/lsi_lane.lef $(LANE_DIR)/lsi_lane_ss.lib
 $(HANDOFF_DIR)/hirson_lsi.lef: $(HANDOFF_WORK)/lef.hash
-	$(call place_and_route,$(TOP_ENV) CORNER=SS ABSTRACT=$(HANDOFF_WORK)/abstract.lef,flow/top/handoff.tcl,$(HANDOFF_WORK)/abstract.log)
-	python3 scripts/handoff/block_lef.py write $(HANDOFF_WORK)/abstract.lef $(TOP_DIR)/6_final.def $@.tmp
-	python3 scripts/handoff/block_lef.py check $@.tmp $(TOP_DIR)/6_final.def
+	$(call place_and_route,$(TOP_ENV) FLOW_DIR=$(HANDOFF_TOP_DIR) CORNER=SS ABSTRACT=$(HANDOFF_WORK)/abstract.lef,flow/top/handoff.tcl,$(HANDOFF_WORK)/abstract.log)
+	python3 scripts/handoff/block_lef.py write $(HANDOFF_WORK)/abstract.lef $(HANDOFF_TOP_DIR)/6_final.def $@.tmp
+	python3 scripts/handoff/block_lef.py check $@.tmp $(HANDOFF_TOP_DIR)/6_final.def
 	@mv $@.tmp $@
 
 # a timing view at each corner, one a session, from the flat routed top
@@ -78,9 +83,9 @@ $(HANDOFF_WORK)/flat_boundary_%.tsv: $(HANDOFF_DIR)/hirson_lsi.func.%.sdc
 
 # the pin table of the integration notes, which doc/integration.rst includes
 $(HANDOFF_WORK)/pins.hash: FORCE
-	@scripts/content_hash.sh $@ scripts/handoff/pin_table.py scripts/handoff/outline.py $(TOP_DIR)/6_final.def
+	@scripts/content_hash.sh $@ scripts/handoff/pin_table.py scripts/handoff/outline.py $(HANDOFF_TOP_DIR)/6_final.def
 $(HANDOFF_DIR)/pin_table.inc: $(HANDOFF_WORK)/pins.hash
-	python3 scripts/handoff/pin_table.py $(TOP_DIR)/6_final.def $@
+	python3 scripts/handoff/pin_table.py $(HANDOFF_TOP_DIR)/6_final.def $@
 	@cmp -s $@ doc/pin_table.inc || { cp $@ doc/pin_table.inc; echo "doc/pin_table.inc updated: commit it"; }
 
 # the drop-in check: the block on its hand-off LEF, Liberty and SDC in a
@@ -122,4 +127,4 @@ handoff-check-test: $(HANDOFF_CHECK_INPUTS) $(HANDOFF_DIR)/hirson_lsi.lef
 	python3 tests/cases/handoff_sdc_longer.py $(HANDOFF_DIR)/hirson_lsi.func.ss.sdc $(HANDOFF_CASES)/longer.func.ss.sdc
 	$(call handoff_flat,ss,scripts/handoff/sdc_slacks.tcl,$(HANDOFF_CASES)/longer.log,SDC=$(HANDOFF_CASES)/longer.func.ss.sdc SLACKS=$(HANDOFF_CASES)/longer.func.ss.tsv)
 	@$(call expect_failure,constraints with a longer input budget,python3 scripts/handoff/compare_slacks.py $(HANDOFF_WORK)/original.func.ss.tsv $(HANDOFF_CASES)/longer.func.ss.tsv,$(HANDOFF_CASES)/longer_compare.log,slacks differ)
-	@$(call expect_failure,abstract over the notch,python3 scripts/handoff/block_lef.py check $(HANDOFF_WORK)/abstract.lef $(TOP_DIR)/6_final.def,$(HANDOFF_CASES)/abstract_check.log,in the notch)
+	@$(call expect_failure,abstract over the notch,python3 scripts/handoff/block_lef.py check $(HANDOFF_WORK)/abstract.lef $(HANDOFF_TOP_DIR)/6_final.def,$(HANDOFF_CASES)/abstract_check.log,in the notch)
