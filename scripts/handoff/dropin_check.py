@@ -1,13 +1,15 @@
-"""The drop-in check: boundary timing on the hand-off views against the flat routed top.
+"""The drop-in check: boundary timing on one hand-off view against the flat routed top.
 
-Usage: python3 dropin_check.py OUT_DIR CORNER FLAT.tsv VIEWS.tsv [CORNER FLAT.tsv VIEWS.tsv ...]
+Usage: python3 dropin_check.py VIEW OUT_DIR CORNER FLAT.tsv VIEWS.tsv [CORNER FLAT.tsv VIEWS.tsv ...]
 
+VIEW is liberty, for a chip-level run on the hand-off LEF, Liberty and SDC,
+or netlist, for one on the netlists and SPEF of both levels with the SDC.
 Each pair of figure files comes from one corner: FLAT from the flat routed top
-under the project's constraints, VIEWS from a chip-level run on the hand-off
-LEF, Liberty and SDC alone. Writes every figure with its difference to
-OUT_DIR/dropin_differences.tsv and a table by interface to
-OUT_DIR/dropin_check.rst, and exits 1 where a difference is over 2 ps or 1% of
-the flat figure, whichever is larger, or where a compared figure is missing.
+under the project's constraints, VIEWS from the chip-level run on that view.
+Writes every figure with its difference to OUT_DIR/dropin_VIEW.tsv and a
+table by interface to OUT_DIR/dropin_VIEW.rst, and exits 1 where a difference
+is over 2 ps or 1% of the flat figure, whichever is larger, or where a
+compared figure is missing.
 """
 import csv
 import re
@@ -16,7 +18,10 @@ import sys
 ALLOWED_PS = 2.0
 ALLOWED_SHARE = 0.01
 
-# figures that a timing view cannot carry, with the reason
+VIEW_NAMES = {"liberty": "Liberty view", "netlist": "netlist and SPEF view"}
+
+# figures that a timing view cannot carry, with the reason; the netlist and
+# SPEF view carries them all
 NOT_CARRIED = [
     (r"lane_\d+", "rx_spread",
      "a view gives each bit's setup and hold against rx_fclk, not the data delay to its register"),
@@ -38,6 +43,10 @@ GROUPS = [
     (r"apb_\w+(\[\d+\])?", r"setup|hold", "APB, 5 ns"),
     (r"scan_(en|in\[\d+\]|out\[\d+\])", r"setup|hold", "scan ports"),
     (r"(core_rst_n|presetn|rx_rst_n_\d+|tx_rst_n_\d+)", "hold", "resets, hold"),
+    (r"(core_rst_n|presetn|rx_rst_n_\d+|tx_rst_n_\d+)", "setup", "resets, setup"),
+    (r"tx_fclk_\d+", r"setup|hold", "tx_fclk ports"),
+    (r"lane_\d+", "rx_spread", "Rx bit spread, 8 lanes"),
+    (r"(core_clk|pclk)", r"insertion_\w+", "{0} insertion"),
 ]
 
 
@@ -49,8 +58,8 @@ def read(path):
     return rows
 
 
-def classify(item, figure):
-    for item_pattern, figure_pattern, reason in NOT_CARRIED:
+def classify(view, item, figure):
+    for item_pattern, figure_pattern, reason in NOT_CARRIED if view == "liberty" else []:
         if re.fullmatch(item_pattern, item) and re.fullmatch(figure_pattern, figure):
             return None, reason
     for item_pattern, figure_pattern, name in GROUPS:
@@ -67,7 +76,7 @@ def number(value):
         return None
 
 
-def main(out_dir, runs):
+def main(view, out_dir, runs):
     rows = []
     misses = []
     summary = {}
@@ -77,7 +86,7 @@ def main(out_dir, runs):
         views = read(views_path)
         for key in sorted(flat):
             item, figure = key
-            group, reason = classify(item, figure)
+            group, reason = classify(view, item, figure)
             flat_value = flat[key]
             views_value = views.get(key, "")
             if group is None:
@@ -112,12 +121,12 @@ def main(out_dir, runs):
             if key not in flat:
                 misses.append(f"missing: {corner} {key[0]} {key[1]} has no flat figure")
 
-    with open(f"{out_dir}/dropin_differences.tsv", "w") as handle:
+    with open(f"{out_dir}/dropin_{view}.tsv", "w") as handle:
         handle.write("\t".join(["corner", "item", "figure", "flat", "views", "difference", "verdict"]) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
 
-    lines = [".. list-table:: Boundary timing on the hand-off views against the flat routed top (ps)",
+    lines = [f".. list-table:: Boundary timing on the {VIEW_NAMES[view]} against the flat routed top (ps)",
              "   :header-rows: 1", "",
              "   * - corner", "     - interface", "     - figures", "     - least, flat", "     - least, views",
              "     - largest difference", "     - over"]
@@ -126,23 +135,24 @@ def main(out_dir, runs):
         views_text = "" if entry["views"] is None else f"{entry['views']:.1f}"
         lines += [f"   * - {corner}", f"     - {group}", f"     - {entry['count']}", f"     - {flat_text}",
                   f"     - {views_text}", f"     - {entry['difference']:+.2f}", f"     - {entry['over']}"]
-    lines += ["", "Not carried by a timing view, and given from the flat report:", ""]
+    if not_carried:
+        lines += ["", "Not carried by a timing view, and given from the flat report:", ""]
     for reason, figures in not_carried.items():
         lines.append(f"- {', '.join(sorted(figures))}: {reason}")
-    with open(f"{out_dir}/dropin_check.rst", "w") as handle:
+    with open(f"{out_dir}/dropin_{view}.rst", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     for line in misses:
         print(line)
     compared = sum(1 for row in rows if row[6] in ("within", "over"))
-    print(f"drop-in check: {compared} figures compared, {len(misses)} over or missing; "
+    print(f"drop-in check, {VIEW_NAMES[view]}: {compared} figures compared, {len(misses)} over or missing; "
           f"{'FAIL' if misses else 'PASS'}")
     return 1 if misses else 0
 
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
-    if len(arguments) < 4 or (len(arguments) - 1) % 3:
+    if len(arguments) < 5 or (len(arguments) - 2) % 3 or arguments[0] not in VIEW_NAMES:
         sys.exit(__doc__)
-    runs = [tuple(arguments[index:index + 3]) for index in range(1, len(arguments), 3)]
-    sys.exit(main(arguments[0], runs))
+    runs = [tuple(arguments[index:index + 3]) for index in range(2, len(arguments), 3)]
+    sys.exit(main(arguments[0], arguments[1], runs))
