@@ -20,6 +20,14 @@ top-final top-skew`` comes first. Each view is written by a script of the
 repository, and each is rebuilt when a database or script that it rests on
 changes.
 
+The top's final database is read from ``HANDOFF_TOP_DIR``, by default the
+flow's own top folder. A release whose top is changed by an ECO is handed off
+from the ECO's database by setting ``HANDOFF_TOP_DIR`` to its folder, which
+must hold ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
+and ``6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef``, and
+``HANDOFF_SKEW_REPORT`` to the skew report of that database. The lane's views
+come from its own flow folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 36 34
@@ -107,53 +115,104 @@ the project's file.
 Drop-in check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` times the block in a chip-level OpenROAD run on its
-hand-off LEF, Liberty and func constraints alone, with the Rx and Tx PHYs, the
-AXI4-Stream source, the trigger unit and the APB master reduced to the port
-budgets of those constraints, at SS and FF. It compares every boundary figure
-with the flat routed top and fails where one differs by more than 2 ps or 1%,
-whichever is larger. ``make handoff-check-test`` shows that it refuses views
-written from the top's database after the clock tree. The figures of the last
-run are in the run record of the hand-off. A view cannot carry the spread of
-a lane's Rx bits, the clock insertion, or the reset bound, which ignores the
-clock latency. These notes give them from the flat report.
-
-The check fails on one group of figures that the Liberty views cannot carry,
-and there the chip-level figure is the lower one. Each lane's ``tx_data``
-and ``tx_fclk`` share the lane's ``tx_clk`` buffers down to one leaf, whose
-early and late difference the flat timing takes back on every ``tx_data``
-check. In the view they are two separate arcs from ``tx_clk_i``, so a
-chip-level run reads every ``tx_data`` setup and hold slack lower by that
-credit, while the Tx window (the arrivals of the bits against the
-``tx_fclk_i`` edge) agrees. The flat figures come from the drop-in check's
-flat timing of the routed top of release 1.1 (commit ``bad35ae``), in ps:
+``make handoff-check`` times the block in chip-level runs at SS and FF and
+compares every boundary figure with the flat routed top. A figure fails where
+it differs by more than 2 ps or 1%, whichever is larger. The block is the
+instance ``u_block`` of a chip netlist that gives each of its pins a chip
+port, and the Rx and Tx PHYs, the AXI4-Stream source, the trigger unit and the
+APB master are reduced to the port budgets of the hand-off func constraints.
+The check runs on two views, and each is judged even when the other fails:
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 22 52 26
+
+   * - view
+     - what the chip reads
+     - target
+   * - netlist and SPEF
+     - ``hirson_lsi.v`` and ``lsi_lane.v``, the SPEF of both levels at the
+       corner, and the func constraints of the corner
+     - ``make handoff-check-netlist``
+   * - Liberty
+     - ``hirson_lsi.lef``, the Liberty view and the func constraints of the
+       corner
+     - ``make handoff-check-liberty``
+
+``make handoff-check`` fails if either view fails, and its last line gives
+both verdicts. The figures of the last run are in the run record of the
+hand-off. ``make handoff-check-test`` shows that the Liberty check refuses
+views written from the top's database after the clock tree, and that the
+netlist and SPEF check refuses a lane SPEF whose ``tx_data[7]`` net carries
+50 fF more and fails where a SPEF is missing.
+
+The chip must sign off the Tx boundary, ``tx_data_i`` against
+``tx_fclk_i``, on the netlist and SPEF view. It is read with ``read_spef
+-path u_block`` for the top and ``-path u_block/g_lane[i].u_lane`` for each
+lane, and it carries every figure of flat timing. In the last run it agreed
+with flat timing within 0.001 ps on all 3,376 figures at SS and FF.
+
+The chip's own nets to the block's pins need parasitics of their own. The
+timer joins a chip net to the block's extracted net only at a node that both
+have, so without them each input's driver sees the block's port net as one
+lumped capacitance with no wire delay to its load. In the check the chip's
+nets have no wire, since each port stands for its block pin, and
+``scripts/handoff/chip_netlist.py`` writes each as a 1 milliohm resistor from
+the port to the block pin. Without that file the AXI4-Stream inputs and
+``scan_in[30]`` and ``[31]`` came out up to 7.7 ps off.
+
+The Liberty view leaves out the clock reconvergence credit of the Tx
+boundary, so it fails on every ``tx_data_i`` setup and hold slack. Each
+lane's ``tx_data`` and ``tx_fclk`` share the lane's ``tx_clk`` buffers down
+to one leaf, whose early and late difference the flat timing takes back on
+every ``tx_data`` check. In the view they are two separate arcs from
+``tx_clk_i``, so a chip-level run reads every ``tx_data`` setup and hold
+slack lower by that credit, 8.90 to 8.95 ps at SS and 4.71 to 4.77 ps at FF,
+while the Tx window (the arrivals of the bits against the ``tx_fclk_i``
+edge) agrees within 0.2 ps. The figures come from ``make handoff-check`` on
+the final databases of commit ``8deabfa``, whose layout is that of release
+1.1, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
 
    * - figure
      - flat, SS
-     - views, SS
+     - netlist, SS
+     - Liberty, SS
      - flat, FF
-     - views, FF
+     - netlist, FF
+     - Liberty, FF
    * - ``tx_data_i`` setup, least of each lane
      - 15.01
+     - 15.01
      - 6.11
+     - 12.84
      - 12.84
      - 8.13
    * - ``tx_data_i`` hold, least of each lane
      - 15.74
+     - 15.74
      - 6.79
      - 38.27
+     - 38.27
      - 33.51
+   * - earliest and latest ``tx_data_i`` bit against ``tx_fclk_i``
+     - -44.7, 15.4
+     - -44.7, 15.4
+     - -44.9, 15.6
+     - -17.1, 12.6
+     - -17.1, 12.6
+     - -17.3, 12.7
 
-The eight lanes give the same ``tx_data_i`` figures. The flat figures hold
-under the port budgets of the hand-off constraints, and the chip can take
-them in place of the views' figures. The setup and hold slack of
-``tx_fclk_i`` is not a figure to read at chip level: its zero output delay
-only marks the port as constrained, and the forwarded clock's edges are
-checked through ``tx_data_i``.
+The eight lanes give the same ``tx_data_i`` slacks. The Liberty view also
+cannot carry the spread of a lane's Rx bits, the clock insertion, the reset
+bound, which ignores the clock latency, or the slack of ``tx_fclk_i``, whose
+zero output delay only marks the port as constrained. These notes give the
+first two from the flat report. Every other figure of the Liberty view
+agrees with flat timing, so the chip can use it for the rest of the boundary,
+with ``tx_data_i`` on the safe side by the credit.
 
 Outline
 -------

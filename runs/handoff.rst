@@ -54,7 +54,7 @@ Drop-in check
 Differences are the views' figure less the flat one, in ps. A figure is over
 where the difference exceeds 2 ps or 1% of the flat figure, whichever is
 larger. The least slack is over setup and hold together. Every figure is in
-``build/handoff/dropin_differences.tsv``.
+``build/handoff/dropin_differences.tsv`` (now ``dropin_liberty.tsv``).
 
 ======================  ======  =======  ============  =============  ===========  ====
 interface               corner  figures  least, flat   least, views   largest      over
@@ -266,3 +266,71 @@ All 640 are the setup and hold slack of the 160 ``tx_data`` bits at SS and FF,
 reconvergence credit of the lane's shared ``tx_clk`` buffers, as above. The
 AXI4-Stream inputs, over on the earlier layout, are now within. The Tx window
 of every bit and every other interface agree with flat timing.
+
+Netlist and SPEF view
+---------------------
+
+The Liberty view cannot carry the Tx credit, so the drop-in check now also
+runs on the netlists and SPEF of both levels with the same func constraints,
+which is how the chip should sign off the Tx boundary. ``make handoff``
+and ``make handoff-check`` ran with ``HANDOFF_DIR=build/handoff_view`` on
+the final databases rebuilt from commit ``8deabfa``, whose layout is that of
+release 1.1. ``make handoff-check`` judges both views and fails on the
+Liberty one::
+
+    drop-in check, netlist and SPEF view: 3376 figures compared, 0 over or missing; PASS
+    drop-in check, Liberty view: 3280 figures compared, 640 over or missing; FAIL
+    handoff-check: netlist PASS liberty FAIL
+
+The netlist and SPEF view compares the 96 figures that Liberty does not carry
+as well (Rx bit spread, clock insertion, reset setup bounds and the
+``tx_fclk`` ports), and every figure agrees with flat timing within 0.001 ps.
+The Liberty view gave the same 640 ``tx_data`` slacks over as in release 1.1.
+
+The first netlist run had 45 figures over, all of them inputs: the
+AXI4-Stream inputs up to 5.9 ps and ``scan_in[30]`` and ``[31]`` up to
+7.7 ps better on setup than flat timing, and worse on hold.
+The chip's nets to the block's pins had no parasitics, and the timer joins a
+chip net to the block's SPEF only at a node that both have, so the input
+driver saw the port net lumped and its load got no wire delay. On
+``axis_tuser[11]`` at SS the driver took 22.8 ps and the wire 0 ps, against
+19.5 and 8.5 ps flat. ``chip_netlist.py`` now writes the chip's nets as a
+chip SPEF, a 1 milliohm resistor from each port to its block pin, which the
+run reads ahead of the block's SPEF.
+
+===========================================  ==========  ==========
+run                                          over, SS    over, FF
+===========================================  ==========  ==========
+netlist and SPEF, without the chip's SPEF    28          17
+netlist and SPEF, with the chip's SPEF       0           0
+Liberty                                      320         320
+===========================================  ==========  ==========
+
+``make handoff-check-netlist-test`` fed the netlist check a lane SPEF whose
+``tx_data[7]`` net carries 50 fF more, read for all eight lanes, and a
+missing lane SPEF::
+
+    over: SS Tx slack, lane 7 tx_data_7[7] setup: flat 17.85, views -151.00, difference -168.84, allowed 2.00
+    lane SPEF with a heavy Tx net: refused, as it must
+    missing lane SPEF: refused, as it must
+
+The damaged SPEF put 32 figures over at SS, the setup, hold and window
+figures of ``tx_data_i[7]`` on every lane. ``make handoff-check-test`` ran
+whole, and the older views, the longer input budget and the router's own
+abstract were refused as before.
+
+Both chip-level runs of the netlist view use the timer that makes the flat
+figures, so the check shows that the hand-off files and constraints give the
+flat result at chip level, not how another timer reads them. The same script
+was run once at SS in OpenSTA 3.1.0, outside the Makefile. It stopped at the
+Tx window rows, because OpenSTA gives ports no arrival property, and it left
+the 360 PHY nets partly unannotated. Its port slacks agreed with flat timing
+within 0.15 ps on every ``tx_data`` bit, so it carries the credit too, but
+three input figures differed by more than the allowance, up to 11.2 ps
+(``axis_tdata[122]`` setup). Flat timing was not run in OpenSTA, so that
+difference is not split between the timers and the view. TT and the shift
+mode are not in the check. The skew report in ``build/handoff_view`` is the
+committed one of release 1.1, because ``make top-skew`` writes into the
+flow's build folder, and ``HANDOFF_TOP_DIR`` was tried only by a dry run
+(``make -n``) against an ECO folder, since the ECO's database does not exist
+yet.

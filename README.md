@@ -43,9 +43,10 @@ partition utilization and channels) were run next in the same clone. The
 layout is the same as that of release 1.1 (commit `bad35ae`): every recorded
 figure but the workload power is unchanged, and the picture above is drawn
 from the release 1.1 GDS. The hand-off drop-in check (`make handoff-check`)
-still fails on the Tx figures of the Liberty view, which cannot carry the
-clock reconvergence credit that flat timing gives (`signoff/pending`, row
-`handoff`).
+passes on the netlist and SPEF view, on which the chip signs off the Tx
+boundary, and still fails on the Tx figures of the Liberty view, which cannot
+carry the clock reconvergence credit that flat timing gives
+(`signoff/pending`, row `handoff`).
 
 The RTL is frozen at commit `0065a0e`, after the revision that fixed the
 open function faults of the first pass: the descrambler after the decoder and
@@ -102,7 +103,8 @@ release 1.0 and their fixes.
     make checks        # scan shift, reset X, SLVT share and partition checks
     make bench-directed # every directed testbench run, every DP and FRL rate
     make handoff       # the integrator's views in build/handoff, from the final databases
-    make handoff-check # the block on those views in a chip-level run against flat timing
+    make handoff-check # the block on its netlist and SPEF view and on its Liberty view,
+                       # each in a chip-level run against flat timing
 
 `make ci` prints `N passed, N failed` as its last line and fails if any step
 fails. Builds go to `build/`, which is never committed.
