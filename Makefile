@@ -2,6 +2,9 @@ NUM_THREADS ?= 4
 BUILD ?= build/flow
 LANE_DIR := $(BUILD)/lane
 TOP_DIR := $(BUILD)/top
+# the top that the skew report, the checks and the hand-off read: the
+# released top by default, the ECO's in a release run
+FINAL_TOP_DIR ?= $(TOP_DIR)
 LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -147,42 +150,42 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.hash
 # flat timing of the routed top with every lane's routed netlist, one corner a
 # session: the per-lane Rx capture margin and Tx pin skew, and core_clk across
 # the block; the target fails on a figure over its limit or a corner that can't run
-SKEW_DIR := $(TOP_DIR)/skew
+SKEW_DIR := $(FINAL_TOP_DIR)/skew
 $(LANE_DIR)/6_final_ss.spef: $(LANE_DIR)/logs/6_report_ss.log
 $(LANE_DIR)/6_final_ff.spef: $(LANE_DIR)/logs/6_report_ff.log
 # $(call flat_timing,CORNER,TOP_SPEF,OUT,LOG)
 # $(call flat_timing,CORNER,TOP_SPEF,OUT,LOG[,MODE[,SDC]])
 flat_timing = $(call place_and_route,$(FLOW_ENV) CORNER=$(1) MODE=$(or $(5),func) \
   SDC=$(or $(6),constraints/hirson_lsi.$(or $(5),func).sdc) \
-  TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(2) LANE_NETLIST=$(LANE_DIR)/6_final.v \
+  TOP_NETLIST=$(FINAL_TOP_DIR)/6_final.v TOP_SPEF=$(2) LANE_NETLIST=$(LANE_DIR)/6_final.v \
   LANE_SPEF=$(LANE_DIR)/6_final_$(shell echo $(1) | tr A-Z a-z).spef OUT=$(3),scripts/flat_timing.tcl,$(4))
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_timing_func.tcl scripts/flat_timing_shift.tcl \
   constraints/hirson_lsi.lanes.sdc
-$(SKEW_DIR)/figures_%.tsv: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final_%.spef $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final_%.spef \
-  $(FLAT_SCRIPTS) constraints/hirson_lsi.func.sdc
+$(SKEW_DIR)/figures_%.tsv: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_%.spef $(LANE_DIR)/6_final.v \
+  $(LANE_DIR)/6_final_%.spef $(FLAT_SCRIPTS) constraints/hirson_lsi.func.sdc
 	@mkdir -p $(@D)
-	$(call flat_timing,$(shell echo $* | tr a-z A-Z),$(TOP_DIR)/6_final_$*.spef,$@,$(SKEW_DIR)/flat_timing_$*.log)
-$(SKEW_DIR)/shift_%.tsv: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final_%.spef $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final_%.spef \
-  $(FLAT_SCRIPTS) constraints/hirson_lsi.shift.sdc
+	$(call flat_timing,$(shell echo $* | tr a-z A-Z),$(FINAL_TOP_DIR)/6_final_$*.spef,$@,$(SKEW_DIR)/flat_timing_$*.log)
+$(SKEW_DIR)/shift_%.tsv: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_%.spef $(LANE_DIR)/6_final.v \
+  $(LANE_DIR)/6_final_%.spef $(FLAT_SCRIPTS) constraints/hirson_lsi.shift.sdc
 	@mkdir -p $(@D)
-	$(call flat_timing,$(shell echo $* | tr a-z A-Z),$(TOP_DIR)/6_final_$*.spef,$@,$(SKEW_DIR)/flat_shift_$*.log,shift)
+	$(call flat_timing,$(shell echo $* | tr a-z A-Z),$(FINAL_TOP_DIR)/6_final_$*.spef,$@,$(SKEW_DIR)/flat_shift_$*.log,shift)
 
 top-skew: $(SKEW_DIR)/figures_ss.tsv $(SKEW_DIR)/figures_ff.tsv $(SKEW_DIR)/shift_ss.tsv $(SKEW_DIR)/shift_ff.tsv \
   scripts/skew_report.py
-	python3 scripts/skew_report.py $(TOP_DIR)/skew_report.txt $(SKEW_DIR)/skew_report.rst $(filter %.tsv,$^); \
+	python3 scripts/skew_report.py $(FINAL_TOP_DIR)/skew_report.txt $(SKEW_DIR)/skew_report.rst $(filter %.tsv,$^); \
 	  status=$$?; cp $(SKEW_DIR)/skew_report.rst runs/skew_report.rst; exit $$status
 
 # the report must refuse a lane whose rx_data bit 7 of lane 3 comes 250 fF late at SS,
 # and a chain whose scan input arrives at the end of the shift period
-top-skew-test: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final_ss.spef $(LANE_DIR)/6_final_ss.spef $(SKEW_DIR)/figures_ff.tsv \
+top-skew-test: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_ss.spef $(LANE_DIR)/6_final_ss.spef $(SKEW_DIR)/figures_ff.tsv \
   $(SKEW_DIR)/shift_ss.tsv $(SKEW_DIR)/shift_ff.tsv
 	rm -rf $(SKEW_DIR)/test
 	mkdir -p $(SKEW_DIR)/test
-	python3 tests/cases/skew_slow_rx_bit.py $(TOP_DIR)/6_final_ss.spef $(SKEW_DIR)/test/slow_rx_bit.spef 'rx_data_3[7]'
+	python3 tests/cases/skew_slow_rx_bit.py $(FINAL_TOP_DIR)/6_final_ss.spef $(SKEW_DIR)/test/slow_rx_bit.spef 'rx_data_3[7]'
 	$(call flat_timing,SS,$(SKEW_DIR)/test/slow_rx_bit.spef,$(SKEW_DIR)/test/figures_ss.tsv,$(SKEW_DIR)/test/flat_timing_ss.log)
 	@$(call expect_failure,slow Rx bit,python3 scripts/skew_report.py $(SKEW_DIR)/test/skew_report.txt $(SKEW_DIR)/test/skew_report.rst $(SKEW_DIR)/test/figures_ss.tsv $(SKEW_DIR)/figures_ff.tsv $(SKEW_DIR)/shift_ss.tsv $(SKEW_DIR)/shift_ff.tsv,$(SKEW_DIR)/test/report.log,over: lane 3 SS Rx bit spread)
 	python3 tests/cases/shift_late_scan_in.py constraints/hirson_lsi.shift.sdc $(SKEW_DIR)/test/late_scan_in.sdc 'scan_in[9]'
-	$(call flat_timing,SS,$(TOP_DIR)/6_final_ss.spef,$(SKEW_DIR)/test/shift_ss.tsv,$(SKEW_DIR)/test/flat_shift_ss.log,shift,$(SKEW_DIR)/test/late_scan_in.sdc)
+	$(call flat_timing,SS,$(FINAL_TOP_DIR)/6_final_ss.spef,$(SKEW_DIR)/test/shift_ss.tsv,$(SKEW_DIR)/test/flat_shift_ss.log,shift,$(SKEW_DIR)/test/late_scan_in.sdc)
 	@$(call expect_failure,slow scan input,python3 scripts/skew_report.py $(SKEW_DIR)/test/skew_report.txt $(SKEW_DIR)/test/skew_report.rst $(SKEW_DIR)/figures_ss.tsv $(SKEW_DIR)/figures_ff.tsv $(SKEW_DIR)/test/shift_ss.tsv $(SKEW_DIR)/shift_ff.tsv,$(SKEW_DIR)/test/report_scan.log,over: chain 9 SS)
 
 # floorplan checks and pictures, read from the DEF by OpenROAD

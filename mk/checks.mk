@@ -20,7 +20,7 @@ checks check-tests:
 
 # the last layout of each level: the final database once there is one, else detailed placement
 CHECK_LANE_LAYOUT = $(LANE_DIR)/$(if $(wildcard $(LANE_DIR)/6_final.odb),6_final,3_3_detail_place)
-CHECK_TOP_LAYOUT = $(TOP_DIR)/$(if $(wildcard $(TOP_DIR)/6_final.odb),6_final,3_3_detail_place)
+CHECK_TOP_LAYOUT = $(FINAL_TOP_DIR)/$(if $(wildcard $(FINAL_TOP_DIR)/6_final.odb),6_final,3_3_detail_place)
 CHECK_LANE_DEF = $(CHECK_LANE_LAYOUT).def
 CHECK_TOP_DEF = $(CHECK_TOP_LAYOUT).def
 
@@ -43,7 +43,7 @@ $(CHECK_DIR)/netlist/lane/lsi_lane.v: FORCE
 	$(call place_and_route,$(LANE_ENV) STAGE=$(notdir $(CHECK_LANE_LAYOUT)) OUT=$(@D),tools/equiv/netlist.tcl,$(@D)/netlist.log)
 $(CHECK_DIR)/netlist/top/hirson_lsi.v: FORCE
 	@$(call need_file,$(CHECK_TOP_LAYOUT).odb,run make top-place)
-	$(call place_and_route,$(TOP_ENV) STAGE=$(notdir $(CHECK_TOP_LAYOUT)) OUT=$(@D),tools/equiv/netlist.tcl,$(@D)/netlist.log)
+	$(call place_and_route,$(TOP_ENV) FLOW_DIR=$(FINAL_TOP_DIR) STAGE=$(notdir $(CHECK_TOP_LAYOUT)) OUT=$(@D),tools/equiv/netlist.tcl,$(@D)/netlist.log)
 
 # $(call scan_shift,TOP,CHAIN_CLOCKS,WORK_DIR,NETLISTS,DEFINES)
 define scan_shift
@@ -132,15 +132,40 @@ check-partition-test:
 	@$(call expect_failure,placed lane,$(MAKE) --no-print-directory check-partition PARTITION_LANE_DEF=$(LANE_DIR)/3_3_detail_place.def,$(CHECK_CASE_DIR)/partition_placed.log,has no routed signal net)
 	@$(call expect_failure,wide channel,$(MAKE) --no-print-directory check-partition PARTITION_TOP_DEF=$(CHECK_CASE_DIR)/partition/top.def,$(CHECK_CASE_DIR)/partition_top.log,um, over 12.0 um)
 
-# every level from RTL to GDS, the sign-off command on each, then the
-# project's own checks; a FAIL of the command or of a check stops it. The lane
-# is built and judged first, and the top is then built on that same lane GDS
-# and views and judged, so the top's levels item reads the lane's own run.
-# Each run writes its figures to runs/signoff.csv, which is committed.
-.PHONY: signoff
-signoff: lane-final
+# A release run: both levels from RTL to GDS, the ECO on the routed top, the
+# sign-off command on the lane and on the ECO'd top, then the flat timing and
+# skew report, the project's checks and the hand-off views, all on the ECO'd
+# top. Every step runs even after a failure, and the last line gives each
+# step's result; the run fails unless every step passed and both verdicts are
+# SIGNOFF PASS. Each sign-off run writes its figures to runs/signoff.csv,
+# which is committed.
+RELEASE_DIR ?= build/release
+RELEASE_STEPS := lane-final signoff-lane top-final eco signoff-eco top-skew checks handoff handoff-check
+RELEASE_SETTINGS = FINAL_TOP_DIR=$(ECO_DIR) HANDOFF_TOP_DIR=$(ECO_DIR)
+
+.PHONY: signoff signoff-lane signoff-eco
+
+signoff:
+	@rm -rf $(RELEASE_DIR)
+	@mkdir -p $(RELEASE_DIR)
+	@start=$$(date +%s); summary=""; failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "== $$step"; begin=$$(date +%s); \
+	  if [ $$step = checks ]; then extra="RESET_X_RTL=$$(ls $(ECO_SRC)/rtl/*.sv 2>/dev/null | tr '\n' ' ')"; else extra=""; fi; \
+	  ( $(MAKE) --no-print-directory $$step $(RELEASE_SETTINGS) $${extra:+"$$extra"}; \
+	    echo $$? > $(RELEASE_DIR)/$$step.status ) 2>&1 | tee $(RELEASE_DIR)/$$step.log; \
+	  if [ "$$(cat $(RELEASE_DIR)/$$step.status)" = 0 ]; then result=passed; else result=FAILED; fi; \
+	  verdict=$$(grep -Eo '^SIGNOFF [A-Z]+' $(RELEASE_DIR)/$$step.log | tail -1 | cut -d' ' -f2); \
+	  if [ -n "$$verdict" ]; then result=$$verdict; fi; \
+	  case $$result in passed|PASS) ;; *) failed=$$((failed + 1)) ;; esac; \
+	  echo "== $$step $$result in $$(($$(date +%s) - begin)) s"; \
+	  summary="$$summary $$step $$result,"; \
+	done; \
+	echo "signoff: $$(($$(date +%s) - start)) s,$${summary%,}"; \
+	[ $$failed -eq 0 ]
+
+signoff-lane: lane-final
 	signoff run signoff/lsi_lane.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) --no-print-directory top-final
-	signoff run signoff/hirson_lsi.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) --no-print-directory top-skew
-	$(MAKE) --no-print-directory checks
+
+signoff-eco: eco
+	signoff run signoff/hirson_lsi_eco.toml -j $(SIGNOFF_JOBS) --record
