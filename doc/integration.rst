@@ -20,13 +20,13 @@ top-final top-skew`` comes first. Each view is written by a script of the
 repository, and each is rebuilt when a database or script that it rests on
 changes.
 
-The top's final database is read from ``HANDOFF_TOP_DIR``, by default the
-flow's own top folder. A release whose top is changed by an ECO is handed off
-from the ECO's database by setting ``HANDOFF_TOP_DIR`` to its folder, which
-must hold ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
-and ``6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef``, and
-``HANDOFF_SKEW_REPORT`` to the skew report of that database. The lane's views
-come from its own flow folder.
+The top's final database is read from ``HANDOFF_TOP_DIR``, by default
+``FINAL_TOP_DIR``, which is the flow's own top folder unless a release run
+names the ECO's. The skew report follows ``FINAL_TOP_DIR`` as well, and
+``HANDOFF_SKEW_REPORT`` can name another. A top folder given this way must
+hold ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds`` and
+``6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef``. The lane's views come
+from its own flow folder.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@
 # as an ECO's, with HANDOFF_SKEW_REPORT its skew report; the lane is taken
 # from its own flow folder
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_DIR ?= $(FINAL_TOP_DIR)
 HANDOFF_SKEW_REPORT ?= $(SKEW_DIR)/skew_report.rst
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff

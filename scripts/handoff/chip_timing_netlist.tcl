@@ -1,5 +1,5 @@
 # The block in a chip-level run on its hand-off netlists and SPEF of both
-# levels with the stand-alone SDC, at one corner a session. The chip holds the
+# levels with the stand-alone SDC, one corner a run. The chip holds the
 # block as instance u_block, so every clock path inside it, and the credit
 # for the part that tx_data and tx_fclk share, is timed as in flat timing.
 source $::env(FLOW_ROOT)/scripts/handoff/endpoint_slacks.tcl
