@@ -288,14 +288,53 @@ UNDERRUN (offset 0x1C, WC, reset 0) counts launch FIFO underruns in bits
 Bank (base 0x440 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ===========  ========  ======  ============================================
-offset  name         access    reset   fields
-======  ===========  ========  ======  ============================================
-0x00    BANK_STATUS  WC, RO    0       15:0 parity errors (WC); 16 covered (RO),
-                                       1 while the delay in force equals the
-                                       programmed delay
-0x04    BANK_DELAY   RO        0       12:0 delay in force, in slots
-======  ===========  ========  ======  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 12 56
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - BANK_STATUS
+     - WC, RO
+     - 0x00010000
+     - 15:0 parity errors (WC), 16 covered (RO), 17 pending (RO, release
+       1.2), 18 fill_wait (RO, release 1.2). In release 1.1 covered is 1
+       while the delay in force equals the programmed delay, and bits 17 and
+       18 read 0.
+   * - 0x04
+     - BANK_DELAY
+     - RO
+     - 0
+     - 12:0 ``lag``, the slots between the bank's write and read positions.
+       In release 1.1 this is the delay in force.
+
+The programmed delay is the bank delay in slots that the link sequencer
+derives from DELAY_k. In release 1.2 a delay change moves only fill (see the
+specification's Delay bank), and bits 16 to 18 follow it:
+
+=====  =========  ===================================================================
+bit    name       1 while (release 1.2)
+=====  =========  ===================================================================
+16     covered    pending and fill_wait are both 0. ``lag`` then equals the
+                  programmed delay, and every slot that leaves the bank has the new
+                  delay. It rises when the read side sends the recorded gap slot of
+                  a raise, or the first slot kept after the last removal of a cut.
+17     pending    a raise has recorded its gap slot, or a cut has removed a fill
+                  slot, and the read side has not yet sent the slot at the last
+                  such position
+18     fill_wait  the change still needs fill from the stream: a raise whose gap
+                  slot has not yet been written, or a cut with fill slots still to
+                  remove
+=====  =========  ===================================================================
+
+During a raise BANK_DELAY keeps the old value until the read side reaches the
+gap slot and then grows by one with each fill slot sent. During a cut it falls
+by one with each removed slot, so it reaches the programmed delay while
+pending is still 1.
 
 Lane partition ports
 --------------------
@@ -435,8 +474,12 @@ Registers
    * - DELAY_k write during a link start
      - The value is stored. The bank keeps delay 0 on the enabled lanes until
        the launch check has passed, and then takes the value in force in the
-       cycle of ARM. A write after ARM reaches the bank at once, as in the run
-       state, and moves that lane's data start by the change.
+       cycle of ARM. A write after ARM reaches the bank as in the run state.
+       In release 1.1 it moves that lane's data start by the change. In
+       release 1.2 the bank holds only fill until the data start, so a raise
+       moves the data start by the change, and a cut moves it by the fill
+       slots removed before the data reaches the bank and takes the rest from
+       the fill of the data stream.
    * - IMPAIR_CFG write in the cycle in which an IMPAIR command applies
      - The lane takes the value from before the write. The new value waits for
        the next IMPAIR command.
@@ -449,7 +492,8 @@ Registers
    * - Clearing write to CODE_ERR, DROP_CNT or BANK_STATUS while the counter
        increments
      - The count after the write is the increment of that cycle (1, or 2 for
-       two character errors in one DP slot). No event is lost.
+       two character errors in one DP slot). No event is lost. The write does
+       not change BANK_STATUS bits 16 to 18.
    * - APB access while the core is in reset
      - ``apb_pready`` stays low. The access is carried out after the reset
        ends, so a write lands after the reset values.
@@ -546,7 +590,31 @@ Generator input and bank
        data written. The read of a word reaches the SRAM before the write that
        reuses its address, at every delay up to 4,096 slots.
    * - a delay change and a slot in the same cycle
-     - The new delay applies to that slot.
+     - In release 1.1 the new delay applies to that slot. In release 1.2 that
+       slot is the first that the change can use, as its gap slot or as a
+       removed fill slot.
+   * - a new delay while a change is in progress (release 1.2)
+     - The change is retargeted. The bank compares ``lag`` with the new value
+       from then on, so a raise can turn into a cut and back. A position
+       already recorded or removed keeps pending at 1 until the read side has
+       sent its slot.
+   * - a link restart while a change is in progress (release 1.2)
+     - From the HOLD until ARM the sequencer flushes the bank of every
+       enabled lane. The bank goes to delay 0 at once and skips the slots that
+       it holds, the change is cancelled, and pending and fill_wait clear.
+   * - a delay change on a stream with too little fill (release 1.2)
+     - The change waits with fill_wait at 1, and ``lag`` stays where it is
+       until fill comes. A raise waits for a gap slot, and a cut removes one slot for each whole
+       fill slot that arrives. In DP with the half-slot shift on, a gap of one
+       fill slot holds no whole fill slot, so a cut removes nothing from it.
+   * - a launch-flagged fill slot during a change (release 1.2)
+     - It can be the gap slot of a raise. A cut never removes it.
+   * - a cut and fill that the lane inserts or deletes (INSERT, DELETE,
+       compensation) (release 1.2)
+     - The bank does not tell the lane's fill from the source's. A cut
+       removes inserted fill slots like any other whole fill slot, so a burst
+       can reach the pins shorter by the slots removed, and a deletion leaves
+       the cut fewer fill slots to remove.
    * - a launch FIFO write when full
      - The word is dropped. The demand threshold keeps the FIFO at most 28
        words full, so this does not happen in operation.

@@ -19,6 +19,13 @@ the skew at the Tx pins of every pair of lanes equals their programmed delay
 difference to within the residual given in Launch residual, under half a
 character.
 
+Release 1.2 changes how a delay bank carries out a delay change on a running
+lane, so that the change moves the stream only by fill (see Delay bank). It is
+made as an ECO on the routed top of release 1.1, whose RTL and database are
+rebuilt unchanged. It changes only the bank controllers, the link sequencers
+and their wiring in the top, so the lane partition stays as released. Where
+the two releases differ, the text names the release.
+
 The ports, registers and link commands are listed in the Hirson-LSI interface.
 The hand-off views, pin placement and budgets for the chip are in the
 Hirson-LSI integration notes.
@@ -206,13 +213,20 @@ the sink sees of each change that the lane makes:
    * - launch FIFO underrun
      - fill words (``20'hAAAAA``) that the scrambler never saw. The lane
        reports its Tx side not ready for a cycle, and the link restarts.
-   * - delay raised on a running lane
-     - fill slots from the bank in the middle of the stream, then the stream
-       continues. They are scrambled as they are sent, so the sink stays in
-       step.
-   * - delay cut on a running lane
+   * - delay raised on a running lane, release 1.1
+     - fill slots from the bank wherever the read side stands, inside a
+       block too, then the stream continues. They are scrambled as they are
+       sent, so the sink stays in step.
+   * - delay cut on a running lane, release 1.1
      - the skipped slots are missing, SR included if one was skipped. The
        scrambler never saw them, so the sink stays in step.
+   * - delay raised on a running lane, release 1.2
+     - fill slots between two blocks, ahead of the gap slot that the raise
+       recorded. They are scrambled as they are sent, so the sink stays in
+       step.
+   * - delay cut on a running lane, release 1.2
+     - fill slots of the stream are missing, and nothing else. The scrambler
+       never saw them, so the sink stays in step.
    * - parity recomputed or corrupted
      - the new parity, scrambled. A corrupted codeword fails its check at
        the sink and nothing else changes.
@@ -429,10 +443,11 @@ holds one pending setting, and a newer one replaces it.
 
 A block that is not 99 slots long is still counted from its block start.
 Positions 94 to 98 of a longer block are replaced, and its characters from
-99 on pass. A shorter block has no parity characters. A delay cut inside a
-block shortens it, so in modes 1 and 2 the stage writes its parity over the
-characters that then stand at positions 94 to 98, and the sink sees that
-codeword broken.
+99 on pass. A shorter block has no parity characters. In release 1.1 a delay
+cut inside a block shortens it, so in modes 1 and 2 the stage writes its
+parity over the characters that then stand at positions 94 to 98, and the
+sink sees that codeword broken. In release 1.2 a delay change never adds or
+removes a slot inside a block, so the codewords stay whole.
 
 Bit offset and launch marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,19 +478,20 @@ Delay bank
 ----------
 
 The bank of a lane is one 2048x39 single-port SRAM. Slots are paired by their
-position since reset, and a word is written in the cycle after its odd slot
-arrives, as ``{parity, odd slot, even slot}`` with even parity. A write always
-takes the port. A read is issued only in a cycle without a write, only for a
-word whose write was issued in an earlier cycle, and at most one word ahead of
-the read position, into a two-word read buffer. The read therefore always
-reaches the SRAM before the write that reuses its address, even at a delay of
-4,096 slots. Every word read is checked for parity.
+write position, which counts the slots written since reset, and a word is
+written in the cycle after its odd slot arrives, as
+``{parity, odd slot, even slot}`` with even parity. A write always takes the
+port. A read is issued only in a cycle without a write, only for a word whose
+write was issued in an earlier cycle, and at most one word ahead of the read
+position, into a two-word read buffer. The read therefore always reaches the
+SRAM before the write that reuses its address, even at a delay of 4,096
+slots. Every word read is checked for parity.
 
 =====  ================================================  ================================
 stage  register                                          work in the cycle
 =====  ================================================  ================================
-1      input register (slot, valid, delay, lane mode)    pairing, write, read-ahead and
-                                                         delay decisions
+1      input register (slot, valid, delay, lane mode,    pairing, write, read-ahead and
+       and flush in release 1.2)                         delay decisions
 2      SRAM request register, slot pipe                  SRAM access at the end
 3      slot pipe, read buffer from the SRAM output       bypass and read-buffer mux
 4      output register
@@ -484,15 +500,25 @@ stage  register                                          work in the cycle
 Effective delays 0 to 3 are served from the stage-3 slot and a history of the
 three slots before it. Delays 4 to 4,096 are served from the read buffer. The
 SRAM output goes only into the read buffer, which is loaded only in the cycle
-after a read.
+after a read. The bank never reads a word that was not written since reset,
+so it never sends unwritten data and never counts a false parity error.
+
+Every slot that enters the bank gives one slot out, in both releases, so a
+delay change alters only the mix of stream and fill slots at the output.
+``target`` is the bank delay in slots that the link sequencer sets, and
+``lag`` is the number of slots between the write and read positions, which
+``BANK_DELAY`` shows. Slot counts below are counted at the bank input. After
+reset ``lag`` is 0, so the first delay acts as an increase.
+
+Delay changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new delay applies to the slot at the bank input in the cycle in which the
-new value arrives. ``lag`` is the delay in force.
+new value arrives, wherever the read side stands.
 
 =========================  =====================================================
 change                     bank behaviour
 =========================  =====================================================
-after reset                ``lag`` is 0, so the first delay acts as an increase
 increase D1 to D2          D2 - D1 fill slots while the read position holds, then
                            the next unsent slot
 decrease to D2 <= 3        D1 - D2 slots skipped, no fill
@@ -501,9 +527,100 @@ decrease to D2 >= 4        4 fill slots while the read buffer refills, then dela
 =========================  =====================================================
 
 Four fill slots is the least that keeps one slot per cycle at the worst phase of
-the writes. The bank never reads a word that was not written since reset, so it
-never sends unwritten data and never counts a false parity error.
+the writes. The fill and the skipped slots can fall inside a block.
 ``BANK_STATUS.covered`` is 1 while ``lag`` equals the delay.
+
+Delay changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a delay change moves the stream only by fill. Where a raise
+puts its fill and which slots a cut removes are both chosen on the write
+side, where the slot stands in the input register, because for delays of 4
+and more the slot at the read position is still in the SRAM when the choice
+is due. The bank recognizes two kinds of slot by the fill slot of the lane's
+mode (see Markers and fill):
+
+================  ==================================================================
+slot              definition
+================  ==================================================================
+whole fill slot   bits 17:0 equal the mode's fill slot (FRL ``{2'b10, 16'h04FB}``,
+                  DP ``{1, F7, 1, F7}``) and bit 18 is 0
+gap slot          a fill slot with bit 18 at either value, a slot with bit 18 set
+                  whose character 0 is fill (DP, bits 8:0 equal to ``{1, F7}``),
+                  or a slot with bit 18 set whose preceding slot at the bank input
+                  was a whole fill slot
+================  ==================================================================
+
+A launch-flagged fill slot is thus a gap slot but not a whole fill slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - change
+     - bank behaviour
+     - complete
+   * - raise, ``lag`` below ``target``
+     - The write side records the write position P of the first gap slot
+       written after the change. When the read side reaches P it sends whole
+       fill slots and holds until ``lag`` equals ``target``, and then sends P.
+       The inserted fill therefore stands just ahead of a gap slot and not
+       inside a block.
+     - when the read side sends P. With a gap in every block of the stream,
+       the read side reaches P at most the old delay plus one block after
+       the change and sends it ``target`` less the old delay later, which is
+       at most the new delay plus one block after the change.
+   * - cut, ``lag`` above ``target``
+     - Each whole fill slot that arrives is removed on the write side until
+       ``lag`` equals ``target``. A removed slot is not written and does not
+       advance the write position, so ``lag`` falls by one and the pairing
+       and the SRAM port schedule stay as they are. No other slot is
+       removed, and the read side does not jump.
+     - when the read side sends the first slot kept after the last removal,
+       which is the slot written at that removal's position
+
+A cut from D1 to D2 thus removes D1 - D2 whole fill slots, and a raise from
+D1 to D2 inserts D2 - D1 fill slots in one run. For delays 0 to 3 the history
+holds the last three kept slots, because a removed slot does not shift it.
+
+The slot that reaches the bank input in the cycle in which a new delay
+arrives is the first slot that the change can use, as its gap slot or as a
+removed fill slot. A new delay during a change retargets it. The bank
+compares ``lag`` with the new value from then on, so a raise can turn into a
+cut and back. ``BANK_STATUS`` shows a change that still waits for fill and
+one whose recorded or removed position has not yet reached the read side.
+``BANK_STATUS.covered`` rises when the change is complete, which is when the
+first slot at the new delay leaves the bank, and the Hirson-LSI interface
+defines all three bits.
+
+With the DP half-slot shift on, characters are paired one character later.
+A gap of n fill slots then reaches the bank as a slot whose character 1 is
+fill, n - 1 whole fill slots, and the flagged slot whose character 0 is fill
+and character 1 the marker. A raise can use that flagged slot as its gap
+slot. A cut removes only whole fill slots, so it needs gaps of two or more
+fill slots. With one fill slot in every gap it removes nothing and keeps its
+delay until a longer gap comes.
+
+Release 1.2 adds one signal from each link sequencer to its four banks:
+
+===================  ==============  ===  =====  ===============================================
+module               port            dir  width  function
+===================  ==============  ===  =====  ===============================================
+``link_sequencer``   ``bank_flush``  out  4      bit k flushes the bank of lane 4n+k, registered
+                                                 in the same stage as ``bank_delay``
+``bank_ctrl``        ``flush``       in   1      taken in the input register with ``delay``
+===================  ==============  ===  =====  ===============================================
+
+``hirson_lsi`` wires ``bank_flush[7:0]`` of the two sequencers to the eight
+banks. Bit k is 1 while bit k of the link's lane mask is set and the link is
+in the states from HOLD up to ARM, ARM excluded, which is where the sequencer
+holds the bank delay at 0 in both releases. While ``flush`` is 1 the bank
+goes to delay 0 at once, as a release 1.1 decrease to 3 or less does. The
+slots still in the bank are skipped, no fill is sent, and any change in
+progress is cancelled. The flush applies to the slot that arrives with it. A
+restart therefore cuts the stream in the same way in both releases (see
+Link alignment). It does not use a fill-only cut, because a cut from a large
+delay would still be running when the launch is measured.
 
 Zero-delay round trip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -540,8 +657,9 @@ characters, and E bit 0 sets the half-slot shift through HALF, so odd DP
 delays come out exactly. Launch trim never goes through the bank, so the
 whole range is left for ``DELAY_k``. On the enabled lanes the bank delay is 0
 from a link restart until the launch check has passed, and E after it. A
-change of ``DELAY_k`` in the run state reaches the bank at once, as described
-above, and its half-slot part applies at a later super-block.
+change of ``DELAY_k`` in the run state reaches the bank at once in release
+1.1 and moves only fill in release 1.2, as described above. In both releases
+its half-slot part applies at a later super-block through HALF.
 
 Link alignment
 --------------
@@ -623,7 +741,8 @@ HOLD, every held lane of its mask refuses it and reports a drop, and
 they do not restart it again.
 
 A restart from the run state cuts the stream. The bank delay drops to 0 at
-once, which skips the slots still in the bank, and the bit offset returns to
+once, which skips the slots still in the bank (in release 1.2 through the
+bank flush, see Delay changes in release 1.2), and the bit offset returns to
 0 at once, which drops up to 19 bits. The sink loses alignment and sees the
 link start again as after a rate change. From the HOLD until the next data
 start the Tx stream is fill and carries no data. After the data start the
@@ -702,6 +821,8 @@ released (see Elastic buffer). To every DP lane with E odd it sends HALF 1 for
 super-block c, which puts the half-slot shift in front of the first data slot.
 The bank delay change lands in fill, at least two super-blocks before the
 first data slot reaches the bank, so it moves the data by exactly E slots.
+In release 1.2 the change is a raise whose gap slot is the first fill slot
+after ARM, so the data moves by E slots in the same way.
 
 GO. Once every enabled lane reports released, the sequencer waits for the
 next ``link_flag`` pulse of the reference lane. With that flag's number f it
@@ -1327,15 +1448,22 @@ Limitations
   with mixed settings starts with wrong trims or not at all.
 - A generator DP slot must hold a block's marker in character 0, as the
   aligner delivers it. A marker in character 1 is not a block start.
-- A ``DELAY_k`` change in the run state reaches the bank at once and not at a
-  super-block boundary, so its fill slots or skipped slots fall inside a
-  block. In DP the half-slot part of the same change applies at a later
-  super-block.
-- A delay cut that skips SB or SR characters leaves the parity stage's
-  super-block count behind by as many, so a later IMPAIR applies its parity
-  settings that many super-blocks late until the next link start. The parity
-  stage holds one pending setting, so of two IMPAIR commands that are both in
-  the bank at once only the later one's parity settings apply.
+- Release 1.1. A ``DELAY_k`` change in the run state reaches the bank at once
+  and not at a super-block boundary, so its fill slots or skipped slots fall
+  inside a block. A delay cut that skips SB or SR characters leaves the
+  parity stage's super-block count behind by as many, so a later IMPAIR
+  applies its parity settings that many super-blocks late until the next
+  link start.
+- Release 1.2. A delay change in the run state needs fill in the stream. A
+  raise waits for a gap slot, and a cut removes one whole fill slot for each
+  slot of the cut, so a stream with too little fill keeps its delay until
+  fill comes, and one without fill keeps it. In DP with the half-slot shift
+  on, a cut needs gaps of two or more fill slots. A link restart still drops
+  the bank delay to 0 at once and skips the slots in the bank.
+- In DP the half-slot part of a delay change applies at a later super-block
+  than the part in the bank.
+- The parity stage holds one pending setting, so of two IMPAIR commands that
+  are both in the bank at once only the later one's parity settings apply.
 - Removing the half-slot shift drops the character ahead of the marker, which
   is data when the source sends no fill between super-blocks.
 - A fill burst fits only when the level plus the burst is at most 64.
