@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work started,
 and a second set of cases was worked through the plan later. The third table
 keeps the design faults that the top-level testbench found in the RTL. The
 revision that answers DR-14 and DR-19 was reviewed twice more, first as a
-plan and then as a specification, and the last two tables keep those cases. Each
-row gives the failing case, its severity, what the design does about it and
-the testbench run or layout check that covers it. Testbench runs are named by
+plan and then as a specification, and the next two tables keep those cases.
+The last table keeps the faults of the release 1.2 plan. Each row gives the
+failing case, its severity, what the design does about it and the testbench
+run or layout check that covers it. Testbench runs are named by
 their ``+test`` argument: ``workload``, ``skew_dp``, ``skew_frl``,
 ``rate_change``, ``impair``, ``impair_gen``, ``gen_rates``, ``apb``,
 ``resets``, ``compensate``, ``burst``, ``delay_change``, ``marker_move``,
@@ -440,3 +441,74 @@ ratios.
      - minor
      - Corrected to 12.0 usable words. The depth is unchanged.
      - none needed
+
+Release 1.2
+-----------
+
+Release 1.2 makes a delay change on a running lane move only fill
+(specification, Delay changes in release 1.2). The table keeps the faults
+found in the release 1.2 section of the plan, each with its failing case, and
+the fix that the plan and the specification now carry. The specification text
+of release 1.2 has not been reviewed yet. The covering runs are the release
+1.2 directed runs (``tb/directed_runs_1_2.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-40
+     - A raise tested the slot at the read position, but for delays of 4 and
+       more that slot is still in the SRAM when the bank decides. At lag 101
+       raised to 201, the choice for slot 1,000 falls in the cycle of input
+       slot 1,101, and word 500 is read only in that cycle.
+     - serious
+     - The raise records the write position of the first gap slot written
+       after the change, and the read side holds with fill when it reaches
+       that position.
+     - release 1.2 directed runs: raises of 1, 2, an odd count and a large
+       count on a running FRL lane with parity recomputed, the sink checking
+       every block whole, RUN-NAMES (open)
+   * - DR-41
+     - The bypass history counted passed slots while the lag counts written
+       ones. A cut from 2 to 1 with a fill slot removed after the last
+       character of a codeword sends the removed fill and loses character 98,
+       so the sink gets a codeword of 98 characters.
+     - serious
+     - The history of the delays 0 to 3 shifts only on kept slots.
+     - release 1.2 directed runs: cuts that end at delays 0, 1, 2 and 3,
+       RUN-NAMES (open)
+   * - DR-42
+     - ``covered`` rose when the removals were done, up to 4,000 slots before
+       the pins showed the new delay, so a skew check at that moment saw the
+       old skew.
+     - serious
+     - A change completes, and ``covered`` rises, when the read side sends
+       the first slot at the new delay. ``pending`` shows the time between.
+     - release 1.2 directed runs: every pair of lanes checked to the
+       character from the rise of ``covered``, RUN-NAMES (open)
+   * - DR-43
+     - A link restart from the run state became a fill-only cut to 0. With
+       ``DELAY_1`` at 4,096 the cut lasts about 6.3 us, past the launch
+       measurement, so the check fails three times and counts a start
+       failure.
+     - serious
+     - From the HOLD until ARM the sequencer flushes the bank of every
+       enabled lane through one added bank input, which drops the delay to 0
+       at once as in release 1.1.
+     - release 1.2 directed runs: restart of a link with one lane at 4,096,
+       RUN-NAMES (open)
+   * - DR-44
+     - With the DP half-slot shift on, a gap of one fill slot reaches the
+       bank as two slots that each hold one fill character, so a cut never
+       removes anything and a raise could split a block.
+     - serious
+     - Only whole fill slots are removed, a flagged slot whose character 0
+       is fill is a gap slot, ``fill_wait`` shows a change that waits for
+       fill, and a stream with too little fill is a listed limitation.
+     - release 1.2 directed runs: DP at 8.1 Gb/s with the shift on, one and
+       two fill slots per gap, RUN-NAMES (open)
