@@ -314,21 +314,23 @@ Bank (base 0x440 + 0x80 i)
 
 The programmed delay is the bank delay in slots that the link sequencer
 derives from DELAY_k. In release 1.2 a delay change moves only fill (see the
-specification's Delay bank), and bits 16 to 18 follow it:
+specification's Delay changes in release 1.2), and bits 16 to 18 follow it:
 
 =====  =========  ===================================================================
 bit    name       1 while (release 1.2)
 =====  =========  ===================================================================
 16     covered    pending and fill_wait are both 0. ``lag`` then equals the
-                  programmed delay, and every slot that leaves the bank has the new
-                  delay. It rises when the read side sends the recorded gap slot of
-                  a raise, or the first slot kept after the last removal of a cut.
-17     pending    a raise has recorded its gap slot, or a cut has removed a fill
-                  slot, and the read side has not yet sent the slot at the last
-                  such position
-18     fill_wait  the change still needs fill from the stream: a raise whose gap
-                  slot has not yet been written, or a cut with fill slots still to
-                  remove
+                  programmed delay, and every slot that leaves the bank has it. It
+                  rises when the first slot at the new delay leaves the bank, and
+                  the Tx pins show that slot after the fixed return and launch
+                  path. In DP it does not cover the half-slot part of a change
+                  (see the specification's Delay range).
+17     pending    a recorded gap slot of a raise, or the slot written at the
+                  position of the last removal of a cut, has not yet been sent by
+                  the read side
+18     fill_wait  ``lag`` is above the programmed delay, or below it with no
+                  recorded gap slot waiting to be sent. It clears as soon as
+                  ``lag`` equals the programmed delay.
 =====  =========  ===================================================================
 
 During a raise BANK_DELAY keeps the old value until the read side reaches the
@@ -594,21 +596,21 @@ Generator input and bank
        slot is the first that the change can use, as its gap slot or as a
        removed fill slot.
    * - a new delay while a change is in progress (release 1.2)
-     - The change is retargeted. The bank compares ``lag`` with the new value
-       from then on, so a raise can turn into a cut and back. A position
-       already recorded or removed keeps pending at 1 until the read side has
-       sent its slot.
+     - The change is retargeted (see the specification's Delay changes in
+       release 1.2). A raise that holds at its gap slot stops holding as soon
+       as ``lag`` is at or above the new value, so BANK_DELAY stops growing
+       there. Bits 16 to 18 follow the new value as defined above.
    * - a link restart while a change is in progress (release 1.2)
-     - From the HOLD until ARM the sequencer flushes the bank of every
-       enabled lane. The bank goes to delay 0 at once and skips the slots that
-       it holds, the change is cancelled, and pending and fill_wait clear.
+     - The enabled lanes' banks are flushed. From the first flushed slot
+       BANK_DELAY reads 0, the change is cancelled, and pending and fill_wait
+       read 0. The lanes outside the lane mask are not flushed and keep their
+       change.
    * - a delay change on a stream with too little fill (release 1.2)
-     - The change waits with fill_wait at 1, and ``lag`` stays where it is
-       until fill comes. A raise waits for a gap slot, and a cut removes one slot for each whole
-       fill slot that arrives. In DP with the half-slot shift on, a gap of one
-       fill slot holds no whole fill slot, so a cut removes nothing from it.
+     - fill_wait stays 1, and BANK_DELAY moves only when fill comes. The
+       specification's Limitations list the streams concerned.
    * - a launch-flagged fill slot during a change (release 1.2)
-     - It can be the gap slot of a raise. A cut never removes it.
+     - It can be the gap slot of a raise, and a cut can remove it. A removed
+       flagged slot makes no launch marker at the pins.
    * - a cut and fill that the lane inserts or deletes (INSERT, DELETE,
        compensation) (release 1.2)
      - The bank does not tell the lane's fill from the source's. A cut

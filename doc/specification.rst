@@ -537,69 +537,91 @@ In release 1.2 a delay change moves the stream only by fill. Where a raise
 puts its fill and which slots a cut removes are both chosen on the write
 side, where the slot stands in the input register, because for delays of 4
 and more the slot at the read position is still in the SRAM when the choice
-is due. The bank recognizes two kinds of slot by the fill slot of the lane's
-mode (see Markers and fill):
+is due. The bank sorts slots by the fill slot of the lane's mode (see Markers
+and fill):
 
-================  ==================================================================
-slot              definition
-================  ==================================================================
-whole fill slot   bits 17:0 equal the mode's fill slot (FRL ``{2'b10, 16'h04FB}``,
-                  DP ``{1, F7, 1, F7}``) and bit 18 is 0
-gap slot          a fill slot with bit 18 at either value, a slot with bit 18 set
-                  whose character 0 is fill (DP, bits 8:0 equal to ``{1, F7}``),
-                  or a slot with bit 18 set whose preceding slot at the bank input
-                  was a whole fill slot
-================  ==================================================================
+==================  ================================================================
+slot                definition
+==================  ================================================================
+whole fill slot     bits 17:0 equal the mode's fill slot (FRL ``{2'b10, 16'h04FB}``,
+                    DP ``{1, F7, 1, F7}``), with bit 18 at either value
+gap slot in FRL     a whole fill slot, or any slot with bit 18 set (a block start
+                    or a launch-flagged fill slot)
+gap slot in DP      a whole fill slot, a slot with bit 18 set whose character 0 is
+                    fill (bits 8:0 equal to ``{1, F7}``), or a slot with bit 18 set
+                    that follows a whole fill slot at the bank input
+==================  ================================================================
 
-A launch-flagged fill slot is thus a gap slot but not a whole fill slot.
+The bank does not know whether the DP half-slot shift is on. With the shift
+on, a flagged slot whose character 0 is data holds the last character of the
+block before, so a DP block start counts as a gap slot only with fill ahead of
+its marker. With the shift on, a gap of n fill slots reaches the bank as a
+slot whose character 1 is fill, n - 1 whole fill slots, and the flagged slot
+whose character 0 is fill and character 1 the marker.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 14 56 30
 
    * - change
      - bank behaviour
-     - complete
+     - complete when the read side sends
    * - raise, ``lag`` below ``target``
      - The write side records the write position P of the first gap slot
-       written after the change. When the read side reaches P it sends whole
-       fill slots and holds until ``lag`` equals ``target``, and then sends P.
-       The inserted fill therefore stands just ahead of a gap slot and not
-       inside a block.
-     - when the read side sends P. With a gap in every block of the stream,
-       the read side reaches P at most the old delay plus one block after
-       the change and sends it ``target`` less the old delay later, which is
-       at most the new delay plus one block after the change.
+       that it writes while ``lag`` is below ``target`` and no earlier P
+       waits to be sent. When the read side reaches P with ``lag`` below
+       ``target``, it sends whole fill slots in its place and holds at P
+       until ``lag`` equals ``target``, and then sends P. If it reaches P with ``lag`` at or above ``target``, or
+       ``target`` falls to ``lag`` or below during the hold, it sends P at
+       once and the rest of the difference proceeds as a cut. The inserted
+       fill thus stands just ahead of a gap slot and never inside a block.
+     - P
    * - cut, ``lag`` above ``target``
-     - Each whole fill slot that arrives is removed on the write side until
-       ``lag`` equals ``target``. A removed slot is not written and does not
-       advance the write position, so ``lag`` falls by one and the pairing
+     - Each whole fill slot that arrives is removed on the write side, with
+       or without a launch flag. A removed slot is not written and does not
+       advance the write position, so ``lag`` falls by one, and the pairing
        and the SRAM port schedule stay as they are. No other slot is
        removed, and the read side does not jump.
-     - when the read side sends the first slot kept after the last removal,
-       which is the slot written at that removal's position
+     - the slot written at the position of the last removal, which is the
+       first slot kept after it
 
-A cut from D1 to D2 thus removes D1 - D2 whole fill slots, and a raise from
-D1 to D2 inserts D2 - D1 fill slots in one run. For delays 0 to 3 the history
-holds the last three kept slots, because a removed slot does not shift it.
+A hold needs ``lag`` below ``target`` and a removal needs it above, so the two
+never fall in one cycle. Without a retarget, a cut from D1 to D2 removes
+D1 - D2 whole fill slots, and a raise from D1 to D2 inserts D2 - D1 fill
+slots in one run. For delays 0 to 3 the history holds the last three kept slots, because
+a removed slot does not shift it. A removed launch-flagged slot makes no
+launch marker at the pins, and no launch marker is measured after the launch
+check. Flagged fill is removed because a cut between ARM and the data start
+that kept it would leave the flags back to back, while the encoder's position
+queue relies on a marked word at most every 6 words.
 
-The slot that reaches the bank input in the cycle in which a new delay
-arrives is the first slot that the change can use, as its gap slot or as a
-removed fill slot. A new delay during a change retargets it. The bank
-compares ``lag`` with the new value from then on, so a raise can turn into a
-cut and back. ``BANK_STATUS`` shows a change that still waits for fill and
-one whose recorded or removed position has not yet reached the read side.
-``BANK_STATUS.covered`` rises when the change is complete, which is when the
-first slot at the new delay leaves the bank, and the Hirson-LSI interface
-defines all three bits.
+A new value of ``DELAY_k`` reaches the bank's input register three core
+cycles after the sequencer takes it, through the sequencer's effective delay
+and bank delay registers and the bank's input register. ``bank_flush``
+follows the sequencer state through the same three registers. The slot that
+stands in the input register with the new value is the first that the
+change can use. Both paths are far shorter than one APB transfer, so a
+``BANK_STATUS`` read that follows the ``DELAY_k`` write on APB already sees
+the new value.
 
-With the DP half-slot shift on, characters are paired one character later.
-A gap of n fill slots then reaches the bank as a slot whose character 1 is
-fill, n - 1 whole fill slots, and the flagged slot whose character 0 is fill
-and character 1 the marker. A raise can use that flagged slot as its gap
-slot. A cut removes only whole fill slots, so it needs gaps of two or more
-fill slots. With one fill slot in every gap it removes nothing and keeps its
-delay until a longer gap comes.
+A new value during a change retargets it. The bank compares ``lag`` with the
+new value from the first slot that sees it, so a raise can turn into a cut
+and back. A recorded P that the read side has not reached yet is kept through
+retargets, and a removal already made stays made.
+
+A change is complete when ``lag`` equals ``target``, no recorded P waits to be
+sent, and the read side has sent the slot written at the position of the last
+removal. The last slot that it had to send is the first at the new delay to
+leave the bank, and ``BANK_STATUS.covered`` rises with it. The Hirson-LSI
+interface defines ``covered``, ``pending`` and ``fill_wait``.
+
+For a raise from a steady ``lag`` without a retarget, the read side sends P
+the new delay plus d slots after the first slot that sees the change, where d
+is the distance at the bank input from that slot to the first gap slot. d is
+at most one block where every block at the bank input is followed by fill. In
+FRL every block start is a gap slot, so d is at most one block there in any
+case. In DP a compensation or scheduled DELETE can remove the only fill slot
+of a gap, which lengthens d.
 
 Release 1.2 adds one signal from each link sequencer to its four banks:
 
@@ -620,7 +642,10 @@ slots still in the bank are skipped, no fill is sent, and any change in
 progress is cancelled. The flush applies to the slot that arrives with it. A
 restart therefore cuts the stream in the same way in both releases (see
 Link alignment). It does not use a fill-only cut, because a cut from a large
-delay would still be running when the launch is measured.
+delay would still be running when the launch is measured. In IDLE and on the
+lanes outside the lane mask there is no flush and the bank delay follows
+``DELAY_k``, so a change there moves only fill and waits for fill like any
+other.
 
 Zero-delay round trip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -660,6 +685,14 @@ from a link restart until the launch check has passed, and E after it. A
 change of ``DELAY_k`` in the run state reaches the bank at once in release
 1.1 and moves only fill in release 1.2, as described above. In both releases
 its half-slot part applies at a later super-block through HALF.
+
+In release 1.2 the bank part of a change is in force at the Tx pins when
+``BANK_STATUS.covered`` rises, plus the fixed return and launch path. In DP
+the half-slot part is in force from the super-block that its HALF carries,
+the reference count plus 3 when the HALF was sent (see Link alignment). A DP
+change of E by an odd amount is therefore complete at the pins only after
+both. A change that leaves E/2 as it is (E from 100 to 101, for example) does
+not change the bank delay, and ``covered`` stays 1.
 
 Link alignment
 --------------
@@ -1457,11 +1490,18 @@ Limitations
 - Release 1.2. A delay change in the run state needs fill in the stream. A
   raise waits for a gap slot, and a cut removes one whole fill slot for each
   slot of the cut, so a stream with too little fill keeps its delay until
-  fill comes, and one without fill keeps it. In DP with the half-slot shift
-  on, a cut needs gaps of two or more fill slots. A link restart still drops
-  the bank delay to 0 at once and skips the slots in the bank.
+  fill comes, and one without fill keeps it.
+- Release 1.2. In DP with the half-slot shift on, a gap of one fill slot holds
+  no whole fill slot, so a cut needs gaps of two or more fill slots. A DP cut
+  whose own HALF turns the shift on (E cut from an even to an odd value) can
+  therefore stall partway on a stream whose gaps hold a single fill slot. It
+  keeps the bank delay that it has reached, with ``fill_wait`` at 1, until
+  longer gaps come.
 - In DP the half-slot part of a delay change applies at a later super-block
-  than the part in the bank.
+  than the part in the bank, and ``BANK_STATUS`` does not show it (see Delay
+  range). After a change of E by an odd amount a checker must wait for the
+  rise of ``covered`` on the lane and for the start of the HALF's super-block
+  at the pins.
 - The parity stage holds one pending setting, so of two IMPAIR commands that
   are both in the bank at once only the later one's parity settings apply.
 - Removing the half-slot shift drops the character ahead of the marker, which
