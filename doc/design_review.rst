@@ -6,7 +6,8 @@ and a second set of cases was worked through the plan later. The third table
 keeps the design faults that the top-level testbench found in the RTL. The
 revision that answers DR-14 and DR-19 was reviewed twice more, first as a
 plan and then as a specification, and the next two tables keep those cases.
-The last table keeps the faults of the release 1.2 plan. Each row gives the
+The last two tables keep the faults of the release 1.2 plan and of its
+specification text. Each row gives the
 failing case, its severity, what the design does about it and the testbench
 run or layout check that covers it. Testbench runs are named by
 their ``+test`` argument: ``workload``, ``skew_dp``, ``skew_frl``,
@@ -448,9 +449,8 @@ Release 1.2
 Release 1.2 makes a delay change on a running lane move only fill
 (specification, Delay changes in release 1.2). The table keeps the faults
 found in the release 1.2 section of the plan, each with its failing case, and
-the fix that the plan and the specification now carry. The specification text
-of release 1.2 has not been reviewed yet. The covering runs are the release
-1.2 directed runs (``tb/directed_runs_1_2.txt``).
+the fix that the plan and the specification now carry. Its covering runs are
+the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -512,3 +512,138 @@ of release 1.2 has not been reviewed yet. The covering runs are the release
        fill, and a stream with too little fill is a listed limitation.
      - release 1.2 directed runs: DP at 8.1 Gb/s with the shift on, one and
        two fill slots per gap, RUN-NAMES (open)
+
+The findings below come from a review of the release 1.2 specification text
+against the requirements and the plan. The unit bench runs drive one bank
+(``tb/bank_ctrl_tb.sv``) with cuts and raises in FRL and in DP with the shift
+on and off, retargets at random during changes, and flushes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-45
+     - A raise held the read side at its gap slot until ``lag`` equalled the
+       target, and a hold can only raise ``lag``. FRL at 12 Gb/s, raise 100
+       to 200, and 120 written during the hold at ``lag`` 150: the bank sends
+       fill without end and ``lag`` passes 4,096. The cut's rule that ``lag``
+       falls by one with each removal failed during a hold as well.
+     - serious
+     - The read side holds at the gap slot only while ``lag`` is below the
+       target. Reaching it, or a new value during the hold, with ``lag`` at
+       or above the target sends it at once, and the rest of the difference
+       goes on as a cut. A hold and a removal never meet.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-46
+     - In DP ``covered`` shows only the bank part of a change. DP at 8.1
+       Gb/s, 99-slot blocks, 4 blocks a super-block, E from 100 to 103: the
+       bank goes from 50 to 51 slots and ``covered`` rises within about 150
+       slots, while HALF 1 reaches the pins at least two super-blocks (about
+       800 slots) later, and the pins show 102 in between. E from 100 to 101
+       never clears ``covered``.
+     - moderate
+     - No change to the RTL, because the release keeps the half-slot path as
+       released. The specification states when each part is in force at the
+       pins and lists the case as a limitation, with what a checker must
+       wait for.
+     - release 1.2 directed runs: DP changes of E by odd amounts, pairs checked
+       after ``covered`` and the HALF's super-block, RUN-NAMES (open)
+   * - DR-47
+     - A DP cut whose own HALF turns the shift on stalls on gaps of one fill
+       slot. DP, 99-slot blocks, one fill slot a gap, E from 400 to 299: the
+       bank cut from 200 to 149 slots needs about 5,100 slots, the shift is
+       on after 2 to 3 super-blocks, and the cut stops near ``lag`` 190 with
+       ``fill_wait`` at 1.
+     - moderate
+     - No change to the RTL, because the release keeps the half-slot path as
+       released. Listed as a limitation.
+     - release 1.2 directed runs: DP cut from an even to an odd E with one fill
+       slot a gap, ``fill_wait`` checked, RUN-NAMES (open)
+   * - DR-48
+     - A cut between ARM and the data start kept every launch-flagged fill
+       slot and removed the others, about 6 of every 7, so about 33 flagged
+       slots left back to back. The encoder's 8-entry position queue rests
+       on a marked word at most every 6 words.
+     - moderate
+     - A cut removes whole fill slots with or without a launch flag (bits
+       17:0 equal the fill slot, bit 18 at either value). A removed
+       flagged slot makes no launch marker at the pins, and none is measured
+       after the launch check.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-49
+     - The plan bounded a raise by the old delay plus one block and the
+       specification by the new delay plus one block, and both assumed the
+       wrong stream. FRL, 99-slot blocks and one fill slot, raise from 0 to
+       1,000 at block slot 1: the gap slot is 98 slots on and is sent 1,098
+       slots after the change. A compensation DELETE can remove the only fill
+       slot of a gap at the bank input.
+     - moderate
+     - The bound is the new delay plus the distance at the bank input from
+       the first slot that sees the change to the first gap slot. That
+       distance is at most one block where every block there is followed by
+       fill.
+     - specification text
+   * - DR-50
+     - The latency from ``bank_delay`` and ``bank_flush`` to the bank input
+       was not given, so a checker could not tell the first slot that a
+       change can use, nor whether a ``BANK_STATUS`` read right after a
+       ``DELAY_k`` write shows the change.
+     - minor
+     - Both take three core cycles from the sequencer's register to the bank's
+       input register, far shorter than one APB transfer.
+     - specification text
+   * - DR-51
+     - The rule for a DP cut with the shift on stood three times, the
+       retarget rule twice with different content, and the restart flush
+       twice.
+     - minor
+     - Each rule stands once in the specification, and the interface gives
+       only the outcome at the registers.
+     - release 1.2 directed runs, RUN-NAMES (open)
+   * - DR-52
+     - It was not stated whether a gap slot is recorded again after a
+       retarget. Raise 100 to 200 records P, 80 removes 20 slots after it,
+       and 200 again: the hold could be at P or at a new gap slot.
+     - minor
+     - A recorded P that the read side has not reached is kept through
+       retargets. Once P has been sent, a new raise records a new one.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-53
+     - ``fill_wait`` was not defined for a raise retargeted back to the
+       present ``lag``.
+     - minor
+     - ``fill_wait`` clears as soon as ``lag`` equals the target. ``pending``
+       stays 1 until the read side has sent every recorded gap slot and the
+       slot after the last removal, and ``covered`` is 1 while both are 0.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-54
+     - It was not stated whether a flagged slot whose character 0 is fill is
+       a gap slot in FRL.
+     - minor
+     - The rule is DP only. Gap slots are defined for each mode.
+     - release 1.2 directed runs, RUN-NAMES (open)
+   * - DR-55
+     - The bank delay and flush in IDLE and on a lane outside the lane mask
+       were not stated. A change to 0 there is a fill-only cut with no
+       bound.
+     - minor
+     - There is no flush there. A change is fill-only and waits for fill like
+       any other.
+     - release 1.2 directed runs: changes on an idle link and on a lane
+       outside the lane mask, RUN-NAMES (open)
+   * - DR-56
+     - An FRL block start had to follow fill to be a gap slot, although FRL
+       has no half-slot shift and every FRL block start stands between two
+       blocks.
+     - minor
+     - In FRL every flagged slot is a gap slot (a block start or a flagged
+       fill slot). In DP a gap slot is a whole fill slot, a flagged slot
+       whose character 0 is fill, or a flagged slot that follows a whole
+       fill slot.
+     - release 1.2 directed runs: FRL raises with no fill between blocks,
+       RUN-NAMES (open)
