@@ -377,6 +377,13 @@ between a link's Rx and Tx rates must stay within the specification's Clock
 offset range, and the Rx skew between its lanes within the specification's
 Rx skew limit.
 
+Software that changes ``DELAY_k`` on a running link waits for
+``BANK_STATUS.covered`` of the changed lanes before it relies on the new skew.
+In DP a change by an odd number of characters is in force only once the
+super-block of its HALF has also reached the pins (see the specification's
+Delay range). On a stream with too little fill a change waits for fill, and
+``BANK_STATUS.fill_wait`` stays 1 until it comes.
+
 Scan
 ----
 
