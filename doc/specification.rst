@@ -571,9 +571,10 @@ whose character 0 is fill and character 1 the marker.
        that it writes while ``lag`` is below ``target`` and no earlier P
        waits to be sent. When the read side reaches P with ``lag`` below
        ``target``, it sends whole fill slots in its place and holds at P
-       until ``lag`` equals ``target``, and then sends P. If it reaches P with ``lag`` at or above ``target``, or
-       ``target`` falls to ``lag`` or below during the hold, it sends P at
-       once and the rest of the difference proceeds as a cut. The inserted
+       until ``lag`` equals ``target``, and then sends P. If it reaches P
+       with ``lag`` at or above ``target``, or ``target`` falls to ``lag`` or
+       below during the hold, it sends P at once and the rest of the
+       difference proceeds as a cut. The inserted
        fill thus stands just ahead of a gap slot and never inside a block.
      - P
    * - cut, ``lag`` above ``target``
@@ -588,12 +589,12 @@ whose character 0 is fill and character 1 the marker.
 A hold needs ``lag`` below ``target`` and a removal needs it above, so the two
 never fall in one cycle. Without a retarget, a cut from D1 to D2 removes
 D1 - D2 whole fill slots, and a raise from D1 to D2 inserts D2 - D1 fill
-slots in one run. For delays 0 to 3 the history holds the last three kept slots, because
-a removed slot does not shift it. A removed launch-flagged slot makes no
-launch marker at the pins, and no launch marker is measured after the launch
-check. Flagged fill is removed because a cut between ARM and the data start
-that kept it would leave the flags back to back, while the encoder's position
-queue relies on a marked word at most every 6 words.
+slots in one run. For delays 0 to 3 the history holds the last three kept
+slots, because a removed slot does not shift it. A removed launch-flagged
+slot makes no launch marker at the pins, and no launch marker is measured
+after the launch check. Flagged fill is removed because a cut between ARM and
+the data start that kept it would leave the flags back to back, while the
+encoder's position queue relies on a marked word at most every 6 words.
 
 A new value of ``DELAY_k`` reaches the bank's input register three core
 cycles after the sequencer takes it, through the sequencer's effective delay
