@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work started,
 and a second set of cases was worked through the plan later. The third table
 keeps the design faults that the top-level testbench found in the RTL. The
 revision that answers DR-14 and DR-19 was reviewed twice more, first as a
-plan and then as a specification, and the last two tables keep those cases. Each
-row gives the failing case, its severity, what the design does about it and
-the testbench run or layout check that covers it. Testbench runs are named by
+plan and then as a specification, and the next two tables keep those cases.
+The last two tables keep the faults of the release 1.2 plan and of its
+specification text. Each row gives the
+failing case, its severity, what the design does about it and the testbench
+run or layout check that covers it. Testbench runs are named by
 their ``+test`` argument: ``workload``, ``skew_dp``, ``skew_frl``,
 ``rate_change``, ``impair``, ``impair_gen``, ``gen_rates``, ``apb``,
 ``resets``, ``compensate``, ``burst``, ``delay_change``, ``marker_move``,
@@ -440,3 +442,208 @@ ratios.
      - minor
      - Corrected to 12.0 usable words. The depth is unchanged.
      - none needed
+
+Release 1.2
+-----------
+
+Release 1.2 makes a delay change on a running lane move only fill
+(specification, Delay changes in release 1.2). The table keeps the faults
+found in the release 1.2 section of the plan, each with its failing case, and
+the fix that the plan and the specification now carry. Its covering runs are
+the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-40
+     - A raise tested the slot at the read position, but for delays of 4 and
+       more that slot is still in the SRAM when the bank decides. At lag 101
+       raised to 201, the choice for slot 1,000 falls in the cycle of input
+       slot 1,101, and word 500 is read only in that cycle.
+     - serious
+     - The raise records the write position of the first gap slot written
+       after the change, and the read side holds with fill when it reaches
+       that position.
+     - release 1.2 directed runs: raises of 1, 2, an odd count and a large
+       count on a running FRL lane with parity recomputed, the sink checking
+       every block whole, RUN-NAMES (open)
+   * - DR-41
+     - The bypass history counted passed slots while the lag counts written
+       ones. A cut from 2 to 1 with a fill slot removed after the last
+       character of a codeword sends the removed fill and loses character 98,
+       so the sink gets a codeword of 98 characters.
+     - serious
+     - The history of the delays 0 to 3 shifts only on kept slots.
+     - release 1.2 directed runs: cuts that end at delays 0, 1, 2 and 3,
+       RUN-NAMES (open)
+   * - DR-42
+     - ``covered`` rose when the removals were done, up to 4,000 slots before
+       the pins showed the new delay, so a skew check at that moment saw the
+       old skew.
+     - serious
+     - A change completes, and ``covered`` rises, when the read side sends
+       the first slot at the new delay. ``pending`` shows the time between.
+     - release 1.2 directed runs: every pair of lanes checked to the
+       character from the rise of ``covered``, RUN-NAMES (open)
+   * - DR-43
+     - A link restart from the run state became a fill-only cut to 0. With
+       ``DELAY_1`` at 4,096 the cut lasts about 6.3 us, past the launch
+       measurement, so the check fails three times and counts a start
+       failure.
+     - serious
+     - From the HOLD until ARM the sequencer flushes the bank of every
+       enabled lane through one added bank input, which drops the delay to 0
+       at once as in release 1.1.
+     - release 1.2 directed runs: restart of a link with one lane at 4,096,
+       RUN-NAMES (open)
+   * - DR-44
+     - With the DP half-slot shift on, a gap of one fill slot reaches the
+       bank as two slots that each hold one fill character, so a cut never
+       removes anything and a raise could split a block.
+     - serious
+     - Only whole fill slots are removed, a flagged slot whose character 0
+       is fill is a gap slot, ``fill_wait`` shows a change that waits for
+       fill, and a stream with too little fill is a listed limitation.
+     - release 1.2 directed runs: DP at 8.1 Gb/s with the shift on, one and
+       two fill slots per gap, RUN-NAMES (open)
+
+The findings below come from a review of the release 1.2 specification text
+against the requirements and the plan. The unit bench runs drive one bank
+(``tb/bank_ctrl_tb.sv``) with cuts and raises in FRL and in DP with the shift
+on and off, retargets at random during changes, and flushes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-45
+     - A raise held the read side at its gap slot until ``lag`` equalled the
+       target, and a hold can only raise ``lag``. FRL at 12 Gb/s, raise 100
+       to 200, and 120 written during the hold at ``lag`` 150: the bank sends
+       fill without end and ``lag`` passes 4,096. The cut's rule that ``lag``
+       falls by one with each removal failed during a hold as well.
+     - serious
+     - The read side holds at the gap slot only while ``lag`` is below the
+       target. Reaching it, or a new value during the hold, with ``lag`` at
+       or above the target sends it at once, and the rest of the difference
+       goes on as a cut. A hold and a removal never meet.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-46
+     - In DP ``covered`` shows only the bank part of a change. DP at 8.1
+       Gb/s, 99-slot blocks, 4 blocks a super-block, E from 100 to 103: the
+       bank goes from 50 to 51 slots and ``covered`` rises within about 150
+       slots, while HALF 1 reaches the pins at least two super-blocks (about
+       800 slots) later, and the pins show 102 in between. E from 100 to 101
+       never clears ``covered``.
+     - moderate
+     - No change to the RTL, because the release keeps the half-slot path as
+       released. The specification states when each part is in force at the
+       pins and lists the case as a limitation, with what a checker must
+       wait for.
+     - release 1.2 directed runs: DP changes of E by odd amounts, pairs checked
+       after ``covered`` and the HALF's super-block, RUN-NAMES (open)
+   * - DR-47
+     - A DP cut whose own HALF turns the shift on stalls on gaps of one fill
+       slot. DP, 99-slot blocks, one fill slot a gap, E from 400 to 299: the
+       bank cut from 200 to 149 slots needs about 5,100 slots, the shift is
+       on after 2 to 3 super-blocks, and the cut stops near ``lag`` 190 with
+       ``fill_wait`` at 1.
+     - moderate
+     - No change to the RTL, because the release keeps the half-slot path as
+       released. Listed as a limitation.
+     - release 1.2 directed runs: DP cut from an even to an odd E with one fill
+       slot a gap, ``fill_wait`` checked, RUN-NAMES (open)
+   * - DR-48
+     - A cut between ARM and the data start kept every launch-flagged fill
+       slot and removed the others, about 6 of every 7, so about 33 flagged
+       slots left back to back. The encoder's 8-entry position queue rests
+       on a marked word at most every 6 words.
+     - moderate
+     - A cut removes whole fill slots with or without a launch flag (bits
+       17:0 equal the fill slot, bit 18 at either value). A removed
+       flagged slot makes no launch marker at the pins, and none is measured
+       after the launch check.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-49
+     - The plan bounded a raise by the old delay plus one block and the
+       specification by the new delay plus one block, and both assumed the
+       wrong stream. FRL, 99-slot blocks and one fill slot, raise from 0 to
+       1,000 at block slot 1: the gap slot is 98 slots on and is sent 1,098
+       slots after the change. A compensation DELETE can remove the only fill
+       slot of a gap at the bank input.
+     - moderate
+     - The bound is the new delay plus the distance at the bank input from
+       the first slot that sees the change to the first gap slot. That
+       distance is at most one block where every block there is followed by
+       fill.
+     - specification text
+   * - DR-50
+     - The latency from ``bank_delay`` and ``bank_flush`` to the bank input
+       was not given, so a checker could not tell the first slot that a
+       change can use, nor whether a ``BANK_STATUS`` read right after a
+       ``DELAY_k`` write shows the change.
+     - minor
+     - Both take three core cycles from the sequencer's register to the bank's
+       input register, far shorter than one APB transfer.
+     - specification text
+   * - DR-51
+     - The rule for a DP cut with the shift on stood three times, the
+       retarget rule twice with different content, and the restart flush
+       twice.
+     - minor
+     - Each rule stands once in the specification, and the interface gives
+       only the outcome at the registers.
+     - release 1.2 directed runs, RUN-NAMES (open)
+   * - DR-52
+     - It was not stated whether a gap slot is recorded again after a
+       retarget. Raise 100 to 200 records P, 80 removes 20 slots after it,
+       and 200 again: the hold could be at P or at a new gap slot.
+     - minor
+     - A recorded P that the read side has not reached is kept through
+       retargets. Once P has been sent, a new raise records a new one.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-53
+     - ``fill_wait`` was not defined for a raise retargeted back to the
+       present ``lag``.
+     - minor
+     - ``fill_wait`` clears as soon as ``lag`` equals the target. ``pending``
+       stays 1 until the read side has sent every recorded gap slot and the
+       slot after the last removal, and ``covered`` is 1 while both are 0.
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
+   * - DR-54
+     - It was not stated whether a flagged slot whose character 0 is fill is
+       a gap slot in FRL.
+     - minor
+     - The rule is DP only. Gap slots are defined for each mode.
+     - release 1.2 directed runs, RUN-NAMES (open)
+   * - DR-55
+     - The bank delay and flush in IDLE and on a lane outside the lane mask
+       were not stated. A change to 0 there is a fill-only cut with no
+       bound.
+     - minor
+     - There is no flush there. A change is fill-only and waits for fill like
+       any other.
+     - release 1.2 directed runs: changes on an idle link and on a lane
+       outside the lane mask, RUN-NAMES (open)
+   * - DR-56
+     - An FRL block start had to follow fill to be a gap slot, although FRL
+       has no half-slot shift and every FRL block start stands between two
+       blocks.
+     - minor
+     - In FRL every flagged slot is a gap slot (a block start or a flagged
+       fill slot). In DP a gap slot is a whole fill slot, a flagged slot
+       whose character 0 is fill, or a flagged slot that follows a whole
+       fill slot.
+     - release 1.2 directed runs: FRL raises with no fill between blocks,
+       RUN-NAMES (open)
