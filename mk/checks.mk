@@ -140,7 +140,8 @@ check-partition-test:
 # SIGNOFF PASS. Each sign-off run writes its figures to runs/signoff.csv,
 # which is committed.
 RELEASE_DIR ?= build/release
-RELEASE_STEPS := lane-final signoff-lane top-final eco signoff-eco top-skew checks handoff handoff-check
+RELEASE_STEPS := lane-final signoff-lane top-final eco signoff-eco top-skew checks handoff handoff-check-netlist \
+  handoff-check-liberty
 RELEASE_SETTINGS = FINAL_TOP_DIR=$(ECO_DIR) HANDOFF_TOP_DIR=$(ECO_DIR)
 
 .PHONY: signoff signoff-lane signoff-eco
