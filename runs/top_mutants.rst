@@ -10,7 +10,8 @@ checks were tried and taken out again: one for mutant 102 in ``skew_frl`` and
 ``workload``, because the sign-off refuses the way it reached the SRAMs (both
 below). The whole sign-off run of commit ``a270878`` caught 29 of 30 of the
 "all" draw (96.7%) and 18 of 20 of the control draw (90%); 9, 104 and 110
-survive.
+survive. A later check in ``workload`` catches mutant 110 through the bench's
+own SRAM model, without reaching into the design (below).
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,13 @@ survive.
      - ``bank_ctrl``: bit 8 of ``parity_errors + 1`` held at 0, lane 1
      - ``BANK_STATUS`` parity errors wrap from 255 to 0 instead of counting
        on to 0xFFFF.
-     - none: a check in ``workload`` was tried and taken out (see below)
-     - survives
+     - ``workload``, after the measuring window: the SRAM model stores the
+       next 300 words written on every lane with the parity bit inverted and
+       counts the reads of words with odd parity. Each lane's
+       ``BANK_STATUS`` must then equal that count, at least 300, and read 0
+       after a write.
+     - caught by hand: "lane 1: BANK_STATUS counts 44 parity errors for 300
+       words read with odd parity"
    * - 4
      - ``link_sequencer``: bit 2 of link 1's ``lane_mask`` held at 1 in the
        restart compare
@@ -77,16 +83,30 @@ survive.
      - equivalent at the ports (see below)
 
 Mutant 110 needs more than 255 SRAM reads with bad parity, which no port can
-cause: the bank writes its own parity. The check tried for it bound a module
-into every ``fakeram7_2048x39`` that turned the parity bit of the next 300
-words written on each lane and counted the reads of words with odd parity;
-``workload`` then required each ``BANK_STATUS`` count to equal the model's
-count and to read 0 after a write. It caught the mutant ("lane 1: BANK_STATUS
-counts 44 parity errors for 300 words read with odd parity"; the RTL counted
-300 on every lane). The lane's sign-off refused that bench in its design
+cause: the bank writes its own parity. The first check for it bound a module
+into every ``fakeram7_2048x39`` that turned the parity bit of stored words.
+It caught the mutant, but the lane's sign-off refused that bench in its design
 item: "bench/inside: 1 places where the bench reaches inside the design" at
-the bind. The module and the check were taken out, and mutant 110 stays a
-survivor.
+the bind, so it was taken out.
+
+The check now lives in the bench's SRAM model, ``tb/fakeram7_2048x39.sv``,
+which both sign-off configurations name as the model of the SRAM macro. The
+file holds a package, ``sram_fault``, whose ``parity_flips`` entry of a bank
+gives the number of its next writes to store with bit 38 inverted, and whose
+``odd_reads`` entry counts that bank's reads of words with odd parity. Each
+model takes its bank number from its own instance path (``g_lane[i]``, which
+the flattened netlists keep as text). A model that finds no bank number never
+inverts a bit, and the check then fails on too few reads. ``workload`` sets
+300 writes on every lane, waits until all have been read, and requires
+``BANK_STATUS`` bits 15:0 to equal the model's count for that lane, and to
+read 0 after a write of 0xFFFF. Every lane read each of its 300 words exactly
+once, 2,400 in all.
+
+Two rules of ``BANK_STATUS`` stay unchecked. Saturation at 0xFFFF needs
+65,535 reads of bad words on one lane, which at FRL 12 Gb/s takes about
+200 us of traffic against the 21 us of the whole ``workload`` run. A clearing
+write in the cycle of an increment (the count then reads 1) cannot be placed
+from APB, because the bridge's synchronizers move the write by a cycle or more.
 
 Mutant 102 only adds a count mismatch, and the unmutated sequencer counts
 mismatches too. The check tried first required link 0's count mismatches
@@ -141,8 +161,18 @@ SRAM model) and run with the sign-off's arguments:
      - with the mutant
      - without
    * - 110
-     - ``workload``, with the check taken out since
+     - ``workload``, with the SRAM model's parity inversion
      - fails, message above
+     - passes
+   * - count held at 0xFF on lane 3 instead of 0xFFFF
+     - ``workload``, with the SRAM model's parity inversion
+     - fails: "lane 3: BANK_STATUS counts 255 parity errors for 300 words
+       read with odd parity"
+     - passes
+   * - clearing write to ``BANK_STATUS`` ignored on lane 5
+     - ``workload``, with the SRAM model's parity inversion
+     - fails: "lane 5: BANK_STATUS counts 300 parity errors after a clearing
+       write"
      - passes
    * - 4
      - ``apb``
@@ -166,11 +196,25 @@ SRAM model) and run with the sign-off's arguments:
      - pass
 
 The hand runs used the sign-off's seed and period and a scratch build of
-this tree's bench. The mutants item of the sign-off was not run.
+this tree's bench. The three parity rows came later, from one scratch copy of
+the RTL outside the tree in which ``bank_ctrl`` took its lane number as a
+parameter and each fault sat behind its own plusarg, built by
+``make bench-build`` with the bench's SRAM model. The mutants item of the
+sign-off was not run.
+
+With the parity check in place, ``signoff run signoff/hirson_lsi.toml --only
+bench --out build/par/so_bench -j 3`` passed all ten runs on the released RTL ("PASS bench 30 of 30
+items passed"), with "bank parity: 2400 words read with odd parity over the
+eight lanes" in ``workload``. Mutant 110 was not drawn from a sign-off run
+here, so its catch rests on the hand run above.
 
 Bench time
 ----------
 
 The checks that stay add eight register reads to ``workload`` (each lane's
-``UNDERRUN``) and 3 us to ``apb`` (the eight restart steps of each link). The
+``UNDERRUN``) and 3 us to ``apb`` (the eight restart steps of each link).
+The parity check adds 2.6 us to ``workload`` (it ends at 20.8 us instead of
+18.2 us), about 1 s of its wall time. In the sign-off run above the ten runs
+took 45 s together, at a machine load of about 11, and the sign-off printed
+that over 40 s slows gatesim and mutants. The
 bench's figures of the whole sign-off run are in ``runs/runs.rst``.

@@ -6,8 +6,10 @@ synth = "build/flow/top/1_synth/hirson_lsi.v"
 def = "build/flow/top/6_final.def"
 gds = "build/flow/top/6_final.gds"
 
+# the bench's own SRAM model, which can also store words with bad parity
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["tb/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "lsi_lane"

@@ -9,6 +9,7 @@ gds = "build/flow/lane/6_final.gds"
 # the bench builds the whole top, so the bank SRAM appears there
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["tb/fakeram7_2048x39.sv"]
 
 [[mode]]
 name = "func"

@@ -612,6 +612,54 @@ module hirson_lsi_tb;
                                   lsi_checker::skew_checks[link] - skew_before));
   endtask
 
+  // BANK_STATUS counts every word read with odd parity, up to 0xFFFF, until a
+  // write clears it. The SRAM model inverts the parity bit of 300 words written
+  // on every lane, so the count has to pass 255.
+  task automatic bank_parity_count();
+    localparam int WORDS = 300;
+    logic [31:0] value;
+    int reads_before [0:7];
+    int reads;
+    int previous;
+    int left;
+    int counted;
+    int total;
+    real deadline;
+    for (int lane = 0; lane < 8; lane++) begin
+      reads_before[lane] = sram_fault::odd_reads[lane];
+      sram_fault::parity_flips[lane] = WORDS;
+    end
+    deadline = $realtime + 5000.0;
+    reads = 0;
+    do begin
+      previous = reads;
+      #200.0;
+      left = 0;
+      reads = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        left += sram_fault::parity_flips[lane];
+        reads += sram_fault::odd_reads[lane];
+      end
+    end while ((left > 0 || reads != previous) && $realtime < deadline);
+    total = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      sram_fault::parity_flips[lane] = 0;
+      counted = sram_fault::odd_reads[lane] - reads_before[lane];
+      total += counted;
+      if (counted < WORDS)
+        lsi_checker::fail($sformatf("lane %0d: %0d reads of the %0d words written with odd parity", lane, counted, WORDS));
+      apb_read(bank_reg(lane, BANK_STATUS), value);
+      if (int'(value[15:0]) != counted)
+        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS counts %0d parity errors for %0d words read with odd parity",
+                                    lane, value[15:0], counted));
+      apb_write(bank_reg(lane, BANK_STATUS), 32'h0000_FFFF);
+      apb_read(bank_reg(lane, BANK_STATUS), value);
+      if (value[15:0] != 0)
+        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS counts %0d parity errors after a clearing write", lane, value[15:0]));
+    end
+    lsi_checker::note($sformatf("bank parity: %0d words read with odd parity over the eight lanes", total));
+  endtask
+
   task automatic link_errors_clean(int link);
     logic [31:0] value;
     for (int k = 0; k < 4; k++) begin
@@ -848,6 +896,7 @@ module hirson_lsi_tb;
     figure_rate();
     link_errors_clean(0);
     link_errors_clean(1);
+    bank_parity_count();
     launch_never_underran();
     launch_underruns(0);
   endtask
