@@ -205,7 +205,9 @@ sign-off was not run.
 With the parity check in place, ``signoff run signoff/hirson_lsi.toml --only
 bench --out build/par/so_bench -j 3`` passed all ten runs on the released RTL ("PASS bench 30 of 30
 items passed"), with "bank parity: 2400 words read with odd parity over the
-eight lanes" in ``workload``. Mutant 110 was not drawn from a sign-off run
+eight lanes" in ``workload``. ``--only design`` of both configurations
+passed 14 of 14 items, with "bench/inside: 0 places where the bench reaches
+inside the design" at the lane. Mutant 110 was not drawn from a sign-off run
 here, so its catch rests on the hand run above.
 
 Bench time
