@@ -594,8 +594,9 @@ on and off, retargets at random during changes, and flushes.
        change can use, nor whether a ``BANK_STATUS`` read right after a
        ``DELAY_k`` write shows the change.
      - minor
-     - Both take three core cycles from the sequencer's register to the bank's
-       input register, far shorter than one APB transfer.
+     - The delay becomes the bank's target four core cycles after the
+       sequencer takes it, and the flush acts three cycles after it, both far
+       shorter than one APB transfer.
      - specification text
    * - DR-51
      - The rule for a DP cut with the shift on stood three times, the

@@ -592,9 +592,9 @@ Generator input and bank
        data written. The read of a word reaches the SRAM before the write that
        reuses its address, at every delay up to 4,096 slots.
    * - a delay change and a slot in the same cycle
-     - In release 1.1 the new delay applies to that slot. In release 1.2 that
-       slot is the first that the change can use, as its gap slot or as a
-       removed fill slot.
+     - In release 1.1 the new delay applies to that slot. In release 1.2 the
+       bank registers its comparison first, so the slot after it is the first
+       that the change can use, as its gap slot or as a removed fill slot.
    * - a new delay while a change is in progress (release 1.2)
      - The change is retargeted (see the specification's Delay changes in
        release 1.2). A raise that holds at its gap slot stops holding as soon

@@ -598,12 +598,14 @@ encoder's position queue relies on a marked word at most every 6 words.
 
 A new value of ``DELAY_k`` reaches the bank's input register three core
 cycles after the sequencer takes it, through the sequencer's effective delay
-and bank delay registers and the bank's input register. ``bank_flush``
-follows the sequencer state through the same three registers. The slot that
-stands in the input register with the new value is the first that the
-change can use. Both paths are far shorter than one APB transfer, so a
-``BANK_STATUS`` read that follows the ``DELAY_k`` write on APB already sees
-the new value.
+and bank delay registers and the bank's input register. The bank compares
+the lag with it there and registers the result, so the value becomes the
+bank's target one cycle later, and the slot that stands in the input
+register in that cycle is the first that the change can use. ``bank_flush``
+follows the sequencer state through the same three registers and acts on
+the slot in the input register at once. Both paths are far shorter than one
+APB transfer, so a ``BANK_STATUS`` read that follows the ``DELAY_k`` write on
+APB already sees the new target.
 
 A new value during a change retargets it. The bank compares ``lag`` with the
 new value from the first slot that sees it, so a raise can turn into a cut

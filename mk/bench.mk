@@ -52,3 +52,42 @@ bench-faults: $(BENCH_DIR)/obj/sim
 	  grep -qF -- "$$text" $(BENCH_DIR)/faults/$$name.log || { echo "FAIL $$name: no '$$text'"; exit 1; }; \
 	  echo "pass $$name: refused with '$$text'"; \
 	done
+
+# unit bench of one release 1.2 delay bank, on the patched copy: every run of
+# its run list, then each fault of tests/cases/bank_unit_faults.txt planted
+# in a copy of the bank, which some run must refuse
+UNIT_DIR ?= build/unit
+UNIT_FAULTS ?= tests/cases/bank_unit_faults.txt
+unit_build = rm -rf $(2) && verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module bank_ctrl_tb --Mdir $(2) -o sim $(ECO_SRC)/tb/bank_ctrl_tb.sv $(1) $(ECO_SRC)/rtl/bank_sram.sv \
+  $(ECO_SRC)/tb/fakeram7_2048x39.sv > $(2).log 2>&1 || { grep -A3 '%Error' $(2).log | head -20; exit 1; }
+
+.PHONY: bench-unit bench-unit-faults
+
+bench-unit: eco-source
+	@mkdir -p $(UNIT_DIR)
+	$(call unit_build,$(ECO_SRC)/rtl/bank_ctrl.sv,$(UNIT_DIR)/obj)
+	@passed=0; total=0; \
+	while read -r args; do \
+	  case "$$args" in ''|'#'*) continue ;; esac; \
+	  total=$$((total + 1)); \
+	  last=$$(timeout 300 $(UNIT_DIR)/obj/sim $$args | grep -v '^- ' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "pass $$args"; else echo "FAIL $$args: $$last"; fi; \
+	done < $(ECO_SRC)/tb/bank_ctrl_runs.txt; \
+	echo "bench-unit: $$passed of $$total runs passed"; \
+	[ $$passed -eq $$total ] && [ $$total -gt 0 ]
+
+bench-unit-faults: eco-source
+	@mkdir -p $(UNIT_DIR)/faults
+	@grep -v '^#' $(UNIT_FAULTS) | grep -v '^ *$$' | while IFS='~' read -r name edit args; do \
+	  name=$$(echo $$name | tr -d ' '); \
+	  sed "$$edit" $(ECO_SRC)/rtl/bank_ctrl.sv > $(UNIT_DIR)/faults/$$name.sv; \
+	  if cmp -s $(UNIT_DIR)/faults/$$name.sv $(ECO_SRC)/rtl/bank_ctrl.sv; then echo "FAIL $$name: the edit changed nothing"; exit 1; fi; \
+	  $(MAKE) --no-print-directory unit-fault-build UNIT_FAULT=$$name || exit 1; \
+	  last=$$(timeout 300 $(UNIT_DIR)/faults/$$name/sim $$args | grep -v '^- ' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "FAIL $$name: the bench passed a faulty bank"; exit 1; fi; \
+	  echo "pass $$name: refused ($$last)"; \
+	done
+
+unit-fault-build:
+	$(call unit_build,$(UNIT_DIR)/faults/$(UNIT_FAULT).sv,$(UNIT_DIR)/faults/$(UNIT_FAULT))
