@@ -1,5 +1,7 @@
 #!/bin/bash
 # tools/equiv/run.sh DESIGN SOURCE_LIST FLOW_DIR STAGE WORK_DIR
+# EQUIV_JOB names another job template, EQUIV_BLACKBOXES the modules that
+# stand as boxes in the reference (the top's lanes and SRAMs)
 set -euo pipefail
 design=$1
 source_list=$2
@@ -8,7 +10,7 @@ stage=$4
 work=$5
 threads=${NUM_THREADS:-4}
 budget=${EQUIV_BUDGET:-1800}
-job=tools/equiv/$design.job
+job=${EQUIV_JOB:-tools/equiv/$design.job}
 [ -f "$job" ] || { echo "equivalence: no job template $job"; exit 1; }
 
 rm -rf "$work"
@@ -33,7 +35,9 @@ env FLOW_ROOT="$PWD" FLOW_DIR="$flow_dir" DESIGN="$design" NUM_THREADS="$threads
 # reference from the sources that synthesis read
 lib_options=()
 for library in "${libraries[@]}"; do lib_options+=(--lib "$library"); done
-gatesyn ref --top "$design" "${lib_options[@]}" --remove-port scan_out \
+box_options=()
+for box in ${EQUIV_BLACKBOXES:-}; do box_options+=(--blackbox "$box"); done
+gatesyn ref --top "$design" "${lib_options[@]}" "${box_options[@]}" --remove-port scan_out \
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" $(cat "$source_list") \
   > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; exit 1; }
