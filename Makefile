@@ -239,3 +239,4 @@ top-feed: $(TOP_DIR)/6_final.odb scripts/chip_feed.py
 FORCE:
 
 include mk/handoff.mk
+include mk/eco.mk

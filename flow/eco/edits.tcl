@@ -1,0 +1,150 @@
+# plain names without the escapes that the database keeps before brackets
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
+
+proc escaped_name {name} {
+  regsub -all {([][])} $name {\\\1}
+}
+
+proc is_fill {inst} {
+  string match -nocase {*FILLER*} [[$inst getMaster] getName]
+}
+
+# every signal net's pins with their cell, master and place, before an edit
+proc pin_snapshot {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set snapshot [$net getName] [net_pins $net]
+  }
+  return $snapshot
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [list [$bterm getName]] }
+  lsort $pins
+}
+
+# Wires stay only on nets whose pins are as they were: a net that gained,
+# lost or moved a pin loses its wire, so that the router draws it anew.
+proc destroy_changed_wires {snapshot} {
+  set destroyed 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [net_pins $net]} {
+      incr kept
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "wires destroyed on $destroyed changed nets, $kept nets kept as they were"
+  return $destroyed
+}
+
+# Unchanged cells are locked while the detailed placer legalizes the new and
+# resized ones, and set PLACED again afterwards.
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getUserFlag1]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "legalized with [llength $locked] cells locked"
+}
+
+# cells placed before an edit, flagged so that legalize_new_cells holds them
+proc mark_placed_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setUserFlag1
+      incr count
+    } else {
+      $inst clearUserFlag1
+    }
+  }
+  return $count
+}
+
+# cells whose master changed since a snapshot of masters
+proc master_snapshot {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# resized cells may move in legalization, so they lose the flag that locks them
+proc release_resized {masters} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst clearUserFlag1
+      incr count
+    }
+  }
+  puts "cells resized: $count"
+  return $count
+}
+
+# Repairs may change the new cells and the cells that drive their nets; every
+# other cell is held as released. Returns the cells held, to free them after.
+proc hold_released_cells {new_cells_file} {
+  set block [ord::get_db_block]
+  set channel [open $new_cells_file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set free [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    dict set free $inst 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { dict set free [$other getInst] 1 }
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $free $inst] || [$inst isFixed] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  puts "repairs may change [dict size $free] cells; [llength $held] cells held as released"
+  return $held
+}
+
+proc free_cells {held} {
+  foreach inst $held { $inst setDoNotTouch 0 }
+}
+
+# names of the cells that a session added, for the next session's repairs
+proc write_new_cells {before file} {
+  set channel [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]] && ![is_fill $inst]} { puts $channel [$inst getName] }
+  }
+  close $channel
+}
