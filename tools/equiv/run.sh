@@ -1,7 +1,8 @@
 #!/bin/bash
 # tools/equiv/run.sh DESIGN SOURCE_LIST FLOW_DIR STAGE WORK_DIR
 # EQUIV_JOB names another job template, EQUIV_BLACKBOXES the modules that
-# stand as boxes in the reference (the top's lanes and SRAMs)
+# stand as boxes in the reference (the top's lanes), EQUIV_LIBS more Liberty
+# files (the SRAM's)
 set -euo pipefail
 design=$1
 source_list=$2
@@ -26,6 +27,7 @@ for vt in RVT LVT; do
     "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
     "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
+for library in ${EQUIV_LIBS:-}; do libraries+=("$(realpath "$library")"); done
 
 # netlist of the placed database, and a copy without scan outputs
 env FLOW_ROOT="$PWD" FLOW_DIR="$flow_dir" DESIGN="$design" NUM_THREADS="$threads" STAGE="$stage" OUT="$work/in" \
