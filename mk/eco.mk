@@ -12,7 +12,7 @@ ECO_ENV := FLOW_ROOT=$(CURDIR) NUM_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR) DE
   RELEASE_DIR=$(TOP_DIR) PATCH=$(ECO_DIR)/patch/cones.txt
 ECO_SCRIPTS := $(sort $(wildcard flow/eco/*.tcl))
 
-.PHONY: eco eco-source eco-synth eco-patch eco-repair eco-route eco-final eco-reports eco-gds eco-equiv eco-image eco-check
+.PHONY: eco eco-feed eco-source eco-synth eco-patch eco-repair eco-route eco-final eco-reports eco-gds eco-equiv eco-image eco-check
 
 eco: eco-final eco-reports eco-gds eco-equiv
 eco-source: $(ECO_SRC)/patch.done
@@ -103,5 +103,9 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.hash
 ECO_EQUIV_STAGE ?= 6_final
 eco-equiv: $(ECO_DIR)/$(ECO_EQUIV_STAGE).odb
 	LANE_LEF=$(LANE_DIR)/lsi_lane.lef LANE_LIB=$(LANE_DIR)/lsi_lane_ss.lib EQUIV_JOB=tools/equiv/hirson_lsi_eco.job \
-	  EQUIV_BLACKBOXES="lsi_lane fakeram7_2048x39" \
+	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(ECO_LIB_DIR)/fakeram7_2048x39.lib \
 	  $(call equivalence,hirson_lsi,$(ECO_DIR)/1_synth/sources.txt,$(ECO_DIR),$(ECO_EQUIV_STAGE),$(ECO_DIR)/equiv_$(ECO_EQUIV_STAGE))
+
+# the chip's feed on the ECO's M7 straps, into its sign-off configuration
+eco-feed: $(ECO_DIR)/6_final.odb scripts/chip_feed.py
+	python3 scripts/chip_feed.py $(ECO_DIR)/6_final.def $(CHIP_FEED) signoff/hirson_lsi_eco.toml

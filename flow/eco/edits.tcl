@@ -106,29 +106,18 @@ proc release_resized {masters} {
   return $count
 }
 
-# Repairs may change the new cells and the cells that drive their nets; every
-# other cell is held as released. Returns the cells held, to free them after.
+# Repairs may change the new cells alone; every released cell is held, so
+# that it keeps its size and place and new loads get buffers. Returns the
+# cells held, to free them after.
 proc hold_released_cells {new_cells_file} {
   set block [ord::get_db_block]
   set channel [open $new_cells_file]
-  set names [split [string trim [read $channel]] "\n"]
-  close $channel
   set free [dict create]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    dict set free $inst 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { dict set free [$other getInst] 1 }
-      }
-    }
-  }
+  foreach name [split [string trim [read $channel]] "\n"] { dict set free $name 1 }
+  close $channel
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $free $inst] || [$inst isFixed] || [$inst isDoNotTouch]} continue
+    if {[dict exists $free [$inst getName]] || [$inst isFixed] || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held $inst
   }

@@ -29,7 +29,7 @@ set_dont_touch $phy_nets
 global_route -start_incremental
 set held [hold_released_cells $flow_dir/4_2_repair.new]
 set_opt_config -keep_logic 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 release_resized $masters
 free_cells $held
 legalize_new_cells

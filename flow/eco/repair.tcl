@@ -28,7 +28,7 @@ set_dont_touch $phy_nets
 global_route -start_incremental
 set held [hold_released_cells $flow_dir/4_1_patch.new]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 release_resized $masters
 free_cells $held
 legalize_new_cells
