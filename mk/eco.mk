@@ -109,3 +109,10 @@ eco-equiv: $(ECO_DIR)/$(ECO_EQUIV_STAGE).odb
 # the chip's feed on the ECO's M7 straps, into its sign-off configuration
 eco-feed: $(ECO_DIR)/6_final.odb scripts/chip_feed.py
 	python3 scripts/chip_feed.py $(ECO_DIR)/6_final.def $(CHIP_FEED) signoff/hirson_lsi_eco.toml
+
+# the routed ECO'd top with the cells that the ECO added marked
+eco-image: $(ECO_DIR)/6_final.gds scripts/eco_image.py
+	$(PYTHON) scripts/eco_image.py $(ECO_DIR)/6_final.gds $(RELEASED_TOP).def $(ECO_DIR)/6_final.def \
+	  $(ECO_DIR)/hirson_lsi_eco.png 1000 $(TOP_LEFS) > $(ECO_DIR)/logs/image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/image.log; exit 1; }
+	@cat $(ECO_DIR)/logs/image.log
+	cp $(ECO_DIR)/hirson_lsi_eco.png runs/eco_1_2_routed.png

@@ -177,42 +177,52 @@ while {[llength $orphans]} {
 puts "patch: $swept dead cells swept, $removed_registers registers removed"
 
 # places: each new cell at the middle of the placed cells it shares nets with,
-# in a few rounds, so that cells deep in a cone follow their neighbours
-proc neighbours {inst} {
+# in rounds until none is left, so that cells deep in a cone follow their
+# neighbours; a cell that reaches placed cells only through wide nets takes
+# those, and the last resort is the middle of the new cells
+proc neighbours {inst limit} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set pins [$net getITerms]
-    if {[llength $pins] > 40} continue
+    if {[llength $pins] > $limit} continue
     foreach other $pins {
       if {[$other getInst] ne $inst} { lappend found [$other getInst] }
     }
   }
   return $found
 }
-set placed [dict create]
-foreach inst $added { set neighbour_list($inst) [neighbours $inst] }
-for {set round 0} {$round < 6} {incr round} {
-  foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach other $neighbour_list($inst) {
-      if {[$other getPlacementStatus] eq "NONE" && ![dict exists $placed $other]} continue
-      lassign [$other getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {![llength $xs]} continue
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    dict set placed $inst 1
+proc place_between {inst others placed} {
+  set xs {}
+  set ys {}
+  foreach other $others {
+    if {[$other getPlacementStatus] eq "NONE" && ![dict exists $placed $other]} continue
+    lassign [$other getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
+  if {![llength $xs]} { return 0 }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  return 1
+}
+set placed [dict create]
+foreach inst $added { set neighbour_list($inst) [neighbours $inst 40] }
+for {set round 0} {$round < 100} {incr round} {
+  set before [dict size $placed]
+  foreach inst $added {
+    if {[place_between $inst $neighbour_list($inst) $placed]} { dict set placed $inst 1 }
+  }
+  if {$round >= 5 && [dict size $placed] == $before} break
 }
 foreach inst $added {
-  if {![dict exists $placed $inst]} { error "patch: no place for [$inst getName]" }
-  $inst setPlacementStatus PLACED
+  if {[dict exists $placed $inst]} continue
+  if {[place_between $inst [neighbours $inst 100000] $placed]} { dict set placed $inst 1; continue }
+  if {![place_between $inst [dict keys $placed] $placed]} { error "patch: no place for [$inst getName]" }
+  puts "patch: [$inst getName] placed at the middle of the new cells"
 }
+foreach inst $added { $inst setPlacementStatus PLACED }
 
 # new registers: the clock of the nearest register of the same clock in
 # their unit, and a place in the chain after the nearest scan flip-flop of
