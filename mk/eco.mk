@@ -75,7 +75,8 @@ endef
 $(eval $(call eco_stage,4_1_patch,flow/eco/patch.tcl,$(ECO_DIR)/patch/cones.txt,$(ECO_ENV)))
 $(eval $(call eco_stage,4_2_repair,flow/eco/repair.tcl,$(ECO_DIR)/4_1_patch.odb,$(ECO_ENV)))
 $(eval $(call eco_stage,4_3_hold,flow/eco/hold.tcl,$(ECO_DIR)/4_2_repair.odb,$(ECO_ENV) CORNER=FF LANE_LIB=$(LANE_DIR)/lsi_lane_ff.lib))
-$(eval $(call eco_stage,5_2_route,flow/eco/route.tcl,$(ECO_DIR)/4_3_hold.odb,$(ECO_ENV)))
+$(eval $(call eco_stage,5_1_route,flow/eco/route.tcl,$(ECO_DIR)/4_3_hold.odb,$(ECO_ENV)))
+$(eval $(call eco_stage,5_2_route,flow/eco/timing.tcl,$(ECO_DIR)/5_1_route.odb,$(ECO_ENV)))
 
 # fill and the final views with the release's own scripts, in the ECO's folder
 $(eval $(call eco_stage,5_3_fill,flow/top/fill.tcl,$(ECO_DIR)/5_2_route.odb,$(ECO_ENV)))

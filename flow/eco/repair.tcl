@@ -26,6 +26,9 @@ set snapshot [pin_snapshot]
 set phy_nets [get_nets -of_objects [get_ports {rx_* tx_*}]]
 set_dont_touch $phy_nets
 global_route -start_incremental
+# The release stored keep_logic 1 for its reset bypass muxes, which are held
+# here with every released cell, so the new logic may be rebuilt.
+set_opt_config -keep_logic 0
 set held [hold_released_cells $flow_dir/4_1_patch.new]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
