@@ -12,7 +12,7 @@ ECO_ENV := FLOW_ROOT=$(CURDIR) NUM_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR) DE
   RELEASE_DIR=$(TOP_DIR) PATCH=$(ECO_DIR)/patch/cones.txt
 ECO_SCRIPTS := $(sort $(wildcard flow/eco/*.tcl))
 
-.PHONY: eco eco-feed eco-source eco-synth eco-patch eco-repair eco-route eco-final eco-reports eco-gds eco-equiv eco-image eco-check
+.PHONY: eco eco-feed eco-frozen eco-source eco-synth eco-patch eco-repair eco-route eco-final eco-reports eco-gds eco-equiv eco-image eco-check
 
 eco: eco-final eco-reports eco-gds eco-equiv
 eco-source: $(ECO_SRC)/patch.done
@@ -117,3 +117,7 @@ eco-image: $(ECO_DIR)/6_final.gds scripts/eco_image.py
 	  $(ECO_DIR)/hirson_lsi_eco.png 1000 $(TOP_LEFS) > $(ECO_DIR)/logs/image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/image.log; exit 1; }
 	@cat $(ECO_DIR)/logs/image.log
 	cp $(ECO_DIR)/hirson_lsi_eco.png runs/eco_1_2_routed.png
+
+# the cells that the ECO removed, as exceptions of its frozen table
+eco-frozen: $(ECO_DIR)/6_final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(RELEASED_TOP).def $(ECO_DIR)/6_final.def signoff/hirson_lsi_eco.toml

@@ -7,6 +7,7 @@ source $::env(FLOW_ROOT)/flow/common/query.tcl
 source $::env(FLOW_ROOT)/flow/common/clocks.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 source $::env(FLOW_ROOT)/flow/eco/edits.tcl
+source $::env(FLOW_ROOT)/flow/eco/settings.tcl
 
 read_db $::env(RELEASE_DIR)/6_final.odb
 read_sdc $::env(SDC)

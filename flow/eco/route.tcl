@@ -35,16 +35,18 @@ proc route_to_clean {flow_dir top_layer} {
     detailed_route -output_drc $flow_dir/logs/5_1_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
     set markers [route_markers $flow_dir/logs/5_1_route_check.rpt]
     puts "route call $call: $markers markers"
-    if {$markers == 0} { return 0 }
-    set cleared 0
+    file copy -force $flow_dir/logs/5_1_route_check.rpt $flow_dir/logs/5_1_route_check_$call.rpt
+    if {$markers == 0 || $call == 4} break
+    set cleared {}
     foreach name [marker_nets $flow_dir/logs/5_1_route_check.rpt] {
       set net [$block findNet [string range $name 4 end]]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
-      incr cleared
+      lappend cleared [$net getName]
     }
-    puts "route call $call: wires of $cleared nets under markers taken out"
+    puts "route call $call: wires taken out under markers: $cleared"
   }
+  if {$markers == 0} { return 0 }
   finish_route
   route_markers $flow_dir/logs/5_1_route_check.rpt
 }
