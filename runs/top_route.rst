@@ -9,7 +9,7 @@ fault, which the next run mended.
 Lane pins off the routing grid
 ------------------------------
 
-The first detailed route stopped with DRT-0073: none of the 1,704 core-side
+The first detailed route stopped because none of the 1,704 core-side
 pins of the eight lanes had an access point. The lanes stood at
 1.08 + 85.6 i um, which is half an M5 pitch (0.048 um) off the top's tracks,
 while every lane pin lies on the lane's own tracks. The floorplan now puts each
@@ -66,7 +66,7 @@ Runs
      - result
    * - top-12
      - first tree and route
-     - no access point on any lane pin (DRT-0073)
+     - no access point on any lane pin
    * - top-13
      - lanes on the M5 pitch
      - 331 pins outside the die, 127 router markers at the notch
