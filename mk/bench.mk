@@ -4,14 +4,15 @@ BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_RUNS ?= tb/directed_runs.txt
 BENCH_FAULTS ?= tests/cases/bench_faults.txt
-BENCH_FILES := tb/lsi_model.sv tb/lsi_checker.sv tb/lsi_rx_source.sv tb/lsi_tx_monitor.sv \
-  tb/lsi_axis_source.sv tb/hirson_lsi_tb.sv tb/fakeram7_2048x39.sv
+BENCH_TB ?= tb
+BENCH_FILES = $(addprefix $(BENCH_TB)/,lsi_model.sv lsi_checker.sv lsi_rx_source.sv lsi_tx_monitor.sv \
+  lsi_axis_source.sv hirson_lsi_tb.sv fakeram7_2048x39.sv)
 BENCH_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS := 0.8889
 BENCH_OPTIONS ?=
 
-.PHONY: bench-build bench-directed bench-faults
+.PHONY: bench-build bench-directed bench-faults bench-directed-eco
 
 bench-build: $(BENCH_DIR)/obj/sim
 
@@ -52,6 +53,15 @@ bench-faults: $(BENCH_DIR)/obj/sim
 	  grep -qF -- "$$text" $(BENCH_DIR)/faults/$$name.log || { echo "FAIL $$name: no '$$text'"; exit 1; }; \
 	  echo "pass $$name: refused with '$$text'"; \
 	done
+
+# the design as shipped: the patched copy of the RTL and testbench, with the
+# released runs and those of release 1.2, and the faults of both
+bench-directed-eco: eco-source
+	cat $(ECO_SRC)/tb/directed_runs.txt $(ECO_SRC)/tb/directed_runs_1_2.txt > $(ECO_DIR)/directed_runs.txt
+	cat tests/cases/bench_faults.txt tests/cases/bench_faults_1_2.txt > $(ECO_DIR)/bench_faults.txt
+	$(MAKE) --no-print-directory bench-directed BENCH_DIR=build/bench_eco BENCH_TB=$(ECO_SRC)/tb \
+	  TOP_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" BENCH_RUNS=$(ECO_DIR)/directed_runs.txt \
+	  BENCH_FAULTS=$(ECO_DIR)/bench_faults.txt
 
 # unit bench of one release 1.2 delay bank, on the patched copy: every run of
 # its run list, then each fault of tests/cases/bank_unit_faults.txt planted
