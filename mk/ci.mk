@@ -5,12 +5,13 @@ SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CASE_DIR = $(LANE_DIR)/cases
 CI_LOG ?= build/ci
 # Three tracks run side by side, each step of a track after the one before:
-# the two levels' function checks, each with its own share of the cores, and
-# the lane's flow with the checks that read its layout.
-CI_TOP_STEPS := ci-signoff-top
+# the function checks of the lane and of the top as shipped (the release 1.2
+# patch applied to a copy), each with its own share of the cores, and the
+# lane's flow with the checks that read its layout.
+CI_TOP_STEPS := ci-signoff-eco
 CI_LANE_STEPS := ci-signoff-lane ci-reset-x
-CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top \
-  ci-lane-check ci-lane-check-test ci-scan-lane ci-bench-directed
+CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top ci-early-eco \
+  ci-lane-check ci-lane-check-test ci-scan-lane ci-bench-directed ci-bench-unit
 CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci $(CI_STEPS)
@@ -19,6 +20,7 @@ CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_FLOW_STEPS)
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory eco-source > $(CI_LOG)/eco-source.log 2>&1 || { cat $(CI_LOG)/eco-source.log; exit 1; }
 	@start=$$(date +%s); \
 	for track in "$(CI_TOP_STEPS)|SIGNOFF_JOBS=6" "$(CI_LANE_STEPS)|SIGNOFF_JOBS=4" "$(CI_FLOW_STEPS)|NUM_THREADS=4"; do \
 	  ( steps=$${track%%|*}; setting=$${track##*|}; \
@@ -61,8 +63,8 @@ endef
 # function: the locked limits, the design description and the testbench
 ci-signoff-lane:
 	$(call signoff_run,signoff/lsi_lane.toml,$(SIGNOFF_OUT)/ci_lane,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
-ci-signoff-top:
-	$(call signoff_run,signoff/hirson_lsi.toml,$(SIGNOFF_OUT)/ci_top,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
+ci-signoff-eco: eco-source
+	$(call signoff_run,signoff/hirson_lsi_eco.toml,$(SIGNOFF_OUT)/ci_eco,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
 
 # the lane from synthesis through detailed placement, with scan swapped and stitched
 ci-lane-place: lane-place
@@ -96,6 +98,8 @@ ci-early-lane: lane-place
 	$(call signoff_run,signoff/lsi_lane.toml,$(SIGNOFF_OUT)/early_lane,--early $(LANE_DIR)/3_3_detail_place.def,PARTIAL)
 ci-early-top: lane-place top-synth
 	$(call signoff_run,signoff/hirson_lsi.toml,$(SIGNOFF_OUT)/early_top,--early $(TOP_DIR)/1_synth/hirson_lsi.v,PARTIAL)
+ci-early-eco: lane-place top-synth eco-synth
+	$(call signoff_run,signoff/hirson_lsi_eco.toml,$(SIGNOFF_OUT)/early_eco,--early $(ECO_DIR)/1_synth/hirson_lsi.v,PARTIAL)
 
 # floorplan and scan chains of the placed lane, and the check's own test
 ci-lane-check: lane-check
@@ -106,11 +110,16 @@ ci-lane-check-test: lane-check-test
 ci-scan-lane: lane-place
 	$(MAKE) --no-print-directory check-scan-lane
 	$(MAKE) --no-print-directory check-scan-test
-ci-reset-x:
-	$(MAKE) --no-print-directory check-reset-x
+ci-reset-x: eco-source
+	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
 	$(MAKE) --no-print-directory check-reset-x-test
 
 # the directed testbench runs, every DP and FRL rate among them, and the bench's
 # own checks on their bad inputs
 ci-bench-directed:
-	$(MAKE) --no-print-directory bench-directed
+	$(MAKE) --no-print-directory bench-directed-eco
+
+# the unit bench of one release 1.2 bank, and the faults that it must refuse
+ci-bench-unit:
+	$(MAKE) --no-print-directory bench-unit
+	$(MAKE) --no-print-directory bench-unit-faults
