@@ -106,9 +106,10 @@ proc release_resized {masters} {
   return $count
 }
 
-# Repairs may change the new cells alone; every released cell is held, so
-# that it keeps its size and place and new loads get buffers. Returns the
-# cells held, to free them after.
+# Repairs may change the new cells alone; every released cell is held and
+# locked, so that it keeps its size and place: new loads get buffers, and
+# hold buffers find room without pushing released cells aside, which hold
+# repair otherwise does. Returns the cells held, to free them after.
 proc hold_released_cells {new_cells_file} {
   set block [ord::get_db_block]
   set channel [open $new_cells_file]
@@ -119,6 +120,7 @@ proc hold_released_cells {new_cells_file} {
   foreach inst [$block getInsts] {
     if {[dict exists $free [$inst getName]] || [$inst isFixed] || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     lappend held $inst
   }
   puts "repairs may change [dict size $free] cells; [llength $held] cells held as released"
@@ -126,7 +128,10 @@ proc hold_released_cells {new_cells_file} {
 }
 
 proc free_cells {held} {
-  foreach inst $held { $inst setDoNotTouch 0 }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
 }
 
 # names of the cells that a session added, for the next session's repairs
