@@ -450,7 +450,8 @@ Release 1.2 makes a delay change on a running lane move only fill
 (specification, Delay changes in release 1.2). The table keeps the faults
 found in the release 1.2 section of the plan, each with its failing case, and
 the fix that the plan and the specification now carry. Its covering runs are
-the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
+the release 1.2 directed runs (``tb/directed_runs_1_2.txt``, which the release
+1.2 patch in ``eco/`` adds, as it adds the bank's unit bench).
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +473,8 @@ the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
        that position.
      - release 1.2 directed runs: raises of 1, 2, an odd count and a large
        count on a running FRL lane with parity recomputed, the sink checking
-       every block whole, RUN-NAMES (open)
+       every block whole (``fill_change``, ``fill_change +slots=1000``,
+       ``fill_sram``)
    * - DR-41
      - The bypass history counted passed slots while the lag counts written
        ones. A cut from 2 to 1 with a fill slot removed after the last
@@ -480,8 +482,8 @@ the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
        so the sink gets a codeword of 98 characters.
      - serious
      - The history of the delays 0 to 3 shifts only on kept slots.
-     - release 1.2 directed runs: cuts that end at delays 0, 1, 2 and 3,
-       RUN-NAMES (open)
+     - release 1.2 directed runs: cuts that end at delays 0, 1, 2 and 3
+       (``fill_low``), and the unit bench runs
    * - DR-42
      - ``covered`` rose when the removals were done, up to 4,000 slots before
        the pins showed the new delay, so a skew check at that moment saw the
@@ -490,7 +492,8 @@ the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
      - A change completes, and ``covered`` rises, when the read side sends
        the first slot at the new delay. ``pending`` shows the time between.
      - release 1.2 directed runs: every pair of lanes checked to the
-       character from the rise of ``covered``, RUN-NAMES (open)
+       character from the rise of ``covered`` (``fill_change``, which refuses
+       a ``covered`` taken at the write), and the unit bench runs
    * - DR-43
      - A link restart from the run state became a fill-only cut to 0. With
        ``DELAY_1`` at 4,096 the cut lasts about 6.3 us, past the launch
@@ -500,8 +503,8 @@ the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
      - From the HOLD until ARM the sequencer flushes the bank of every
        enabled lane through one added bank input, which drops the delay to 0
        at once as in release 1.1.
-     - release 1.2 directed runs: restart of a link with one lane at 4,096,
-       RUN-NAMES (open)
+     - release 1.2 directed runs: restart of a link with one lane at 4,096
+       (``fill_restart``)
    * - DR-44
      - With the DP half-slot shift on, a gap of one fill slot reaches the
        bank as two slots that each hold one fill character, so a cut never
@@ -511,7 +514,7 @@ the release 1.2 directed runs (``tb/directed_runs_1_2.txt``).
        is fill is a gap slot, ``fill_wait`` shows a change that waits for
        fill, and a stream with too little fill is a listed limitation.
      - release 1.2 directed runs: DP at 8.1 Gb/s with the shift on, one and
-       two fill slots per gap, RUN-NAMES (open)
+       two fill slots per gap (``fill_gaps``), and the unit bench runs
 
 The findings below come from a review of the release 1.2 specification text
 against the requirements and the plan. The unit bench runs drive one bank
@@ -551,8 +554,8 @@ on and off, retargets at random during changes, and flushes.
        released. The specification states when each part is in force at the
        pins and lists the case as a limitation, with what a checker must
        wait for.
-     - release 1.2 directed runs: DP changes of E by odd amounts, pairs checked
-       after ``covered`` and the HALF's super-block, RUN-NAMES (open)
+     - open: no run checks the pairs after a DP change of E by an odd
+       amount
    * - DR-47
      - A DP cut whose own HALF turns the shift on stalls on gaps of one fill
        slot. DP, 99-slot blocks, one fill slot a gap, E from 400 to 299: the
@@ -562,8 +565,8 @@ on and off, retargets at random during changes, and flushes.
      - moderate
      - No change to the RTL, because the release keeps the half-slot path as
        released. Listed as a limitation.
-     - release 1.2 directed runs: DP cut from an even to an odd E with one fill
-       slot a gap, ``fill_wait`` checked, RUN-NAMES (open)
+     - open: no run cuts a DP lane from an even to an odd E on gaps of one
+       fill slot
    * - DR-48
      - A cut between ARM and the data start kept every launch-flagged fill
        slot and removed the others, about 6 of every 7, so about 33 flagged
@@ -605,7 +608,7 @@ on and off, retargets at random during changes, and flushes.
      - minor
      - Each rule stands once in the specification, and the interface gives
        only the outcome at the registers.
-     - release 1.2 directed runs, RUN-NAMES (open)
+     - specification text
    * - DR-52
      - It was not stated whether a gap slot is recorded again after a
        retarget. Raise 100 to 200 records P, 80 removes 20 slots after it,
@@ -627,7 +630,7 @@ on and off, retargets at random during changes, and flushes.
        a gap slot in FRL.
      - minor
      - The rule is DP only. Gap slots are defined for each mode.
-     - release 1.2 directed runs, RUN-NAMES (open)
+     - unit bench runs (``tb/bank_ctrl_runs.txt``)
    * - DR-55
      - The bank delay and flush in IDLE and on a lane outside the lane mask
        were not stated. A change to 0 there is a fill-only cut with no
@@ -635,8 +638,8 @@ on and off, retargets at random during changes, and flushes.
      - minor
      - There is no flush there. A change is fill-only and waits for fill like
        any other.
-     - release 1.2 directed runs: changes on an idle link and on a lane
-       outside the lane mask, RUN-NAMES (open)
+     - open: no run changes a delay on an idle link or on a lane outside the
+       lane mask
    * - DR-56
      - An FRL block start had to follow fill to be a gap slot, although FRL
        has no half-slot shift and every FRL block start stands between two
@@ -646,5 +649,5 @@ on and off, retargets at random during changes, and flushes.
        fill slot). In DP a gap slot is a whole fill slot, a flagged slot
        whose character 0 is fill, or a flagged slot that follows a whole
        fill slot.
-     - release 1.2 directed runs: FRL raises with no fill between blocks,
-       RUN-NAMES (open)
+     - unit bench run with no fill between FRL blocks, whose raises complete
+       (``tb/bank_ctrl_runs.txt``)
