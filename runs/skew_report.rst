@@ -68,43 +68,43 @@ limit          at most 350        at most 80    at most 350       at most 80   a
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS to scan_out, hold  FF from scan_in, setup  FF from scan_in, hold  FF to scan_out, setup  FF to scan_out, hold
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
-0      4743.5                  5055.1                 4666.0                 5175.6                4862.6                  5015.8                 4803.0                 5091.2
-1      4769.5                  5027.8                 4642.3                 5191.2                4883.3                  4994.9                 4805.5                 5090.6
-2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.5
+0      4746.0                  5052.6                 4663.5                 5178.1                4850.2                  5026.7                 4830.9                 5095.6
+1      4772.0                  5025.2                 4639.8                 5193.7                4870.8                  5005.8                 4833.3                 5095.0
+2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.4
 3      4800.7                  5084.1                 4671.5                 5230.1                4879.1                  5036.0                 4821.9                 5107.6
-4      4636.5                  5145.9                 4571.1                 5258.9                4808.4                  5067.4                 4761.0                 5128.0
-5      4649.4                  5129.8                 4501.2                 5309.2                4821.0                  5054.5                 4745.4                 5144.7
-6      4671.1                  5178.7                 4518.5                 5359.4                4804.5                  5096.9                 4732.0                 5179.0
-7      4681.2                  5185.8                 4578.7                 5316.0                4810.1                  5097.8                 4768.6                 5152.5
-8      4525.6                  5240.3                 4410.0                 5387.7                4745.2                  5125.0                 4687.4                 5194.0
-9      4557.8                  5205.7                 4363.3                 5427.3                4776.0                  5096.2                 4667.6                 5209.8
-10     4558.8                  5269.5                 4437.3                 5425.7                4754.6                  5141.8                 4692.4                 5213.4
-11     4573.8                  5271.9                 4468.6                 5409.2                4763.3                  5139.9                 4703.1                 5207.7
-12     4416.1                  5328.3                 4403.4                 5412.8                4688.8                  5176.5                 4666.4                 5239.0
-13     4440.2                  5304.6                 4416.3                 5394.5                4714.8                  5152.5                 4694.5                 5214.8
-14     4479.7                  5336.4                 4370.6                 5481.9                4712.5                  5179.3                 4661.0                 5241.3
-15     4497.3                  5335.1                 4372.2                 5487.5                4725.2                  5174.1                 4661.0                 5245.6
-16     4450.3                  5325.6                 4423.8                 5402.1                4679.8                  5182.3                 4675.7                 5216.8
-17     4444.6                  5317.2                 4410.7                 5412.8                4695.1                  5165.1                 4683.2                 5211.0
-18     4378.5                  5419.7                 4230.8                 5595.6                4666.8                  5220.3                 4594.4                 5300.4
-19     4394.6                  5417.4                 4267.1                 5571.6                4688.7                  5207.0                 4616.5                 5286.1
-20     4483.8                  5282.3                 4456.9                 5370.8                4693.3                  5164.1                 4690.6                 5202.3
-21     4453.5                  5315.5                 4465.5                 5356.7                4685.8                  5170.4                 4700.2                 5189.3
-22     4275.2                  5502.4                 4150.2                 5662.8                4619.4                  5263.0                 4555.2                 5334.4
-23     4276.9                  5515.8                 4210.2                 5619.2                4626.3                  5262.9                 4596.5                 5305.4
-24     4460.2                  5298.5                 4475.2                 5382.9                4683.2                  5169.6                 4684.0                 5199.7
-25     4495.6                  5262.6                 4473.2                 5373.9                4706.4                  5146.9                 4688.2                 5195.2
-26     4231.9                  5544.2                 4053.0                 5743.3                4590.2                  5288.9                 4513.6                 5372.5
-27     4212.4                  5568.8                 4105.8                 5705.1                4597.9                  5288.3                 4545.7                 5350.1
-28     4435.6                  5322.7                 4497.3                 5331.0                4671.4                  5181.4                 4685.5                 5195.1
-29     4500.3                  5263.3                 4466.9                 5355.9                4705.4                  5144.9                 4677.2                 5200.7
-30     4177.4                  5585.7                 4136.1                 5678.5                4573.4                  5304.2                 4562.3                 5332.1
-31     4144.4                  5630.1                 4112.4                 5703.3                4558.2                  5323.9                 4553.5                 5344.6
-32     4865.0                  4962.9                 4592.9                 5236.0                4926.4                  4960.2                 4775.8                 5116.0
-33     4723.9                  5069.8                 4537.7                 5285.4                4861.5                  5017.9                 4751.0                 5138.3
-34     4669.2                  5119.9                 4446.2                 5355.8                4828.4                  5051.0                 4702.5                 5180.1
-35     4612.2                  5165.2                 4446.3                 5384.6                4796.7                  5077.3                 4693.4                 5200.7
-36     4477.6                  5302.4                 4489.0                 5343.0                4714.2                  5145.9                 4692.3                 5200.5
+4      4637.7                  5144.2                 4568.3                 5261.7                4795.4                  5078.9                 4777.1                 5120.9
+5      4652.6                  5126.6                 4498.5                 5311.9                4808.9                  5065.1                 4761.5                 5137.5
+6      4671.1                  5178.7                 4518.3                 5359.6                4804.5                  5096.9                 4731.9                 5179.0
+7      4681.2                  5185.9                 4578.4                 5316.2                4810.0                  5097.8                 4768.5                 5152.6
+8      4526.6                  5238.9                 4407.2                 5390.5                4731.9                  5136.8                 4703.5                 5186.8
+9      4561.0                  5202.7                 4359.8                 5430.8                4763.9                  5106.9                 4683.2                 5203.1
+10     4558.8                  5269.5                 4437.0                 5425.8                4754.6                  5141.8                 4692.3                 5213.5
+11     4575.2                  5271.0                 4466.7                 5410.8                4763.9                  5139.3                 4701.8                 5208.8
+12     4418.1                  5326.1                 4399.3                 5416.7                4676.0                  5187.6                 4661.3                 5212.3
+13     4443.1                  5301.8                 4413.8                 5397.2                4702.5                  5163.3                 4690.3                 5187.3
+14     4480.3                  5335.9                 4370.4                 5482.1                4712.9                  5178.9                 4660.8                 5241.5
+15     4496.9                  5335.4                 4375.1                 5485.0                4725.0                  5174.3                 4662.3                 5244.4
+16     4454.5                  5321.4                 4421.1                 5405.1                4668.2                  5192.4                 4678.2                 5196.1
+17     4449.2                  5312.8                 4408.9                 5414.9                4683.8                  5175.0                 4686.3                 5189.8
+18     4378.6                  5419.6                 4229.7                 5596.5                4666.8                  5220.3                 4593.7                 5301.0
+19     4389.8                  5420.9                 4262.8                 5574.8                4686.7                  5208.7                 4614.1                 5288.1
+20     4486.1                  5280.0                 4453.6                 5374.1                4680.7                  5175.2                 4692.8                 5181.9
+21     4458.5                  5310.6                 4459.8                 5362.4                4675.0                  5180.0                 4701.1                 5170.2
+22     4274.7                  5502.8                 4152.3                 5660.9                4619.2                  5263.2                 4556.1                 5333.6
+23     4272.3                  5519.3                 4202.3                 5624.8                4624.1                  5264.9                 4593.1                 5308.5
+24     4462.8                  5295.8                 4467.4                 5389.9                4670.9                  5180.5                 4686.0                 5184.4
+25     4498.4                  5259.8                 4470.4                 5376.7                4694.0                  5157.7                 4693.4                 5177.3
+26     4230.5                  5545.4                 4050.4                 5745.3                4589.5                  5289.5                 4512.4                 5373.5
+27     4210.4                  5570.2                 4104.0                 5706.5                4597.1                  5289.1                 4544.9                 5350.9
+28     4438.1                  5320.1                 4491.9                 5336.1                4658.9                  5192.3                 4689.3                 5178.5
+29     4503.2                  5260.3                 4460.4                 5362.7                4693.2                  5155.6                 4680.2                 5184.8
+30     4176.5                  5586.2                 4121.3                 5690.5                4573.3                  5304.3                 4555.0                 5338.3
+31     4144.0                  5630.5                 4108.2                 5706.8                4557.9                  5324.1                 4551.6                 5346.3
+32     4866.7                  4961.1                 4589.9                 5239.0                4913.7                  4971.4                 4796.6                 5114.2
+33     4733.4                  5062.1                 4514.8                 5304.3                4852.6                  5026.1                 4754.9                 5141.8
+34     4675.6                  5113.0                 4443.6                 5358.6                4818.5                  5059.4                 4718.3                 5173.3
+35     4616.7                  5160.6                 4435.2                 5394.5                4785.5                  5087.0                 4691.3                 5184.0
+36     4479.6                  5300.2                 4486.1                 5345.8                4701.4                  5157.1                 4694.7                 5179.8
 37     4671.2                  5005.3                 4554.5                 5143.0                4713.3                  4992.7                 4659.5                 5062.3
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 
@@ -112,16 +112,16 @@ chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS 
 figure                                    SS      FF      limit
 ========================================  ======  ======  ===========
 marker less data path, spread over lanes  0.0     0.0     at most 40
-func, worst register setup slack          39.9    302.7   at least 0
+func, worst register setup slack          27.7    290.0   at least 0
 func, worst register hold slack           27.8    7.9     at least 0
-shift, worst register setup slack         4144.4  4558.2  at least 0
+shift, worst register setup slack         4144.0  4557.9  at least 0
 shift, worst register hold slack          27.8    7.9     at least 0
-scan_en at the core period, setup slack   156.6   431.4   at least 0
-scan_en at the core period, hold slack    182.0   128.8   at least 0
-core_clk insertion, latest                402.7   256.6   at most 600
-core_clk insertion, earliest              295.7   176.4
-core_clk skew                             56.1    49.1    at most 100
-core_clk trunk to a lane pin, latest      224.8   143.9   at most 300
+scan_en at the core period, setup slack   159.1   419.1   at least 0
+scan_en at the core period, hold slack    180.3   140.0   at least 0
+core_clk insertion, latest                406.0   261.6   at most 600
+core_clk insertion, earliest              296.0   176.5
+core_clk skew                             57.3    53.6    at most 100
+core_clk trunk to a lane pin, latest      224.7   143.8   at most 300
 ========================================  ======  ======  ===========
 
 
