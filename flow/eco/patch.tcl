@@ -265,46 +265,6 @@ foreach entry $flops {
   puts "new register [$inst getName]: clock of [$peer getName], scan after [$chosen getName]"
 }
 
-# Every leaf that takes new registers gets a twin buffer beside them, on the
-# same parent net, so that its own sinks keep the slew and load of the
-# release: the added flip-flops had raised 5 leaves to 81 ps at TT, over the
-# 60 ps limit, and the release's worst leaf is within 4 ps of it.
-set new_sinks [dict create]
-foreach entry $flops {
-  set inst [lindex $entry 0]
-  dict lappend new_sinks [[[$inst findITerm CLK] getNet] getName] $inst
-}
-set twins 0
-dict for {leaf_name sinks} $new_sinks {
-  set leaf [$block findNet $leaf_name]
-  set driver [net_driver $leaf]
-  set leaf_buffer [$driver getInst]
-  set parent ""
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
-  }
-  if {$parent eq ""} { error "patch: leaf $leaf_name has no parent net" }
-  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "eco_1_2_clock_buffer_$twins"]
-  set twin_net [odb::dbNet_create $block "eco_1_2_clock_net_$twins"]
-  $twin_net setSigType CLOCK
-  connect_pin $twin A $parent
-  connect_pin $twin Y $twin_net
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    connect_pin $sink CLK $twin_net
-    lassign [$sink getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  $twin setPlacementStatus PLACED
-  puts "patch: [llength $sinks] new registers of $leaf_name on [$twin getName]"
-  incr twins
-}
-puts "patch: $twins leaf buffers added"
-
 global_connect
 legalize_new_cells
 destroy_changed_wires $snapshot
