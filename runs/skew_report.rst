@@ -68,43 +68,43 @@ limit          at most 350        at most 80    at most 350       at most 80   a
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS to scan_out, hold  FF from scan_in, setup  FF from scan_in, hold  FF to scan_out, setup  FF to scan_out, hold
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
-0      4731.4                  5064.9                 4702.2                 5189.9                4869.9                  5010.4                 4797.7                 5098.5
-1      4757.4                  5037.6                 4678.5                 5205.6                4890.5                  4989.5                 4800.1                 5097.9
-2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.5
+0      4746.0                  5052.6                 4663.5                 5178.1                4850.2                  5026.7                 4830.9                 5095.6
+1      4772.0                  5025.2                 4639.8                 5193.7                4870.8                  5005.8                 4833.3                 5095.0
+2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.4
 3      4800.7                  5084.1                 4671.5                 5230.1                4879.1                  5036.0                 4821.9                 5107.6
-4      4623.3                  5156.6                 4588.7                 5255.7                4815.2                  5062.5                 4755.4                 5135.5
-5      4637.6                  5139.3                 4519.8                 5305.3                4828.4                  5048.9                 4740.1                 5151.8
-6      4670.9                  5178.9                 4519.4                 5358.6                4804.4                  5097.0                 4732.5                 5178.5
-7      4681.6                  5185.6                 4578.5                 5316.1                4810.3                  5097.7                 4768.5                 5152.6
-8      4512.2                  5251.1                 4427.2                 5384.8                4751.7                  5120.4                 4681.6                 5201.6
-9      4546.8                  5214.7                 4381.4                 5423.8                4783.8                  5090.4                 4662.1                 5217.2
-10     4559.1                  5269.2                 4437.0                 5425.8                4754.8                  5141.6                 4692.3                 5213.5
-11     4576.4                  5270.0                 4467.4                 5410.1                4764.6                  5138.7                 4702.5                 5208.3
-12     4405.4                  5337.0                 4398.2                 5396.6                4696.8                  5170.4                 4651.3                 5242.2
-13     4428.3                  5314.4                 4417.2                 5373.8                4722.1                  5147.1                 4682.3                 5215.4
-14     4480.1                  5336.0                 4370.1                 5482.4                4712.8                  5179.0                 4660.6                 5241.7
-15     4496.9                  5335.4                 4374.1                 5485.8                4725.0                  5174.3                 4661.9                 5244.8
-16     4438.2                  5335.3                 4423.8                 5382.7                4687.1                  5176.9                 4670.0                 5224.6
-17     4432.1                  5327.3                 4412.9                 5391.0                4702.2                  5159.8                 4678.7                 5217.6
-18     4378.7                  5419.5                 4229.6                 5596.5                4666.9                  5220.2                 4593.6                 5301.0
-19     4391.6                  5419.6                 4263.5                 5574.3                4687.4                  5208.1                 4614.5                 5287.8
-20     4469.8                  5293.9                 4455.7                 5352.1                4699.4                  5159.8                 4683.9                 5210.6
-21     4443.6                  5323.1                 4462.0                 5340.1                4694.7                  5163.8                 4692.0                 5199.1
-22     4273.8                  5503.5                 4153.8                 5659.7                4618.6                  5263.7                 4556.7                 5333.0
-23     4275.2                  5516.9                 4197.6                 5628.5                4625.7                  5263.4                 4591.0                 5310.4
-24     4448.4                  5308.1                 4456.7                 5349.5                4690.7                  5164.1                 4676.3                 5208.8
-25     4483.5                  5272.5                 4457.5                 5338.0                4713.6                  5141.6                 4682.3                 5202.9
-26     4231.0                  5544.9                 4050.5                 5745.3                4589.8                  5289.3                 4512.4                 5373.5
-27     4209.5                  5570.9                 4104.1                 5706.4                4596.7                  5289.4                 4544.9                 5350.8
-28     4422.6                  5333.3                 4487.2                 5307.8                4678.1                  5176.5                 4677.4                 5204.7
-29     4487.4                  5273.8                 4458.4                 5331.8                4712.2                  5139.9                 4670.0                 5209.4
-30     4177.4                  5585.6                 4127.3                 5685.4                4573.6                  5304.0                 4558.6                 5335.4
-31     4146.1                  5628.9                 4104.4                 5710.4                4559.0                  5323.1                 4548.5                 5348.8
-32     4852.8                  4972.8                 4616.6                 5241.5                4933.7                  4954.8                 4769.3                 5124.3
-33     4718.5                  5074.3                 4537.8                 5296.7                4872.3                  5009.7                 4734.5                 5155.5
-34     4661.5                  5123.3                 4469.2                 5348.8                4839.6                  5040.8                 4699.1                 5185.8
-35     4602.2                  5172.9                 4421.9                 5385.6                4805.2                  5070.7                 4682.7                 5232.5
-36     4466.1                  5311.6                 4489.9                 5322.1                4721.8                  5140.2                 4690.8                 5211.8
+4      4637.7                  5144.2                 4568.3                 5261.7                4795.4                  5078.9                 4777.1                 5120.9
+5      4652.6                  5126.6                 4498.5                 5311.9                4808.9                  5065.1                 4761.5                 5137.5
+6      4671.1                  5178.7                 4518.3                 5359.6                4804.5                  5096.9                 4731.9                 5179.0
+7      4681.2                  5185.9                 4578.4                 5316.2                4810.0                  5097.8                 4768.5                 5152.6
+8      4526.6                  5238.9                 4407.2                 5390.5                4731.9                  5136.8                 4703.5                 5186.8
+9      4561.0                  5202.7                 4359.8                 5430.8                4763.9                  5106.9                 4683.2                 5203.1
+10     4558.8                  5269.5                 4437.0                 5425.8                4754.6                  5141.8                 4692.3                 5213.5
+11     4575.2                  5271.0                 4466.7                 5410.8                4763.9                  5139.3                 4701.8                 5208.8
+12     4418.1                  5326.1                 4399.3                 5416.7                4676.0                  5187.6                 4661.3                 5212.3
+13     4443.1                  5301.8                 4413.8                 5397.2                4702.5                  5163.3                 4690.3                 5187.3
+14     4480.3                  5335.9                 4370.4                 5482.1                4712.9                  5178.9                 4660.8                 5241.5
+15     4496.9                  5335.4                 4375.1                 5485.0                4725.0                  5174.3                 4662.3                 5244.4
+16     4454.5                  5321.4                 4421.1                 5405.1                4668.2                  5192.4                 4678.2                 5196.1
+17     4449.2                  5312.8                 4408.9                 5414.9                4683.8                  5175.0                 4686.3                 5189.8
+18     4378.6                  5419.6                 4229.7                 5596.5                4666.8                  5220.3                 4593.7                 5301.0
+19     4389.8                  5420.9                 4262.8                 5574.8                4686.7                  5208.7                 4614.1                 5288.1
+20     4486.1                  5280.0                 4453.6                 5374.1                4680.7                  5175.2                 4692.8                 5181.9
+21     4458.5                  5310.6                 4459.8                 5362.4                4675.0                  5180.0                 4701.1                 5170.2
+22     4274.7                  5502.8                 4152.3                 5660.9                4619.2                  5263.2                 4556.1                 5333.6
+23     4272.3                  5519.3                 4202.3                 5624.8                4624.1                  5264.9                 4593.1                 5308.5
+24     4462.8                  5295.8                 4467.4                 5389.9                4670.9                  5180.5                 4686.0                 5184.4
+25     4498.4                  5259.8                 4470.4                 5376.7                4694.0                  5157.7                 4693.4                 5177.3
+26     4230.5                  5545.4                 4050.4                 5745.3                4589.5                  5289.5                 4512.4                 5373.5
+27     4210.4                  5570.2                 4104.0                 5706.5                4597.1                  5289.1                 4544.9                 5350.9
+28     4438.1                  5320.1                 4491.9                 5336.1                4658.9                  5192.3                 4689.3                 5178.5
+29     4503.2                  5260.3                 4460.4                 5362.7                4693.2                  5155.6                 4680.2                 5184.8
+30     4176.5                  5586.2                 4121.3                 5690.5                4573.3                  5304.3                 4555.0                 5338.3
+31     4144.0                  5630.5                 4108.2                 5706.8                4557.9                  5324.1                 4551.6                 5346.3
+32     4866.7                  4961.1                 4589.9                 5239.0                4913.7                  4971.4                 4796.6                 5114.2
+33     4733.4                  5062.1                 4514.8                 5304.3                4852.6                  5026.1                 4754.9                 5141.8
+34     4675.6                  5113.0                 4443.6                 5358.6                4818.5                  5059.4                 4718.3                 5173.3
+35     4616.7                  5160.6                 4435.2                 5394.5                4785.5                  5087.0                 4691.3                 5184.0
+36     4479.6                  5300.2                 4486.1                 5345.8                4701.4                  5157.1                 4694.7                 5179.8
 37     4671.2                  5005.3                 4554.5                 5143.0                4713.3                  4992.7                 4659.5                 5062.3
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 
@@ -112,16 +112,16 @@ chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS 
 figure                                    SS      FF      limit
 ========================================  ======  ======  ===========
 marker less data path, spread over lanes  0.0     0.0     at most 40
-func, worst register setup slack          39.9    310.0   at least 0
+func, worst register setup slack          27.7    290.0   at least 0
 func, worst register hold slack           27.8    7.9     at least 0
-shift, worst register setup slack         4146.1  4559.0  at least 0
+shift, worst register setup slack         4144.0  4557.9  at least 0
 shift, worst register hold slack          27.8    7.9     at least 0
-scan_en at the core period, setup slack   144.2   438.6   at least 0
-scan_en at the core period, hold slack    188.1   121.4   at least 0
-core_clk insertion, latest                419.0   266.9   at most 600
-core_clk insertion, earliest              295.9   176.4
-core_clk skew                             68.7    58.3    at most 100
-core_clk trunk to a lane pin, latest      224.9   143.9   at most 300
+scan_en at the core period, setup slack   159.1   419.1   at least 0
+scan_en at the core period, hold slack    180.3   140.0   at least 0
+core_clk insertion, latest                406.0   261.6   at most 600
+core_clk insertion, earliest              296.0   176.5
+core_clk skew                             57.3    53.6    at most 100
+core_clk trunk to a lane pin, latest      224.7   143.8   at most 300
 ========================================  ======  ======  ===========
 
 
