@@ -221,6 +221,42 @@ view are estimates.
      - 42,205
      - 37%
      - :doc:`signoff`
+   * - eco-1
+     - hirson_lsi, release 1.2 ECO on the top of top-24, first patched bank
+     - routed ECO, 0 markers
+     - -224.2 (sign-off, bank delay register to the fetch word)
+     - not reported
+     - +6.8 (sign-off)
+     - 4,364 added, 2,379 removed
+     - 37%
+     - :doc:`eco_1_2`
+   * - eco-2
+     - hirson_lsi, release 1.2 ECO with the bank's lag flags registered and every released cell locked
+     - routed ECO, 0 markers, frozen 6 of 6
+     - +6.1 (sign-off, tx_data on the lane view)
+     - 0
+     - +6.8 (sign-off SS), +12.1 (FF)
+     - 7,035 added, 4,001 removed
+     - 37%
+     - :doc:`eco_1_2`
+   * - eco-3
+     - hirson_lsi, the ECO of eco-2 built again from a clean clone on commit ``cfd1777`` by ``make signoff``
+     - GDS, 0 markers, SIGNOFF FAIL on ``clocks`` (clock pin slew 80.9 ps at TT on five leaves), open on the two ``tool:`` rows
+     - +6.1 (sign-off), +27.7 flat
+     - 0
+     - +6.8 (sign-off SS), +7.9 flat FF
+     - 7,035 added, 4,001 removed
+     - 37%
+     - :doc:`eco_1_2`
+   * - eco-4
+     - hirson_lsi, eco-3 with a twin buffer for every clock leaf that takes new flip-flops (59), taken back
+     - GDS, 0 markers; ``--only clocks,slack``: slew passed, port-register skew 48.8 ps over 44.4
+     - +6.1 (sign-off), +39.9 flat
+     - 0
+     - +6.8 (sign-off SS), +7.9 flat FF
+     - 7,035 and 59 twins added, 4,001 removed
+     - 37%
+     - :doc:`eco_1_2`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

@@ -1,6 +1,52 @@
 Whole sign-off runs
 ===================
 
+Release 1.2, commit cfd1777
+---------------------------
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone on
+commit ``cfd1777`` built the lane and the released top, applied the release
+1.2 ECO, judged the lane and the ECO'd top whole with ``--record``, and ran
+the skew report, the checks, the hand-off views and both drop-in checks on
+the ECO'd top. It ran every step and ended::
+
+    signoff: 7433 s, lane-final passed, signoff-lane PASS, top-final passed, eco passed,
+    signoff-eco FAIL, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The lane's layout and figures are those of release 1.1 but for its power
+(9.58 mW, since the workload now also flips SRAM parity)::
+
+    SIGNOFF PASS lsi_lane: 26 passed; not applicable: lock, frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+The ECO'd top (``signoff/hirson_lsi_eco.toml``)::
+
+    PASS  frozen       6 of 6 items passed, 415 s
+    PASS  bench        32 of 32 items passed, 1369 s
+    PASS  gatesim      24 of 24 items passed, 1617 s
+    PASS  mutants      2 of 2 items passed, 2713 s
+    PASS  drc          3 of 3 items passed, 3085 s
+    OPEN  electrical   12 of 13 items passed, 3224 s
+    OPEN  parasitics   0 of 3 items passed, 3224 s
+    PASS  slack        42 of 42 items passed, 3226 s
+    FAIL  clocks       14 of 16 items passed, 4525 s
+            fail slew/func/TT: 80.908 ps (at most 60), g_link[1].u_sequencer.bank_flush[1]$_DFF_P_/CLK; 50 of 9167 pins over
+    PASS  ir           2 of 2 items passed, 4711 s
+    PASS  routing      6 of 6 items passed, 4908 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL hirson_lsi_eco (not signed off): 26 passed; failed: clocks; open:
+    parasitics, electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup +6.1 ps and hold +6.8 ps (the Tx outputs on the lane's view, as in
+release 1.1); IR drop 1.123% on VDD and 1.321% on VSS (estimate, 2% share);
+170.6 mW on the workload (estimate); mutants 29 of 30 and 18 of 20; coverage
+98.3% of lines and 97.6% of branches; 7,035 cells added, 4,001 removed, none
+resized or moved, 15,542 nets rerouted. The open items are the two ``tool:``
+rows of the released top. The clock slew miss came from the ECO's new
+flip-flops, which had joined their neighbours' leaf nets; its fix and the
+runs that judged it are in :doc:`eco_1_2`.
+
 Commit a270878
 --------------
 

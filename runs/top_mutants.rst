@@ -220,3 +220,17 @@ The parity check adds 2.6 us to ``workload`` (it ends at 20.8 us instead of
 took 45 s together, at a machine load of about 11, and the sign-off printed
 that over 40 s slows gatesim and mutants. The
 bench's figures of the whole sign-off run are in ``runs/runs.rst``.
+
+Release 1.2
+-----------
+
+The release run of commit ``cfd1777`` judged the top as shipped (the release
+1.2 patch applied) with its own draw: 29 of 30 (survivor 9, as before) and
+18 of 20 of the control draw, with survivors 104 (``stage3_keep`` of lane 0's
+bank stuck at 0, so the history of delays 0 to 3 never shifts) and 105
+(``flag_now`` of lane 6's elastic buffer stuck at 0). Mutant 110 of this draw
+was caught. The sign-off set runs no delay of 1 to 3 slots on a running lane;
+the release 1.2 directed run ``fill_low`` and the bank's unit bench, where a
+history that never shifts fails at once (fault ``history_every_slot`` of the
+unit bench is the nearest), are outside it. Neither survivor has been given a
+run in the sign-off set yet.
