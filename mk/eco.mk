@@ -9,7 +9,7 @@ RELEASED_TOP := $(TOP_DIR)/6_final
 ECO_LANE_FILES := $(LANE_DIR)/lsi_lane.lef $(LANE_DIR)/lsi_lane_ss.lib $(LANE_DIR)/lsi_lane_ff.lib $(LANE_DIR)/lsi_lane_tt.lib
 ECO_ENV := FLOW_ROOT=$(CURDIR) NUM_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR) DESIGN=hirson_lsi \
   SDC=constraints/hirson_lsi.func.sdc LANE_LEF=$(LANE_DIR)/lsi_lane.lef LANE_LIB=$(LANE_DIR)/lsi_lane_ss.lib \
-  RELEASE_DIR=$(TOP_DIR) PATCH=$(ECO_DIR)/patch/cones.txt
+  RELEASE_DIR=$(TOP_DIR) PATCH=$(ECO_DIR)/patch/cones.txt LEAVES=$(ECO_DIR)/patch/leaves.txt
 ECO_SCRIPTS := $(sort $(wildcard flow/eco/*.tcl))
 
 .PHONY: eco eco-feed eco-frozen eco-source eco-synth eco-patch eco-repair eco-route eco-final eco-reports eco-gds eco-equiv eco-image eco-check
@@ -62,6 +62,15 @@ $(ECO_DIR)/patch/cones.txt: $(ECO_DIR)/patch/cones.hash
 	@head -1 $(ECO_DIR)/patch/cones.log
 	@mv $@.tmp $@
 
+# the released clock leaves with their slew, for the new registers
+ECO_LEAVES_INPUTS := $(RELEASED_TOP).odb $(RELEASED_TOP)_ss.spef $(LANE_DIR)/lsi_lane.lef $(LANE_DIR)/lsi_lane_ss.lib
+$(ECO_DIR)/patch/leaves.hash: FORCE
+	@$(call released,$(ECO_LEAVES_INPUTS))
+	@STAGE_SETTINGS='$(filter-out FLOW_ROOT=%,$(ECO_ENV))' scripts/content_hash.sh $@ flow/eco/leaves.tcl \
+	  flow/top/settings.tcl $(FLOW_COMMON) constraints/hirson_lsi.func.sdc $(ECO_LEAVES_INPUTS)
+$(ECO_DIR)/patch/leaves.txt: $(ECO_DIR)/patch/leaves.hash
+	$(call place_and_route,$(ECO_ENV),flow/eco/leaves.tcl,$(ECO_DIR)/logs/leaves.log)
+
 # ECO stages, each from the one before: $(call eco_stage,NAME,SCRIPT,INPUTS,ENVIRONMENT)
 define eco_stage
 $(ECO_DIR)/$(1).hash: $(3) FORCE
@@ -72,7 +81,7 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).hash
 	$$(call place_and_route,$(4),$(2),$(ECO_DIR)/logs/$(1).log)
 endef
 
-$(eval $(call eco_stage,4_1_patch,flow/eco/patch.tcl,$(ECO_DIR)/patch/cones.txt,$(ECO_ENV)))
+$(eval $(call eco_stage,4_1_patch,flow/eco/patch.tcl,$(ECO_DIR)/patch/cones.txt $(ECO_DIR)/patch/leaves.txt,$(ECO_ENV)))
 $(eval $(call eco_stage,4_2_repair,flow/eco/repair.tcl,$(ECO_DIR)/4_1_patch.odb,$(ECO_ENV)))
 $(eval $(call eco_stage,4_3_hold,flow/eco/hold.tcl,$(ECO_DIR)/4_2_repair.odb,$(ECO_ENV) CORNER=FF LANE_LIB=$(LANE_DIR)/lsi_lane_ff.lib))
 $(eval $(call eco_stage,5_1_route,flow/eco/route.tcl,$(ECO_DIR)/4_3_hold.odb,$(ECO_ENV)))

@@ -225,14 +225,58 @@ foreach inst $added {
 }
 foreach inst $added { $inst setPlacementStatus PLACED }
 
-# new registers: the clock of the nearest register of the same clock in
-# their unit, and a place in the chain after the nearest scan flip-flop of
-# that clock whose output feeds the next one's scan input
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
+proc nearest {inst others} {
+  lindex [lsort -integer -index 0 [lmap other $others { list [distance $inst $other] $other }]] 0 1
+}
+
+# A new register takes the clock leaf of its nearest register in the unit
+# whose leaf reads at most 60 ps of slew at SS in the released top, and
+# moves beside that leaf's buffer where it lies more than 25 um from it. The
+# new logic is then placed again around the registers. Registers left where
+# their cones put them stretched released leaves to 200 um of wire and broke
+# the clock slew limit at TT, leaves of their own broke the port skew limit
+# at SS, and the leaves near the slew limit in the release went over it.
+set leaf_reach [expr {25 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set leaf_slew_limit 60.0
+set full_leaves [dict create]
+set channel [open $::env(LEAVES)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line net_name slew
+  if {$slew > $leaf_slew_limit} { dict set full_leaves $net_name 1 }
+}
+close $channel
+proc clock_peer {inst peers} {
+  global full_leaves
+  set open_peers [lmap peer $peers {
+    expr {[dict exists $full_leaves [[[$peer findITerm CLK] getNet] getName]] ? [continue] : $peer}
+  }]
+  if {![llength $open_peers]} { error "patch: every clock leaf of the unit of [$inst getName] is full" }
+  nearest $inst $open_peers
+}
+set moved 0
+foreach entry $flops {
+  lassign $entry inst peers
+  set leaf_buffer [[net_driver [[[clock_peer $inst $peers] findITerm CLK] getNet]] getInst]
+  if {[distance $inst $leaf_buffer] <= $leaf_reach} continue
+  $inst setLocation {*}[$leaf_buffer getLocation]
+  incr moved
+}
+set registers [lmap entry $flops { lindex $entry 0 }]
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added {
+    if {$inst ni $registers} { place_between $inst $neighbour_list($inst) $placed }
+  }
+}
+puts "patch: $moved new registers moved beside their clock leaf buffers"
+
+# new registers: the clock of that register, and a place in the chain after
+# the nearest scan flip-flop of that clock whose output feeds the next one's
+# scan input
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [$inst findITerm SI] ne "NULL" && [[$inst findITerm SI] getNet] ne "NULL"} {
@@ -241,7 +285,7 @@ foreach inst [$block getInsts] {
 }
 foreach entry $flops {
   lassign $entry inst peers
-  set peer [lindex [lsort -integer -index 0 [lmap other $peers { list [distance $inst $other] $other }]] 0 1]
+  set peer [clock_peer $inst $peers]
   connect_pin $inst CLK [[$peer findITerm CLK] getNet]
   set clock [clock_port $peer]
   set chosen ""
