@@ -100,8 +100,8 @@ are those of the released top, the Tx outputs on the lane's view, so the
 ECO's own logic has more slack than that. Slack before the ECO, in the whole
 run of commit ``a270878``: +6.1 ps setup and +6.8 ps hold.
 
-Release run
------------
+Release run of commit cfd1777
+-----------------------------
 
 The release run of commit ``cfd1777`` (:doc:`signoff`) rebuilt the same ECO
 from a clean clone (its DEF is the same file as the third row's) and judged
@@ -111,59 +111,82 @@ their ``tool:`` rows, and ``clocks`` failed::
     fail slew/func/TT: 80.908 ps (at most 60), g_link[1].u_sequencer.bank_flush[1]$_DFF_P_/CLK; 50 of 9167 pins over
 
 The patch had put each new register on the leaf net of its nearest register
-of the same clock. Five leaves took up to 26 new sinks each, and the 50 pins
-over the limit were on them (``clknet_leaf_180``, ``201``, ``202``, ``76``
-and ``80``). Read at TT on the ECO's own extraction, the worst clock pin
-slew was 77.3 ps there, against 56.7 ps on the released top.
+of the same clock. The patch places new cells at the middle of the cells
+they share nets with, so whole new counters (``raise_wait``) and the
+sequencer's ``bank_flush`` registers stood 50 to 136 um from the buffer of
+that leaf, and the router stretched five leaves from about 40 um of wire to
+160 to 210 um on M6 and M7. The 50 pins over the limit were on them
+(``clknet_leaf_180``, ``201``, ``202``, ``76`` and ``80``).
 
-One fix was tried: every leaf that takes new registers got a twin buffer of
-the same cell on the same parent net, placed at the middle of its new
-registers (59 twins). The worst clock pin then read 57.4 ps at TT on the
-ECO's own extraction, and ``signoff run --only clocks,slack`` passed both
-slew items and slack (42 of 42), but failed the skew over the port
-registers::
+Clock fix
+---------
 
-    fail port_skew/func/SS/core_clk: 0.04878 ns (at most 0.044445), g_lane[1].u_bank.stage3_slot[10]$_DFF_P_/CLK at 0.4015, mean 0.3527; 47 of 9076 port registers over
+Three designs were tried. Each was built with ``make eco`` in a folder of its
+own and read at TT and SS on the ECO's own extraction, and the first and last
+were then judged by ``signoff run --only``.
 
-The twins load the parent nets, which delays the released leaves that share
-them, and the release run had left only 1.1 ps of this margin (43.3 ps). The
-fix was taken back, so the ECO that ``make eco`` builds is the one that the
-release run judged, and the clock slew miss stands in ``signoff/pending``.
-The next attempt is a twin only where a leaf is over the slew limit, sized
-and placed to the leaf's own arrival.
+1. A twin buffer of the same cell on the same parent net for every leaf that
+   takes new registers, at the middle of its new registers (59 twins). The
+   slew items passed, but the core_clk skew over the port registers did
+   not::
+
+       fail port_skew/func/SS/core_clk: 0.04878 ns (at most 0.044445), g_lane[1].u_bank.stage3_slot[10]$_DFF_P_/CLK at 0.4015, mean 0.3527; 47 of 9076 port registers over
+
+   The twins lengthen the parent nets, which delays every released leaf that
+   shares them, and the cfd1777 run had left 1.1 ps of this margin.
+2. New leaves for the new registers, in groups of up to eight: new leaf
+   buffers on the parent nets of nearby leaves (at the groups, halfway to
+   them or beside the released leaf buffers), and branch buffers on the
+   grandparent nets. Leaves nearer the limit or later in the tree were left
+   out. The best of these held every clock pin within 58 ps at TT, but each
+   moved the latest registers 4 to 35 ps later at SS, since every new load
+   on a released net above the leaves delays all of that net's leaves.
+   Restricted to early nets, the new leaves lay up to 300 um from their
+   registers. None was judged by sign-off.
+3. The committed design. A new register takes the leaf of its nearest
+   register in the unit whose leaf reads at most 60 ps of slew at SS in the
+   released top (``flow/eco/leaves.tcl``), and one that lies more than 25 um
+   from that leaf's buffer moves beside it (176 of 304). The new logic is
+   then placed again around the registers. No released clock net above the
+   leaves gains a load, and the leaves keep their short wires.
+
+``signoff run --only clocks,slack,frozen,goals`` on the ECO of commit
+``7d9423d`` passed ``clocks`` 16 of 16, ``slack`` 42 of 42 and ``frozen`` 6
+of 6. ``goals`` measured 6,749 cells added, 4,001 removed and 15,008 nets
+rerouted, and could not judge its two figures of other checks in a partial
+run::
+
+    pass slew/func/TT: 56.628 ps (at most 60), g_lane[7].u_bank.read_pos[10]$_DFFE_PP_/CLK; 0 of 9167 pins over
+    pass port_skew/func/SS/core_clk: 0.039995 ns (at most 0.044445), g_lane[1].u_bank.stage3_slot[10]$_DFF_P_/CLK at 0.3892, mean 0.3492; 0 of 9076 port registers over
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1 top
-     - ECO, commit ``cfd1777``
-     - ECO with twin leaves, taken back
+     - ECO of ``cfd1777``
+     - twin leaves, taken back
+     - ECO of ``7d9423d``
    * - worst clock pin slew, TT
      - 56.7 ps (own reading)
-     - 80.9 ps (sign-off), 77.3 ps (own reading)
-     - 57.4 ps (own reading), slew items passed
+     - 80.9 ps (sign-off)
+     - 57.4 ps (own reading)
+     - 56.6 ps (sign-off)
    * - core_clk skew over port registers, SS
      - within 44.4 ps
      - 43.3 ps
      - 48.8 ps
-   * - flat register setup, hold (SS, FF)
-     - +39.9 ps, +7.9 ps
-     - +27.7 ps, +7.9 ps
-     - +39.9 ps, +7.9 ps
-   * - core_clk insertion and skew (SS, flat)
-     - 402.7 ps, 56.1 ps
-     - 406.0 ps, 57.3 ps
-     - 419.0 ps, 68.7 ps
-   * - IR drop VDD, VSS (estimate)
-     - 0.972%, 1.112%
-     - 1.123%, 1.321%
-     - not run
-   * - DRC
-     - 0 markers
-     - 0 markers
-     - not run to the end
+     - 40.0 ps
+   * - setup, hold (SS)
+     - +6.1 ps, +6.8 ps
+     - +6.1 ps, +6.8 ps
+     - 42 of 42 passed
+     - +6.1 ps, +6.8 ps
+   * - cells added, removed, nets rerouted
+     - 
+     - 7,035, 4,001, 15,542
+     - not judged
+     - 6,749, 4,001, 15,008
 
-The twin ECO's other ``--only`` items that ended (frozen, equiv, rtl,
-placement, grid, lvs, crossings, gatesim 24 of 24, macros) passed; its DRC,
-routing and IR runs were stopped when the fix was taken back.
+The "own reading" figures were read in a session of the router's timer with
+the ECO's own SPEF at TT, and are not a sign-off run.
