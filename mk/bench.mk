@@ -101,3 +101,27 @@ bench-unit-faults: eco-source
 
 unit-fault-build:
 	$(call unit_build,$(UNIT_DIR)/faults/$(UNIT_FAULT).sv,$(UNIT_DIR)/faults/$(UNIT_FAULT))
+
+# faults of tests/cases/bench_rtl_faults_1_2.txt, each planted in its own copy
+# of the patched RTL and refused by one directed run; every copy builds the
+# whole bench, so this runs outside CI
+RTL_FAULTS ?= tests/cases/bench_rtl_faults_1_2.txt
+RTL_FAULT_DIR ?= build/bench_rtl_faults
+
+.PHONY: bench-rtl-faults
+
+bench-rtl-faults: eco-source
+	@grep -v '^#' $(RTL_FAULTS) | grep -v '^ *$$' | while IFS='~' read -r name edit args text; do \
+	  name=$$(echo $$name | tr -d ' '); \
+	  text=$$(echo "$$text" | sed 's/^ *//; s/ *$$//'); \
+	  rm -rf $(RTL_FAULT_DIR)/$$name; \
+	  mkdir -p $(RTL_FAULT_DIR)/$$name/rtl; \
+	  for file in $(ECO_SRC)/rtl/*.sv; do sed "$$edit" $$file > $(RTL_FAULT_DIR)/$$name/rtl/$$(basename $$file); done; \
+	  if diff -rq $(ECO_SRC)/rtl $(RTL_FAULT_DIR)/$$name/rtl > /dev/null; then echo "FAIL $$name: the edit changed nothing"; exit 1; fi; \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$(RTL_FAULT_DIR)/$$name BENCH_TB=$(ECO_SRC)/tb \
+	    TOP_RTL="$$(ls $(RTL_FAULT_DIR)/$$name/rtl/*.sv | tr '\n' ' ')" || exit 1; \
+	  timeout 600 $(RTL_FAULT_DIR)/$$name/obj/sim $$args +period_ns=$(BENCH_PERIOD_NS) > $(RTL_FAULT_DIR)/$$name/run.log 2>&1; \
+	  if grep -q "BENCH PASS" $(RTL_FAULT_DIR)/$$name/run.log; then echo "FAIL $$name: $$args passed the faulty RTL"; exit 1; fi; \
+	  grep -qF -- "$$text" $(RTL_FAULT_DIR)/$$name/run.log || { echo "FAIL $$name: no '$$text'"; exit 1; }; \
+	  echo "pass $$name: $$args refused it with '$$(grep -m 1 -F -- "$$text" $(RTL_FAULT_DIR)/$$name/run.log)'"; \
+	done
