@@ -554,8 +554,10 @@ on and off, retargets at random during changes, and flushes.
        released. The specification states when each part is in force at the
        pins and lists the case as a limitation, with what a checker must
        wait for.
-     - open: no run checks the pairs after a DP change of E by an odd
-       amount
+     - release 1.2 directed run ``fill_odd``: DP at 8.1 Gb/s, 99-slot
+       blocks, E from 100 to 103, 101 and 97 and from 101 to 104, 100 and
+       98, and back, every pair checked to the character from ``covered``
+       and the start of the HALF's super-block
    * - DR-47
      - A DP cut whose own HALF turns the shift on stalls on gaps of one fill
        slot. DP, 99-slot blocks, one fill slot a gap, E from 400 to 299: the
@@ -565,8 +567,9 @@ on and off, retargets at random during changes, and flushes.
      - moderate
      - No change to the RTL, because the release keeps the half-slot path as
        released. Listed as a limitation.
-     - open: no run cuts a DP lane from an even to an odd E on gaps of one
-       fill slot
+     - release 1.2 directed run ``fill_stall``: E from 400 to 299 on gaps
+       of one fill slot stops at ``lag`` 189 with ``fill_wait`` alone,
+       every block whole, and the pairs checked at the delay reached
    * - DR-48
      - A cut between ARM and the data start kept every launch-flagged fill
        slot and removed the others, about 6 of every 7, so about 33 flagged
@@ -638,8 +641,9 @@ on and off, retargets at random during changes, and flushes.
      - minor
      - There is no flush there. A change is fill-only and waits for fill like
        any other.
-     - open: no run changes a delay on an idle link or on a lane outside the
-       lane mask
+     - release 1.2 directed run ``fill_idle``: a cut from 600 to 0 on a
+       lane just taken out of the lane mask leaves the blocks in its bank
+       whole, and raises and cuts on an idle link complete
    * - DR-56
      - An FRL block start had to follow fill to be a gap slot, although FRL
        has no half-slot shift and every FRL block start stands between two
