@@ -232,5 +232,42 @@ bank stuck at 0, so the history of delays 0 to 3 never shifts) and 105
 was caught. The sign-off set runs no delay of 1 to 3 slots on a running lane;
 the release 1.2 directed run ``fill_low`` and the bank's unit bench, where a
 history that never shifts fails at once (fault ``history_every_slot`` of the
-unit bench is the nearest), are outside it. Neither survivor has been given a
-run in the sign-off set yet.
+unit bench is the nearest), are outside it.
+
+Mutant 104 is now caught inside the sign-off set, by ``fill_change``, with
+no run added. Lane 0 of link 0 starts at a bank delay of 3 slots instead of
+30, and after the three rounds it is cut to 2 and then to 1 slot, one fill
+slot each, and held at each until its pairs have been checked on two blocks.
+This was run on the patch of commit ``aaaa8a1``. The mutation was put in by
+hand in a copy of the patched RTL, ``stage3_keep`` held at 0 in lane 0's
+bank only (entry ``keep_lane0_stuck`` of
+``tests/cases/bench_rtl_faults_1_2.txt``, run by ``make bench-rtl-faults``,
+with the bench built at -O0). Its history then keeps whatever the registers
+started with, so lane 0 sends no block once ARM sets its delay of 3 slots,
+and ``fill_change`` fails from the start:
+
+.. code-block:: text
+
+   ERROR 10855.000 ns: link 0: impairment still pending after 3120 ns
+   ERROR 13135.000 ns: lane 0: no checked block stream at the Tx pins
+
+On the unmutated copy ``fill_change`` passes, also from the random start
+that the sign-off gives its mutant runs (``+verilator+rand+reset+1
++verilator+seed+1``). It now simulates 39,725 ns against 38,435 ns before
+(1,290 ns or 3.4% more). A first version, with a checked window after each
+cut, added 2,470 ns. The twelve runs of the sign-off set, one after another
+with the bench of ``15b14f7`` and of ``aaaa8a1`` side by side on this
+machine under load, took 39.3 s and 38.4 s and all passed, so the change
+is within the noise, below the 40 s over which the sign-off warns.
+
+Mutant 105 stays without a test, because it is still equivalent.
+``lane_elastic.sv`` is not touched by the release 1.2 patch, and its
+mutant is the expression of release 1.1's mutant 104 (``flag_now`` in
+``go_match``, lane 6). The argument above rests on the lane's own counters
+and on the sequencer never sending BITS while a GO is pending. The patch
+adds only the ``bank_flush`` output to ``link_sequencer``, and its commands
+and their order are those of release 1.1, so the argument holds.
+
+The sign-off's mutants item was not run on this patch, so the catch of
+mutant 104 rests on the hand run above and the draw's rates stay those of
+the release run.
