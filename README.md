@@ -73,9 +73,11 @@ row `handoff`).
 The RTL of release 1.1 is frozen at commit `0065a0e`. Release 1.2's RTL
 change is the patch; the findings on its plan and on its specification are
 DR-40 to DR-56 in the design review.
-Three of those cases have no covering run yet (DR-46, DR-47 and DR-55: the
-pair check after a DP change by an odd amount, a DP cut that its own HALF
-stalls, and a change on an idle link or outside the lane mask). CI passed on
+Three of those cases got their runs after the release run: `fill_odd`,
+`fill_stall` and `fill_idle` (DR-46, DR-47 and DR-55: the pair check after
+a DP change by an odd amount, a DP cut that its own HALF stalls, and a
+change on an idle link or outside the lane mask), recorded in
+`runs/bench_fill_changes.rst`. CI passed on
 commit `cfd1777` in 36 minutes 52 seconds, "15 passed, 0 failed", from a
 clean clone with an empty HOME, at the lowest priority beside the release
 run. Its longest steps are the function checks with mutants of the top as
@@ -94,7 +96,7 @@ SRAM's typical-only view are estimates.
 | flat timing, func and shift | no negative slack | func +27.7 / +7.9 ps, shift +4,144 / +7.9 ps, every scan chain at its pins positive | skew report |
 | lane throughput, FRL 12 Gb/s on all lanes | at least 12.0 Gb/s | 12.000 Gb/s | testbench `workload`, both levels |
 | lane-to-lane skew at the Tx pins | every pair to the character, at every DP and FRL rate | worst pair 0.053 characters in the sign-off set (release run), 0.237 characters over the directed runs of release 1.1 | testbench, sign-off set and `make bench-directed` |
-| delay changes on a running lane (release 1.2) | only fill moves; every block whole, with its RS parity; every pair to the character once `covered` rises | no broken block, parity fault or pair off by a character in the six release 1.2 runs and the bank's 13 unit bench runs | `fill_change`, `fill_gaps` in the sign-off set, `make bench-directed-eco`, `make bench-unit` |
+| delay changes on a running lane (release 1.2) | only fill moves; every block whole, with its RS parity; every pair to the character once `covered` rises | no broken block, parity fault or pair off by a character in the nine release 1.2 runs and the bank's 13 unit bench runs | `fill_change`, `fill_gaps` in the sign-off set, `make bench-directed-eco`, `make bench-unit` |
 | descrambled data through fill, delay changes and impairments | every character equal to the source's | no mismatch | testbench `compensate`, `burst`, `delay_change`, `marker_move`, `parity` |
 | lane size | about 18,400 cells | 17,488 synthesized (`EB_DEPTH` 64) | lane sign-off |
 | top's own size | about 29,000 cells | 33,811 synthesized (release 1.2; 32,368 in release 1.1) | top sign-off |
@@ -132,6 +134,8 @@ release 1.0 and their fixes, and `runs/eco_1_2.rst` the ECO of release 1.2.
     make bench-directed # every directed testbench run, every DP and FRL rate, release 1.1
     make bench-directed-eco # the same and the release 1.2 runs, on the design as shipped
     make bench-unit    # the unit bench of one release 1.2 bank (bench-unit-faults: its faults)
+    make bench-rtl-faults # faults planted in copies of the patched RTL, each refused by
+                       # a directed run; every copy builds the whole bench
     make handoff       # the integrator's views in build/handoff, from the final databases
     make handoff-check # the block on its netlist and SPEF view and on its Liberty view,
                        # each in a chip-level run against flat timing
