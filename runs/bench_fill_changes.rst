@@ -134,8 +134,9 @@ character, alone or in the same gap as bank fill. The pairs of such a lane
 are judged only from the rise of ``covered`` and from the first block of
 the HALF's super-block on. The bench reads the reference lane's
 ``SB_COUNT`` after the ``DELAY_k`` write, by when the HALF has gone out,
-and takes that super-block plus 3, and one more for the status path, as
-``schedule`` does for a scheduled command.
+and judges from the Rx source's super-block at that moment plus 4, which
+is the HALF's 3 and one more for the status path, as ``schedule`` does for
+a scheduled command.
 
 .. list-table::
    :header-rows: 1
