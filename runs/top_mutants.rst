@@ -268,6 +268,20 @@ and on the sequencer never sending BITS while a GO is pending. The patch
 adds only the ``bank_flush`` output to ``link_sequencer``, and its commands
 and their order are those of release 1.1, so the argument holds.
 
-The sign-off's mutants item was not run on this patch, so the catch of
-mutant 104 rests on the hand run above and the draw's rates stay those of
-the release run.
+The sign-off's mutants item was then run on the patch of ``aaaa8a1``, with
+copies of ``signoff/hirson_lsi_eco.toml`` and ``designs/hirson_lsi_eco.json``
+whose source paths point at that patched copy (``signoff run ... --only
+mutants -j 4``). It passed in 1,520 s, at a machine load of about 10, and
+drew the same mutants as the release run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1520 s
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   104,control,caught,test=fill_change,...bank_ctrl.sv:378: g_lane[0].u_bank.stage3_keep stuck at 0
+
+Its run of mutant 104 failed with "lane 0: no checked block stream at the
+Tx pins" at 13,335 ns, from its own random start. Survivors 9 and 105
+remain, as above. Its twelve unmutated runs took 62.4 s together under that
+load, ``fill_change`` 6.6 s of it.
