@@ -107,7 +107,7 @@ SRAM's typical-only view are estimates.
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) at both levels | SLVT check |
 | static IR drop | 3% per rail, shared out | lane 0.256% VDD, 0.239% VSS (1% share); top as shipped 1.123% VDD, 1.321% VSS under the chip feed that the integration notes require (estimate, with the SRAMs at 5 mW and each lane at 10 mW) (2% share) | release run |
 | power, workload at TT | no limit | lane 9.58 mW, top as shipped 170.6 mW (estimate) | release run |
-| mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 96.7% / 85.0%, 98.6% / 98.0%; top as shipped 96.7% / 90.0%, 98.3% / 97.6% | release run |
+| mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 96.7% / 85.0%, 98.6% / 98.0%; top as shipped 96.7% / 90.0%, 98.3% / 97.6%; top's mutants 96.7% / 95.0% on the patch of `aaaa8a1`, mutant 104 caught by `fill_change` | release run; `runs/top_mutants.rst` |
 | ECO (release 1.2's own targets) | at most 7,500 cells added, 4,200 removed, 16,500 nets rerouted | 7,035 added, 4,001 removed, none resized or moved, 15,542 nets rerouted | top sign-off `goals`, `frozen` |
 
 `signoff/pending` holds every open item with its figure, and the design review
