@@ -232,5 +232,56 @@ bank stuck at 0, so the history of delays 0 to 3 never shifts) and 105
 was caught. The sign-off set runs no delay of 1 to 3 slots on a running lane;
 the release 1.2 directed run ``fill_low`` and the bank's unit bench, where a
 history that never shifts fails at once (fault ``history_every_slot`` of the
-unit bench is the nearest), are outside it. Neither survivor has been given a
-run in the sign-off set yet.
+unit bench is the nearest), are outside it.
+
+Mutant 104 is now caught inside the sign-off set, by ``fill_change``, with
+no run added. Lane 0 of link 0 starts at a bank delay of 3 slots instead of
+30, and after the three rounds it is cut to 2 and then to 1 slot, one fill
+slot each, and held at each until its pairs have been checked on two blocks.
+This was run on the patch of commit ``aaaa8a1``. The mutation was put in by
+hand in a copy of the patched RTL, ``stage3_keep`` held at 0 in lane 0's
+bank only (entry ``keep_lane0_stuck`` of
+``tests/cases/bench_rtl_faults_1_2.txt``, run by ``make bench-rtl-faults``,
+with the bench built at -O0). Its history then keeps whatever the registers
+started with, so lane 0 sends no block once ARM sets its delay of 3 slots,
+and ``fill_change`` fails from the start:
+
+.. code-block:: text
+
+   ERROR 10855.000 ns: link 0: impairment still pending after 3120 ns
+   ERROR 13135.000 ns: lane 0: no checked block stream at the Tx pins
+
+On the unmutated copy ``fill_change`` passes, also from the random start
+that the sign-off gives its mutant runs (``+verilator+rand+reset+1
++verilator+seed+1``). It now simulates 39,725 ns against 38,435 ns before
+(1,290 ns or 3.4% more). A first version, with a checked window after each
+cut, added 2,470 ns. The twelve runs of the sign-off set, one after another
+with the bench of ``15b14f7`` and of ``aaaa8a1`` side by side on this
+machine under load, took 39.3 s and 38.4 s and all passed, so the change
+is within the noise, below the 40 s over which the sign-off warns.
+
+Mutant 105 stays without a test, because it is still equivalent.
+``lane_elastic.sv`` is not touched by the release 1.2 patch, and its
+mutant is the expression of release 1.1's mutant 104 (``flag_now`` in
+``go_match``, lane 6). The argument above rests on the lane's own counters
+and on the sequencer never sending BITS while a GO is pending. The patch
+adds only the ``bank_flush`` output to ``link_sequencer``, and its commands
+and their order are those of release 1.1, so the argument holds.
+
+The sign-off's mutants item was then run on the patch of ``aaaa8a1``, with
+copies of ``signoff/hirson_lsi_eco.toml`` and ``designs/hirson_lsi_eco.json``
+whose source paths point at that patched copy (``signoff run ... --only
+mutants -j 4``). It passed in 1,520 s, at a machine load of about 10, and
+drew the same mutants as the release run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1520 s
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   104,control,caught,test=fill_change,...bank_ctrl.sv:378: g_lane[0].u_bank.stage3_keep stuck at 0
+
+Its run of mutant 104 failed with "lane 0: no checked block stream at the
+Tx pins" at 13,335 ns, from its own random start. Survivors 9 and 105
+remain, as above. Its twelve unmutated runs took 62.4 s together under that
+load, ``fill_change`` 6.6 s of it.
