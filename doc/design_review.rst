@@ -655,3 +655,14 @@ on and off, retargets at random during changes, and flushes.
        fill slot.
      - unit bench run with no fill between FRL blocks, whose raises complete
        (``tb/bank_ctrl_runs.txt``)
+   * - DR-57
+     - A lane that a restart takes out of the lane mask still drains its
+       bank to the pins, but HOLD clears the bit offset of every lane of the
+       link, that lane's too. Read from the RTL, its draining blocks would
+       leave the pins shifted by its old bit offset, and a sink would lose
+       their alignment. The specification does not say what the pins of
+       such a lane carry.
+     - minor
+     - No change in release 1.2.
+     - open: ``fill_idle`` drains a lane that was alone in the mask at bit
+       offset 0, so no run shows the shift
