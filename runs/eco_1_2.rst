@@ -190,3 +190,33 @@ run::
 
 The "own reading" figures were read in a session of the router's timer with
 the ECO's own SPEF at TT, and are not a sign-off run.
+
+Release run of commit dbcde0f
+-----------------------------
+
+The release run of commit ``dbcde0f`` (:doc:`signoff`) rebuilt this ECO from
+a clean clone (its DEF is the same file as that of ``7d9423d``) and judged
+it whole: SIGNOFF OPEN, 27 items passed, and only ``electrical`` and
+``parasitics`` open on their ``tool:`` rows. Before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 top (a270878)
+     - ECO'd top (dbcde0f)
+   * - setup, hold (sign-off, SS)
+     - +6.1 ps, +6.8 ps
+     - +6.1 ps, +6.8 ps
+   * - flat register setup (SS), hold (FF)
+     - +39.9 ps, +7.9 ps
+     - +39.9 ps, +7.9 ps
+   * - IR drop VDD, VSS (estimate)
+     - 0.972%, 1.112%
+     - 1.105%, 1.261%
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+   * - clock pin slew TT, core_clk port skew SS
+     - within 60 ps, within 44.4 ps
+     - 56.6 ps, 40.0 ps

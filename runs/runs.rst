@@ -257,6 +257,15 @@ view are estimates.
      - 7,035 and 59 twins added, 4,001 removed
      - 37%
      - :doc:`eco_1_2`
+   * - eco-5
+     - hirson_lsi, new flip-flops on the leaf of their nearest unit register whose leaf has room, moved beside its buffer (7d9423d), built from a clean clone on commit ``dbcde0f`` by ``make signoff``
+     - GDS, 0 markers, SIGNOFF OPEN on the two ``tool:`` rows only (clock pin slew 56.6 ps at TT, port-register skew 40.0 ps at SS)
+     - +6.1 (sign-off), +39.9 flat
+     - 0
+     - +6.8 (sign-off SS), +7.9 flat FF
+     - 6,749 added, 4,001 removed
+     - 37%
+     - :doc:`eco_1_2`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

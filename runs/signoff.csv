@@ -17,7 +17,7 @@ hirson_lsi,timed_endpoints,47675
 hirson_lsi,wire_length_um,974965
 hirson_lsi_eco,bench_lane_gbps_min,12
 hirson_lsi_eco,bench_skew_pair_worst_chars,0.053
-hirson_lsi_eco,cell_area_um2,6846.43
+hirson_lsi_eco,cell_area_um2,6825.29
 hirson_lsi_eco,core_area_um2,206997
 hirson_lsi_eco,die_area_um2,209126
 hirson_lsi_eco,excepted_endpoints,1006
@@ -26,11 +26,11 @@ hirson_lsi_eco,hold_slack_ns,0.006816
 hirson_lsi_eco,max_delays_ns,12.5556
 hirson_lsi_eco,multicycles,-1
 hirson_lsi_eco,period_ns,0.8889
-hirson_lsi_eco,power_mw,170.556
+hirson_lsi_eco,power_mw,170.212
 hirson_lsi_eco,setup_slack_ns,0.006083
 hirson_lsi_eco,synth_cells,33811
 hirson_lsi_eco,timed_endpoints,49227
-hirson_lsi_eco,wire_length_um,1.14349e+06
+hirson_lsi_eco,wire_length_um,1.11575e+06
 lsi_lane,bench_lane_gbps_min,12
 lsi_lane,bench_skew_pair_worst_chars,0.053
 lsi_lane,cell_area_um2,2943.7

@@ -1,6 +1,55 @@
 Whole sign-off runs
 ===================
 
+Release 1.2, commit dbcde0f
+---------------------------
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone on
+commit ``dbcde0f`` built the lane and the released top, applied the release
+1.2 ECO with its clock fix (:doc:`eco_1_2`), judged the lane and the ECO'd
+top whole with ``--record``, and ran the skew report, the checks, the
+hand-off views and both drop-in checks on the ECO'd top. It ran every step
+and ended::
+
+    signoff: 7314 s, lane-final passed, signoff-lane PASS, top-final passed, eco passed,
+    signoff-eco OPEN, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The lane, with the figures of the cfd1777 run::
+
+    SIGNOFF PASS lsi_lane: 26 passed; not applicable: lock, frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+The ECO'd top (``signoff/hirson_lsi_eco.toml``)::
+
+    PASS  frozen       6 of 6 items passed, 352 s
+    PASS  bench        32 of 32 items passed, 1472 s
+    PASS  gatesim      24 of 24 items passed, 1840 s
+    OPEN  electrical   12 of 13 items passed, 2859 s
+    OPEN  parasitics   0 of 3 items passed, 2862 s
+    PASS  slack        42 of 42 items passed, 2863 s
+    PASS  mutants      2 of 2 items passed, 2937 s
+    PASS  drc          3 of 3 items passed, 3208 s
+    PASS  clocks       16 of 16 items passed, 4473 s
+    PASS  ir           2 of 2 items passed, 4979 s
+    PASS  routing      6 of 6 items passed, 5024 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN hirson_lsi_eco (not signed off): 27 passed; open: parasitics,
+    electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup +6.1 ps and hold +6.8 ps (the Tx outputs on the lane's view); clock
+pin slew 56.6 ps at TT and core_clk skew over the port registers 40.0 ps at
+SS; IR drop 1.105% on VDD and 1.261% on VSS (estimate, 2% share); 170.2 mW
+on the workload (estimate); mutants 29 of 30 and 18 of 20; coverage 98.3% of
+lines and 97.6% of branches; 6,749 cells added, 4,001 removed, none resized
+or moved, 15,008 nets rerouted. The two open items are the ``tool:`` rows of
+the released top, on the same 344 PHY ports and 360 PHY nets. The skew
+report passed (flat register setup +39.9 ps at SS, hold +7.9 ps at FF,
+core_clk insertion 405.5 ps and skew 57.5 ps at SS), the checks gave "6
+passed, 0 failed", the netlist and SPEF view passed the drop-in check on
+3,376 of 3,376 figures and the Liberty view failed it on 640 of 3,280, as
+before (``signoff/pending``, row ``handoff``).
+
 Release 1.2, commit cfd1777
 ---------------------------
 

@@ -68,43 +68,43 @@ limit          at most 350        at most 80    at most 350       at most 80   a
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS to scan_out, hold  FF from scan_in, setup  FF from scan_in, hold  FF to scan_out, setup  FF to scan_out, hold
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
-0      4746.0                  5052.6                 4663.5                 5178.1                4850.2                  5026.7                 4830.9                 5095.6
-1      4772.0                  5025.2                 4639.8                 5193.7                4870.8                  5005.8                 4833.3                 5095.0
-2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.4
+0      4746.3                  5052.2                 4663.1                 5178.4                4850.1                  5026.7                 4830.9                 5095.6
+1      4772.3                  5024.9                 4639.4                 5194.1                4870.8                  5005.8                 4833.3                 5095.0
+2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.5
 3      4800.7                  5084.1                 4671.5                 5230.1                4879.1                  5036.0                 4821.9                 5107.6
-4      4637.7                  5144.2                 4568.3                 5261.7                4795.4                  5078.9                 4777.1                 5120.9
-5      4652.6                  5126.6                 4498.5                 5311.9                4808.9                  5065.1                 4761.5                 5137.5
-6      4671.1                  5178.7                 4518.3                 5359.6                4804.5                  5096.9                 4731.9                 5179.0
-7      4681.2                  5185.9                 4578.4                 5316.2                4810.0                  5097.8                 4768.5                 5152.6
-8      4526.6                  5238.9                 4407.2                 5390.5                4731.9                  5136.8                 4703.5                 5186.8
-9      4561.0                  5202.7                 4359.8                 5430.8                4763.9                  5106.9                 4683.2                 5203.1
-10     4558.8                  5269.5                 4437.0                 5425.8                4754.6                  5141.8                 4692.3                 5213.5
-11     4575.2                  5271.0                 4466.7                 5410.8                4763.9                  5139.3                 4701.8                 5208.8
-12     4418.1                  5326.1                 4399.3                 5416.7                4676.0                  5187.6                 4661.3                 5212.3
-13     4443.1                  5301.8                 4413.8                 5397.2                4702.5                  5163.3                 4690.3                 5187.3
-14     4480.3                  5335.9                 4370.4                 5482.1                4712.9                  5178.9                 4660.8                 5241.5
-15     4496.9                  5335.4                 4375.1                 5485.0                4725.0                  5174.3                 4662.3                 5244.4
-16     4454.5                  5321.4                 4421.1                 5405.1                4668.2                  5192.4                 4678.2                 5196.1
-17     4449.2                  5312.8                 4408.9                 5414.9                4683.8                  5175.0                 4686.3                 5189.8
-18     4378.6                  5419.6                 4229.7                 5596.5                4666.8                  5220.3                 4593.7                 5301.0
-19     4389.8                  5420.9                 4262.8                 5574.8                4686.7                  5208.7                 4614.1                 5288.1
-20     4486.1                  5280.0                 4453.6                 5374.1                4680.7                  5175.2                 4692.8                 5181.9
-21     4458.5                  5310.6                 4459.8                 5362.4                4675.0                  5180.0                 4701.1                 5170.2
-22     4274.7                  5502.8                 4152.3                 5660.9                4619.2                  5263.2                 4556.1                 5333.6
-23     4272.3                  5519.3                 4202.3                 5624.8                4624.1                  5264.9                 4593.1                 5308.5
-24     4462.8                  5295.8                 4467.4                 5389.9                4670.9                  5180.5                 4686.0                 5184.4
-25     4498.4                  5259.8                 4470.4                 5376.7                4694.0                  5157.7                 4693.4                 5177.3
-26     4230.5                  5545.4                 4050.4                 5745.3                4589.5                  5289.5                 4512.4                 5373.5
-27     4210.4                  5570.2                 4104.0                 5706.5                4597.1                  5289.1                 4544.9                 5350.9
-28     4438.1                  5320.1                 4491.9                 5336.1                4658.9                  5192.3                 4689.3                 5178.5
-29     4503.2                  5260.3                 4460.4                 5362.7                4693.2                  5155.6                 4680.2                 5184.8
-30     4176.5                  5586.2                 4121.3                 5690.5                4573.3                  5304.3                 4555.0                 5338.3
-31     4144.0                  5630.5                 4108.2                 5706.8                4557.9                  5324.1                 4551.6                 5346.3
-32     4866.7                  4961.1                 4589.9                 5239.0                4913.7                  4971.4                 4796.6                 5114.2
-33     4733.4                  5062.1                 4514.8                 5304.3                4852.6                  5026.1                 4754.9                 5141.8
-34     4675.6                  5113.0                 4443.6                 5358.6                4818.5                  5059.4                 4718.3                 5173.3
-35     4616.7                  5160.6                 4435.2                 5394.5                4785.5                  5087.0                 4691.3                 5184.0
-36     4479.6                  5300.2                 4486.1                 5345.8                4701.4                  5157.1                 4694.7                 5179.8
+4      4639.4                  5142.9                 4567.6                 5262.2                4796.0                  5078.3                 4776.9                 5121.0
+5      4652.9                  5126.2                 4498.4                 5312.0                4808.8                  5065.1                 4761.6                 5137.4
+6      4671.1                  5178.7                 4518.5                 5359.4                4804.5                  5096.9                 4732.0                 5179.0
+7      4681.2                  5185.8                 4578.5                 5316.1                4810.1                  5097.8                 4768.5                 5152.6
+8      4528.5                  5237.3                 4407.0                 5390.7                4732.8                  5135.9                 4703.5                 5186.8
+9      4561.6                  5202.1                 4361.7                 5429.1                4764.0                  5106.7                 4684.5                 5201.9
+10     4558.8                  5269.4                 4436.9                 5425.9                4754.7                  5141.8                 4692.3                 5213.6
+11     4573.8                  5271.9                 4467.3                 5410.2                4763.3                  5139.9                 4702.3                 5208.4
+12     4418.1                  5326.1                 4399.3                 5416.7                4675.8                  5187.8                 4661.4                 5212.1
+13     4443.1                  5301.8                 4413.5                 5397.5                4702.3                  5163.4                 4690.3                 5187.2
+14     4480.4                  5335.9                 4370.6                 5481.9                4712.9                  5178.9                 4660.9                 5241.4
+15     4496.9                  5335.4                 4376.2                 5484.1                4725.0                  5174.3                 4662.8                 5244.0
+16     4453.1                  5322.7                 4419.7                 5406.6                4667.3                  5193.3                 4677.8                 5196.6
+17     4447.4                  5314.2                 4408.0                 5415.5                4682.7                  5176.0                 4685.9                 5190.0
+18     4378.4                  5419.7                 4228.8                 5597.1                4666.8                  5220.4                 4593.2                 5301.4
+19     4391.1                  5419.9                 4261.6                 5575.7                4687.2                  5208.3                 4613.6                 5288.6
+20     4486.4                  5279.7                 4448.2                 5379.3                4680.7                  5175.1                 4689.5                 5184.5
+21     4459.1                  5310.0                 4452.0                 5369.3                4675.2                  5179.9                 4696.5                 5174.1
+22     4274.7                  5502.8                 4148.2                 5663.8                4619.2                  5263.1                 4554.4                 5335.2
+23     4276.5                  5516.1                 4199.0                 5627.6                4626.2                  5263.1                 4591.7                 5309.7
+24     4462.0                  5296.5                 4460.6                 5395.8                4670.3                  5181.0                 4682.5                 5187.5
+25     4498.4                  5259.8                 4468.4                 5378.2                4693.9                  5157.9                 4692.4                 5178.2
+26     4230.9                  5545.0                 4054.5                 5742.1                4589.7                  5289.3                 4514.3                 5371.8
+27     4211.8                  5569.2                 4102.8                 5707.4                4597.7                  5288.5                 4544.3                 5351.3
+28     4438.3                  5319.8                 4488.3                 5339.2                4658.8                  5192.3                 4687.2                 5180.2
+29     4502.3                  5261.1                 4459.0                 5363.6                4692.5                  5156.2                 4679.5                 5185.1
+30     4176.9                  5585.9                 4110.5                 5698.6                4573.4                  5304.2                 4551.1                 5342.1
+31     4146.1                  5628.9                 4108.7                 5706.2                4559.0                  5323.1                 4551.9                 5346.1
+32     4867.4                  4960.4                 4590.2                 5238.7                4913.8                  4971.3                 4797.0                 5113.7
+33     4733.7                  5062.1                 4529.3                 5292.7                4852.4                  5026.3                 4764.2                 5133.7
+34     4667.7                  5119.2                 4444.0                 5358.2                4814.0                  5063.1                 4718.9                 5172.7
+35     4617.0                  5160.5                 4423.1                 5405.3                4785.3                  5087.2                 4684.2                 5190.3
+36     4482.6                  5297.5                 4486.1                 5345.8                4702.6                  5156.4                 4694.9                 5179.6
 37     4671.2                  5005.3                 4554.5                 5143.0                4713.3                  4992.7                 4659.5                 5062.3
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 
@@ -112,16 +112,16 @@ chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS 
 figure                                    SS      FF      limit
 ========================================  ======  ======  ===========
 marker less data path, spread over lanes  0.0     0.0     at most 40
-func, worst register setup slack          27.7    290.0   at least 0
+func, worst register setup slack          39.9    290.0   at least 0
 func, worst register hold slack           27.8    7.9     at least 0
-shift, worst register setup slack         4144.0  4557.9  at least 0
+shift, worst register setup slack         4146.1  4559.0  at least 0
 shift, worst register hold slack          27.8    7.9     at least 0
-scan_en at the core period, setup slack   159.1   419.1   at least 0
-scan_en at the core period, hold slack    180.3   140.0   at least 0
-core_clk insertion, latest                406.0   261.6   at most 600
-core_clk insertion, earliest              296.0   176.5
-core_clk skew                             57.3    53.6    at most 100
-core_clk trunk to a lane pin, latest      224.7   143.8   at most 300
+scan_en at the core period, setup slack   159.0   418.8   at least 0
+scan_en at the core period, hold slack    179.6   139.9   at least 0
+core_clk insertion, latest                405.5   258.3   at most 600
+core_clk insertion, earliest              296.1   176.6
+core_clk skew                             57.5    50.6    at most 100
+core_clk trunk to a lane pin, latest      225.2   144.1   at most 300
 ========================================  ======  ======  ===========
 
 

@@ -26,43 +26,40 @@ released routed top and places, routes and fills only what changed
 (`runs/eco_1_2.rst`). `lsi_lane` and its GDS are unchanged.
 
 The figures come from one `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8` from a
-clean clone on commit `cfd1777`; the commits after it change records,
-documents and the pending list only. It ran every step to the end and
-printed:
+clean clone on commit `dbcde0f`; the commits after it add testbench runs to
+the patch and change records and documents (below). It ran every step to
+the end and printed:
 
-    signoff: 7433 s, lane-final passed, signoff-lane PASS, top-final passed, eco passed,
-    signoff-eco FAIL, top-skew passed, checks passed, handoff passed,
+    signoff: 7314 s, lane-final passed, signoff-lane PASS, top-final passed, eco passed,
+    signoff-eco OPEN, top-skew passed, checks passed, handoff passed,
     handoff-check-netlist passed, handoff-check-liberty FAILED
 
 **The lane, `lsi_lane`, is signed off (SIGNOFF PASS, 26 items). The top as
 shipped, `hirson_lsi` with the release 1.2 ECO (configuration
-`signoff/hirson_lsi_eco.toml`), is not**. Its run passed 26 items, left
-`electrical:port_buffers` and `parasitics` open under their `tool:` rows,
-and failed `clocks`: the ECO's new flip-flops take the clock leaf of their
-nearest register, and 50 clock pins on five such leaves reach 80.9 ps of
-slew at TT, over the 60 ps limit. That miss stands in `signoff/pending`
-(row `hirson_lsi_eco:clocks`). One fix, a twin leaf buffer for every leaf
-that takes new flip-flops, met the slew limit but put the core_clk skew over
-the port registers at 48.8 ps against 44.4 ps, and was taken back
-(`runs/eco_1_2.rst`), so `make eco` builds the ECO that the run judged. The
-two open items are ones that the sign-off command cannot judge on this
-floorplan, each a `tool:` row in `signoff/pending`, where the project's own
-check stands in.
+`signoff/hirson_lsi_eco.toml`), is SIGNOFF OPEN**: 27 items passed, and only
+`electrical:port_buffers` and `parasitics` are open, each a `tool:` row in
+`signoff/pending` that the sign-off command cannot judge on this floorplan,
+where the project's own check stands in. The target exits non-zero because
+the top's verdict is not PASS and the Liberty view's drop-in check fails.
 
 | item | figure | own check that stands in |
 |---|---|---|
 | top `electrical:port_buffers` | 344 PHY ports meet a lane pin with no top buffer (sign-off 1.6d) | the lanes abut the bottom edge, as the floorplan requirement asks, so no top cell can stand there; every lane buffers each PHY pin itself, and the lane's own `electrical:port_buffers` passes on every PHY pin |
 | top `parasitics` | 360 PHY nets without parasitics at SS, TT and FF | each PHY port lies on its lane pin, so the net has no top wire; the top floorplan check requires that of all 360 ports and refuses a port moved off its pin; the lane's extraction holds each pin's wire |
 
-The ECO added 7,035 cells and removed 4,001, resized and moved no released
-cell, and rerouted 15,542 nets; the `frozen` item holds the ports, pins, pin
+The ECO added 6,749 cells and removed 4,001, resized and moved no released
+cell, and rerouted 15,008 nets; the `frozen` item holds the ports, pins, pin
 order, outline and the placement of every other released cell to the
 release 1.1 top. The ECO's netlist is proved equal to the patched RTL
-(`make eco-equiv`). In the release run the ECO'd top passed `frozen`,
-`equiv`, `rtl`, `routing`, `drc`, `lvs`, `slack` (42 of 42), `ir`, `sdc`
-(37 of 37), `bench` (32 of 32, the two release 1.2 runs among them),
-`gatesim` (24 of 24), `mutants`, `coverage` and `levels`, the skew report
-passed and the project's checks gave "6 passed, 0 failed".
+(`make eco-equiv`). The release run of commit `cfd1777` had failed the
+top's clock slew (80.9 ps at TT, limit 60 ps) on the leaves that took the
+ECO's new flip-flops far from their buffers. The ECO now puts each new
+flip-flop on the leaf of its nearest register in the unit whose leaf has
+room and moves it beside that leaf's buffer, which gave 56.6 ps of slew
+and 40.0 ps of core_clk skew over the port registers (limit 44.4 ps);
+`runs/eco_1_2.rst` records the three designs tried. In the release run of
+`dbcde0f` the skew report passed and the project's checks gave "6 passed,
+0 failed".
 
 The hand-off views are built from the ECO's database. The drop-in check
 passes on the netlist and SPEF view, on which the chip signs off the Tx
@@ -72,28 +69,33 @@ row `handoff`).
 
 The RTL of release 1.1 is frozen at commit `0065a0e`. Release 1.2's RTL
 change is the patch; the findings on its plan and on its specification are
-DR-40 to DR-56 in the design review.
-Three of those cases got their runs after the release run: `fill_odd`,
-`fill_stall` and `fill_idle` (DR-46, DR-47 and DR-55: the pair check after
-a DP change by an odd amount, a DP cut that its own HALF stalls, and a
-change on an idle link or outside the lane mask), recorded in
-`runs/bench_fill_changes.rst`. CI passed on
-commit `cfd1777` in 36 minutes 52 seconds, "15 passed, 0 failed", from a
+DR-40 to DR-57 in the design review. DR-46, DR-47 and DR-55 got their runs
+after the release run: `fill_odd`, `fill_stall` and `fill_idle` (the pair
+check after a DP change by an odd amount, a DP cut that its own HALF
+stalls, and a change on an idle link or outside the lane mask), recorded in
+`runs/bench_fill_changes.rst`, and `fill_change` now steps a lane through
+delays of 3, 2 and 1 slots, which catches top mutant 104. These change only
+testbench hunks of the patch: the ECO's netlist and layout are those that
+the release run judged. DR-57 (a lane leaving the lane mask loses its bit
+offset while its bank drains) was found by reading the RTL and is open.
+
+CI passed on commit `121cac8`, which holds every testbench and flow change
+of this release, in 29 minutes 22 seconds, "15 passed, 0 failed", from a
 clean clone with an empty HOME, at the lowest priority beside the release
 run. Its longest steps are the function checks with mutants of the top as
-shipped (36 minutes) and of the lane (34 minutes). Figures that rest on the
-SRAM's typical-only view are estimates.
+shipped and of the lane. Figures that rest on the SRAM's typical-only view
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, routed, SS and FF | 888.9 ps, no negative slack | lane +46.8 ps setup (SS, core_clk), +7.7 ps hold (FF); top as shipped +6.1 ps setup (SS, Tx output on the lane view), +6.8 ps hold (SS, Tx output); flat: +27.7 ps register setup (SS), +7.9 ps hold (FF) | release run, skew report |
+| core_clk, routed, SS and FF | 888.9 ps, no negative slack | lane +46.8 ps setup (SS, core_clk), +7.7 ps hold (FF); top as shipped +6.1 ps setup (SS, Tx output on the lane view), +6.8 ps hold (SS, Tx output); flat: +39.9 ps register setup (SS), +7.9 ps hold (FF) | release run, skew report |
 | lane clocks, routed | 1,666.7 ps | Tx output setup +15.1 ps (SS), +12.9 ps (FF) at the lane; Rx setup +326.7 ps (SS) flat | lane sign-off, skew report |
 | Rx capture margin, all 8 lanes | setup and hold at least 0, bits within 100 ps | SS 326.7 / 144.3 ps, FF 351.6 / 70.3 ps, spread 6.5 ps (SS) | skew report |
 | Tx pin skew, all 8 lanes | every bit within ±60 ps of tx_fclk | SS -44.7 to +15.4 ps, FF -17.1 to +12.6 ps | skew report |
-| core_clk insertion and skew | at most 600 ps, 100 ps | 406.0 ps, 57.3 ps (SS) | skew report |
-| clock pin slew, TT | at most 60 ps | lane within the limit; top as shipped 80.9 ps at 50 pins on the leaves of the ECO's new flip-flops (**missed**, `signoff/pending`) | top sign-off `clocks` |
+| core_clk insertion and skew | at most 600 ps, 100 ps | 405.5 ps, 57.5 ps (SS) | skew report |
+| clock pin slew (TT) and port-register skew | at most 60 ps; within 5% of the period (44.4 ps) of the mean | lane within both; top as shipped 56.6 ps, core_clk 40.0 ps (SS) | top sign-off `clocks` |
 | lane clock insertion and skew | at most 350 ps, 80 ps | rx_fclk 86.2 / 4.1 ps, tx_clk 62.3 / 6.2 ps, tx_fclk insertion 192.9 ps (SS) | skew report |
-| flat timing, func and shift | no negative slack | func +27.7 / +7.9 ps, shift +4,144 / +7.9 ps, every scan chain at its pins positive | skew report |
+| flat timing, func and shift | no negative slack | func +39.9 / +7.9 ps, shift +4,146 / +7.9 ps, every scan chain at its pins positive | skew report |
 | lane throughput, FRL 12 Gb/s on all lanes | at least 12.0 Gb/s | 12.000 Gb/s | testbench `workload`, both levels |
 | lane-to-lane skew at the Tx pins | every pair to the character, at every DP and FRL rate | worst pair 0.053 characters in the sign-off set (release run), 0.237 characters over the directed runs of release 1.1 | testbench, sign-off set and `make bench-directed` |
 | delay changes on a running lane (release 1.2) | only fill moves; every block whole, with its RS parity; every pair to the character once `covered` rises | no broken block, parity fault or pair off by a character in the nine release 1.2 runs and the bank's 13 unit bench runs | `fill_change`, `fill_gaps` in the sign-off set, `make bench-directed-eco`, `make bench-unit` |
@@ -105,15 +107,30 @@ SRAM's typical-only view are estimates.
 | top bounding box | at most 218,000 um2 | 209,126 um2 (680.616 x 307.260 um) | top sign-off |
 | channels between partitions | at most 12 um | 9.98 to 10.03 um | partition check |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) at both levels | SLVT check |
-| static IR drop | 3% per rail, shared out | lane 0.256% VDD, 0.239% VSS (1% share); top as shipped 1.123% VDD, 1.321% VSS under the chip feed that the integration notes require (estimate, with the SRAMs at 5 mW and each lane at 10 mW) (2% share) | release run |
-| power, workload at TT | no limit | lane 9.58 mW, top as shipped 170.6 mW (estimate) | release run |
+| static IR drop | 3% per rail, shared out | lane 0.256% VDD, 0.239% VSS (1% share); top as shipped 1.105% VDD, 1.261% VSS under the chip feed that the integration notes require (estimate, with the SRAMs at 5 mW and each lane at 10 mW) (2% share) | release run |
+| power, workload at TT | no limit | lane 9.58 mW, top as shipped 170.2 mW (estimate) | release run |
 | mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 96.7% / 85.0%, 98.6% / 98.0%; top as shipped 96.7% / 90.0%, 98.3% / 97.6%; top's mutants 96.7% / 95.0% on the patch of `aaaa8a1`, mutant 104 caught by `fill_change` | release run; `runs/top_mutants.rst` |
-| ECO (release 1.2's own targets) | at most 7,500 cells added, 4,200 removed, 16,500 nets rerouted | 7,035 added, 4,001 removed, none resized or moved, 15,542 nets rerouted | top sign-off `goals`, `frozen` |
+| ECO (release 1.2's own targets) | at most 7,500 cells added, 4,200 removed, 16,500 nets rerouted | 6,749 added, 4,001 removed, none resized or moved, 15,008 nets rerouted | top sign-off `goals`, `frozen` |
 
 `signoff/pending` holds every open item with its figure, and the design review
 (`doc/design_review.rst`) every fault found and the test that covers it. The
 run table and records are in `runs/`; `runs/closure.rst` records the misses of
 release 1.0 and their fixes, and `runs/eco_1_2.rst` the ECO of release 1.2.
+
+Still open:
+
+- the two `tool:` rows of the top, in both configurations;
+- the Liberty view's Tx figures in the drop-in check (row `handoff`);
+- DR-57, from reading the RTL, with no run;
+- the mutants that survive: top 9 (and 105, shown equivalent), lane 24, 92,
+  99 and 100 (`runs/top_mutants.rst`, `runs/lane_mutants.rst`);
+- the sign-off bench of the top takes about 40 s of simulation, over which
+  the sign-off warns under a heavy machine load;
+- `make bench-rtl-faults` is outside CI, since each fault builds the whole
+  bench (15 to 28 minutes);
+- the ECO's stage scripts repeat their opening lines, and
+  `scripts/eco_image.py` shares about 17 lines with
+  `scripts/layout_image.py`.
 
 ## Use
 
