@@ -285,3 +285,10 @@ Its run of mutant 104 failed with "lane 0: no checked block stream at the
 Tx pins" at 13,335 ns, from its own random start. Survivors 9 and 105
 remain, as above. Its twelve unmutated runs took 62.4 s together under that
 load, ``fill_change`` 6.6 s of it.
+
+The same items were run once more on commit ``699974b``, which holds the
+final patch, with the repository's own ``signoff/hirson_lsi_eco.toml``
+(``signoff run signoff/hirson_lsi_eco.toml --only
+bench,coverage,mutants,gatesim -j 8``): bench 32 of 32, gatesim 24 of 24,
+coverage 98.281% of lines and 97.603% of branches, and mutants 29 of 30 and
+19 of 20, with survivors 9 and 105.

@@ -76,7 +76,10 @@ stalls, and a change on an idle link or outside the lane mask), recorded in
 `runs/bench_fill_changes.rst`, and `fill_change` now steps a lane through
 delays of 3, 2 and 1 slots, which catches top mutant 104. These change only
 testbench hunks of the patch: the ECO's netlist and layout are those that
-the release run judged. DR-57 (a lane leaving the lane mask loses its bit
+the release run judged. On commit `699974b`, `signoff run --only
+bench,coverage,mutants,gatesim` of the top as shipped passed bench 32 of 32,
+gatesim 24 of 24, coverage (98.3% of lines, 97.6% of branches) and mutants
+(29 of 30, 19 of 20). DR-57 (a lane leaving the lane mask loses its bit
 offset while its bank drains) was found by reading the RTL and is open.
 
 CI passed on commit `121cac8`, which holds every testbench and flow change
@@ -109,7 +112,7 @@ are estimates.
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) at both levels | SLVT check |
 | static IR drop | 3% per rail, shared out | lane 0.256% VDD, 0.239% VSS (1% share); top as shipped 1.105% VDD, 1.261% VSS under the chip feed that the integration notes require (estimate, with the SRAMs at 5 mW and each lane at 10 mW) (2% share) | release run |
 | power, workload at TT | no limit | lane 9.58 mW, top as shipped 170.2 mW (estimate) | release run |
-| mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 96.7% / 85.0%, 98.6% / 98.0%; top as shipped 96.7% / 90.0%, 98.3% / 97.6%; top's mutants 96.7% / 95.0% on the patch of `aaaa8a1`, mutant 104 caught by `fill_change` | release run; `runs/top_mutants.rst` |
+| mutants and coverage | at least 85% (70% control), 90% lines and branches | lane 96.7% / 85.0%, 98.6% / 98.0%; top as shipped 96.7% / 90.0%, 98.3% / 97.6% in the release run, and 96.7% / 95.0%, 98.3% / 97.6% with the testbench of commit `699974b` (mutant 104 caught by `fill_change`) | release run; `signoff run --only bench,coverage,mutants,gatesim` on `699974b`; `runs/top_mutants.rst` |
 | ECO (release 1.2's own targets) | at most 7,500 cells added, 4,200 removed, 16,500 nets rerouted | 6,749 added, 4,001 removed, none resized or moved, 15,008 nets rerouted | top sign-off `goals`, `frozen` |
 
 `signoff/pending` holds every open item with its figure, and the design review
