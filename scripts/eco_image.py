@@ -11,10 +11,8 @@ outlines, as in layout_image.py.
 import os
 import re
 import sys
-import tempfile
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_image  # noqa: E402
@@ -59,11 +57,7 @@ def main():
 
     layout = db.Layout()
     layout.read(gds)
-    outline = layout.layer(*layout_image.OUTLINE_LAYER)
-    for cell in layout.each_cell():
-        if cell.name in sizes and cell.bbox().empty() and sizes[cell.name][1] > 10:
-            w, h = sizes[cell.name]
-            cell.shapes(outline).insert(db.DBox(0, 0, w, h).to_itype(layout.dbu))
+    layout_image.draw_outlines(layout, sizes, min_height=10)
     top = layout.top_cell()
     mark = layout.layer(*MARK_LAYER)
     for name in added:
@@ -73,29 +67,8 @@ def main():
             w, h = h, w
         box = db.DBox(x - MARK_MARGIN, y - MARK_MARGIN, x + w + MARK_MARGIN, y + h + MARK_MARGIN)
         top.shapes(mark).insert(box.to_itype(layout.dbu))
-    box = top.dbbox()
-    height = max(1, round(width * box.height() / box.width()))
-
-    with tempfile.TemporaryDirectory() as scratch:
-        copy = os.path.join(scratch, "image.gds")
-        layout.write(copy)
-        view = lay.LayoutView()
-        view.load_layout(copy, True)
-        view.clear_layers()
-        for number, datatype, fill, frame, dither in layout_image.LAYERS + [
-                (MARK_LAYER[0], MARK_LAYER[1], 0x00c000, 0x006000, 0)]:
-            node = lay.LayerPropertiesNode()
-            node.source = f"{number}/{datatype}@1"
-            node.fill_color = fill
-            node.frame_color = frame
-            node.dither_pattern = dither
-            view.insert_layer(view.end_layers(), node)
-        view.set_config("background-color", "#ffffff")
-        view.set_config("grid-visible", "false")
-        view.set_config("text-visible", "false")
-        view.max_hier()
-        view.zoom_fit()
-        view.save_image(png, width, height)
+    layers = layout_image.LAYERS + [(MARK_LAYER[0], MARK_LAYER[1], 0x00c000, 0x006000, 0)]
+    height = layout_image.save_image(layout, png, width, layers)
     print(f"{png}: {width} x {height} px, {len(added)} added cells marked")
 
 

@@ -9,7 +9,6 @@ and the partitions' own content.
 """
 
 import os
-import re
 import sys
 import tempfile
 
@@ -43,32 +42,27 @@ def lef_sizes(paths):
     return sizes
 
 
-def main():
-    if len(sys.argv) < 5:
-        raise SystemExit(__doc__)
-    gds, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    sizes = lef_sizes(sys.argv[4:])
-
-    layout = db.Layout()
-    layout.read(gds)
+def draw_outlines(layout, sizes, min_height=0.0):
     outline = layout.layer(*OUTLINE_LAYER)
     drawn = 0
     for cell in layout.each_cell():
-        if cell.name in sizes and cell.bbox().empty():
+        if cell.name in sizes and cell.bbox().empty() and sizes[cell.name][1] > min_height:
             w, h = sizes[cell.name]
             cell.shapes(outline).insert(db.DBox(0, 0, w, h).to_itype(layout.dbu))
             drawn += 1
-    top = layout.top_cell()
-    box = top.dbbox()
-    height = max(1, round(width * box.height() / box.width()))
+    return drawn
 
+
+def save_image(layout, png, width, layers=LAYERS):
+    box = layout.top_cell().dbbox()
+    height = max(1, round(width * box.height() / box.width()))
     with tempfile.TemporaryDirectory() as scratch:
         copy = os.path.join(scratch, "image.gds")
         layout.write(copy)
         view = lay.LayoutView()
         view.load_layout(copy, True)
         view.clear_layers()
-        for number, datatype, fill, frame, dither in LAYERS:
+        for number, datatype, fill, frame, dither in layers:
             node = lay.LayerPropertiesNode()
             node.source = f"{number}/{datatype}@1"
             node.fill_color = fill
@@ -81,6 +75,19 @@ def main():
         view.max_hier()
         view.zoom_fit()
         view.save_image(png, width, height)
+    return height
+
+
+def main():
+    if len(sys.argv) < 5:
+        raise SystemExit(__doc__)
+    gds, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    sizes = lef_sizes(sys.argv[4:])
+
+    layout = db.Layout()
+    layout.read(gds)
+    drawn = draw_outlines(layout, sizes)
+    height = save_image(layout, png, width)
     print(f"{png}: {width} x {height} px, {drawn} empty macro cells drawn as outlines")
 
 
