@@ -131,9 +131,7 @@ Still open:
   the sign-off warns under a heavy machine load;
 - `make bench-rtl-faults` is outside CI, since each fault builds the whole
   bench (15 to 28 minutes);
-- the ECO's stage scripts repeat their opening lines, and
-  `scripts/eco_image.py` shares about 17 lines with
-  `scripts/layout_image.py`.
+- the ECO's stage scripts repeat their opening lines.
 
 ## Use
 
