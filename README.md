@@ -82,10 +82,9 @@ gatesim 24 of 24, coverage (98.3% of lines, 97.6% of branches) and mutants
 (29 of 30, 19 of 20). DR-57 (a lane leaving the lane mask loses its bit
 offset while its bank drains) was found by reading the RTL and is open.
 
-CI passed on commit `121cac8`, which holds every testbench and flow change
-of this release, in 29 minutes 22 seconds, "15 passed, 0 failed", from a
-clean clone with an empty HOME, at the lowest priority beside the release
-run. Its longest steps are the function checks with mutants of the top as
+CI passed on commit `0aadfa1` in 25 minutes 20 seconds, "15 passed, 0
+failed", from a clean clone with an empty HOME, with no other run on the
+machine; the commits after it change the README only. Its longest steps are the function checks with mutants of the top as
 shipped and of the lane. Figures that rest on the SRAM's typical-only view
 are estimates.
 
