@@ -188,7 +188,7 @@ run::
      - not judged
      - 6,749, 4,001, 15,008
 
-The "own reading" figures were read in a session of the router's timer with
+The "own reading" figures were read with the router's timer, with
 the ECO's own SPEF at TT, and are not a sign-off run.
 
 Release run of commit dbcde0f
