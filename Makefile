@@ -243,3 +243,4 @@ FORCE:
 
 include mk/handoff.mk
 include mk/eco.mk
+include mk/fix.mk
