@@ -334,3 +334,13 @@ committed one of release 1.1, because ``make top-skew`` writes into the
 flow's build folder, and ``HANDOFF_TOP_DIR`` was tried only by a dry run
 (``make -n``) against an ECO folder, since the ECO's database does not exist
 yet.
+
+Release 1.2
+-----------
+
+The release runs of commits ``cfd1777`` and ``dbcde0f`` built the views from
+the ECO's database, since ``make signoff`` points ``HANDOFF_TOP_DIR`` at the
+ECO's folder, and ran both drop-in checks on them. The netlist and SPEF view
+passed on 3,376 of 3,376 figures. The Liberty view failed on 640 of 3,280,
+the same ``tx_data`` slacks as on the release 1.1 top (row ``handoff`` of
+``signoff/pending``).

@@ -282,6 +282,9 @@ checks that answer them are recorded in :doc:`lane_mutants`.
 The top mutants that survived the release sign-off and the checks that answer
 them are recorded in :doc:`top_mutants`.
 
+What each release changed, its release run and the runs that followed it
+are recorded in :doc:`releases`.
+
 The misses of release 1.0 and the fixes that closed them (the Tx launch
 register at a scan chain's end, the top's straps above the lanes, the scan
 tracer, the abutted lanes and the gate-level clock start) are recorded in
