@@ -5,6 +5,7 @@ TOP_DIR := $(BUILD)/top
 # the top that the skew report, the checks and the hand-off read: the
 # released top by default, the ECO's in a release run
 FINAL_TOP_DIR ?= $(TOP_DIR)
+FINAL_LANE_DIR ?= $(LANE_DIR)
 LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -157,16 +158,16 @@ $(LANE_DIR)/6_final_ff.spef: $(LANE_DIR)/logs/6_report_ff.log
 # $(call flat_timing,CORNER,TOP_SPEF,OUT,LOG[,MODE[,SDC]])
 flat_timing = $(call place_and_route,$(FLOW_ENV) CORNER=$(1) MODE=$(or $(5),func) \
   SDC=$(or $(6),constraints/hirson_lsi.$(or $(5),func).sdc) \
-  TOP_NETLIST=$(FINAL_TOP_DIR)/6_final.v TOP_SPEF=$(2) LANE_NETLIST=$(LANE_DIR)/6_final.v \
-  LANE_SPEF=$(LANE_DIR)/6_final_$(shell echo $(1) | tr A-Z a-z).spef OUT=$(3),scripts/flat_timing.tcl,$(4))
+  TOP_NETLIST=$(FINAL_TOP_DIR)/6_final.v TOP_SPEF=$(2) LANE_NETLIST=$(FINAL_LANE_DIR)/6_final.v \
+  LANE_SPEF=$(FINAL_LANE_DIR)/6_final_$(shell echo $(1) | tr A-Z a-z).spef OUT=$(3),scripts/flat_timing.tcl,$(4))
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_timing_func.tcl scripts/flat_timing_shift.tcl \
   constraints/hirson_lsi.lanes.sdc
-$(SKEW_DIR)/figures_%.tsv: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_%.spef $(LANE_DIR)/6_final.v \
-  $(LANE_DIR)/6_final_%.spef $(FLAT_SCRIPTS) constraints/hirson_lsi.func.sdc
+$(SKEW_DIR)/figures_%.tsv: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_%.spef $(FINAL_LANE_DIR)/6_final.v \
+  $(FINAL_LANE_DIR)/6_final_%.spef $(FLAT_SCRIPTS) constraints/hirson_lsi.func.sdc
 	@mkdir -p $(@D)
 	$(call flat_timing,$(shell echo $* | tr a-z A-Z),$(FINAL_TOP_DIR)/6_final_$*.spef,$@,$(SKEW_DIR)/flat_timing_$*.log)
-$(SKEW_DIR)/shift_%.tsv: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_%.spef $(LANE_DIR)/6_final.v \
-  $(LANE_DIR)/6_final_%.spef $(FLAT_SCRIPTS) constraints/hirson_lsi.shift.sdc
+$(SKEW_DIR)/shift_%.tsv: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_%.spef $(FINAL_LANE_DIR)/6_final.v \
+  $(FINAL_LANE_DIR)/6_final_%.spef $(FLAT_SCRIPTS) constraints/hirson_lsi.shift.sdc
 	@mkdir -p $(@D)
 	$(call flat_timing,$(shell echo $* | tr a-z A-Z),$(FINAL_TOP_DIR)/6_final_$*.spef,$@,$(SKEW_DIR)/flat_shift_$*.log,shift)
 
@@ -177,7 +178,7 @@ top-skew: $(SKEW_DIR)/figures_ss.tsv $(SKEW_DIR)/figures_ff.tsv $(SKEW_DIR)/shif
 
 # the report must refuse a lane whose rx_data bit 7 of lane 3 comes 250 fF late at SS,
 # and a chain whose scan input arrives at the end of the shift period
-top-skew-test: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_ss.spef $(LANE_DIR)/6_final_ss.spef $(SKEW_DIR)/figures_ff.tsv \
+top-skew-test: $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final_ss.spef $(FINAL_LANE_DIR)/6_final_ss.spef $(SKEW_DIR)/figures_ff.tsv \
   $(SKEW_DIR)/shift_ss.tsv $(SKEW_DIR)/shift_ff.tsv
 	rm -rf $(SKEW_DIR)/test
 	mkdir -p $(SKEW_DIR)/test
@@ -205,11 +206,11 @@ lane-check-test: $(LANE_DIR)/3_3_detail_place.odb
 	python3 tests/cases/check_floorplan_far_buffer.py $(LANE_DIR)/3_3_detail_place.def
 
 # the same checks on the final lane, where the clock roots and routed utilization count
-lane-check-final: $(LANE_DIR)/6_final.odb
-	LEFS="$(LANE_LEFS)" DEF=$(LANE_DIR)/6_final.def LEVEL=lane \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LANE_DIR)/logs/check_floorplan_final.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/check_floorplan_final.log; exit 1; }
-	@tail -3 $(LANE_DIR)/logs/check_floorplan_final.log
+lane-check-final: $(FINAL_LANE_DIR)/6_final.odb
+	LEFS="$(LANE_LEFS)" DEF=$(FINAL_LANE_DIR)/6_final.def LEVEL=lane \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FINAL_LANE_DIR)/logs/check_floorplan_final.log 2>&1 \
+	  || { tail -20 $(FINAL_LANE_DIR)/logs/check_floorplan_final.log; exit 1; }
+	@tail -3 $(FINAL_LANE_DIR)/logs/check_floorplan_final.log
 
 top-check: $(TOP_DIR)/3_3_detail_place.odb
 	LEFS="$(TOP_LEFS)" DEF=$(TOP_DIR)/3_3_detail_place.def LEVEL=top \

@@ -19,7 +19,7 @@ checks check-tests:
 	[ $$failed -eq 0 ]
 
 # the last layout of each level: the final database once there is one, else detailed placement
-CHECK_LANE_LAYOUT = $(LANE_DIR)/$(if $(wildcard $(LANE_DIR)/6_final.odb),6_final,3_3_detail_place)
+CHECK_LANE_LAYOUT = $(FINAL_LANE_DIR)/$(if $(wildcard $(FINAL_LANE_DIR)/6_final.odb),6_final,3_3_detail_place)
 CHECK_TOP_LAYOUT = $(FINAL_TOP_DIR)/$(if $(wildcard $(FINAL_TOP_DIR)/6_final.odb),6_final,3_3_detail_place)
 CHECK_LANE_DEF = $(CHECK_LANE_LAYOUT).def
 CHECK_TOP_DEF = $(CHECK_TOP_LAYOUT).def
@@ -40,7 +40,7 @@ SCAN_TOP_NETLIST ?= $(CHECK_DIR)/netlist/top/hirson_lsi.v
 
 $(CHECK_DIR)/netlist/lane/lsi_lane.v: FORCE
 	@$(call need_file,$(CHECK_LANE_LAYOUT).odb,run make lane-place)
-	$(call place_and_route,$(LANE_ENV) STAGE=$(notdir $(CHECK_LANE_LAYOUT)) OUT=$(@D),tools/equiv/netlist.tcl,$(@D)/netlist.log)
+	$(call place_and_route,$(LANE_ENV) FLOW_DIR=$(FINAL_LANE_DIR) STAGE=$(notdir $(CHECK_LANE_LAYOUT)) OUT=$(@D),tools/equiv/netlist.tcl,$(@D)/netlist.log)
 $(CHECK_DIR)/netlist/top/hirson_lsi.v: FORCE
 	@$(call need_file,$(CHECK_TOP_LAYOUT).odb,run make top-place)
 	$(call place_and_route,$(TOP_ENV) FLOW_DIR=$(FINAL_TOP_DIR) STAGE=$(notdir $(CHECK_TOP_LAYOUT)) OUT=$(@D),tools/equiv/netlist.tcl,$(@D)/netlist.log)
@@ -91,10 +91,10 @@ check-slvt:
 	python3 scripts/check_slvt.py hirson_lsi $(SLVT_TOP_DEF) $(SLVT_LIMIT)
 
 # routed lane utilization, and the channels between the lanes along the bottom edge
-PARTITION_LANE_DEF ?= $(LANE_DIR)/6_final.def
+PARTITION_LANE_DEF ?= $(FINAL_LANE_DIR)/6_final.def
 PARTITION_TOP_DEF ?= $(CHECK_TOP_DEF)
 PARTITION_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_DIR)/lsi_lane.lef
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FINAL_LANE_DIR)/lsi_lane.lef
 
 check-partition:
 	@$(call need_file,$(PARTITION_LANE_DEF),run make lane-final)
@@ -132,17 +132,19 @@ check-partition-test:
 	@$(call expect_failure,placed lane,$(MAKE) --no-print-directory check-partition PARTITION_LANE_DEF=$(LANE_DIR)/3_3_detail_place.def,$(CHECK_CASE_DIR)/partition_placed.log,has no routed signal net)
 	@$(call expect_failure,wide channel,$(MAKE) --no-print-directory check-partition PARTITION_TOP_DEF=$(CHECK_CASE_DIR)/partition/top.def,$(CHECK_CASE_DIR)/partition_top.log,um, over 12.0 um)
 
-# A release run: both levels from RTL to GDS, the ECO on the routed top, the
-# sign-off command on the lane and on the ECO'd top, then the flat timing and
-# skew report, the project's checks and the hand-off views, all on the ECO'd
-# top. Every step runs even after a failure, and the last line gives each
-# step's result; the run fails unless every step passed and both verdicts are
+# A release run: both levels from RTL to GDS, the release 1.2 ECO on the routed
+# top, the spare cells of release 1.3 in the lane and in the ECO'd top, and the
+# metal-only fix on the spare-cell top. The sign-off command then judges the
+# lane and the top as shipped, and the flat timing and skew report, the
+# project's checks and the hand-off views all read the shipped databases.
+# Every step runs even after a failure, and the last line gives each step's
+# result; the run fails unless every step passed and both verdicts are
 # SIGNOFF PASS. Each sign-off run writes its figures to runs/signoff.csv,
 # which is committed.
 RELEASE_DIR ?= build/release
-RELEASE_STEPS := lane-final signoff-lane top-final eco signoff-eco top-skew checks handoff handoff-check-netlist \
-  handoff-check-liberty
-RELEASE_SETTINGS = FINAL_TOP_DIR=$(ECO_DIR) HANDOFF_TOP_DIR=$(ECO_DIR)
+RELEASE_STEPS := lane-final top-final eco spare-lane signoff-spare-lane spare-top fix signoff-fix top-skew checks \
+  handoff handoff-check-netlist handoff-check-liberty
+RELEASE_SETTINGS = FINAL_TOP_DIR=$(FIX_DIR) HANDOFF_TOP_DIR=$(FIX_DIR) FINAL_LANE_DIR=$(SPARE_LANE_DIR)
 
 .PHONY: signoff signoff-lane signoff-eco
 
@@ -152,7 +154,7 @@ signoff:
 	@start=$$(date +%s); summary=""; failed=0; \
 	for step in $(RELEASE_STEPS); do \
 	  echo "== $$step"; begin=$$(date +%s); \
-	  if [ $$step = checks ]; then extra="RESET_X_RTL=$$(ls $(ECO_SRC)/rtl/*.sv 2>/dev/null | tr '\n' ' ')"; else extra=""; fi; \
+	  if [ $$step = checks ]; then extra="RESET_X_RTL=$$(ls $(FIX_SRC)/rtl/*.sv 2>/dev/null | tr '\n' ' ')"; else extra=""; fi; \
 	  ( $(MAKE) --no-print-directory $$step $(RELEASE_SETTINGS) $${extra:+"$$extra"}; \
 	    echo $$? > $(RELEASE_DIR)/$$step.status ) 2>&1 | tee $(RELEASE_DIR)/$$step.log; \
 	  if [ "$$(cat $(RELEASE_DIR)/$$step.status)" = 0 ]; then result=passed; else result=FAILED; fi; \

@@ -102,3 +102,11 @@ fix-equiv: $(FIX_DIR)/6_final.odb $(FIX_DIR)/1_synth/hirson_lsi.v
 	LANE_LEF=$(FIX_SPARE_LANE)/lsi_lane.lef LANE_LIB=$(FIX_SPARE_LANE)/lsi_lane_ss.lib EQUIV_JOB=tools/equiv/hirson_lsi_eco.job \
 	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(ECO_LIB_DIR)/fakeram7_2048x39.lib \
 	  $(call equivalence,hirson_lsi,$(FIX_DIR)/1_synth/sources.txt,$(FIX_DIR),6_final,$(FIX_DIR)/equiv_6_final)
+
+# the chip's feed on the fixed top's M7 straps, into its sign-off configuration
+.PHONY: fix-feed signoff-fix
+fix-feed: $(FIX_DIR)/6_final.odb scripts/chip_feed.py
+	python3 scripts/chip_feed.py $(FIX_DIR)/6_final.def $(CHIP_FEED) signoff/hirson_lsi_1_3.toml
+
+signoff-fix: fix
+	signoff run signoff/hirson_lsi_1_3.toml -j $(SIGNOFF_JOBS) --record

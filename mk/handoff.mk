@@ -2,7 +2,7 @@
 # make lane-final top-final first, since these rules never rebuild the layout.
 # HANDOFF_TOP_DIR can name another final top database of the same names, such
 # as an ECO's, with HANDOFF_SKEW_REPORT its skew report; the lane is taken
-# from its own flow folder
+# from FINAL_LANE_DIR
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_DIR ?= $(FINAL_TOP_DIR)
 HANDOFF_SKEW_REPORT ?= $(SKEW_DIR)/skew_report.rst
@@ -16,9 +16,9 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 # the final files of both levels, copied as they are
 HANDOFF_COPIES := $(HANDOFF_TOP_DIR)/6_final.gds:hirson_lsi.gds $(HANDOFF_TOP_DIR)/6_final.v:hirson_lsi.v \
-  $(LANE_DIR)/6_final.v:lsi_lane.v $(LANE_DIR)/lsi_lane.lef:lsi_lane.lef \
+  $(FINAL_LANE_DIR)/6_final.v:lsi_lane.v $(FINAL_LANE_DIR)/lsi_lane.lef:lsi_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/6_final_$(corner).spef:hirson_lsi_$(corner).spef \
-    $(LANE_DIR)/6_final_$(corner).spef:lsi_lane_$(corner).spef $(LANE_DIR)/lsi_lane_$(corner).lib:lsi_lane_$(corner).lib)
+    $(FINAL_LANE_DIR)/6_final_$(corner).spef:lsi_lane_$(corner).spef $(FINAL_LANE_DIR)/lsi_lane_$(corner).lib:lsi_lane_$(corner).lib)
 
 .PHONY: handoff handoff-files handoff-copies handoff-check handoff-check-liberty handoff-check-netlist \
   handoff-check-test handoff-check-netlist-test
@@ -44,15 +44,16 @@ handoff-copies:
 
 # the flat routed top at one corner: $(call handoff_flat,CORNER,SCRIPT,LOG,ENVIRONMENT)
 handoff_flat = $(call place_and_route,$(FLOW_ENV) CORNER=$(call upper,$(1)) TOP_NETLIST=$(HANDOFF_TOP_DIR)/6_final.v \
-  LANE_NETLIST=$(LANE_DIR)/6_final.v TOP_SPEF=$(HANDOFF_TOP_DIR)/6_final_$(1).spef LANE_SPEF=$(LANE_DIR)/6_final_$(1).spef $(4),$(2),$(3))
-handoff_flat_inputs = $(HANDOFF_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final_$(1).spef $(LANE_DIR)/6_final_$(1).spef
+  LANE_NETLIST=$(FINAL_LANE_DIR)/6_final.v TOP_SPEF=$(HANDOFF_TOP_DIR)/6_final_$(1).spef LANE_SPEF=$(FINAL_LANE_DIR)/6_final_$(1).spef $(4),$(2),$(3))
+handoff_flat_inputs = $(HANDOFF_TOP_DIR)/6_final.v $(FINAL_LANE_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final_$(1).spef $(FINAL_LANE_DIR)/6_final_$(1).spef
 
 # the block's LEF: the router's abstract with obstructions over the L alone, and its check
 $(HANDOFF_WORK)/lef.hash: FORCE
 	@scripts/content_hash.sh $@ flow/top/handoff.tcl scripts/handoff/block_lef.py scripts/handoff/outline.py \
-	  $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_TOP_DIR)/6_final_ss.spef $(LANE_DIR)/lsi_lane.lef $(LANE_DIR)/lsi_lane_ss.lib
+	  $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_TOP_DIR)/6_final_ss.spef $(FINAL_LANE_DIR)/lsi_lane.lef $(FINAL_LANE_DIR)/lsi_lane_ss.lib
 $(HANDOFF_DIR)/hirson_lsi.lef: $(HANDOFF_WORK)/lef.hash
-	$(call place_and_route,$(TOP_ENV) FLOW_DIR=$(HANDOFF_TOP_DIR) CORNER=SS ABSTRACT=$(HANDOFF_WORK)/abstract.lef,flow/top/handoff.tcl,$(HANDOFF_WORK)/abstract.log)
+	$(call place_and_route,$(TOP_ENV) FLOW_DIR=$(HANDOFF_TOP_DIR) LANE_LEF=$(FINAL_LANE_DIR)/lsi_lane.lef \
+	  LANE_LIB=$(FINAL_LANE_DIR)/lsi_lane_ss.lib CORNER=SS ABSTRACT=$(HANDOFF_WORK)/abstract.lef,flow/top/handoff.tcl,$(HANDOFF_WORK)/abstract.log)
 	python3 scripts/handoff/block_lef.py write $(HANDOFF_WORK)/abstract.lef $(HANDOFF_TOP_DIR)/6_final.def $@.tmp
 	python3 scripts/handoff/block_lef.py check $@.tmp $(HANDOFF_TOP_DIR)/6_final.def
 	@mv $@.tmp $@

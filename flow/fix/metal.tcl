@@ -52,8 +52,4 @@ set antennas [check_antennas -report_file $flow_dir/logs/5_2_route_antenna.rpt]
 puts "route: $markers markers, $antennas antenna violations"
 if {$markers || $antennas} { error "fix: $markers route markers and $antennas antenna violations left" }
 
-extract_parasitics -ext_model_file $extraction_rules
-report_timing_summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 save_stage 5_3_fill
