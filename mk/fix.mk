@@ -50,15 +50,18 @@ $(FIX_DIR)/1_synth.hash: $(FIX_SRC)/patch.done FORCE
 $(FIX_DIR)/1_synth/hirson_lsi.v: $(FIX_DIR)/1_synth.hash
 	$(call synthesize,hirson_lsi,$(FIX_DIR)/1_synth/sources.txt,constraints/hirson_lsi.func.sdc,$(FIX_DIR)/1_synth,$(FIX_DIR)/logs/1_synth.log,$(FIX_SPARE_LANE)/lsi_lane_ss.lib)
 
-# the pins that the fix moves onto spare cells
+# the pins that the fix moves onto spare cells; its own target on the spare
+# cells used, a little above the 31 of the first mapping
+FIX_SPARES_MAX := 36
 FIX_MAP_INPUTS := $(FIX_SPARE_TOP)/6_final.v $(FIX_SPARE_TOP)/6_final.def
 $(FIX_DIR)/patch/edits.hash: FORCE
 	@$(call released,$(FIX_MAP_INPUTS) $(FIX_SPARE_LANE)/lsi_lane_ss.lib)
 	@mkdir -p $(@D)
-	@scripts/content_hash.sh $@ scripts/fix_map.py scripts/eco_cones.py $(FIX_MAP_INPUTS) $(FIX_SPARE_LANE)/lsi_lane_ss.lib
+	@STAGE_SETTINGS='$(FIX_SPARES_MAX)' scripts/content_hash.sh $@ scripts/fix_map.py scripts/eco_cones.py $(FIX_MAP_INPUTS) \
+	  $(FIX_SPARE_LANE)/lsi_lane_ss.lib
 $(FIX_DIR)/patch/edits.tcl: $(FIX_DIR)/patch/edits.hash
 	python3 scripts/fix_map.py $(FIX_MAP_INPUTS) $(ECO_CELL_LIBS) $(ECO_LIB_DIR)/fakeram7_2048x39.lib \
-	  $(FIX_SPARE_LANE)/lsi_lane_ss.lib --edits $@.tmp --report $(FIX_DIR)/patch/edits.txt \
+	  $(FIX_SPARE_LANE)/lsi_lane_ss.lib --edits $@.tmp --report $(FIX_DIR)/patch/edits.txt --max-spares $(FIX_SPARES_MAX) \
 	  > $(FIX_DIR)/patch/edits.log 2>&1 || { tail -20 $(FIX_DIR)/patch/edits.log; exit 1; }
 	@cat $(FIX_DIR)/patch/edits.log
 	@mv $@.tmp $@
@@ -110,3 +113,18 @@ fix-feed: $(FIX_DIR)/6_final.odb scripts/chip_feed.py
 
 signoff-fix: fix
 	signoff run signoff/hirson_lsi_1_3.toml -j $(SIGNOFF_JOBS) --record
+
+# the shipped top with its spare cells, and those the fix uses, marked
+.PHONY: fix-image
+fix-image: $(FIX_DIR)/6_final.gds scripts/fix_image.py
+	$(PYTHON) scripts/fix_image.py $(FIX_DIR)/6_final.gds $(FIX_DIR)/6_final.def $(FIX_DIR)/patch/edits.tcl \
+	  $(FIX_DIR)/hirson_lsi_1_3.png 1000 $(FIX_LEFS) > $(FIX_DIR)/logs/image.log 2>&1 || { tail -5 $(FIX_DIR)/logs/image.log; exit 1; }
+	@cat $(FIX_DIR)/logs/image.log
+	cp $(FIX_DIR)/hirson_lsi_1_3.png runs/release_1_3_routed.png
+
+# the spare target must refuse a mapping that needs more cells than it allows
+.PHONY: fix-map-test
+fix-map-test: $(FIX_DIR)/patch/edits.tcl
+	@$(call expect_failure,spare target of 30 cells,python3 scripts/fix_map.py $(FIX_MAP_INPUTS) $(ECO_CELL_LIBS) \
+	  $(ECO_LIB_DIR)/fakeram7_2048x39.lib $(FIX_SPARE_LANE)/lsi_lane_ss.lib --edits $(FIX_DIR)/patch/test.tcl \
+	  --report $(FIX_DIR)/patch/test.txt --max-spares 30,$(FIX_DIR)/patch/test.log,over the target of 30)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Release 1.3's flush fix mapped onto the spare cells of the top.
 
-usage: fix_map.py NETLIST.v NETLIST.def LIB... --edits EDITS.tcl --report REPORT.txt
+usage: fix_map.py NETLIST.v NETLIST.def LIB... --edits EDITS.tcl --report REPORT.txt [--max-spares N]
 
 The change of eco/release_1_3.patch is small and named by registers, so it is
 mapped here by hand rules on the spare-cell top's netlist, and the equivalence
@@ -18,7 +18,9 @@ check proves the result against the patched RTL:
 
 Each spare used is the nearest free one of its kind to the cell it serves.
 The edits file lists one 'fix_connect INSTANCE PIN NET' a pin for
-flow/fix/metal.tcl; a net that does not exist yet is created there.
+flow/fix/metal.tcl; a net that does not exist yet is created there. The
+mapping fails if it needs more than --max-spares spare cells, the fix's own
+target.
 """
 
 import argparse
@@ -267,6 +269,7 @@ def main():
     parser.add_argument("libs", nargs="+")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--max-spares", type=int)
     args = parser.parse_args()
 
     library = {}
@@ -291,6 +294,8 @@ def main():
     with open(args.report, "w") as handle:
         handle.write("\n".join(mapper.report) + "\n" + summary + "\n")
     print(summary)
+    if args.max_spares is not None and len(mapper.used) > args.max_spares:
+        raise SystemExit("fix_map: %d spare cells used, over the target of %d" % (len(mapper.used), args.max_spares))
 
 
 if __name__ == "__main__":
