@@ -244,3 +244,4 @@ FORCE:
 include mk/handoff.mk
 include mk/eco.mk
 include mk/fix.mk
+include mk/spare.mk

@@ -135,8 +135,11 @@ foreach chain $scan_chains {
   if {$last ne "" && [is_first_stage $last]} { fault "chain $index ends on synchronizer stage [$last getName]" }
   puts "chain $index: $clock, $length flip-flops"
 }
+# spare flip-flops stay off the chains, since a metal-only fix could not
+# take one out of a chain
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match spare_*_dff_* [$inst getName]]} continue
   if {[scan_twin $name] ne "" || [string match DFFHQx4* $name]} { fault "[$inst getName] is a $name, not a scan flip-flop" }
   if {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} { fault "[$inst getName] is on no chain" }
 }
