@@ -22,7 +22,7 @@ SPARE_LANE_LEFS := $(LANE_LEFS)
 SPARE_TOP_LEFS := $(LANE_LEFS) $(PLATFORM)/lef/fakeram7_2048x39.lef $(SPARE_LANE_VIEWS)/lsi_lane.lef
 
 .PHONY: spare spare-lane spare-top spare-lane-views spare-lane-reports spare-top-reports spare-check spare-check-test \
-  spare-config signoff-spare-lane
+  spare-feed signoff-spare-lane
 
 spare: spare-lane spare-top
 spare-lane: $(SPARE_LANE_DIR)/6_final.gds spare-lane-views spare-lane-reports
@@ -128,11 +128,8 @@ spare-check-test: $(SPARE_LANE_DIR)/lsi_lane_ss.lib
 	@$(call expect_failure,LEF comparison,python3 scripts/compare_lef.py $(SPARE_LANE_DIR)/lsi_lane.lef \
 	  $(SPARE_LANE_DIR)/test/lsi_lane.lef,$(SPARE_LANE_DIR)/test/compare.log,pin bank_out_slot[4])
 
-# the lists of the sign-off configurations: the fill cells that the spares
-# took, as exceptions of each frozen table, and the chip's feed at the top
-spare-config: $(SPARE_LANE_DIR)/6_final.odb $(SPARE_TOP_DIR)/6_final.odb
-	python3 scripts/spare_frozen.py $(LANE_DIR)/6_final.def $(SPARE_LANE_DIR)/6_final.def signoff/lsi_lane_spare.toml
-	python3 scripts/spare_frozen.py $(ECO_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def signoff/hirson_lsi_spare.toml
+# the chip's feed on the spare top's M7 straps, into its sign-off configuration
+spare-feed: $(SPARE_TOP_DIR)/6_final.odb scripts/chip_feed.py
 	python3 scripts/chip_feed.py $(SPARE_TOP_DIR)/6_final.def $(CHIP_FEED) signoff/hirson_lsi_spare.toml
 
 # the spare lane's whole sign-off; the top's items are run one set at a time

@@ -32,7 +32,7 @@ sdc = ["constraints/hirson_lsi.shift.sdc"]
 # and a VSS strap every 21.6 um from y = 21.6 um, each joined by a via stack to
 # every M7 strap of its net that it crosses. The lists hold those crossings and
 # are generated from the spare top's routed DEF by scripts/chip_feed.py (make
-# spare-config).
+# spare-feed).
 [power]
 # Each lane counts at its own whole run's power (9.26 mW on the workload),
 # rounded up to 10 mW for the cells that the revision adds, until a whole run
@@ -127,9 +127,8 @@ from = ["rx_rst_n_*", "tx_rst_n_*"]
 to = ["g_lane[*].u_lane.rx_rst_n", "g_lane[*].u_lane.tx_rst_n"]
 reason = "each lane's PHY resets go straight to the lane, whose reset bridge synchronizes them; the lane's own sign-off checks that structure"
 
-# the spare top against the routed top of release 1.2
+# the spare top against the routed top of release 1.2; fill does not count in
+# placement, so the fill that the spares took needs no exception
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_290_2940", "FILLER_290_2942", "FILLER_290_2944", "FILLER_290_2946", "FILLER_290_2948", "FILLER_290_2950", "FILLER_290_2952", "FILLER_290_2954", "FILLER_290_2956", "FILLER_290_2958", "FILLER_292_7974", "FILLER_292_7976", "FILLER_292_7978", "FILLER_292_7980", "FILLER_292_7982", "FILLER_292_7984", "FILLER_292_7986", "FILLER_292_7988", "FILLER_292_7990", "FILLER_292_7992", "FILLER_300_3167", "FILLER_300_3169", "FILLER_300_3171", "FILLER_300_3173", "FILLER_300_3175", "FILLER_300_3177", "FILLER_300_3179", "FILLER_300_3181", "FILLER_300_3183", "FILLER_300_3185", "FILLER_310_2967", "FILLER_310_2969", "FILLER_310_2971", "FILLER_310_2973", "FILLER_310_2975", "FILLER_310_2977", "FILLER_310_2979", "FILLER_310_2981", "FILLER_310_2983", "FILLER_310_2985", "FILLER_316_3043", "FILLER_316_3045", "FILLER_316_3047", "FILLER_316_3049", "FILLER_317_3043", "FILLER_317_3045", "FILLER_317_3047", "FILLER_317_3049", "FILLER_317_3051", "FILLER_317_3053", "FILLER_317_3055", "FILLER_318_3030", "FILLER_318_3032", "FILLER_318_3034", "FILLER_318_3036", "FILLER_318_3038", "FILLER_318_3040", "FILLER_318_3042", "FILLER_318_3044", "FILLER_318_3046", "FILLER_318_3048", "FILLER_318_3050", "FILLER_318_3052", "FILLER_318_3054", "FILLER_318_3056", "FILLER_318_3058", "FILLER_318_3060", "FILLER_318_3062", "FILLER_319_3029", "FILLER_319_3031", "FILLER_319_3033", "FILLER_319_3035", "FILLER_319_3037", "FILLER_319_3039", "FILLER_319_3041", "FILLER_319_3043", "FILLER_319_3045", "FILLER_319_3047", "FILLER_319_3049", "FILLER_319_3051", "FILLER_319_3053", "FILLER_319_3055", "FILLER_319_3057", "FILLER_319_3059", "FILLER_319_3061", "FILLER_319_3063", "FILLER_319_3065", "FILLER_319_3067", "FILLER_319_3069", "FILLER_319_3071", "FILLER_319_3073", "FILLER_319_3075", "FILLER_320_3026", "FILLER_320_3028", "FILLER_320_3030", "FILLER_320_3039", "FILLER_320_3041", "FILLER_320_3043", "FILLER_320_3045", "FILLER_320_3047", "FILLER_320_3049", "FILLER_320_3051", "FILLER_320_3053", "FILLER_320_3055", "FILLER_320_3057", "FILLER_320_3059", "FILLER_320_3061", "FILLER_320_3063", "FILLER_320_3065", "FILLER_320_3067", "FILLER_320_3069", "FILLER_320_3071", "FILLER_320_3073", "FILLER_320_3075", "FILLER_320_3077", "FILLER_321_3046", "FILLER_321_3048", "FILLER_321_3050", "FILLER_321_3052", "FILLER_321_3054", "FILLER_321_3056", "FILLER_321_3058", "FILLER_322_3038", "FILLER_322_3040", "FILLER_322_3042", "FILLER_322_3044", "FILLER_322_3046", "FILLER_322_3048", "FILLER_322_3050", "FILLER_322_3052", "FILLER_322_3054", "FILLER_322_3056", "FILLER_322_3058", "FILLER_322_3060", "FILLER_322_3062", "FILLER_323_3031", "FILLER_323_3033", "FILLER_323_3035", "FILLER_323_3037", "FILLER_323_3039", "FILLER_323_3041", "FILLER_323_3043", "FILLER_323_3045", "FILLER_323_3047", "FILLER_323_3049", "FILLER_323_3051", "FILLER_323_3053", "FILLER_323_3055", "FILLER_323_3057", "FILLER_324_3043", "FILLER_324_3045", "FILLER_324_3047", "FILLER_324_3049", "FILLER_330_8126", "FILLER_330_8128", "FILLER_330_8130", "FILLER_330_8132", "FILLER_330_8134", "FILLER_330_8136", "FILLER_330_8138", "FILLER_330_8140", "FILLER_330_8142", "FILLER_330_8144", "FILLER_335_7921", "FILLER_335_7923", "FILLER_335_7925", "FILLER_335_7927", "FILLER_335_7929", "FILLER_335_7931", "FILLER_336_7919", "FILLER_336_7921", "FILLER_336_7923", "FILLER_336_7925", "FILLER_336_7927", "FILLER_337_7913", "FILLER_337_7915", "FILLER_337_7917", "FILLER_337_7919", "FILLER_337_7921", "FILLER_337_7923", "FILLER_337_7925", "FILLER_337_7927", "FILLER_337_7929", "FILLER_337_7931", "FILLER_337_7933", "FILLER_338_7908", "FILLER_338_7910", "FILLER_338_7912", "FILLER_338_7914", "FILLER_338_7916", "FILLER_338_7918", "FILLER_338_7920", "FILLER_338_7922", "FILLER_338_7924", "FILLER_338_7926", "FILLER_338_7928", "FILLER_338_7930", "FILLER_338_7932", "FILLER_338_7934", "FILLER_338_7936", "FILLER_338_7938", "FILLER_338_7940", "FILLER_339_7907", "FILLER_339_7909", "FILLER_339_7911", "FILLER_339_7925", "FILLER_339_7927", "FILLER_339_7929", "FILLER_339_7931", "FILLER_340_7912", "FILLER_340_7914", "FILLER_340_7916", "FILLER_340_7918", "FILLER_340_7920", "FILLER_340_7922", "FILLER_340_7924", "FILLER_340_7926", "FILLER_340_7928", "FILLER_340_7930", "FILLER_340_7932", "FILLER_340_7934", "FILLER_340_7936", "FILLER_340_7938", "FILLER_340_7940", "FILLER_340_7942", "FILLER_340_7944", "FILLER_340_7946", "FILLER_341_7907", "FILLER_341_7909", "FILLER_341_7911", "FILLER_341_7913", "FILLER_341_7915", "FILLER_341_7917", "FILLER_341_7936", "FILLER_341_7938", "FILLER_341_7940", "FILLER_341_7942", "FILLER_341_7944", "FILLER_341_7946", "FILLER_341_7948", "FILLER_341_7950", "FILLER_341_7952", "FILLER_342_2926", "FILLER_342_2928", "FILLER_342_2930", "FILLER_342_2932", "FILLER_342_2934", "FILLER_342_2936", "FILLER_342_2938", "FILLER_342_2940", "FILLER_342_2942", "FILLER_342_2944", "FILLER_342_2946", "FILLER_342_7911", "FILLER_342_7913", "FILLER_342_7915", "FILLER_342_7917", "FILLER_342_7919", "FILLER_342_7921", "FILLER_342_7923", "FILLER_342_7925", "FILLER_342_7927", "FILLER_342_7929", "FILLER_342_7931", "FILLER_342_7933", "FILLER_342_7935", "FILLER_342_7937", "FILLER_343_7915", "FILLER_343_7917", "FILLER_343_7919", "FILLER_343_7921", "FILLER_343_7923", "FILLER_343_7925", "FILLER_343_7927", "FILLER_343_7929", "FILLER_343_7931", "FILLER_344_7910", "FILLER_344_7912", "FILLER_344_7914", "FILLER_344_7916", "FILLER_344_7918", "FILLER_344_7920", "FILLER_345_7920", "FILLER_345_7922", "FILLER_345_7924", "FILLER_345_7926", "FILLER_353_1955", "FILLER_353_1957", "FILLER_353_1959", "FILLER_353_1961", "FILLER_353_1963", "FILLER_353_1965", "FILLER_353_1967", "FILLER_353_1969", "FILLER_353_1971", "FILLER_353_1973", "FILLER_362_7904", "FILLER_362_7906", "FILLER_362_7908", "FILLER_362_7910", "FILLER_362_7912", "FILLER_362_7914", "FILLER_362_7916", "FILLER_362_7918", "FILLER_362_7920", "FILLER_362_7922", "FILLER_362_7924", "FILLER_363_7762", "FILLER_363_7764", "FILLER_363_7766", "FILLER_363_7768", "FILLER_363_7770", "FILLER_363_7772", "FILLER_363_7774", "FILLER_363_7776", "FILLER_363_7778", "FILLER_363_7780", "FILLER_363_7782", "FILLER_397_1411", "FILLER_397_1413", "FILLER_397_1415", "FILLER_397_1417", "FILLER_397_1419", "FILLER_397_1421", "FILLER_397_1423", "FILLER_397_1425", "FILLER_397_1427", "FILLER_397_1429", "FILLER_397_1431", "FILLER_397_1433", "FILLER_397_1435", "FILLER_397_1437", "FILLER_397_1439", "FILLER_397_1441", "FILLER_397_1443", "FILLER_397_1445", "FILLER_397_1447", "FILLER_397_1449", "FILLER_397_1461", "FILLER_397_1463", "FILLER_397_1465", "FILLER_397_1467", "FILLER_397_1469", "FILLER_397_1471", "FILLER_397_1473", "FILLER_397_1475", "FILLER_397_1477", "FILLER_397_1479", "FILLER_420_2101", "FILLER_420_2103", "FILLER_420_2105", "FILLER_420_2107", "FILLER_421_2093", "FILLER_421_2095", "FILLER_421_2097", "FILLER_421_2099", "FILLER_421_2101", "FILLER_421_2103", "FILLER_421_2105", "FILLER_421_2107", "FILLER_421_2109", "FILLER_421_2111", "FILLER_421_2113", "FILLER_422_2092", "FILLER_422_2094", "FILLER_422_2096", "FILLER_422_2098", "FILLER_422_2100", "FILLER_422_2102", "FILLER_422_2104", "FILLER_422_2106", "FILLER_422_2108", "FILLER_422_2110", "FILLER_422_2112", "FILLER_422_2114", "FILLER_422_2116", "FILLER_423_2078", "FILLER_423_2080", "FILLER_423_2082", "FILLER_423_2084", "FILLER_423_2086", "FILLER_423_2088", "FILLER_423_2090", "FILLER_423_2092", "FILLER_423_2094", "FILLER_423_2096", "FILLER_423_2098", "FILLER_423_2100", "FILLER_423_2102", "FILLER_423_2104", "FILLER_423_2106", "FILLER_423_2108", "FILLER_423_2110", "FILLER_423_2112", "FILLER_423_2114", "FILLER_423_2116", "FILLER_423_2118", "FILLER_423_2120", "FILLER_423_2122", "FILLER_423_2124", "FILLER_423_2126", "FILLER_424_2089", "FILLER_424_2091", "FILLER_424_2093", "FILLER_424_2095", "FILLER_424_2097", "FILLER_424_2099", "FILLER_424_2101", "FILLER_424_2103", "FILLER_424_2105", "FILLER_424_2107", "FILLER_424_2109", "FILLER_424_2111", "FILLER_424_2113", "FILLER_424_2115", "FILLER_424_2117", "FILLER_425_2095", "FILLER_425_2097", "FILLER_425_2099", "FILLER_425_2101", "FILLER_425_2106", "FILLER_425_2108", "FILLER_425_2110", "FILLER_425_2112", "FILLER_425_2114", "FILLER_425_2116", "FILLER_425_2118", "FILLER_425_2120", "FILLER_425_2122", "FILLER_493_1442", "FILLER_493_1444", "FILLER_493_1446", "FILLER_493_1448", "FILLER_493_1450", "FILLER_493_1452", "FILLER_493_1454", "FILLER_494_1445", "FILLER_494_1447", "FILLER_494_1449", "FILLER_494_1451", "FILLER_495_1437", "FILLER_495_1439", "FILLER_495_1441", "FILLER_495_1443", "FILLER_495_1445", "FILLER_495_1447", "FILLER_495_1449", "FILLER_495_1451", "FILLER_495_1453", "FILLER_495_1455", "FILLER_495_1457", "FILLER_496_1434", "FILLER_496_1436", "FILLER_496_1438", "FILLER_496_1440", "FILLER_496_1442", "FILLER_496_1444", "FILLER_496_1446", "FILLER_496_1448", "FILLER_496_1450", "FILLER_496_1452", "FILLER_496_1454", "FILLER_496_1456", "FILLER_496_1458", "FILLER_496_1460", "FILLER_496_1462", "FILLER_497_1434", "FILLER_497_1436", "FILLER_497_1438", "FILLER_497_1440", "FILLER_497_1442", "FILLER_497_1444", "FILLER_497_1446", "FILLER_497_1448", "FILLER_497_1450", "FILLER_497_1452", "FILLER_497_1454", "FILLER_497_1456", "FILLER_497_1458", "FILLER_497_1460", "FILLER_497_1462", "FILLER_497_1464", "FILLER_497_1466", "FILLER_497_1468", "FILLER_497_1470", "FILLER_498_1436", "FILLER_498_1438", "FILLER_498_1440", "FILLER_498_1442", "FILLER_498_1444", "FILLER_498_1446", "FILLER_498_1448", "FILLER_498_1450", "FILLER_498_1452", "FILLER_498_1454", "FILLER_498_1456", "FILLER_498_1458", "FILLER_498_1460", "FILLER_499_1447", "FILLER_499_1449", "FILLER_499_1451", "FILLER_499_1453", "FILLER_499_1455", "FILLER_499_1457", "FILLER_501_1443", "FILLER_501_1445", "FILLER_501_1447", "FILLER_501_1449", "FILLER_501_1451", "FILLER_501_1453", "FILLER_504_2079", "FILLER_504_2081", "FILLER_504_2083", "FILLER_504_2085", "FILLER_504_2087", "FILLER_504_2089", "FILLER_504_2091", "FILLER_504_2093", "FILLER_504_2095", "FILLER_504_2097", "FILLER_508_2093", "FILLER_508_2095", "FILLER_508_2097", "FILLER_508_2099", "FILLER_508_2101", "FILLER_508_2103", "FILLER_508_2105", "FILLER_508_2107", "FILLER_508_2109", "FILLER_508_2111", "FILLER_508_2113", "FILLER_532_6161", "FILLER_532_6163", "FILLER_532_6165", "FILLER_532_6167", "FILLER_532_6169", "FILLER_532_6171", "FILLER_532_6173", "FILLER_532_6175", "FILLER_532_6177", "FILLER_532_6179", "FILLER_533_4819", "FILLER_533_4821", "FILLER_533_4823", "FILLER_533_4825", "FILLER_533_4827", "FILLER_533_4829", "FILLER_533_4831", "FILLER_533_4833", "FILLER_533_4835", "FILLER_533_4837", "FILLER_536_4846", "FILLER_536_4848", "FILLER_536_4850", "FILLER_536_4852", "FILLER_536_4854", "FILLER_536_4856", "FILLER_536_4858", "FILLER_536_4860", "FILLER_536_4862", "FILLER_536_4864", "FILLER_542_6165", "FILLER_542_6167", "FILLER_542_6169", "FILLER_542_6171", "FILLER_542_6173", "FILLER_542_6175", "FILLER_542_6177", "FILLER_542_6179", "FILLER_542_6181", "FILLER_542_6183", "FILLER_555_4809", "FILLER_555_4811", "FILLER_555_4813", "FILLER_555_4815", "FILLER_555_4817", "FILLER_555_4819", "FILLER_555_4821", "FILLER_555_4823", "FILLER_555_4825", "FILLER_555_4827", "FILLER_555_4845", "FILLER_555_4847", "FILLER_555_4849", "FILLER_555_4851", "FILLER_555_4853", "FILLER_555_4855", "FILLER_555_4857", "FILLER_555_4859", "FILLER_555_4861", "FILLER_555_4863", "FILLER_555_4865", "FILLER_555_6166", "FILLER_555_6168", "FILLER_555_6170", "FILLER_555_6172", "FILLER_555_6174", "FILLER_555_6176", "FILLER_555_6178", "FILLER_555_6180", "FILLER_555_6182", "FILLER_555_6184", "FILLER_560_2106", "FILLER_560_2108", "FILLER_560_2110", "FILLER_560_2112", "FILLER_560_2114", "FILLER_560_2116", "FILLER_560_2118", "FILLER_560_2120", "FILLER_560_2122", "FILLER_560_2124", "FILLER_573_4834", "FILLER_573_4836", "FILLER_573_4838", "FILLER_573_4840", "FILLER_573_4842", "FILLER_573_4844", "FILLER_573_4846", "FILLER_573_4848", "FILLER_573_4850", "FILLER_573_4852", "FILLER_574_752", "FILLER_574_754", "FILLER_574_756", "FILLER_574_758", "FILLER_574_760", "FILLER_574_762", "FILLER_574_764", "FILLER_574_766", "FILLER_574_768", "FILLER_574_770", "FILLER_574_772", "FILLER_576_3481", "FILLER_576_3483", "FILLER_576_3485", "FILLER_576_3487", "FILLER_576_3489", "FILLER_576_3491", "FILLER_576_3493", "FILLER_576_3495", "FILLER_576_3497", "FILLER_576_3499", "FILLER_576_3501", "FILLER_577_6184", "FILLER_577_6186", "FILLER_577_6188", "FILLER_577_6190", "FILLER_577_6192", "FILLER_577_6194", "FILLER_577_6196", "FILLER_577_6198", "FILLER_577_6200", "FILLER_577_6202", "FILLER_579_6182", "FILLER_579_6184", "FILLER_579_6186", "FILLER_579_6188", "FILLER_579_6190", "FILLER_579_6192", "FILLER_579_6194", "FILLER_579_6196", "FILLER_579_6198", "FILLER_579_6200", "FILLER_580_2072", "FILLER_580_2074", "FILLER_580_2076", "FILLER_580_2078", "FILLER_580_2080", "FILLER_580_2082", "FILLER_580_2084", "FILLER_580_2086", "FILLER_580_2088", "FILLER_580_2090", "FILLER_583_4819", "FILLER_583_4821", "FILLER_583_4823", "FILLER_583_4825", "FILLER_583_4827", "FILLER_583_4829", "FILLER_583_4831", "FILLER_583_4833", "FILLER_583_4835", "FILLER_583_4837", "FILLER_584_1291", "FILLER_584_1293", "FILLER_584_1295", "FILLER_584_1297", "FILLER_584_1299", "FILLER_584_1301", "FILLER_585_1293", "FILLER_585_1295", "FILLER_585_1297", "FILLER_585_1299", "FILLER_585_1301", "FILLER_585_1303", "FILLER_585_1305", "FILLER_585_1307", "FILLER_585_1309", "FILLER_585_1311", "FILLER_586_1287", "FILLER_586_1289", "FILLER_586_1291", "FILLER_586_1293", "FILLER_586_1295", "FILLER_586_1297", "FILLER_586_1299", "FILLER_586_1301", "FILLER_586_1303", "FILLER_586_1305", "FILLER_587_1284", "FILLER_587_1286", "FILLER_587_1288", "FILLER_587_1290", "FILLER_587_1292", "FILLER_587_1294", "FILLER_587_1296", "FILLER_587_1298", "FILLER_587_1300", "FILLER_587_1302", "FILLER_587_1304", "FILLER_587_1306", "FILLER_587_1308", "FILLER_587_1310", "FILLER_587_1312", "FILLER_587_1314", "FILLER_587_1316", "FILLER_587_1318", "FILLER_587_1320", "FILLER_587_1322", "FILLER_587_3433", "FILLER_587_3435", "FILLER_587_3437", "FILLER_587_3439", "FILLER_587_3441", "FILLER_587_3443", "FILLER_587_3445", "FILLER_587_3447", "FILLER_587_3449", "FILLER_587_3451", "FILLER_588_1292", "FILLER_588_1294", "FILLER_588_1296", "FILLER_588_1298", "FILLER_588_1300", "FILLER_588_1302", "FILLER_588_1304", "FILLER_588_1306", "FILLER_588_1308", "FILLER_588_1310", "FILLER_588_1312", "FILLER_588_1314", "FILLER_588_1316", "FILLER_588_1318", "FILLER_588_1320", "FILLER_589_1271", "FILLER_589_1273", "FILLER_589_1275", "FILLER_589_1277", "FILLER_589_1279", "FILLER_589_1281", "FILLER_589_1283", "FILLER_589_1285", "FILLER_589_1287", "FILLER_589_1289", "FILLER_589_1291", "FILLER_589_1293", "FILLER_589_1295", "FILLER_589_1297", "FILLER_589_1299", "FILLER_589_1301", "FILLER_590_1301", "FILLER_590_1303", "FILLER_590_1305", "FILLER_590_1307", "FILLER_590_1309", "FILLER_590_1311", "FILLER_591_1280", "FILLER_591_1282", "FILLER_591_1284", "FILLER_591_1286", "FILLER_591_1288", "FILLER_591_1290", "FILLER_591_1292", "FILLER_591_1294", "FILLER_591_1296", "FILLER_591_1298", "FILLER_591_1300", "FILLER_591_1302", "FILLER_591_1304", "FILLER_591_1306", "FILLER_591_1308", "FILLER_591_1310", "FILLER_591_1312", "FILLER_592_1286", "FILLER_592_1288", "FILLER_592_1290", "FILLER_592_1292", "FILLER_592_1294", "FILLER_592_1296", "FILLER_592_1298", "FILLER_592_1300", "FILLER_592_1302", "FILLER_592_1304", "FILLER_593_1293", "FILLER_593_1295", "FILLER_593_1297", "FILLER_593_1299", "FILLER_597_753", "FILLER_597_755", "FILLER_597_757", "FILLER_597_759", "FILLER_597_761", "FILLER_597_763", "FILLER_597_765", "FILLER_597_767", "FILLER_597_769", "FILLER_597_771", "FILLER_597_773", "FILLER_600_4846", "FILLER_600_4848", "FILLER_600_4850", "FILLER_600_4852", "FILLER_600_4854", "FILLER_600_4856", "FILLER_600_4858", "FILLER_600_4860", "FILLER_600_4862", "FILLER_600_4864", "FILLER_601_4808", "FILLER_601_4810", "FILLER_601_4812", "FILLER_601_4814", "FILLER_601_4816", "FILLER_601_4818", "FILLER_601_4820", "FILLER_601_4822", "FILLER_601_4824", "FILLER_601_4826", "FILLER_602_753", "FILLER_602_755", "FILLER_602_757", "FILLER_602_759", "FILLER_602_761", "FILLER_602_763", "FILLER_602_765", "FILLER_602_767", "FILLER_602_769", "FILLER_602_771", "FILLER_616_753", "FILLER_616_755", "FILLER_616_757", "FILLER_616_759", "FILLER_616_761", "FILLER_616_763", "FILLER_616_765", "FILLER_616_767", "FILLER_616_769", "FILLER_616_771", "FILLER_622_2118", "FILLER_622_2120", "FILLER_622_2122", "FILLER_622_2124", "FILLER_622_2126", "FILLER_622_2128", "FILLER_622_2130", "FILLER_622_2132", "FILLER_622_2134", "FILLER_622_2136", "FILLER_624_3481", "FILLER_624_3483", "FILLER_624_3485", "FILLER_624_3487", "FILLER_624_3489", "FILLER_624_3491", "FILLER_624_3493", "FILLER_624_3495", "FILLER_624_3497", "FILLER_624_3499", "FILLER_624_3501", "FILLER_629_5664", "FILLER_629_5666", "FILLER_629_5668", "FILLER_629_5670", "FILLER_629_5672", "FILLER_629_5674", "FILLER_630_5666", "FILLER_630_5668", "FILLER_630_5670", "FILLER_630_5672", "FILLER_631_5659", "FILLER_631_5661", "FILLER_631_5663", "FILLER_631_5665", "FILLER_631_5667", "FILLER_631_5669", "FILLER_631_5671", "FILLER_631_5673", "FILLER_631_5675", "FILLER_631_5677", "FILLER_632_5656", "FILLER_632_5658", "FILLER_632_5660", "FILLER_632_5662", "FILLER_632_5664", "FILLER_632_5666", "FILLER_632_5668", "FILLER_632_5670", "FILLER_632_5672", "FILLER_632_5674", "FILLER_632_5676", "FILLER_632_5678", "FILLER_632_5680", "FILLER_632_5682", "FILLER_633_5646", "FILLER_633_5648", "FILLER_633_5650", "FILLER_633_5652", "FILLER_633_5654", "FILLER_633_5656", "FILLER_633_5658", "FILLER_633_5660", "FILLER_633_5662", "FILLER_633_5664", "FILLER_633_5666", "FILLER_633_5668", "FILLER_633_5670", "FILLER_634_5646", "FILLER_634_5648", "FILLER_634_5650", "FILLER_634_5652", "FILLER_634_5654", "FILLER_634_5656", "FILLER_634_5658", "FILLER_634_5660", "FILLER_634_5662", "FILLER_634_5664", "FILLER_634_5666", "FILLER_634_5668", "FILLER_634_5670", "FILLER_634_5672", "FILLER_634_5674", "FILLER_634_5676", "FILLER_634_5678", "FILLER_634_5680", "FILLER_634_5682", "FILLER_634_5684", "FILLER_634_5686", "FILLER_634_5688", "FILLER_635_5656", "FILLER_635_5658", "FILLER_635_5660", "FILLER_635_5662", "FILLER_635_5664", "FILLER_635_5666", "FILLER_635_5668", "FILLER_635_5670", "FILLER_635_5672", "FILLER_635_5674", "FILLER_635_5676", "FILLER_635_5678", "FILLER_635_5680", "FILLER_635_5682", "FILLER_635_5684", "FILLER_635_5686", "FILLER_635_5688", "FILLER_635_5690", "FILLER_635_5692", "FILLER_635_5694", "FILLER_636_5658", "FILLER_636_5660", "FILLER_636_5662", "FILLER_636_5664", "FILLER_636_5666", "FILLER_636_5668", "FILLER_636_5670", "FILLER_636_5672", "FILLER_636_5674", "FILLER_636_5676", "FILLER_636_5678", "FILLER_636_5680", "FILLER_636_5682", "FILLER_636_5684", "FILLER_636_5686", "FILLER_636_5688", "FILLER_636_5690", "FILLER_637_5666", "FILLER_637_5668", "FILLER_637_5670", "FILLER_637_5672", "FILLER_638_5666", "FILLER_638_5668", "FILLER_638_5670", "FILLER_638_5672", "FILLER_645_3433", "FILLER_645_3435", "FILLER_645_3437", "FILLER_645_3439", "FILLER_645_3441", "FILLER_645_3443", "FILLER_645_3445", "FILLER_645_3447", "FILLER_645_3449", "FILLER_645_3451", "FILLER_645_3453", "FILLER_648_1555", "FILLER_648_1557", "FILLER_648_1559", "FILLER_648_1561", "FILLER_648_1563", "FILLER_648_1565", "FILLER_648_1567", "FILLER_648_741", "FILLER_648_743", "FILLER_648_745", "FILLER_648_747", "FILLER_648_749", "FILLER_648_751", "FILLER_648_753", "FILLER_648_755", "FILLER_648_757", "FILLER_648_759", "FILLER_648_761", "FILLER_649_1557", "FILLER_649_1559", "FILLER_649_1561", "FILLER_649_1563", "FILLER_649_1565", "FILLER_649_5366", "FILLER_649_5368", "FILLER_649_5370", "FILLER_649_5372", "FILLER_649_5374", "FILLER_649_5376", "FILLER_650_1551", "FILLER_650_1553", "FILLER_650_1555", "FILLER_650_1557", "FILLER_650_1559", "FILLER_650_1561", "FILLER_650_1563", "FILLER_650_1565", "FILLER_650_1567", "FILLER_650_1569", "FILLER_650_5367", "FILLER_650_5369", "FILLER_650_5371", "FILLER_650_5373", "FILLER_650_5375", "FILLER_651_1545", "FILLER_651_1547", "FILLER_651_1549", "FILLER_651_1551", "FILLER_651_1553", "FILLER_651_1555", "FILLER_651_1557", "FILLER_651_1559", "FILLER_651_1561", "FILLER_651_1563", "FILLER_651_1565", "FILLER_651_1567", "FILLER_651_1569", "FILLER_651_1571", "FILLER_651_1573", "FILLER_651_1575", "FILLER_651_1577", "FILLER_651_5369", "FILLER_651_5371", "FILLER_651_5373", "FILLER_651_5375", "FILLER_651_5377", "FILLER_651_5379", "FILLER_651_5381", "FILLER_652_1546", "FILLER_652_1548", "FILLER_652_1550", "FILLER_652_1552", "FILLER_652_1554", "FILLER_652_1556", "FILLER_652_1558", "FILLER_652_1560", "FILLER_652_1562", "FILLER_652_1564", "FILLER_652_1566", "FILLER_652_1568", "FILLER_652_1570", "FILLER_652_1572", "FILLER_652_1574", "FILLER_652_1576", "FILLER_652_1578", "FILLER_652_5356", "FILLER_652_5358", "FILLER_652_5360", "FILLER_652_5362", "FILLER_652_5364", "FILLER_652_5366", "FILLER_652_5368", "FILLER_652_5370", "FILLER_652_5372", "FILLER_652_5374", "FILLER_652_5376", "FILLER_652_5378", "FILLER_652_5380", "FILLER_652_5382", "FILLER_652_5384", "FILLER_652_5386", "FILLER_652_5388", "FILLER_653_1538", "FILLER_653_1540", "FILLER_653_1542", "FILLER_653_1544", "FILLER_653_1546", "FILLER_653_1548", "FILLER_653_1550", "FILLER_653_1552", "FILLER_653_1554", "FILLER_653_1556", "FILLER_653_1558", "FILLER_653_1560", "FILLER_653_1562", "FILLER_653_1564", "FILLER_653_1566", "FILLER_653_1568", "FILLER_653_1570", "FILLER_653_1572", "FILLER_653_1574", "FILLER_653_1576", "FILLER_653_1578", "FILLER_653_1580", "FILLER_653_4304", "FILLER_653_4306", "FILLER_653_4308", "FILLER_653_4310", "FILLER_653_5356", "FILLER_653_5358", "FILLER_653_5360", "FILLER_653_5362", "FILLER_653_5364", "FILLER_653_5366", "FILLER_653_5368", "FILLER_653_5370", "FILLER_653_5372", "FILLER_653_5374", "FILLER_653_5376", "FILLER_653_5378", "FILLER_653_5380", "FILLER_653_5382", "FILLER_653_5384", "FILLER_653_5386", "FILLER_653_5388", "FILLER_653_5390", "FILLER_653_5392", "FILLER_653_5394", "FILLER_653_5396", "FILLER_653_5398", "FILLER_654_1560", "FILLER_654_1562", "FILLER_654_1564", "FILLER_654_1566", "FILLER_654_1568", "FILLER_654_1570", "FILLER_654_1572", "FILLER_654_1574", "FILLER_654_1576", "FILLER_654_1578", "FILLER_654_1580", "FILLER_654_1582", "FILLER_654_1584", "FILLER_654_1586", "FILLER_654_4293", "FILLER_654_4295", "FILLER_654_4297", "FILLER_654_4299", "FILLER_654_4301", "FILLER_654_4303", "FILLER_654_4305", "FILLER_654_4307", "FILLER_654_4309", "FILLER_654_5348", "FILLER_654_5350", "FILLER_654_5352", "FILLER_654_5354", "FILLER_654_5356", "FILLER_654_5358", "FILLER_654_5360", "FILLER_654_5362", "FILLER_654_5364", "FILLER_654_5366", "FILLER_654_5368", "FILLER_654_5370", "FILLER_654_5372", "FILLER_654_5374", "FILLER_654_5376", "FILLER_654_5378", "FILLER_654_5380", "FILLER_654_5382", "FILLER_654_5384", "FILLER_654_5386", "FILLER_654_5388", "FILLER_654_5390", "FILLER_655_1552", "FILLER_655_1554", "FILLER_655_1556", "FILLER_655_1558", "FILLER_655_1560", "FILLER_655_1562", "FILLER_655_1564", "FILLER_655_1566", "FILLER_655_1568", "FILLER_655_1570", "FILLER_655_4299", "FILLER_655_4301", "FILLER_655_4303", "FILLER_655_4305", "FILLER_655_4307", "FILLER_655_4309", "FILLER_655_4311", "FILLER_655_4313", "FILLER_655_4315", "FILLER_655_4317", "FILLER_655_4319", "FILLER_655_4321", "FILLER_655_4323", "FILLER_655_4325", "FILLER_655_4327", "FILLER_655_5359", "FILLER_655_5361", "FILLER_655_5363", "FILLER_655_5365", "FILLER_655_5367", "FILLER_655_5369", "FILLER_655_5371", "FILLER_655_5373", "FILLER_655_5375", "FILLER_655_5377", "FILLER_655_5379", "FILLER_655_5381", "FILLER_655_5383", "FILLER_655_5385", "FILLER_656_1559", "FILLER_656_1561", "FILLER_656_1563", "FILLER_656_1565", "FILLER_656_1567", "FILLER_656_1569", "FILLER_656_1571", "FILLER_656_1573", "FILLER_656_1575", "FILLER_656_4288", "FILLER_656_4290", "FILLER_656_4292", "FILLER_656_4294", "FILLER_656_4296", "FILLER_656_4298", "FILLER_656_4300", "FILLER_656_4302", "FILLER_656_4304", "FILLER_656_4306", "FILLER_656_4308", "FILLER_656_4310", "FILLER_656_4312", "FILLER_656_4314", "FILLER_656_4316", "FILLER_656_4318", "FILLER_656_4320", "FILLER_656_4322", "FILLER_656_4324", "FILLER_656_4326", "FILLER_656_4328", "FILLER_656_5360", "FILLER_656_5362", "FILLER_656_5364", "FILLER_656_5366", "FILLER_656_5368", "FILLER_656_5370", "FILLER_656_5372", "FILLER_656_5374", "FILLER_656_5376", "FILLER_656_5378", "FILLER_656_5380", "FILLER_657_1557", "FILLER_657_1559", "FILLER_657_1561", "FILLER_657_1563", "FILLER_657_1565", "FILLER_657_2639", "FILLER_657_2641", "FILLER_657_2643", "FILLER_657_2645", "FILLER_657_2647", "FILLER_657_2649", "FILLER_657_4289", "FILLER_657_4291", "FILLER_657_4293", "FILLER_657_4295", "FILLER_657_4297", "FILLER_657_4299", "FILLER_657_4301", "FILLER_657_4303", "FILLER_657_4305", "FILLER_657_4307", "FILLER_657_4309", "FILLER_657_4311", "FILLER_657_4313", "FILLER_657_4315", "FILLER_657_4317", "FILLER_657_4319", "FILLER_657_4321", "FILLER_657_4323", "FILLER_657_4325", "FILLER_657_4327", "FILLER_657_5368", "FILLER_657_5370", "FILLER_657_5372", "FILLER_657_5374", "FILLER_658_2641", "FILLER_658_2643", "FILLER_658_2645", "FILLER_658_2647", "FILLER_658_4287", "FILLER_658_4289", "FILLER_658_4291", "FILLER_658_4293", "FILLER_658_4295", "FILLER_658_4297", "FILLER_658_4299", "FILLER_658_4301", "FILLER_658_4303", "FILLER_658_4305", "FILLER_658_4307", "FILLER_658_4309", "FILLER_658_4311", "FILLER_658_5366", "FILLER_658_5368", "FILLER_658_5370", "FILLER_658_5372", "FILLER_658_5374", "FILLER_658_5376", "FILLER_659_2635", "FILLER_659_2637", "FILLER_659_2639", "FILLER_659_2641", "FILLER_659_2643", "FILLER_659_2645", "FILLER_659_2647", "FILLER_659_2649", "FILLER_659_2651", "FILLER_659_2653", "FILLER_659_4299", "FILLER_659_4301", "FILLER_659_4303", "FILLER_659_4305", "FILLER_659_4307", "FILLER_659_4309", "FILLER_659_4311", "FILLER_659_4313", "FILLER_659_4315", "FILLER_659_4317", "FILLER_659_4319", "FILLER_659_4321", "FILLER_659_4323", "FILLER_660_2631", "FILLER_660_2633", "FILLER_660_2635", "FILLER_660_2637", "FILLER_660_2639", "FILLER_660_2641", "FILLER_660_2643", "FILLER_660_2645", "FILLER_660_2647", "FILLER_660_2649", "FILLER_660_2651", "FILLER_660_2653", "FILLER_660_2655", "FILLER_660_4293", "FILLER_660_4295", "FILLER_660_4297", "FILLER_660_4299", "FILLER_660_4301", "FILLER_660_4303", "FILLER_660_4305", "FILLER_660_4307", "FILLER_660_4309", "FILLER_660_4311", "FILLER_660_4313", "FILLER_660_4315", "FILLER_661_2621", "FILLER_661_2623", "FILLER_661_2625", "FILLER_661_2627", "FILLER_661_2629", "FILLER_661_2631", "FILLER_661_2633", "FILLER_661_2635", "FILLER_661_2637", "FILLER_661_2639", "FILLER_661_2641", "FILLER_661_2643", "FILLER_661_2645", "FILLER_661_2647", "FILLER_661_2649", "FILLER_661_2651", "FILLER_661_2653", "FILLER_661_2655", "FILLER_661_2657", "FILLER_661_2659", "FILLER_661_2661", "FILLER_661_2663", "FILLER_661_4303", "FILLER_661_4305", "FILLER_661_4307", "FILLER_661_4309", "FILLER_661_4311", "FILLER_662_2106", "FILLER_662_2108", "FILLER_662_2110", "FILLER_662_2112", "FILLER_662_2114", "FILLER_662_2116", "FILLER_662_2118", "FILLER_662_2120", "FILLER_662_2122", "FILLER_662_2124", "FILLER_662_2625", "FILLER_662_2627", "FILLER_662_2629", "FILLER_662_2631", "FILLER_662_2633", "FILLER_662_2635", "FILLER_662_2637", "FILLER_662_2639", "FILLER_662_2641", "FILLER_662_2643", "FILLER_662_2645", "FILLER_662_2647", "FILLER_662_2649", "FILLER_662_2651", "FILLER_662_2653", "FILLER_662_2655", "FILLER_662_2657", "FILLER_662_2659", "FILLER_663_2623", "FILLER_663_2625", "FILLER_663_2627", "FILLER_663_2629", "FILLER_663_2631", "FILLER_663_2633", "FILLER_663_2635", "FILLER_663_2637", "FILLER_663_2639", "FILLER_663_2641", "FILLER_663_2643", "FILLER_663_2645", "FILLER_663_2647", "FILLER_663_2649", "FILLER_663_2651", "FILLER_663_2653", "FILLER_663_2655", "FILLER_663_2657", "FILLER_663_2659", "FILLER_664_2633", "FILLER_664_2635", "FILLER_664_2637", "FILLER_664_2639", "FILLER_664_2641", "FILLER_664_2643", "FILLER_664_2645", "FILLER_664_2647", "FILLER_664_2649", "FILLER_664_2651", "FILLER_664_2653", "FILLER_664_2655", "FILLER_665_2641", "FILLER_665_2643", "FILLER_665_2645", "FILLER_665_2647", "FILLER_666_2639", "FILLER_666_2641", "FILLER_666_2643", "FILLER_666_2645", "FILLER_666_2647", "FILLER_666_2649", "FILLER_672_4032", "FILLER_672_4034", "FILLER_672_4036", "FILLER_672_4038", "FILLER_672_4040", "FILLER_672_4042", "FILLER_673_4034", "FILLER_673_4036", "FILLER_673_4038", "FILLER_673_4040", "FILLER_674_4027", "FILLER_674_4029", "FILLER_674_4031", "FILLER_674_4033", "FILLER_674_4035", "FILLER_674_4037", "FILLER_674_4039", "FILLER_674_4041", "FILLER_674_4043", "FILLER_674_4045", "FILLER_674_4047", "FILLER_675_4016", "FILLER_675_4018", "FILLER_675_4020", "FILLER_675_4022", "FILLER_675_4024", "FILLER_675_4026", "FILLER_675_4028", "FILLER_675_4030", "FILLER_675_4032", "FILLER_675_4034", "FILLER_675_4036", "FILLER_675_4038", "FILLER_675_4040", "FILLER_675_4042", "FILLER_675_4044", "FILLER_675_4046", "FILLER_675_4048", "FILLER_675_4050", "FILLER_675_4052", "FILLER_676_4021", "FILLER_676_4023", "FILLER_676_4025", "FILLER_676_4027", "FILLER_676_4029", "FILLER_676_4031", "FILLER_676_4033", "FILLER_676_4035", "FILLER_676_4037", "FILLER_676_4039", "FILLER_676_4041", "FILLER_676_4043", "FILLER_676_4045", "FILLER_676_4047", "FILLER_676_4049", "FILLER_676_4051", "FILLER_676_4053", "FILLER_676_4055", "FILLER_676_4057", "FILLER_676_4831", "FILLER_676_4833", "FILLER_676_4835", "FILLER_676_4837", "FILLER_676_4839", "FILLER_676_4841", "FILLER_676_4843", "FILLER_676_4845", "FILLER_676_4847", "FILLER_676_4849", "FILLER_677_4021", "FILLER_677_4023", "FILLER_677_4025", "FILLER_677_4027", "FILLER_677_4029", "FILLER_677_4031", "FILLER_677_4033", "FILLER_677_4035", "FILLER_677_4037", "FILLER_677_4039", "FILLER_677_4041", "FILLER_677_4043", "FILLER_677_4045", "FILLER_677_4047", "FILLER_677_4049", "FILLER_677_4051", "FILLER_677_4053", "FILLER_677_4055", "FILLER_678_4021", "FILLER_678_4023", "FILLER_678_4025", "FILLER_678_4027", "FILLER_678_4029", "FILLER_678_4031", "FILLER_678_4033", "FILLER_678_4035", "FILLER_678_4037", "FILLER_678_4039", "FILLER_678_4041", "FILLER_678_4043", "FILLER_678_4045", "FILLER_678_4047", "FILLER_678_4049", "FILLER_678_4051", "FILLER_679_2069", "FILLER_679_2071", "FILLER_679_2073", "FILLER_679_2075", "FILLER_679_2077", "FILLER_679_2079", "FILLER_679_2081", "FILLER_679_2083", "FILLER_679_2085", "FILLER_679_2087", "FILLER_679_2089", "FILLER_679_4027", "FILLER_679_4029", "FILLER_679_4031", "FILLER_679_4033", "FILLER_679_4035", "FILLER_679_4037", "FILLER_679_4039", "FILLER_679_4041", "FILLER_679_4043", "FILLER_679_4045", "FILLER_680_4035", "FILLER_680_4037", "FILLER_680_4039", "FILLER_681_4032", "FILLER_681_4034", "FILLER_681_4036", "FILLER_681_4038", "FILLER_681_4040", "FILLER_681_4042", "FILLER_684_4808", "FILLER_684_4810", "FILLER_684_4812", "FILLER_684_4814", "FILLER_684_4816", "FILLER_684_4818", "FILLER_684_4820", "FILLER_684_4822", "FILLER_684_4824", "FILLER_684_4826", "FILLER_694_2899", "FILLER_694_2901", "FILLER_694_2903", "FILLER_694_2905", "FILLER_694_2907", "FILLER_695_2888", "FILLER_695_2890", "FILLER_695_2892", "FILLER_695_2894", "FILLER_695_2896", "FILLER_695_2898", "FILLER_695_2900", "FILLER_695_2902", "FILLER_695_2904", "FILLER_695_2906", "FILLER_695_2908", "FILLER_695_2910", "FILLER_695_2912", "FILLER_695_2914", "FILLER_696_2894", "FILLER_696_2896", "FILLER_696_2898", "FILLER_696_2900", "FILLER_696_2902", "FILLER_696_2904", "FILLER_696_2906", "FILLER_696_2908", "FILLER_696_2910", "FILLER_696_2912", "FILLER_697_2879", "FILLER_697_2881", "FILLER_697_2883", "FILLER_697_2885", "FILLER_697_2887", "FILLER_697_2889", "FILLER_697_2891", "FILLER_697_2893", "FILLER_697_2895", "FILLER_697_2897", "FILLER_697_2899", "FILLER_697_2901", "FILLER_697_2903", "FILLER_697_2905", "FILLER_697_2907", "FILLER_697_2909", "FILLER_697_2911", "FILLER_697_2913", "FILLER_697_2915", "FILLER_697_2917", "FILLER_697_2919", "FILLER_698_2881", "FILLER_698_2883", "FILLER_698_2885", "FILLER_698_2887", "FILLER_698_2889", "FILLER_698_2891", "FILLER_698_2893", "FILLER_698_2895", "FILLER_698_2897", "FILLER_698_2899", "FILLER_698_2901", "FILLER_698_2903", "FILLER_698_2905", "FILLER_698_2907", "FILLER_698_2909", "FILLER_698_2911", "FILLER_698_2913", "FILLER_698_2915", "FILLER_698_2917", "FILLER_698_2919", "FILLER_698_2921", "FILLER_698_2923", "FILLER_698_2925", "FILLER_698_2927", "FILLER_698_2929", "FILLER_699_2889", "FILLER_699_2891", "FILLER_699_2893", "FILLER_699_2895", "FILLER_699_2897", "FILLER_699_2899", "FILLER_699_2901", "FILLER_699_2903", "FILLER_699_2905", "FILLER_699_2907", "FILLER_699_2909", "FILLER_699_2911", "FILLER_699_2913", "FILLER_699_2915", "FILLER_699_2917", "FILLER_699_2919", "FILLER_699_2921", "FILLER_699_2923", "FILLER_700_2894", "FILLER_700_2896", "FILLER_700_2898", "FILLER_700_2900", "FILLER_700_2902", "FILLER_700_2904", "FILLER_700_2906", "FILLER_700_2908", "FILLER_700_2910", "FILLER_700_2912", "FILLER_701_2901", "FILLER_701_2903", "FILLER_701_2905", "FILLER_701_2907", "FILLER_701_2909", "FILLER_701_2911", "FILLER_701_2913", "FILLER_701_2915", "FILLER_701_2917", "FILLER_702_2899", "FILLER_702_2901", "FILLER_702_2903", "FILLER_702_2905", "FILLER_702_2907", "FILLER_743_4818", "FILLER_743_4820", "FILLER_743_4822", "FILLER_743_4824", "FILLER_743_4826", "FILLER_743_4828", "FILLER_743_4830", "FILLER_743_4832", "FILLER_743_4834", "FILLER_743_4836", "FILLER_772_3481", "FILLER_772_3483", "FILLER_772_3485", "FILLER_772_3487", "FILLER_772_3489", "FILLER_772_3491", "FILLER_772_3493", "FILLER_772_3495", "FILLER_772_3497", "FILLER_772_3499", "FILLER_772_3501", "FILLER_825_3436", "FILLER_825_3438", "FILLER_825_3440", "FILLER_825_3442", "FILLER_825_3444", "FILLER_825_3446", "FILLER_825_3448", "FILLER_825_3450", "FILLER_825_3452", "FILLER_825_3454"]
-reason = "the excepted cells are the fill cells that stood where a spare cell now stands, written by scripts/spare_frozen.py (make spare-config); every other cell of release 1.2 keeps its place"
