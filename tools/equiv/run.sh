@@ -2,7 +2,8 @@
 # tools/equiv/run.sh DESIGN SOURCE_LIST FLOW_DIR STAGE WORK_DIR
 # EQUIV_JOB names another job template, EQUIV_BLACKBOXES the modules that
 # stand as boxes in the reference (the top's lanes), EQUIV_LIBS more Liberty
-# files (the SRAM's)
+# files (the SRAM's), EQUIV_STAGES the synthesis stages where the layout's
+# folder has none (a spare-cell stage on a released database)
 set -euo pipefail
 design=$1
 source_list=$2
@@ -43,8 +44,9 @@ gatesyn ref --top "$design" "${lib_options[@]}" "${box_options[@]}" --remove-por
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" $(cat "$source_list") \
   > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; exit 1; }
-[ -d "$flow_dir/1_synth/stages" ] || { echo "equivalence: synthesis wrote no stages in $flow_dir/1_synth"; exit 1; }
-cp -r "$flow_dir/1_synth/stages" "$work/in/stages"
+stages=${EQUIV_STAGES:-$flow_dir/1_synth/stages}
+[ -d "$stages" ] || { echo "equivalence: synthesis wrote no stages in $(dirname "$stages")"; exit 1; }
+cp -r "$stages" "$work/in/stages"
 
 # an x in the reference may take any value in the netlist, as in the sign-off equivalence check
 golden_x=free
