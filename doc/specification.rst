@@ -1444,6 +1444,80 @@ lie in the arm, so adding the lane's worst drop bounds the drop at any
 register. Both rest on the SRAM's typical-only view and
 are estimates.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 gives both levels spare cells, so that a fix after tape-out can
+be made in metal alone. They were added to the released routed databases, the
+lane's and the release 1.2 top's, by a stage that moves and changes no
+released cell, takes out only the fill on which a spare stands and routes only
+the nets that it adds. Each level holds about 1% of its own cells as spares,
+in groups where a fix is most likely, and each group stands at the free sites
+nearest the middle of its unit's registers, which are found by their instance
+names.
+
+==========  ===============================  =========================
+level       group (unit beside it)           instances of the unit
+==========  ===============================  =========================
+lane        ``elastic`` (elastic buffer)     ``u_elastic``
+lane        ``tracker`` (tracker)            ``u_tracker``
+lane        ``impair`` (impairment engine)   ``u_impair``
+lane        ``encoder`` (encoder)            ``u_encoder``
+top         ``bank0`` to ``bank7``           ``g_lane[i].u_bank``
+top         ``sequencer0``, ``sequencer1``   ``g_link[j].u_sequencer``
+top         ``regs`` (register file)         ``u_apb``, ``u_cfg``
+top         ``axis`` (AXI4-Stream input)     ``u_gen``
+==========  ===============================  =========================
+
+A group holds the kinds of cell that the levels use most for control logic,
+RVT only, each in the size that the netlists use most outside the thin cells
+that the platform bars. Neither netlist holds a mux cell, so the groups hold
+none.
+
+==========  ========================  ====  ===================  ================
+kind        cell                      lane  top, bank and        top, ``regs``
+                                            sequencer groups     and ``axis``
+==========  ========================  ====  ===================  ================
+``dff``     ``DFFHQNx1_ASAP7_75t_R``  6     4                    3
+``inv``     ``INVx1_ASAP7_75t_R``     8     6                    4
+``buf``     ``BUFx2_ASAP7_75t_R``     3     3                    2
+``nand2``   ``NAND2x1_ASAP7_75t_R``   6     4                    3
+``nor2``    ``NOR2x1_ASAP7_75t_R``    6     4                    3
+``and2``    ``AND2x2_ASAP7_75t_R``    4     4                    3
+``or2``     ``OR2x2_ASAP7_75t_R``     4     4                    3
+``aoi21``   ``AOI21x1_ASAP7_75t_R``   4     3                    2
+``oai21``   ``OAI21x1_ASAP7_75t_R``   4     3                    2
+``xor2``    ``XOR2x1_ASAP7_75t_R``    3     3                    2
+total                                 48    38                   27
+==========  ========================  ====  ===================  ================
+
+The lane therefore holds 4 groups of 48 spares and 8 tie cells, 200 cells against
+the 19,039 of the released lane (fill and taps aside), and the top 10 groups
+of 38 and 2 of 27 with 24 tie cells, 458 cells against the 44,969 of the
+release 1.2 top. A spare is named ``spare_<group>_<kind>_<n>``. Each group
+has its own ``spare_<group>_tiehi`` and ``spare_<group>_tielo``, which drive
+the nets ``spare_<group>_tie_hi`` and ``spare_<group>_tie_lo``. Every spare
+input is tied, to the two nets in turn in the order in which the cells are
+made, so both nets carry loads in every group. Every output is open, and the
+spare flip-flops are plain flip-flops on no scan chain.
+
+A spare flip-flop is clocked from the start, because a metal-only fix could
+not move a cell to a clock leaf. Each takes the ``core_clk`` leaf nearest the
+middle of its unit's registers that reads at most 60 ps of clock pin slew at
+SS on the released extraction, has fewer sinks than the largest leaf that
+the tree builder made (50 in the lane, 25 at the top), and has no other
+spare. It stands at the free site nearest that leaf's buffer, which must lie
+within 25 um, and its ``CLK`` pin is joined to the leaf. Its ``D`` pin is on
+a tie net and ``QN`` is open, so it is a constrained endpoint in both modes.
+No spare gate or buffer stands on a clock net.
+
+The spares count in the lane's utilization. The released lane's cells take
+2,966 um2 of its 73.87 x 69.12 um core, 58.09%, which leaves 46 um2 below the
+59% bound. The lane's spares take 22.4 um2, so the routed lane with spares
+stands at 58.53%.
+
+.. include:: spare_cells.inc
+
 Scan and test
 -------------
 

@@ -22,7 +22,7 @@ SPARE_LANE_LEFS := $(LANE_LEFS)
 SPARE_TOP_LEFS := $(LANE_LEFS) $(PLATFORM)/lef/fakeram7_2048x39.lef $(SPARE_LANE_VIEWS)/lsi_lane.lef
 
 .PHONY: spare spare-lane spare-top spare-lane-views spare-lane-reports spare-top-reports spare-check spare-check-test \
-  spare-feed signoff-spare-lane
+  spare-feed spare-table spare-equiv signoff-spare-lane
 
 spare: spare-lane spare-top
 spare-lane: $(SPARE_LANE_DIR)/6_final.gds spare-lane-views spare-lane-reports
@@ -108,6 +108,25 @@ $(SPARE_TOP_DIR)/6_final_gds.hash: $(SPARE_TOP_DIR)/6_final.odb FORCE
 	  $(SPARE_LANE_VIEWS)/6_final.gds
 $(SPARE_TOP_DIR)/6_final.gds: $(SPARE_TOP_DIR)/6_final_gds.hash
 	$(call merge_gds,$(SPARE_TOP_DIR),hirson_lsi,$(SPARE_TOP_LEFS),$(LANE_CELL_GDS) $(SPARE_LANE_VIEWS)/6_final.gds)
+
+# the specification's spare-cell tables, from the stages' cell lists
+spare-table: $(SPARE_LANE_DIR)/5_1_spare.odb $(SPARE_TOP_DIR)/5_1_spare.odb scripts/spare_table.py
+	python3 scripts/spare_table.py $(SPARE_LANE_DIR)/spares.txt $(SPARE_TOP_DIR)/spares.txt $(SPARE_DIR)/spare_cells.inc
+	@cmp -s $(SPARE_DIR)/spare_cells.inc doc/spare_cells.inc || { cp $(SPARE_DIR)/spare_cells.inc doc/spare_cells.inc; \
+	  echo "doc/spare_cells.inc updated: commit it"; }
+
+# each spare level's final netlist against its release's RTL: the lane against
+# the frozen RTL, the top against the patched copy of release 1.2, with the
+# lanes and SRAMs as boxes
+spare-equiv: $(SPARE_LANE_DIR)/6_final.odb $(SPARE_TOP_DIR)/6_final.odb
+	@mkdir -p $(SPARE_LANE_DIR)/1_synth $(SPARE_TOP_DIR)/1_synth
+	@printf '%s\n' $(abspath $(LANE_RTL)) > $(SPARE_LANE_DIR)/1_synth/sources.txt
+	@ls $(abspath $(ECO_SRC))/rtl/*.sv | sort > $(SPARE_TOP_DIR)/1_synth/sources.txt
+	EQUIV_STAGES=$(LANE_DIR)/1_synth/stages \
+	  $(call equivalence,lsi_lane,$(SPARE_LANE_DIR)/1_synth/sources.txt,$(SPARE_LANE_DIR),6_final,$(SPARE_LANE_DIR)/equiv)
+	LANE_LEF=$(SPARE_LANE_VIEWS)/lsi_lane.lef LANE_LIB=$(SPARE_LANE_VIEWS)/lsi_lane_ss.lib EQUIV_JOB=tools/equiv/hirson_lsi_eco.job \
+	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(ECO_LIB_DIR)/fakeram7_2048x39.lib EQUIV_STAGES=$(ECO_DIR)/1_synth/stages \
+	  $(call equivalence,hirson_lsi,$(SPARE_TOP_DIR)/1_synth/sources.txt,$(SPARE_TOP_DIR),6_final,$(SPARE_TOP_DIR)/equiv)
 
 # the spare lane against the released one: LEF pins and outline, floorplan
 # rules on the routed lane, and the partition's utilization range
