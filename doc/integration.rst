@@ -466,6 +466,35 @@ bypassed synchronizers. The reset synchronizers' own flip-flops are not on a
 chain. The top's chains 32 to 37 are not stitched yet, and their ``scan_out``
 bits read 0 until they are.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for a fix after tape-out, which the
+specification lists in its Floorplan section. A fix made on them changes
+only the routing above the cells and leaves every cell, fill included, in its
+place, so the base layers of the block's GDS stay as released.
+
+A fix is made on the routed database of the level that it changes. The spares
+are found by name (``spare_<group>_<kind>_<n>``), and the group beside the
+logic to be changed is taken. Each input that the fix uses is taken off its
+tie net and joined to its functional net, and the output is joined to its
+loads. A used cell's unused input is left on the tie net of its
+non-controlling value (``spare_<group>_tie_hi`` for a NAND or AND input,
+``spare_<group>_tie_lo`` for a NOR or OR input). A spare flip-flop is already
+on a ``core_clk`` leaf within 25 um of the leaf's buffer, so it needs no
+clock wiring: its ``D`` leaves the tie net and its ``QN`` drives the new
+logic. ``DFFHQNx1`` has only an inverted output, and it has no reset, so a
+register that needs one takes it through a spare gate on ``D``. Only the nets
+whose pins change are routed again, incrementally, and the fix is proved
+equal to its RTL and signed off against the spare-cell database with the
+base layers held.
+
+A spare flip-flop is on no scan chain, so a register made from one is not
+shifted, and the tester's patterns do not reach it. A fix inside ``lsi_lane``
+changes all eight copies and gives the lane a new GDS and new timing views,
+whose pins and outline must stay as released, so that the top and the chip
+take it unchanged.
+
 Estimates
 ---------
 
