@@ -266,6 +266,15 @@ view are estimates.
      - 6,749 added, 4,001 removed
      - 37%
      - :doc:`eco_1_2`
+   * - spare-1
+     - lsi_lane, release 1.3 spare cells on the released lane (commit ``2d6a0db``), whole sign-off
+     - GDS and views, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +7.8
+     - 19,239 (200 added)
+     - 58.5%
+     - :doc:`spare_lane`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

@@ -47,3 +47,19 @@ lsi_lane,setup_slack_ns,0.012857
 lsi_lane,synth_cells,17488
 lsi_lane,timed_endpoints,22949
 lsi_lane,wire_length_um,83892.3
+lsi_lane_spare,bench_lane_gbps_min,12
+lsi_lane_spare,bench_skew_pair_worst_chars,0.053
+lsi_lane_spare,cell_area_um2,2966.16
+lsi_lane_spare,core_area_um2,5106.03
+lsi_lane_spare,die_area_um2,5419.56
+lsi_lane_spare,excepted_endpoints,1893
+lsi_lane_spare,exceptions,14
+lsi_lane_spare,hold_slack_ns,0.007842
+lsi_lane_spare,max_delays_ns,12.7556
+lsi_lane_spare,multicycles,-1
+lsi_lane_spare,period_ns,0.8889
+lsi_lane_spare,power_mw,9.61572
+lsi_lane_spare,setup_slack_ns,0.012857
+lsi_lane_spare,synth_cells,17488
+lsi_lane_spare,timed_endpoints,22949
+lsi_lane_spare,wire_length_um,84186.9
