@@ -3,7 +3,7 @@
 
     fix_image.py GDS DEF EDITS PNG WIDTH LEF...
 
-Every cell of DEF whose name starts with spare_ gets a frame on one layer, and
+Every cell of DEF whose name starts with spare_, fill aside, gets a frame on one layer, and
 the spare cells that EDITS (the fix's edits from scripts/fix_map.py) connects
 get a frame on another, drawn over the layout; the SRAMs are drawn as their
 outlines, as in layout_image.py.
@@ -40,7 +40,8 @@ def main():
     sizes = layout_image.lef_sizes(sys.argv[6:])
 
     cells = components(def_file)
-    spares = {name.replace("\\", ""): cell for name, cell in cells.items() if name.startswith("spare_")}
+    spares = {name.replace("\\", ""): cell for name, cell in cells.items()
+              if name.startswith("spare_") and not re.search(r"FILLER", cell[0])}
     with open(edits) as stream:
         used = {match.group(1) for match in re.finditer(r"^fix_connect \{(spare_[^}]*)\}", stream.read(), re.M)}
     missing = used - set(spares)
