@@ -1504,9 +1504,9 @@ spare flip-flops are plain flip-flops on no scan chain.
 A spare flip-flop is clocked from the start, because a metal-only fix could
 not move a cell to a clock leaf. Each takes the ``core_clk`` leaf nearest the
 middle of its unit's registers that reads at most 60 ps of clock pin slew at
-SS on the released extraction, has fewer sinks than the largest leaf that
-the tree builder made (50 in the lane, 25 at the top), and has no other
-spare. It stands at the free site nearest that leaf's buffer, which must lie
+SS on the released extraction, has room (in the lane fewer than 50 sinks,
+the most that its tree builder put on a leaf, and at the top at most 24, the
+top's clustering size), and has no other spare. It stands at the free site nearest that leaf's buffer, which must lie
 within 25 um, and its ``CLK`` pin is joined to the leaf. Its ``D`` pin is on
 a tie net and ``QN`` is open, so it is a constrained endpoint in both modes.
 No spare gate or buffer stands on a clock net.

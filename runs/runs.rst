@@ -275,6 +275,15 @@ view are estimates.
      - 19,239 (200 added)
      - 58.5%
      - :doc:`spare_lane`
+   * - spare-2
+     - hirson_lsi, release 1.3 spare cells on the top of release 1.2 (eco-5), with the views of spare-1
+     - GDS; ``--only clocks,equiv,constrained,exceptions,sdc,frozen`` passes (clock pin slew 56.6 ps at TT, port-register skew 40.0 ps at SS)
+     - +4.4 (flow, SS)
+     - 0
+     - +5.1 (flow, SS), +14.6 (flow, FF)
+     - 458 added
+     - 37%
+     - :doc:`spare_top`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

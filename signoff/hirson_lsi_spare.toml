@@ -132,3 +132,17 @@ reason = "each lane's PHY resets go straight to the lane, whose reset bridge syn
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# the stage's own targets, a little above what it gave (458 cells added, none
+# removed, resized or moved, 92 nets rerouted)
+[[goal]]
+figure = "cells_added"
+max = 480
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 110
