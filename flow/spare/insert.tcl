@@ -77,8 +77,8 @@ proc nearest_room {width x y} {
   return $best
 }
 
-# The fill under a spare is removed and its run split; slivers of the removed
-# fill cells are filled again once every spare stands.
+# The fill under a spare is removed and its run split. The slivers of the
+# removed fill cells are filled again once every spare stands.
 set removed_fill 0
 proc take_room {row_y left width} {
   global runs fills removed_fill
@@ -165,6 +165,7 @@ close $channel
 set open_leaves [lmap leaf $leaves { expr {[lindex $leaf 2] <= $spare_leaf_slew && [lindex $leaf 3] < $spare_leaf_sinks ? $leaf : [continue]} }]
 puts "spare: [llength $leaves] leaves of $spare_clock_port, [llength $open_leaves] with room"
 
+# groups
 set reach [expr {round($spare_leaf_reach * $dbu)}]
 set record [open $flow_dir/spares.txt.tmp w]
 set spare_count 0
@@ -239,6 +240,7 @@ close $record
 file rename -force $flow_dir/spares.txt.tmp $flow_dir/spares.txt
 puts "spare: $spare_count cells placed, $removed_fill fill cells removed under them"
 
+# supplies, slivers and the changed nets' routes
 global_connect
 filler_placement -prefix spare_fill_ $fill_cells
 check_placement -verbose

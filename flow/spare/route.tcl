@@ -47,6 +47,7 @@ set antennas [check_antennas -report_file $flow_dir/logs/5_2_route_antenna.rpt]
 set faults [check_wiring]
 puts "route: $markers markers, $antennas antenna violations, $faults wiring faults"
 
+# nets that the router touched besides the spares' own
 set after [wire_prints]
 set touched {}
 dict for {name print} $after {
