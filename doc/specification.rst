@@ -1491,10 +1491,10 @@ kind        cell                      lane  top, bank and        top, ``regs``
 total                                 48    38                   27
 ==========  ========================  ====  ===================  ================
 
-The lane therefore holds 4 groups of 48 spares and 8 tie cells, 200 cells against
-the 19,039 of the released lane (fill and taps aside), and the top 10 groups
-of 38 and 2 of 27 with 24 tie cells, 458 cells against the 44,969 of the
-release 1.2 top. A spare is named ``spare_<group>_<kind>_<n>``. Each group
+The lane therefore holds 4 groups of 48 spares and 8 tie cells, 200 cells
+against the 19,039 of the released lane (fill and taps aside), and the top 10
+groups of 38 and 2 of 27 with 24 tie cells, 458 cells against the 44,969 of
+the release 1.2 top. A spare is named ``spare_<group>_<kind>_<n>``. Each group
 has its own ``spare_<group>_tiehi`` and ``spare_<group>_tielo``, which drive
 the nets ``spare_<group>_tie_hi`` and ``spare_<group>_tie_lo``. Every spare
 input is tied, to the two nets in turn in the order in which the cells are
@@ -1504,12 +1504,13 @@ spare flip-flops are plain flip-flops on no scan chain.
 A spare flip-flop is clocked from the start, because a metal-only fix could
 not move a cell to a clock leaf. Each takes the ``core_clk`` leaf nearest the
 middle of its unit's registers that reads at most 60 ps of clock pin slew at
-SS on the released extraction, has room (in the lane fewer than 50 sinks,
-the most that its tree builder put on a leaf, and at the top at most 24, the
-top's clustering size), and has no other spare. It stands at the free site nearest that leaf's buffer, which must lie
-within 25 um, and its ``CLK`` pin is joined to the leaf. Its ``D`` pin is on
-a tie net and ``QN`` is open, so it is a constrained endpoint in both modes.
-No spare gate or buffer stands on a clock net.
+SS on the released extraction, has room (in the lane fewer than 50 sinks, the
+most that its tree builder put on a leaf, and at the top at most 24, the top's
+clustering size), and has no other spare. It stands at the free site nearest
+that leaf's buffer, at most 25 um from it, and its ``CLK`` pin is joined to
+the leaf. Its ``D`` pin is on a tie net and ``QN`` is open, so it is a
+constrained endpoint in both modes. No spare gate or buffer stands on a clock
+net.
 
 The spares count in the lane's utilization. The released lane's cells take
 2,966 um2 of its 73.87 x 69.12 um core, 58.09%, which leaves 46 um2 below the
