@@ -22,7 +22,7 @@ SPARE_LANE_LEFS := $(LANE_LEFS)
 SPARE_TOP_LEFS := $(LANE_LEFS) $(PLATFORM)/lef/fakeram7_2048x39.lef $(SPARE_LANE_VIEWS)/lsi_lane.lef
 
 .PHONY: spare spare-lane spare-top spare-lane-views spare-lane-reports spare-top-reports spare-check spare-check-test \
-  spare-feed spare-table spare-equiv signoff-spare-lane
+  spare-feed spare-table spare-image spare-equiv signoff-spare-lane
 
 spare: spare-lane spare-top
 spare-lane: $(SPARE_LANE_DIR)/6_final.gds spare-lane-views spare-lane-reports
@@ -114,6 +114,14 @@ spare-table: $(SPARE_LANE_DIR)/5_1_spare.odb $(SPARE_TOP_DIR)/5_1_spare.odb scri
 	python3 scripts/spare_table.py $(SPARE_LANE_DIR)/spares.txt $(SPARE_TOP_DIR)/spares.txt $(SPARE_DIR)/spare_cells.inc
 	@cmp -s $(SPARE_DIR)/spare_cells.inc doc/spare_cells.inc || { cp $(SPARE_DIR)/spare_cells.inc doc/spare_cells.inc; \
 	  echo "doc/spare_cells.inc updated: commit it"; }
+
+# the routed spare top with its spare cells marked
+spare-image: $(SPARE_TOP_DIR)/6_final.gds scripts/eco_image.py
+	$(PYTHON) scripts/eco_image.py $(SPARE_TOP_DIR)/6_final.gds $(ECO_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def \
+	  $(SPARE_TOP_DIR)/hirson_lsi_spare.png 1000 $(SPARE_TOP_LEFS) > $(SPARE_TOP_DIR)/logs/image.log 2>&1 \
+	  || { tail -5 $(SPARE_TOP_DIR)/logs/image.log; exit 1; }
+	@cat $(SPARE_TOP_DIR)/logs/image.log
+	cp $(SPARE_TOP_DIR)/hirson_lsi_spare.png runs/spare_top_routed.png
 
 # each spare level's final netlist against its release's RTL: the lane against
 # the frozen RTL, the top against the patched copy of release 1.2, with the

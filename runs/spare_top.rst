@@ -9,6 +9,14 @@ ties their inputs, joins each spare flip-flop to a ``core_clk`` leaf and
 routes only the new nets. The top's fill, final database, GDS and reports are
 made by the release's own scripts in ``build/spare/top``.
 
+.. figure:: spare_top_routed.png
+
+   The routed top with its 458 spare cells framed in green (``make
+   spare-image``): a group beside each bank controller in the SRAM columns,
+   the sequencers' groups in the strip, the register file's and the
+   AXI4-Stream input's in the left column, and each spare flip-flop at its
+   leaf buffer.
+
 Stage
 -----
 
