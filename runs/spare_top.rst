@@ -14,8 +14,8 @@ made by the release's own scripts in ``build/spare/top``.
    The routed top with its 458 spare cells framed in green (``make
    spare-image``): a group beside each bank controller in the SRAM columns,
    the sequencers' groups in the strip, the register file's and the
-   AXI4-Stream input's in the left column, and each spare flip-flop at its
-   leaf buffer.
+   AXI4-Stream input's near the foot of the arm, and each spare flip-flop at
+   its leaf buffer.
 
 Stage
 -----
