@@ -277,10 +277,10 @@ view are estimates.
      - :doc:`spare_lane`
    * - spare-2
      - hirson_lsi, release 1.3 spare cells on the top of release 1.2 (eco-5), with the views of spare-1
-     - GDS; ``--only clocks,equiv,constrained,exceptions,sdc,frozen`` passes (clock pin slew 56.6 ps at TT, port-register skew 40.0 ps at SS)
-     - +4.4 (flow, SS)
+     - GDS; ``--only clocks,equiv,constrained,exceptions,sdc,frozen`` and ``--only slack,routing,placement,grid`` pass (clock pin slew 56.6 ps at TT, port-register skew 40.0 ps at SS)
+     - +6.1 (sign-off)
      - 0
-     - +5.1 (flow, SS), +14.6 (flow, FF)
+     - +6.8 (sign-off SS), +14.6 (flow, FF)
      - 458 added
      - 37%
      - :doc:`spare_top`

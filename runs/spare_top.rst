@@ -61,6 +61,14 @@ passed all six items::
     pass slew/func/TT: 56.628 ps (at most 60), g_lane[7].u_bank.read_pos[10]$_DFFE_PP_/CLK; 0 of 9213 pins over
     pass port_skew/func/SS/core_clk: 0.03996 ns (at most 0.044445), g_lane[1].u_bank.stage3_slot[10]$_DFF_P_/CLK
 
+``--only slack,routing,placement,grid -j 3`` on commit ``3aae6b4`` then
+passed all four items (42, 6, 4 and 7), with the release 1.2 top's worst
+paths::
+
+    pass output_setup/func/SS: 0.006083 ns (at least 0), g_lane[0].u_lane/tx_data[3] to tx_data_0[3]
+    pass output_hold/func/SS: 0.006816 ns (at least 0), g_lane[0].u_lane/tx_data[1] to tx_data_0[1]
+    pass opens: 0 of 47155 signal nets open
+
 The stage's own targets were then set a little above these figures (at most
 480 cells added, none removed and 110 nets rerouted), and ``--only
 frozen,goals`` on them passed ``frozen`` and the three targets. Its two other
@@ -89,6 +97,9 @@ itself (EQUIVALENT, exit 0, lanes and SRAMs as boxes).
    * - ``core_clk`` port-register skew at SS
      - 40.0 ps
      - 40.0 ps (39.96)
+   * - worst setup and hold (``slack``)
+     - +6.1 ps, +6.8 ps
+     - +6.1 ps, +6.8 ps
    * - setup at SS, hold at SS and FF (flow report)
      - +4.4 ps, +5.1 ps, +13.3 ps
      - +4.4 ps, +5.1 ps, +14.6 ps
@@ -106,7 +117,8 @@ not enter the port-register skew.
 Not checked
 -----------
 
-The top's whole sign-off was not run on the spare top. Slack, electrical
-rules, routing, DRC, LVS, antennas, power and IR drop were judged only by the
-flow's own reports, not by sign-off, and the skew report and the hand-off
-views have not been made from this database.
+The top's whole sign-off was not run on the spare top. Sign-off did not
+judge its electrical rules, parasitics, DRC, LVS, antennas, power, IR drop or
+the function checks (bench, gate-level runs, coverage and mutants), which rest
+on the two proofs of equivalence. The skew report and the hand-off views have
+not been made from this database.
