@@ -136,8 +136,8 @@ spare-equiv: $(SPARE_LANE_DIR)/6_final.odb $(SPARE_TOP_DIR)/6_final.odb
 	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(ECO_LIB_DIR)/fakeram7_2048x39.lib EQUIV_STAGES=$(ECO_DIR)/1_synth/stages \
 	  $(call equivalence,hirson_lsi,$(SPARE_TOP_DIR)/1_synth/sources.txt,$(SPARE_TOP_DIR),6_final,$(SPARE_TOP_DIR)/equiv)
 
-# the spare lane against the released one: LEF pins and outline, floorplan
-# rules on the routed lane, and the partition's utilization range
+# the spare lane against the released one (LEF pins and outline), the
+# floorplan rules on both routed levels, and the partition's utilization range
 spare-check: $(SPARE_LANE_DIR)/lsi_lane_ss.lib $(SPARE_TOP_DIR)/6_final.odb
 	@$(call released,$(LANE_DIR)/lsi_lane.lef)
 	python3 scripts/compare_lef.py $(LANE_DIR)/lsi_lane.lef $(SPARE_LANE_DIR)/lsi_lane.lef
@@ -145,6 +145,10 @@ spare-check: $(SPARE_LANE_DIR)/lsi_lane_ss.lib $(SPARE_TOP_DIR)/6_final.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_LANE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { tail -20 $(SPARE_LANE_DIR)/logs/check_floorplan.log; exit 1; }
 	@tail -3 $(SPARE_LANE_DIR)/logs/check_floorplan.log
+	LEFS="$(SPARE_TOP_LEFS)" DEF=$(SPARE_TOP_DIR)/6_final.def LEVEL=top \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_TOP_DIR)/logs/check_floorplan.log 2>&1 \
+	  || { tail -20 $(SPARE_TOP_DIR)/logs/check_floorplan.log; exit 1; }
+	@tail -3 $(SPARE_TOP_DIR)/logs/check_floorplan.log
 	python3 scripts/check_partition.py $(SPARE_LANE_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def \
 	  $(filter-out %/lsi_lane.lef,$(PARTITION_LEFS)) $(SPARE_LANE_DIR)/lsi_lane.lef
 

@@ -69,6 +69,10 @@ paths::
     pass output_hold/func/SS: 0.006816 ns (at least 0), g_lane[0].u_lane/tx_data[1] to tx_data_0[1]
     pass opens: 0 of 47155 signal nets open
 
+The top's floorplan check (``make spare-check``) passes on the spare top
+too, with all 360 PHY ports on their lane pins and the spare flip-flops off
+the chains.
+
 The stage's own targets were then set a little above these figures (at most
 480 cells added, none removed and 110 nets rerouted), and ``--only
 frozen,goals`` on them passed ``frozen`` and the three targets. Its two other
