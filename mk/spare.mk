@@ -22,7 +22,7 @@ SPARE_LANE_LEFS := $(LANE_LEFS)
 SPARE_TOP_LEFS := $(LANE_LEFS) $(PLATFORM)/lef/fakeram7_2048x39.lef $(SPARE_LANE_VIEWS)/lsi_lane.lef
 
 .PHONY: spare spare-lane spare-top spare-lane-views spare-lane-reports spare-top-reports spare-check spare-check-test \
-  spare-feed spare-table spare-equiv signoff-spare-lane
+  spare-feed spare-table spare-image spare-equiv signoff-spare-lane
 
 spare: spare-lane spare-top
 spare-lane: $(SPARE_LANE_DIR)/6_final.gds spare-lane-views spare-lane-reports
@@ -115,6 +115,14 @@ spare-table: $(SPARE_LANE_DIR)/5_1_spare.odb $(SPARE_TOP_DIR)/5_1_spare.odb scri
 	@cmp -s $(SPARE_DIR)/spare_cells.inc doc/spare_cells.inc || { cp $(SPARE_DIR)/spare_cells.inc doc/spare_cells.inc; \
 	  echo "doc/spare_cells.inc updated: commit it"; }
 
+# the routed spare top with its spare cells marked
+spare-image: $(SPARE_TOP_DIR)/6_final.gds scripts/eco_image.py
+	$(PYTHON) scripts/eco_image.py $(SPARE_TOP_DIR)/6_final.gds $(ECO_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def \
+	  $(SPARE_TOP_DIR)/hirson_lsi_spare.png 1000 $(SPARE_TOP_LEFS) > $(SPARE_TOP_DIR)/logs/image.log 2>&1 \
+	  || { tail -5 $(SPARE_TOP_DIR)/logs/image.log; exit 1; }
+	@cat $(SPARE_TOP_DIR)/logs/image.log
+	cp $(SPARE_TOP_DIR)/hirson_lsi_spare.png runs/spare_top_routed.png
+
 # each spare level's final netlist against its release's RTL: the lane against
 # the frozen RTL, the top against the patched copy of release 1.2, with the
 # lanes and SRAMs as boxes
@@ -128,8 +136,8 @@ spare-equiv: $(SPARE_LANE_DIR)/6_final.odb $(SPARE_TOP_DIR)/6_final.odb
 	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(ECO_LIB_DIR)/fakeram7_2048x39.lib EQUIV_STAGES=$(ECO_DIR)/1_synth/stages \
 	  $(call equivalence,hirson_lsi,$(SPARE_TOP_DIR)/1_synth/sources.txt,$(SPARE_TOP_DIR),6_final,$(SPARE_TOP_DIR)/equiv)
 
-# the spare lane against the released one: LEF pins and outline, floorplan
-# rules on the routed lane, and the partition's utilization range
+# the spare lane against the released one (LEF pins and outline), the
+# floorplan rules on both routed levels, and the partition's utilization range
 spare-check: $(SPARE_LANE_DIR)/lsi_lane_ss.lib $(SPARE_TOP_DIR)/6_final.odb
 	@$(call released,$(LANE_DIR)/lsi_lane.lef)
 	python3 scripts/compare_lef.py $(LANE_DIR)/lsi_lane.lef $(SPARE_LANE_DIR)/lsi_lane.lef
@@ -137,6 +145,10 @@ spare-check: $(SPARE_LANE_DIR)/lsi_lane_ss.lib $(SPARE_TOP_DIR)/6_final.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_LANE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { tail -20 $(SPARE_LANE_DIR)/logs/check_floorplan.log; exit 1; }
 	@tail -3 $(SPARE_LANE_DIR)/logs/check_floorplan.log
+	LEFS="$(SPARE_TOP_LEFS)" DEF=$(SPARE_TOP_DIR)/6_final.def LEVEL=top \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_TOP_DIR)/logs/check_floorplan.log 2>&1 \
+	  || { tail -20 $(SPARE_TOP_DIR)/logs/check_floorplan.log; exit 1; }
+	@tail -3 $(SPARE_TOP_DIR)/logs/check_floorplan.log
 	python3 scripts/check_partition.py $(SPARE_LANE_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def \
 	  $(filter-out %/lsi_lane.lef,$(PARTITION_LEFS)) $(SPARE_LANE_DIR)/lsi_lane.lef
 
