@@ -142,8 +142,8 @@ check-partition-test:
 # SIGNOFF PASS. Each sign-off run writes its figures to runs/signoff.csv,
 # which is committed.
 RELEASE_DIR ?= build/release
-RELEASE_STEPS := lane-final top-final eco spare-lane signoff-spare-lane spare-top fix signoff-fix top-skew checks \
-  handoff handoff-check-netlist handoff-check-liberty
+RELEASE_STEPS := lane-final top-final eco spare-lane signoff-spare-lane spare-top spare-check spare-equiv fix signoff-fix \
+  top-skew checks handoff handoff-check-netlist handoff-check-liberty
 RELEASE_SETTINGS = FINAL_TOP_DIR=$(FIX_DIR) HANDOFF_TOP_DIR=$(FIX_DIR) FINAL_LANE_DIR=$(SPARE_LANE_DIR)
 
 .PHONY: signoff signoff-lane signoff-eco
