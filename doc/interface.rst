@@ -165,7 +165,8 @@ Link sequencer (base 0x100 + 0x80 n)
      - 0 enable, 1 trim enable (0 starts the link with every bit offset and
        whole-slot trim at 0), 2 restart (W1P), 7:4 lane mask (bit k is lane
        4n+k). A write that changes enable or the lane mask, or sets restart,
-       restarts the link.
+       restarts the link. The specification's Restart and disable gives what
+       each lane's pins carry then.
    * - 0x04
      - LINK_STATUS
      - RO
@@ -219,7 +220,9 @@ reference count is 4 past it, the sequencer orders no compensation.
 TRIM_k holds the values of the last launch check and is cleared at a link
 restart. The effective delay of a lane is DELAY_k clamped to 0 to 4,096 in
 FRL and 0 to 8,192 in DP. It is 0 on the enabled lanes from a link restart
-until the launch check has passed. The trim never enters the delay.
+until the launch check has passed. In release 1.3 the banks of the other
+lanes of the link are flushed over the same time, so BANK_DELAY reads 0 on
+every lane of the link. The trim never enters the delay.
 
 Lane (base 0x400 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,7 +484,9 @@ Registers
        release 1.2 the bank holds only fill until the data start, so a raise
        moves the data start by the change, and a cut moves it by the fill
        slots removed before the data reaches the bank and takes the rest from
-       the fill of the data stream.
+       the fill of the data stream. On a lane outside the lane mask release
+       1.3 keeps the bank flushed, at BANK_DELAY 0, until the sequencer
+       enters ARM, and the bank then raises to the new value by fill.
    * - IMPAIR_CFG write in the cycle in which an IMPAIR command applies
      - The lane takes the value from before the write. The new value waits for
        the next IMPAIR command.
@@ -600,11 +605,21 @@ Generator input and bank
        release 1.2). A raise that holds at its gap slot stops holding as soon
        as ``lag`` is at or above the new value, so BANK_DELAY stops growing
        there. Bits 16 to 18 follow the new value as defined above.
-   * - a link restart while a change is in progress (release 1.2)
+   * - a link restart while a change is in progress (from release 1.2)
      - The enabled lanes' banks are flushed. From the first flushed slot
        BANK_DELAY reads 0, the change is cancelled, and pending and fill_wait
-       read 0. The lanes outside the lane mask are not flushed and keep their
-       change.
+       read 0. In release 1.2 the lanes outside the lane mask are not flushed
+       and keep their change. In release 1.3 they are flushed too, from the
+       first flushed cycle, and after ARM their banks raise to DELAY_k by
+       fill.
+   * - a flush in a cycle without a slot at the bank (a link disable, a lane
+       whose ``tx_clk`` is stopped, sparse slots at low rates)
+     - In release 1.3 the flush acts in that cycle: BANK_DELAY reads 0, the
+       slots in the bank are skipped, and the write and read positions step
+       past one position that is never read. In release 1.2 it does nothing
+       in that cycle, so a disable, whose flush lasts one cycle, leaves a bank
+       at its delay when no slot arrives with it, and that bank drains its
+       slots to the pins.
    * - a delay change on a stream with too little fill (release 1.2)
      - fill_wait stays 1, and BANK_DELAY moves only when fill comes. The
        specification's Limitations list the streams concerned.

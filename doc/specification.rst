@@ -23,8 +23,13 @@ Release 1.2 changes how a delay bank carries out a delay change on a running
 lane, so that the change moves the stream only by fill (see Delay bank). It is
 made as an ECO on the routed top of release 1.1, whose RTL and database are
 rebuilt unchanged. It changes only the bank controllers, the link sequencers
-and their wiring in the top, so the lane partition stays as released. Where
-the two releases differ, the text names the release.
+and their wiring in the top, so the lane partition stays as released.
+
+Release 1.3 flushes the bank of every lane of a link at a restart and at a
+link disable, in the lane mask or not, and a bank applies a flush in every
+cycle in which it is set, with or without a slot (see Restart and disable).
+It changes only the bank controllers and the link sequencers. Where releases
+differ, the text names the release.
 
 The ports, registers and link commands are listed in the Hirson-LSI interface.
 The hand-off views, pin placement and budgets for the chip are in the
@@ -491,7 +496,7 @@ slots. Every word read is checked for parity.
 stage  register                                          work in the cycle
 =====  ================================================  ================================
 1      input register (slot, valid, delay, lane mode,    pairing, write, read-ahead and
-       and flush in release 1.2)                         delay decisions
+       and flush from release 1.2)                       delay decisions
 2      SRAM request register, slot pipe                  SRAM access at the end
 3      slot pipe, read buffer from the SRAM output       bypass and read-buffer mux
 4      output register
@@ -642,13 +647,24 @@ in the states from HOLD up to ARM, ARM excluded, which is where the sequencer
 holds the bank delay at 0 in both releases. While ``flush`` is 1 the bank
 goes to delay 0 at once, as a release 1.1 decrease to 3 or less does. The
 slots still in the bank are skipped, no fill is sent, and any change in
-progress is cancelled. The flush applies to the slot that arrives with it. A
-restart therefore cuts the stream in the same way in both releases (see
-Link alignment). It does not use a fill-only cut, because a cut from a large
-delay would still be running when the launch is measured. In IDLE and on the
-lanes outside the lane mask there is no flush and the bank delay follows
-``DELAY_k``, so a change there moves only fill and waits for fill like any
-other.
+progress is cancelled. In release 1.2 the flush applies only to a slot that
+arrives with it, so a cycle of ``flush`` without a slot does nothing. A
+restart therefore cuts the stream in the same way in releases 1.1 and 1.2
+(see Restart and disable). It does not use a fill-only cut, because a cut
+from a large delay would still be running when the launch is measured. In
+IDLE and on the lanes outside the lane mask there is no flush in release
+1.2, and the bank delay follows ``DELAY_k``, so a change there moves only
+fill and waits for fill like any other.
+
+In release 1.3 bit k is 1 in the same states for every lane of the link, in
+the lane mask or not, and the bank applies the flush in every cycle in which
+``flush`` is in its input register. With a slot, that slot passes at delay 0
+as in release 1.2. Without a slot, the write and read positions both step
+past one position that is never read, so ``lag`` stays 0, and the output,
+the history and the gap detection see only real slots. A lane outside the
+lane mask therefore has ``lag`` 0 from a restart until ARM, although its bank
+delay is E, and raises to E by fill after ARM. In IDLE, after the one flush
+cycle of a disable, the bank delay follows ``DELAY_k`` as in release 1.2.
 
 Zero-delay round trip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -684,7 +700,9 @@ in FRL, so 0 to 4,096 FRL characters. In DP it is E/2 slots, so 0 to 8,192 DP
 characters, and E bit 0 sets the half-slot shift through HALF, so odd DP
 delays come out exactly. Launch trim never goes through the bank, so the
 whole range is left for ``DELAY_k``. On the enabled lanes the bank delay is 0
-from a link restart until the launch check has passed, and E after it. A
+from a link restart until the launch check has passed, and E after it. In
+release 1.3 the banks of the other lanes of the link are flushed over the
+same time, so their ``lag`` is 0 too. A
 change of ``DELAY_k`` in the run state reaches the bank at once in release
 1.1 and moves only fill in release 1.2, as described above. In both releases
 its half-slot part applies at a later super-block through HALF.
@@ -776,14 +794,88 @@ HOLD, every held lane of its mask refuses it and reports a drop, and
 ``SCHED_CMD`` pending clears. These reports come while the link waits, so
 they do not restart it again.
 
-A restart from the run state cuts the stream. The bank delay drops to 0 at
-once, which skips the slots still in the bank (in release 1.2 through the
-bank flush, see Delay changes in release 1.2), and the bit offset returns to
-0 at once, which drops up to 19 bits. The sink loses alignment and sees the
-link start again as after a rate change. From the HOLD until the next data
-start the Tx stream is fill and carries no data. After the data start the
-scrambler is in step with nothing until the first SR, so the sink sees
-correct data from the first SR after the start on.
+Restart and disable
+~~~~~~~~~~~~~~~~~~~
+
+A restart, and a ``LINK_CTRL`` write that clears enable, cut the stream of
+every lane of the link. Cycles are counted here from the first cycle in which
+the sequencer is in HOLD (cycle 0). The flush is in the banks' input
+registers from cycle 3, and every lane of the link checks HOLD in cycle 6
+(see Elastic buffer). From cycle 7 the lane's bit offset is 0, and a read
+side that is reading holds at the next block start that reaches it. The
+input registers follow the sequencer state three cycles late, so a restart
+keeps the flush set there up to the second cycle after the sequencer enters
+ARM. A disable leaves HOLD for IDLE after cycle 0, so the flush is set in
+cycle 3 alone.
+
+From cycle 3 a flushed bank skips every slot that it holds and passes the
+slot in its input register at delay 0. Release 1.3 does this in every cycle
+of the flush. Release 1.2 does it only in a cycle that brings a slot, and
+flushes only the lanes in the lane mask (see Delay changes in release 1.2).
+A slot reaches the bank in about 59% of the cycles at FRL 12 Gb/s, in 7% at
+DP 1.62 Gb/s (see Line format), and in none while the lane's ``tx_clk`` is
+stopped.
+
+After a flush that acts, the Tx pins of a lane that was sending data carry,
+in this order:
+
+1. the words in its launch FIFO, at the old bit offset;
+2. the slots that left the bank before cycle 3. Those that reach the
+   encoder from cycle 7 leave at bit offset 0, and the change drops b bits
+   once;
+3. the slots that reach the bank from cycle 3, at delay 0 and bit offset 0:
+   the rest of the block that the read side stood in when it checked HOLD,
+   and the few slots read in the cycles before;
+4. fill.
+
+The slots that the bank held in cycle 3, up to 4,096, never reach the pins.
+The sink loses alignment at the change of the bit offset and at the jump
+from part 2 to part 3. A lane that was held before the restart carries fill
+throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - lane at a restart
+     - Tx pins, release 1.3
+     - release 1.2, where it differs
+   * - in the lane mask before and after
+     - Parts 1 to 4, then fill until the data start, then block c at E (see
+       Release).
+     - the same
+   * - leaving the lane mask
+     - Parts 1 to 4, then fill until a restart takes the lane back into the
+       mask. After ARM its bank raises to ``DELAY_k`` by fill.
+     - Parts 1 and 2, then the slots that its bank held, at bit offset 0,
+       then part 3 at its old delay, then fill. Its bank is not flushed and
+       keeps ``DELAY_k``.
+   * - joining the lane mask
+     - Fill until the data start, then block c at E.
+     - the same
+   * - never in the lane mask
+     - Fill throughout. Its bank holds only fill.
+     - the same, with its bank not flushed
+   * - any of these, with ``tx_clk`` stopped across the restart
+     - No word while the clock is stopped. Once it runs, the lane's row
+       above. Its bank stepped through the flush without slots, so it is at
+       ``lag`` 0: part 3 passes at delay 0, also after ARM, until the first
+       gap slot, where the bank raises to its delay by fill.
+     - A lane that leaves the mask gets no flush and drains the slots that
+       its bank held, as above, once its clock runs.
+
+A disable sends HOLD to all four lanes and flushes every bank of the link in
+cycle 3 alone, in release 1.3 with or without a slot there. The pins of each
+lane that was sending data carry parts 1 to 4 and then fill while the link is
+idle, and each bank then raises to ``DELAY_k`` by fill. In release 1.2 a bank
+whose input register holds no slot in cycle 3 keeps its delay, and its pins
+carry parts 1 and 2, every slot that the bank held at bit offset 0, part 3 at
+the old delay, and then fill.
+
+A restart and a disable from the other states move no data, because the
+lanes of the mask are held there and their banks hold fill. After the data
+start the scrambler is in step with nothing until the first SR, so the sink
+sees correct data from the first SR after the start on.
 
 Launch measurement
 ~~~~~~~~~~~~~~~~~~
