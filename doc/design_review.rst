@@ -6,9 +6,9 @@ and a second set of cases was worked through the plan later. The third table
 keeps the design faults that the top-level testbench found in the RTL. The
 revision that answers DR-14 and DR-19 was reviewed twice more, first as a
 plan and then as a specification, and the next two tables keep those cases.
-The last two tables keep the faults of the release 1.2 plan and of its
-specification text. Each row gives the
-failing case, its severity, what the design does about it and the testbench
+Two tables keep the faults of the release 1.2 plan and of its
+specification text, and the last one those of the release 1.3 plan. Each row
+gives the failing case, its severity, what the design does about it and the testbench
 run or layout check that covers it. Testbench runs are named by
 their ``+test`` argument: ``workload``, ``skew_dp``, ``skew_frl``,
 ``rate_change``, ``impair``, ``impair_gen``, ``gen_rates``, ``apb``,
@@ -643,7 +643,9 @@ on and off, retargets at random during changes, and flushes.
        any other.
      - release 1.2 directed run ``fill_idle``: a cut from 600 to 0 on a
        lane just taken out of the lane mask leaves the blocks in its bank
-       whole, and raises and cuts on an idle link complete
+       whole, and raises and cuts on an idle link complete. In release 1.3
+       the restart flushes that lane, and the run cuts it from 600 to 0 once
+       the link runs again.
    * - DR-56
      - An FRL block start had to follow fill to be a gap slot, although FRL
        has no half-slot shift and every FRL block start stands between two
@@ -663,6 +665,89 @@ on and off, retargets at random during changes, and flushes.
        their alignment. The specification does not say what the pins of
        such a lane carry.
      - minor
-     - No change in release 1.2.
-     - open: ``fill_idle`` drains a lane that was alone in the mask at bit
-       offset 0, so no run shows the shift
+     - No change in release 1.2. Release 1.3 flushes every bank of the link
+       at a restart, so the leaving lane is cut as the lanes that stay are
+       (DR-58, DR-59).
+     - closed in release 1.3 by ``flush_leave``: lanes 3 and 7, at bit
+       offsets 10 and 1 and 2,006 slots, leave the mask and carry 151 and 60
+       words of their old stream, where the lanes that stay carry up to 153
+       and 79. On release 1.2 the run fails with 1,951 and 1,928 words.
+       ``fill_idle`` drained a lane that was alone in the mask at bit offset
+       0, so it showed no shift.
+
+Release 1.3
+-----------
+
+Release 1.3 gives both levels spare cells and fixes DR-57 on them
+(specification, Restart and disable). The release 1.3 section of the plan
+was read against the requirements, the plan, the specification, the
+sequencer, lane buffer and bank RTL, the release 1.2 patch and ECO scripts,
+and the sign-off command's rules for a frozen table, by one reviewer with no
+part in it, who ran nothing. The lane's utilization budget was recomputed
+and holds: about 46 um2 of room within the 57% to 59% range, against about
+25 to 35 um2 of spares and tie cells. All four findings are serious. The
+release 1.3 directed runs are listed in ``tb/directed_runs_1_3.txt``, which
+the release 1.3 patch in ``eco/`` adds with two runs of the bank's unit
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-58
+     - The plan had a flushed leaving lane go to fill at once, with no block
+       leaving the pins shifted. A flushed bank passes the arriving slot at
+       delay 0 and the buffer holds only at its next block start, so at a
+       restart from RUN with bit offset 7 the rest of the current block (for
+       example slots 11 to 98) leaves at offset 0, on every lane of the
+       link. A check against no shift at all fails at the first ordinary
+       restart. DR-38 left the same rest of the block out of the account of
+       a restart.
+     - serious
+     - The leaving lane is cut exactly as the lanes that stay are. The
+       specification gives, for every kind of lane, what the pins carry
+       after a restart, the rest of the block included, and the check
+       compares the leaving lane with the lanes that stay.
+     - release 1.3 directed run ``flush_leave``: one lane with a non-zero
+       bit offset and a bank delay of 2,000 slots or more leaves the mask
+       on an FRL 12 Gb/s and a DP 8.1 Gb/s link
+   * - DR-59
+     - The flush acted only on a valid slot, and a write of enable 0 sets it
+       for one cycle. A slot arrives in about 59% of the cycles at FRL 12
+       Gb/s and 7% at DP 1.62 Gb/s, so the flush is often lost and a bank at
+       delay 2,000 drains 2,000 slots at offset 0. A leaving lane with its
+       ``tx_clk`` stopped gets no slot in its whole flush. The same holds for
+       the lanes in the mask in release 1.2.
+     - serious
+     - The bank applies the flush in every cycle in which it is set, with or
+       without a slot. The specification covers a disable and a leaving
+       lane with a stopped clock.
+     - release 1.3 directed runs ``flush_disable`` (FRL 12 and DP 1.62
+       Gb/s) and ``flush_stopped``, and the unit bench runs with flushes
+       without a slot (seeds 14 and 15), each seen failing on release 1.2
+   * - DR-60
+     - A spare flip-flop with a tied clock needs a clock connection in any
+       later fix. Release 1.2's leaf rule moved 176 of 304 new flip-flops
+       beside their leaf buffers, a change of metal only cannot move one, a
+       long connection repeats the 80.9 ps slew at TT, and a new leaf on a
+       released parent net cost 48.8 ps of port skew against 44.4 ps.
+     - serious
+     - Spare flip-flops are placed within 25 um of a leaf buffer with slew
+       room and joined to that leaf by the spare stage, and sign-off judges
+       slew and skew with them on the tree.
+     - open: ``clocks`` in the sign-off of each spare-cell stage, with the
+       leaf of each spare flip-flop listed
+   * - DR-61
+     - Spare flip-flops with tied clock pins are unclocked endpoints, which
+       the sign-off's ``constrained`` item reports in both modes at both
+       levels, and an exception on a tied pin matches no path.
+     - serious
+     - Spare flip-flops are clocked, with D on a tie cell and Q open, so
+       they are constrained endpoints.
+     - open: ``signoff run --only constrained,exceptions,sdc`` on the
+       spare-cell lane, then its whole sign-off
