@@ -286,3 +286,6 @@ The misses of release 1.0 and the fixes that closed them (the Tx launch
 register at a scan chain's end, the top's straps above the lanes, the scan
 tracer, the abutted lanes and the gate-level clock start) are recorded in
 :doc:`closure`.
+
+The testbench runs of release 1.3, each seen failing on release 1.2 and
+passing on the release 1.3 patch, are recorded in :doc:`bench_release_1_3`.
