@@ -12,6 +12,12 @@ BENCH_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 BENCH_PERIOD_NS := 0.8889
 BENCH_OPTIONS ?=
 
+# Verilator's gate pass spends about 325 of the 385 s that this testbench
+# takes to verilate and leaves the C++ the same size, so it is turned off.
+# -Og compiles the model with about 40% less work than -O1, and a run then
+# takes about 1.4 times as long.
+BENCH_BUILD := -fno-gate -MAKEFLAGS "OPT_FAST=-Og OPT_SLOW=-Og OPT_GLOBAL=-Og"
+
 .PHONY: bench-build bench-directed bench-faults bench-directed-eco
 
 bench-build: $(BENCH_DIR)/obj/sim
@@ -19,7 +25,7 @@ bench-build: $(BENCH_DIR)/obj/sim
 $(BENCH_DIR)/obj/sim: $(BENCH_FILES) $(TOP_RTL)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  $(BENCH_OPTIONS) --top-module hirson_lsi_tb --Mdir $(BENCH_DIR)/obj -o sim $(BENCH_FILES) $(TOP_RTL) $(BENCH_CELLS) \
+	  $(BENCH_BUILD) $(BENCH_OPTIONS) --top-module hirson_lsi_tb --Mdir $(BENCH_DIR)/obj -o sim $(BENCH_FILES) $(TOP_RTL) $(BENCH_CELLS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }
 
 # a run passes when its last line is BENCH PASS and no line says BENCH FAIL

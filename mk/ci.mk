@@ -4,30 +4,42 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CASE_DIR = $(LANE_DIR)/cases
 CI_LOG ?= build/ci
-# Three tracks run side by side, each step of a track after the one before:
-# the function checks of the lane and of the top as shipped (the release 1.2
-# patch applied to a copy), each with its own share of the cores, and the
-# lane's flow with the checks that read its layout.
+
+# Four tracks run side by side, each step of a track after the one before.
+# The function checks of the top as shipped are the longest, so they get the
+# largest share of the cores and run at full priority. The lane's function
+# checks run a little lower, and the benches and the lane's flow lower still,
+# because they end well before. Each track is given as its steps, its nice
+# increment and the make settings of its steps.
 CI_TOP_STEPS := ci-signoff-eco
-CI_LANE_STEPS := ci-signoff-lane ci-reset-x
+CI_LANE_STEPS := ci-signoff-lane
+CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit
 CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top ci-early-eco \
-  ci-lane-check ci-lane-check-test ci-scan-lane ci-bench-directed ci-bench-unit
-CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_FLOW_STEPS)
+  ci-lane-check ci-lane-check-test ci-scan-lane
+CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=8" \
+  "$(CI_LANE_STEPS)|2|SIGNOFF_JOBS=5" \
+  "$(CI_BENCH_STEPS)|6|BENCH_JOBS=4" \
+  "$(CI_FLOW_STEPS)|6|NUM_THREADS=3 SIGNOFF_JOBS=3"
+CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci $(CI_STEPS)
 
-# every step runs, even after a failure, and the last line counts them
+# Every step runs, even after a failure, and the last line counts them. A
+# step's result file holds its verdict, its seconds and its start within the
+# run. The patched copy and the cell models are made first, because steps of
+# two tracks read them.
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory eco-source > $(CI_LOG)/eco-source.log 2>&1 || { cat $(CI_LOG)/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source $(CHECK_DIR)/cells.v > $(CI_LOG)/sources.log 2>&1 || { cat $(CI_LOG)/sources.log; exit 1; }
 	@start=$$(date +%s); \
-	for track in "$(CI_TOP_STEPS)|SIGNOFF_JOBS=6" "$(CI_LANE_STEPS)|SIGNOFF_JOBS=4" "$(CI_FLOW_STEPS)|NUM_THREADS=4"; do \
-	  ( steps=$${track%%|*}; setting=$${track##*|}; \
+	for track in $(CI_TRACKS); do \
+	  ( steps=$${track%%|*}; rest=$${track#*|}; priority=$${rest%%|*}; settings=$${rest#*|}; \
 	    for step in $$steps; do \
 	      begin=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$step $$setting > $(CI_LOG)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
-	      echo "$$result $$(($$(date +%s) - begin))" > $(CI_LOG)/$$step.result; \
+	      if nice -n $$priority $(MAKE) --no-print-directory $$step $$settings > $(CI_LOG)/$$step.log 2>&1; then result=passed; \
+	      else result=FAILED; fi; \
+	      echo "$$result $$(($$(date +%s) - begin)) $$((begin - start))" > $(CI_LOG)/$$step.result; \
 	      echo "== $$step $$result in $$(($$(date +%s) - begin)) s"; \
 	    done ) & \
 	done; \
@@ -35,8 +47,8 @@ ci:
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; cat $(CI_LOG)/$$step.log; \
-	  read result seconds < $(CI_LOG)/$$step.result || result=FAILED; \
-	  echo "== $$step $$result in $$seconds s"; \
+	  read result seconds offset < $(CI_LOG)/$$step.result || result=FAILED; \
+	  echo "== $$step $$result in $$seconds s, from $$offset s"; \
 	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
