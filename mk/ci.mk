@@ -16,7 +16,7 @@ CI_LANE_STEPS := ci-signoff-lane
 CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit
 CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top ci-early-eco \
   ci-lane-check ci-lane-check-test ci-scan-lane
-CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=8" \
+CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=12" \
   "$(CI_LANE_STEPS)|2|SIGNOFF_JOBS=5" \
   "$(CI_BENCH_STEPS)|6|BENCH_JOBS=4" \
   "$(CI_FLOW_STEPS)|6|NUM_THREADS=3 SIGNOFF_JOBS=3"
