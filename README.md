@@ -82,11 +82,23 @@ gatesim 24 of 24, coverage (98.3% of lines, 97.6% of branches) and mutants
 (29 of 30, 19 of 20). DR-57 (a lane leaving the lane mask loses its bit
 offset while its bank drains) was found by reading the RTL and is open.
 
-CI passed on commit `0aadfa1` in 25 minutes 20 seconds, "15 passed, 0
-failed", from a clean clone with an empty HOME, with no other run on the
-machine; the commits after it change the README only. Its longest steps are the function checks with mutants of the top as
-shipped and of the lane. Figures that rest on the SRAM's typical-only view
-are estimates.
+CI runs four tracks side by side (`mk/ci.mk`). The function checks of the top
+as shipped get 12 cores at full priority, those of the lane 5 cores at a
+slightly lower priority, and the reset, directed and unit benches and the lane
+flow with its checks run lower still. The directed bench starts at once in its
+own track, and it is built without Verilator's gate pass and at `-Og`, which
+took its verilation from 384 s to 59 s when built alone. Every step, bench
+run, mutant and coverage item of the earlier CI is kept, with the same
+results. On commit `5dea926` CI passed from a clean clone with an empty HOME
+in 26 minutes 42 seconds, "15 passed, 0 failed", on a machine shared with
+other runs (load average 12 to 22). Under a similar load the commit before the
+change, `b1bcf15`, took 40 minutes 6 seconds, and `0aadfa1` took 25 minutes 20
+seconds on an idle machine. A run on an idle machine after the change was not
+made. The longest step is still the function checks of the top, whose
+testbench takes 6 to 10 minutes to verilate for each of the sign-off's three
+builds, most of it in Verilator's gate pass.
+
+Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
