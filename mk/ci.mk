@@ -11,7 +11,7 @@ CI_LOG ?= build/ci
 # checks run a little lower, and the benches and the lane's flow lower still,
 # because they end well before. Each track is given as its steps, its nice
 # increment and the make settings of its steps.
-CI_TOP_STEPS := ci-signoff-eco
+CI_TOP_STEPS := ci-signoff-fix
 CI_LANE_STEPS := ci-signoff-lane
 CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit
 CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top ci-early-eco \
@@ -31,7 +31,7 @@ CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory eco-source $(CHECK_DIR)/cells.v > $(CI_LOG)/sources.log 2>&1 || { cat $(CI_LOG)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source fix-source $(CHECK_DIR)/cells.v > $(CI_LOG)/sources.log 2>&1 || { cat $(CI_LOG)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	for track in $(CI_TRACKS); do \
 	  ( steps=$${track%%|*}; rest=$${track#*|}; priority=$${rest%%|*}; settings=$${rest#*|}; \
@@ -75,8 +75,8 @@ endef
 # function: the locked limits, the design description and the testbench
 ci-signoff-lane:
 	$(call signoff_run,signoff/lsi_lane.toml,$(SIGNOFF_OUT)/ci_lane,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
-ci-signoff-eco: eco-source
-	$(call signoff_run,signoff/hirson_lsi_eco.toml,$(SIGNOFF_OUT)/ci_eco,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
+ci-signoff-fix: fix-source
+	$(call signoff_run,signoff/hirson_lsi_1_3.toml,$(SIGNOFF_OUT)/ci_fix,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
 
 # the lane from synthesis through detailed placement, with scan swapped and stitched
 ci-lane-place: lane-place
@@ -122,16 +122,16 @@ ci-lane-check-test: lane-check-test
 ci-scan-lane: lane-place
 	$(MAKE) --no-print-directory check-scan-lane
 	$(MAKE) --no-print-directory check-scan-test
-ci-reset-x: eco-source
-	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
+ci-reset-x: fix-source
+	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL="$$(ls $(FIX_SRC)/rtl/*.sv | tr '\n' ' ')"
 	$(MAKE) --no-print-directory check-reset-x-test
 
 # the directed testbench runs, every DP and FRL rate among them, and the bench's
 # own checks on their bad inputs
 ci-bench-directed:
-	$(MAKE) --no-print-directory bench-directed-eco
+	$(MAKE) --no-print-directory bench-directed-fix
 
-# the unit bench of one release 1.2 bank, and the faults that it must refuse
+# the unit bench of one release 1.3 bank, and the faults that it must refuse
 ci-bench-unit:
-	$(MAKE) --no-print-directory bench-unit
-	$(MAKE) --no-print-directory bench-unit-faults
+	$(MAKE) --no-print-directory bench-unit-fix
+	$(MAKE) --no-print-directory bench-unit-faults-fix
