@@ -740,8 +740,11 @@ bench.
      - Spare flip-flops are placed within 25 um of a leaf buffer with slew
        room and joined to that leaf by the spare stage, and sign-off judges
        slew and skew with them on the tree.
-     - open: ``clocks`` in the sign-off of each spare-cell stage, with the
-       leaf of each spare flip-flop listed
+     - ``clocks`` with every spare flip-flop on the tree: the spare lane's
+       whole sign-off (36.9 ps slew at TT), the spare top's ``--only
+       clocks`` run, and the top as shipped in the release run of commit
+       ``fa2a4c1``; the leaf of each spare flip-flop is listed in the
+       specification's floorplan chapter
    * - DR-61
      - Spare flip-flops with tied clock pins are unclocked endpoints, which
        the sign-off's ``constrained`` item reports in both modes at both
@@ -749,5 +752,7 @@ bench.
      - serious
      - Spare flip-flops are clocked, with D on a tie cell and Q open, so
        they are constrained endpoints.
-     - open: ``signoff run --only constrained,exceptions,sdc`` on the
-       spare-cell lane, then its whole sign-off
+     - ``signoff run --only constrained,exceptions,sdc`` on the spare-cell
+       lane, then its whole sign-off (SIGNOFF PASS), and ``constrained``,
+       ``exceptions`` and ``sdc`` of the top as shipped in the release run
+       of commit ``fa2a4c1``

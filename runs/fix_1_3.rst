@@ -112,11 +112,32 @@ nets with 303.
      - same
      - same (``base_layers``)
 
+Release run
+-----------
+
+The release run on commit ``fa2a4c1`` (``make signoff`` from a clean clone
+with an empty build folder) rebuilt the fixed DEF byte for byte as the build
+of the checks above had it, and
+judged it with ``signoff/hirson_lsi_1_3.toml``::
+
+    SIGNOFF OPEN hirson_lsi_1_3 (not signed off): 27 passed; open: parasitics, electrical; not applicable: lock, antenna, rebuilt, faults, record
+    pass slew/func/TT: 56.627 ps (at most 60), g_lane[7].u_bank.read_pos[10]$_DFFE_PP_/CLK; 0 of 9213 pins over
+    pass port_skew/func/SS/core_clk: 0.040062 ns (at most 0.044445); 0 of 9076 port registers over
+    pass goals: bench_lane_gbps_min 12, die_area_um2 2.0913e+05, nets_rerouted 303 (at most 330)
+    pass frozen: base_layers, ports, pins, pin_order, outline, 0 changes each
+
+Setup slack is +6.1 ps and hold +6.8 ps, as on the top of release 1.2. DRC,
+LVS, routing, IR drop (1.109% VDD, 1.272% VSS, an estimate), power (170.4 mW,
+an estimate), bench 32 of 32, gatesim 24 of 24, coverage and mutants passed.
+The two open items are the ``tool:`` rows that every top configuration
+carries.
+
 Not checked
 -----------
 
 The rules of ``fix_map.py`` are specific to this change. A gate that must be
 cloned for a kind with no spare, or a register change that is not a move of
 loads, stops the mapping with a message instead of being mapped. The slack
-figures above are the flow's own reports on the spare-cell top of the first
-mapping, and the release run's sign-off gives the shipped figures.
+figures of the table are the flow's own reports. The release 1.3 directed
+runs are not in the sign-off's bench set, so ``gatesim`` does not run them on
+the fixed netlist, and the equivalence proof stands for them there.

@@ -144,8 +144,65 @@ release 1.2.
 Release 1.3
 -----------
 
-Release 1.3 gives both levels spare cells, each as an ECO on the released
-routed database, and is to fix DR-57 as a metal-only ECO on those spares.
-Its RTL change is ``eco/release_1_3.patch``, which ``make fix-source``
-applies to a copy on top of release 1.2's patch. The release is in progress,
-and no release run has judged it yet.
+Release 1.3 gives both levels spare cells and fixes DR-57, a lane that a
+restart takes out of the lane mask draining its bank at a shifted bit
+offset, as a metal-only change on those spares (specification, Restart and
+disable). The RTL and testbench change is ``eco/release_1_3.patch``, on top
+of release 1.2's patch. The link sequencer flushes every bank of its link at
+a restart, and the bank applies a flush in every cycle in which it is set,
+with or without a slot. The findings on the plan of this release are DR-58
+to DR-61 of the design review.
+
+The spare cells are an ECO on each released routed database
+(:doc:`spare_lane`, :doc:`spare_top`): 200 cells (1.05%) in four groups in
+the lane and 458 cells (1.02%) in twelve groups in the top of release 1.2,
+RVT only, inputs tied, outputs open, out of the scan chains, and every spare
+flip-flop on a ``core_clk`` leaf with slew room within 25 um of its buffer.
+The fix maps the patch onto 31 of the top's spare cells and reroutes its
+changed nets (:doc:`fix_1_3`). The lane as shipped is the spare-cell lane,
+and the top as shipped is the fixed top (``signoff/hirson_lsi_1_3.toml``).
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone on
+commit ``fa2a4c1``, with an empty build folder, ran every step to the end and
+printed::
+
+    signoff: 7914 s, lane-final passed, top-final passed, eco passed, spare-lane passed,
+    signoff-spare-lane PASS, spare-top passed, spare-check passed, spare-equiv passed,
+    fix passed, signoff-fix OPEN, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The lane as shipped, with its spare cells (``signoff/lsi_lane_spare.toml``),
+is signed off (SIGNOFF PASS, 27 items): setup +12.9 ps and hold +7.8 ps at
+FF, clock pin slew 36.9 ps at TT, 58.53% utilization, 9.62 mW, IR drop
+0.256% VDD and 0.248% VSS, mutants 96.7% and 85.0%, coverage 98.6% of lines
+and 98.0% of branches. The top as shipped (``signoff/hirson_lsi_1_3.toml``)
+is SIGNOFF OPEN with 27 items passed, open only on
+``electrical:port_buffers`` and ``parasitics``, the ``tool:`` rows that every
+top configuration carries: setup +6.1 ps, hold +6.8 ps, clock pin slew
+56.6 ps at TT and core_clk port-register skew 40.1 ps at SS with every spare
+flip-flop on the tree, base layers, ports, pins, pin order and outline
+unchanged against the spare-cell top, 303 nets rerouted (target 330), IR
+drop 1.109% VDD and 1.272% VSS and 170.4 mW (both estimates), bench 32 of
+32, gatesim 24 of 24, mutants 29 of 30 and 18 of 20, coverage 98.3% and
+97.6%. The skew report passed (flat register setup +39.9 ps at SS, hold
++8.0 ps at FF, core_clk insertion 405.7 ps and skew 60.5 ps), the project's
+checks gave 6 passed, 0 failed, and the hand-off views were built from the
+fixed top and the spare-cell lane. Their drop-in check passes on the netlist
+and SPEF view (3,376 of 3,376 figures) and fails on the Liberty view's Tx
+figures (640 of 3,280, row ``handoff`` of ``signoff/pending``), as in release
+1.2, so the target exits non-zero. The spare-cell and fixed DEFs of the
+release run are byte for byte those of the builds that the stage records
+describe.
+
+The testbench hunks of the patch, the release 1.3 directed runs and the
+specification and review text came after that commit (:doc:`bench_release_1_3`).
+They change no RTL hunk, so the layouts are those that the release run
+judged. On commit ``0fa428b`` CI ran the top's function checks on the
+configuration of the top as shipped with the final testbench: bench 32 of
+32, coverage 98.3% of lines and 97.6% of branches, mutants 29 of 30 (survivor
+9) and 18 of 20 of the control draw (survivors 102 and 105; 105 is shown
+equivalent in :doc:`top_mutants`, and 102 is open), and ``make bench-directed-fix`` passed every run of the three
+releases with the faults of all three.

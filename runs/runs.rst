@@ -284,6 +284,15 @@ view are estimates.
      - 458 added
      - 37%
      - :doc:`spare_top`
+   * - fix-1
+     - hirson_lsi, release 1.3 flush fix in metal only on the spare cells of spare-2, built from a clean clone on commit ``fa2a4c1`` by ``make signoff``
+     - GDS, 0 markers, SIGNOFF OPEN on the two ``tool:`` rows only (clock pin slew 56.6 ps at TT, port-register skew 40.1 ps at SS)
+     - +6.1 (sign-off), +39.9 flat
+     - 0
+     - +6.8 (sign-off SS), +8.0 flat FF
+     - none added (31 spares used, 303 nets rerouted)
+     - 37%
+     - :doc:`fix_1_3`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

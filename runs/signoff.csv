@@ -15,6 +15,22 @@ hirson_lsi,setup_slack_ns,0.006083
 hirson_lsi,synth_cells,32368
 hirson_lsi,timed_endpoints,47675
 hirson_lsi,wire_length_um,974965
+hirson_lsi_1_3,bench_lane_gbps_min,12
+hirson_lsi_1_3,bench_skew_pair_worst_chars,0.053
+hirson_lsi_1_3,cell_area_um2,6875.18
+hirson_lsi_1_3,core_area_um2,206997
+hirson_lsi_1_3,die_area_um2,209126
+hirson_lsi_1_3,excepted_endpoints,1006
+hirson_lsi_1_3,exceptions,22
+hirson_lsi_1_3,hold_slack_ns,0.006816
+hirson_lsi_1_3,max_delays_ns,12.5556
+hirson_lsi_1_3,multicycles,-1
+hirson_lsi_1_3,period_ns,0.8889
+hirson_lsi_1_3,power_mw,170.418
+hirson_lsi_1_3,setup_slack_ns,0.006083
+hirson_lsi_1_3,synth_cells,33639
+hirson_lsi_1_3,timed_endpoints,49243
+hirson_lsi_1_3,wire_length_um,1.12018e+06
 hirson_lsi_eco,bench_lane_gbps_min,12
 hirson_lsi_eco,bench_skew_pair_worst_chars,0.053
 hirson_lsi_eco,cell_area_um2,6825.29
