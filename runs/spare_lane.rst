@@ -52,8 +52,8 @@ gave::
     pass slew/func/TT: 36.93 ps (at most 60), u_tx_fifo.word_reg[9][14]$_DFFE_PP_/CLK; 0 of 4569 pins over
     pass goals: cells_added 200 (at most 220), cells_removed 0 (at most 0), nets_rerouted 51 (at most 60)
 
-``lock`` is not applicable because the worktree that ran it has no shared
-lock folder beside it. The figures below are sign-off's, from the whole run
+``lock`` is not applicable because the checkout that ran it has no locked
+limits folder beside it, as in every clean-clone run. The figures below are sign-off's, from the whole run
 of release 1.1 (``runs/signoff.csv``, row ``lsi_lane``) and from this one
 (row ``lsi_lane_spare``), except where a flow report is named.
 
