@@ -97,8 +97,8 @@ Open:
   the sign-off warns
 - `make bench-rtl-faults` is outside CI, since each fault builds the whole
   bench, and has no release 1.3 faults
-- a clean-clone CI run took 32 minutes beside the release run, above the aim
-  of about 20, and no run on an idle machine was made after the change
+- a clean-clone CI run on an idle machine takes 21 minutes 19 seconds, a
+  little above the aim of about 20
 - the ECO's and the fix's stage scripts repeat their opening lines
 
 ## Build and test
@@ -113,11 +113,11 @@ those of the lane 5 cores a little lower, and the reset, directed and unit
 benches of release 1.3 and the lane flow with its checks run lower still. The
 directed bench starts at once in its own track and is built without
 Verilator's gate pass and at `-Og`, which took its verilation from 384 s to
-59 s when built alone. CI passed on commit `0fa428b` from a clean clone with
-an empty HOME, "15 passed, 0 failed", in 1,931 s (32 minutes), beside the
-release run at nice 10. On the commit before the change (`b1bcf15`) it took
-40 minutes under a similar load, and on `0aadfa1` 25 minutes 20 seconds on an
-idle machine. No run on an idle machine was made after the change. The
+59 s when built alone. On an idle machine, CI passed on commit `251c860`
+from a clean clone with an empty HOME, "15 passed, 0 failed", in 1,279 s
+(21 minutes 19 seconds), against 25 minutes 20 seconds for `0aadfa1` before
+the change. Beside the release run, at nice 10, it took 32 minutes on
+`0fa428b`. The later commits change only documents. The
 longest step is the top's function checks, whose testbench takes 6 to 10
 minutes to verilate for each of the sign-off's three builds.
 
