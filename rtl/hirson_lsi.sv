@@ -253,6 +253,7 @@ module hirson_lsi (
   logic [31:0]  cmd_sb;
   logic [31:0]  cmd_arg;
   logic [103:0] bank_delay;
+  logic [7:0]   bank_flush;
   logic [7:0]   link_locked;
   logic [7:0]   link_tx_ready;
   logic [7:0]   link_released;
@@ -289,7 +290,8 @@ module hirson_lsi (
       .cmd_op          (cmd_op[3*n +: 3]),
       .cmd_sb          (cmd_sb[16*n +: 16]),
       .cmd_arg         (cmd_arg[16*n +: 16]),
-      .bank_delay      (bank_delay[52*n +: 52])
+      .bank_delay      (bank_delay[52*n +: 52]),
+      .bank_flush      (bank_flush[4*n +: 4])
     );
   end
 
@@ -405,6 +407,7 @@ module hirson_lsi (
       .rst_n     (bank_rst_n[i]),
       .mode_frl  (lane_frl[i]),
       .delay     (bank_delay[13*i +: 13]),
+      .flush     (bank_flush[i]),
       .in_valid  (bank_in_valid),
       .in_slot   (bank_in_slot),
       .out_valid (bank_out_valid),

@@ -24,7 +24,8 @@ module link_sequencer (
   output logic [2:0]  cmd_op,
   output logic [15:0] cmd_sb,
   output logic [15:0] cmd_arg,
-  output logic [51:0] bank_delay
+  output logic [51:0] bank_delay,
+  output logic [3:0]  bank_flush
 );
 
   localparam logic [2:0] OP_LAUNCH  = 3'd0;
@@ -458,6 +459,22 @@ module link_sequencer (
         effective_reg[k] <= effective[k];
       end
       bank_delay <= {delay_slots[3], delay_slots[2], delay_slots[1], delay_slots[0]};
+    end
+  end
+
+  // a restart drops the bank delay at once, not by removing fill, so the
+  // flush follows the zeroed delay through the same two registers. Every
+  // lane of the link is flushed, in the mask or not, so that a lane that a
+  // restart takes out of the mask drains nothing of its old stream.
+  logic [3:0] flush_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_reg  <= '0;
+      bank_flush <= '0;
+    end else begin
+      flush_reg  <= {4{delay_zero}};
+      bank_flush <= flush_reg;
     end
   end
 

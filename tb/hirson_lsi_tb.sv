@@ -27,6 +27,11 @@ module hirson_lsi_tb;
   localparam logic [11:0] BANK_STATUS = 12'h00;
   localparam logic [11:0] BANK_DELAY = 12'h04;
 
+  // BANK_STATUS bits of a delay change
+  localparam int COVERED = 16;
+  localparam int PENDING = 17;
+  localparam int FILL_WAIT = 18;
+
   localparam int OP_INSERT = 3;
   localparam int OP_DELETE = 4;
   localparam int OP_IMPAIR = 5;
@@ -122,6 +127,9 @@ module hirson_lsi_tb;
   bit debug;
   real tx_pin_skew = 0.0;
   bit exact_ratio [0:1];
+  int gap_fill [0:1];
+  int gap_fill_extra [0:1];
+  int programmed [0:7];
 
   // clocks
   initial begin
@@ -430,15 +438,20 @@ module hirson_lsi_tb;
     c.sb_blocks = c.frl ? 4'(sb_frl) : 4'(sb_dp);
     c.sr_period = 8'd4;
     c.sr_offset = sr_stagger ? 8'(lane % 4) : 8'd0;
-    c.fill_slots = 4'd1;
-    c.fill_extra = 4'd1;
+    c.fill_slots = 8'(gap_fill[lane / 4]);
+    c.fill_extra = 4'(gap_fill_extra[lane / 4]);
     c.bad_parity = bad_parity;
     c.lane = 3'(lane);
     return c;
   endfunction
 
+  // a block and about three fill characters, and any fill above one slot per gap
   function automatic real block_ns(int lane);
-    return real'(block_chars(lane_cfg[lane]) + 3) * char_time_ns(lsi_checker::rate[lane]);
+    int unit;
+    int extra;
+    unit = lane_cfg[lane].frl ? 1 : 2;
+    extra = (int'(lane_cfg[lane].fill_slots) - 1) * unit + (int'(lane_cfg[lane].fill_extra) - 1) * unit / 4;
+    return real'(block_chars(lane_cfg[lane]) + 3 + extra) * char_time_ns(lsi_checker::rate[lane]);
   endfunction
 
   function automatic real random_ns(real limit);
@@ -1391,11 +1404,16 @@ module hirson_lsi_tb;
             lsi_checker::note($sformatf("lane %0d delay from %0d to %0d characters", 4 * link + k,
                                         lsi_checker::delay_chars[4 * link + k], delays[k]));
             lsi_checker::delay_chars[4 * link + k] = delays[k];
+            programmed[4 * link + k] = delays[k];
             apb_write(link_reg(link, DELAY_0 + 12'(4 * k)), 32'(delays[k]));
           end
         end
       end
     join
+
+    // a cut that moves only fill waits for the fill of the stream
+    delays_covered_poll(link, mask, 20000.0);
+    #(4.0 * block_ns(4 * link) + pin_latency_ns(4 * link));
     for (int k = 0; k < 4; k++) begin
       if (mask[k]) begin
         lsi_checker::note($sformatf("lane %0d: %0d fill characters inside blocks, %0d characters skipped", 4 * link + k,
@@ -1460,6 +1478,925 @@ module hirson_lsi_tb;
     join
     link_errors_clean(0);
     link_errors_clean(1);
+  endtask
+
+  // delay changes that move only fill
+  function automatic int bank_slots(int lane, int chars);
+    return lane_cfg[lane].frl ? chars : chars / 2;
+  endfunction
+
+  function automatic real slot_ns(int lane);
+    return char_time_ns(lsi_checker::rate[lane]) * (lane_cfg[lane].frl ? 1.0 : 2.0);
+  endfunction
+
+  // A slot leaves the pins some time after the bank sends it: the return
+  // path, parity stage, scrambler and encoder, and up to 28 words in the
+  // launch FIFO. Block starts closer than this to the poll that saw covered
+  // are not judged.
+  function automatic real pin_latency_ns(int lane);
+    return 32.0 * word_period_ns(lsi_checker::rate[lane]) + 40.0 * core_period;
+  endfunction
+
+  // whole fill slots that a cut can remove from one gap, one less for a DP
+  // cut with the half-slot shift on at either end
+  function automatic int removable(int lane, int to);
+    int slots;
+    slots = gap_fill[lane / 4];
+    if (!lane_cfg[lane].frl && (programmed[lane] % 2 == 1 || to % 2 == 1))
+      slots = slots - 1;
+    return slots > 0 ? slots : 1;
+  endfunction
+
+  task automatic bank_state(int lane, output logic [31:0] status, output int lag);
+    logic [31:0] value;
+    apb_read(bank_reg(lane, BANK_STATUS), status);
+    apb_read(bank_reg(lane, BANK_DELAY), value);
+    lag = int'(value[12:0]);
+    if (status[COVERED] != !(status[PENDING] || status[FILL_WAIT]))
+      lsi_checker::fail($sformatf("lane %0d: BANK_STATUS %08h, covered is not the inverse of pending or fill_wait", lane, status));
+  endtask
+
+  // +covered_early takes a change as covered when it is written, as a bank
+  // whose covered rose too soon would show it, so the pair check must fail
+  task automatic delays_to(int link, logic [3:0] mask, int delays [0:3], bit kept);
+    bit early;
+    early = $test$plusargs("covered_early");
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      if (mask[k]) begin
+        if (kept)
+          lsi_checker::note($sformatf("lane %0d delay from %0d to %0d characters, kept until fill comes", lane,
+                                      programmed[lane], delays[k]));
+        else
+          lsi_checker::note($sformatf("lane %0d delay from %0d to %0d characters", lane, programmed[lane], delays[k]));
+        if (!kept) begin
+          if (lane_cfg[lane].frl) begin
+            lsi_checker::fill_owed[lane] += delays[k] - programmed[lane];
+          end else begin
+            lsi_checker::fill_owed[lane] += 2 * (delays[k] / 2 - programmed[lane] / 2);
+            lsi_checker::half_owed[lane] += delays[k] % 2 - programmed[lane] % 2;
+          end
+          lsi_checker::settle_until[lane] = 1.0e18;
+          if (early) begin
+            lsi_checker::settle_until[lane] = $realtime + pin_latency_ns(lane);
+            lsi_checker::delay_chars[lane] = delays[k];
+          end
+        end
+        programmed[lane] = delays[k];
+        apb_write(link_reg(link, DELAY_0 + 12'(4 * k)), 32'(delays[k]));
+      end
+    end
+  endtask
+
+  // Polls BANK_STATUS of the changed lanes. When a lane shows covered its
+  // lag must be the new delay, and its pairs are checked against that delay
+  // from the block starts that this poll's time allows.
+  task automatic delays_covered_poll(int link, logic [3:0] mask, real limit_ns);
+    logic [31:0] status [0:3];
+    int lag [0:3];
+    logic [3:0] waiting;
+    real start;
+    start = $realtime;
+    waiting = mask;
+    while (waiting != 0 && $realtime < start + limit_ns) begin
+      for (int k = 0; k < 4; k++) begin
+        int lane;
+        lane = 4 * link + k;
+        if (waiting[k]) begin
+          bank_state(lane, status[k], lag[k]);
+          if (status[k][COVERED]) begin
+            waiting[k] = 0;
+            lsi_checker::delay_chars[lane] = programmed[lane];
+            lsi_checker::settle_until[lane] = $realtime + pin_latency_ns(lane);
+            lsi_checker::note($sformatf("lane %0d covered at %0d characters %0.0f ns after the change", lane,
+                                        programmed[lane], $realtime - start));
+            if (lag[k] != bank_slots(lane, programmed[lane]))
+              lsi_checker::fail($sformatf("lane %0d: BANK_DELAY %0d slots with covered set, programmed %0d slots", lane,
+                                          lag[k], bank_slots(lane, programmed[lane])));
+          end
+        end
+      end
+      if (waiting != 0)
+        #50.0;
+    end
+    for (int k = 0; k < 4; k++)
+      if (waiting[k])
+        lsi_checker::fail($sformatf("lane %0d: delay change to %0d characters not covered after %0.0f ns, BANK_STATUS %08h, BANK_DELAY %0d",
+                                    4 * link + k, programmed[4 * link + k], limit_ns, status[k], lag[k]));
+  endtask
+
+  // Every character of the changes has reached the pins as fill.
+  task automatic fill_settled(int link);
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      if (lsi_checker::enabled[lane] && lsi_checker::fill_owed[lane] + lsi_checker::half_owed[lane] != 0)
+        lsi_checker::fail($sformatf("lane %0d: %0d characters of its delay changes never reached the pins as fill", lane,
+                                    lsi_checker::fill_owed[lane] + lsi_checker::half_owed[lane]));
+      lsi_checker::fill_owed[lane] = 0;
+      lsi_checker::half_owed[lane] = 0;
+    end
+  endtask
+
+  // Time for a change to complete: the read side reaching its gap, the fill
+  // that it needs, and the register path.
+  function automatic real change_limit_ns(int link, logic [3:0] mask, int delays [0:3]);
+    real most;
+    most = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      int from;
+      int to;
+      real limit;
+      lane = 4 * link + k;
+      if (mask[k]) begin
+        from = bank_slots(lane, programmed[lane]);
+        to = bank_slots(lane, delays[k]);
+        limit = real'(from + to) * slot_ns(lane) + 4.0 * block_ns(lane) + 3000.0;
+        if (to < from)
+          limit += real'((from - to) / removable(lane, delays[k]) + 1) * block_ns(lane);
+        if (limit > most)
+          most = limit;
+      end
+    end
+    return most;
+  endfunction
+
+  // DP lanes whose change moves E by an odd amount
+  function automatic logic [3:0] odd_changes(int link, logic [3:0] mask, int delays [0:3]);
+    logic [3:0] odd;
+    odd = '0;
+    for (int k = 0; k < 4; k++)
+      odd[k] = mask[k] && !lane_cfg[4 * link + k].frl && (delays[k] - programmed[4 * link + k]) % 2 != 0;
+    return odd;
+  endfunction
+
+  // The half-slot part of an odd DP change is in force from the super-block
+  // that its HALF carries, the reference count plus 3 when it was sent. The
+  // count is read after the DELAY_k write, by when the HALF has gone out, and
+  // the bound adds one super-block for the status path, as schedule does.
+  // +half_ignored judges the pairs from covered alone, which must fail.
+  task automatic half_settle(int link, logic [3:0] odd);
+    logic [31:0] value;
+    int reference;
+    int blocks;
+    int first;
+    reference = 4 * link;
+    while (!lsi_checker::enabled[reference])
+      reference++;
+    apb_read(lane_reg(reference, SB_COUNT), value);
+    blocks = sb_length(lane_cfg[reference]);
+    first = (lsi_checker::rx_block_now[reference] / blocks + 4) * blocks;
+    if ($test$plusargs("half_ignored"))
+      first = 0;
+    for (int k = 0; k < 4; k++)
+      if (odd[k])
+        lsi_checker::settle_block[4 * link + k] = first;
+  endtask
+
+  // the pins have passed the HALF's super-block on every odd lane
+  task automatic half_reached(int link, logic [3:0] odd);
+    real limit;
+    real start;
+    logic [3:0] waiting;
+    limit = 6.0 * real'(sb_length(lane_cfg[4 * link])) * block_ns(4 * link) + pin_latency_ns(4 * link);
+    start = $realtime;
+    waiting = odd;
+    while (waiting != 0 && $realtime < start + limit) begin
+      for (int k = 0; k < 4; k++)
+        if (lsi_checker::confirmed[4 * link + k] && lsi_checker::block[4 * link + k] > lsi_checker::settle_block[4 * link + k])
+          waiting[k] = 0;
+      if (waiting != 0)
+        #100.0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (waiting[k])
+        lsi_checker::fail($sformatf("lane %0d: block %0d of the half-slot change not at the pins after %0.0f ns", 4 * link + k,
+                                    lsi_checker::settle_block[4 * link + k], limit));
+      else if (odd[k])
+        lsi_checker::note($sformatf("lane %0d: pairs judged from block %0d, the HALF's super-block", 4 * link + k,
+                                    lsi_checker::settle_block[4 * link + k]));
+    end
+  endtask
+
+  // one change of the delays, checked until every lane shows it, the half
+  // slot of an odd DP change included
+  task automatic fill_step(int link, logic [3:0] mask, int delays [0:3]);
+    real limit;
+    logic [3:0] odd;
+    limit = change_limit_ns(link, mask, delays);
+    odd = odd_changes(link, mask, delays);
+    delays_to(link, mask, delays, 0);
+    if (odd != 0)
+      half_settle(link, odd);
+    delays_covered_poll(link, mask, limit);
+    if (odd != 0)
+      half_reached(link, odd);
+    link_window(link, 8);
+    fill_settled(link);
+  endtask
+
+  // parity recomputed on every codeword, and checked by the sink from then on;
+  // +parity_mode=0 passes the source's bad parity to show the sink's check
+  task automatic parity_recomputed(int link);
+    int mode;
+    mode = 1;
+    void'($value$plusargs("parity_mode=%d", mode));
+    impair(link, 4'hF, 32'(mode), command_ahead(link));
+    impair_settled(link, 4'hF, 20.0 * block_ns(4 * link) + real'(max_delay(link)) * char_time_ns(lsi_checker::rate[4 * link]));
+    for (int k = 0; k < 4; k++)
+      lsi_checker::parity_check[4 * link + k] = 1;
+  endtask
+
+  task automatic fill_links_up(int rate0, int rate1);
+    int rates [0:1];
+    rates[0] = rate0;
+    rates[1] = rate1;
+    bad_parity = 1;
+    for (int link = 0; link < 2; link++) begin
+      random_leads(link, 4, rate_is_frl(rates[link]));
+      for (int k = 0; k < 4; k++)
+        programmed[4 * link + k] = lsi_checker::delay_chars[4 * link + k];
+      link_up(link, rates[link], 0, 0, 0, 1, 0);
+    end
+    fork
+      link_ready(0, 1);
+      link_ready(1, 1);
+    join
+    fork
+      delays_covered(0);
+      delays_covered(1);
+    join
+    for (int link = 0; link < 2; link++)
+      if (rate_is_frl(rates[link]))
+        parity_recomputed(link);
+    fork
+      link_window(0, 6);
+      link_window(1, 6);
+    join
+  endtask
+
+  task automatic fill_report(int link);
+    for (int k = 0; k < 4; k++)
+      if (lsi_checker::parity_check[4 * link + k])
+        lsi_checker::note($sformatf("lane %0d: %0d codewords checked by the sink", 4 * link + k,
+                                    lsi_checker::codewords_checked[4 * link + k]));
+    link_errors_clean(link);
+  endtask
+
+  // lanes 1 to 3 of a link raised by one step each, then cut back
+  task automatic fill_round(int link, int round, int steps [0:2], int step_slots);
+    int base [0:3];
+    int delays [0:3];
+    int unit;
+    unit = lane_cfg[4 * link].frl ? 1 : 2;
+    for (int k = 0; k < 4; k++)
+      base[k] = programmed[4 * link + k];
+    delays = base;
+    for (int k = 1; k < 4; k++)
+      delays[k] = base[k] + unit * steps[(k - 1 + round) % 3];
+    if (step_slots > 0 && !lane_cfg[4 * link].frl)
+      delays[2] = base[2] + unit * step_slots;
+    fill_step(link, 4'b1110, delays);
+    fill_step(link, 4'b1110, base);
+  endtask
+
+  task automatic set_delays(int link, int d0, int d1, int d2, int d3);
+    lsi_checker::delay_chars[4 * link] = d0;
+    lsi_checker::delay_chars[4 * link + 1] = d1;
+    lsi_checker::delay_chars[4 * link + 2] = d2;
+    lsi_checker::delay_chars[4 * link + 3] = d3;
+  endtask
+
+  // Lane 0 of a link, started at 3 slots, cut to 2 and then to 1, all three
+  // served from the stage-3 slot and its history. Each cut removes one fill
+  // slot, so each delay is held only until lane 0's pairs have been checked
+  // on two blocks. The sink checks every block whole throughout.
+  task automatic low_steps(int link);
+    int delays [0:3];
+    int checks;
+    real limit;
+    for (int k = 0; k < 4; k++)
+      delays[k] = programmed[4 * link + k];
+    for (int low = 2; low >= 1; low--) begin
+      delays[0] = low;
+      limit = change_limit_ns(link, 4'b0001, delays);
+      delays_to(link, 4'b0001, delays, 0);
+      delays_covered_poll(link, 4'b0001, limit);
+      checks = lsi_checker::lane_skew_checks[4 * link];
+      #(pin_latency_ns(4 * link) + 2.0 * block_ns(4 * link));
+      if (lsi_checker::lane_skew_checks[4 * link] - checks < 3)
+        lsi_checker::fail($sformatf("lane %0d: %0d pairwise skew checks at %0d slots", 4 * link,
+                                    lsi_checker::lane_skew_checks[4 * link] - checks, low));
+    end
+    fill_settled(link);
+  endtask
+
+  // Raises and cuts of 1, 2 and 37 slots, each lane taking each step once, or
+  // with +slots=N one raise and cut of N slots from about 2,000 slots, so that
+  // a covered that rose before the pins show the delay is seen. FRL at 12 Gb/s
+  // with parity recomputed on link 0, where lane 0 then steps from 3 slots
+  // down to 1; DP at 8.1 Gb/s on link 1 with the half-slot shift off on lanes
+  // 5 and 7 (even delays) and on for lane 6.
+  task automatic test_fill_change();
+    int step_slots;
+    int steps [0:2];
+    int rounds;
+    step_slots = 0;
+    void'($value$plusargs("slots=%d", step_slots));
+    steps = '{1, 2, 37};
+    rounds = 3;
+    sb_frl = 1;
+    sb_dp = 2;
+    dp_block = 16;
+    gap_fill = '{3, 3};
+    if (step_slots > 0) begin
+      steps = '{step_slots, 0, 0};
+      rounds = 1;
+      gap_fill = '{60, 60};
+      gap_fill_extra = '{0, 0};
+    end
+    set_delays(0, 3, 30, 40, 50);
+    set_delays(1, 40, 40, 41, 44);
+    if (step_slots > 0) begin
+      set_delays(0, 30, 2000, 40, 50);
+      set_delays(1, 40, 4000, 4001, 44);
+    end
+    fill_links_up(RATE_FRL12, RATE_DP810);
+    for (int round = 0; round < rounds; round++)
+      fork
+        fill_round(0, round, steps, step_slots);
+        fill_round(1, round, steps, step_slots);
+      join
+    if (step_slots == 0)
+      low_steps(0);
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // Cuts that end at bank delays 0 to 3, served from the stage-3 slot and its
+  // history; the second cuts remove one slot each
+  task automatic test_fill_low();
+    int delays [0:3];
+    int dp_first [0:3];
+    int dp_second [0:3];
+    sb_frl = 1;
+    sb_dp = 2;
+    dp_block = 16;
+    gap_fill = '{1, 2};
+    gap_fill_extra = '{1, 0};
+    set_delays(0, 10, 12, 14, 16);
+    set_delays(1, 20, 24, 27, 30);
+    fill_links_up(RATE_FRL12, RATE_DP810);
+    dp_first = '{20, 2, 7, 6};
+    dp_second = '{20, 0, 5, 4};
+    fork
+      begin
+        delays = '{10, 1, 2, 3};
+        fill_step(0, 4'b1110, delays);
+        delays = '{10, 0, 1, 2};
+        fill_step(0, 4'b1110, delays);
+      end
+      begin
+        fill_step(1, 4'b1110, dp_first);
+        fill_step(1, 4'b1110, dp_second);
+      end
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // Raises whose decision falls while the read side's slot is still in the
+  // SRAM: lag 101 to 201, an odd raise, and a raise from the bypass into the
+  // SRAM, then back
+  task automatic test_fill_sram();
+    int base [0:1][0:3];
+    int raised [0:1][0:3];
+    sb_frl = 1;
+    sb_dp = 2;
+    dp_block = 16;
+    gap_fill = '{8, 4};
+    set_delays(0, 101, 101, 150, 4);
+    set_delays(1, 202, 202, 203, 8);
+    fill_links_up(RATE_FRL12, RATE_DP810);
+    base = '{'{101, 101, 150, 4}, '{202, 202, 203, 8}};
+    raised = '{'{101, 201, 251, 104}, '{202, 402, 403, 208}};
+    fork
+      begin
+        fill_step(0, 4'b1110, raised[0]);
+        fill_step(0, 4'b1110, base[0]);
+      end
+      begin
+        fill_step(1, 4'b1110, raised[1]);
+        fill_step(1, 4'b1110, base[1]);
+      end
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // A restart drops the bank delay to 0 at once, so that it does not move
+  // the launch measurement.
+  task automatic restart_at_top(int link);
+    logic [31:0] status_first;
+    logic [31:0] status_last;
+    logic [31:0] value;
+    apb_read(link_reg(link, LINK_STATUS), status_first);
+    lsi_checker::set_strict(link, 0);
+    for (int k = 0; k < 4; k++)
+      lsi_checker::restart_lane(4 * link + k);
+    if ($test$plusargs("restart_kept"))
+      apb_write(link_reg(link, LINK_CTRL), {24'd0, 4'hF, 4'b0011});
+    else
+      link_enable(link, 1, 4'hF, 1);
+    for (int k = 0; k < 4; k++) begin
+      apb_read(bank_reg(4 * link + k, BANK_DELAY), value);
+      if (value[12:0] != 0)
+        lsi_checker::fail($sformatf("lane %0d: BANK_DELAY %0d slots right after a restart of link %0d, expected 0", 4 * link + k,
+                                    value[12:0], link));
+    end
+    link_restarted(link);
+    apb_read(link_reg(link, LINK_STATUS), status_last);
+    if (status_last[31:24] != status_first[31:24] || !status_last[9])
+      lsi_checker::fail($sformatf("link %0d: LINK_STATUS %08h after a restart from DELAY %0d, %08h before", link, status_last,
+                                  max_delay(link), status_first));
+    else
+      lsi_checker::note($sformatf("link %0d restarted from DELAY %0d without a failed start, LINK_STATUS %08h", link,
+                                  max_delay(link), status_last));
+  endtask
+
+  // A lane raised in traffic to the top of the bank, then a link restart:
+  // FRL lane 1 at DELAY 4,096 and DP lane 5 at 8,192 (4,096 slots)
+  task automatic test_fill_restart();
+    int top [0:1][0:3];
+    sb_frl = 1;
+    sb_dp = 2;
+    dp_block = 16;
+    gap_fill = '{2, 2};
+    set_delays(0, 20, 24, 30, 26);
+    set_delays(1, 40, 44, 41, 50);
+    fill_links_up(RATE_FRL12, RATE_DP810);
+    top = '{'{20, 4096, 30, 26}, '{40, 8192, 41, 50}};
+    fork
+      begin
+        fill_step(0, 4'b0010, top[0]);
+        restart_at_top(0);
+      end
+      begin
+        fill_step(1, 4'b0010, top[1]);
+        restart_at_top(1);
+      end
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // A cut that must wait: BANK_STATUS shows fill_wait alone and the lag and
+  // the pins keep the old delay.
+  task automatic cut_waits(int lane, int kept_chars, real span_ns);
+    logic [31:0] status;
+    int lag;
+    real deadline;
+    int polls;
+    deadline = $realtime + span_ns;
+    polls = 0;
+    while ($realtime < deadline) begin
+      bank_state(lane, status, lag);
+      polls++;
+      if (!status[FILL_WAIT] || status[PENDING] || lag != bank_slots(lane, kept_chars)) begin
+        lsi_checker::fail($sformatf("lane %0d: BANK_STATUS %08h and BANK_DELAY %0d while a cut waits for a whole fill slot, expected fill_wait alone and %0d slots",
+                                    lane, status, lag, bank_slots(lane, kept_chars)));
+        break;
+      end
+      #100.0;
+    end
+    lsi_checker::note($sformatf("lane %0d: cut kept waiting over %0d polls in %0.0f ns", lane, polls, span_ns));
+  endtask
+
+  // DP at 8.1 Gb/s with one fill slot per gap on link 0 and two on link 1
+  // (+gap_slots=N sets link 0's). With the half-slot shift on, a one-slot gap
+  // reaches the bank as [x, F] and [F, M], so a cut finds no whole fill slot
+  // and waits, while a raise uses [F, M]. Two fill slots leave one whole.
+  task automatic test_fill_gaps();
+    int cut [0:1][0:3];
+    int back [0:3];
+    int one;
+    one = 1;
+    void'($value$plusargs("gap_slots=%d", one));
+    sb_frl = 1;
+    sb_dp = 2;
+    dp_block = 16;
+    gap_fill = '{one, 2};
+    gap_fill_extra = '{0, 0};
+    set_delays(0, 41, 61, 45, 50);
+    set_delays(1, 41, 61, 45, 50);
+    fill_links_up(RATE_DP810, RATE_DP810);
+    cut = '{'{41, 41, 65, 40}, '{41, 41, 65, 30}};
+    back = '{41, 61, 65, 40};
+    fork
+      begin
+        // +wait_covered expects the cut to complete, which must time out
+        if ($test$plusargs("wait_covered"))
+          fill_step(0, 4'b0010, cut[0]);
+        delays_to(0, 4'b0010, cut[0], 1);
+        fill_step(0, 4'b1100, cut[0]);
+        cut_waits(1, 61, 40.0 * block_ns(1));
+        link_window(0, 8);
+        delays_to(0, 4'b0010, back, 1);
+        delays_covered_poll(0, 4'b0010, 2000.0);
+        link_window(0, 8);
+      end
+      fill_step(1, 4'b1110, cut[1]);
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // DP at 8.1 Gb/s with 99-slot blocks and 4 blocks a super-block, E changed
+  // by odd amounts: the bank takes the whole slots and HALF the half slot at
+  // a later super-block, and every pair is judged from both. Link 0 starts
+  // with the shift off (E 100 to 103, 101 and 97), link 1 with it on (E 101
+  // to 104, 100 and 98), and then every lane goes back.
+  task automatic test_fill_odd();
+    int odd [0:1][0:3];
+    int base [0:1][0:3];
+    sb_dp = 4;
+    dp_block = 99;
+    gap_fill = '{3, 3};
+    gap_fill_extra = '{0, 0};
+    set_delays(0, 100, 100, 100, 100);
+    set_delays(1, 101, 101, 101, 101);
+    fill_links_up(RATE_DP810, RATE_DP810);
+    base = '{'{100, 100, 100, 100}, '{101, 101, 101, 101}};
+    odd = '{'{100, 103, 101, 97}, '{101, 104, 100, 98}};
+    fork
+      begin
+        fill_step(0, 4'b1110, odd[0]);
+        fill_step(0, 4'b1110, base[0]);
+      end
+      begin
+        fill_step(1, 4'b1110, odd[1]);
+        fill_step(1, 4'b1110, base[1]);
+      end
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // A DP cut from E 400 to 299 on 99-slot blocks. Its own HALF turns the
+  // shift on partway, after which a gap of one fill slot holds no whole fill
+  // slot, so on link 0 the cut stops short of 149 slots with fill_wait alone
+  // and the pins keep the bank delay reached plus the half slot. Going back
+  // to 400 then completes. Link 1 has two fill slots a gap, where the same
+  // cut completes. +gap_slots=N sets link 0's gap.
+  task automatic test_fill_stall();
+    int cut [0:3];
+    int back [0:3];
+    logic [31:0] status;
+    int lag;
+    int one;
+    int target;
+    real super_block;
+    one = 1;
+    void'($value$plusargs("gap_slots=%d", one));
+    sb_dp = 4;
+    dp_block = 99;
+    gap_fill = '{one, 2};
+    gap_fill_extra = '{0, 0};
+    set_delays(0, 400, 400, 400, 400);
+    set_delays(1, 400, 400, 400, 400);
+    fill_links_up(RATE_DP810, RATE_DP810);
+    cut = '{400, 299, 400, 400};
+    back = '{400, 400, 400, 400};
+    target = bank_slots(1, 299);
+    super_block = real'(sb_length(lane_cfg[0])) * block_ns(0);
+    fork
+      begin
+        delays_to(0, 4'b0010, cut, 0);
+        half_settle(0, 4'b0010);
+        half_reached(0, 4'b0010);
+        bank_state(1, status, lag);
+        if (lag <= target || lag >= bank_slots(1, 400))
+          lsi_checker::fail($sformatf("lane 1: BANK_DELAY %0d slots once the shift is on, expected the cut to stop between %0d and %0d",
+                                      lag, target, bank_slots(1, 400)));
+        else
+          lsi_checker::note($sformatf("lane 1: the cut to %0d slots stopped at %0d slots", target, lag));
+        cut_waits(1, 2 * lag, 4.0 * super_block);
+
+        // the pins keep the delay reached, moved by fill alone
+        programmed[1] = 2 * lag + 1;
+        lsi_checker::delay_chars[1] = programmed[1];
+        lsi_checker::settle_until[1] = $realtime + pin_latency_ns(1);
+        link_window(0, 8);
+        if (lsi_checker::fill_owed[1] != 2 * (target - lag) || lsi_checker::half_owed[1] != 0)
+          lsi_checker::fail($sformatf("lane 1: %0d characters of bank fill and %0d of the half slot still owed at BANK_DELAY %0d, expected %0d and 0",
+                                      lsi_checker::fill_owed[1], lsi_checker::half_owed[1], lag, 2 * (target - lag)));
+        lsi_checker::fill_owed[1] = 0;
+        lsi_checker::half_owed[1] = 0;
+        fill_step(0, 4'b0010, back);
+      end
+      begin
+        fill_step(1, 4'b0010, cut);
+        fill_step(1, 4'b0010, back);
+      end
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // Delay changes on banks that the link does not flush. Link 0 runs lane 3
+  // alone at 600 characters, then takes lanes 0 to 2 instead. The restart
+  // flushes lane 3's bank too, so none of its blocks drain, and once the
+  // link runs again lane 3 is cut from 600 to 0 outside the mask, which
+  // moves only fill. Link 1 is disabled, and its delays are raised and cut
+  // while idle.
+  task automatic test_fill_idle();
+    logic [31:0] value;
+    int seen;
+    int drained;
+    int cut [0:3];
+    int idle [0:3];
+    int zero [0:3];
+    real limit;
+    sb_frl = 1;
+    gap_fill = '{2, 2};
+    gap_fill_extra = '{0, 0};
+    bad_parity = 1;
+    set_delays(0, 20, 24, 30, 600);
+    set_delays(1, 20, 24, 30, 26);
+    for (int link = 0; link < 2; link++) begin
+      random_leads(link, 4, 1);
+      for (int k = 0; k < 4; k++)
+        programmed[4 * link + k] = lsi_checker::delay_chars[4 * link + k];
+    end
+
+    // link 0 with lane 3 alone, which has no pair to check
+    for (int k = 0; k < 4; k++)
+      rx_restart[k] = 1;
+    link_program(0, RATE_FRL12, 0, 4'hF);
+    #20.0;
+    for (int k = 0; k < 4; k++)
+      rx_restart[k] = 0;
+    link_clocks(0, RATE_FRL12, 0, 0, 2.0 * word_period_ns(RATE_FRL12));
+    for (int k = 0; k < 3; k++)
+      lsi_checker::enabled[k] = 0;
+    link_enable(0, 1, 4'b1000, 0);
+    lsi_checker::check_skew[0] = 0;
+    link_up(1, RATE_FRL12, 0, 0, 0, 1, 0);
+    fork
+      link_ready(0, 1);
+      link_ready(1, 1);
+    join
+    fork
+      delays_covered(0);
+      delays_covered(1);
+    join
+    fork
+      link_window(0, 6);
+      link_window(1, 6);
+    join
+
+    fork
+      begin
+        // lane 3 leaves the mask with its bank full, which the restart flushes
+        // and cuts as a restart cuts every lane
+        lsi_checker::set_strict(0, 0);
+        seen = lsi_checker::blocks_seen[3];
+        for (int k = 0; k < 4; k++)
+          lsi_checker::enabled[k] = k < 3;
+        link_enable(0, 1, 4'b0111, 0);
+        apb_read(bank_reg(3, BANK_DELAY), value);
+        if (value[12:0] != 0)
+          lsi_checker::fail($sformatf("lane 3: BANK_DELAY %0d slots right after it left the lane mask, expected 0", value[12:0]));
+        link_ready(0, 1);
+        cut = '{20, 24, 30, 0};
+        limit = change_limit_ns(0, 4'b1000, cut);
+        delays_to(0, 4'b1000, cut, 0);
+        delays_covered_poll(0, 4'b1000, limit);
+        #(pin_latency_ns(3));
+        drained = lsi_checker::blocks_seen[3] - seen;
+        if (drained > 1)
+          lsi_checker::fail($sformatf("lane 3: %0d blocks at the pins after it left the lane mask with %0d slots in its bank, at most 1 expected",
+                                      drained, bank_slots(3, 600)));
+        else
+          lsi_checker::note($sformatf("lane 3: %0d blocks at the pins after it left the lane mask, its bank flushed", drained));
+        lsi_checker::fill_owed[3] = 0;
+        delays_covered(0);
+        link_window(0, 8);
+        fill_settled(0);
+      end
+      begin
+        // link 1 idle: one flush at its HOLD, then the bank follows DELAY_k
+        lsi_checker::set_strict(1, 0);
+        apb_write(link_reg(1, LINK_CTRL), {24'd0, 4'hF, 4'b0010});
+        #(2.0 * block_ns(4));
+        apb_read(link_reg(1, LINK_STATUS), value);
+        if (value[2:0] != 3'd0)
+          lsi_checker::fail($sformatf("link 1: LINK_STATUS %08h after it was disabled, expected the idle state", value));
+        for (int k = 4; k < 8; k++)
+          lsi_checker::enabled[k] = 0;
+        idle = '{300, 0, 1, 26};
+        limit = change_limit_ns(1, 4'b0111, idle);
+        delays_to(1, 4'b0111, idle, 0);
+        delays_covered_poll(1, 4'b0111, limit);
+        zero = '{0, 0, 1, 26};
+        limit = change_limit_ns(1, 4'b0001, zero);
+        delays_to(1, 4'b0001, zero, 0);
+        delays_covered_poll(1, 4'b0001, limit);
+        fill_settled(1);
+      end
+    join
+    fill_report(0);
+  endtask
+
+  // Old stream at the pins. A restart cuts the stream of every lane of the
+  // link, so from the restart on its pins carry the launch FIFO, the return
+  // path and the rest of the block that the read side stood in, and then
+  // fill. The sink counts the words that are not fill at any bit position.
+  function automatic int words_after_hold(int lane);
+    int slot_bits;
+    slot_bits = lane_cfg[lane].frl ? 18 : 20;
+    return 32 + (int'(lane_cfg[lane].block_len) * slot_bits + 19) / 20;
+  endfunction
+
+  // the lane of a link that a restart takes out of the mask: one with a
+  // non-zero bit offset, the reference lane last
+  task automatic shifted_lane(int link, output int lane);
+    logic [31:0] value;
+    lane = -1;
+    for (int k = 3; k >= 0 && lane < 0; k--) begin
+      apb_read(link_reg(link, TRIM_0 + 12'(4 * k)), value);
+      if (value[4:0] != 0)
+        lane = 4 * link + k;
+    end
+    if (lane < 0)
+      lsi_checker::fail($sformatf("link %0d: no lane with a non-zero bit offset to take out of the mask", link));
+  endtask
+
+  // Waits for the restart to show in LINK_STATUS and then for ARM or later,
+  // or for the limit. New data leaves the pins no sooner than two
+  // super-blocks after ARM.
+  task automatic link_armed(int link, real limit_ns);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 1000.0;
+    do
+      apb_read(link_reg(link, LINK_STATUS), status);
+    while (status[2:0] == 3'(STATE_RUN) && $realtime < deadline);
+    deadline = $realtime + limit_ns;
+    do
+      apb_read(link_reg(link, LINK_STATUS), status);
+    while (status[2:0] < 3'(STATE_GO) && $realtime < deadline);
+  endtask
+
+  // A restart takes one lane with a non-zero bit offset and a bank delay of
+  // 2,000 slots or more out of the lane mask. From the restart on, its pins
+  // may carry no more of its old stream than the lane that stays and carries
+  // most until ARM, plus the whole-slot trim reserve of 4 slots (4 words), by
+  // which the lanes' reads differ. With stopped, its tx_clk stops before the
+  // restart and runs again once the link is armed, so its bank sees no slot
+  // while the flush is set. +leave_kept writes LINK_CTRL with the lane still
+  // in the mask.
+  task automatic leave_mask(int link, bit stopped);
+    logic [31:0] value;
+    logic [3:0] mask;
+    int lane;
+    int words_before [0:3];
+    int words;
+    int most;
+    int most_lane;
+    real limit;
+    shifted_lane(link, lane);
+    if (lane < 0)
+      return;
+    mask = 4'hF;
+    if (!$test$plusargs("leave_kept"))
+      mask[lane % 4] = 0;
+    limit = 20000.0 + 80.0 * real'(sb_length(lane_cfg[4 * link])) * block_ns(4 * link);
+    lsi_checker::set_strict(link, 0);
+    for (int k = 0; k < 4; k++) begin
+      lsi_checker::restart_lane(4 * link + k);
+      words_before[k] = lsi_checker::stream_words[4 * link + k];
+    end
+    if (stopped) begin
+      @(posedge tx_clk[lane]);
+      tx_run[lane] = 0;
+      #(40.0 * core_period);
+    end
+    lsi_checker::enabled[lane] = mask[lane % 4];
+    if (mask == 4'hF)
+      apb_write(link_reg(link, LINK_CTRL), {24'd0, 4'hF, 4'b0011});
+    else
+      link_enable(link, 1, mask, 0);
+    apb_read(bank_reg(lane, BANK_DELAY), value);
+    if (value[12:0] != 0)
+      lsi_checker::fail($sformatf("lane %0d: BANK_DELAY %0d slots right after a restart of link %0d that took it out of the lane mask, expected 0",
+                                  lane, value[12:0], link));
+    link_armed(link, limit);
+    most = -1;
+    most_lane = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (mask[k] && 4 * link + k != lane) begin
+        words = lsi_checker::stream_words[4 * link + k] - words_before[k];
+        if (words > most) begin
+          most = words;
+          most_lane = 4 * link + k;
+        end
+      end
+    end
+    if (stopped)
+      tx_run[lane] = 1;
+    link_ready(link, 1);
+    #(real'(bank_slots(lane, programmed[lane])) * slot_ns(lane) + pin_latency_ns(lane));
+    words = lsi_checker::stream_words[lane] - words_before[lane % 4];
+    if (stopped)
+      lsi_checker::note($sformatf("lane %0d: %0d words of its old stream at the Tx pins after it left the lane mask with tx_clk stopped, lane %0d %0d words until ARM",
+                                  lane, words, most_lane, most));
+    else
+      lsi_checker::note($sformatf("lane %0d: %0d words of its old stream at the Tx pins after it left the lane mask, lane %0d %0d words until ARM",
+                                  lane, words, most_lane, most));
+    if (words > most + 4)
+      lsi_checker::fail($sformatf("lane %0d: %0d words of its old stream at the Tx pins after a restart took it out of the lane mask, %0d on lane %0d that stays",
+                                  lane, words, most, most_lane));
+    for (int k = 0; k < 4; k++)
+      lsi_checker::restart_lane(4 * link + k);
+    delays_covered(link);
+    link_window(link, 8);
+  endtask
+
+  // FRL at 12 Gb/s with parity recomputed on link 0 and DP on link 1, every
+  // bank delay 2,000 slots or more. Super-blocks of 4 and 8 blocks keep the
+  // new data of a link start well after ARM.
+  task automatic flush_links_up(int dp_rate);
+    sb_frl = 4;
+    sb_dp = 8;
+    gap_fill = '{2, 2};
+    set_delays(0, 2000, 2003, 2010, 2006);
+    set_delays(1, 4000, 4006, 4020, 4012);
+    fill_links_up(RATE_FRL12, dp_rate);
+  endtask
+
+  // one lane of each link taken out of the mask by a restart, DP at 8.1 Gb/s
+  task automatic leave_links(bit stopped);
+    flush_links_up(RATE_DP810);
+    fork
+      leave_mask(0, stopped);
+      leave_mask(1, stopped);
+    join
+    fill_report(0);
+    fill_report(1);
+  endtask
+
+  // A link disable sets the flush for one cycle, with or without a slot at
+  // the bank. After it no lane may carry more than the launch FIFO, the
+  // return path and the rest of one block, over the time that its bank
+  // delay would take to drain. +disable_kept writes LINK_CTRL with the link
+  // still enabled.
+  task automatic disable_link(int link);
+    int words_before [0:3];
+    int words;
+    int bound;
+    real drain;
+    lsi_checker::set_strict(link, 0);
+    drain = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      words_before[k] = lsi_checker::stream_words[lane];
+      if (real'(bank_slots(lane, programmed[lane])) * slot_ns(lane) > drain)
+        drain = real'(bank_slots(lane, programmed[lane])) * slot_ns(lane);
+    end
+    apb_write(link_reg(link, LINK_CTRL), {24'd0, 4'hF, 3'b001, 1'($test$plusargs("disable_kept"))});
+    #(drain + pin_latency_ns(4 * link));
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      words = lsi_checker::stream_words[lane] - words_before[k];
+      bound = words_after_hold(lane);
+      lsi_checker::note($sformatf("lane %0d: %0d words of its old stream at the Tx pins after link %0d was disabled at %s",
+                                  lane, words, link, rate_name(lsi_checker::rate[lane])));
+      if (words > bound)
+        lsi_checker::fail($sformatf("lane %0d: %0d words of its old stream at the Tx pins after link %0d was disabled, at most %0d",
+                                    lane, words, link, bound));
+    end
+  endtask
+
+  // both links disabled, DP at 1.62 Gb/s
+  task automatic test_flush_disable();
+    flush_links_up(RATE_DP162);
+    fork
+      disable_link(0);
+      disable_link(1);
+    join
+  endtask
+
+  task automatic test_flush_leave();
+    leave_links(0);
+  endtask
+
+  task automatic test_flush_stopped();
+    leave_links(1);
   endtask
 
   // moved SR and SB markers: the scrambler restarts at the moved SR, so the
@@ -2829,6 +3766,8 @@ module hirson_lsi_tb;
     gen_ppm = 2000;
     exact_ratio[0] = 0;
     exact_ratio[1] = 0;
+    gap_fill = '{1, 1};
+    gap_fill_extra = '{1, 1};
     for (int i = 0; i < 8; i++) begin
       rx_run[i] = 0;
       tx_run[i] = 0;
@@ -2854,6 +3793,17 @@ module hirson_lsi_tb;
       "compensate": test_compensate();
       "burst": test_burst();
       "delay_change": test_delay_change();
+      "fill_change": test_fill_change();
+      "fill_low": test_fill_low();
+      "fill_sram": test_fill_sram();
+      "fill_restart": test_fill_restart();
+      "fill_gaps": test_fill_gaps();
+      "fill_odd": test_fill_odd();
+      "fill_stall": test_fill_stall();
+      "fill_idle": test_fill_idle();
+      "flush_leave": test_flush_leave();
+      "flush_disable": test_flush_disable();
+      "flush_stopped": test_flush_stopped();
       "marker_move": test_marker_move();
       "parity": test_parity();
       "rate_change": test_rate_change();

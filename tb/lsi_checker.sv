@@ -62,6 +62,21 @@ package lsi_checker;
   bit settling [0:1];
   bit tolerant [0:LANES-1];
 
+  // Delay changes that move only fill. A lane's pairs are checked on the
+  // block starts that leave its pins from settle_until on, and fill_owed
+  // holds the characters of its delay changes not yet seen as fill.
+  real settle_until [0:LANES-1];
+  int fill_owed [0:LANES-1];
+
+  // The half-slot part of an odd DP change is one character of fill, owed
+  // apart from the bank's whole slots, and in force only from settle_block.
+  int half_owed [0:LANES-1];
+  int settle_block [0:LANES-1];
+
+  // the sink checks the RS(198,188) parity of every whole FRL codeword
+  bit parity_check [0:LANES-1];
+  int codewords_checked [0:LANES-1];
+
   // the Rx source sends a marker only on every n-th block when n > 1
   int marker_period [0:LANES-1];
 
@@ -86,6 +101,11 @@ package lsi_checker;
   int others_seen [0:LANES-1];
   int fill_inside [0:LANES-1];
   int skipped [0:LANES-1];
+  char_t got [0:LANES-1][0:MAX_CHARS-1];
+  bit whole [0:LANES-1];
+
+  // words at the Tx pins that are not fill at any bit position
+  int stream_words [0:LANES-1];
 
   // block starts at the Tx pins
   int ring_block [0:LANES-1][0:RING-1];
@@ -95,6 +115,7 @@ package lsi_checker;
 
   // link results; the skew of every pair of lanes is checked
   int skew_checks [0:1];
+  int lane_skew_checks [0:LANES-1];
   int gap_checks [0:1];
   real skew_worst [0:1];
   real skew_reported [0:LANES-1][0:LANES-1];
@@ -115,6 +136,7 @@ package lsi_checker;
     gap_known[lane] = 0;
     gap[lane] = 0;
     dp_pending[lane] = 0;
+    whole[lane] = 0;
   endfunction
 
   function automatic void init();
@@ -132,10 +154,17 @@ package lsi_checker;
       impair_pending[l] = 0;
       impair_applied[l] = -1;
       rx_block_now[l] = 0;
+      lane_skew_checks[l] = 0;
       code_errors[l] = 0;
       for (int m = 0; m < LANES; m++)
         skew_reported[l][m] = 1.0e6;
       tolerant[l] = 0;
+      settle_until[l] = 0.0;
+      fill_owed[l] = 0;
+      half_owed[l] = 0;
+      settle_block[l] = 0;
+      parity_check[l] = 0;
+      codewords_checked[l] = 0;
       marker_period[l] = 0;
       fill_inside[l] = 0;
       skipped[l] = 0;
@@ -143,6 +172,7 @@ package lsi_checker;
       blocks_seen[l] = 0;
       fills_seen[l] = 0;
       others_seen[l] = 0;
+      stream_words[l] = 0;
       rate_chars[l] = 0;
       rate_prev_block[l] = -1;
       for (int r = 0; r < RING; r++)
@@ -222,6 +252,7 @@ package lsi_checker;
     block[lane] = b;
     position[lane] = p;
     gap_known[lane] = 0;
+    whole[lane] = p == 0;
     build_expect(lane);
   endfunction
 
@@ -291,6 +322,10 @@ package lsi_checker;
     int delta;
     int lane;
     int other;
+    int gap_reference;
+    int extra;
+    int half;
+    int part;
     if (!strict[link] || settling[link])
       return;
     slot = b % RING;
@@ -309,15 +344,23 @@ package lsi_checker;
     if (reference < 0 || b <= last_checked[link])
       return;
     last_checked[link] = b;
-    delta_reference = ring_gap[reference][slot] - rx_gap_chars(reference, b);
-    if (ring_gap_known[reference][slot] && delta_reference != 0) begin
+
+    // fill is compared against the lowest lane without a delay change under way
+    gap_reference = -1;
+    for (int k = 0; k < 4 && gap_reference < 0; k++)
+      if (enabled[4 * link + k] && fill_owed[4 * link + k] == 0 && half_owed[4 * link + k] == 0)
+        gap_reference = 4 * link + k;
+    delta_reference = 0;
+    if (gap_reference >= 0)
+      delta_reference = ring_gap[gap_reference][slot] - rx_gap_chars(gap_reference, b);
+    if (gap_reference >= 0 && ring_gap_known[gap_reference][slot] && delta_reference != 0) begin
       compensations[link]++;
       if (delta_reference > 0)
         insertions[link]++;
       else
         deletions[link]++;
     end
-    if (ring_gap_known[reference][slot] && delta_reference == (cfg[reference].frl ? 1 : 2))
+    if (gap_reference >= 0 && ring_gap_known[gap_reference][slot] && delta_reference == (cfg[gap_reference].frl ? 1 : 2))
       compensation_fill(link, b, slot, delta_reference);
     for (int k = 0; k < 4; k++) begin
       lane = 4 * link + k;
@@ -328,6 +371,10 @@ package lsi_checker;
           other = 4 * link + m;
           if (!enabled[other])
             continue;
+          if (ring_time[lane][slot] < settle_until[lane] || ring_time[other][slot] < settle_until[other])
+            continue;
+          if (b < settle_block[lane] || b < settle_block[other])
+            continue;
           measured = (ring_time[other][slot] - ring_time[lane][slot]) / char_time_ns(rate[lane]);
           expected = expected_skew(delay_chars[other], delay_chars[lane]);
           residual = measured - real'(expected);
@@ -336,6 +383,8 @@ package lsi_checker;
           if (residual > skew_worst[link])
             skew_worst[link] = residual;
           skew_checks[link]++;
+          lane_skew_checks[lane]++;
+          lane_skew_checks[other]++;
           if (residual >= 0.5) begin
             if (measured - skew_reported[lane][other] > 0.05 || skew_reported[lane][other] - measured > 0.05)
               fail($sformatf("link %0d block %0d: lane %0d leaves %0.2f characters after lane %0d, programmed %0d",
@@ -346,12 +395,22 @@ package lsi_checker;
           end
         end
       end
-      if (lane != reference && ring_gap_known[lane][slot] && ring_gap_known[reference][slot]) begin
+      if (gap_reference >= 0 && lane != gap_reference && ring_gap_known[lane][slot]
+          && ring_gap_known[gap_reference][slot]) begin
         delta = ring_gap[lane][slot] - rx_gap_chars(lane, b);
+        extra = delta - delta_reference;
         gap_checks[link]++;
-        if (delta != delta_reference)
+
+        // an odd change holds the half-slot character, alone or with bank fill
+        half = (extra % 2 != 0) ? half_owed[lane] : 0;
+        part = extra - half;
+        if (extra != 0 && (part == 0 || (fill_owed[lane] != 0 && (part > 0) == (fill_owed[lane] > 0)
+            && (part > 0 ? part <= fill_owed[lane] : part >= fill_owed[lane])))) begin
+          fill_owed[lane] -= part;
+          half_owed[lane] -= half;
+        end else if (extra != 0)
           fail($sformatf("link %0d block %0d: fill ahead of the block changed by %0d on lane %0d and by %0d on lane %0d",
-                         link, b, delta, lane, delta_reference, reference));
+                         link, b, delta, lane, delta_reference, gap_reference));
       end
     end
   endfunction
@@ -382,6 +441,14 @@ package lsi_checker;
       lane_error(lane, "block differs from the model");
       return;
     end
+    if (parity_check[lane] && has_parity(cfg[lane]) && whole[lane] && !impair_pending[lane]) begin
+      codewords_checked[lane]++;
+      if (!rs_parity_ok(got[lane])) begin
+        lane_error(lane, "RS(198,188) parity does not fit the codeword");
+        return;
+      end
+    end
+    whole[lane] = 1;
     confirmed[lane] = synced[lane];
     block[lane] = b + 1;
     position[lane] = 0;
@@ -401,6 +468,7 @@ package lsi_checker;
     for (int q = p + 1; q < n; q++) begin
       if (expect_now[lane][q] == c) begin
         skipped[lane] += q - p;
+        whole[lane] = 0;
         position[lane] = q;
         return;
       end
@@ -409,6 +477,7 @@ package lsi_checker;
     for (int q = 0; q < n; q++) begin
       if (expect_next[lane][q] == c) begin
         skipped[lane] += n - p + q;
+        whole[lane] = 0;
         block[lane] = block[lane] + 1;
         position[lane] = q;
         gap[lane] = 0;
@@ -452,6 +521,7 @@ package lsi_checker;
       lane_error(lane, $sformatf("character %05h, model %05h or %05h", c, expect_now[lane][p], expect_next[lane][p]));
       return;
     end
+    got[lane][p] = c;
     position[lane] = p + 1;
     if (position[lane] == block_chars(cfg[lane]))
       close_block(lane);

@@ -98,7 +98,7 @@ package lsi_model;
     logic [3:0] sb_blocks;
     logic [7:0] sr_period;
     logic [7:0] sr_offset;
-    logic [3:0] fill_slots;
+    logic [7:0] fill_slots;
     logic [3:0] fill_extra;
     logic bad_parity;
     logic [2:0] lane;
@@ -307,6 +307,18 @@ package lsi_model;
     end
     for (int j = 0; j < 5; j++)
       block[94 + j] = {HDR_DATA, remainder[9 - 2 * j], remainder[8 - 2 * j]};
+  endfunction
+
+  // a sink's check of a received codeword: the parity in characters 94 to 98
+  // is the remainder of the payloads of characters 0 to 93
+  function automatic bit rs_parity_ok(char_t block [0:MAX_CHARS-1]);
+    char_t recomputed [0:MAX_CHARS-1];
+    recomputed = block;
+    rs_fill_parity(recomputed);
+    for (int j = 94; j < 99; j++)
+      if (recomputed[j] != block[j])
+        return 0;
+    return 1;
   endfunction
 
   // received block b of a lane

@@ -25,6 +25,48 @@ module lsi_tx_monitor (
   logic [15:0] scrambler;
   bit scrambler_known;
 
+  // Fill at every bit position, as 40 bits of the line: 18 phases of the FRL
+  // fill character, and 20 phases of two DP fill symbols from each running
+  // disparity. A word is fill when it and the word before it form one of
+  // these, whatever the sink's alignment.
+  logic [39:0] recent;
+  logic [39:0] fill_frl [0:17];
+  logic [39:0] fill_dp [0:39];
+
+  initial begin
+    logic [17:0] frl_line;
+    logic [19:0] dp_line [0:1];
+    logic [10:0] first;
+    logic [10:0] second;
+    frl_line = {FRL_FILL, HDR_CTRL};
+    for (int rd = 0; rd < 2; rd++) begin
+      first = encode_8b10b(DP_FILL, 1'b1, rd[0]);
+      second = encode_8b10b(DP_FILL, 1'b1, first[10]);
+      dp_line[rd] = {second[9:0], first[9:0]};
+    end
+    for (int phase = 0; phase < 18; phase++)
+      for (int j = 0; j < 40; j++)
+        fill_frl[phase][j] = frl_line[(j + phase) % 18];
+    for (int rd = 0; rd < 2; rd++)
+      for (int phase = 0; phase < 20; phase++)
+        for (int j = 0; j < 40; j++)
+          fill_dp[20 * rd + phase][j] = dp_line[rd][(j + phase) % 20];
+    recent = '0;
+  end
+
+  function automatic bit fill_word();
+    if (frl) begin
+      foreach (fill_frl[phase])
+        if (recent == fill_frl[phase])
+          return 1;
+    end else begin
+      foreach (fill_dp[phase])
+        if (recent == fill_dp[phase])
+          return 1;
+    end
+    return 0;
+  endfunction
+
   initial begin
     bits = '0;
     count = 0;
@@ -170,6 +212,9 @@ module lsi_tx_monitor (
       count = 0;
       unalign();
     end
+    recent = {data, recent[39:20]};
+    if (!fill_word())
+      lsi_checker::stream_words[lane]++;
     bits = bits | (64'(data) << count);
     count = count + 20;
     if (!aligned)
