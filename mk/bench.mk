@@ -1,9 +1,10 @@
 # directed testbench runs: the bench built once with Verilator, each run of
-# tb/directed_runs.txt on its own, four at a time
+# the run lists on its own, four at a time
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
-BENCH_RUNS ?= tb/directed_runs.txt
-BENCH_FAULTS ?= tests/cases/bench_faults.txt
+BENCH_RUNS ?= tb/directed_runs.txt tb/directed_runs_1_2.txt tb/directed_runs_1_3.txt tb/directed_runs_1_4.txt
+BENCH_FAULTS ?= tests/cases/bench_faults.txt tests/cases/bench_faults_1_2.txt tests/cases/bench_faults_1_3.txt \
+  tests/cases/bench_faults_1_4.txt
 BENCH_TB ?= tb
 BENCH_FILES = $(addprefix $(BENCH_TB)/,lsi_model.sv lsi_checker.sv lsi_rx_source.sv lsi_tx_monitor.sv \
   lsi_axis_source.sv hirson_lsi_tb.sv fakeram7_2048x39.sv)
@@ -33,7 +34,7 @@ bench-directed: $(BENCH_DIR)/obj/sim bench-faults
 	@rm -rf $(BENCH_DIR)/runs
 	@mkdir -p $(BENCH_DIR)/runs
 	@start=$$(date +%s); \
-	grep -v '^#' $(BENCH_RUNS) | grep -v '^ *$$' | \
+	cat $(BENCH_RUNS) | grep -v '^#' | grep -v '^ *$$' | \
 	  xargs -P $(BENCH_JOBS) -I '{}' sh -c 'name=$$(echo "$$1" | sed "s/^+//; s/ +/,/g"); \
 	    begin=$$(date +%s.%N); \
 	    timeout 600 $(BENCH_DIR)/obj/sim $$1 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/runs/$$name.log 2>&1; \
@@ -43,7 +44,7 @@ bench-directed: $(BENCH_DIR)/obj/sim bench-faults
 	    else verdict=FAIL; fi; \
 	    printf "%-4s %6.1f s  %s\n" $$verdict $$seconds "$$name" | tee -a $(BENCH_DIR)/runs/summary.txt; \
 	    [ $$verdict = pass ] || grep -m 3 -E "^(ERROR|BENCH FAIL)" $(BENCH_DIR)/runs/$$name.log' sh '{}'; \
-	total=$$(grep -v '^#' $(BENCH_RUNS) | grep -vc '^ *$$'); \
+	total=$$(cat $(BENCH_RUNS) | grep -v '^#' | grep -vc '^ *$$'); \
 	passed=$$(grep -c '^pass' $(BENCH_DIR)/runs/summary.txt); \
 	echo "bench-directed: $$passed of $$total runs passed in $$(($$(date +%s) - start)) s"; \
 	[ $$passed -eq $$total ]
@@ -51,7 +52,7 @@ bench-directed: $(BENCH_DIR)/obj/sim bench-faults
 # each check of the bench must fail on its bad input, with its own message
 bench-faults: $(BENCH_DIR)/obj/sim
 	@mkdir -p $(BENCH_DIR)/faults
-	@grep -v '^#' $(BENCH_FAULTS) | grep -v '^ *$$' | while IFS='|' read -r args text; do \
+	@cat $(BENCH_FAULTS) | grep -v '^#' | grep -v '^ *$$' | while IFS='|' read -r args text; do \
 	  text=$$(echo "$$text" | sed 's/^ *//; s/ *$$//'); \
 	  name=$$(echo $$args | sed "s/^+//; s/ +/,/g"); \
 	  timeout 600 $(BENCH_DIR)/obj/sim $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/faults/$$name.log 2>&1; \
