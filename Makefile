@@ -2,8 +2,8 @@ NUM_THREADS ?= 4
 BUILD ?= build/flow
 LANE_DIR := $(BUILD)/lane
 TOP_DIR := $(BUILD)/top
-# the top that the skew report, the checks and the hand-off read: the
-# released top by default, the ECO's in a release run
+# the levels that the skew report, the checks and the hand-off read: the
+# flow's by default, those with spare cells in a release run
 FINAL_TOP_DIR ?= $(TOP_DIR)
 FINAL_LANE_DIR ?= $(LANE_DIR)
 LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -140,7 +140,7 @@ $(TOP_DIR)/6_final_ff.spef: $(TOP_DIR)/logs/6_report_ff.log
 
 # GDS of the top with the lanes' own GDS; the SRAM has no layout in the kit and stays an empty cell
 TOP_GDS_INPUTS := $(LANE_CELL_GDS) $(LANE_DIR)/6_final.gds
-$(TOP_DIR)/6_final_gds.hash: $(TOP_DIR)/6_final.odb FORCE
+$(TOP_DIR)/6_final_gds.hash: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds FORCE
 	@scripts/content_hash.sh $@ flow/common/gds_merge.py $(TOP_DIR)/6_final.def $(TOP_LEFS) $(TOP_GDS_INPUTS)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.hash
 	GDS_ALLOW_EMPTY='fakeram7_.*' $(PYTHON) flow/common/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(TOP_DIR)/6_final.def hirson_lsi $@.tmp \
@@ -243,6 +243,4 @@ top-feed: $(TOP_DIR)/6_final.odb scripts/chip_feed.py
 FORCE:
 
 include mk/handoff.mk
-include mk/eco.mk
-include mk/fix.mk
 include mk/spare.mk

@@ -245,7 +245,9 @@
       "+test=gen_rates",
       "+test=apb",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=delay_change"
+      "+test=delay_change",
+      "+test=fill_change",
+      "+test=fill_gaps"
     ],
     "timescale": "1ns/1ps"
   },

@@ -19,7 +19,7 @@ BENCH_OPTIONS ?=
 # takes about 1.4 times as long.
 BENCH_BUILD := -fno-gate -MAKEFLAGS "OPT_FAST=-Og OPT_SLOW=-Og OPT_GLOBAL=-Og"
 
-.PHONY: bench-build bench-directed bench-faults bench-directed-eco
+.PHONY: bench-build bench-directed bench-faults
 
 bench-build: $(BENCH_DIR)/obj/sim
 
@@ -61,43 +61,18 @@ bench-faults: $(BENCH_DIR)/obj/sim
 	  echo "pass $$name: refused with '$$text'"; \
 	done
 
-# the directed runs on a patched copy of the RTL and testbench
-# $(call bench_patched,SOURCE,DIR,BENCH_DIR,RUN_LISTS,FAULT_LISTS)
-define bench_patched
-cat $(addprefix $(1)/tb/,$(4)) > $(2)/directed_runs.txt
-cat $(5) > $(2)/bench_faults.txt
-$(MAKE) --no-print-directory bench-directed BENCH_DIR=$(3) BENCH_TB=$(1)/tb \
-  TOP_RTL="$$(ls $(1)/rtl/*.sv | tr '\n' ' ')" BENCH_RUNS=$(2)/directed_runs.txt BENCH_FAULTS=$(2)/bench_faults.txt
-endef
-
-.PHONY: bench-directed-fix
-
-# release 1.2: the released runs and those of release 1.2, with the faults of both
-ECO_RUNS := directed_runs.txt directed_runs_1_2.txt
-ECO_FAULTS := tests/cases/bench_faults.txt tests/cases/bench_faults_1_2.txt
-bench-directed-eco: eco-source
-	$(call bench_patched,$(ECO_SRC),$(ECO_DIR),build/bench_eco,$(ECO_RUNS),$(ECO_FAULTS))
-
-# release 1.3: the released runs and those of releases 1.2 and 1.3, with the faults of all three
-FIX_RUNS := $(ECO_RUNS) directed_runs_1_3.txt
-FIX_FAULTS := $(ECO_FAULTS) tests/cases/bench_faults_1_3.txt
-bench-directed-fix: fix-source
-	$(call bench_patched,$(FIX_SRC),$(FIX_DIR),build/bench_fix,$(FIX_RUNS),$(FIX_FAULTS))
-
-# unit bench of one release 1.2 delay bank, on the patched copy: every run of
-# its run list, then each fault of tests/cases/bank_unit_faults.txt planted
-# in a copy of the bank, which some run must refuse. bench-unit-fix and
-# bench-unit-faults-fix do the same on the release 1.3 copy.
+# unit bench of one delay bank: every run of its run list, then each fault of
+# the fault lists planted in a copy of the bank, which some run must refuse
 UNIT_DIR ?= build/unit
-UNIT_SRC ?= $(ECO_SRC)
-UNIT_FAULTS ?= tests/cases/bank_unit_faults.txt
+UNIT_SRC ?= .
+UNIT_FAULTS ?= tests/cases/bank_unit_faults.txt tests/cases/bank_unit_faults_1_3.txt
 unit_build = rm -rf $(2) && verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module bank_ctrl_tb --Mdir $(2) -o sim $(UNIT_SRC)/tb/bank_ctrl_tb.sv $(1) $(UNIT_SRC)/rtl/bank_sram.sv \
   $(UNIT_SRC)/tb/fakeram7_2048x39.sv > $(2).log 2>&1 || { grep -A3 '%Error' $(2).log | head -20; exit 1; }
 
-.PHONY: bench-unit bench-unit-faults bench-unit-fix bench-unit-faults-fix
+.PHONY: bench-unit bench-unit-faults
 
-bench-unit: eco-source
+bench-unit:
 	@mkdir -p $(UNIT_DIR)
 	$(call unit_build,$(UNIT_SRC)/rtl/bank_ctrl.sv,$(UNIT_DIR)/obj)
 	@passed=0; total=0; \
@@ -110,9 +85,9 @@ bench-unit: eco-source
 	echo "bench-unit: $$passed of $$total runs passed"; \
 	[ $$passed -eq $$total ] && [ $$total -gt 0 ]
 
-bench-unit-faults: eco-source
+bench-unit-faults:
 	@mkdir -p $(UNIT_DIR)/faults
-	@grep -v '^#' $(UNIT_FAULTS) | grep -v '^ *$$' | while IFS='~' read -r name edit args; do \
+	@cat $(UNIT_FAULTS) | grep -v '^#' | grep -v '^ *$$' | while IFS='~' read -r name edit args; do \
 	  name=$$(echo $$name | tr -d ' '); \
 	  sed "$$edit" $(UNIT_SRC)/rtl/bank_ctrl.sv > $(UNIT_DIR)/faults/$$name.sv; \
 	  if cmp -s $(UNIT_DIR)/faults/$$name.sv $(UNIT_SRC)/rtl/bank_ctrl.sv; then echo "FAIL $$name: the edit changed nothing"; exit 1; fi; \
@@ -125,32 +100,23 @@ bench-unit-faults: eco-source
 unit-fault-build:
 	$(call unit_build,$(UNIT_DIR)/faults/$(UNIT_FAULT).sv,$(UNIT_DIR)/faults/$(UNIT_FAULT))
 
-UNIT_FIX = UNIT_SRC=$(FIX_SRC) UNIT_DIR=build/unit_fix
-
-bench-unit-fix: fix-source
-	$(MAKE) --no-print-directory bench-unit $(UNIT_FIX)
-
-bench-unit-faults-fix: fix-source
-	cat tests/cases/bank_unit_faults.txt tests/cases/bank_unit_faults_1_3.txt > $(FIX_DIR)/bank_unit_faults.txt
-	$(MAKE) --no-print-directory bench-unit-faults $(UNIT_FIX) UNIT_FAULTS=$(FIX_DIR)/bank_unit_faults.txt
-
-# faults of tests/cases/bench_rtl_faults_1_2.txt, each planted in its own copy
-# of the patched RTL and refused by one directed run; every copy builds the
-# whole bench, so this runs outside CI
+# faults of the RTL fault list, each planted in its own copy of the RTL and
+# refused by one directed run; every copy builds the whole bench, so this runs
+# outside CI
 RTL_FAULTS ?= tests/cases/bench_rtl_faults_1_2.txt
 RTL_FAULT_DIR ?= build/bench_rtl_faults
 
 .PHONY: bench-rtl-faults
 
-bench-rtl-faults: eco-source
+bench-rtl-faults:
 	@grep -v '^#' $(RTL_FAULTS) | grep -v '^ *$$' | while IFS='~' read -r name edit args text; do \
 	  name=$$(echo $$name | tr -d ' '); \
 	  text=$$(echo "$$text" | sed 's/^ *//; s/ *$$//'); \
 	  rm -rf $(RTL_FAULT_DIR)/$$name; \
 	  mkdir -p $(RTL_FAULT_DIR)/$$name/rtl; \
-	  for file in $(ECO_SRC)/rtl/*.sv; do sed "$$edit" $$file > $(RTL_FAULT_DIR)/$$name/rtl/$$(basename $$file); done; \
-	  if diff -rq $(ECO_SRC)/rtl $(RTL_FAULT_DIR)/$$name/rtl > /dev/null; then echo "FAIL $$name: the edit changed nothing"; exit 1; fi; \
-	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$(RTL_FAULT_DIR)/$$name BENCH_TB=$(ECO_SRC)/tb \
+	  for file in rtl/*.sv; do sed "$$edit" $$file > $(RTL_FAULT_DIR)/$$name/rtl/$$(basename $$file); done; \
+	  if diff -rq rtl $(RTL_FAULT_DIR)/$$name/rtl > /dev/null; then echo "FAIL $$name: the edit changed nothing"; exit 1; fi; \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$(RTL_FAULT_DIR)/$$name BENCH_TB=tb \
 	    TOP_RTL="$$(ls $(RTL_FAULT_DIR)/$$name/rtl/*.sv | tr '\n' ' ')" || exit 1; \
 	  timeout 600 $(RTL_FAULT_DIR)/$$name/obj/sim $$args +period_ns=$(BENCH_PERIOD_NS) > $(RTL_FAULT_DIR)/$$name/run.log 2>&1; \
 	  if grep -q "BENCH PASS" $(RTL_FAULT_DIR)/$$name/run.log; then echo "FAIL $$name: $$args passed the faulty RTL"; exit 1; fi; \

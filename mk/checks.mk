@@ -132,21 +132,19 @@ check-partition-test:
 	@$(call expect_failure,placed lane,$(MAKE) --no-print-directory check-partition PARTITION_LANE_DEF=$(LANE_DIR)/3_3_detail_place.def,$(CHECK_CASE_DIR)/partition_placed.log,has no routed signal net)
 	@$(call expect_failure,wide channel,$(MAKE) --no-print-directory check-partition PARTITION_TOP_DEF=$(CHECK_CASE_DIR)/partition/top.def,$(CHECK_CASE_DIR)/partition_top.log,um, over 12.0 um)
 
-# A release run: both levels from RTL to GDS, the release 1.2 ECO on the routed
-# top, the spare cells of release 1.3 in the lane and in the ECO'd top, and the
-# metal-only fix on the spare-cell top. The sign-off command then judges the
-# lane and the top as shipped, and the flat timing and skew report, the
-# project's checks and the hand-off views all read the shipped databases.
-# Every step runs even after a failure, and the last line gives each step's
-# result; the run fails unless every step passed and both verdicts are
-# SIGNOFF PASS. Each sign-off run writes its figures to runs/signoff.csv,
-# which is committed.
+# A release run: both levels from RTL to GDS and the spare cells of each. The
+# sign-off command then judges the lane and the top as shipped, and the flat
+# timing and skew report, the project's checks and the hand-off views all read
+# the shipped databases. Every step runs even after a failure, and the last
+# line gives each step's result; the run fails unless every step passed and
+# both verdicts are SIGNOFF PASS. Each sign-off run writes its figures to
+# runs/signoff.csv, which is committed.
 RELEASE_DIR ?= build/release
-RELEASE_STEPS := lane-final top-final eco spare-lane signoff-spare-lane spare-top spare-check spare-equiv fix signoff-fix \
+RELEASE_STEPS := lane-final spare-lane signoff-spare-lane top-final spare-top spare-check spare-equiv signoff-spare-top \
   top-skew checks handoff handoff-check-netlist handoff-check-liberty
-RELEASE_SETTINGS = FINAL_TOP_DIR=$(FIX_DIR) HANDOFF_TOP_DIR=$(FIX_DIR) FINAL_LANE_DIR=$(SPARE_LANE_DIR)
+RELEASE_SETTINGS = FINAL_TOP_DIR=$(SPARE_TOP_DIR) HANDOFF_TOP_DIR=$(SPARE_TOP_DIR) FINAL_LANE_DIR=$(SPARE_LANE_DIR)
 
-.PHONY: signoff signoff-lane signoff-eco
+.PHONY: signoff signoff-lane signoff-top
 
 signoff:
 	@rm -rf $(RELEASE_DIR)
@@ -154,8 +152,7 @@ signoff:
 	@start=$$(date +%s); summary=""; failed=0; \
 	for step in $(RELEASE_STEPS); do \
 	  echo "== $$step"; begin=$$(date +%s); \
-	  if [ $$step = checks ]; then extra="RESET_X_RTL=$$(ls $(FIX_SRC)/rtl/*.sv 2>/dev/null | tr '\n' ' ')"; else extra=""; fi; \
-	  ( $(MAKE) --no-print-directory $$step $(RELEASE_SETTINGS) $${extra:+"$$extra"}; \
+	  ( $(MAKE) --no-print-directory $$step $(RELEASE_SETTINGS); \
 	    echo $$? > $(RELEASE_DIR)/$$step.status ) 2>&1 | tee $(RELEASE_DIR)/$$step.log; \
 	  if [ "$$(cat $(RELEASE_DIR)/$$step.status)" = 0 ]; then result=passed; else result=FAILED; fi; \
 	  verdict=$$(grep -Eo '^SIGNOFF [A-Z]+' $(RELEASE_DIR)/$$step.log | tail -1 | cut -d' ' -f2); \
@@ -168,7 +165,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-lane: lane-final
-	signoff run signoff/lsi_lane.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/lsi_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/lsi_lane
 
-signoff-eco: eco
-	signoff run signoff/hirson_lsi_eco.toml -j $(SIGNOFF_JOBS) --record
+signoff-top: top-final
+	signoff run signoff/hirson_lsi.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/hirson_lsi

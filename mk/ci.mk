@@ -11,10 +11,10 @@ CI_LOG ?= build/ci
 # checks run a little lower, and the benches and the lane's flow lower still,
 # because they end well before. Each track is given as its steps, its nice
 # increment and the make settings of its steps.
-CI_TOP_STEPS := ci-signoff-fix
+CI_TOP_STEPS := ci-signoff-top
 CI_LANE_STEPS := ci-signoff-lane
 CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit
-CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top ci-early-eco \
+CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top \
   ci-lane-check ci-lane-check-test ci-scan-lane
 CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=12" \
   "$(CI_LANE_STEPS)|2|SIGNOFF_JOBS=5" \
@@ -26,12 +26,11 @@ CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
 # Every step runs, even after a failure, and the last line counts them. A
 # step's result file holds its verdict, its seconds and its start within the
-# run. The patched copy and the cell models are made first, because steps of
-# two tracks read them.
+# run. The cell models are made first, because steps of two tracks read them.
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory eco-source fix-source $(CHECK_DIR)/cells.v > $(CI_LOG)/sources.log 2>&1 || { cat $(CI_LOG)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory $(CHECK_DIR)/cells.v > $(CI_LOG)/sources.log 2>&1 || { cat $(CI_LOG)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	for track in $(CI_TRACKS); do \
 	  ( steps=$${track%%|*}; rest=$${track#*|}; priority=$${rest%%|*}; settings=$${rest#*|}; \
@@ -75,8 +74,8 @@ endef
 # function: the locked limits, the design description and the testbench
 ci-signoff-lane:
 	$(call signoff_run,signoff/lsi_lane.toml,$(SIGNOFF_OUT)/ci_lane,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
-ci-signoff-fix: fix-source
-	$(call signoff_run,signoff/hirson_lsi_1_3.toml,$(SIGNOFF_OUT)/ci_fix,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
+ci-signoff-top:
+	$(call signoff_run,signoff/hirson_lsi.toml,$(SIGNOFF_OUT)/ci_top,--only $(SIGNOFF_CHECKS),PARTIAL|OPEN)
 
 # the lane from synthesis through detailed placement, with scan swapped and stitched
 ci-lane-place: lane-place
@@ -110,8 +109,6 @@ ci-early-lane: lane-place
 	$(call signoff_run,signoff/lsi_lane.toml,$(SIGNOFF_OUT)/early_lane,--early $(LANE_DIR)/3_3_detail_place.def,PARTIAL)
 ci-early-top: lane-place top-synth
 	$(call signoff_run,signoff/hirson_lsi.toml,$(SIGNOFF_OUT)/early_top,--early $(TOP_DIR)/1_synth/hirson_lsi.v,PARTIAL)
-ci-early-eco: lane-place top-synth eco-synth
-	$(call signoff_run,signoff/hirson_lsi_eco.toml,$(SIGNOFF_OUT)/early_eco,--early $(ECO_DIR)/1_synth/hirson_lsi.v,PARTIAL)
 
 # floorplan and scan chains of the placed lane, and the check's own test
 ci-lane-check: lane-check
@@ -122,16 +119,16 @@ ci-lane-check-test: lane-check-test
 ci-scan-lane: lane-place
 	$(MAKE) --no-print-directory check-scan-lane
 	$(MAKE) --no-print-directory check-scan-test
-ci-reset-x: fix-source
-	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL="$$(ls $(FIX_SRC)/rtl/*.sv | tr '\n' ' ')"
+ci-reset-x:
+	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-reset-x-test
 
 # the directed testbench runs, every DP and FRL rate among them, and the bench's
 # own checks on their bad inputs
 ci-bench-directed:
-	$(MAKE) --no-print-directory bench-directed-fix
+	$(MAKE) --no-print-directory bench-directed
 
-# the unit bench of one release 1.3 bank, and the faults that it must refuse
+# the unit bench of one bank, and the faults that it must refuse
 ci-bench-unit:
-	$(MAKE) --no-print-directory bench-unit-fix
-	$(MAKE) --no-print-directory bench-unit-faults-fix
+	$(MAKE) --no-print-directory bench-unit
+	$(MAKE) --no-print-directory bench-unit-faults

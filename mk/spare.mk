@@ -1,6 +1,6 @@
-# release 1.3: spare cells on the released routed lane and on the routed top of
-# release 1.2. Both released builds are read only: their files are named in
-# recipes and stamps, never as prerequisites, as in mk/eco.mk.
+# spare cells on the routed lane and on the routed top. Both routed builds are
+# read only here: their files are named in recipes and stamps, never as
+# prerequisites, so that no rule here can rebuild them.
 SPARE_DIR ?= build/spare
 SPARE_LANE_DIR := $(SPARE_DIR)/lane
 SPARE_TOP_DIR := $(SPARE_DIR)/top
@@ -12,17 +12,17 @@ SPARE_SCRIPTS := $(sort $(wildcard flow/spare/*.tcl)) flow/eco/edits.tcl
 SPARE_LANE_RELEASED := $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final_ss.spef
 SPARE_LANE_VIEW_FILES := $(SPARE_LANE_VIEWS)/lsi_lane.lef $(SPARE_LANE_VIEWS)/lsi_lane_ss.lib \
   $(SPARE_LANE_VIEWS)/lsi_lane_tt.lib $(SPARE_LANE_VIEWS)/lsi_lane_ff.lib
-SPARE_TOP_RELEASED := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_ss.spef
+SPARE_TOP_RELEASED := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_ss.spef
 SPARE_LANE_ENV := FLOW_ROOT=$(CURDIR) NUM_THREADS=$(SPARE_THREADS) FLOW_DIR=$(SPARE_LANE_DIR) DESIGN=lsi_lane \
   SDC=constraints/lsi_lane.func.sdc RELEASE_DIR=$(LANE_DIR) LEAVES=$(SPARE_LANE_DIR)/leaves.txt
 SPARE_TOP_ENV := FLOW_ROOT=$(CURDIR) NUM_THREADS=$(SPARE_THREADS) FLOW_DIR=$(SPARE_TOP_DIR) DESIGN=hirson_lsi \
   SDC=constraints/hirson_lsi.func.sdc LANE_LEF=$(SPARE_LANE_VIEWS)/lsi_lane.lef LANE_LIB=$(SPARE_LANE_VIEWS)/lsi_lane_ss.lib \
-  RELEASE_DIR=$(ECO_DIR) LEAVES=$(SPARE_TOP_DIR)/leaves.txt
+  RELEASE_DIR=$(TOP_DIR) LEAVES=$(SPARE_TOP_DIR)/leaves.txt
 SPARE_LANE_LEFS := $(LANE_LEFS)
 SPARE_TOP_LEFS := $(LANE_LEFS) $(PLATFORM)/lef/fakeram7_2048x39.lef $(SPARE_LANE_VIEWS)/lsi_lane.lef
 
 .PHONY: spare spare-lane spare-top spare-lane-views spare-lane-reports spare-top-reports spare-check spare-check-test \
-  spare-feed spare-table spare-image spare-equiv signoff-spare-lane
+  spare-feed spare-table spare-image spare-equiv signoff-spare-lane signoff-spare-top
 
 spare: spare-lane spare-top
 spare-lane: $(SPARE_LANE_DIR)/6_final.gds spare-lane-views spare-lane-reports
@@ -33,8 +33,11 @@ spare-top: $(SPARE_TOP_DIR)/6_final.gds spare-top-reports
 spare-top-reports: $(SPARE_TOP_DIR)/logs/6_report_ss.log $(SPARE_TOP_DIR)/logs/6_report_tt.log \
   $(SPARE_TOP_DIR)/logs/6_report_ff.log
 
+# $(call released,FILE...): the routed files must be there; make never builds them here
+released = for file in $(1); do $(call need_file,$$file,build the level with make lane-final or top-final); done
+
 # $(call spare_stages,DIR,LEVEL,ENVIRONMENT,RELEASED): the clock leaves of the
-# released database with their slew, the spares placed and tied, their nets
+# routed database with their slew, the spares placed and tied, their nets
 # routed, and the final database with the level's own script
 define spare_stages
 $(1)/leaves.hash: FORCE
@@ -80,8 +83,8 @@ $(SPARE_TOP_DIR)/logs/6_report_%.log: $(SPARE_TOP_DIR)/6_final.odb flow/top/fina
 	$(call place_and_route,$(SPARE_TOP_ENV) CORNER=$(shell echo $* | tr a-z A-Z) \
 	  LANE_LIB=$(SPARE_LANE_VIEWS)/lsi_lane_$*.lib,flow/top/final_report.tcl,$@.tmp)
 	@mv $@.tmp $@
-$(SPARE_LANE_DIR)/6_final_%.spef: $(SPARE_LANE_DIR)/logs/6_report_%.log
-$(SPARE_TOP_DIR)/6_final_%.spef: $(SPARE_TOP_DIR)/logs/6_report_%.log
+$(foreach corner,ss tt ff,$(eval $(SPARE_LANE_DIR)/6_final_$(corner).spef: $(SPARE_LANE_DIR)/logs/6_report_$(corner).log))
+$(foreach corner,ss tt ff,$(eval $(SPARE_TOP_DIR)/6_final_$(corner).spef: $(SPARE_TOP_DIR)/logs/6_report_$(corner).log))
 
 # the lane's abstract and one timing view a session, from its final database
 $(SPARE_LANE_DIR)/abstract.hash: $(SPARE_LANE_DIR)/6_final.odb FORCE
@@ -117,26 +120,25 @@ spare-table: $(SPARE_LANE_DIR)/5_1_spare.odb $(SPARE_TOP_DIR)/5_1_spare.odb scri
 
 # the routed spare top with its spare cells marked
 spare-image: $(SPARE_TOP_DIR)/6_final.gds scripts/eco_image.py
-	$(PYTHON) scripts/eco_image.py $(SPARE_TOP_DIR)/6_final.gds $(ECO_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def \
+	$(PYTHON) scripts/eco_image.py $(SPARE_TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.def $(SPARE_TOP_DIR)/6_final.def \
 	  $(SPARE_TOP_DIR)/hirson_lsi_spare.png 1000 $(SPARE_TOP_LEFS) > $(SPARE_TOP_DIR)/logs/image.log 2>&1 \
 	  || { tail -5 $(SPARE_TOP_DIR)/logs/image.log; exit 1; }
 	@cat $(SPARE_TOP_DIR)/logs/image.log
 	cp $(SPARE_TOP_DIR)/hirson_lsi_spare.png runs/spare_top_routed.png
 
-# each spare level's final netlist against its release's RTL: the lane against
-# the frozen RTL, the top against the patched copy of release 1.2, with the
-# lanes and SRAMs as boxes
+# each spare level's final netlist against the RTL, the top with the lanes
+# and SRAMs as boxes
 spare-equiv: $(SPARE_LANE_DIR)/6_final.odb $(SPARE_TOP_DIR)/6_final.odb
 	@mkdir -p $(SPARE_LANE_DIR)/1_synth $(SPARE_TOP_DIR)/1_synth
 	@printf '%s\n' $(abspath $(LANE_RTL)) > $(SPARE_LANE_DIR)/1_synth/sources.txt
-	@ls $(abspath $(ECO_SRC))/rtl/*.sv | sort > $(SPARE_TOP_DIR)/1_synth/sources.txt
+	@printf '%s\n' $(abspath $(TOP_RTL)) > $(SPARE_TOP_DIR)/1_synth/sources.txt
 	EQUIV_STAGES=$(LANE_DIR)/1_synth/stages \
 	  $(call equivalence,lsi_lane,$(SPARE_LANE_DIR)/1_synth/sources.txt,$(SPARE_LANE_DIR),6_final,$(SPARE_LANE_DIR)/equiv)
-	LANE_LEF=$(SPARE_LANE_VIEWS)/lsi_lane.lef LANE_LIB=$(SPARE_LANE_VIEWS)/lsi_lane_ss.lib EQUIV_JOB=tools/equiv/hirson_lsi_eco.job \
-	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(ECO_LIB_DIR)/fakeram7_2048x39.lib EQUIV_STAGES=$(ECO_DIR)/1_synth/stages \
+	LANE_LEF=$(SPARE_LANE_VIEWS)/lsi_lane.lef LANE_LIB=$(SPARE_LANE_VIEWS)/lsi_lane_ss.lib EQUIV_JOB=tools/equiv/hirson_lsi.job \
+	  EQUIV_BLACKBOXES=lsi_lane EQUIV_LIBS=$(PLATFORM)/lib/NLDM/fakeram7_2048x39.lib EQUIV_STAGES=$(TOP_DIR)/1_synth/stages \
 	  $(call equivalence,hirson_lsi,$(SPARE_TOP_DIR)/1_synth/sources.txt,$(SPARE_TOP_DIR),6_final,$(SPARE_TOP_DIR)/equiv)
 
-# the spare lane against the released one (LEF pins and outline), the
+# the spare lane against the routed one (LEF pins and outline), the
 # floorplan rules on both routed levels, and the partition's utilization range
 spare-check: $(SPARE_LANE_DIR)/lsi_lane_ss.lib $(SPARE_TOP_DIR)/6_final.odb
 	@$(call released,$(LANE_DIR)/lsi_lane.lef)
@@ -163,6 +165,8 @@ spare-check-test: $(SPARE_LANE_DIR)/lsi_lane_ss.lib
 spare-feed: $(SPARE_TOP_DIR)/6_final.odb scripts/chip_feed.py
 	python3 scripts/chip_feed.py $(SPARE_TOP_DIR)/6_final.def $(CHIP_FEED) signoff/hirson_lsi_spare.toml
 
-# the spare lane's whole sign-off; the top's items are run one set at a time
+# the whole sign-off of each level as shipped, one at a time
 signoff-spare-lane: spare-lane
 	signoff run signoff/lsi_lane_spare.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/lsi_lane_spare
+signoff-spare-top: spare-top
+	signoff run signoff/hirson_lsi_spare.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/hirson_lsi_spare

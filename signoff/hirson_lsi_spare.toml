@@ -1,17 +1,17 @@
 include = "signoff/hirson_lsi.limits.toml"
-design = "designs/hirson_lsi_eco.json"
+design = "designs/hirson_lsi.json"
 
-# release 1.3: the routed top of release 1.2 with spare cells (make
-# spare-top), judged against the release 1.2 synthesis of the patched RTL
+# the top as shipped: the routed top with spare cells (make spare-top),
+# judged against the flow's own synthesis
 [files]
-synth = "build/eco/1_synth/hirson_lsi.v"
+synth = "build/flow/top/1_synth/hirson_lsi.v"
 def = "build/spare/top/6_final.def"
 gds = "build/spare/top/6_final.gds"
 
 # the bench's own SRAM model, which can also store words with bad parity
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["build/eco/src/tb/fakeram7_2048x39.sv"]
+model = ["tb/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "lsi_lane"
@@ -127,10 +127,10 @@ from = ["rx_rst_n_*", "tx_rst_n_*"]
 to = ["g_lane[*].u_lane.rx_rst_n", "g_lane[*].u_lane.tx_rst_n"]
 reason = "each lane's PHY resets go straight to the lane, whose reset bridge synchronizes them; the lane's own sign-off checks that structure"
 
-# the spare top against the routed top of release 1.2; fill does not count in
-# placement, so the fill that the spares took needs no exception
+# the spare top against the routed top; fill does not count in placement, so
+# the fill that the spares took needs no exception
 [frozen]
-start = "build/eco/6_final.def"
+start = "build/flow/top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # the stage's own targets, a little above what it gave (458 cells added, none

@@ -1,8 +1,8 @@
 include = "signoff/lsi_lane.limits.toml"
 design = "designs/lsi_lane.json"
 
-# release 1.3: the released lane with spare cells (make spare-lane), judged
-# against the release's own synthesis
+# the lane as shipped: the routed lane with spare cells (make spare-lane),
+# judged against the flow's own synthesis
 [files]
 synth = "build/flow/lane/1_synth/lsi_lane.v"
 def = "build/spare/lane/6_final.def"
