@@ -831,7 +831,10 @@ in this order:
 The slots that the bank held in cycle 3, up to 4,096, never reach the pins.
 The sink loses alignment at the change of the bit offset and at the jump
 from part 2 to part 3. A lane that was held before the restart carries fill
-throughout.
+throughout. A lane whose receiver lost words before the restart
+(``rx_rst_n_i``, an Rx clock stop) sends fill inside the block while its
+buffer is empty, each fill slot an elastic error, and its part 3 then runs to
+the next block start that reaches its read side.
 
 .. list-table::
    :header-rows: 1
@@ -865,9 +868,11 @@ throughout.
        its bank held, as above, once its clock runs.
 
 A disable sends HOLD to all four lanes and flushes every bank of the link in
-cycle 3 alone, in release 1.3 with or without a slot there. The pins of each
-lane that was sending data carry parts 1 to 4 and then fill while the link is
-idle, and each bank then raises to ``DELAY_k`` by fill. In release 1.2 a bank
+cycle 3 alone, in release 1.3 with or without a slot there. After that cycle
+the bank's target is ``DELAY_k`` again, so its raise records the first gap slot
+of part 3. The pins of each lane that was sending data carry parts 1 and 2,
+part 3 up to that gap slot, the fill slots of the bank's raise to ``DELAY_k``,
+the rest of part 3, and then fill while the link is idle. In release 1.2 a bank
 whose input register holds no slot in cycle 3 keeps its delay, and its pins
 carry parts 1 and 2, every slot that the bank held at bit offset 0, part 3 at
 the old delay, and then fill.
