@@ -114,12 +114,12 @@ address            block         registers
 =================  ============  ==========================================
 0x000 to 0x0FF     global        ID 0x000, EVT_MASK 0x008, SCRATCH 0x00C
 0x100 + 0x80 n     link n        0x00 to 0x10 and 0x20 to 0x3C
-0x400 + 0x80 i     lane i        0x00 to 0x18
+0x400 + 0x80 i     lane i        0x00 to 0x1C
 0x440 + 0x80 i     bank i        0x00 and 0x04
 =================  ============  ==========================================
 
 Every other address is unmapped, among them 0x004, link offsets 0x14 to 0x1C,
-lane offsets 0x1C to 0x3C, bank offsets 0x08 to 0x3C, 0x200 to 0x3FF, 0x800
+lane offsets 0x20 to 0x3C, bank offsets 0x08 to 0x3C, 0x200 to 0x3FF, 0x800
 and above, and any address whose bits 1:0 are not zero.
 
 Access types:
@@ -278,15 +278,17 @@ Lane (base 0x400 + 0x80 i)
      - RO
      - 0
      - 15:0 super-block count
+   * - 0x1C
+     - UNDERRUN
+     - WC
+     - 0
+     - 15:0 launch FIFO underruns
 
 Writes to IMPAIR_CFG have no effect on the stream until an IMPAIR command
 applies. The lane then takes the register's value with the first slot of the
 command's super-block. After a reset, a restart or a change of
 ``LANE_CTRL.mode`` the lane passes the stream unchanged until the next IMPAIR
 command.
-
-UNDERRUN (offset 0x1C, WC, reset 0) counts launch FIFO underruns in bits
-15:0, saturating.
 
 Bank (base 0x440 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,8 +498,8 @@ Registers
        much sooner.
    * - EVT_MASK write and an event in the same cycle
      - The mask in force when the event reaches the output register applies.
-   * - Clearing write to CODE_ERR, DROP_CNT or BANK_STATUS while the counter
-       increments
+   * - Clearing write to CODE_ERR, DROP_CNT, UNDERRUN or BANK_STATUS while
+       the counter increments
      - The count after the write is the increment of that cycle (1, or 2 for
        two character errors in one DP slot). No event is lost. The write does
        not change BANK_STATUS bits 16 to 18.
