@@ -53,7 +53,11 @@ hold at most 2,000 flip-flops each. A lane has only four chain ports, so its
 two ``core_clk`` chains hold about 2,010 flip-flops each. ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
 ``tx_fclk_i`` runs while lane i is enabled and its Tx side is out of reset
-and ready, and is stopped low otherwise. ``tx_data_i`` carries the fill word
+and ready, and is stopped low otherwise. The launch registers clear only at
+the third ``tx_clk_i`` edge after a reset reaches them (see the
+specification's Resets), so at up to three edges after ``tx_clk_i`` first
+starts, and after a Tx reset begins, ``tx_fclk_i`` can pulse with any
+``tx_data_i``. ``tx_data_i`` carries the fill word
 ``20'hAAAAA`` whenever ``tx_fclk_i`` is stopped, from a start until the launch
 FIFO holds 16 words, and after an underrun until it holds 16 words again.
 
