@@ -60,6 +60,11 @@ starts, and after a Tx reset begins, ``tx_fclk_i`` can pulse with any
 ``tx_data_i``. ``tx_data_i`` carries the fill word
 ``20'hAAAAA`` whenever ``tx_fclk_i`` is stopped, from a start until the launch
 FIFO holds 16 words, and after an underrun until it holds 16 words again.
+After ``LANE_CTRL.enable`` rises or ``LANE_CTRL.mode`` changes, the words
+already in the launch FIFO leave first. They are up to 28 words encoded
+before, in the mode then in force. After a reset they are fill, and after a
+disable they are the last words that the lane encoded before its launch
+stopped.
 
 Event strobes
 -------------
