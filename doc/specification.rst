@@ -57,12 +57,13 @@ and launch flags of this revision add a few hundred cells to it (an
 estimate until they are synthesized).
 
 The sizing parameter is ``EB_DEPTH`` of ``lsi_lane``, the elastic buffer depth
-in slots, with an accepted range of 16 to 64. It was set at the first
-synthesis to bring the lane nearest the 22,000-cell estimate. The lane came to
-15,313 cells at 32 slots and 17,730 at 64, so each slot costs about
-(17,730 - 15,313) / 32 = 75.5 cells. Reaching 22,000 would need about
-32 + (22,000 - 15,313) / 75.5 = 121 slots, which is outside the range.
-``EB_DEPTH`` is therefore 64, the upper limit of the accepted range. The top
+in slots. The lane came to 15,313 cells at 32 slots and 17,730 at 64, so each
+slot costs about (17,730 - 15,313) / 32 = 75.5 cells, and the 22,000-cell
+estimate would need about 32 + (22,000 - 15,313) / 75.5 = 121 slots.
+``EB_DEPTH`` is 64, and that is the only supported value. The start (see Rx
+skew), the generator room and the fill burst limit (see Elastic buffer depth
+and margins) are derived for 64 slots, and the testbench runs at 64. A buffer
+below about 42 slots can overflow at a start with no Rx skew at all. The top
 instantiates ``lsi_lane`` without a parameter override, and synthesis keeps
 the lane hierarchy.
 
