@@ -1432,7 +1432,7 @@ reset, so those words are the correct next words.
      - both halves of lane i's Rx FIFO, its aligner and decoder. Words in the
        FIFO are lost, character lock drops with an error event, block lock
        drops while the receiver is selected, and the link restarts when the
-       lane is enabled in it.
+       lane selects the receiver and is enabled in it.
      - tracker (on its block timer), elastic buffer, impairment, bank, Tx path,
        lane registers and counters, generator path
    * - ``tx_rst_n_i``
