@@ -1107,10 +1107,11 @@ Top units
 
 Generator input
   Each AXI4-Stream beat carries a slot, a flag and a valid bit for every lane.
-  ``axis_tready`` is high when the block is out of reset and every lane whose
-  valid bit is set in the offered beat has room. It depends on the offered
-  valid bits combinationally. A beat reaches the lane ports after the input
-  register and two distribution stages, three cycles on every lane.
+  Accepted beats wait in a two-entry skid buffer, and ``axis_tready`` is a
+  register that is high while the buffer has a free entry. The oldest beat
+  goes on once every lane whose valid bit is set in it has room, and reaches
+  the lane ports through two distribution stages, the same on every lane. The
+  Hirson-LSI interface gives the handshake.
 
 Register path
   ``apb_regs`` passes one request at a time to the core domain through a
