@@ -463,8 +463,7 @@ hold at most 2,000 flip-flops. The lane's chains hold 2,010, 2,010, 202 and 57
 flip-flops at the present netlist, as the scan shift check measures. In shift ``scan_en`` and ``test_mode`` are 1, every
 clock port is driven at 100 MHz, and the reset ports act directly through the
 bypassed synchronizers. The reset synchronizers' own flip-flops are not on a
-chain. The top's chains 32 to 37 are not stitched yet, and their ``scan_out``
-bits read 0 until they are.
+chain.
 
 Spare cells
 -----------
