@@ -106,9 +106,11 @@ APB4 port
 Registers are 32 bits at word addresses. One transfer is handled at a time. A
 transfer completes after the request has crossed into the core domain, been
 carried out and been acknowledged back, so ``apb_pready`` is low for several
-``pclk`` cycles in every access phase: 4 to 5 access-phase cycles for a lane
-register, 5 to 6 ``pclk`` cycles per transfer with its setup phase, also back
-to back. A write has taken effect in its unit when ``apb_pready`` rises.
+``pclk`` cycles in every access phase. Every register takes 4 to 5
+access-phase cycles, 5 to 6 ``pclk`` cycles per transfer with its setup phase.
+A transfer whose setup phase follows the previous transfer with no idle cycle
+takes one access-phase cycle more, while the previous acknowledge returns to
+zero. A write has taken effect in its unit when ``apb_pready`` rises.
 
 A write whose ``apb_pstrb`` is not ``4'hF``, and any access to an address that
 is not in the map, completes with ``apb_pslverr`` high and changes nothing;
