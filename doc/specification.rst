@@ -268,8 +268,10 @@ Aligner
 Decoder
   It decodes 8b/10b symbols with their running disparity, or checks FRL
   headers. The first symbol after character lock sets the running disparity.
-  Code and disparity errors are counted per character, so a DP slot can add
-  two to ``CODE_ERR``. An FRL character with a bad header passes unchanged.
+  After a code error the running disparity is taken from the received
+  sub-blocks, as for a valid code group. Code and disparity errors are
+  counted per character, so a DP slot can add two to ``CODE_ERR``. An FRL
+  character with a bad header passes unchanged.
   Only K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7 set the K flag.
 
 Descrambler
