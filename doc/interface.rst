@@ -92,7 +92,8 @@ lanes when every lane whose valid bit is set in it reports room, and beats
 behind it wait. A beat therefore waits only for the lanes that are valid in
 it, and a link that has no room holds the input only while one of its own
 beats is at the head. The generator sets the valid bits
-of all lanes of a link together and paces each link on its own.
+of all lanes of a link together. The generator may offer a link's beats at
+any rate; room holds them back.
 
 A lane reports room while its elastic buffer holds at most 52 slots, while its
 reads are not running, while its Tx side is not ready and while it selects the
