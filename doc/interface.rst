@@ -409,8 +409,9 @@ scan_out          out    4      chain
 ================  =====  =====  =========  ==================================================
 
 A word is marked when the first character of a flagged fill slot starts in
-it, after the bit offset. ``link_marker`` toggles 4 to 5 core cycles after the
-``tx_clk`` edge that launches a marked word, the same on every lane.
+it, after the bit offset. ``link_marker`` toggles at the 4th ``core_clk``
+edge after the ``tx_clk`` edge that launches a marked word (the 5th when the
+first synchronizer stage resolves late), the same on every lane.
 ``link_position`` is that character's first bit in the word (0 to 19). It
 changes with the toggle and holds until the next one. A Tx
 reset returns both to 0 while ``link_tx_ready`` is low, and the sequencer
