@@ -298,9 +298,9 @@ Lane (base 0x400 + 0x80 i)
 
 Writes to IMPAIR_CFG have no effect on the stream until an IMPAIR command
 applies. The lane then takes the register's value with the first slot of the
-command's super-block. After a reset, a restart or a change of
+command's super-block. After a reset, a ``LANE_CTRL.restart`` or a change of
 ``LANE_CTRL.mode`` the lane passes the stream unchanged until the next IMPAIR
-command.
+command. A link restart keeps the IMPAIR_CFG settings in force.
 
 Bank (base 0x440 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
