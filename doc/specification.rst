@@ -296,8 +296,13 @@ Tracker
   at most ``SB_BLOCKS`` + 2 blocks after the first marker of a clean stream,
   and never on CB markers alone, which could place the super-block some
   blocks off. In lock a block timer places the block and super-block starts,
-  a block start with the expected marker is good, and two bad blocks in a row
-  drop lock. The timer keeps counting through lost lock.
+  and a block start with the expected marker is good. A block start without
+  it (no marker, a CB where SB or SR is due, or SB or SR where CB is due) and
+  a marker off the timer's block start each count as a bad block, and two bad
+  blocks without a good one between them drop lock. The timer keeps counting
+  through lost lock. Lock returns at the second marker in a row at the
+  timer's block start once an SB or SR marker has given the super-block
+  position since the fall.
   The super-block count increments at every super-block start and loads
   ``LOAD_COUNT``'s argument at the first super-block start after the command.
   Character lock low clears block lock while the receiver is selected.
