@@ -428,6 +428,9 @@ its super-block. HALF with value 0 removes the one character ahead of that
 marker. With the shift on, DP characters are paired one character later and a
 marker stands in character 1 of its slot. The slot flag then marks the slot
 that holds the block's first character, in character 1.
+When an IMPAIR of the same super-block moves the marker, HALF acts ahead of
+the block's first character, where the marker stood before the move, as
+INSERT does.
 
 Parity stage
 ~~~~~~~~~~~~
