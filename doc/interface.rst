@@ -63,8 +63,7 @@ FIFO holds 16 words, and after an underrun until it holds 16 words again.
 After ``LANE_CTRL.enable`` rises or ``LANE_CTRL.mode`` changes, the words
 already in the launch FIFO leave first. They are up to 28 words encoded
 before, in the mode then in force. After a reset they are fill, and after a
-disable they are the last words that the lane encoded before its launch
-stopped.
+disable they are the last words of the stream that the lane was sending.
 
 Event strobes
 -------------
