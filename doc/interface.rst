@@ -53,9 +53,17 @@ hold at most 2,000 flip-flops each. A lane has only four chain ports, so its
 two ``core_clk`` chains hold about 2,010 flip-flops each. ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
 ``tx_fclk_i`` runs while lane i is enabled and its Tx side is out of reset
-and ready, and is stopped low otherwise. ``tx_data_i`` carries the fill word
+and ready, and is stopped low otherwise. The launch registers clear only at
+the third ``tx_clk_i`` edge after a reset reaches them (see the
+specification's Resets), so at up to three edges after ``tx_clk_i`` first
+starts, and after a Tx reset begins, ``tx_fclk_i`` can pulse with any
+``tx_data_i``. ``tx_data_i`` carries the fill word
 ``20'hAAAAA`` whenever ``tx_fclk_i`` is stopped, from a start until the launch
 FIFO holds 16 words, and after an underrun until it holds 16 words again.
+After ``LANE_CTRL.enable`` rises or ``LANE_CTRL.mode`` changes, the words
+already in the launch FIFO leave first. They are up to 28 words encoded
+before, in the mode then in force. After a reset they are fill, and after a
+disable they are the last words of the stream that the lane was sending.
 
 Event strobes
 -------------
@@ -83,7 +91,8 @@ lanes when every lane whose valid bit is set in it reports room, and beats
 behind it wait. A beat therefore waits only for the lanes that are valid in
 it, and a link that has no room holds the input only while one of its own
 beats is at the head. The generator sets the valid bits
-of all lanes of a link together and paces each link on its own.
+of all lanes of a link together. The generator may offer a link's beats at
+any rate; room holds them back.
 
 A lane reports room while its elastic buffer holds at most 52 slots, while its
 reads are not running, while its Tx side is not ready and while it selects the
@@ -97,9 +106,11 @@ APB4 port
 Registers are 32 bits at word addresses. One transfer is handled at a time. A
 transfer completes after the request has crossed into the core domain, been
 carried out and been acknowledged back, so ``apb_pready`` is low for several
-``pclk`` cycles in every access phase: 4 to 5 access-phase cycles for a lane
-register, 5 to 6 ``pclk`` cycles per transfer with its setup phase, also back
-to back. A write has taken effect in its unit when ``apb_pready`` rises.
+``pclk`` cycles in every access phase. Every register takes 4 to 5
+access-phase cycles, 5 to 6 ``pclk`` cycles per transfer with its setup phase.
+A transfer whose setup phase follows the previous transfer with no idle cycle
+takes one access-phase cycle more, while the previous acknowledge returns to
+zero. A write has taken effect in its unit when ``apb_pready`` rises.
 
 A write whose ``apb_pstrb`` is not ``4'hF``, and any access to an address that
 is not in the map, completes with ``apb_pslverr`` high and changes nothing;
@@ -114,12 +125,12 @@ address            block         registers
 =================  ============  ==========================================
 0x000 to 0x0FF     global        ID 0x000, EVT_MASK 0x008, SCRATCH 0x00C
 0x100 + 0x80 n     link n        0x00 to 0x10 and 0x20 to 0x3C
-0x400 + 0x80 i     lane i        0x00 to 0x18
+0x400 + 0x80 i     lane i        0x00 to 0x1C
 0x440 + 0x80 i     bank i        0x00 and 0x04
 =================  ============  ==========================================
 
 Every other address is unmapped, among them 0x004, link offsets 0x14 to 0x1C,
-lane offsets 0x1C to 0x3C, bank offsets 0x08 to 0x3C, 0x200 to 0x3FF, 0x800
+lane offsets 0x20 to 0x3C, bank offsets 0x08 to 0x3C, 0x200 to 0x3FF, 0x800
 and above, and any address whose bits 1:0 are not zero.
 
 Access types:
@@ -278,15 +289,17 @@ Lane (base 0x400 + 0x80 i)
      - RO
      - 0
      - 15:0 super-block count
+   * - 0x1C
+     - UNDERRUN
+     - WC
+     - 0
+     - 15:0 launch FIFO underruns
 
 Writes to IMPAIR_CFG have no effect on the stream until an IMPAIR command
 applies. The lane then takes the register's value with the first slot of the
-command's super-block. After a reset, a restart or a change of
+command's super-block. After a reset, a ``LANE_CTRL.restart`` or a change of
 ``LANE_CTRL.mode`` the lane passes the stream unchanged until the next IMPAIR
-command.
-
-UNDERRUN (offset 0x1C, WC, reset 0) counts launch FIFO underruns in bits
-15:0, saturating.
+command. A link restart keeps the IMPAIR_CFG settings in force.
 
 Bank (base 0x440 + 0x80 i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,8 +408,9 @@ scan_out          out    4      chain
 ================  =====  =====  =========  ==================================================
 
 A word is marked when the first character of a flagged fill slot starts in
-it, after the bit offset. ``link_marker`` toggles 4 to 5 core cycles after the
-``tx_clk`` edge that launches a marked word, the same on every lane.
+it, after the bit offset. ``link_marker`` toggles at the 4th ``core_clk``
+edge after the ``tx_clk`` edge that launches a marked word (the 5th when the
+first synchronizer stage resolves late), the same on every lane.
 ``link_position`` is that character's first bit in the word (0 to 19). It
 changes with the toggle and holds until the next one. A Tx
 reset returns both to 0 while ``link_tx_ready`` is low, and the sequencer
@@ -496,8 +510,8 @@ Registers
        much sooner.
    * - EVT_MASK write and an event in the same cycle
      - The mask in force when the event reaches the output register applies.
-   * - Clearing write to CODE_ERR, DROP_CNT or BANK_STATUS while the counter
-       increments
+   * - Clearing write to CODE_ERR, DROP_CNT, UNDERRUN or BANK_STATUS while
+       the counter increments
      - The count after the write is the increment of that cycle (1, or 2 for
        two character errors in one DP slot). No event is lost. The write does
        not change BANK_STATUS bits 16 to 18.

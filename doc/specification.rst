@@ -57,12 +57,13 @@ and launch flags of this revision add a few hundred cells to it (an
 estimate until they are synthesized).
 
 The sizing parameter is ``EB_DEPTH`` of ``lsi_lane``, the elastic buffer depth
-in slots, with an accepted range of 16 to 64. It was set at the first
-synthesis to bring the lane nearest the 22,000-cell estimate. The lane came to
-15,313 cells at 32 slots and 17,730 at 64, so each slot costs about
-(17,730 - 15,313) / 32 = 75.5 cells. Reaching 22,000 would need about
-32 + (22,000 - 15,313) / 75.5 = 121 slots, which is outside the range.
-``EB_DEPTH`` is therefore 64, the upper limit of the accepted range. The top
+in slots. The lane came to 15,313 cells at 32 slots and 17,730 at 64, so each
+slot costs about (17,730 - 15,313) / 32 = 75.5 cells, and the 22,000-cell
+estimate would need about 32 + (22,000 - 15,313) / 75.5 = 121 slots.
+``EB_DEPTH`` is 64, and that is the only supported value. The start (see Rx
+skew), the generator room and the fill burst limit (see Elastic buffer depth
+and margins) are derived for 64 slots, and the testbench runs at 64. A buffer
+below about 42 slots can overflow at a start with no Rx skew at all. The top
 instantiates ``lsi_lane`` without a parameter override, and synthesis keeps
 the lane hierarchy.
 
@@ -267,8 +268,10 @@ Aligner
 Decoder
   It decodes 8b/10b symbols with their running disparity, or checks FRL
   headers. The first symbol after character lock sets the running disparity.
-  Code and disparity errors are counted per character, so a DP slot can add
-  two to ``CODE_ERR``. An FRL character with a bad header passes unchanged.
+  After a code error the running disparity is taken from the received
+  sub-blocks, as for a valid code group. Code and disparity errors are
+  counted per character, so a DP slot can add two to ``CODE_ERR``. An FRL
+  character with a bad header passes unchanged.
   Only K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7 set the K flag.
 
 Descrambler
@@ -293,8 +296,13 @@ Tracker
   at most ``SB_BLOCKS`` + 2 blocks after the first marker of a clean stream,
   and never on CB markers alone, which could place the super-block some
   blocks off. In lock a block timer places the block and super-block starts,
-  a block start with the expected marker is good, and two bad blocks in a row
-  drop lock. The timer keeps counting through lost lock.
+  and a block start with the expected marker is good. A block start without
+  it (no marker, a CB where SB or SR is due, or SB or SR where CB is due) and
+  a marker off the timer's block start each count as a bad block, and two bad
+  blocks without a good one between them drop lock. The timer keeps counting
+  through lost lock. Lock returns at the second marker in a row at the
+  timer's block start once an SB or SR marker has given the super-block
+  position since the fall.
   The super-block count increments at every super-block start and loads
   ``LOAD_COUNT``'s argument at the first super-block start after the command.
   Character lock low clears block lock while the receiver is selected.
@@ -420,6 +428,9 @@ its super-block. HALF with value 0 removes the one character ahead of that
 marker. With the shift on, DP characters are paired one character later and a
 marker stands in character 1 of its slot. The slot flag then marks the slot
 that holds the block's first character, in character 1.
+When an IMPAIR of the same super-block moves the marker, HALF acts ahead of
+the block's first character, where the marker stood before the move, as
+INSERT does.
 
 Parity stage
 ~~~~~~~~~~~~
@@ -831,7 +842,10 @@ in this order:
 The slots that the bank held in cycle 3, up to 4,096, never reach the pins.
 The sink loses alignment at the change of the bit offset and at the jump
 from part 2 to part 3. A lane that was held before the restart carries fill
-throughout.
+throughout. A lane whose receiver lost words before the restart
+(``rx_rst_n_i``, an Rx clock stop) sends fill inside the block while its
+buffer is empty, each fill slot an elastic error, and its part 3 then runs to
+the next block start that reaches its read side.
 
 .. list-table::
    :header-rows: 1
@@ -865,9 +879,11 @@ throughout.
        its bank held, as above, once its clock runs.
 
 A disable sends HOLD to all four lanes and flushes every bank of the link in
-cycle 3 alone, in release 1.3 with or without a slot there. The pins of each
-lane that was sending data carry parts 1 to 4 and then fill while the link is
-idle, and each bank then raises to ``DELAY_k`` by fill. In release 1.2 a bank
+cycle 3 alone, in release 1.3 with or without a slot there. After that cycle
+the bank's target is ``DELAY_k`` again, so its raise records the first gap slot
+of part 3. The pins of each lane that was sending data carry parts 1 and 2,
+part 3 up to that gap slot, the fill slots of the bank's raise to ``DELAY_k``,
+the rest of part 3, and then fill while the link is idle. In release 1.2 a bank
 whose input register holds no slot in cycle 3 keeps its delay, and its pins
 carry parts 1 and 2, every slot that the bank held at bit offset 0, part 3 at
 the old delay, and then fill.
@@ -1101,10 +1117,11 @@ Top units
 
 Generator input
   Each AXI4-Stream beat carries a slot, a flag and a valid bit for every lane.
-  ``axis_tready`` is high when the block is out of reset and every lane whose
-  valid bit is set in the offered beat has room. It depends on the offered
-  valid bits combinationally. A beat reaches the lane ports after the input
-  register and two distribution stages, three cycles on every lane.
+  Accepted beats wait in a two-entry skid buffer, and ``axis_tready`` is a
+  register that is high while the buffer has a free entry. The oldest beat
+  goes on once every lane whose valid bit is set in it has room, and reaches
+  the lane ports through two distribution stages, the same on every lane. The
+  Hirson-LSI interface gives the handshake.
 
 Register path
   ``apb_regs`` passes one request at a time to the core domain through a
@@ -1426,7 +1443,7 @@ reset, so those words are the correct next words.
      - both halves of lane i's Rx FIFO, its aligner and decoder. Words in the
        FIFO are lost, character lock drops with an error event, block lock
        drops while the receiver is selected, and the link restarts when the
-       lane is enabled in it.
+       lane selects the receiver and is enabled in it.
      - tracker (on its block timer), elastic buffer, impairment, bank, Tx path,
        lane registers and counters, generator path
    * - ``tx_rst_n_i``
