@@ -199,11 +199,12 @@ lane-check: $(LANE_DIR)/3_3_detail_place.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LANE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/check_floorplan.log; exit 1; }
 	@tail -3 $(LANE_DIR)/logs/check_floorplan.log
-# the check must refuse a lane with a PHY pin moved to the top edge, and one with
-# a PHY pin's buffer far from its pin
+# the check must refuse a lane with a PHY pin moved to the top edge, one with
+# a PHY pin's buffer far from its pin, and one with a scan enable inverted
 lane-check-test: $(LANE_DIR)/3_3_detail_place.odb
 	python3 tests/cases/check_floorplan_bad_pin.py $(LANE_DIR)/3_3_detail_place.def
 	python3 tests/cases/check_floorplan_far_buffer.py $(LANE_DIR)/3_3_detail_place.def
+	python3 tests/cases/check_floorplan_inverted_enable.py $(LANE_DIR)/3_3_detail_place.def
 
 # the same checks on the final lane, where the clock roots and routed utilization count
 lane-check-final: $(FINAL_LANE_DIR)/6_final.odb

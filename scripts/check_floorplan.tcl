@@ -26,16 +26,20 @@ proc pin_box {name} {
     [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
 }
 
-# the input port that drives a net, through buffers
+# the input port that drives a net through buffers and inverters, marked
+# inverted after an odd number of inverters. Timing repair can string a few
+# dozen of them on scan_en.
 proc source_port {net} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+      if {[$bterm getIoType] eq "INPUT"} { return [expr {$inverted ? "inverted [$bterm getName]" : [$bterm getName]}] }
     }
     set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set inputs [inst_inputs [$driver getInst]]
     if {[llength $inputs] != 1} break
+    if {[string match *INV* [[[$driver getInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
     set net [[lindex $inputs 0] getNet]
   }
   return ""
@@ -124,7 +128,8 @@ foreach chain $scan_chains {
     if {[dict exists $on_chain [$next getName]]} { fault "chain $index loops at [$next getName]"; break }
     dict set on_chain [$next getName] $index
     if {[clock_port $next] ne $clock} { fault "chain $index ($clock) holds [$next getName] on [clock_port $next]" }
-    if {[source_port [[$next findITerm SE] getNet]] ne "scan_en"} { fault "[$next getName] SE is not driven from scan_en" }
+    set enable [source_port [[$next findITerm SE] getNet]]
+    if {$enable ne "scan_en"} { fault "[$next getName] SE is driven from '$enable', not scan_en" }
     set last $next
     incr length
     set ends_at_port 0

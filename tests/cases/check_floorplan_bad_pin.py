@@ -3,16 +3,13 @@
 Run from the repository root after the lane is placed:
     python3 tests/cases/check_floorplan_bad_pin.py build/flow/lane/3_3_detail_place.def
 """
-import os
 import re
 import sys
 
-from floorplan_case import require_refusal
+from floorplan_case import LANE_LEFS, require_refusal
 
 good_def = sys.argv[1] if len(sys.argv) > 1 else "build/flow/lane/3_3_detail_place.def"
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-lefs = " ".join(os.path.join(platform, name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef"))
+lefs = LANE_LEFS
 
 text = open(good_def).read()
 die_top = max(int(y) for y in re.findall(r"\(\s*-?\d+\s+(\d+)\s*\)", re.search(r"DIEAREA[^;]*;", text).group(0)))

@@ -4,6 +4,10 @@ import subprocess
 import sys
 import tempfile
 
+PLATFORM_LEF = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+LANE_LEFS = " ".join(os.path.join(PLATFORM_LEF, name) for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef"))
+
 
 def require_refusal(text, lefs, level, name, expected, shown, passed, refused):
     with tempfile.TemporaryDirectory() as folder:
