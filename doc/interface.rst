@@ -85,11 +85,11 @@ it, and a link that has no room holds the input only while one of its own
 beats is at the head. The generator sets the valid bits
 of all lanes of a link together and paces each link on its own.
 
-A lane reports room while its elastic buffer holds at most 52 slots, while its
-reads are not running, while its Tx side is not ready and while it selects the
-receiver. A lane that does not select the generator, or whose Tx side is not
-ready, takes the slots it is given and drops them. A slot reaches the lane
-three or more cycles after its beat is accepted.
+A lane reports room while its elastic buffer holds at most 52 slots, while the
+buffer is held or waiting for its start count, while its Tx side is not ready
+and while it selects the receiver. A lane that does not select the generator,
+or whose Tx side is not ready, takes the slots it is given and drops them. A
+slot reaches the lane three or more cycles after its beat is accepted.
 
 APB4 port
 ---------

@@ -1208,16 +1208,18 @@ level inside ``FILL_BAND``, which leaves the slots above the band for the Rx
 side to run ahead of the Tx side and the slots below it to fall behind.
 
 The generator room signal is high while the level is at most
-``EB_DEPTH - 12`` = 52, and also while reads are not running, while the Tx side
-is not ready and while the lane selects the receiver. The loop has 5 register
-stages from the level to the room flag that the top's skid buffer reads (room
-register, source register, lane port register, two top stages) and 7 from the
-cycle in which a held beat goes on to the level (two distribution stages, lane
-port register, source, two tracker stages, elastic write). A beat that goes on
-in cycle f sees the level of cycle f - 5 and changes the level in cycle f + 7,
-so when the level first reads 53 the beats that went on in the 11 cycles from
-6 before to 4 after are still written. The level then peaks at
-53 + 11 = 64 with no slot read, which is the depth, and nothing is lost. Beats
+``EB_DEPTH - 12`` = 52, and also while the buffer is held or waiting for c,
+while the Tx side is not ready and while the lane selects the receiver. An
+armed buffer keeps every slot, and its room follows the level as in the
+reading state. The loop has 5 register stages from the level to the room flag
+that the top's skid buffer reads (room register, source register, lane port
+register, two top stages) and 7 from the cycle in which a held beat goes on to
+the level (two distribution stages, lane port register, source, two tracker
+stages, elastic write). A beat that goes on in cycle f sees the level of cycle
+f - 5 and changes the level in cycle f + 7, so when the level first reads 53
+the beats that went on in the 11 cycles from 6 before to 4 after are still
+written. The level then peaks at 53 + 11 = 64 with no slot read, which is the
+depth, and nothing is lost. Beats
 held in the skid buffer are not in flight, because they wait for room.
 
 One INSERT inserts at most ``EB_DEPTH - 8`` = 56 fill slots in a row (56 FRL

@@ -607,7 +607,10 @@ module lane_elastic #(
       read_half_go <= (consume && head_sb && half_match) || (read_demand && half_clear);
       read_half <= !half_clear && half_value;
       released <= (state == ARMED) || (state == RUN);
-      gen_space <= (level <= SPACE_LEVEL) || (state != RUN);
+      // Held and waiting buffers drop their oldest slot when full and keep
+      // room. An armed buffer keeps every slot, and its room follows the
+      // level as while reading.
+      gen_space <= (level <= SPACE_LEVEL) || (state == IDLE) || (state == WAIT);
       cmd_drop <= command_refused || read_drop || hold_drop || fill_replaced || (track_valid && track_sb_start && delete_passed)
                   || release_refused || go_refused || release_passed || armed_overflow;
       elastic_error <= overflow || underflow || release_passed || armed_overflow;
