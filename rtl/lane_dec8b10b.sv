@@ -17,6 +17,10 @@ module lane_dec8b10b (
   logic       four_valid;
   logic       k28;
   logic       alternate_seven;
+  logic       alternate_negative;
+  logic       alternate_positive;
+  logic       k_seven;
+  logic       seven_error;
   logic [2:0] six_ones;
   logic [2:0] four_ones;
 
@@ -86,8 +90,26 @@ module lane_dec8b10b (
     endcase
   end
 
+  // .7 form against the 6b block
+  assign alternate_negative = (six == 6'b100011) || (six == 6'b010011) || (six == 6'b001011);
+  assign alternate_positive = (six == 6'b110100) || (six == 6'b101100) || (six == 6'b011100);
+  assign k_seven = (x == 5'd23) || (x == 5'd27) || (x == 5'd29) || (x == 5'd30);
+
+  // A .7 form is legal at one disparity only, which the neutral 6b blocks
+  // of the A7 rule pass on unchanged. A form that its block may not take is
+  // therefore a code error at either running disparity.
+  always_comb begin
+    case (four_k28)
+      4'b1110: seven_error = k28 || alternate_negative;
+      4'b0001: seven_error = k28 || alternate_positive;
+      4'b0111: seven_error = k28 || !(alternate_negative || k_seven);
+      4'b1000: seven_error = !(k28 || alternate_positive || k_seven);
+      default: seven_error = 1'b0;
+    endcase
+  end
+
   assign data = {y, x};
-  assign control = k28 || (alternate_seven && ((x == 5'd23) || (x == 5'd27) || (x == 5'd29) || (x == 5'd30)));
+  assign control = k28 || (alternate_seven && k_seven);
 
   // running disparity, 6b block then 4b block
   assign six_ones = 3'(symbol[0]) + 3'(symbol[1]) + 3'(symbol[2]) + 3'(symbol[3]) + 3'(symbol[4]) + 3'(symbol[5]);
@@ -138,6 +160,6 @@ module lane_dec8b10b (
     assign disparity_error[d] = six_valid && four_valid && (six_error || four_error);
   end
 
-  assign code_error = !six_valid || !four_valid;
+  assign code_error = !six_valid || !four_valid || seven_error;
 
 endmodule
