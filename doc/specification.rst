@@ -205,8 +205,7 @@ the sink sees of each change that the lane makes:
    * - fill inserted by INSERT, compensation or HALF 1
      - one more fill character. Both scramblers advance on it, so the data
        after it descrambles correctly.
-   * - fill deleted by DELETE or compensation, or a character dropped by
-       HALF 0
+   * - fill deleted by DELETE, compensation or HALF 0
      - the character is missing. Neither scrambler advances on it.
    * - SR moved later in its block
      - the SR stands N characters later. The scrambler restarts where the SR
@@ -416,9 +415,12 @@ re-inserted just before the next block start or fill character. The block flag
 stays with the first character position of the block.
 
 HALF with value 1 inserts one K23.7 fill character ahead of the first marker of
-its super-block. HALF with value 0 removes the one character ahead of that
-marker. With the shift on, DP characters are paired one character later and a
-marker stands in character 1 of its slot. The slot flag then marks the slot
+its super-block. HALF with value 0 removes the fill character ahead of that
+marker. When that character is data, because a DELETE took the gap or the
+source sends none, the engine removes the next fill character that it passes
+instead, and a HALF 1 that comes first cancels that removal and inserts
+nothing. With the shift on, DP characters are paired one character later and
+a marker stands in character 1 of its slot. The slot flag then marks the slot
 that holds the block's first character, in character 1.
 
 Parity stage
@@ -710,10 +712,12 @@ its half-slot part applies at a later super-block through HALF.
 In release 1.2 the bank part of a change is in force at the Tx pins when
 ``BANK_STATUS.covered`` rises, plus the fixed return and launch path. In DP
 the half-slot part is in force from the super-block that its HALF carries,
-the reference count plus 3 when the HALF was sent (see Link alignment). A DP
-change of E by an odd amount is therefore complete at the pins only after
-both. A change that leaves E/2 as it is (E from 100 to 101, for example) does
-not change the bank delay, and ``covered`` stays 1.
+the reference count plus 3 when the HALF was sent (see Link alignment). A
+HALF 0 that finds data ahead of that super-block's marker takes effect at the
+next fill character instead (see Impairment engine). A DP change of E by an
+odd amount is therefore complete at the pins only after both. A change that
+leaves E/2 as it is (E from 100 to 101, for example) does not change the bank
+delay, and ``covered`` stays 1.
 
 Link alignment
 --------------
@@ -1674,8 +1678,8 @@ Limitations
   at the pins.
 - The parity stage holds one pending setting, so of two IMPAIR commands that
   are both in the bank at once only the later one's parity settings apply.
-- Removing the half-slot shift drops the character ahead of the marker, which
-  is data when the source sends no fill between super-blocks.
+- Removing the half-slot shift needs a fill character. On a stream without
+  fill a lane stays one DP character late after HALF 0 until fill comes.
 - A fill burst fits only when the level plus the burst is at most 64.
   Compensation covers the offsets given in Clock offset range, and deletes
   only where the stream has fill.

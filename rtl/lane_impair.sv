@@ -139,12 +139,22 @@ module lane_impair (
   logic        next_half;
   logic        half_insert;
   logic        half_remove;
+  logic        remove_now;
+  logic        remove_owed;
+  logic        next_remove_owed;
+  logic        fill_ahead;
+  logic        next_fill_ahead;
   logic [3:0]  kept_count;
   char_t       line [QUEUE + 4];
   logic [1:0]  pop_count;
 
-  assign half_insert = valid_1 && !frl_mode && half_go_1 && half_1 && !half;
+  // Removing the shift takes the character ahead of the super-block start
+  // only when it is fill. Otherwise the next fill character that passes is
+  // removed, so no data character is lost, and a HALF 1 that comes first
+  // cancels that removal instead of inserting.
+  assign half_insert = valid_1 && !frl_mode && half_go_1 && half_1 && !half && !remove_owed;
   assign half_remove = valid_1 && !frl_mode && half_go_1 && !half_1 && half;
+  assign remove_now = half_remove && fill_ahead;
   assign next_half = (valid_1 && half_go_1 && !frl_mode) ? half_1 : half;
 
   // each incoming character in line order; a held marker leaves ahead of the
@@ -162,6 +172,10 @@ module lane_impair (
     next_hold_left = hold_left;
     next_held_value = held_value;
     next_start_pending = start_pending;
+    next_remove_owed = remove_owed || (half_remove && !fill_ahead);
+    if (valid_1 && !frl_mode && half_go_1 && half_1) begin
+      next_remove_owed = 1'b0;
+    end
 
     for (int c = 0; c < 2; c++) begin
       current = in_char[c];
@@ -194,6 +208,8 @@ module lane_impair (
           next_hold_left = move_count;
           next_held_value = current.value;
           next_start_pending = 1'b1;
+        end else if (next_remove_owed && current.fill && !current.start) begin
+          next_remove_owed = 1'b0;
         end else begin
           push[push_count[1:0]] = current;
           push_count = push_count + 3'd1;
@@ -203,9 +219,8 @@ module lane_impair (
   end
 
   // the queue keeps one slot of characters (DP) or one character (FRL), plus
-  // one character while the half-slot shift is on; removing the shift drops
-  // the character just ahead of the super-block start
-  assign kept_count = half_remove ? queue_count - 4'd1 : queue_count;
+  // one character while the half-slot shift is on or its removal is owed
+  assign kept_count = remove_now ? queue_count - 4'd1 : queue_count;
   assign pop_count = frl_mode ? 2'd1 : 2'd2;
 
   always_comb begin
@@ -223,6 +238,16 @@ module lane_impair (
     end
   end
 
+  // the last character queued, the one ahead of the next input
+  always_comb begin
+    next_fill_ahead = fill_ahead;
+    for (int p = 0; p < 4; p++) begin
+      if (push_count == 3'(p + 1)) begin
+        next_fill_ahead = push[p].fill;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (restart) begin
       for (int j = 0; j < QUEUE; j++) begin
@@ -230,6 +255,8 @@ module lane_impair (
       end
       queue_count <= frl_mode ? 4'd1 : 4'd2;
       half <= 1'b0;
+      remove_owed <= 1'b0;
+      fill_ahead <= 1'b1;
       holding <= 1'b0;
       hold_left <= '0;
       held_value <= '0;
@@ -244,6 +271,8 @@ module lane_impair (
         end
         queue_count <= kept_count + 4'(push_count) - 4'(pop_count);
         half <= next_half;
+        remove_owed <= next_remove_owed;
+        fill_ahead <= next_fill_ahead;
         holding <= next_holding;
         hold_left <= next_hold_left;
         held_value <= next_held_value;
