@@ -271,8 +271,9 @@ Lane (base 0x400 + 0x80 i)
      - 0
      - 15:0 drops of timed commands, counted once per cycle: a command
        refused, a pending command whose super-block passed, a HOLD that
-       cleared pending commands (one for all of them), and an INSERT or
-       DELETE replaced by a newer one
+       cleared pending commands (one for all of them), an INSERT or
+       DELETE replaced by a newer one, and an IMPAIR refused by a full
+       parity stage
    * - 0x18
      - SB_COUNT
      - RO
@@ -549,6 +550,10 @@ Link commands and the elastic buffer
        (INSERT, IMPAIR, HALF) or written (DELETE).
    * - two drops in one cycle
      - One pulse, and DROP_CNT adds one.
+   * - an IMPAIR that reaches the read side while the parity stage holds
+       four pending settings
+     - The lane refuses it, so neither its marker moves nor its parity
+       settings apply, and reports a drop as above.
    * - INSERT, IMPAIR and HALF for the same super-block
      - The fill slots go first, then the marker slot with IMPAIR and HALF
        applied to it.

@@ -446,7 +446,12 @@ mode and corrupt mask from ``IMPAIR_CFG`` and gives them to the parity stage
 with ``sb``. The stage applies them from block 0 of super-block ``sb``, the
 same codeword whose marker the engine moves. The settings change only at a
 block start, so one codeword is never split between two settings. The stage
-holds one pending setting, and a newer one replaces it.
+holds up to four pending settings in the order of their super-blocks. An
+IMPAIR that the read side applies while four are pending is refused there
+and reported as a drop, so neither its marker moves nor its parity settings
+apply. A link restart flushes the super-blocks that pending settings wait
+for, while the engine keeps the marker settings of the last IMPAIR applied,
+so RELEASE puts the last pending setting in force and clears the others.
 
 A block that is not 99 slots long is still counted from its block start.
 Positions 94 to 98 of a longer block are replaced, and its characters from
@@ -1676,8 +1681,9 @@ Limitations
   range). After a change of E by an odd amount a checker must wait for the
   rise of ``covered`` on the lane and for the start of the HALF's super-block
   at the pins.
-- The parity stage holds one pending setting, so of two IMPAIR commands that
-  are both in the bank at once only the later one's parity settings apply.
+- At most four IMPAIR commands can wait in the bank for the parity stage.
+  A fifth is refused with a drop report, which restarts the link in the run
+  state (see Parity stage).
 - Removing the half-slot shift needs a fill character. On a stream without
   fill a lane stays one DP character late after HALF 0 until fill comes.
 - A fill burst fits only when the level plus the burst is at most 64.
