@@ -2,6 +2,7 @@ module lane_parity (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        mode,
+  input  logic [7:0]  block_len,
   input  logic [3:0]  sb_blocks,
   input  logic [1:0]  cfg_parity_mode,
   input  logic [15:0] cfg_corrupt_mask,
@@ -157,6 +158,13 @@ module lane_parity (
     end
   end
 
+  // blocks shorter than a codeword carry no parity; 0 means 256
+  logic long_block;
+
+  always_ff @(posedge core_clk) begin
+    long_block <= (block_len == 8'd0) || (block_len >= 8'd99);
+  end
+
   // stage 1: codeword position over the characters that are not fill
   logic [6:0] position;
   logic [6:0] char_position;
@@ -167,7 +175,7 @@ module lane_parity (
   assign char_position = block_start ? 7'd0 : position;
   assign parity_enable = char_mode != 2'd0;
   assign codeword_char = in_valid && frl_mode && !fill && (char_position < 7'd99);
-  assign parity_char = char_position >= 7'd94;
+  assign parity_char = long_block && (char_position >= 7'd94);
 
   always_ff @(posedge core_clk) begin
     if (restart) begin

@@ -404,6 +404,7 @@ module lsi_lane #(
     .core_clk         (core_clk),
     .core_rst_n       (pipe_rst_n),
     .mode             (lane_mode),
+    .block_len        (block_len),
     .sb_blocks        (sb_blocks),
     .cfg_parity_mode  (parity_mode),
     .cfg_corrupt_mask (corrupt_mask),
