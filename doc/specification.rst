@@ -206,8 +206,7 @@ the sink sees of each change that the lane makes:
    * - fill inserted by INSERT, compensation or HALF 1
      - one more fill character. Both scramblers advance on it, so the data
        after it descrambles correctly.
-   * - fill deleted by DELETE or compensation, or a character dropped by
-       HALF 0
+   * - fill deleted by DELETE, compensation or HALF 0
      - the character is missing. Neither scrambler advances on it.
    * - SR moved later in its block
      - the SR stands N characters later. The scrambler restarts where the SR
@@ -424,9 +423,12 @@ re-inserted just before the next block start or fill character. The block flag
 stays with the first character position of the block.
 
 HALF with value 1 inserts one K23.7 fill character ahead of the first marker of
-its super-block. HALF with value 0 removes the one character ahead of that
-marker. With the shift on, DP characters are paired one character later and a
-marker stands in character 1 of its slot. The slot flag then marks the slot
+its super-block. HALF with value 0 removes the fill character ahead of that
+marker. When that character is data, because a DELETE took the gap or the
+source sends none, the engine removes the next fill character that it passes
+instead, and a HALF 1 that comes first cancels that removal and inserts
+nothing. With the shift on, DP characters are paired one character later and
+a marker stands in character 1 of its slot. The slot flag then marks the slot
 that holds the block's first character, in character 1.
 When an IMPAIR of the same super-block moves the marker, HALF acts ahead of
 the block's first character, where the marker stood before the move, as
@@ -455,7 +457,12 @@ mode and corrupt mask from ``IMPAIR_CFG`` and gives them to the parity stage
 with ``sb``. The stage applies them from block 0 of super-block ``sb``, the
 same codeword whose marker the engine moves. The settings change only at a
 block start, so one codeword is never split between two settings. The stage
-holds one pending setting, and a newer one replaces it.
+holds up to four pending settings in the order of their super-blocks. An
+IMPAIR that the read side applies while four are pending is refused there
+and reported as a drop, so neither its marker moves nor its parity settings
+apply. A link restart flushes the super-blocks that pending settings wait
+for, while the engine keeps the marker settings of the last IMPAIR applied,
+so RELEASE puts the last pending setting in force and clears the others.
 
 A block that is not 99 slots long is still counted from its block start.
 Positions 94 to 98 of a longer block are replaced, and its characters from
@@ -721,10 +728,12 @@ its half-slot part applies at a later super-block through HALF.
 In release 1.2 the bank part of a change is in force at the Tx pins when
 ``BANK_STATUS.covered`` rises, plus the fixed return and launch path. In DP
 the half-slot part is in force from the super-block that its HALF carries,
-the reference count plus 3 when the HALF was sent (see Link alignment). A DP
-change of E by an odd amount is therefore complete at the pins only after
-both. A change that leaves E/2 as it is (E from 100 to 101, for example) does
-not change the bank delay, and ``covered`` stays 1.
+the reference count plus 3 when the HALF was sent (see Link alignment). A
+HALF 0 that finds data ahead of that super-block's marker takes effect at the
+next fill character instead (see Impairment engine). A DP change of E by an
+odd amount is therefore complete at the pins only after both. A change that
+leaves E/2 as it is (E from 100 to 101, for example) does not change the bank
+delay, and ``covered`` stays 1.
 
 Link alignment
 --------------
@@ -1691,10 +1700,11 @@ Limitations
   range). After a change of E by an odd amount a checker must wait for the
   rise of ``covered`` on the lane and for the start of the HALF's super-block
   at the pins.
-- The parity stage holds one pending setting, so of two IMPAIR commands that
-  are both in the bank at once only the later one's parity settings apply.
-- Removing the half-slot shift drops the character ahead of the marker, which
-  is data when the source sends no fill between super-blocks.
+- At most four IMPAIR commands can wait in the bank for the parity stage.
+  A fifth is refused with a drop report, which restarts the link in the run
+  state (see Parity stage).
+- Removing the half-slot shift needs a fill character. On a stream without
+  fill a lane stays one DP character late after HALF 0 until fill comes.
 - A fill burst fits only when the level plus the burst is at most 64.
   Compensation covers the offsets given in Clock offset range, and deletes
   only where the stream has fill.
