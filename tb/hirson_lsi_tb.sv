@@ -109,6 +109,7 @@ module hirson_lsi_tb;
   logic [7:0] gen_lanes;
   logic [1:0] gen_links;
   logic [1:0] gen_hold;
+  logic [1:0] gen_flood;
   int gen_stall;
   int gen_ppm;
   string test;
@@ -264,6 +265,7 @@ module hirson_lsi_tb;
     .stall_percent(gen_stall),
     .ppm(gen_ppm),
     .hold(gen_hold),
+    .flood(gen_flood),
     .axis_tready(axis_tready),
     .axis_tvalid(axis_tvalid),
     .axis_tdata(axis_tdata),
@@ -3710,6 +3712,95 @@ module hirson_lsi_tb;
     end
   endtask
 
+  // Link 1 from the generator with a beat offered in every cycle, so that
+  // axis_tready alone paces it. The armed buffers must hold the generator
+  // back through their room, so the link starts and then stays in the run
+  // state with no drop. +flood_restart restarts the link while it is
+  // watched.
+  task automatic flood_running(int link, string when, inout int dropped [0:3], output bit ok);
+    logic [31:0] status;
+    logic [31:0] drops [0:3];
+    apb_read(link_reg(link, LINK_STATUS), status);
+    ok = status[2:0] == 3'(STATE_RUN) && status[9];
+    for (int k = 0; k < 4; k++) begin
+      apb_read(lane_reg(4 * link + k, DROP_CNT), drops[k]);
+      if (dropped[k] >= 0 && int'(drops[k][15:0]) != dropped[k])
+        ok = 0;
+      dropped[k] = int'(drops[k][15:0]);
+    end
+    if (!ok)
+      lsi_checker::fail($sformatf("link %0d, generator offering a beat in every cycle, %s: LINK_STATUS %08h, DROP_CNT %0d %0d %0d %0d",
+                                  link, when, status, drops[0][15:0], drops[1][15:0], drops[2][15:0], drops[3][15:0]));
+  endtask
+
+  task automatic test_gen_flood();
+    string name;
+    int rate;
+    int link;
+    bit ok;
+    int beats;
+    int cycles;
+    logic [31:0] status;
+    logic [31:0] previous;
+    real super_block;
+    real limit;
+    real deadline;
+    int dropped [0:3];
+    link = 1;
+    dropped = '{-1, -1, -1, -1};
+    if (!$value$plusargs("rate=%s", name))
+      name = "frl6";
+    rate = rate_from_name(name);
+    sb_frl = 1;
+    sb_dp = 1;
+    dp_block = 16;
+    random_delays(link, 20);
+    gen_stall = 0;
+    gen_flood[link] = 1;
+    link_up(link, rate, 1, 0, 0, 1, 0);
+    super_block = real'(sb_length(lane_cfg[4 * link])) * block_ns(4 * link);
+
+    // the start
+    limit = 20000.0 + 80.0 * super_block;
+    deadline = $realtime + limit;
+    status = '0;
+    do begin
+      previous = status;
+      apb_read(link_reg(link, LINK_STATUS), status);
+      if (status != previous)
+        lsi_checker::note($sformatf("link %0d LINK_STATUS %08h", link, status));
+      if (status[2:0] != 3'(STATE_RUN) || !status[9])
+        #200.0;
+    end while ((status[2:0] != 3'(STATE_RUN) || !status[9]) && $realtime < deadline);
+    flood_running(link, $sformatf("%0.0f ns after the link was enabled at %s", limit, rate_name(rate)), dropped, ok);
+    if (!ok)
+      return;
+    lsi_checker::note($sformatf("link %0d running with DROP_CNT %0d %0d %0d %0d", link, dropped[0], dropped[1], dropped[2],
+                                dropped[3]));
+
+    // 30 super-blocks in the run state, with the accepted beats counted
+    beats = 0;
+    cycles = 0;
+    for (int step = 0; step < 6 && ok; step++) begin
+      deadline = $realtime + 5.0 * super_block;
+      while ($realtime < deadline) begin
+        @(posedge core_clk);
+        cycles++;
+        if (axis_tvalid === 1'b1 && axis_tready === 1'b1)
+          beats++;
+      end
+      if (step == 2 && $test$plusargs("flood_restart"))
+        link_enable(link, 1, 4'hF, 1);
+      flood_running(link, $sformatf("%0d super-blocks into the run state", 5 * step + 5), dropped, ok);
+    end
+    if (!ok)
+      return;
+    lsi_checker::note($sformatf("link %0d at %s: %0d beats accepted in %0d core cycles, %0.4f a cycle", link, rate_name(rate),
+                                beats, cycles, real'(beats) / real'(cycles)));
+    link_window(link, 16);
+    flood_running(link, "after the checked window", dropped, ok);
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -3762,6 +3853,7 @@ module hirson_lsi_tb;
     gen_lanes = '0;
     gen_links = '0;
     gen_hold = '0;
+    gen_flood = '0;
     gen_stall = 0;
     gen_ppm = 2000;
     exact_ratio[0] = 0;
@@ -3812,6 +3904,7 @@ module hirson_lsi_tb;
       "gen_rates": test_gen_rates();
       "apb": test_apb();
       "resets": test_resets();
+      "gen_flood": test_gen_flood();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)

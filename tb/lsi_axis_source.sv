@@ -6,6 +6,7 @@ module lsi_axis_source (
   input int stall_percent,
   input int ppm,
   input logic [1:0] hold,
+  input logic [1:0] flood,
   input logic axis_tready,
   output logic axis_tvalid,
   output logic [143:0] axis_tdata,
@@ -124,7 +125,7 @@ module lsi_axis_source (
       take = '0;
       if (lsi_checker::random(100) >= stall_percent)
         for (int k = 0; k < 2; k++)
-          if (links_on[k] && !restart[k] && tokens[k] >= 1.0 && !(hold[k] && at_boundary(k)))
+          if (links_on[k] && !restart[k] && (tokens[k] >= 1.0 || flood[k]) && !(hold[k] && at_boundary(k)))
             take[k] = 1;
       axis_tuser <= '0;
       for (int l = 0; l < LANES; l++) begin
