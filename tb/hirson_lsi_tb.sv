@@ -3801,6 +3801,65 @@ module hirson_lsi_tb;
     flood_running(link, "after the checked window", dropped, ok);
   endtask
 
+  // DP symbols on lane 2 whose 4b sub-block is a .7 form that their 6b
+  // sub-block may not take at the running disparity: D.x.A7 outside x = 17,
+  // 18 and 20 at negative and x = 11, 13 and 14 at positive disparity,
+  // D.x.P7 for those, and a K28 with the P7 form. Each is one code error and
+  // is followed by none. +seven_legal sends the legal .7 forms instead,
+  // which the count must refuse.
+  task automatic test_code_seven();
+    string name;
+    int rate;
+    int lane;
+    int sent;
+    int events_before;
+    logic [31:0] value;
+    real deadline;
+    if (!$value$plusargs("rate=%s", name))
+      name = "dp810";
+    rate = rate_from_name(name);
+    lane = 2;
+    sb_dp = 1;
+    dp_block = 16;
+    random_delays(0, 20);
+    random_leads(0, 4, 0);
+    link_up(0, rate, 0, 0, 0, 1, 0);
+    link_ready(0, 1);
+    link_window(0, 4);
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, CODE_ERR), 32'h1);
+    lsi_checker::set_strict(0, 0);
+    lsi_checker::seven_legal = $test$plusargs("seven_legal");
+    events_before = evt_error[lane];
+    lsi_checker::seven_left[lane] = 12;
+    deadline = $realtime + 40.0 * block_ns(lane);
+    while (lsi_checker::seven_left[lane] > 0 && $realtime < deadline)
+      #100.0;
+    sent = lsi_checker::seven_sent[lane];
+    if (lsi_checker::seven_left[lane] > 0)
+      lsi_checker::fail($sformatf("lane %0d: the Rx source sent %0d of its 12 symbols with a .7 form", lane, sent));
+    #(3.0 * block_ns(lane));
+    apb_read(lane_reg(lane, CODE_ERR), value);
+    lsi_checker::note($sformatf("lane %0d at %s: CODE_ERR %0d and %0d error events after %0d symbols with a %s .7 form", lane,
+                                rate_name(rate), value[15:0], evt_error[lane] - events_before, sent,
+                                lsi_checker::seven_legal ? "legal" : "misused"));
+    if (int'(value[15:0]) != sent)
+      lsi_checker::fail($sformatf("lane %0d: CODE_ERR %0d after %0d symbols with a .7 form that their 6b sub-block may not take",
+                                  lane, value[15:0], sent));
+    if (evt_error[lane] == events_before)
+      lsi_checker::fail($sformatf("lane %0d: no error event for %0d code errors", lane, sent));
+    for (int k = 0; k < 4; k++) begin
+      if (k != lane) begin
+        apb_read(lane_reg(k, CODE_ERR), value);
+        if (value[15:0] != 0)
+          lsi_checker::fail($sformatf("lane %0d: CODE_ERR %0d on a clean stream", k, value[15:0]));
+      end
+    end
+    apb_read(link_reg(0, LINK_STATUS), value);
+    if (value[2:0] != 3'(STATE_RUN))
+      lsi_checker::fail($sformatf("link 0: LINK_STATUS %08h after code errors on lane %0d", value, lane));
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -3905,6 +3964,7 @@ module hirson_lsi_tb;
       "apb": test_apb();
       "resets": test_resets();
       "gen_flood": test_gen_flood();
+      "code_seven": test_code_seven();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)

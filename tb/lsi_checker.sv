@@ -80,6 +80,13 @@ package lsi_checker;
   // the Rx source sends a marker only on every n-th block when n > 1
   int marker_period [0:LANES-1];
 
+  // DP symbols that the Rx source still has to send with a .7 form that
+  // their 6b sub-block may not take, and those sent; seven_legal sends the
+  // legal form instead
+  int seven_left [0:LANES-1];
+  int seven_sent [0:LANES-1];
+  bit seven_legal;
+
   // lane stream state
   bit synced [0:LANES-1];
   bit confirmed [0:LANES-1];
@@ -166,6 +173,8 @@ package lsi_checker;
       parity_check[l] = 0;
       codewords_checked[l] = 0;
       marker_period[l] = 0;
+      seven_left[l] = 0;
+      seven_sent[l] = 0;
       fill_inside[l] = 0;
       skipped[l] = 0;
       chars_seen[l] = 0;
@@ -179,6 +188,7 @@ package lsi_checker;
         ring_block[l][r] = -1;
       reset_lane(l);
     end
+    seven_legal = 0;
     for (int k = 0; k < 2; k++) begin
       strict[k] = 0;
       check_skew[k] = 1;

@@ -85,10 +85,55 @@ module lsi_rx_source (
     end
   endfunction
 
+  // A DP symbol whose 4b sub-block is a .7 form that its 6b sub-block may
+  // not take at this running disparity, or with seven_legal the legal one.
+  // The 6b sub-blocks are D.9 at negative, D.11 or D.26 at positive and a
+  // K28's own, because no comma can form across them and their neighbours.
+  function automatic void send_seven(char_t c);
+    logic [5:0] six;
+    logic [3:0] four;
+    bit middle;
+    bit alternate;
+    scrambler = scrambler_next(cfg.frl, scrambler, c);
+    if (c[8]) begin
+      six = disparity ? 6'b110000 : 6'b001111;
+      alternate = lsi_checker::seven_legal;
+    end else if (!disparity) begin
+      six = 6'b100101;
+      alternate = !lsi_checker::seven_legal;
+    end else if (lsi_checker::seven_sent[lane] % 2 == 0) begin
+      six = 6'b110100;
+      alternate = lsi_checker::seven_legal;
+    end else begin
+      six = 6'b010110;
+      alternate = !lsi_checker::seven_legal;
+    end
+    middle = c[8] ? !disparity : disparity;
+    if (alternate)
+      four = middle ? 4'b1000 : 4'b0111;
+    else
+      four = middle ? 4'b0001 : 4'b1110;
+    disparity = $countones(four) > 2;
+    push(64'({four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]}), 10);
+    lsi_checker::seven_left[lane]--;
+    lsi_checker::seven_sent[lane]++;
+  endfunction
+
+  // data character 9 of a block, and a K28 control at character 3, well
+  // away from the marker and the block number
+  function automatic bit seven_place(char_t c, int kind);
+    if (cfg.frl || lsi_checker::seven_left[lane] <= 0)
+      return 0;
+    if (position == 9)
+      return kind == KIND_DATA;
+    return position == 3 && c[8] && c[4:0] == 5'd28 && !lsi_checker::seven_legal;
+  endfunction
+
   function automatic void next_char();
     char_t c;
     int kind;
     bit marker_error;
+    bit seven;
     lsi_checker::rx_chars[lane]++;
     if (lead_left > 0) begin
       lead_left--;
@@ -112,6 +157,7 @@ module lsi_rx_source (
     if (lsi_checker::marker_period[lane] > 1 && position == 0 && block % lsi_checker::marker_period[lane] != 0
         && is_marker_kind(kind))
       c = cfg.frl ? {HDR_DATA, 16'h5A5A} : {9'd0, 1'b0, 8'h4A};
+    seven = seven_place(c, kind);
     position++;
     if (position == block_chars(cfg)) begin
       block++;
@@ -120,7 +166,9 @@ module lsi_rx_source (
       rx_block(cfg, block, blk);
       lsi_checker::rx_block_now[lane] = block;
     end
-    if (errors_left > 0 && kind == KIND_DATA) begin
+    if (seven) begin
+      send_seven(c);
+    end else if (errors_left > 0 && kind == KIND_DATA) begin
       errors_left--;
       send(c, 1, marker_error);
     end else begin
