@@ -3860,6 +3860,97 @@ module hirson_lsi_tb;
       lsi_checker::fail($sformatf("link 0: LINK_STATUS %08h after code errors on lane %0d", value, lane));
   endtask
 
+  // super-block starts of a lane, from its event strobe
+  task automatic sb_starts(int lane, int starts);
+    int target;
+    real deadline;
+    target = evt_sb[lane] + starts;
+    deadline = $realtime + real'(2 * starts + 2) * real'(sb_length(lane_cfg[lane])) * block_ns(lane);
+    while (evt_sb[lane] < target && $realtime < deadline)
+      @(posedge core_clk);
+    if (evt_sb[lane] < target)
+      lsi_checker::fail($sformatf("lane %0d: %0d of %0d super-block starts seen", lane, starts - target + evt_sb[lane], starts));
+  endtask
+
+  // The count of a lane right after one of its super-block starts, so that
+  // the read ends well before the next start, with the source's block of
+  // that start and the strobes counted so far.
+  task automatic count_after_start(int lane, output int count, output int block, output int starts);
+    logic [31:0] value;
+    sb_starts(lane, 1);
+    starts = evt_sb[lane];
+    block = lsi_checker::rx_block_now[lane];
+    apb_read(lane_reg(lane, SB_COUNT), value);
+    count = int'(value[15:0]);
+  endtask
+
+  // DP with 32-slot blocks, two a super-block and one fill slot between
+  // blocks. A scheduled DELETE 2 for super-block S - 1 removes both of its
+  // fill slots, the one ahead of S's marker among them, and DELAY_k goes
+  // from odd to even while the reference count is S - 3, so that lane k's
+  // HALF 0 is for S. Every data character must still leave the pins, and
+  // the HALF may take only a fill character. Lane 1 goes from 41 to 40,
+  // which leaves its bank delay, and lane 3 from 43 to 44, which raises it
+  // by a slot. +half_late writes DELAY_k a super-block late, which the
+  // timing check must refuse.
+  task automatic half_after_delete(int link, int lane, int delay);
+    int reference;
+    int count;
+    int block;
+    int starts;
+    int target;
+    int delays [0:3];
+    logic [3:0] mask;
+    real limit;
+    reference = 4 * link;
+    mask = 4'b0001 << (lane % 4);
+    for (int k = 0; k < 4; k++)
+      delays[k] = programmed[4 * link + k];
+    delays[lane % 4] = delay;
+    limit = change_limit_ns(link, mask, delays);
+    count_after_start(reference, count, block, starts);
+    target = count + 8;
+    apb_write(link_reg(link, SCHED_SB), 32'((target - 1) % 65536));
+    apb_write(link_reg(link, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_DELETE)});
+    lsi_checker::note($sformatf("link %0d: DELETE 2 for super-block %0d, lane %0d from %0d to %0d characters at count %0d",
+                                link, target - 1, lane, programmed[lane], delay, target - 3));
+    sb_starts(reference, target - 3 - count - (evt_sb[reference] - starts));
+    if ($test$plusargs("half_late"))
+      sb_starts(reference, 1);
+    delays_to(link, mask, delays, 0);
+    if (count + evt_sb[reference] - starts != target - 3)
+      lsi_checker::fail($sformatf("lane %0d: DELAY_%0d written at reference count %0d, so its HALF 0 is not for super-block %0d",
+                                  lane, lane % 4, count + evt_sb[reference] - starts, target));
+    half_settle(link, mask);
+    delays_covered_poll(link, mask, limit);
+    half_reached(link, mask);
+    link_window(link, 8);
+    fill_settled(link);
+  endtask
+
+  task automatic test_half_delete();
+    string name;
+    int rate;
+    if (!$value$plusargs("rate=%s", name))
+      name = "dp810";
+    rate = rate_from_name(name);
+    sb_dp = 2;
+    dp_block = 32;
+    gap_fill = '{1, 1};
+    gap_fill_extra = '{0, 0};
+    set_delays(0, 40, 41, 40, 43);
+    for (int k = 0; k < 4; k++)
+      programmed[k] = lsi_checker::delay_chars[k];
+    random_leads(0, 4, 0);
+    link_up(0, rate, 0, 0, 0, 1, 0);
+    link_ready(0, 1);
+    delays_covered(0);
+    link_window(0, 6);
+    half_after_delete(0, 1, 40);
+    half_after_delete(0, 3, 44);
+    link_errors_clean(0);
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -3965,6 +4056,7 @@ module hirson_lsi_tb;
       "resets": test_resets();
       "gen_flood": test_gen_flood();
       "code_seven": test_code_seven();
+      "half_delete": test_half_delete();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)
