@@ -3951,6 +3951,149 @@ module hirson_lsi_tb;
     link_errors_clean(0);
   endtask
 
+  // Scheduled INSERT and DELETE commands that meet commands of their kind
+  // still pending in the lanes. Each accepted command must apply at its own
+  // super-block, the fill ahead of the block judged at the Tx pins, with no
+  // drop and no restart. Counts map to the source's blocks through one
+  // reference super-block start, with one block a super-block.
+  // +sched_later expects each command one super-block later, and
+  // +sched_passed adds a command for a count already passed, which the
+  // lanes drop, so both checks are seen to fail.
+  task automatic sched_outcome(int link, logic [31:0] status_before, string what, output bit ok);
+    logic [31:0] status;
+    logic [31:0] drops [0:3];
+    apb_read(link_reg(link, LINK_STATUS), status);
+    ok = status[2:0] == 3'(STATE_RUN) && status[9] && status[31:24] == status_before[31:24];
+    for (int k = 0; k < 4; k++) begin
+      apb_read(lane_reg(4 * link + k, DROP_CNT), drops[k]);
+      if (drops[k][15:0] != 0)
+        ok = 0;
+    end
+    if (!ok)
+      lsi_checker::fail($sformatf("link %0d after %s: LINK_STATUS %08h, %08h before, DROP_CNT %0d %0d %0d %0d", link, what,
+                                  status, status_before, drops[0][15:0], drops[1][15:0], drops[2][15:0], drops[3][15:0]));
+  endtask
+
+  task automatic sched_fill(int link, int b, int chars, string what, int count);
+    int slot;
+    int lane;
+    if ($test$plusargs("sched_later"))
+      b++;
+    slot = b % lsi_checker::RING;
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * link + k;
+      if (lsi_checker::ring_block[lane][slot] != b || !lsi_checker::ring_gap_known[lane][slot])
+        lsi_checker::fail($sformatf("lane %0d: no block %0d at the Tx pins to judge the fill for the scheduled %s at super-block %0d",
+                                    lane, b, what, count));
+      else if (lsi_checker::ring_gap[lane][slot] - lsi_checker::rx_gap_chars(lane, b) != chars)
+        lsi_checker::fail($sformatf("lane %0d: fill ahead of block %0d changed by %0d characters, expected %0d for the scheduled %s at super-block %0d",
+                                    lane, b, lsi_checker::ring_gap[lane][slot] - lsi_checker::rx_gap_chars(lane, b), chars,
+                                    what, count));
+    end
+  endtask
+
+  task automatic sched_link_up(int rx_ppm);
+    sb_frl = 1;
+    random_delays(0, 20);
+    random_leads(0, 4, 1);
+    link_up(0, RATE_FRL12, 0, rx_ppm, 0, 1, 0);
+    link_ready(0, 1);
+    link_window(0, 6);
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, DROP_CNT), 32'h1);
+  endtask
+
+  // the pins past block b of the reference lane, with two blocks to spare
+  task automatic sched_pins_past(int b);
+    real deadline;
+    deadline = $realtime + real'(b - lsi_checker::block[0] + 6) * block_ns(0) + real'(max_delay(0)) * char_time_ns(RATE_FRL12)
+             + pin_latency_ns(0);
+    while ((!lsi_checker::confirmed[0] || lsi_checker::block[0] <= b + 2) && $realtime < deadline)
+      #100.0;
+  endtask
+
+  // INSERT 2 for super-block S, and once it has gone out, INSERT 2 for
+  // S + 3, which goes out while the first still waits on the read side
+  task automatic test_sched_insert();
+    logic [31:0] status;
+    logic [31:0] value;
+    int count;
+    int block;
+    int starts;
+    int target;
+    int now;
+    real deadline;
+    bit ok;
+    sched_link_up(0);
+    apb_read(link_reg(0, LINK_STATUS), status);
+    count_after_start(0, count, block, starts);
+    target = count + 4;
+    apb_write(link_reg(0, SCHED_SB), 32'(target));
+    apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_INSERT)});
+    deadline = $realtime + 8.0 * block_ns(0);
+    do
+      apb_read(link_reg(0, SCHED_CMD), value);
+    while (value[31] && $realtime < deadline);
+    apb_write(link_reg(0, SCHED_SB), 32'(target + 3));
+    apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_INSERT)});
+    now = count + evt_sb[0] - starts;
+    lsi_checker::note($sformatf("link 0: INSERT 2 for super-blocks %0d and %0d, the second accepted at count %0d, block %0d at count %0d",
+                                target, target + 3, now, block, count));
+    if (value[31] || now >= target)
+      lsi_checker::fail($sformatf("link 0: the second INSERT accepted at count %0d, after the first went out at %0d", now, target));
+    sched_pins_past(block + target + 3 - count);
+    sched_outcome(0, status, "two scheduled INSERT commands", ok);
+    sched_fill(0, block + target - count, 2, "INSERT", target);
+    sched_fill(0, block + target + 3 - count, 2, "INSERT", target + 3);
+  endtask
+
+  // DELETE 1 for four super-blocks ahead, eight times, with Rx 1,000 ppm
+  // faster than Tx and FILL_BAND asking for a DELETE at every chance. After
+  // command n the next one waits until compensation may run again and then
+  // n super-blocks more, so that one of them meets a compensation DELETE
+  // still pending in the lanes.
+  task automatic test_sched_comp();
+    logic [31:0] status;
+    logic [31:0] value;
+    int count;
+    int block;
+    int starts;
+    int targets [0:7];
+    int issued;
+    int now;
+    real deadline;
+    bit ok;
+    sched_link_up(1000);
+    apb_write(link_reg(0, FILL_BAND), 32'h0000_0800);
+    apb_read(link_reg(0, LINK_STATUS), status);
+    count_after_start(0, count, block, starts);
+    ok = 1;
+    issued = 0;
+    for (int n = 0; n < 8 && ok; n++) begin
+      now = count + evt_sb[0] - starts;
+      targets[n] = now + 4;
+      if (n == 1 && $test$plusargs("sched_passed"))
+        targets[n] = now - 1;
+      apb_write(link_reg(0, SCHED_SB), 32'(targets[n]));
+      apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd1, 5'd0, 3'(OP_DELETE)});
+      issued++;
+      deadline = $realtime + 8.0 * block_ns(0);
+      do
+        apb_read(link_reg(0, SCHED_CMD), value);
+      while (value[31] && $realtime < deadline);
+      now = count + evt_sb[0] - starts;
+      if (targets[n] + 4 + n > now)
+        sb_starts(0, targets[n] + 4 + n - now);
+      sched_outcome(0, status, $sformatf("scheduled DELETE %0d of 8", issued), ok);
+    end
+    lsi_checker::note($sformatf("link 0: %0d scheduled DELETE commands, %0d fill changes seen", issued,
+                                lsi_checker::compensations[0]));
+    sched_pins_past(block + targets[issued - 1] + 1 - count);
+    for (int n = 0; n < issued; n++)
+      if (!(n == 1 && $test$plusargs("sched_passed")))
+        sched_fill(0, block + targets[n] + 1 - count, -1, "DELETE", targets[n]);
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -4057,6 +4200,8 @@ module hirson_lsi_tb;
       "gen_flood": test_gen_flood();
       "code_seven": test_code_seven();
       "half_delete": test_half_delete();
+      "sched_insert": test_sched_insert();
+      "sched_comp": test_sched_comp();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)
