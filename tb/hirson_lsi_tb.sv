@@ -109,6 +109,7 @@ module hirson_lsi_tb;
   logic [7:0] gen_lanes;
   logic [1:0] gen_links;
   logic [1:0] gen_hold;
+  logic [1:0] gen_flood;
   int gen_stall;
   int gen_ppm;
   string test;
@@ -264,6 +265,7 @@ module hirson_lsi_tb;
     .stall_percent(gen_stall),
     .ppm(gen_ppm),
     .hold(gen_hold),
+    .flood(gen_flood),
     .axis_tready(axis_tready),
     .axis_tvalid(axis_tvalid),
     .axis_tdata(axis_tdata),
@@ -3710,6 +3712,388 @@ module hirson_lsi_tb;
     end
   endtask
 
+  // Link 1 from the generator with a beat offered in every cycle, so that
+  // axis_tready alone paces it. The armed buffers must hold the generator
+  // back through their room, so the link starts and then stays in the run
+  // state with no drop. +flood_restart restarts the link while it is
+  // watched.
+  task automatic flood_running(int link, string when, inout int dropped [0:3], output bit ok);
+    logic [31:0] status;
+    logic [31:0] drops [0:3];
+    apb_read(link_reg(link, LINK_STATUS), status);
+    ok = status[2:0] == 3'(STATE_RUN) && status[9];
+    for (int k = 0; k < 4; k++) begin
+      apb_read(lane_reg(4 * link + k, DROP_CNT), drops[k]);
+      if (dropped[k] >= 0 && int'(drops[k][15:0]) != dropped[k])
+        ok = 0;
+      dropped[k] = int'(drops[k][15:0]);
+    end
+    if (!ok)
+      lsi_checker::fail($sformatf("link %0d, generator offering a beat in every cycle, %s: LINK_STATUS %08h, DROP_CNT %0d %0d %0d %0d",
+                                  link, when, status, drops[0][15:0], drops[1][15:0], drops[2][15:0], drops[3][15:0]));
+  endtask
+
+  task automatic test_gen_flood();
+    string name;
+    int rate;
+    int link;
+    bit ok;
+    int beats;
+    int cycles;
+    logic [31:0] status;
+    logic [31:0] previous;
+    real super_block;
+    real limit;
+    real deadline;
+    int dropped [0:3];
+    link = 1;
+    dropped = '{-1, -1, -1, -1};
+    if (!$value$plusargs("rate=%s", name))
+      name = "frl6";
+    rate = rate_from_name(name);
+    sb_frl = 1;
+    sb_dp = 1;
+    dp_block = 16;
+    random_delays(link, 20);
+    gen_stall = 0;
+    gen_flood[link] = 1;
+    link_up(link, rate, 1, 0, 0, 1, 0);
+    super_block = real'(sb_length(lane_cfg[4 * link])) * block_ns(4 * link);
+
+    // the start
+    limit = 20000.0 + 80.0 * super_block;
+    deadline = $realtime + limit;
+    status = '0;
+    do begin
+      previous = status;
+      apb_read(link_reg(link, LINK_STATUS), status);
+      if (status != previous)
+        lsi_checker::note($sformatf("link %0d LINK_STATUS %08h", link, status));
+      if (status[2:0] != 3'(STATE_RUN) || !status[9])
+        #200.0;
+    end while ((status[2:0] != 3'(STATE_RUN) || !status[9]) && $realtime < deadline);
+    flood_running(link, $sformatf("%0.0f ns after the link was enabled at %s", limit, rate_name(rate)), dropped, ok);
+    if (!ok)
+      return;
+    lsi_checker::note($sformatf("link %0d running with DROP_CNT %0d %0d %0d %0d", link, dropped[0], dropped[1], dropped[2],
+                                dropped[3]));
+
+    // 30 super-blocks in the run state, with the accepted beats counted
+    beats = 0;
+    cycles = 0;
+    for (int step = 0; step < 6 && ok; step++) begin
+      deadline = $realtime + 5.0 * super_block;
+      while ($realtime < deadline) begin
+        @(posedge core_clk);
+        cycles++;
+        if (axis_tvalid === 1'b1 && axis_tready === 1'b1)
+          beats++;
+      end
+      if (step == 2 && $test$plusargs("flood_restart"))
+        link_enable(link, 1, 4'hF, 1);
+      flood_running(link, $sformatf("%0d super-blocks into the run state", 5 * step + 5), dropped, ok);
+    end
+    if (!ok)
+      return;
+    lsi_checker::note($sformatf("link %0d at %s: %0d beats accepted in %0d core cycles, %0.4f a cycle", link, rate_name(rate),
+                                beats, cycles, real'(beats) / real'(cycles)));
+    link_window(link, 16);
+    flood_running(link, "after the checked window", dropped, ok);
+  endtask
+
+  // DP symbols on lane 2 whose 4b sub-block is a .7 form that their 6b
+  // sub-block may not take at the running disparity: D.x.A7 outside x = 17,
+  // 18 and 20 at negative and x = 11, 13 and 14 at positive disparity,
+  // D.x.P7 for those, and a K28 with the P7 form. Each is one code error and
+  // is followed by none. +seven_legal sends the legal .7 forms instead,
+  // which the count must refuse.
+  task automatic test_code_seven();
+    string name;
+    int rate;
+    int lane;
+    int sent;
+    int events_before;
+    logic [31:0] value;
+    real deadline;
+    if (!$value$plusargs("rate=%s", name))
+      name = "dp810";
+    rate = rate_from_name(name);
+    lane = 2;
+    sb_dp = 1;
+    dp_block = 16;
+    random_delays(0, 20);
+    random_leads(0, 4, 0);
+    link_up(0, rate, 0, 0, 0, 1, 0);
+    link_ready(0, 1);
+    link_window(0, 4);
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, CODE_ERR), 32'h1);
+    lsi_checker::set_strict(0, 0);
+    lsi_checker::seven_legal = $test$plusargs("seven_legal");
+    events_before = evt_error[lane];
+    lsi_checker::seven_left[lane] = 12;
+    deadline = $realtime + 40.0 * block_ns(lane);
+    while (lsi_checker::seven_left[lane] > 0 && $realtime < deadline)
+      #100.0;
+    sent = lsi_checker::seven_sent[lane];
+    if (lsi_checker::seven_left[lane] > 0)
+      lsi_checker::fail($sformatf("lane %0d: the Rx source sent %0d of its 12 symbols with a .7 form", lane, sent));
+    #(3.0 * block_ns(lane));
+    apb_read(lane_reg(lane, CODE_ERR), value);
+    lsi_checker::note($sformatf("lane %0d at %s: CODE_ERR %0d and %0d error events after %0d symbols with a %s .7 form", lane,
+                                rate_name(rate), value[15:0], evt_error[lane] - events_before, sent,
+                                lsi_checker::seven_legal ? "legal" : "misused"));
+    if (int'(value[15:0]) != sent)
+      lsi_checker::fail($sformatf("lane %0d: CODE_ERR %0d after %0d symbols with a .7 form that their 6b sub-block may not take",
+                                  lane, value[15:0], sent));
+    if (evt_error[lane] == events_before)
+      lsi_checker::fail($sformatf("lane %0d: no error event for %0d code errors", lane, sent));
+    for (int k = 0; k < 4; k++) begin
+      if (k != lane) begin
+        apb_read(lane_reg(k, CODE_ERR), value);
+        if (value[15:0] != 0)
+          lsi_checker::fail($sformatf("lane %0d: CODE_ERR %0d on a clean stream", k, value[15:0]));
+      end
+    end
+    apb_read(link_reg(0, LINK_STATUS), value);
+    if (value[2:0] != 3'(STATE_RUN))
+      lsi_checker::fail($sformatf("link 0: LINK_STATUS %08h after code errors on lane %0d", value, lane));
+  endtask
+
+  // super-block starts of a lane, from its event strobe
+  task automatic sb_starts(int lane, int starts);
+    int target;
+    real deadline;
+    target = evt_sb[lane] + starts;
+    deadline = $realtime + real'(2 * starts + 2) * real'(sb_length(lane_cfg[lane])) * block_ns(lane);
+    while (evt_sb[lane] < target && $realtime < deadline)
+      @(posedge core_clk);
+    if (evt_sb[lane] < target)
+      lsi_checker::fail($sformatf("lane %0d: %0d of %0d super-block starts seen", lane, starts - target + evt_sb[lane], starts));
+  endtask
+
+  // The count of a lane right after one of its super-block starts, so that
+  // the read ends well before the next start, with the source's block of
+  // that start and the strobes counted so far.
+  task automatic count_after_start(int lane, output int count, output int block, output int starts);
+    logic [31:0] value;
+    sb_starts(lane, 1);
+    starts = evt_sb[lane];
+    block = lsi_checker::rx_block_now[lane];
+    apb_read(lane_reg(lane, SB_COUNT), value);
+    count = int'(value[15:0]);
+  endtask
+
+  // DP with 32-slot blocks, two a super-block and one fill slot between
+  // blocks. A scheduled DELETE 2 for super-block S - 1 removes both of its
+  // fill slots, the one ahead of S's marker among them, and DELAY_k goes
+  // from odd to even while the reference count is S - 3, so that lane k's
+  // HALF 0 is for S. Every data character must still leave the pins, and
+  // the HALF may take only a fill character. Lane 1 goes from 41 to 40,
+  // which leaves its bank delay, and lane 3 from 43 to 44, which raises it
+  // by a slot. +half_late writes DELAY_k a super-block late, which the
+  // timing check must refuse.
+  task automatic half_after_delete(int link, int lane, int delay);
+    int reference;
+    int count;
+    int block;
+    int starts;
+    int target;
+    int delays [0:3];
+    logic [3:0] mask;
+    real limit;
+    reference = 4 * link;
+    mask = 4'b0001 << (lane % 4);
+    for (int k = 0; k < 4; k++)
+      delays[k] = programmed[4 * link + k];
+    delays[lane % 4] = delay;
+    limit = change_limit_ns(link, mask, delays);
+    count_after_start(reference, count, block, starts);
+    target = count + 8;
+    apb_write(link_reg(link, SCHED_SB), 32'((target - 1) % 65536));
+    apb_write(link_reg(link, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_DELETE)});
+    lsi_checker::note($sformatf("link %0d: DELETE 2 for super-block %0d, lane %0d from %0d to %0d characters at count %0d",
+                                link, target - 1, lane, programmed[lane], delay, target - 3));
+    sb_starts(reference, target - 3 - count - (evt_sb[reference] - starts));
+    if ($test$plusargs("half_late"))
+      sb_starts(reference, 1);
+    delays_to(link, mask, delays, 0);
+    if (count + evt_sb[reference] - starts != target - 3)
+      lsi_checker::fail($sformatf("lane %0d: DELAY_%0d written at reference count %0d, so its HALF 0 is not for super-block %0d",
+                                  lane, lane % 4, count + evt_sb[reference] - starts, target));
+    half_settle(link, mask);
+    delays_covered_poll(link, mask, limit);
+    half_reached(link, mask);
+    link_window(link, 8);
+    fill_settled(link);
+  endtask
+
+  task automatic test_half_delete();
+    string name;
+    int rate;
+    if (!$value$plusargs("rate=%s", name))
+      name = "dp810";
+    rate = rate_from_name(name);
+    sb_dp = 2;
+    dp_block = 32;
+    gap_fill = '{1, 1};
+    gap_fill_extra = '{0, 0};
+    set_delays(0, 40, 41, 40, 43);
+    for (int k = 0; k < 4; k++)
+      programmed[k] = lsi_checker::delay_chars[k];
+    random_leads(0, 4, 0);
+    link_up(0, rate, 0, 0, 0, 1, 0);
+    link_ready(0, 1);
+    delays_covered(0);
+    link_window(0, 6);
+    half_after_delete(0, 1, 40);
+    half_after_delete(0, 3, 44);
+    link_errors_clean(0);
+  endtask
+
+  // Scheduled INSERT and DELETE commands that meet commands of their kind
+  // still pending in the lanes. Each accepted command must apply at its own
+  // super-block, the fill ahead of the block judged at the Tx pins, with no
+  // drop and no restart. Counts map to the source's blocks through one
+  // reference super-block start, with one block a super-block.
+  // +sched_later expects each command one super-block later, and
+  // +sched_passed adds a command for a count already passed, which the
+  // lanes drop, so both checks are seen to fail.
+  task automatic sched_outcome(int link, logic [31:0] status_before, string what, output bit ok);
+    logic [31:0] status;
+    logic [31:0] drops [0:3];
+    apb_read(link_reg(link, LINK_STATUS), status);
+    ok = status[2:0] == 3'(STATE_RUN) && status[9] && status[31:24] == status_before[31:24];
+    for (int k = 0; k < 4; k++) begin
+      apb_read(lane_reg(4 * link + k, DROP_CNT), drops[k]);
+      if (drops[k][15:0] != 0)
+        ok = 0;
+    end
+    if (!ok)
+      lsi_checker::fail($sformatf("link %0d after %s: LINK_STATUS %08h, %08h before, DROP_CNT %0d %0d %0d %0d", link, what,
+                                  status, status_before, drops[0][15:0], drops[1][15:0], drops[2][15:0], drops[3][15:0]));
+  endtask
+
+  task automatic sched_fill(int link, int b, int chars, string what, int count);
+    int slot;
+    int lane;
+    if ($test$plusargs("sched_later"))
+      b++;
+    slot = b % lsi_checker::RING;
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * link + k;
+      if (lsi_checker::ring_block[lane][slot] != b || !lsi_checker::ring_gap_known[lane][slot])
+        lsi_checker::fail($sformatf("lane %0d: no block %0d at the Tx pins to judge the fill for the scheduled %s at super-block %0d",
+                                    lane, b, what, count));
+      else if (lsi_checker::ring_gap[lane][slot] - lsi_checker::rx_gap_chars(lane, b) != chars)
+        lsi_checker::fail($sformatf("lane %0d: fill ahead of block %0d changed by %0d characters, expected %0d for the scheduled %s at super-block %0d",
+                                    lane, b, lsi_checker::ring_gap[lane][slot] - lsi_checker::rx_gap_chars(lane, b), chars,
+                                    what, count));
+    end
+  endtask
+
+  task automatic sched_link_up(int rx_ppm);
+    sb_frl = 1;
+    random_delays(0, 20);
+    random_leads(0, 4, 1);
+    link_up(0, RATE_FRL12, 0, rx_ppm, 0, 1, 0);
+    link_ready(0, 1);
+    link_window(0, 6);
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, DROP_CNT), 32'h1);
+  endtask
+
+  // the pins past block b of the reference lane, with two blocks to spare
+  task automatic sched_pins_past(int b);
+    real deadline;
+    deadline = $realtime + real'(b - lsi_checker::block[0] + 6) * block_ns(0) + real'(max_delay(0)) * char_time_ns(RATE_FRL12)
+             + pin_latency_ns(0);
+    while ((!lsi_checker::confirmed[0] || lsi_checker::block[0] <= b + 2) && $realtime < deadline)
+      #100.0;
+  endtask
+
+  // INSERT 2 for super-block S, and once it has gone out, INSERT 2 for
+  // S + 3, which goes out while the first still waits on the read side
+  task automatic test_sched_insert();
+    logic [31:0] status;
+    logic [31:0] value;
+    int count;
+    int block;
+    int starts;
+    int target;
+    int now;
+    real deadline;
+    bit ok;
+    sched_link_up(0);
+    apb_read(link_reg(0, LINK_STATUS), status);
+    count_after_start(0, count, block, starts);
+    target = count + 4;
+    apb_write(link_reg(0, SCHED_SB), 32'(target));
+    apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_INSERT)});
+    deadline = $realtime + 8.0 * block_ns(0);
+    do
+      apb_read(link_reg(0, SCHED_CMD), value);
+    while (value[31] && $realtime < deadline);
+    apb_write(link_reg(0, SCHED_SB), 32'(target + 3));
+    apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_INSERT)});
+    now = count + evt_sb[0] - starts;
+    lsi_checker::note($sformatf("link 0: INSERT 2 for super-blocks %0d and %0d, the second accepted at count %0d, block %0d at count %0d",
+                                target, target + 3, now, block, count));
+    if (value[31] || now >= target)
+      lsi_checker::fail($sformatf("link 0: the second INSERT accepted at count %0d, after the first went out at %0d", now, target));
+    sched_pins_past(block + target + 3 - count);
+    sched_outcome(0, status, "two scheduled INSERT commands", ok);
+    sched_fill(0, block + target - count, 2, "INSERT", target);
+    sched_fill(0, block + target + 3 - count, 2, "INSERT", target + 3);
+  endtask
+
+  // DELETE 1 for four super-blocks ahead, eight times, with Rx 1,000 ppm
+  // faster than Tx and FILL_BAND asking for a DELETE at every chance. After
+  // command n the next one waits until compensation may run again and then
+  // n super-blocks more, so that one of them meets a compensation DELETE
+  // still pending in the lanes.
+  task automatic test_sched_comp();
+    logic [31:0] status;
+    logic [31:0] value;
+    int count;
+    int block;
+    int starts;
+    int targets [0:7];
+    int issued;
+    int now;
+    real deadline;
+    bit ok;
+    sched_link_up(1000);
+    apb_write(link_reg(0, FILL_BAND), 32'h0000_0800);
+    apb_read(link_reg(0, LINK_STATUS), status);
+    count_after_start(0, count, block, starts);
+    ok = 1;
+    issued = 0;
+    for (int n = 0; n < 8 && ok; n++) begin
+      now = count + evt_sb[0] - starts;
+      targets[n] = now + 4;
+      if (n == 1 && $test$plusargs("sched_passed"))
+        targets[n] = now - 1;
+      apb_write(link_reg(0, SCHED_SB), 32'(targets[n]));
+      apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd1, 5'd0, 3'(OP_DELETE)});
+      issued++;
+      deadline = $realtime + 8.0 * block_ns(0);
+      do
+        apb_read(link_reg(0, SCHED_CMD), value);
+      while (value[31] && $realtime < deadline);
+      now = count + evt_sb[0] - starts;
+      if (targets[n] + 4 + n > now)
+        sb_starts(0, targets[n] + 4 + n - now);
+      sched_outcome(0, status, $sformatf("scheduled DELETE %0d of 8", issued), ok);
+    end
+    lsi_checker::note($sformatf("link 0: %0d scheduled DELETE commands, %0d fill changes seen", issued,
+                                lsi_checker::compensations[0]));
+    sched_pins_past(block + targets[issued - 1] + 1 - count);
+    for (int n = 0; n < issued; n++)
+      if (!(n == 1 && $test$plusargs("sched_passed")))
+        sched_fill(0, block + targets[n] + 1 - count, -1, "DELETE", targets[n]);
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -3762,6 +4146,7 @@ module hirson_lsi_tb;
     gen_lanes = '0;
     gen_links = '0;
     gen_hold = '0;
+    gen_flood = '0;
     gen_stall = 0;
     gen_ppm = 2000;
     exact_ratio[0] = 0;
@@ -3812,6 +4197,11 @@ module hirson_lsi_tb;
       "gen_rates": test_gen_rates();
       "apb": test_apb();
       "resets": test_resets();
+      "gen_flood": test_gen_flood();
+      "code_seven": test_code_seven();
+      "half_delete": test_half_delete();
+      "sched_insert": test_sched_insert();
+      "sched_comp": test_sched_comp();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)
