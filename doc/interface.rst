@@ -518,7 +518,8 @@ Registers
        not change BANK_STATUS bits 16 to 18.
    * - APB access while the core is in reset
      - ``apb_pready`` stays low. The access is carried out after the reset
-       ends, so a write lands after the reset values.
+       ends, so a write lands after the reset values. An access that the
+       core had carried out before the reset completes with its result.
    * - APB access during ``presetn``
      - The request is dropped. The core side may still complete an access that
        it had already started.

@@ -1443,7 +1443,9 @@ reset, so those words are the correct next words.
      - every core register, registers to their reset values, both halves of
        every FIFO through the handshakes. ``tx_fclk`` stops and ``tx_data``
        holds the fill word. An APB access in flight waits with ``apb_pready``
-       low and is carried out after the reset.
+       low and is carried out after the reset, unless the core side had
+       already acknowledged it. That acknowledge and its response stay until
+       the ``pclk`` side has taken them.
      - the APB side in ``pclk``
    * - ``presetn``
      - the APB side. The request drops. The core side may still complete an

@@ -102,20 +102,27 @@ module apb_regs (
   core_state_t core_state;
   logic        request_seen;
 
+  // The request synchronizer has no core reset, and the pclk side's reset
+  // clears it through the request. A core reset then leaves an acknowledged
+  // access and its response in place until the pclk side has taken them, and
+  // returns an access not yet acknowledged to idle, from where it is issued
+  // again once the reset ends.
   lsi_sync #(.WIDTH(1)) u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_state     <= CORE_IDLE;
-      bus_req        <= 1'b0;
-      acknowledge    <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
+      bus_req <= 1'b0;
+      if (!request_seen || core_state != CORE_ACKED) begin
+        core_state     <= CORE_IDLE;
+        acknowledge    <= 1'b0;
+        response_rdata <= '0;
+        response_error <= 1'b0;
+      end
     end else begin
       bus_req <= 1'b0;
       case (core_state)

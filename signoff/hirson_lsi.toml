@@ -104,7 +104,7 @@ reason = "APB request fields, held while the request is high and taken in core_c
 scheme = "qualified"
 from = ["u_apb.response_rdata", "u_apb.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
-reason = "core response, held while the acknowledge is high and taken in pclk once the synchronized acknowledge shows it"
+reason = "core response, held while the acknowledge is high, through a core reset too, and taken in pclk once the synchronized acknowledge shows it"
 
 [[crossing]]
 scheme = "reset"
