@@ -221,8 +221,13 @@ with op 3, 4 or 5 while no command is pending is accepted: it takes the count
 in SCHED_SB at that moment and sets pending. The command goes out in the run
 state once its count less the reference lane's count is at most 3, as a
 signed 16-bit number, so a count already passed goes out at once and the
-lanes drop it. It goes to the lanes in both its own and the link's lane mask,
-with the fill count as its argument, and pending clears. A link restart drops
+lanes drop it. An INSERT or DELETE also waits, with pending still set, until
+every lane has applied the last INSERT or DELETE of its kind, scheduled or
+compensation. Successive scheduled commands of one kind therefore need
+increasing counts, because one whose count is not later than the last one's
+goes out too late and its lanes drop it. The command goes to the lanes in
+both its own and the link's lane mask, with the fill count as its argument,
+and pending clears. A link restart drops
 a pending command: it is sent to its lanes right after the HOLD, each refuses
 it and counts a drop, and pending clears. While an INSERT or DELETE is
 pending within 10 super-blocks of its count, and after it is sent until the
@@ -398,7 +403,7 @@ link_sb_count     out    16     core_clk   super-block count
 link_sb_start     out    1      core_clk   super-block start seen by the tracker, one cycle
 link_marker       out    1      core_clk   launch marker toggle, synchronized
 link_position     out    5      core_clk   bit position of the last flagged character
-link_flag         out    1      core_clk   a flag was returned by the read side, one cycle
+link_flag         out    1      core_clk   a flag was returned or an insertion started, one cycle
 link_cmd_drop     out    1      core_clk   a command was dropped, one cycle
 evt_sb            out    1      core_clk   event: super-block start
 evt_error         out    1      core_clk   event: error
@@ -418,7 +423,8 @@ reset returns both to 0 while ``link_tx_ready`` is low, and the sequencer
 ignores marker changes while ``link_tx_ready`` is low. ``link_tx_ready``
 falls after 31 core cycles without a ``tx_clk`` edge seen, and for one cycle
 at a launch FIFO underrun. ``link_flag``
-pulses in the cycle after the elastic read side returns a flagged fill slot.
+pulses in the cycle after the elastic read side returns a flagged fill slot
+or the first fill slot of an insertion.
 
 Link commands
 ~~~~~~~~~~~~~
@@ -446,8 +452,9 @@ op      name         action
 
 INSERT, DELETE, IMPAIR and HALF are timed. INSERT, IMPAIR and HALF act on the
 read side of the elastic buffer, where the super-block count of each slot is
-known, and DELETE on its write side. INSERT and DELETE with an argument of 0 do
-nothing. LAUNCH and HOLD act on arrival, after the two check stages.
+known, and DELETE on its write side. INSERT and DELETE with an argument of 0
+withdraw the pending command of their kind, with no report. LAUNCH and HOLD
+act on arrival, after the two check stages.
 RELEASE is refused when the buffer is not held or ``sb`` is not later than
 the lane's count, and GO when the buffer is not armed or flag ``arg[7:0]``
 has already been returned, that is when ``arg[7:0]`` less the lane's last
@@ -455,7 +462,9 @@ flag number, modulo 256, is 0 or above 127. Each refusal is reported as a
 drop. The sequencer sends its own timed commands for its reference lane's
 count plus 3, and a scheduled command for its SCHED_SB count. A timed command
 is refused when its count is not later than the lane's count, or when it
-arrives while the buffer is held or a HOLD is pending.
+arrives while the buffer is held or a HOLD is pending. For INSERT the count
+is compared with that of the oldest super-block start still in the buffer,
+so an INSERT is refused only once its super-block start has been read.
 
 Requests that meet
 ------------------
@@ -539,7 +548,8 @@ Link commands and the elastic buffer
        (LOAD_COUNT, LAUNCH, RELEASE and its HALF), a scheduled command,
        compensation, HALF. The others wait for a later cycle.
    * - a timed command that arrives for a count already passed, for the
-       lane's current count, or while the buffer is held or a HOLD is pending
+       lane's current count (for INSERT, a super-block start already read), or
+       while the buffer is held or a HOLD is pending
      - The lane drops it, adds one to DROP_CNT, pulses its error event and
        ``link_cmd_drop``. From MEASURE on the link restarts.
    * - a timed command pending when a link restart sends HOLD
@@ -551,14 +561,18 @@ Link commands and the elastic buffer
    * - a second timed command of the same kind while one is pending
      - The newer command replaces the older. A replaced INSERT or DELETE is
        reported as a drop as above. A replaced IMPAIR or HALF is neither
-       applied nor counted.
+       applied nor counted. The sequencer sends no second INSERT or DELETE of
+       a kind, other than a withdrawal, while one is pending in its lanes.
    * - a scheduled INSERT or DELETE and compensation
-     - They do not meet in a lane. The sequencer orders no compensation while
-       a scheduled INSERT or DELETE is pending within 10 super-blocks of its
-       count, nor until the reference count is 4 past it after it was sent.
-       A compensation command already in a lane when a scheduled one of the
-       same kind arrives is replaced and reported, which restarts the link in
-       the run state.
+     - Each applies at its own count. The sequencer orders no compensation
+       while a scheduled INSERT or DELETE is pending within 10 super-blocks of
+       its count, nor until the reference count is 4 past it after it was
+       sent, nor while a command of its kind is pending in the lanes. A
+       scheduled command that finds a compensation command of its kind in
+       the lanes waits until every lane has applied it. When its count is not
+       later than the compensation's, the sequencer first withdraws the
+       compensation from every lane with an argument of 0, and compensation
+       is ordered again later.
    * - a pending command whose super-block passes without a match (after a
        LOAD_COUNT moved the count)
      - Dropped and reported as above when a later super-block start is read

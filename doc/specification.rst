@@ -380,13 +380,18 @@ RELEASE is refused, with a drop report, unless the buffer is held.
 Timed commands (INSERT, DELETE, IMPAIR, HALF) are checked two cycles after
 they reach the lane. A command is dropped and reported when its super-block
 count is not later than the lane's current count, or when it arrives while
-the buffer is held or a HOLD is pending. An armed buffer accepts them. A HOLD
+the buffer is held or a HOLD is pending. INSERT is checked against the count
+of the oldest super-block start in the buffer instead, because it acts on
+the read side, so it is dropped only once its super-block start has been
+read. An armed buffer accepts them. A HOLD
 drops every pending timed command with one report, so none waits across a
 link restart for the reloaded count, and an insertion already started
 completes. A report adds one to ``DROP_CNT`` and pulses the error event and
 ``link_cmd_drop``. One command of each kind can be pending, and a newer one
 of the same kind replaces it. A replaced INSERT or DELETE is reported as a
-drop, and a replaced IMPAIR or HALF is not. INSERT puts its fill slots on the
+drop, and a replaced IMPAIR or HALF is not. An INSERT or DELETE with
+argument 0 withdraws the pending one of its kind without a report.
+INSERT puts its fill slots on the
 read side ahead of the SB or SR marker of super-block ``sb``, without
 reading. DELETE removes the first ``arg`` fill slots of super-block ``sb`` as
 they are written, so every lane removes the same slots whatever its read
@@ -405,7 +410,8 @@ otherwise, so a flagged fill slot passes the impairment engine, the bank (its
 39-bit word needs no new bit), the parity stage and the scrambler unchanged,
 and none of them takes it for a block start. The train runs until the reads
 start, a HOLD or the next MARK. The lane pulses ``link_flag`` for each flag
-that it returns. While reading, no slot is flagged.
+that it returns. While reading, no slot is flagged, and the lane pulses
+``link_flag`` when it starts an insertion.
 
 Impairment engine
 ~~~~~~~~~~~~~~~~~
@@ -787,8 +793,9 @@ opposite case. It then skips 6 super-block starts, so it corrects at most one
 slot per 7 super-blocks (see Clock offset range). A deletion needs fill in the
 stream. No compensation is ordered while a scheduled INSERT or DELETE is
 pending and due within 10 super-blocks (3 to send it, 4 to apply it, 3 more),
-nor after one has gone out until the reference count is 4 past its count, so
-the two never meet in a lane.
+nor after one has gone out until the reference count is 4 past its count,
+nor while a command of its kind is still pending in a lane. A compensation
+that meets either of these between its decision and its send is withdrawn.
 
 The sequencer's own timed commands (compensation and HALF) carry the
 reference count plus 3, which leaves at least two whole super-blocks for the
@@ -802,6 +809,36 @@ own commands, a scheduled command, compensation, HALF. From ARM on, HALF goes
 to a DP lane whenever its E bit 0 differs from the last HALF value sent to
 it, which a HOLD sets to 0. HALF with the value already in force changes
 nothing.
+
+A lane holds one INSERT and one DELETE, so the sequencer keeps, for each of
+the two kinds, the lanes that have not yet applied the last command sent, its
+count and whether it was compensation. A lane has applied a DELETE once its
+count reaches the DELETE's, and an INSERT when it pulses ``link_flag`` after
+the flag that GO named. A scheduled INSERT or DELETE that is due waits until
+every lane has applied the last command of its kind. When that command is
+compensation for the same or a later count, the sequencer withdraws it from
+every lane instead, with an argument of 0, and sends the scheduled command in
+the next cycle. The scheduled command is in time, and its count is not later
+than the compensation's, so no lane has applied the compensation yet.
+
+A waiting command is still in time when its count is later than that of the
+command that it waited for. Reads, and the writes of a received stream, come
+at most 0.593 slots per cycle (FRL at 12 Gb/s), and super-blocks hold at
+least S = 16 slots.
+
+- DELETE. The sequencer sees the last lane's count 3 cycles after that lane
+  writes the super-block start, sends in the next cycle, and the lanes check
+  the command 6 cycles later, 10 cycles in all. A lane that leads by the Rx
+  skew, under S/2, writes the next super-block start at least S/2 + 1 slots
+  later, 15 cycles at S = 16. A generator link has no Rx skew, and at one
+  slot per cycle its lanes take 16 cycles for S = 16.
+- INSERT. The flag of the last lane reaches the sequencer 4 cycles after the
+  insertion starts, the command goes out in the next cycle, and the lanes
+  accept and match it 13 cycles after the start. Between the two super-block
+  starts every lane reads at least S slots, and the lanes read within 8 slots
+  of one another (see Rx skew), so at least S - 8 slots pass, 13.5 cycles at
+  S = 16. A check against the write side would fail here whenever a buffer
+  holds both starts, which is why INSERT is checked against the read side.
 
 The sequencer restarts the link (from HOLD) on a ``LINK_CTRL`` write that
 changes enable or the lane mask or sets restart, when an enabled lane loses

@@ -74,6 +74,8 @@ module lane_elastic #(
   logic [15:0] command_sb;
   logic [15:0] command_arg;
   logic [15:0] command_ahead;
+  logic [15:0] command_read_ahead;
+  logic [15:0] head_count;
   logic        check_valid;
   logic [2:0]  check_op;
   logic [15:0] check_sb;
@@ -82,6 +84,7 @@ module lane_elastic #(
   logic        command_timed;
 
   assign command_ahead = command_sb - sb_count;
+  assign command_read_ahead = command_sb - head_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -106,7 +109,13 @@ module lane_elastic #(
         check_op <= command_op;
         check_sb <= command_sb;
         check_arg <= command_arg;
-        check_passed <= (command_ahead == 16'd0) || command_ahead[15];
+        // an INSERT acts on the read side, so it is late only once its
+        // super-block start has been read
+        if (command_op == OP_INSERT) begin
+          check_passed <= command_read_ahead[15];
+        end else begin
+          check_passed <= (command_ahead == 16'd0) || command_ahead[15];
+        end
       end
     end
   end
@@ -123,6 +132,8 @@ module lane_elastic #(
   logic accept_delete;
   logic accept_impair;
   logic accept_half;
+  logic cancel_insert;
+  logic cancel_delete;
   logic command_refused;
   logic command_held;
   logic hold_command;
@@ -138,6 +149,8 @@ module lane_elastic #(
   assign accept_delete = check_valid && (check_op == OP_DELETE) && !check_passed && !command_held && (check_arg != 16'd0);
   assign accept_impair = check_valid && (check_op == OP_IMPAIR) && !check_passed && !command_held;
   assign accept_half = check_valid && (check_op == OP_HALF) && !check_passed && !command_held;
+  assign cancel_insert = check_valid && (check_op == OP_INSERT) && !check_passed && !command_held && (check_arg == 16'd0);
+  assign cancel_delete = check_valid && (check_op == OP_DELETE) && !check_passed && !command_held && (check_arg == 16'd0);
   assign command_refused = check_valid && command_timed && (check_passed || command_held);
   assign hold_drop = hold_command && (insert_pending || delete_pending || impair_pending || half_pending);
 
@@ -206,7 +219,6 @@ module lane_elastic #(
 
   logic [6:0]  held_copy;
   logic [7:0]  head_low;
-  logic [15:0] head_count;
   logic        insert_match;
   logic        impair_match;
   logic        half_match;
@@ -279,7 +291,7 @@ module lane_elastic #(
           delete_pending <= 1'b0;
         end
       end
-      if (hold_command) begin
+      if (hold_command || cancel_delete) begin
         delete_pending <= 1'b0;
       end
       if (accept_delete) begin
@@ -471,6 +483,9 @@ module lane_elastic #(
         impair_pending <= 1'b0;
         half_pending <= 1'b0;
       end
+      if (cancel_insert) begin
+        insert_pending <= 1'b0;
+      end
       if (accept_insert) begin
         insert_pending <= 1'b1;
         insert_sb <= check_sb;
@@ -604,7 +619,7 @@ module lane_elastic #(
     end else begin
       read_valid <= read_demand;
       read_slot <= consume ? head[18:0] : {flag_now, fill_slot};
-      read_flag <= flag_now;
+      read_flag <= flag_now || insert_start;
       read_impair_go <= consume && head_sb && impair_match;
       read_impair_sb <= impair_sb[7:0];
       read_half_go <= (consume && head_sb && half_match) || (read_demand && half_clear);

@@ -240,6 +240,7 @@ module link_sequencer (
   logic [15:0] last_stamp;
   logic [4:0]  first_position;
   logic [4:0]  last_position;
+  logic [7:0]  flag_number [4];
   logic [7:0]  ref_flag_number;
   logic        mark_send;
   logic        window_clear;
@@ -262,13 +263,15 @@ module link_sequencer (
     end
   end
 
+  assign ref_flag_number = flag_number[ref_index];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_count     <= '0;
-      marker_last     <= '0;
-      ref_flag_number <= '0;
+      cycle_count <= '0;
+      marker_last <= '0;
       for (int k = 0; k < 4; k++) begin
         toggle_number[k] <= '0;
+        flag_number[k]   <= '0;
       end
     end else begin
       cycle_count <= cycle_count + 16'd1;
@@ -276,14 +279,15 @@ module link_sequencer (
       for (int k = 0; k < 4; k++) begin
         if (mark_send) begin
           toggle_number[k] <= 8'hFF;
-        end else if (marker_toggle[k]) begin
-          toggle_number[k] <= toggle_next[k];
+          flag_number[k]   <= 8'hFF;
+        end else begin
+          if (marker_toggle[k]) begin
+            toggle_number[k] <= toggle_next[k];
+          end
+          if (lane_flag[k]) begin
+            flag_number[k] <= flag_number[k] + 8'd1;
+          end
         end
-      end
-      if (mark_send) begin
-        ref_flag_number <= 8'hFF;
-      end else if (ref_flag) begin
-        ref_flag_number <= ref_flag_number + 8'd1;
       end
     end
   end
@@ -490,6 +494,7 @@ module link_sequencer (
   logic        compensate_delete;
   logic [2:0]  compensate_holdoff;
   logic        send_sched;
+  logic        send_cancel;
   logic        send_flush;
   logic        send_compensate;
   logic        send_half;
@@ -505,6 +510,26 @@ module link_sequencer (
   logic [15:0] user_fill_target;
   logic [15:0] user_fill_behind;
   logic        user_fill_settled;
+  logic        sched_insert;
+  logic        sched_waits;
+  logic        sched_before;
+  logic        compensate_blocked;
+  logic        fill_sent;
+  logic        fill_insert;
+  logic [3:0]  fill_mask;
+  logic [15:0] fill_sb;
+  logic        fill_empty;
+  logic [3:0]  insert_owed;
+  logic [15:0] insert_owed_sb;
+  logic        insert_owed_compensate;
+  logic [3:0]  delete_owed;
+  logic [15:0] delete_owed_sb;
+  logic        delete_owed_compensate;
+  logic [3:0]  delete_reached;
+  logic [15:0] insert_after_owed;
+  logic [15:0] delete_after_owed;
+  logic [15:0] lane_after_delete [4];
+  logic [3:0]  insert_started;
 
   assign running      = state == S_RUN;
   assign half_allowed = ((state == S_ARM) && arm_sent) || (state == S_GO) || running;
@@ -520,23 +545,34 @@ module link_sequencer (
     end
   end
 
-  // scheduled commands go out three super-blocks ahead of their count, like
-  // the sequencer's own, so that they meet no compensation command in a lane
+  // Scheduled commands go out three super-blocks ahead of their count, like
+  // the sequencer's own. A lane holds one INSERT and one DELETE, so an INSERT
+  // or DELETE also waits until its lanes have applied the last one of its
+  // kind. A compensation command for the same or a later count is withdrawn
+  // instead, before any lane can have applied it.
   assign sched_fill_op     = (sched_op == OP_INSERT) || (sched_op == OP_DELETE);
+  assign sched_insert      = sched_op == OP_INSERT;
+  assign sched_waits       = sched_insert ? (insert_owed != '0) : (sched_op == OP_DELETE) && (delete_owed != '0);
+  assign sched_before      = sched_insert ? (insert_owed_compensate && !insert_after_owed[15])
+                                          : (delete_owed_compensate && !delete_after_owed[15]);
   assign sched_ahead       = sched_target - ref_count;
   assign sched_due         = $signed(sched_ahead) <= $signed(COMMAND_LEAD);
   assign sched_near        = sched_pending && sched_fill_op && ($signed(sched_ahead) < $signed(SCHEDULE_NEAR));
   assign user_fill_behind  = ref_count - user_fill_target;
   assign user_fill_settled = !user_fill_behind[15] && (user_fill_behind >= FILL_SETTLE);
+  assign compensate_blocked = sched_near || user_fill_outstanding
+                           || (compensate_delete ? (delete_owed != '0) : (insert_owed != '0));
 
   assign mark_send       = !restart_request && (state == S_MARK);
   assign send_release    = !restart_request && !lock_lost && (state == S_ARM) && !arm_sent;
   assign send_bits       = !restart_request && (state == S_SET) && (set_pending != '0);
   assign send_go         = !restart_request && !lock_lost && (state == S_GO) && all_released && ref_flag;
   assign send_flush      = flush_pending && (state != S_HOLD);
-  assign send_sched      = running && sched_pending && sched_due;
-  assign send_compensate = running && !send_sched && compensate_pending;
-  assign send_half       = half_allowed && !send_sched && !send_release && !send_go && !compensate_pending && (half_need != '0);
+  assign send_cancel     = running && sched_pending && sched_due && sched_waits && sched_before;
+  assign send_sched      = running && sched_pending && sched_due && !sched_waits;
+  assign send_compensate = running && !send_sched && !send_cancel && compensate_pending && !compensate_blocked;
+  assign send_half       = half_allowed && !send_sched && !send_cancel && !send_release && !send_go && !compensate_pending
+                        && (half_need != '0);
 
   // A restart drops the scheduled command. It is sent to its lanes right
   // after the HOLD, where a held lane refuses it and counts it in DROP_CNT.
@@ -562,6 +598,58 @@ module link_sequencer (
     end
   end
 
+  // INSERT and DELETE still pending in the lanes: the lanes that have yet to
+  // apply each, its count and whether it is compensation. A DELETE applies on
+  // the write side at its super-block start, which each lane's count shows,
+  // and an INSERT on the read side, where the lane pulses its flag.
+  assign insert_after_owed = insert_owed_sb - sched_target;
+  assign delete_after_owed = delete_owed_sb - sched_target;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_after_delete[k] = lane_sb_count[16*k +: 16] - delete_owed_sb;
+      delete_reached[k]    = !lane_after_delete[k][15];
+    end
+  end
+
+  assign fill_sent   = (send_sched && sched_fill_op) || send_compensate;
+  assign fill_insert = send_sched ? sched_insert : !compensate_delete;
+  assign fill_mask   = send_sched ? (sched_mask & lane_mask) : lane_mask;
+  assign fill_sb     = send_sched ? sched_target : ref_count + COMMAND_LEAD;
+  assign fill_empty  = send_sched && (sched_fill == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == S_HOLD)) begin
+      insert_owed            <= '0;
+      insert_owed_sb         <= '0;
+      insert_owed_compensate <= 1'b0;
+      delete_owed            <= '0;
+      delete_owed_sb         <= '0;
+      delete_owed_compensate <= 1'b0;
+    end else begin
+      insert_owed <= insert_owed & ~insert_started;
+      delete_owed <= delete_owed & ~delete_reached;
+      if (send_cancel && sched_insert) begin
+        insert_owed <= '0;
+      end
+      if (send_cancel && !sched_insert) begin
+        delete_owed <= '0;
+      end
+      if (fill_sent && fill_insert) begin
+        insert_owed            <= fill_empty ? 4'd0 : fill_mask;
+        insert_owed_sb         <= fill_sb;
+        insert_owed_compensate <= send_compensate;
+      end
+      if (fill_sent && !fill_insert) begin
+        delete_owed            <= fill_empty ? 4'd0 : fill_mask;
+        delete_owed_sb         <= fill_sb;
+        delete_owed_compensate <= send_compensate;
+      end
+    end
+  end
+
+  // a compensation that meets an INSERT or DELETE of its kind in the lanes, or
+  // a scheduled one near, is withdrawn and decided again later
   always_ff @(posedge clk) begin
     if (!rst_n || (state == S_HOLD)) begin
       compensate_pending <= 1'b0;
@@ -575,13 +663,15 @@ module link_sequencer (
         compensate_holdoff <= compensate_holdoff - 3'd1;
       end else if (sched_near || user_fill_outstanding) begin
         compensate_pending <= 1'b0;
-      end else if (level_high && !level_low) begin
+      end else if (level_high && !level_low && (delete_owed == '0)) begin
         compensate_pending <= 1'b1;
         compensate_delete  <= 1'b1;
-      end else if (level_low && !level_high) begin
+      end else if (level_low && !level_high && (insert_owed == '0)) begin
         compensate_pending <= 1'b1;
         compensate_delete  <= 1'b0;
       end
+    end else if (compensate_pending && compensate_blocked) begin
+      compensate_pending <= 1'b0;
     end
   end
 
@@ -942,6 +1032,10 @@ module link_sequencer (
         cmd_valid <= lane_mask;
         cmd_op    <= OP_LAUNCH;
         cmd_arg   <= {LAUNCH_GO, 6'd0, go_flag};
+      end else if (send_cancel) begin
+        cmd_valid <= lane_mask;
+        cmd_op    <= sched_op;
+        cmd_sb    <= sched_insert ? insert_owed_sb : delete_owed_sb;
       end else if (send_sched) begin
         cmd_valid <= sched_mask & lane_mask;
         cmd_op    <= sched_op;
@@ -957,6 +1051,33 @@ module link_sequencer (
         cmd_op    <= OP_HALF;
         cmd_sb    <= half_sb;
         cmd_arg   <= {15'd0, |(half_target & half_pick)};
+      end
+    end
+  end
+
+  // GO names the last launch flag of every lane, so a lane's flag pulses after
+  // that one are insertions starting
+  logic [7:0] go_number;
+  logic [3:0] flags_over;
+
+  assign insert_started = lane_flag & flags_over;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      go_number <= '0;
+    end else if (send_go) begin
+      go_number <= go_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == S_HOLD) || mark_send) begin
+      flags_over <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (lane_flag[k] && running && (flag_number[k] + 8'd1 == go_number)) begin
+          flags_over[k] <= 1'b1;
+        end
       end
     end
   end
