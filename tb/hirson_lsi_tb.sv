@@ -3710,6 +3710,168 @@ module hirson_lsi_tb;
     end
   endtask
 
+  // super-block count of a lane, waited for until it is at least count
+  task automatic sb_count_reached(int lane, int count, real limit_ns);
+    logic [31:0] value;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    do
+      apb_read(lane_reg(lane, SB_COUNT), value);
+    while ($signed(16'(value[15:0] - 16'(count))) < 0 && $realtime < deadline);
+    if ($signed(16'(value[15:0] - 16'(count))) < 0)
+      lsi_checker::fail($sformatf("lane %0d: SB_COUNT %0d after %0.0f ns, waiting for %0d", lane, value[15:0], limit_ns,
+                                  count));
+  endtask
+
+  // the scheduled command has left the sequencer
+  task automatic sched_sent(int link, real limit_ns);
+    logic [31:0] value;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    do
+      apb_read(link_reg(link, SCHED_CMD), value);
+    while (value[31] && $realtime < deadline);
+    if (value[31])
+      lsi_checker::fail($sformatf("link %0d: SCHED_CMD still pending after %0.0f ns", link, limit_ns));
+  endtask
+
+  // the IMPAIR whose super-block is still in the bank has not reached the pins
+  task automatic impair_in_bank(int link, string what);
+    for (int k = 0; k < 4; k++)
+      if (!lsi_checker::impair_pending[4 * link + k])
+        lsi_checker::fail($sformatf("lane %0d: the IMPAIR reached the Tx pins before %s", 4 * link + k, what));
+  endtask
+
+  // FRL at 12 Gb/s with codewords of 99 slots, one block per super-block and
+  // delays of 1,500 to 2,000 characters, so a super-block that the read side
+  // has passed stays in the bank for about 15 more
+  task automatic deep_link_up();
+    sb_frl = 1;
+    bad_parity = 0;
+    for (int k = 0; k < 4; k++)
+      lsi_checker::delay_chars[k] = 1500 + lsi_checker::random(501);
+    random_leads(0, 4, 1);
+    link_up(0, RATE_FRL12, 0, 0, 0, 1, 0);
+    link_ready(0, 1);
+    delays_covered(0);
+    data_only();
+    link_window(0, 8);
+  endtask
+
+  // An IMPAIR read while its super-block is still in the bank, then a link
+  // restart that flushes the bank. The lanes keep the IMPAIR, so its moved
+  // SR and its corrupted parity both hold from the new data start.
+  // +restart_plain expects the stream unimpaired.
+  task automatic test_impair_restart();
+    logic [31:0] setting;
+    logic [31:0] value;
+    int target;
+    int errors_before;
+    real super_block;
+    setting = 32'h5AA5_0306;
+    deep_link_up();
+    super_block = block_ns(0);
+    impair(0, 4'hF, setting, command_ahead(0));
+    apb_read(link_reg(0, SCHED_SB), value);
+    target = int'(value[15:0]);
+    sched_sent(0, 20.0 * super_block);
+    sb_count_reached(0, target + 4, 20.0 * super_block);
+    impair_in_bank(0, "the restart");
+    lsi_checker::note($sformatf("link 0: IMPAIR %08h for super-block %0d read, restart at SB_COUNT %0d or later", setting,
+                                target, target + 4));
+    lsi_checker::set_strict(0, 0);
+    for (int k = 0; k < 4; k++) begin
+      lsi_checker::restart_lane(k);
+      lsi_checker::impair_now[k] = $test$plusargs("restart_plain") ? 32'd0 : setting;
+      lsi_checker::impair_pending[k] = 0;
+    end
+    link_enable(0, 1, 4'hF, 1);
+    for (int k = 0; k < 4; k++)
+      lsi_checker::last_refusal[k] = "none";
+    errors_before = lsi_checker::errors;
+    link_restarted(0);
+    link_errors_clean(0);
+    for (int k = 0; k < 4; k++)
+      if (!lsi_checker::confirmed[k])
+        lsi_checker::fail($sformatf("lane %0d: no block after the restart fits IMPAIR %08h, the last refused at %s", k,
+                                    lsi_checker::impair_now[k], lsi_checker::last_refusal[k]));
+    if (lsi_checker::errors != errors_before)
+      lsi_checker::fail_shown($sformatf("link 0: %0d errors after the restart, with IMPAIR %08h of super-block %0d in force",
+                                        lsi_checker::errors - errors_before, lsi_checker::impair_now[0], target));
+  endtask
+
+  // IMPAIR A (corrupted parity, moved SR) for super-block s, then IMPAIR B
+  // (recomputed parity) once the read side has applied A and s is still in
+  // the bank. Each takes effect from its own super-block. +newer_replaces
+  // expects B in place of A.
+  task automatic test_impair_newer();
+    logic [31:0] first_setting;
+    logic [31:0] second_setting;
+    logic [31:0] value;
+    int first_target;
+    int second_target;
+    int first;
+    int last;
+    int errors_before;
+    bit pending;
+    real super_block;
+    real deadline;
+    first_setting = 32'h5AA5_0306;
+    second_setting = 32'h0000_0305;
+    deep_link_up();
+    super_block = block_ns(0);
+    errors_before = lsi_checker::errors;
+    impair(0, 4'hF, first_setting, command_ahead(0));
+    apb_read(link_reg(0, SCHED_SB), value);
+    first_target = int'(value[15:0]);
+    sched_sent(0, 20.0 * super_block);
+    sb_count_reached(0, first_target + 2, 20.0 * super_block);
+    impair_in_bank(0, "the second IMPAIR");
+
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, IMPAIR_CFG), second_setting);
+    schedule(0, OP_IMPAIR, 0, 4'hF, 5, first, last);
+    for (int k = 0; k < 4; k++)
+      if ($test$plusargs("newer_replaces"))
+        lsi_checker::expect_impair(k, second_setting, first, last);
+      else
+        lsi_checker::expect_impair_after(k, second_setting, first, last);
+    apb_read(link_reg(0, SCHED_SB), value);
+    second_target = int'(value[15:0]);
+    lsi_checker::note($sformatf("link 0: IMPAIR %08h for super-block %0d, then %08h for %0d", first_setting, first_target,
+                                second_setting, second_target));
+
+    // each reaches the pins
+    deadline = $realtime + real'(max_delay(0)) * char_time_ns(RATE_FRL12) + 30.0 * super_block;
+    for (int round = 0; round < 2; round++) begin
+      do begin
+        #100.0;
+        pending = 0;
+        for (int k = 0; k < 4; k++)
+          if (lsi_checker::impair_waiting[k] || (round == 1 && lsi_checker::impair_pending[k]))
+            pending = 1;
+      end while (pending && $realtime < deadline);
+      if (pending) begin
+        lsi_checker::fail($sformatf("link 0: IMPAIR %08h not applied at the Tx pins",
+                                    round == 0 ? first_setting : second_setting));
+      end else begin
+        for (int k = 0; k < 4; k++)
+          if (lsi_checker::impair_applied[k] != lsi_checker::impair_applied[0])
+            lsi_checker::fail($sformatf("lane %0d took IMPAIR %08h at block %0d, lane 0 at %0d", k,
+                                        round == 0 ? first_setting : second_setting, lsi_checker::impair_applied[k],
+                                        lsi_checker::impair_applied[0]));
+        lsi_checker::note($sformatf("link 0: IMPAIR %08h at the Tx pins from block %0d",
+                                    round == 0 ? first_setting : second_setting, lsi_checker::impair_applied[0]));
+      end
+    end
+    link_window(0, 8);
+    link_errors_clean(0);
+    if (lsi_checker::errors != errors_before)
+      lsi_checker::fail_shown($sformatf("link 0: %0d errors at the Tx pins with IMPAIR %08h for super-block %0d and %08h for %0d",
+                                        lsi_checker::errors - errors_before, first_setting, first_target, second_setting,
+                                        second_target));
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -3812,6 +3974,8 @@ module hirson_lsi_tb;
       "gen_rates": test_gen_rates();
       "apb": test_apb();
       "resets": test_resets();
+      "impair_restart": test_impair_restart();
+      "impair_newer": test_impair_newer();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)

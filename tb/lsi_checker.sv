@@ -38,6 +38,12 @@ package lsi_checker;
     messages++;
   endfunction
 
+  // a test's closing verdict, shown past the message limit
+  function automatic void fail_shown(string text);
+    errors++;
+    $display("ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
   function automatic void note(string text);
     $display("NOTE %0.3f ns: %s", $realtime, text);
   endfunction
@@ -53,6 +59,12 @@ package lsi_checker;
   int impair_first [0:LANES-1];
   int impair_last [0:LANES-1];
   int impair_applied [0:LANES-1];
+
+  // an impairment that takes over once the pending one has applied
+  logic [31:0] impair_queued [0:LANES-1];
+  bit impair_waiting [0:LANES-1];
+  int queued_first [0:LANES-1];
+  int queued_last [0:LANES-1];
   bit strict [0:1];
   bit check_skew [0:1];
   int compensations [0:1];
@@ -153,6 +165,7 @@ package lsi_checker;
       impair_next[l] = '0;
       impair_pending[l] = 0;
       impair_applied[l] = -1;
+      impair_waiting[l] = 0;
       rx_block_now[l] = 0;
       lane_skew_checks[l] = 0;
       code_errors[l] = 0;
@@ -219,6 +232,20 @@ package lsi_checker;
     impair_applied[lane] = -1;
   endfunction
 
+  // An IMPAIR scheduled while an earlier one has still to reach the pins.
+  // Each must apply from its own super-block, so the later one is judged
+  // only from the block after the earlier one took effect.
+  function automatic void expect_impair_after(int lane, logic [31:0] value, int first, int last);
+    if (!impair_pending[lane]) begin
+      expect_impair(lane, value, first, last);
+      return;
+    end
+    impair_queued[lane] = value;
+    impair_waiting[lane] = 1;
+    queued_first[lane] = first;
+    queued_last[lane] = last;
+  endfunction
+
   function automatic void build_expect(int lane);
     tx_block(cfg[lane], impair_now[lane], block[lane], expect_now[lane]);
     if (impair_pending[lane])
@@ -237,8 +264,16 @@ package lsi_checker;
     return candidate;
   endfunction
 
+  // The last refusal of each lane after at least 16 characters that
+  // matched, kept also where it is not reported. A sync on a character whose
+  // payload only looks like a place fails sooner.
+  string last_refusal [0:LANES-1];
+  int run_start [0:LANES-1];
+
   // the fill ahead of the block, against the source's, helps place a fault
   function automatic void lane_error(int lane, string text);
+    if (position[lane] - run_start[lane] >= 16)
+      last_refusal[lane] = $sformatf("block %0d position %0d: %s", block[lane], position[lane], text);
     if (strict[link_of(lane)] && confirmed[lane])
       fail($sformatf("lane %0d block %0d position %0d: %s (fill ahead %0d, source %0d; source at block %0d)", lane,
                      block[lane], position[lane], text, gap_known[lane] ? gap[lane] : -1,
@@ -251,6 +286,7 @@ package lsi_checker;
     confirmed[lane] = 0;
     block[lane] = b;
     position[lane] = p;
+    run_start[lane] = p;
     gap_known[lane] = 0;
     whole[lane] = p == 0;
     build_expect(lane);
@@ -448,10 +484,18 @@ package lsi_checker;
         return;
       end
     end
+    if (!impair_pending[lane] && impair_waiting[lane]) begin
+      impair_waiting[lane] = 0;
+      impair_next[lane] = impair_queued[lane];
+      impair_pending[lane] = 1;
+      impair_first[lane] = queued_first[lane];
+      impair_last[lane] = queued_last[lane];
+    end
     whole[lane] = 1;
     confirmed[lane] = synced[lane];
     block[lane] = b + 1;
     position[lane] = 0;
+    run_start[lane] = 0;
     gap[lane] = 0;
     gap_known[lane] = 1;
     build_expect(lane);
