@@ -3872,6 +3872,47 @@ module hirson_lsi_tb;
                                         second_target));
   endtask
 
+  // FRL blocks shorter than a codeword have no parity characters, so an
+  // IMPAIR with parity recomputed or corrupted only moves their SR. Link 0
+  // runs 95-slot and link 1 98-slot blocks, or +short_block0 and +short_block1.
+  task automatic test_parity_short();
+    int lengths [0:1];
+    lengths = '{95, 98};
+    void'($value$plusargs("short_block0=%d", lengths[0]));
+    void'($value$plusargs("short_block1=%d", lengths[1]));
+    sb_frl = 1;
+    bad_parity = 0;
+    for (int link = 0; link < 2; link++) begin
+      random_delays(link, 20);
+      random_leads(link, 4, 1);
+      frl_block = lengths[link];
+      link_up(link, RATE_FRL12, 0, 0, 0, 1, 0);
+    end
+    frl_block = 99;
+    link_ready(0, 1);
+    link_ready(1, 1);
+    data_only();
+    fork
+      link_window(0, 8);
+      link_window(1, 8);
+    join
+    impair(0, 4'hF, 32'h0000_0305, command_ahead(0));
+    impair(1, 4'hF, 32'h5AA5_0206, command_ahead(1));
+    fork
+      impair_settled(0, 4'hF, 20.0 * block_ns(0));
+      impair_settled(1, 4'hF, 20.0 * block_ns(4));
+    join
+    fork
+      link_window(0, 12);
+      link_window(1, 12);
+    join
+    link_errors_clean(0);
+    link_errors_clean(1);
+    for (int link = 0; link < 2; link++)
+      lsi_checker::note($sformatf("link %0d: blocks of %0d slots, %0d blocks seen on lane %0d", link, lengths[link],
+                                  lsi_checker::blocks_seen[4 * link], 4 * link));
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -3976,6 +4017,7 @@ module hirson_lsi_tb;
       "resets": test_resets();
       "impair_restart": test_impair_restart();
       "impair_newer": test_impair_newer();
+      "parity_short": test_parity_short();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)
