@@ -3913,6 +3913,59 @@ module hirson_lsi_tb;
                                   lsi_checker::blocks_seen[4 * link], 4 * link));
   endtask
 
+  // core_rst_n asserted at each half core cycle of an ID read, from its
+  // setup phase on, for 16 to 23 core cycles. The read waits for the reset
+  // and returns the ID, and the SCRATCH write and read after it see only
+  // their own transfers. +expect_id plants a wrong ID.
+  task automatic test_apb_reset_read();
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit error;
+    int steps;
+    int wrong;
+    real earliest;
+    real latest;
+    expected = 32'h4C53_0001;
+    steps = 120;
+    void'($value$plusargs("expect_id=%h", expected));
+    void'($value$plusargs("reset_steps=%d", steps));
+    wrong = 0;
+    earliest = -1.0;
+    latest = -1.0;
+    for (int step = 0; step < steps; step++) begin
+      real offset;
+      int cycles;
+      offset = real'(step) * core_period / 2.0;
+      cycles = CORE_RESET_CYCLES + step % 8;
+      @(posedge pclk);
+      fork
+        apb_access(0, REG_ID, 32'd0, 4'h0, value, error);
+        begin
+          #(offset);
+          core_rst_n = 0;
+          repeat (cycles) @(posedge core_clk);
+          core_rst_n <= 1;
+        end
+      join
+      if (error || value !== expected) begin
+        wrong++;
+        if (earliest < 0.0)
+          earliest = offset;
+        latest = offset;
+        lsi_checker::fail($sformatf("read of ID with core_rst_n low from %0.3f ns into the access for %0d cycles returned %08h, pslverr %0d",
+                                    offset, cycles, value, error));
+      end
+      repeat (2) @(posedge pclk);
+      apb_write(REG_SCRATCH, 32'hA500_0000 + 32'(step));
+      apb_expect(REG_SCRATCH, 32'hA500_0000 + 32'(step), 32'hFFFF_FFFF);
+    end
+    if (wrong > 0)
+      lsi_checker::fail_shown($sformatf("%0d of %0d reset placements over an ID read returned a wrong response, from %0.3f to %0.3f ns",
+                                        wrong, steps, earliest, latest));
+    else
+      lsi_checker::note($sformatf("%0d reset placements over an ID read, every one answered with the ID", steps));
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -4018,6 +4071,7 @@ module hirson_lsi_tb;
       "impair_restart": test_impair_restart();
       "impair_newer": test_impair_newer();
       "parity_short": test_parity_short();
+      "apb_reset_read": test_apb_reset_read();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)
