@@ -4092,6 +4092,8 @@ module hirson_lsi_tb;
     for (int n = 0; n < issued; n++)
       if (!(n == 1 && $test$plusargs("sched_passed")))
         sched_fill(0, block + targets[n] + 1 - count, -1, "DELETE", targets[n]);
+  endtask
+
   // super-block count of a lane, waited for until it is at least count
   task automatic sb_count_reached(int lane, int count, real limit_ns);
     logic [31:0] value;
