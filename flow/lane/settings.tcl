@@ -3,7 +3,7 @@ set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILI
 set aspect [expr {75.0 / 80.0}]
 # routed cell area, taps included, over the scan netlist's: port buffers, the
 # scan_en tree, clock trees and repairs, as measured on the routed lane
-set routed_growth 1.074
+set routed_growth 1.094
 set margin 1.08
 set pin_layer M5
 set phy_ports {rx_fclk rx_rst_n rx_data* tx_clk tx_rst_n tx_data* tx_fclk}

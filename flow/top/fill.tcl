@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
-open_stage 5_2_route
+open_stage 5_2_setup
 
 filler_placement $fill_cells
 global_connect

@@ -22,6 +22,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 set setup_margin 20
+# after routing, repair at SS only where the routed top misses this margin
+set route_setup_margin 10
 
 # scan
 set scan_chains {{32 core_clk} {33 core_clk} {34 core_clk} {35 core_clk} {36 core_clk} {37 pclk}}
