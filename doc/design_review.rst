@@ -756,3 +756,85 @@ bench.
        lane, then its whole sign-off (SIGNOFF PASS), and ``constrained``,
        ``exceptions`` and ``sdc`` of the top as shipped in the release run
        of commit ``fa2a4c1``
+
+Release 1.4
+-----------
+
+Release 1.4 fixes seven function faults of release 1.3, each found in a
+top-level simulation of the RTL as shipped with a legal input. Both levels
+are laid out again from the fixed RTL. Each fault has a directed run in
+``tb/directed_runs_1_4.txt`` that fails on release 1.3 and passes on release
+1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-62
+     - A generator link offered a beat in every cycle never started. An
+       armed buffer reported room whatever its level, filled before the
+       read that GO named, and returned to held with an elastic error and a
+       drop, so the link restarted again and again.
+     - serious
+     - Room follows the level in the armed state as while reading. Held
+       and waiting buffers keep room, since they drop their oldest slot.
+     - ``gen_flood`` at FRL 6 Gb/s and DP 1.62 Gb/s
+   * - DR-63
+     - The DP decoder took a .7 form that its 6b sub-block may not use (for
+       example D.9.A7, or K28 with P7) as D.x.7 or K28.7 and counted no
+       code error.
+     - minor
+     - A .7 form is checked against the 6b sub-block, and a form that the
+       8b/10b code does not give that sub-block is a code error.
+     - ``code_seven``: twelve such symbols on one lane read ``CODE_ERR`` 12
+   * - DR-64
+     - HALF 0 removed the character ahead of the super-block start whatever
+       it was. Where a DELETE had taken the fill there, the last data
+       character of the block was lost.
+     - serious
+     - HALF 0 removes that character only when it is fill, and otherwise
+       the next fill character that passes.
+     - ``half_delete`` (DP 8.1 Gb/s, DELETE 2 and a delay raised by one)
+   * - DR-65
+     - A scheduled INSERT or DELETE went out while one of its kind, scheduled
+       or compensation, was still pending in the lanes, which replaced it,
+       reported a drop and restarted the link.
+     - serious
+     - The sequencer holds a due INSERT or DELETE until every lane has
+       applied the last one of its kind, withdraws a compensation command
+       that would meet it, and orders no compensation while a command of its
+       kind is pending. A lane refuses an INSERT only once its own
+       super-block start has been read.
+     - ``sched_insert`` and ``sched_comp`` (Rx 1,000 ppm fast)
+   * - DR-66
+     - The parity stage held one pending IMPAIR setting keyed by the last
+       command count. A newer IMPAIR replaced it, and after a restart it
+       never matched, so an IMPAIR's markers moved while its codewords kept
+       the parity of the setting before.
+     - serious
+     - The stage keeps up to four pending settings, each keyed by the
+       super-block that the read side applied it to, and puts the latest in
+       force at a restart, as the impairment engine does with the marker
+       settings.
+     - ``impair_restart`` and ``impair_newer``
+   * - DR-67
+     - FRL blocks of 95 to 98 slots had parity written over their characters
+       from 94 on, since the stage did not know the block length.
+     - minor
+     - The stage receives ``BLOCK_LEN`` and treats positions 94 to 98 as
+       parity only in blocks of 99 slots and more.
+     - ``parity_short`` at 95, 96, 97 and 98 slots
+   * - DR-68
+     - An APB read that met a core reset returned 0 with OKAY, because the
+       reset cleared the response while the ``pclk`` side could still see
+       the acknowledge, and the core side then ran the access a second time.
+     - serious
+     - A core reset keeps an acknowledged access and its response until the
+       ``pclk`` side has taken them, and issues an unacknowledged one again
+       after the reset.
+     - ``apb_reset_read``: 120 reset placements over an ID read
