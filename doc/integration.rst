@@ -15,18 +15,19 @@ Hand-off views
 
 ``make handoff`` builds the views that the chip receives into
 ``build/handoff`` (variable ``HANDOFF_DIR``) from the final databases of both
-levels. It reads the databases and never rebuilds them, so ``make lane-final
-top-final top-skew`` comes first. Each view is written by a script of the
+levels. It reads the databases and never rebuilds them, so the levels and the
+skew report come first (``make signoff`` builds them in order). Each view is written by a script of the
 repository, and each is rebuilt when a database or script that it rests on
 changes.
 
 The top's final database is read from ``HANDOFF_TOP_DIR``, by default
-``FINAL_TOP_DIR``, which is the flow's own top folder unless a release run
-names the ECO's. The skew report follows ``FINAL_TOP_DIR`` as well, and
-``HANDOFF_SKEW_REPORT`` can name another. A top folder given this way must
-hold ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds`` and
-``6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef``. The lane's views come
-from its own flow folder.
+``FINAL_TOP_DIR``, and the lane's from ``FINAL_LANE_DIR``. Both are the
+flow's own folders unless set, and a release run sets them to the folders of
+the spare-cell stages, which hold the levels as shipped. The skew report
+follows them as well, and ``HANDOFF_SKEW_REPORT`` can name another. A top
+folder given this way must hold ``6_final.odb``, ``6_final.def``,
+``6_final.v``, ``6_final.gds`` and ``6_final_ss.spef``, ``_tt.spef`` and
+``_ff.spef``.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # the views for the chip integrator, from the final databases of both levels;
 # make lane-final top-final first, since these rules never rebuild the layout.
 # HANDOFF_TOP_DIR can name another final top database of the same names, such
-# as an ECO's, with HANDOFF_SKEW_REPORT its skew report; the lane is taken
+# as the spare-cell top, with HANDOFF_SKEW_REPORT its skew report; the lane is taken
 # from FINAL_LANE_DIR
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_DIR ?= $(FINAL_TOP_DIR)

@@ -1,17 +1,20 @@
 Releases
 ========
 
-Release 1.1 is built by the flow from its frozen RTL. Each later release is
-a change on the routed database of the release before, so ``make`` still
-rebuilds every earlier release from its own RTL and scripts. A later
-release's RTL and testbench change is a patch in ``eco/`` that the build
-applies to a copy of ``rtl/`` and ``tb/``.
+Release 1.4 is built by the flow from ``rtl/``, both levels laid out anew,
+with the spare-cell stages on them. Releases 1.1 to 1.3 were each a change
+on the routed database of the release before: release 1.1 from the frozen
+RTL, release 1.2 an ECO with ``eco/release_1_2.patch``, and release 1.3
+spare cells and a metal-only fix with ``eco/release_1_3.patch``. Their
+scripts (``mk/eco.mk``, ``mk/fix.mk``, ``flow/eco/``, ``flow/fix/``) and
+configurations stay in the tree, outside the build and CI, and rebuild them
+at commit ``eb178eb``, where ``rtl/`` still holds the release 1.1 source.
 
 Release 1.1
 -----------
 
-The RTL of release 1.1 is frozen at commit ``0065a0e``, and no later commit
-changes ``rtl/``. Its databases are built by ``make lane-final`` and
+The RTL of release 1.1 is frozen at commit ``0065a0e``, and ``rtl/`` holds
+it unchanged up to commit ``eb178eb``. Its databases are built by ``make lane-final`` and
 ``make top-final``, and its top is judged by ``signoff/hirson_lsi.toml``. The
 whole sign-off runs of releases 1.0 and 1.1 are recorded in :doc:`signoff`,
 and the misses of release 1.0 and their fixes in :doc:`closure`.
