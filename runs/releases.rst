@@ -209,3 +209,54 @@ configuration of the top as shipped with the final testbench: bench 32 of
 9) and 18 of 20 of the control draw (survivors 102 and 105; 105 is shown
 equivalent in :doc:`top_mutants`, and 102 is open), and ``make bench-directed-fix`` passed every run of the three
 releases with the faults of all three.
+
+Release 1.4
+-----------
+
+Release 1.4 fixes seven function faults of release 1.3, DR-62 to DR-68 of
+the design review, five of them inside ``lsi_lane``. ``rtl/`` holds the
+release 1.3 source with both patches folded in and the fixes on top, and
+both levels are laid out anew from it with the spare-cell stages on them.
+The layout, the lane's new routed growth and the top's setup repair after
+routing are recorded in :doc:`release_1_4`, and the directed runs, each
+failing on release 1.3, in :doc:`bench_release_1_4`.
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone on
+commit ``8b7152b`` ran every step to the end and printed::
+
+    signoff: 12418 s, lane-final passed, spare-lane passed, signoff-spare-lane FAILED,
+    top-final passed, spare-top passed, spare-check passed, spare-equiv passed,
+    signoff-spare-top FAIL, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The lane's whole run in it was stopped after 2,953 s by the kernel's
+out-of-memory killer, while a CI run was building its benches on the same
+machine. The same command on the same databases, ``signoff run
+signoff/lsi_lane_spare.toml -j 6 --record --out
+build/signoff/lsi_lane_spare`` from a clone of the same commit, was run
+again beside the top's run once the top's memory-heavy checks were over:
+@@LANERERUN@@
+
+The top as shipped is SIGNOFF FAIL with 25 items passed. It misses
+``clocks`` on the port-register skew at SS, 44.80 ps against 44.44 ps (5%
+of the period), on 11 of 9,240 port registers (``read_pos``, ``write_pos``
+and ``words_written`` of banks 0 and 1, about 378 ps against a mean of
+333 ps), and ``levels``, since no whole run of the lane had judged its GDS
+before the top's run. ``electrical:port_buffers`` and ``parasitics`` are
+open on their ``tool:`` rows. Setup is +9.2 ps and hold +3.8 ps, both at
+SS, clock pin slew 54.9 ps at TT, IR drop 1.05% and power 170.2 mW (both
+estimates), mutants 29 of 30 and 19 of 20 (survivors 9 and 104), and
+coverage 97.6% of lines and 96.7% of branches.
+
+The skew report passes: flat register setup +14.1 ps (SS) and hold +9.6 ps
+(FF), core_clk insertion 388.6 ps and skew 62.5 ps, Tx bits -47.7 to
++12.4 ps of tx_fclk at SS. The project's checks pass 6 of 6. The drop-in check passes on the netlist and
+SPEF view (3,376 of 3,376 figures) and fails on the Liberty view (640 of
+3,280, the Tx figures about 9.1 ps low at SS, row ``handoff`` of
+``signoff/pending``). The release
+run's DEFs of both levels, with and without spare cells, are byte-identical
+to those of the working builds that the picture and the figures of
+:doc:`release_1_4` come from.
