@@ -238,7 +238,10 @@ machine. The same command on the same databases, ``signoff run
 signoff/lsi_lane_spare.toml -j 6 --record --out
 build/signoff/lsi_lane_spare`` from a clone of the same commit, was run
 again beside the top's run once the top's memory-heavy checks were over:
-@@LANERERUN@@
+SIGNOFF PASS, 27 items, in 5,170 s. Setup is +13.7 ps and hold +9.0 ps (FF),
+clock pin slew 43.5 ps at TT, IR drop 0.28%, power 9.75 mW, mutants 29 of 30
+and 15 of 20 (survivors 24, 92, 99, 100, 104 and 109), coverage 98.0% of
+lines and 97.6% of branches, 200 spare cells added and 50 nets rerouted.
 
 The top as shipped is SIGNOFF FAIL with 25 items passed. It misses
 ``clocks`` on the port-register skew at SS, 44.80 ps against 44.44 ps (5%

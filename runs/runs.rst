@@ -293,6 +293,24 @@ view are estimates.
      - none added (31 spares used, 303 nets rerouted)
      - 37%
      - :doc:`fix_1_3`
+   * - rel14-1
+     - lsi_lane, release 1.4 RTL, laid out anew with its spare cells (commit ``8b7152b``)
+     - GDS and views, whole sign-off, SIGNOFF PASS (run again after the out-of-memory stop)
+     - +13.7 (sign-off FF)
+     - 0
+     - +9.0 (sign-off FF)
+     - 17,855 synthesized, 200 spare cells added
+     - 57.7%
+     - :doc:`release_1_4`
+   * - rel14-2
+     - hirson_lsi, release 1.4 RTL, laid out anew with ``5_2_setup`` and its spare cells, built from a clean clone on commit ``8b7152b`` by ``make signoff``
+     - GDS, SIGNOFF FAIL on ``clocks`` (port-register skew 44.80 ps at SS against 44.44 ps) and ``levels``, open on the two ``tool:`` rows
+     - +9.2 (sign-off), +14.1 flat
+     - 0
+     - +3.8 (sign-off SS), +9.6 flat FF
+     - 35,271 synthesized, 458 spare cells added
+     - 38%
+     - :doc:`release_1_4`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.
