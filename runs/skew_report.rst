@@ -24,104 +24,104 @@ with the functional constraints, where it is free, at the core period.
 =====  ======  ==============  =============  =============  ==============  =============  ===============  =============
 lane   corner  Rx setup slack  Rx hold slack  Rx bit spread  Tx setup slack  Tx hold slack  Tx earliest bit  Tx latest bit
 =====  ======  ==============  =============  =============  ==============  =============  ===============  =============
-0      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-1      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-2      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-3      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-4      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-5      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-6      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-7      SS      326.7           144.3          6.5            15.0            15.7           -44.7            15.4
-0      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-1      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-2      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-3      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-4      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-5      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-6      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
-7      FF      351.6           70.3           3.4            12.8            38.3           -17.1            12.6
+0      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+1      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+2      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+3      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+4      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+5      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+6      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+7      SS      329.6           160.0          7.8            18.3            12.9           -47.7            12.4
+0      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+1      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+2      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+3      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+4      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+5      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+6      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
+7      FF      354.2           74.9           4.5            14.0            36.3           -19.2            11.5
 limit          at least 0      at least 0     at most 100    at least 0      at least 0     at least -60     at most 60
 =====  ======  ==============  =============  =============  ==============  =============  ===============  =============
 
 =====  ======  =================  ============  ================  ===========  =================  ==========================
 lane   corner  rx_fclk insertion  rx_fclk skew  tx_clk insertion  tx_clk skew  tx_fclk insertion  marker path less data path
 =====  ======  =================  ============  ================  ===========  =================  ==========================
-0      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-1      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-2      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-3      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-4      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-5      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-6      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-7      SS      86.2               4.1           62.3              6.2          192.9              -33.4
-0      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-1      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-2      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-3      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-4      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-5      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-6      FF      52.0               4.2           37.8              4.7          98.4               -18.4
-7      FF      52.0               4.2           37.8              4.7          98.4               -18.4
+0      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+1      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+2      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+3      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+4      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+5      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+6      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+7      SS      89.1               3.7           64.4              7.2          197.4              -50.2
+0      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+1      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+2      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+3      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+4      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+5      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+6      FF      54.5               4.4           39.4              5.7          101.1              -26.3
+7      FF      54.5               4.4           39.4              5.7          101.1              -26.3
 limit          at most 350        at most 80    at most 350       at most 80   at most 350
 =====  ======  =================  ============  ================  ===========  =================  ==========================
 
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS to scan_out, hold  FF from scan_in, setup  FF from scan_in, hold  FF to scan_out, setup  FF to scan_out, hold
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
-0      4743.5                  5055.1                 4665.9                 5175.6                4862.6                  5015.8                 4803.0                 5091.2
-1      4769.4                  5027.8                 4642.3                 5191.2                4883.2                  4994.9                 4805.5                 5090.6
-2      4786.4                  5081.3                 4672.1                 5225.2                4870.2                  5038.0                 4819.8                 5104.5
-3      4800.7                  5084.1                 4671.5                 5230.1                4879.1                  5036.0                 4821.9                 5107.6
-4      4636.5                  5145.8                 4570.5                 5259.4                4808.4                  5067.4                 4760.8                 5128.2
-5      4650.0                  5129.2                 4500.9                 5309.5                4821.3                  5054.2                 4745.2                 5144.8
-6      4671.1                  5178.7                 4518.5                 5359.4                4804.5                  5096.9                 4732.0                 5179.0
-7      4681.2                  5185.8                 4578.5                 5316.1                4810.1                  5097.8                 4768.5                 5152.6
-8      4525.7                  5240.2                 4409.9                 5387.8                4745.2                  5125.0                 4687.3                 5194.0
-9      4558.7                  5205.0                 4364.6                 5426.3                4776.4                  5095.8                 4668.3                 5209.2
-10     4558.5                  5269.7                 4436.8                 5426.0                4754.5                  5141.9                 4692.2                 5213.6
-11     4573.8                  5271.9                 4467.3                 5410.2                4763.3                  5139.9                 4702.3                 5208.4
-12     4415.2                  5329.0                 4402.0                 5413.9                4688.3                  5176.9                 4665.6                 5239.7
-13     4440.2                  5304.7                 4416.3                 5394.6                4714.8                  5152.5                 4694.5                 5214.8
-14     4480.4                  5335.9                 4370.6                 5482.0                4712.9                  5178.9                 4660.9                 5241.4
-15     4497.2                  5335.2                 4376.2                 5484.1                4725.1                  5174.1                 4662.8                 5243.9
-16     4450.2                  5325.6                 4422.6                 5403.7                4679.7                  5182.3                 4675.2                 5217.5
-17     4444.5                  5317.1                 4410.9                 5412.7                4695.1                  5165.1                 4683.4                 5210.9
-18     4378.5                  5419.7                 4228.8                 5597.1                4666.8                  5220.3                 4593.2                 5301.4
-19     4393.3                  5418.4                 4261.5                 5575.7                4688.2                  5207.4                 4613.6                 5288.6
-20     4482.9                  5283.1                 4451.0                 5376.5                4692.8                  5164.5                 4686.9                 5205.4
-21     4456.1                  5312.9                 4454.8                 5366.4                4687.6                  5169.0                 4693.9                 5195.0
-22     4274.2                  5503.2                 4148.1                 5663.8                4618.9                  5263.4                 4554.4                 5335.2
-23     4276.7                  5515.9                 4199.0                 5627.6                4626.2                  5263.0                 4591.7                 5309.7
-24     4455.4                  5302.4                 4463.5                 5393.0                4681.1                  5171.8                 4677.2                 5205.6
-25     4495.4                  5262.7                 4471.2                 5375.3                4706.3                  5147.0                 4687.1                 5196.2
-26     4230.9                  5545.0                 4054.5                 5742.2                4589.7                  5289.3                 4514.3                 5371.8
-27     4211.9                  5569.2                 4102.8                 5707.4                4597.7                  5288.5                 4544.3                 5351.3
-28     4435.4                  5322.7                 4491.1                 5336.3                4671.3                  5181.4                 4681.9                 5198.3
-29     4499.1                  5264.2                 4461.9                 5360.7                4704.8                  5145.4                 4674.2                 5203.1
-30     4180.1                  5583.7                 4112.4                 5697.1                4574.7                  5303.0                 4551.9                 5341.3
-31     4140.4                  5632.9                 4108.6                 5706.2                4556.7                  5325.2                 4551.9                 5346.1
-32     4864.5                  4963.3                 4593.1                 5235.8                4926.2                  4960.4                 4775.9                 5115.9
-33     4730.8                  5064.9                 4532.4                 5289.7                4864.9                  5015.4                 4748.2                 5140.8
-34     4665.0                  5122.0                 4447.1                 5355.1                4826.5                  5052.1                 4702.9                 5179.8
-35     4611.4                  5165.2                 4426.1                 5402.4                4796.5                  5077.4                 4681.7                 5211.0
-36     4482.1                  5298.3                 4489.0                 5342.9                4715.9                  5144.3                 4692.3                 5200.5
-37     4671.2                  5005.3                 4554.5                 5143.0                4713.3                  4992.7                 4659.5                 5062.3
+0      4751.7                  5051.4                 4621.9                 5226.8                4873.0                  5010.1                 4776.3                 5128.4
+1      4789.7                  5016.8                 4644.4                 5213.7                4894.8                  4989.4                 4798.4                 5108.4
+2      4727.9                  5130.5                 4649.3                 5249.8                4842.2                  5061.7                 4800.3                 5119.9
+3      4782.8                  5100.3                 4682.2                 5235.4                4867.7                  5048.0                 4822.7                 5109.4
+4      4627.1                  5158.8                 4523.0                 5313.6                4799.0                  5078.8                 4734.8                 5165.3
+5      4672.0                  5119.0                 4538.0                 5306.4                4824.3                  5056.6                 4746.2                 5153.4
+6      4587.5                  5245.8                 4543.9                 5338.8                4773.3                  5123.4                 4741.9                 5170.4
+7      4642.4                  5218.5                 4589.4                 5314.3                4802.9                  5106.0                 4772.6                 5153.0
+8      4438.3                  5337.0                 4439.1                 5379.2                4717.0                  5147.4                 4686.3                 5207.0
+9      4597.0                  5178.5                 4365.8                 5446.9                4798.0                  5079.1                 4646.4                 5239.4
+10     4521.2                  5302.7                 4412.9                 5452.3                4736.9                  5156.1                 4669.5                 5232.6
+11     4550.7                  5294.8                 4469.8                 5416.2                4740.3                  5162.1                 4701.7                 5212.6
+12     4451.4                  5324.4                 4392.5                 5454.6                4691.9                  5167.7                 4641.5                 5254.1
+13     4450.4                  5322.1                 4424.3                 5438.1                4694.0                  5168.4                 4684.6                 5232.5
+14     4419.8                  5387.7                 4355.0                 5498.7                4678.7                  5208.2                 4640.1                 5257.4
+15     4496.4                  5339.4                 4368.7                 5502.6                4722.5                  5178.1                 4644.0                 5261.5
+16     4455.9                  5312.5                 4425.7                 5407.9                4701.5                  5168.0                 4675.0                 5220.4
+17     4504.5                  5273.0                 4425.8                 5411.4                4732.5                  5136.4                 4682.7                 5212.5
+18     4339.1                  5458.1                 4221.0                 5611.9                4631.3                  5248.8                 4559.5                 5325.2
+19     4370.5                  5450.2                 4291.0                 5559.5                4654.1                  5238.2                 4633.6                 5275.9
+20     4432.2                  5328.5                 4381.7                 5426.3                4698.7                  5164.7                 4636.7                 5240.9
+21     4427.6                  5347.6                 4416.7                 5395.9                4679.6                  5176.2                 4662.8                 5216.5
+22     4273.8                  5509.3                 4170.3                 5656.9                4614.6                  5265.6                 4535.3                 5346.6
+23     4227.2                  5568.7                 4187.3                 5654.5                4573.1                  5307.3                 4551.0                 5342.3
+24     4458.5                  5305.1                 4439.9                 5373.6                4705.2                  5152.4                 4650.9                 5223.3
+25     4528.2                  5236.8                 4447.1                 5366.3                4730.5                  5128.7                 4665.1                 5211.6
+26     4123.6                  5638.9                 4088.0                 5714.7                4516.2                  5347.9                 4532.0                 5356.7
+27     4181.1                  5610.3                 4072.8                 5741.9                4532.5                  5339.9                 4518.0                 5375.5
+28     4461.7                  5297.7                 4440.4                 5365.0                4705.5                  5151.6                 4642.9                 5228.0
+29     4517.0                  5249.0                 4437.8                 5370.3                4736.1                  5124.7                 4649.9                 5219.9
+30     4071.5                  5681.1                 4058.6                 5743.2                4500.9                  5363.5                 4515.8                 5370.9
+31     4099.3                  5677.5                 4063.1                 5759.1                4494.1                  5373.9                 4482.3                 5405.6
+32     4878.1                  4957.2                 4602.6                 5254.3                4935.0                  4956.6                 4787.0                 5117.9
+33     4786.7                  5024.5                 4512.7                 5327.6                4886.9                  4998.5                 4724.5                 5173.8
+34     4564.4                  5198.7                 4585.5                 5281.2                4774.4                  5098.4                 4759.0                 5148.1
+35     4652.4                  5137.8                 4363.3                 5467.0                4808.2                  5072.4                 4661.4                 5236.1
+36     4534.8                  5248.9                 4415.0                 5402.5                4745.1                  5129.0                 4650.0                 5229.9
+37     4644.0                  5023.1                 4538.7                 5157.9                4700.7                  5003.7                 4651.7                 5069.0
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 
 ========================================  ======  ======  ===========
 figure                                    SS      FF      limit
 ========================================  ======  ======  ===========
 marker less data path, spread over lanes  0.0     0.0     at most 40
-func, worst register setup slack          39.9    302.5   at least 0
-func, worst register hold slack           27.8    8.0     at least 0
-shift, worst register setup slack         4140.4  4556.7  at least 0
-shift, worst register hold slack          27.8    8.0     at least 0
-scan_en at the core period, setup slack   156.1   431.2   at least 0
-scan_en at the core period, hold slack    182.5   129.0   at least 0
-core_clk insertion, latest                405.7   258.3   at most 600
-core_clk insertion, earliest              295.2   176.2
-core_clk skew                             60.5    52.0    at most 100
-core_clk trunk to a lane pin, latest      225.2   144.1   at most 300
+func, worst register setup slack          14.1    302.9   at least 0
+func, worst register hold slack           31.8    9.6     at least 0
+shift, worst register setup slack         4071.5  4494.1  at least 0
+shift, worst register hold slack          31.8    9.6     at least 0
+scan_en at the core period, setup slack   225.9   468.5   at least 0
+scan_en at the core period, hold slack    176.1   125.2   at least 0
+core_clk insertion, latest                388.6   248.2   at most 600
+core_clk insertion, earliest              278.5   163.1
+core_clk skew                             62.5    56.8    at most 100
+core_clk trunk to a lane pin, latest      199.3   126.4   at most 300
 ========================================  ======  ======  ===========
 
 
