@@ -80,7 +80,7 @@ views give delays without on-chip variation, so a chip-level run applies the
 the timing groups that have an ``sdf_cond``, and OpenSTA takes them as the
 earlier of two arcs.
 
-The block's LEF has its bounding box as ``SIZE``, 680.616 by 307.26 um, since
+The block's LEF has its bounding box as ``SIZE``, 690.984 by 308.34 um, since
 LEF has no other outline and the kit's technology LEF defines no overlap
 layer. Its obstructions cover M1 to M7 over the L alone, so the notch and every
 layer from M8 up are free. Each notch pin stands 0.08 um inside its edge, and
@@ -225,15 +225,15 @@ top's outline is built around it, so they move when the lane's size changes.
 ==================  ===============================================
 item                figure
 ==================  ===============================================
-outline vertices    (0, 0), (680.616, 0), (680.616, 106.380),
-                    (339.768, 106.380), (339.768, 307.260),
-                    (0, 307.260), in um
-bounding box        680.616 x 307.260 um (209,126 um2)
-bottom bar          680.616 x 106.380 um
+outline vertices    (0, 0), (690.984, 0), (690.984, 107.460),
+                    (339.768, 107.460), (339.768, 308.340),
+                    (0, 308.340), in um
+bounding box        690.984 x 308.340 um (213,058 um2)
+bottom bar          690.984 x 107.460 um
 upper-left arm      339.768 x 200.880 um, above the bar
-notch               340.848 x 200.880 um, outside the outline
-lane partition      76.032 x 71.280 um, eight in R0 abutting the
-                    bottom edge, lane i at x = 1.08 + 86.032 i um
+notch               351.216 x 200.880 um, outside the outline
+lane partition      77.328 x 72.360 um, eight in R0 abutting the
+                    bottom edge, lane i at x = 1.08 + 87.328 i um
                     rounded up to the 0.048 um M5 pitch
 ==================  ===============================================
 

@@ -1529,18 +1529,18 @@ polygon itself, so the notch holds no row, cell or strap.
 ==================  ===========================  ================================
 region              plan (22,000-cell lanes)     built (present lane netlist)
 ==================  ===========================  ================================
-lane partition      80 x 75 um at 58%            76.03 x 71.28 um, routed cells
-                                                 at 58.2% of the core
-bottom bar          about 710 x 110 um           680.62 x 106.38 um
+lane partition      80 x 75 um at 58%            77.33 x 72.36 um, routed cells
+                                                 at 57.3% of the core
+bottom bar          about 710 x 110 um           690.98 x 107.46 um
 upper-left arm      about 340 x 200 um           339.77 x 200.88 um
-notch               about 370 x 200 um           340.85 x 200.88 um
-bounding box        at most 218,000 um2          680.62 x 307.26 um,
-                                                 209,126 um2
+notch               about 370 x 200 um           351.22 x 200.88 um
+bounding box        at most 218,000 um2          690.98 x 308.34 um,
+                                                 213,058 um2
 ==================  ===========================  ================================
 
 The lane's core is sized for its routed cells at 58% utilization, in the 80 by
 75 shape with a 1.08 um margin. The routed cells are taken as the netlist's
-area, every flip-flop counted at its scan twin, times 1.074 for the taps, port
+area, every flip-flop counted at its scan twin, times 1.094 for the taps, port
 buffers, ``scan_en`` tree, clock trees and repairs that the layout adds. The bar is
 eight lanes, seven 10 um channels and a 1.08 um margin at each end, by the lane
 height plus the strip, rounded up to the 0.54 um row height. The top's floorplan takes the lane's size from its LEF. The arm is a 45 um left column and four SRAM pairs of
