@@ -15,7 +15,7 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/bench.mk
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) tools/route_hooks.tcl
 FLOW_ENV := FLOW_ROOT=$(CURDIR) NUM_THREADS=$(NUM_THREADS)
 LANE_ENV := $(FLOW_ENV) FLOW_DIR=$(LANE_DIR) DESIGN=lsi_lane SDC=constraints/lsi_lane.func.sdc \
   NETLIST=$(LANE_DIR)/1_synth/lsi_lane.v $(if $(CORE_UTILIZATION),CORE_UTILIZATION=$(CORE_UTILIZATION))

@@ -3,6 +3,7 @@ set lib_dir $platform/lib/NLDM
 set flow_dir $::env(FLOW_DIR)
 set design $::env(DESIGN)
 set_thread_count $::env(NUM_THREADS)
+source $::env(FLOW_ROOT)/tools/route_hooks.tcl
 
 # technology and cells, one corner a session
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]

@@ -47,7 +47,7 @@ proc route_to_clean {flow_dir top_layer} {
     puts "route call $call: wires taken out under markers: $cleared"
   }
   if {$markers == 0} { return 0 }
-  finish_route
+  finish_routing
   route_markers $flow_dir/logs/5_1_route_check.rpt
 }
 route_to_clean $flow_dir $top_layer
@@ -64,7 +64,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # what the router left, by its own checker and by a trace of the metal
 set markers [route_markers $flow_dir/logs/5_1_route_check.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $markers markers, $faults wiring faults"
 if {$markers || $faults} { error "route: $markers markers and $faults wiring faults left" }
 

@@ -28,9 +28,7 @@ set_dont_touch $phy_nets
 # here with every released cell, so the new logic may be rebuilt.
 set_opt_config -keep_logic 0
 set held [hold_released_cells $flow_dir/4_3_hold.new]
-repair_routed_timing -setup_margin $eco_setup_margin -skip_hold \
-  -extract_args [list -ext_model_file $extraction_rules] -repair_args {-skip_cell_moves} \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+repair_routed_setup $eco_setup_margin $extraction_rules $top_layer
 free_cells $held
 unset_dont_touch $phy_nets
 global_connect
@@ -40,7 +38,7 @@ detailed_route -check_only -output_drc $flow_dir/logs/5_2_route_check.rpt
 set report [open $flow_dir/logs/5_2_route_check.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $markers markers, $faults wiring faults"
 
 extract_parasitics -ext_model_file $extraction_rules

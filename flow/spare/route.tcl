@@ -44,7 +44,7 @@ for {set call 1} {$call <= 3} {incr call} {
   }
 }
 set antennas [check_antennas -report_file $flow_dir/logs/5_2_route_antenna.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $markers markers, $antennas antenna violations, $faults wiring faults"
 
 # nets that the router touched besides the spares' own

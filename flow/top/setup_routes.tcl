@@ -37,7 +37,7 @@ detailed_route -check_only -output_drc $flow_dir/logs/5_2_setup_check.rpt
 set report [open $flow_dir/logs/5_2_setup_check.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $markers markers, $faults wiring faults"
 if {$markers || $faults} { error "route: $markers markers and $faults wiring faults left" }
 check_placement -verbose
