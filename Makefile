@@ -126,7 +126,8 @@ $(eval $(call stage,$(TOP_DIR),5_1_global_route,flow/top/global_route.tcl,$(TOP_
 $(eval $(call stage,$(TOP_DIR),5_1_hold_routes,flow/top/hold_routes.tcl,$(TOP_DIR)/5_1_global_route.odb,$(TOP_ENV) CORNER=FF LANE_LIB=$(LANE_DIR)/lsi_lane_ff.lib))
 $(eval $(call stage,$(TOP_DIR),5_2_route,flow/top/detail_route.tcl,$(TOP_DIR)/5_1_hold_routes.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),5_2_setup,flow/top/setup_routes.tcl,$(TOP_DIR)/5_2_route.odb flow/eco/edits.tcl,$(TOP_ENV) CORNER=SS))
-$(eval $(call stage,$(TOP_DIR),5_3_fill,flow/top/fill.tcl,$(TOP_DIR)/5_2_setup.odb,$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),5_2_skew,flow/top/skew_routes.tcl,$(TOP_DIR)/5_2_setup.odb flow/eco/edits.tcl flow/top/clock_report.tcl,$(TOP_ENV) CORNER=SS))
+$(eval $(call stage,$(TOP_DIR),5_3_fill,flow/top/fill.tcl,$(TOP_DIR)/5_2_skew.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),6_final,flow/top/final.tcl,$(TOP_DIR)/5_3_fill.odb,$(TOP_ENV)))
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 

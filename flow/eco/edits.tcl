@@ -142,3 +142,18 @@ proc write_new_cells {before file} {
   }
   close $channel
 }
+
+# The router draws the nets that have no wire, then its own check and a trace
+# of the metal run; a marker or a wiring fault stops the stage.
+proc route_changed_nets {stage} {
+  global flow_dir top_layer
+  detailed_route -output_drc $flow_dir/logs/${stage}_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+  detailed_route -check_only -output_drc $flow_dir/logs/${stage}_check.rpt
+  set report [open $flow_dir/logs/${stage}_check.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  set faults [wiring_faults]
+  puts "route: $markers markers, $faults wiring faults"
+  if {$markers || $faults} { error "route: $markers markers and $faults wiring faults left" }
+  check_placement -verbose
+}

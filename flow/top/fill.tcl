@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/flow/common/stage.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
-open_stage 5_2_setup
+open_stage 5_2_skew
 
 filler_placement $fill_cells
 global_connect

@@ -43,6 +43,11 @@ set clock_max_skew 40
 # tighter skew bound, which put the trunk to the far lanes over its 300 ps
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M5
+# After routing, no register may arrive more than this after the mean. The
+# sign-off's extraction put the latest registers of the release 1.4 top
+# 44.8 ps after the mean where the flow's read 38.1 ps, so 32 ps here stands
+# for about 38 ps there, against the 44.4 ps (5% of the period) allowed.
+set clock_port_spread 32
 
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R

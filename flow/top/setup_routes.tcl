@@ -32,15 +32,7 @@ global_route -end_incremental
 unset_dont_touch $phy_nets
 destroy_changed_wires $snapshot
 
-detailed_route -output_drc $flow_dir/logs/5_2_setup_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
-detailed_route -check_only -output_drc $flow_dir/logs/5_2_setup_check.rpt
-set report [open $flow_dir/logs/5_2_setup_check.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-set faults [wiring_faults]
-puts "route: $markers markers, $faults wiring faults"
-if {$markers || $faults} { error "route: $markers markers and $faults wiring faults left" }
-check_placement -verbose
+route_changed_nets 5_2_setup
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
