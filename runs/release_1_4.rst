@@ -86,7 +86,60 @@ top as shipped gave, among 25 items passed::
             11 of 9240 port registers over
 
 The 11 registers are ``read_pos``, ``write_pos`` and ``words_written`` of
-banks 0 and 1, which arrive about 45 ps after the mean. The next step is a
-scripted clock fix on the routed top that brings their leaves a few ps
-earlier, and the top's whole sign-off again. It was not done in this
-release.
+banks 0 and 1, which arrive about 45 ps after the mean.
+
+Port-register skew
+------------------
+
+All 11 hang on two leaves, ``clknet_leaf_164_core_clk`` (bank 0) and
+``clknet_leaf_169_core_clk`` (bank 1). Both lie behind the long trunk to the
+bank columns, and each leaf is a ``BUFx8`` driving 22 to 23 clock pins. On
+the sign-off's extraction at SS the path to them reads::
+
+     2   22.44   31.20   35.90  188.00 ^ clkbuf_3_1_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+     1   13.10   23.17   55.49  243.49 ^ clkbuf_4_2_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+     3   18.77   28.20   40.03  283.52 ^ clkbuf_5_3_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+    17   32.88   37.33   38.40  321.92 ^ clkbuf_6_11__f_core_clk/Y (BUFx16f_ASAP7_75t_L)
+    23   38.85   71.74   76.41  398.33 ^ clkbuf_leaf_164_core_clk/Y (BUFx8_ASAP7_75t_L)
+
+The leaf buffer alone takes 76 ps. The flow's own extraction of the same
+database read the same registers as the latest, but 38.1 ps after the mean
+where the sign-off read 44.8 ps. Its trunk nets carry about 5% less
+capacitance and their delay comes out 4 to 5 ps a stage shorter, so the
+spread that sign-off reads is about 1.18 times the flow's.
+
+A new stage after ``5_2_setup``, ``5_2_skew`` (``flow/top/skew_routes.tcl``),
+extracts the routed top at SS and measures every register's clock arrival,
+midway between early and late as sign-off does. Each leaf whose latest
+register arrives more than 32 ps after the mean tries every clock buffer of
+the tree and keeps the one under which that register arrives earliest. The
+resized buffers are legalized with all other cells locked, and the router
+draws their nets again. The stage fails if any leaf is still over the bound
+after routing. 32 ps in the flow's extraction stands for about 38 ps in the
+sign-off's, against the 44.4 ps allowed. Run with a bound of 5 ps on the
+same database, the stage resized 112 leaves, left them over the bound and
+stopped with ``skew: 112 leaves still over 5 ps after routing``.
+
+On the release 1.4 top it resized five leaves, 164, 169, 172, 141 and 146,
+from ``BUFx8`` to ``BUFx12f`` (``BUFx16f`` loads the net above more, and came
+out later), and the router redrew their nets with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, latest register after the mean (ps)
+     - before ``5_2_skew``
+     - after
+   * - flow's extraction, SS / TT / FF, without spare cells
+     - 38.1 / 36.7 / 36.4
+     - 30.6 / 29.5 / 31.6
+   * - sign-off's extraction, SS / TT / FF, with spare cells
+     - 44.8 / 42.7 / 41.7
+     - 36.7 / 34.8 / 37.0
+   * - setup at SS, hold at FF (flow's reports, ps)
+     - +7.5, +12.1
+     - +7.5, +10.3
+
+The sign-off figures after the stage are those of every register in a
+``--only clocks,slack,electrical`` run on the working build of commit
+``8a8144b``, whose ``slack`` passed 42 of 42 items.
