@@ -49,7 +49,7 @@ hirson_lsi_eco,timed_endpoints,49227
 hirson_lsi_eco,wire_length_um,1.11575e+06
 hirson_lsi_spare,bench_lane_gbps_min,12
 hirson_lsi_spare,bench_skew_pair_worst_chars,0.053
-hirson_lsi_spare,cell_area_um2,6876.48
+hirson_lsi_spare,cell_area_um2,6876.92
 hirson_lsi_spare,core_area_um2,210904
 hirson_lsi_spare,die_area_um2,213058
 hirson_lsi_spare,excepted_endpoints,1006
@@ -58,11 +58,11 @@ hirson_lsi_spare,hold_slack_ns,0.003835
 hirson_lsi_spare,max_delays_ns,12.5556
 hirson_lsi_spare,multicycles,-1
 hirson_lsi_spare,period_ns,0.8889
-hirson_lsi_spare,power_mw,170.2
+hirson_lsi_spare,power_mw,170.221
 hirson_lsi_spare,setup_slack_ns,0.009164
 hirson_lsi_spare,synth_cells,35271
 hirson_lsi_spare,timed_endpoints,50047
-hirson_lsi_spare,wire_length_um,996926
+hirson_lsi_spare,wire_length_um,996933
 lsi_lane,bench_lane_gbps_min,12
 lsi_lane,bench_skew_pair_worst_chars,0.053
 lsi_lane,cell_area_um2,2943.7

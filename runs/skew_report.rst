@@ -118,9 +118,9 @@ shift, worst register setup slack         4071.5  4494.1  at least 0
 shift, worst register hold slack          31.8    9.6     at least 0
 scan_en at the core period, setup slack   225.9   468.5   at least 0
 scan_en at the core period, hold slack    176.1   125.2   at least 0
-core_clk insertion, latest                388.6   248.2   at most 600
+core_clk insertion, latest                381.3   243.0   at most 600
 core_clk insertion, earliest              278.5   163.1
-core_clk skew                             62.5    56.8    at most 100
+core_clk skew                             56.1    51.3    at most 100
 core_clk trunk to a lane pin, latest      199.3   126.4   at most 300
 ========================================  ======  ======  ===========
 
