@@ -143,3 +143,8 @@ out later), and the router redrew their nets with no marker.
 The sign-off figures after the stage are those of every register in a
 ``--only clocks,slack,electrical`` run on the working build of commit
 ``8a8144b``, whose ``slack`` passed 42 of 42 items.
+
+The top's whole run after the stage, at commit ``8a8144b`` and after the
+lane's whole run, is SIGNOFF OPEN with 28 items passed, open only on the two
+``tool:`` rows (:doc:`releases`). Its ``clocks`` item passes with the same
+figures as the run above.

@@ -263,3 +263,46 @@ SPEF view (3,376 of 3,376 figures) and fails on the Liberty view (640 of
 run's DEFs of both levels, with and without spare cells, are byte-identical
 to those of the working builds that the picture and the figures of
 :doc:`release_1_4` come from.
+
+Whole runs after the skew stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's new stage ``5_2_skew`` (:doc:`release_1_4`) gives the late clock
+leaves of the routed top a stronger buffer. Both levels were then judged
+whole in the working build, one run at a time. The lane's run, ``make
+signoff-spare-lane NUM_THREADS=8 SIGNOFF_JOBS=8`` at commit ``80901a1``,
+gave SIGNOFF PASS with 28 items in 2,402 s, with the figures above. The
+lane's DEF and GDS at commit ``8a8144b`` are byte-identical to those it
+judged. At commit ``8a8144b`` the release steps other than the lane's
+sign-off, ``make signoff RELEASE_STEPS="lane-final spare-lane top-final
+spare-top spare-check spare-equiv signoff-spare-top top-skew checks handoff
+handoff-check-netlist handoff-check-liberty" NUM_THREADS=8
+SIGNOFF_JOBS=8``, printed::
+
+    signoff: 5958 s, lane-final passed, spare-lane passed, top-final passed,
+    spare-top passed, spare-check passed, spare-equiv passed,
+    signoff-spare-top OPEN, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The top as shipped is SIGNOFF OPEN with 28 items passed, in 5,165 s. Only
+``electrical:port_buffers`` (the same 344 ports) and ``parasitics`` (the
+same 360 nets) are open, on their ``tool:`` rows. ``levels`` reads the
+lane's run as PASS on the same GDS, and ``clocks`` passes 16 of 16 items::
+
+    port_skew/func/SS/core_clk 0.036683 ns (at most 0.044445),
+      g_lane[5].u_bank.raise_wait[2]$_DFFE_PP_/CLK at 0.37, mean 0.3333;
+      0 of 9240 port registers over
+    port_skew/func/FF/core_clk 0.037048 ns (at most 0.044445),
+      g_lane[0].u_bank.sram_wdata[36]$_DFF_P_/CLK at 0.2403, mean 0.2032;
+      0 of 9240 port registers over
+
+Setup is +9.2 ps and hold +3.8 ps (SS), clock pin slew 54.9 ps at TT, IR
+drop 1.05% and power 170.2 mW (both estimates), mutants 29 of 30 and 19 of
+20 (survivors 9 and 104), coverage 97.6% of lines and 96.7% of branches, as
+in the release run. The skew report passes with core_clk insertion
+381.3 ps and skew 56.1 ps at SS (388.6 ps and 62.5 ps before), and the
+flat, Rx and Tx figures as before. The project's checks pass 6 of 6. The
+drop-in check passes on the netlist and SPEF view (3,376 of 3,376) and
+fails on the Liberty view on the same 640 Tx figures.
+
+Neither run was a ``make signoff`` from a clean clone.

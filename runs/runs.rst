@@ -311,6 +311,15 @@ view are estimates.
      - 35,271 synthesized, 458 spare cells added
      - 38%
      - :doc:`release_1_4`
+   * - rel14-3
+     - hirson_lsi, release 1.4 with ``5_2_skew`` (five clock leaves resized) and its spare cells, working build on commit ``8a8144b``, after the lane's whole run (SIGNOFF PASS, 28 items, ``80901a1``)
+     - GDS, SIGNOFF OPEN on the two ``tool:`` rows only (port-register skew 36.7 ps at SS, 37.0 ps at FF)
+     - +9.2 (sign-off), +14.1 flat
+     - 0
+     - +3.8 (sign-off SS), +9.6 flat FF
+     - 35,271 synthesized, 458 spare cells added
+     - 38%
+     - :doc:`release_1_4`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.

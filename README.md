@@ -23,45 +23,50 @@ an IMPAIR's parity lost, parity written into short FRL blocks, and an APB
 read across a core reset returning 0. Both levels are laid out anew from
 the fixed RTL, with their spare cells.
 
-The lane as shipped, with its spare cells, is signed off (SIGNOFF PASS, 27
-items). Its whole run in the release run of commit `8b7152b` (`make signoff
-NUM_THREADS=8 SIGNOFF_JOBS=8` from a clean clone with an empty build folder)
-was stopped by the kernel's out-of-memory killer, and the same run on the
-same databases, from a clone of the same commit, passed. The top as shipped,
-`hirson_lsi` with its spare cells, is SIGNOFF FAIL in that release run, with
-25 items passed. It misses `clocks` on port-register skew by 0.36 ps
-(44.80 ps against 44.44 ps, on 11 of 9,240 registers in banks 0 and 1), and
-`levels`, because no whole run of the lane had judged its GDS when the top
-was judged. `electrical:port_buffers` and `parasitics` are open on their
-`tool:` rows. The block is therefore not signed off. The run column gives the commit
-of the run that made each figure. Figures that rest on the SRAM's
-typical-only view are estimates. Each release and its runs are described in
-`runs/releases.rst`, and this release's layout in `runs/release_1_4.rst`.
+Both levels as shipped, with their spare cells, were judged whole in the
+working build, the lane first and then the top, so that the top's `levels`
+item reads the lane's run on the same GDS. The lane's run was made at
+commit `80901a1`, and the lane's DEF and GDS at commit `8a8144b` are
+byte-identical to those it judged. The lane is signed off (SIGNOFF PASS, 28
+items). The top, `hirson_lsi` with its spare
+cells, is SIGNOFF OPEN with 28 items passed. Only `electrical:port_buffers`
+and `parasitics` are open, on their `tool:` rows in `signoff/pending`, and
+the project's own checks stand in for them. The block is therefore not
+signed off. The top's port-register skew, 0.36 ps over in the release run
+of commit `8b7152b`, now passes at 36.7 ps (SS) against 44.4 ps, after a new
+stage on the routed top (`5_2_skew`) that gives five late clock leaves a
+stronger buffer. That run was not a `make signoff` from a clean clone: it
+ran the release steps other than the lane's sign-off (`make signoff
+RELEASE_STEPS=...`) in the working build, after the lane's whole run there.
+The run column gives the commit of the run that made each figure. Figures
+that rest on the SRAM's typical-only view are estimates. Each release and
+its runs are described in `runs/releases.rst`, and this release's layout in
+`runs/release_1_4.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, routed, SS and FF | 888.9 ps, no negative slack | Lane +13.7 ps setup, +9.0 ps hold (worst over every clock, FF). Top as shipped +9.2 ps setup (SS), +3.8 ps hold (SS). Flat +14.1 ps register setup (SS), +9.6 ps hold (FF) | lane and top sign-off and skew report `8b7152b` |
-| lane clocks, routed | 1,666.7 ps | Tx setup +18.3 ps (SS) and +14.0 ps (FF), Rx setup +329.6 ps (SS), flat | skew report `8b7152b` |
-| Rx capture margin, all 8 lanes | setup and hold at least 0, bits within 100 ps | SS 329.6 / 160.0 ps, FF 354.2 / 74.9 ps, spread 7.8 ps (SS) | skew report `8b7152b` |
-| Tx pin skew, all 8 lanes | every bit within ±60 ps of tx_fclk | SS -47.7 to +12.4 ps, FF -19.2 to +11.5 ps | skew report `8b7152b` |
-| core_clk insertion and skew | at most 600 ps, 100 ps | 388.6 ps, 62.5 ps (SS) | skew report `8b7152b` |
-| clock pin slew (TT) and port-register skew | at most 60 ps, within 5% of the period (44.4 ps) of the mean | Lane 43.5 ps. Top as shipped 54.9 ps, core_clk **44.8 ps (SS), over by 0.36 ps** | lane and top sign-off `clocks`, `8b7152b` |
-| lane clock insertion and skew | at most 350 ps, 80 ps | rx_fclk 89.1 / 3.7 ps, tx_clk 64.4 / 7.2 ps, tx_fclk insertion 197.4 ps (SS) | skew report `8b7152b` |
-| flat timing, func and shift | no negative slack | func +14.1 / +9.6 ps, shift +4,071 / +9.6 ps, every scan chain at its pins positive | skew report `8b7152b` |
-| lane throughput, FRL 12 Gb/s on all lanes | at least 12.0 Gb/s | 12.000 Gb/s | testbench `workload`, both levels, `8b7152b` |
-| lane-to-lane skew at the Tx pins | every pair to the character, at every DP and FRL rate | worst pair 0.053 characters in the sign-off set | sign-off set `8b7152b` |
+| core_clk, routed, SS and FF | 888.9 ps, no negative slack | Lane +13.7 ps setup, +9.0 ps hold (worst over every clock, FF). Top as shipped +9.2 ps setup (SS), +3.8 ps hold (SS). Flat +14.1 ps register setup (SS), +9.6 ps hold (FF) | lane sign-off `80901a1`, top sign-off and skew report `8a8144b` |
+| lane clocks, routed | 1,666.7 ps | Tx setup +18.3 ps (SS) and +14.0 ps (FF), Rx setup +329.6 ps (SS), flat | skew report `8a8144b` |
+| Rx capture margin, all 8 lanes | setup and hold at least 0, bits within 100 ps | SS 329.6 / 160.0 ps, FF 354.2 / 74.9 ps, spread 7.8 ps (SS) | skew report `8a8144b` |
+| Tx pin skew, all 8 lanes | every bit within ±60 ps of tx_fclk | SS -47.7 to +12.4 ps, FF -19.2 to +11.5 ps | skew report `8a8144b` |
+| core_clk insertion and skew | at most 600 ps, 100 ps | 381.3 ps, 56.1 ps (SS) | skew report `8a8144b` |
+| clock pin slew (TT) and port-register skew | at most 60 ps, within 5% of the period (44.4 ps) of the mean | Lane 43.5 ps. Top as shipped 54.9 ps, core_clk 36.7 ps (SS), 34.8 ps (TT), 37.0 ps (FF) | lane sign-off `clocks` `80901a1`, top `8a8144b` |
+| lane clock insertion and skew | at most 350 ps, 80 ps | rx_fclk 89.1 / 3.7 ps, tx_clk 64.4 / 7.2 ps, tx_fclk insertion 197.4 ps (SS) | skew report `8a8144b` |
+| flat timing, func and shift | no negative slack | func +14.1 / +9.6 ps, shift +4,071 / +9.6 ps, every scan chain at its pins positive | skew report `8a8144b` |
+| lane throughput, FRL 12 Gb/s on all lanes | at least 12.0 Gb/s | 12.000 Gb/s | testbench `workload`, both levels, `8a8144b` |
+| lane-to-lane skew at the Tx pins | every pair to the character, at every DP and FRL rate | worst pair 0.053 characters in the sign-off set | sign-off set `8a8144b` |
 | function faults of release 1.3 (DR-62 to DR-68) | each fixed, with a run that fails on release 1.3 | 11 runs, each failing on release 1.3 and passing on 1.4; 52 of 52 directed runs pass and 21 of 21 bad inputs are refused | `make bench-directed`, `runs/bench_release_1_4.rst`, `8b7152b` |
 | lane size | about 18,400 cells | 17,855 synthesized (`EB_DEPTH` 64) | lane flow `8b7152b` |
-| top's own size | about 29,000 cells | 35,271 synthesized | top sign-off `8b7152b` |
-| partition utilization | 58% (57% to 59%) | 57.72% routed with the spare cells (57.3% without) | partition check `8b7152b` |
-| lane outline | at most 5,800 um2 | 5,595.6 um2 (77.328 x 72.360 um) | partition check `8b7152b` |
-| top bounding box | at most 218,000 um2 | 213,058 um2 (690.984 x 308.340 um) | top sign-off `8b7152b` |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | partition check `8b7152b` |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) at both levels | SLVT check `8b7152b` |
-| static IR drop | 3% per rail, shared out | Lane 0.28% (1% share). Top as shipped 1.05% under the chip feed of the integration notes, an estimate with the SRAMs at 5 mW and each lane at 10 mW | sign-off `8b7152b` |
-| power, workload at TT | no limit | lane 9.75 mW, top as shipped 170.2 mW (estimate) | sign-off `8b7152b` |
-| mutants and coverage | at least 85% (70% control), 90% lines and branches | Lane 96.7% / 75.0%, 98.0% / 97.6%. Top as shipped 96.7% / 95.0%, 97.6% / 96.7% | sign-off `8b7152b` |
-| spare cells, lane and top | about 1% of each level's own cells, RVT, tied, out of the chains, flip-flops within 25 um of a leaf with slew room | lane 200 cells, top 458; 24 and 46 flip-flops on leaf buffers with room; lane 50 nets rerouted, top 80 | spare stage, sign-off `goals` `8b7152b` |
+| top's own size | about 29,000 cells | 35,271 synthesized | top sign-off `8a8144b` |
+| partition utilization | 58% (57% to 59%) | 57.72% routed with the spare cells (57.3% without) | partition check `8a8144b` |
+| lane outline | at most 5,800 um2 | 5,595.6 um2 (77.328 x 72.360 um) | partition check `8a8144b` |
+| top bounding box | at most 218,000 um2 | 213,058 um2 (690.984 x 308.340 um) | top sign-off `8a8144b` |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | partition check `8a8144b` |
+| SLVT share | at most 25% of cells | 0% (RVT and LVT only) at both levels | SLVT check `8a8144b` |
+| static IR drop | 3% per rail, shared out | Lane 0.28% (1% share). Top as shipped 1.05% under the chip feed of the integration notes, an estimate with the SRAMs at 5 mW and each lane at 10 mW | lane sign-off `80901a1`, top `8a8144b` |
+| power, workload at TT | no limit | lane 9.75 mW, top as shipped 170.2 mW (estimate) | lane sign-off `80901a1`, top `8a8144b` |
+| mutants and coverage | at least 85% (70% control), 90% lines and branches | Lane 96.7% / 75.0%, 98.0% / 97.6%. Top as shipped 96.7% / 95.0%, 97.6% / 96.7% | lane sign-off `80901a1`, top `8a8144b` |
+| spare cells, lane and top | about 1% of each level's own cells, RVT, tied, out of the chains, flip-flops within 25 um of a leaf with slew room | lane 200 cells, top 458; 24 and 46 flip-flops on leaf buffers with room; lane 50 nets rerouted, top 80 | spare stage, sign-off `goals` `8a8144b` |
 
 ## Closed and open
 
@@ -69,7 +74,8 @@ typical-only view are estimates. Each release and its runs are described in
 review (`doc/design_review.rst`) every fault found with the test that covers
 it.
 
-Closed in release 1.4 (release run of `8b7152b`):
+Closed in release 1.4 (release run of `8b7152b`, and the whole runs of
+both levels after the skew stage, commits `80901a1` and `8a8144b`):
 
 - the seven function faults of release 1.3, DR-62 to DR-68, each fixed at
   its cause with a directed run that fails on release 1.3 and passes on
@@ -78,24 +84,23 @@ Closed in release 1.4 (release run of `8b7152b`):
   intended or stated what the design does not do
 - both levels laid out anew from the fixed RTL, with spare cells, and both
   spare levels proved equal to the RTL
-- `lsi_lane` with its spare cells SIGNOFF PASS, 27 items, at 57.72%
+- `lsi_lane` with its spare cells SIGNOFF PASS, 28 items, at 57.72%
   utilization
-- the top as shipped passes 25 items, among them `slack` (+9.2 ps setup,
-  +3.8 ps hold), `drc`, `lvs`, `ir`, `power`, `equiv`, `rtl`, `crossings`,
-  `bench`, `gatesim`, `coverage`, `mutants` and `goals`
+- the top's port-register skew: 36.7 ps at SS, 34.8 ps at TT and 37.0 ps at
+  FF against 44.4 ps, after the stage `5_2_skew` (`runs/release_1_4.rst`),
+  where the release run had read 44.80 ps at SS
+- the top as shipped passes 28 items, among them `clocks`, `levels`,
+  `slack` (+9.2 ps setup, +3.8 ps hold), `drc`, `lvs`, `ir`, `power`,
+  `equiv`, `rtl`, `crossings`, `bench`, `gatesim`, `coverage`, `mutants` and
+  `goals`
 - the skew report on all eight lanes at SS and FF, the project's checks (6
   of 6), and the hand-off views, whose netlist and SPEF view passes
   the drop-in check on 3,376 of 3,376 figures
 
 Open:
 
-- the top's port-register skew (`clocks`): 44.80 ps against 44.44 ps at
-  SS on 11 registers of banks 0 and 1 (`read_pos`, `write_pos`,
-  `words_written`), which arrive at about 378 ps against a mean of 333 ps.
-  Their leaves need to arrive a few ps earlier, by a scripted clock fix on
-  the routed top, and the top's whole sign-off run again.
-- the top's `levels` item, which needs the lane's own whole run before the
-  top's in one release run
+- the whole sign-off of both levels after the skew stage was run in the
+  working build, not as one `make signoff` from a clean clone
 - the two `tool:` rows of the top in `signoff/pending`,
   `electrical:port_buffers` and `parasitics`, in every top configuration
 - the Liberty view's Tx figures in the drop-in check (row `handoff` of
@@ -108,7 +113,8 @@ Open:
 - not covered by a run: an APB write that meets a core reset, the thinnest
   margin of a waiting INSERT (16-slot super-blocks at FRL 12 Gb/s, derived
   in the specification), and IMPAIR commands beyond the four held
-- the surviving mutants of the release run: top 9 (an aligner constant)
+- the surviving mutants of the whole runs after the skew stage, the same
+  as in the release run: top 9 (an aligner constant)
   and 104 (`flag_now` stuck at 0 in the elastic buffer's GO match); lane 24, 92, 99, 100, 104 (the GO flag's count after a
   command) and 109 (`state == WAIT` stuck at 1 in the room register);
   `runs/top_mutants.rst` and `runs/lane_mutants.rst` list those of earlier
