@@ -124,8 +124,8 @@ Open:
   final netlist; the equivalence proofs cover the netlists
 - `make bench-rtl-faults` is outside CI, since each fault builds the whole
   bench, and has no release 1.3 or 1.4 faults
-- CI's time on an idle machine is not measured for this release; the
-  clean-clone run above took 3,982 s beside the release run
+- CI takes 2,103 s on an otherwise idle machine, over the 20 minutes
+  aimed at
 - the stage scripts repeat their opening lines
 
 ## Build and test
@@ -139,12 +139,10 @@ top (`signoff/hirson_lsi.toml`, whose design description and bench set the
 top as shipped shares) get 12 cores at full priority, those of the lane 5
 cores a little lower, and the reset check, the directed runs of every
 release, the bank's unit bench and the lane flow with its checks run lower
-still. On commit `e6ddecd` CI passed from a clean clone with an
-empty HOME, "14 passed, 0 failed", in 3,982 s, on a machine busy with the
-release run's last steps and the lane's sign-off for most of that time, so
-the figure is not an idle one; an idle run of this CI was not made. The
-later commits change only documents, run records and the text of a pending
-row. The longest steps are the function checks of both levels, whose
+still. On commit `86e3aaf` CI passed from a clean clone with an
+empty HOME, "14 passed, 0 failed", in 2,103 s, on a machine that ran
+nothing else but a 30-second picture script. The later commits change only
+documents, run records, the tool table and the text of pending rows. The longest steps are the function checks of both levels, whose
 testbench runs now take 60 s of simulation for each build, over the 40 s at
 which the sign-off warns.
 
