@@ -103,7 +103,9 @@ unit-fault-build:
 # faults of the RTL fault list, each planted in its own copy of the RTL and
 # refused by one directed run; every copy builds the whole bench, so this runs
 # outside CI
-RTL_FAULTS ?= tests/cases/bench_rtl_faults_1_2.txt
+# the release 1.2 list was planted in the release 1.2 patch and runs at
+# commit eb178eb; the present RTL takes the release 1.4 list
+RTL_FAULTS ?= tests/cases/bench_rtl_faults_1_4.txt
 RTL_FAULT_DIR ?= build/bench_rtl_faults
 
 .PHONY: bench-rtl-faults

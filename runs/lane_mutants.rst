@@ -207,3 +207,21 @@ of simulated time. The staggered SR lengthens ``resets`` from 68.8 to
 to 6.0 s, which is within the spread of a loaded machine. The other eight
 runs keep their simulated times. ``apb`` and ``skew_frl`` had already grown
 to 46 and 38 us by release 1.1.
+
+Release 1.4
+-----------
+
+The lane's whole runs of release 1.4 (commits ``8b7152b`` and ``80901a1``)
+left mutants 24, 92, 99, 100, 104 and 109. Mutant 109 holds
+``state == WAIT`` at 1 in the room register, so room stays high in every
+state, which is the generator fault of release 1.3 (DR-62). The sign-off's
+bench set does not hold the directed run that found that fault, so the
+mutant survives there. Planted as ``room_always`` in
+``tests/cases/bench_rtl_faults_1_4.txt``, it is refused by ``gen_flood`` in
+``make bench-rtl-faults``::
+
+    ERROR 46705.000 ns: link 1, generator offering a beat in every cycle,
+    44480 ns after the link was enabled at FRL 6G: LINK_STATUS 00000103,
+    DROP_CNT 11 11 11 11
+
+Mutants 24, 92, 99, 100 and 104 have no run that refuses them.

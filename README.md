@@ -116,14 +116,17 @@ Open:
 - the surviving mutants of the whole runs after the skew stage, the same
   as in the release run: top 9 (an aligner constant)
   and 104 (`flag_now` stuck at 0 in the elastic buffer's GO match); lane 24, 92, 99, 100, 104 (the GO flag's count after a
-  command) and 109 (`state == WAIT` stuck at 1 in the room register);
+  command) and 109 (`state == WAIT` stuck at 1 in the room register, which
+  the directed run `gen_flood` refuses in `make bench-rtl-faults`, outside
+  the sign-off's bench set);
   `runs/top_mutants.rst` and `runs/lane_mutants.rst` list those of earlier
   runs
 - the release 1.4 directed runs are not in the sign-off's bench set, which
   already holds its twelve runs, so `gatesim` does not run them on the
   final netlist; the equivalence proofs cover the netlists
 - `make bench-rtl-faults` is outside CI, since each fault builds the whole
-  bench, and has no release 1.3 or 1.4 faults
+  bench (15 minutes), and holds one fault of the present RTL; the release
+  1.2 list applies to the release 1.2 patch and runs at commit `eb178eb`
 - CI takes 2,103 s on an otherwise idle machine, over the 20 minutes
   aimed at
 - the stage scripts repeat their opening lines
