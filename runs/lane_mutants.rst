@@ -224,4 +224,4 @@ mutant survives there. Planted as ``room_always`` in
     44480 ns after the link was enabled at FRL 6G: LINK_STATUS 00000103,
     DROP_CNT 11 11 11 11
 
-Mutants 24, 92, 99, 100 and 104 have no run that refuses them.
+Mutants 24, 92, 99, 100 and 104 were not planted against the directed runs.
