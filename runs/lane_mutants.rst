@@ -224,4 +224,23 @@ mutant survives there. Planted as ``room_always`` in
     44480 ns after the link was enabled at FRL 6G: LINK_STATUS 00000103,
     DROP_CNT 11 11 11 11
 
-Mutants 24, 92, 99, 100 and 104 were not planted against the directed runs.
+Mutants 24 and 92, and top mutant 104, were planted as they stand in the
+mutant list, each in a copy of the RTL with the whole bench, and every
+directed run of releases 1.1 to 1.4 (52 runs) passed on each. No run
+refuses them:
+
+- 24: where a slip falls between FRL inputs, ``frl_next_count`` takes the
+  take-or-hold branch (the edit ``frl_next_count = frl_take ? frl_count -
+  7'd18 : frl_count``), while the buffer and position still slip. With the
+  whole branch's condition held at 0 instead, which is a stronger fault
+  than the mutant, six FRL skew runs lost lock (``link 1 not running after
+  34688 ns, LINK_STATUS 00000001``).
+- 92: by the RTL, a DELETE that is still pending after its super-block has
+  passed reports a drop in every cycle until the next super-block start,
+  where it reported one.
+- top 104: by the RTL, ``go_match`` never fires, so every GO is matched one
+  cycle later by ``go_late``.
+
+Why the runs do not see these was not worked out further.
+
+Lane mutants 99, 100 and 104, and top mutant 9, were not planted.

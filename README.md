@@ -118,7 +118,8 @@ Open:
   and 104 (`flag_now` stuck at 0 in the elastic buffer's GO match); lane 24, 92, 99, 100, 104 (the GO flag's count after a
   command) and 109 (`state == WAIT` stuck at 1 in the room register, which
   the directed run `gen_flood` refuses in `make bench-rtl-faults`, outside
-  the sign-off's bench set);
+  the sign-off's bench set); lane 24 and 92 and top 104, planted in copies
+  of the RTL, pass all 52 directed runs (`runs/lane_mutants.rst`);
   `runs/top_mutants.rst` and `runs/lane_mutants.rst` list those of earlier
   runs
 - the release 1.4 directed runs are not in the sign-off's bench set, which
