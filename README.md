@@ -28,8 +28,8 @@ working build, the lane first and then the top, so that the top's `levels`
 item reads the lane's run on the same GDS. The lane's run was made at
 commit `80901a1`, and the lane's DEF and GDS at commit `8a8144b` are
 byte-identical to those it judged. The lane is signed off (SIGNOFF PASS, 28
-items). The top, `hirson_lsi` with its spare
-cells, is SIGNOFF OPEN with 28 items passed. Only `electrical:port_buffers`
+items). The top, `hirson_lsi` with its spare cells, is SIGNOFF OPEN with 28
+items passed. Only `electrical:port_buffers`
 and `parasitics` are open, on their `tool:` rows in `signoff/pending`, and
 the project's own checks stand in for them. The block is therefore not
 signed off. The top's port-register skew, 0.36 ps over in the release run
@@ -146,7 +146,9 @@ release, the bank's unit bench and the lane flow with its checks run lower
 still. On commit `86e3aaf` CI passed from a clean clone with an
 empty HOME, "14 passed, 0 failed", in 2,103 s, on a machine that ran
 nothing else but a 30-second picture script. The later commits change only
-documents, run records, the tool table and the text of pending rows. The longest steps are the function checks of both levels, whose
+documents, run records, the tool table, the text of pending rows, and the
+fault list that `make bench-rtl-faults` takes by default, which CI does not
+run. The longest steps are the function checks of both levels, whose
 testbench runs now take 60 s of simulation for each build, over the 40 s at
 which the sign-off warns.
 
