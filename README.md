@@ -128,8 +128,8 @@ Open:
 - `make bench-rtl-faults` is outside CI, since each fault builds the whole
   bench (15 minutes), and holds one fault of the present RTL; the release
   1.2 list applies to the release 1.2 patch and runs at commit `eb178eb`
-- CI takes 2,103 s on an otherwise idle machine, over the 20 minutes
-  aimed at
+- CI takes 2,103 to 2,302 s on an otherwise idle machine, over the 20
+  minutes aimed at
 - the stage scripts repeat their opening lines
 
 ## Build and test
@@ -145,10 +145,9 @@ cores a little lower, and the reset check, the directed runs of every
 release, the bank's unit bench and the lane flow with its checks run lower
 still. On commit `86e3aaf` CI passed from a clean clone with an
 empty HOME, "14 passed, 0 failed", in 2,103 s, on a machine that ran
-nothing else but a 30-second picture script. The later commits change only
-documents, run records, the tool table, the text of pending rows, and the
-fault list that `make bench-rtl-faults` takes by default, which CI does not
-run. The longest steps are the function checks of both levels, whose
+nothing else but a 30-second picture script, and on commit `ea9d5a6` the
+same way in 2,302 s beside nothing. The later commits change only this
+README. The longest steps are the function checks of both levels, whose
 testbench runs now take 60 s of simulation for each build, over the 40 s at
 which the sign-off warns.
 
