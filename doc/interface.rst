@@ -221,7 +221,7 @@ with op 3, 4 or 5 while no command is pending is accepted: it takes the count
 in SCHED_SB at that moment and sets pending. The command goes out in the run
 state once its count less the reference lane's count is at most 3, as a
 signed 16-bit number, so a count already passed goes out at once and the
-lanes drop it. An INSERT or DELETE also waits, with pending still set, until
+lanes drop it (an INSERT only once its super-block start has been read). An INSERT or DELETE also waits, with pending still set, until
 every lane has applied the last INSERT or DELETE of its kind, scheduled or
 compensation. Successive scheduled commands of one kind therefore need
 increasing counts, because one whose count is not later than the last one's
@@ -268,7 +268,8 @@ Lane (base 0x400 + 0x80 i)
      - BLOCK_CFG
      - RW
      - 0x00000463
-     - 7:0 BLOCK_LEN in slots (0 means 256), 11:8 SB_BLOCKS (0 means 16)
+     - 7:0 BLOCK_LEN in slots (0 means 256), 11:8 SB_BLOCKS (0 means 16).
+       BLOCK_LEN times SB_BLOCKS must be at least 16 slots.
    * - 0x0C
      - IMPAIR_CFG
      - RW
