@@ -580,10 +580,6 @@ Link commands and the elastic buffer
        (INSERT, IMPAIR, HALF) or written (DELETE).
    * - two drops in one cycle
      - One pulse, and DROP_CNT adds one.
-   * - an IMPAIR that reaches the read side while the parity stage holds
-       four pending settings
-     - The lane refuses it, so neither its marker moves nor its parity
-       settings apply, and reports a drop as above.
    * - INSERT, IMPAIR and HALF for the same super-block
      - The fill slots go first, then the marker slot with IMPAIR and HALF
        applied to it.

@@ -443,32 +443,34 @@ INSERT does.
 Parity stage
 ~~~~~~~~~~~~
 
-The 39-bit bank word has no spare bit, so the parity stage behind the bank
-finds its own place in the stream. A block start is a returned slot with the
-block flag set that is not a fill slot. Parity positions are counted from each
-block start over the characters that are not fill, character 0 being the
-block's first. Parity mode 0 passes the characters, 1 replaces the payloads of
-characters 94 to 98 with the recomputed remainder, 2 does the same and XORs
-the corrupt mask into the payload of character 94, and 3 acts as 1. Headers
-are never changed. DP has no parity and the stage passes DP slots.
+The parity stage behind the bank finds its own place in the stream. A block
+start is a returned slot with the block flag set that is not a fill slot.
+Parity positions are counted from each block start over the characters that
+are not fill, character 0 being the block's first. Parity mode 0 passes the
+characters, 1 replaces the payloads of characters 94 to 98 with the
+recomputed remainder, 2 does the same and XORs the corrupt mask into the
+payload of character 94, and 3 acts as 1. Headers are never changed. DP has
+no parity and the stage passes DP slots.
 
-The stage numbers the super-blocks of the returned stream by their block
-starts. A held lane returns only fill, and the data starts at the
-super-block start c, so the first block start that returns after RELEASE
-with count c is block 0 of super-block c, and every ``SB_BLOCKS``-th block
-start after it begins the next super-block. Moved markers and fill do not
-change the block starts, so the count holds with any impairment. When the
-read side applies an IMPAIR for super-block ``sb``, it also takes the parity
-mode and corrupt mask from ``IMPAIR_CFG`` and gives them to the parity stage
-with ``sb``. The stage applies them from block 0 of super-block ``sb``, the
-same codeword whose marker the engine moves. The settings change only at a
-block start, so one codeword is never split between two settings. The stage
-holds up to four pending settings in the order of their super-blocks. An
-IMPAIR that the read side applies while four are pending is refused there
-and reported as a drop, so neither its marker moves nor its parity settings
-apply. A link restart flushes the super-blocks that pending settings wait
-for, while the engine keeps the marker settings of the last IMPAIR applied,
-so RELEASE puts the last pending setting in force and clears the others.
+The parity settings travel through the bank with their blocks, so any number
+of IMPAIR commands can wait there. When the read side applies an IMPAIR for
+super-block ``sb``, the impairment engine takes the parity mode and corrupt
+mask from ``IMPAIR_CFG`` together with the marker settings, and they hold
+from block 0 of super-block ``sb``, the same codeword whose marker the engine
+moves, until the next IMPAIR. For every FRL block of 99 slots or more that it
+sends into the bank, the engine queues one bit for the parity stage: parity
+replaced (mode 1 to 3) or passed. When parity is replaced, the engine writes
+the corrupt mask (0 in modes 1 and 3) into the payload of character 94, which
+the stage overwrites with the remainder XOR that payload. The engine counts
+character 94 on its own output, and the bank adds and removes only fill, so
+it is the character that the stage replaces. The stage takes one bit at each
+block start of 99 slots or more, and the setting changes only there, so one
+codeword is never split between two settings. The bank holds at most 4,096
+slots, so fewer than 43 such blocks are in flight and the 64-bit queue never
+wraps. A link restart flushes the banks, and the returned stream holds only
+fill until super-block c, so RELEASE drops the queued bits of the flushed
+blocks. The engine keeps the settings of the last IMPAIR applied, so they
+hold from the new data start.
 
 A block that is not 99 slots long is still counted from its block start.
 Positions 94 to 98 of a longer block are replaced, and its characters from
@@ -1739,9 +1741,6 @@ Limitations
   range). After a change of E by an odd amount a checker must wait for the
   rise of ``covered`` on the lane and for the start of the HALF's super-block
   at the pins.
-- At most four IMPAIR commands can wait in the bank for the parity stage.
-  A fifth is refused with a drop report, which restarts the link in the run
-  state (see Parity stage).
 - Removing the half-slot shift needs a fill character. On a stream without
   fill a lane stays one DP character late after HALF 0 until fill comes.
 - A fill burst fits only when the level plus the burst is at most 64.

@@ -17,7 +17,6 @@ module lane_elastic #(
   output logic        read_valid,
   output logic [18:0] read_slot,
   output logic        read_impair_go,
-  output logic [7:0]  read_impair_sb,
   output logic        read_half_go,
   output logic        read_half,
   output logic        read_flag,
@@ -608,7 +607,6 @@ module lane_elastic #(
       read_valid <= 1'b0;
       read_slot <= '0;
       read_impair_go <= 1'b0;
-      read_impair_sb <= '0;
       read_half_go <= 1'b0;
       read_half <= 1'b0;
       read_flag <= 1'b0;
@@ -621,7 +619,6 @@ module lane_elastic #(
       read_slot <= consume ? head[18:0] : {flag_now, fill_slot};
       read_flag <= flag_now || insert_start;
       read_impair_go <= consume && head_sb && impair_match;
-      read_impair_sb <= impair_sb[7:0];
       read_half_go <= (consume && head_sb && half_match) || (read_demand && half_clear);
       read_half <= !half_clear && half_value;
       released <= (state == ARMED) || (state == RUN);

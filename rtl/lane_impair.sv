@@ -6,13 +6,17 @@ module lane_impair (
   input  logic        cfg_move_sr,
   input  logic        cfg_move_sb,
   input  logic [7:0]  cfg_move_count,
+  input  logic [1:0]  cfg_parity_mode,
+  input  logic [15:0] cfg_corrupt_mask,
   input  logic        read_valid,
   input  logic [18:0] read_slot,
   input  logic        read_impair_go,
   input  logic        read_half_go,
   input  logic        read_half,
   output logic        impair_valid,
-  output logic [18:0] impair_slot
+  output logic [18:0] impair_slot,
+  output logic        block_valid,
+  output logic        block_parity
 );
 
   localparam int QUEUE = 4;
@@ -71,6 +75,8 @@ module lane_impair (
   logic        move_sr;
   logic        move_sb;
   logic [7:0]  move_count;
+  logic        parity_on;
+  logic [15:0] parity_mask;
 
   logic [1:0]  is_sb;
   logic [1:0]  is_sr;
@@ -99,6 +105,8 @@ module lane_impair (
       move_sr <= 1'b0;
       move_sb <= 1'b0;
       move_count <= '0;
+      parity_on <= 1'b0;
+      parity_mask <= '0;
     end else begin
       valid_1 <= read_valid;
       if (read_valid) begin
@@ -117,6 +125,8 @@ module lane_impair (
         move_sr <= cfg_move_sr;
         move_sb <= cfg_move_sb;
         move_count <= move_taken;
+        parity_on <= cfg_parity_mode != 2'd0;
+        parity_mask <= (cfg_parity_mode == 2'd2) ? cfg_corrupt_mask : 16'h0000;
       end
     end
   end
@@ -248,6 +258,45 @@ module lane_impair (
     end
   end
 
+  // Parity settings travel with their blocks. Each block of 99 slots or
+  // more that leaves queues one bit for the parity stage behind the bank, and
+  // when its parity is replaced, the payload of character 94, which the stage
+  // overwrites, carries the corrupt mask (0 in mode 1).
+  logic        long_block;
+  logic        out_start;
+  logic        mask_char;
+  logic [6:0]  out_position;
+  logic        block_on;
+  logic [15:0] block_mask;
+
+  always_ff @(posedge core_clk) begin
+    long_block <= (block_len == 8'd0) || (block_len >= 8'd99);
+  end
+
+  assign out_start = frl_mode && line[0].start && !line[0].fill;
+  assign mask_char = frl_mode && long_block && block_on && !line[0].start && !line[0].fill &&
+                     (out_position == 7'd94);
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      out_position <= 7'd99;
+      block_on <= 1'b0;
+      block_mask <= '0;
+      block_valid <= 1'b0;
+      block_parity <= 1'b0;
+    end else begin
+      block_valid <= valid_1 && out_start && long_block;
+      block_parity <= parity_on;
+      if (valid_1 && out_start) begin
+        out_position <= 7'd1;
+        block_on <= parity_on;
+        block_mask <= parity_mask;
+      end else if (valid_1 && !line[0].fill && (out_position != 7'd99)) begin
+        out_position <= out_position + 7'd1;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (restart) begin
       for (int j = 0; j < QUEUE; j++) begin
@@ -278,7 +327,7 @@ module lane_impair (
         held_value <= next_held_value;
         start_pending <= next_start_pending;
         if (frl_mode) begin
-          impair_slot <= {line[0].start, line[0].value};
+          impair_slot <= {line[0].start, line[0].value[17:16], mask_char ? block_mask : line[0].value[15:0]};
         end else begin
           impair_slot <= {line[0].start || line[1].start, line[1].value[8:0], line[0].value[8:0]};
         end

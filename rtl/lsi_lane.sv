@@ -330,17 +330,14 @@ module lsi_lane #(
   logic        read_valid;
   logic [18:0] read_slot;
   logic        read_impair_go;
-  logic [7:0]  read_impair_sb;
-  logic        impair_full;
-  logic        impair_take;
-  logic        impair_refused;
-  logic        elastic_drop;
   logic        read_half_go;
   logic        read_half;
   logic        read_flag;
   logic [4:0]  bit_offset;
   logic        impair_valid;
   logic [18:0] impair_slot;
+  logic        block_valid;
+  logic        block_parity;
 
   lane_elastic #(.EB_DEPTH(EB_DEPTH)) u_elastic (
     .core_clk       (core_clk),
@@ -359,7 +356,6 @@ module lsi_lane #(
     .read_valid     (read_valid),
     .read_slot      (read_slot),
     .read_impair_go (read_impair_go),
-    .read_impair_sb (read_impair_sb),
     .read_half_go   (read_half_go),
     .read_half      (read_half),
     .read_flag      (read_flag),
@@ -367,13 +363,9 @@ module lsi_lane #(
     .level          (level),
     .released       (released),
     .gen_space      (gen_space),
-    .cmd_drop       (elastic_drop),
+    .cmd_drop       (cmd_drop),
     .elastic_error  (elastic_error)
   );
-
-  // an IMPAIR that the parity stage has no room for is refused on both sides
-  assign impair_take = read_impair_go && !impair_full;
-  assign cmd_drop = elastic_drop || impair_refused;
 
   lane_impair u_impair (
     .core_clk         (core_clk),
@@ -383,13 +375,17 @@ module lsi_lane #(
     .cfg_move_sr      (move_sr),
     .cfg_move_sb      (move_sb),
     .cfg_move_count   (move_count),
+    .cfg_parity_mode  (parity_mode),
+    .cfg_corrupt_mask (corrupt_mask),
     .read_valid       (read_valid),
     .read_slot        (read_slot),
-    .read_impair_go   (impair_take),
+    .read_impair_go   (read_impair_go),
     .read_half_go     (read_half_go),
     .read_half        (read_half),
     .impair_valid     (impair_valid),
-    .impair_slot      (impair_slot)
+    .impair_slot      (impair_slot),
+    .block_valid      (block_valid),
+    .block_parity     (block_parity)
   );
 
   // Return path. The parity stage and the scrambler reset with the pipeline,
@@ -405,16 +401,10 @@ module lsi_lane #(
     .core_rst_n       (pipe_rst_n),
     .mode             (lane_mode),
     .block_len        (block_len),
-    .sb_blocks        (sb_blocks),
-    .cfg_parity_mode  (parity_mode),
-    .cfg_corrupt_mask (corrupt_mask),
-    .impair_go        (read_impair_go),
-    .impair_sb        (read_impair_sb),
-    .impair_full      (impair_full),
-    .impair_refused   (impair_refused),
+    .block_valid      (block_valid),
+    .block_parity     (block_parity),
     .link_cmd_valid   (link_cmd_valid_reg),
     .link_cmd_op      (link_cmd_op_reg),
-    .link_cmd_sb      (link_cmd_sb_reg[7:0]),
     .in_valid         (bank_in_valid_reg),
     .in_slot          (bank_in_slot_reg),
     .out_valid        (parity_valid),
