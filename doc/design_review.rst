@@ -838,3 +838,44 @@ are laid out again from the fixed RTL. Each fault has a directed run in
        ``pclk`` side has taken them, and issues an unacknowledged one again
        after the reset.
      - ``apb_reset_read``: 120 reset placements over an ID read
+
+Release 1.5
+-----------
+
+Release 1.5 fixes two function faults of release 1.4. Both levels are laid
+out anew from the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-69
+     - The parity stage held four pending IMPAIR settings. A fifth IMPAIR
+       that the read side applied while four waited in the bank was refused
+       with a drop and restarted the link, though ``SCHED_CMD`` had accepted
+       it and it arrived in time. An IMPAIR on a link of blocks shorter than
+       99 slots took an entry as well.
+     - serious
+     - The settings travel through the bank with their blocks: one queued
+       bit per block of 99 slots or more, and the corrupt mask in the
+       payload of character 94, which the stage replaces. The lane refuses
+       no IMPAIR for want of room.
+     - ``impair_six``
+   * - DR-70
+     - With Rx skew inside the limit but above half a super-block period
+       less the LOAD_COUNT latency (super-blocks of about 25 to 46 slots at
+       FRL 12 Gb/s), every LOAD_COUNT reached the lanes between the early
+       lanes' super-block start and the late lane's, because each retry
+       left at the same point of the super-block. The counts never agreed
+       and the link stayed in COUNT.
+     - serious
+     - The sequencer stamps every lane's super-block start against the
+       reference lane over one period and sends LOAD_COUNT to reach the
+       lanes halfway between the latest lane's start and the earliest
+       lane's next start, at the first try and at every retry.
+     - ``count_skew``

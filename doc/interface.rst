@@ -219,17 +219,17 @@ Link sequencer (base 0x100 + 0x80 n)
 The reference lane is the lowest lane in the lane mask. A write to SCHED_CMD
 with op 3, 4 or 5 while no command is pending is accepted: it takes the count
 in SCHED_SB at that moment and sets pending. The command goes out in the run
-state once its count less the reference lane's count is at most 3, as a
-signed 16-bit number, so a count already passed goes out at once and the
-lanes drop it (an INSERT only once its super-block start has been read). An INSERT or DELETE also waits, with pending still set, until
-every lane has applied the last INSERT or DELETE of its kind, scheduled or
-compensation. Successive scheduled commands of one kind therefore need
-increasing counts, because one whose count is not later than the last one's
-goes out too late and its lanes drop it. The command goes to the lanes in
-both its own and the link's lane mask, with the fill count as its argument,
-and pending clears. A link restart drops
-a pending command: it is sent to its lanes right after the HOLD, each refuses
-it and counts a drop, and pending clears. While an INSERT or DELETE is
+state once its count less the reference lane's count is at most 3, as a signed
+16-bit number, so a count already passed goes out at once and the lanes drop
+it (an INSERT only once its super-block start has been read). An INSERT or
+DELETE also waits, with pending still set, until every lane has applied the
+last INSERT or DELETE of its kind, scheduled or compensation. Successive
+scheduled commands of one kind therefore need increasing counts, because one
+whose count is not later than the last one's goes out too late and its lanes
+drop it. The command goes to the lanes in both its own and the link's lane
+mask, with the fill count as its argument, and pending clears. A link restart
+drops a pending command: it is sent to its lanes right after the HOLD, each
+refuses it and counts a drop, and pending clears. While an INSERT or DELETE is
 pending within 10 super-blocks of its count, and after it is sent until the
 reference count is 4 past it, the sequencer orders no compensation.
 

@@ -777,16 +777,23 @@ MARK and RELEASE only once held, so WAIT also waits for ``link_released`` to
 fall on every enabled lane.
 
 Count. When all enabled lanes are locked and two super-block periods of the
-reference lane have been measured, the sequencer sends LOAD_COUNT with
-argument 0. The count lives on the write side of the elastic buffer, so it
-works while the lanes are held. The sequencer waits 41 cycles, longer than
-the command and status paths together, so that the next super-block start of
-each lane is one at which the count was loaded. It marks each lane at that
-start and compares all counts half a measured super-block period after the
-last lane is marked. Equal counts set ``LINK_STATUS`` bit 8. Unequal counts add
-one to the mismatch count and load again. Comparing at mid super-block tells
-two lanes one super-block apart from two lanes that are merely skewed, for
-any Rx skew under half a super-block.
+reference lane have been measured, the sequencer places LOAD_COUNT with
+argument 0 so that every lane loads at the same super-block start. Over one
+period of the reference lane it stamps each lane's super-block start against
+the reference start, and takes a stamp past half the period as a lane ahead of
+the reference. It then sends LOAD_COUNT to reach the lanes halfway between the
+latest lane's start and the earliest lane's next start. A lane start shows at
+the sequencer 4 cycles after the lane counts it, and a LOAD_COUNT sent applies
+at lane starts from 5 cycles later. The count lives on the write side of the
+elastic buffer, so it works while the lanes are held. The sequencer waits 41
+cycles, longer than the command and status paths together, so that the next
+super-block start of each lane is one at which the count was loaded. It marks
+each lane at that start and compares all counts half a measured super-block
+period after the last lane is marked. Equal counts set ``LINK_STATUS`` bit 8.
+Unequal counts add one to the mismatch count, and the sequencer stamps and
+loads again. Comparing at mid super-block tells two lanes one super-block
+apart from two lanes that are merely skewed, for any Rx skew under half a
+super-block.
 
 Compensate. In the run state, at each super-block start of the reference
 lane, the sequencer orders DELETE 1 for every enabled lane when some lane is

@@ -73,6 +73,9 @@ module link_sequencer (
     S_IDLE,
     S_HOLD,
     S_WAIT,
+    S_PHASE,
+    S_PLACE,
+    S_ALIGN,
     S_LOAD,
     S_GUARD,
     S_COUNT_MARK,
@@ -684,6 +687,30 @@ module link_sequencer (
     end
   end
 
+  // Count placement. Over one period of the reference lane, each lane's
+  // super-block start is stamped against the reference start, and a stamp
+  // past half the period belongs to a lane ahead of the reference. LOAD_COUNT
+  // is then sent to reach the lanes halfway between the latest lane's start
+  // and the earliest lane's next start, so that every lane loads at the same
+  // super-block. A lane start shows here 4 cycles after the lane counts it,
+  // and LOAD_COUNT sent from S_LOAD applies at lane starts from 5 cycles on.
+  localparam logic signed [17:0] PLACE_LEAD = 18'sd17;
+
+  logic               phase_open;
+  logic [3:0]         phase_seen;
+  logic [15:0]        phase_stamp [4];
+  logic [15:0]        phase_period;
+  logic signed [16:0] phase_signed [4];
+  logic signed [16:0] phase_early;
+  logic signed [16:0] phase_late;
+  logic [2:0]         place_step;
+  logic [1:0]         place_lane;
+  logic signed [17:0] place_wait;
+
+  assign place_lane = 2'(place_step - 3'd1);
+
+  assign place_wait = $signed({3'd0, phase_period[15:1]}) + ((phase_early + phase_late) >>> 1) - PLACE_LEAD;
+
   // sequence
   logic [15:0] timer;
   logic [3:0]  loaded;
@@ -697,6 +724,16 @@ module link_sequencer (
       start_failures <= '0;
       timer          <= '0;
       loaded         <= '0;
+      phase_open     <= 1'b0;
+      phase_seen     <= '0;
+      phase_period   <= '0;
+      phase_early    <= '0;
+      phase_late     <= '0;
+      place_step     <= '0;
+      for (int k = 0; k < 4; k++) begin
+        phase_stamp[k]  <= '0;
+        phase_signed[k] <= '0;
+      end
       checking       <= 1'b0;
       tries          <= '0;
       window_first   <= '0;
@@ -757,7 +794,62 @@ module link_sequencer (
         // a lane that was reading holds only at its next block start, and
         // it takes MARK and RELEASE only once held
         S_WAIT: begin
+          phase_open <= 1'b0;
           if (all_ready && all_held && (periods_seen >= 2'd2)) begin
+            state <= S_PHASE;
+          end
+        end
+        S_PHASE: begin
+          if (phase_open || ref_sb_start) begin
+            phase_open <= 1'b1;
+            phase_seen <= phase_seen | (lane_sb_start & lane_mask);
+          end else begin
+            phase_seen <= '0;
+          end
+          for (int k = 0; k < 4; k++) begin
+            if (!phase_open) begin
+              phase_stamp[k] <= '0;
+            end else if (lane_sb_start[k] && !phase_seen[k]) begin
+              phase_stamp[k] <= period_count;
+            end
+          end
+          if (phase_open && ref_sb_start) begin
+            phase_period <= period_count;
+            place_step   <= '0;
+            state        <= S_PLACE;
+          end
+        end
+        // signed stamps, then the earliest and latest lane one at a time
+        // (the reference, at 0, is one of them), then the wait
+        S_PLACE: begin
+          place_step <= place_step + 3'd1;
+          if (place_step == 3'd0) begin
+            phase_early <= '0;
+            phase_late  <= '0;
+            for (int k = 0; k < 4; k++) begin
+              if (phase_stamp[k] > {1'b0, phase_period[15:1]}) begin
+                phase_signed[k] <= $signed({1'b0, phase_stamp[k]}) - $signed({1'b0, phase_period});
+              end else begin
+                phase_signed[k] <= $signed({1'b0, phase_stamp[k]});
+              end
+            end
+          end else if (place_step <= 3'd4) begin
+            if (lane_mask[place_lane]) begin
+              if (phase_signed[place_lane] < phase_early) begin
+                phase_early <= phase_signed[place_lane];
+              end
+              if (phase_signed[place_lane] > phase_late) begin
+                phase_late <= phase_signed[place_lane];
+              end
+            end
+          end else begin
+            timer <= place_wait[17] ? 16'(place_wait + $signed({2'b00, phase_period})) : place_wait[15:0];
+            state <= S_ALIGN;
+          end
+        end
+        S_ALIGN: begin
+          timer <= timer - 16'd1;
+          if (timer == 16'd0) begin
             state <= S_LOAD;
           end
         end
@@ -793,7 +885,8 @@ module link_sequencer (
             if (mismatches != 8'hFF) begin
               mismatches <= mismatches + 8'd1;
             end
-            state <= S_LOAD;
+            phase_open <= 1'b0;
+            state      <= S_PHASE;
           end
         end
         S_MARK: begin
@@ -1146,8 +1239,9 @@ module link_sequencer (
     case (state)
       S_IDLE:                           state_code = 3'd0;
       S_HOLD, S_WAIT:                   state_code = 3'd1;
-      S_LOAD, S_GUARD, S_COUNT_MARK,
-      S_MIDDLE, S_COMPARE:              state_code = 3'd2;
+      S_PHASE, S_PLACE, S_ALIGN, S_LOAD,
+      S_GUARD, S_COUNT_MARK, S_MIDDLE,
+      S_COMPARE:                        state_code = 3'd2;
       S_ARM, S_GO:                      state_code = 3'd4;
       S_RUN:                            state_code = 3'd5;
       default:                          state_code = 3'd3;
