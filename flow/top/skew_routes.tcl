@@ -48,43 +48,50 @@ proc arrival {name} {
 }
 
 # each late leaf keeps the clock buffer under which its latest register
-# arrives earliest; a larger buffer also loads the net above it
+# arrives earliest; a larger buffer also loads the net above it. A trial is
+# judged on the wires before routing, which can leave a leaf a few ps over,
+# so a second and third pass judge again on the routed wires.
 set phy_nets [get_nets -of_objects [get_ports {rx_* tx_*}]]
-set_dont_touch $phy_nets
-set snapshot [pin_snapshot]
-set masters [master_snapshot]
-mark_placed_cells
-foreach entry [late_leaves $clock_port_spread] {
-  lassign $entry leaf register arrival
-  set cell [get_cells $leaf]
-  set best [get_property $cell ref_name]
-  set best_arrival $arrival
-  foreach buffer $clock_buffers {
-    replace_cell $cell $buffer
-    set trial [arrival $register]
-    if {$trial < $best_arrival} {
-      set best $buffer
-      set best_arrival $trial
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set late [late_leaves $clock_port_spread]
+  if {![llength $late]} break
+  set_dont_touch $phy_nets
+  set snapshot [pin_snapshot]
+  set masters [master_snapshot]
+  mark_placed_cells
+  foreach entry $late {
+    lassign $entry leaf register arrival
+    set cell [get_cells $leaf]
+    set best [get_property $cell ref_name]
+    set best_arrival $arrival
+    foreach buffer $clock_buffers {
+      replace_cell $cell $buffer
+      set trial [arrival $register]
+      if {$trial < $best_arrival} {
+        set best $buffer
+        set best_arrival $trial
+      }
     }
+    replace_cell $cell $best
+    puts [format "skew: pass %d, %s %s, %s %.1f to %.1f ps" $pass $leaf $best $register $arrival $best_arrival]
   }
-  replace_cell $cell $best
-  puts [format "skew: %s %s, %s %.1f to %.1f ps" $leaf $best $register $arrival $best_arrival]
-}
-set resized [release_resized $masters]
-if {$resized} {
-  global_route -start_incremental
-  legalize_new_cells
-  global_route -end_incremental
-}
-unset_dont_touch $phy_nets
-destroy_changed_wires $snapshot
+  set resized [release_resized $masters]
+  if {$resized} {
+    global_route -start_incremental
+    legalize_new_cells
+    global_route -end_incremental
+  }
+  unset_dont_touch $phy_nets
+  destroy_changed_wires $snapshot
 
-route_changed_nets 5_2_skew
+  route_changed_nets 5_2_skew
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef
-read_spef $spef
-report_timing_summary
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  read_spef $spef
+  report_timing_summary
+  if {!$resized} break
+}
 set left [late_leaves $clock_port_spread]
 file delete $spef
 if {[llength $left]} { error "skew: [llength $left] leaves still over $clock_port_spread ps after routing" }
