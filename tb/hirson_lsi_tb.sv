@@ -132,6 +132,9 @@ module hirson_lsi_tb;
   int gap_fill_extra [0:1];
   int programmed [0:7];
 
+  // Rx clock start of a lane in place of a random one, where 0 or more
+  real rx_phase [0:7];
+
   // clocks
   initial begin
     real next_edge;
@@ -476,6 +479,8 @@ module hirson_lsi_tb;
       rx_period[lane] = nominal_period_ns(link, rate) / (1.0 + real'(rx_ppm) * 1.0e-6);
       tx_period[lane] = nominal_period_ns(link, rate) / (1.0 + real'(tx_ppm) * 1.0e-6);
       rx_start[lane] = random_ns(stagger_ns);
+      if (rx_phase[lane] >= 0.0)
+        rx_start[lane] = rx_phase[lane];
       tx_start[lane] = random_ns(stagger_ns);
       lsi_checker::rate[lane] = rate;
     end
@@ -4126,20 +4131,20 @@ module hirson_lsi_tb;
         lsi_checker::fail($sformatf("lane %0d: the IMPAIR reached the Tx pins before %s", 4 * link + k, what));
   endtask
 
-  // FRL at 12 Gb/s with codewords of 99 slots, one block per super-block and
-  // delays of 1,500 to 2,000 characters, so a super-block that the read side
-  // has passed stays in the bank for about 15 more
-  task automatic deep_link_up();
+  // FRL with codewords of 99 slots, one block per super-block and delays of
+  // base to base + spread characters, so a super-block that the read side
+  // has passed stays in the bank for about base / 100 more
+  task automatic deep_link_up(int link, int rate, int base, int spread);
     sb_frl = 1;
     bad_parity = 0;
     for (int k = 0; k < 4; k++)
-      lsi_checker::delay_chars[k] = 1500 + lsi_checker::random(501);
-    random_leads(0, 4, 1);
-    link_up(0, RATE_FRL12, 0, 0, 0, 1, 0);
-    link_ready(0, 1);
-    delays_covered(0);
+      lsi_checker::delay_chars[4 * link + k] = base + lsi_checker::random(spread + 1);
+    random_leads(link, 4, 1);
+    link_up(link, rate, 0, 0, 0, 1, 0);
+    link_ready(link, 1);
+    delays_covered(link);
     data_only();
-    link_window(0, 8);
+    link_window(link, 8);
   endtask
 
   // An IMPAIR read while its super-block is still in the bank, then a link
@@ -4153,7 +4158,7 @@ module hirson_lsi_tb;
     int errors_before;
     real super_block;
     setting = 32'h5AA5_0306;
-    deep_link_up();
+    deep_link_up(0, RATE_FRL12, 1500, 500);
     super_block = block_ns(0);
     impair(0, 4'hF, setting, command_ahead(0));
     apb_read(link_reg(0, SCHED_SB), value);
@@ -4202,7 +4207,7 @@ module hirson_lsi_tb;
     real deadline;
     first_setting = 32'h5AA5_0306;
     second_setting = 32'h0000_0305;
-    deep_link_up();
+    deep_link_up(0, RATE_FRL12, 1500, 500);
     super_block = block_ns(0);
     errors_before = lsi_checker::errors;
     impair(0, 4'hF, first_setting, command_ahead(0));
@@ -4232,7 +4237,7 @@ module hirson_lsi_tb;
         #100.0;
         pending = 0;
         for (int k = 0; k < 4; k++)
-          if (lsi_checker::impair_waiting[k] || (round == 1 && lsi_checker::impair_pending[k]))
+          if (lsi_checker::impairs_waiting(k) > 0 || (round == 1 && lsi_checker::impair_pending[k]))
             pending = 1;
       end while (pending && $realtime < deadline);
       if (pending) begin
@@ -4350,6 +4355,276 @@ module hirson_lsi_tb;
       lsi_checker::note($sformatf("%0d reset placements over an ID read, every one answered with the ID", steps));
   endtask
 
+  // Super-block counts of a link's lanes from their strobes, tied to one
+  // SB_COUNT read of the reference lane right after its super-block start.
+  // When the read is done every lane has passed that start and none has
+  // reached the next, since the Rx skew is a few slots and the super-block
+  // about 100.
+  int count_base [0:7];
+
+  function automatic int strobe_count(int lane);
+    return count_base[lane] + evt_sb[lane];
+  endfunction
+
+  task automatic counts_from_strobes(int link, output int count, output int block);
+    int starts;
+    count_after_start(4 * link, count, block, starts);
+    count_base[4 * link] = count - starts;
+    for (int k = 1; k < 4; k++)
+      count_base[4 * link + k] = count - evt_sb[4 * link + k];
+  endtask
+
+  task automatic strobe_counts_reached(int link, int count);
+    for (int k = 0; k < 4; k++)
+      if (strobe_count(4 * link + k) < count)
+        sb_starts(4 * link + k, count - strobe_count(4 * link + k));
+  endtask
+
+  // Six IMPAIRs on link 1 for super-blocks six apart, with bank delays of
+  // 3,300 to 4,000 characters (33 to 40 super-blocks of about 100 slots), so
+  // that all six wait in the banks at once. Each IMPAIR_CFG is written once
+  // every lane has passed the super-block of the IMPAIR before it, so its
+  // read side has taken that one's settings. Every IMPAIR must hold at the
+  // Tx pins from its own super-block, markers and parity, with no drop and
+  // no restart. +impair_later expects each one a super-block late, and
+  // +impair_passed gives the fourth a count already passed, which the lanes
+  // drop.
+  localparam int IMPAIRS = 6;
+  localparam int IMPAIR_SPACING = 6;
+
+  task automatic impair_outcome(int n, int target, int accepted, logic [31:0] status_before);
+    logic [31:0] status;
+    logic [31:0] drops;
+    apb_read(link_reg(1, LINK_STATUS), status);
+    apb_read(lane_reg(4, DROP_CNT), drops);
+    if (accepted >= target || status[2:0] != 3'(STATE_RUN) || status[31:24] != status_before[31:24] || drops[15:0] != 0)
+      lsi_checker::fail($sformatf("link 1 after IMPAIR %0d of %0d for super-block %0d, accepted at count %0d: LINK_STATUS %08h, %08h before, DROP_CNT %0d on lane 4",
+                                  n + 1, IMPAIRS, target, accepted, status, status_before, drops[15:0]));
+  endtask
+
+  task automatic test_impair_six();
+    logic [31:0] settings [0:IMPAIRS-1];
+    logic [31:0] status_before;
+    logic [31:0] value;
+    string name;
+    int rate;
+    int count;
+    int block;
+    int late;
+    int targets [0:IMPAIRS-1];
+    int accepted [0:IMPAIRS-1];
+    int errors_before;
+    int drops;
+    int unseen;
+    real super_block;
+    real deadline;
+
+    // parity mode 1 or 2, moves of 1 to 8, and character 94 differs from
+    // the setting before, so every change shows at the pins
+    settings = '{32'h5AA5_0306, 32'h0000_0509, 32'h3C3C_010E, 32'h0000_0805, 32'h00FF_0202, 32'hC003_070A};
+    if (!$value$plusargs("rate=%s", name))
+      name = "frl12";
+    rate = rate_from_name(name);
+    late = $test$plusargs("impair_later") ? 1 : 0;
+    deep_link_up(1, rate, 3300, 700);
+    for (int k = 4; k < 8; k++)
+      apb_write(lane_reg(k, DROP_CNT), 32'h1);
+    apb_read(link_reg(1, LINK_STATUS), status_before);
+    errors_before = lsi_checker::errors;
+    super_block = block_ns(4);
+
+    for (int n = 0; n < IMPAIRS; n++) begin
+      for (int k = 4; k < 8; k++)
+        apb_write(lane_reg(k, IMPAIR_CFG), settings[n]);
+      if (n == 0) begin
+        counts_from_strobes(1, count, block);
+        targets[0] = count + 4;
+      end else begin
+        targets[n] = targets[n - 1] + IMPAIR_SPACING;
+      end
+      if (n == 3 && $test$plusargs("impair_passed"))
+        targets[n] = strobe_count(4) - 1;
+      apb_write(link_reg(1, SCHED_SB), 32'(targets[n]));
+      apb_write(link_reg(1, SCHED_CMD), {12'd0, 4'hF, 8'd0, 5'd0, 3'(OP_IMPAIR)});
+      accepted[n] = strobe_count(4);
+      for (int k = 4; k < 8; k++)
+        lsi_checker::expect_impair_after(k, settings[n], block + targets[n] - count + late,
+                                         block + targets[n] - count + late);
+      lsi_checker::note($sformatf("link 1: IMPAIR %0d of %0d, %08h for super-block %0d (block %0d), accepted at count %0d",
+                                  n + 1, IMPAIRS, settings[n], targets[n], block + targets[n] - count, accepted[n]));
+      if (n > 0)
+        impair_outcome(n - 1, targets[n - 1], accepted[n - 1], status_before);
+      strobe_counts_reached(1, targets[n] + 1);
+      sched_sent(1, super_block);
+    end
+    impair_in_bank(1, "the last IMPAIR was applied");
+    impair_outcome(IMPAIRS - 1, targets[IMPAIRS - 1], accepted[IMPAIRS - 1], status_before);
+
+    // each reaches the pins in turn
+    deadline = $realtime + real'(max_delay(1)) * char_time_ns(rate) + 8.0 * super_block;
+    do begin
+      #100.0;
+      unseen = 0;
+      for (int k = 4; k < 8; k++)
+        unseen += lsi_checker::impairs_waiting(k) + int'(lsi_checker::impair_pending[k]);
+    end while (unseen > 0 && $realtime < deadline);
+    link_window(1, 8);
+    link_errors_clean(1);
+    drops = 0;
+    for (int k = 4; k < 8; k++) begin
+      apb_read(lane_reg(k, DROP_CNT), value);
+      drops += int'(value[15:0]);
+    end
+    if (lsi_checker::errors != errors_before || unseen > 0 || drops > 0)
+      lsi_checker::fail_shown($sformatf("link 1: %0d errors at the Tx pins with six IMPAIRs for super-blocks %0d to %0d, %0d lane IMPAIRs not seen there, DROP_CNT %0d over the lanes",
+                                        lsi_checker::errors - errors_before, targets[0], targets[IMPAIRS - 1], unseen, drops));
+    else
+      lsi_checker::note($sformatf("link 1: six IMPAIRs for super-blocks %0d to %0d, each at the Tx pins from its own, delays up to %0d characters",
+                                  targets[0], targets[IMPAIRS - 1], max_delay(1)));
+  endtask
+
+  // The Rx skew limit of the count check is the smaller of 22 slots and
+  // S/2 - 1 slots, with S the shortest super-block: one block and one fill
+  // slot here.
+  function automatic int skew_limit(int length);
+    return (length + 1) / 2 - 1 < 22 ? (length + 1) / 2 - 1 : 22;
+  endfunction
+
+  // The link's other three lanes arrive within 20 bits of one another, one
+  // of them at the earliest phase, and the late lane late_slots characters
+  // after that one.
+  task automatic skew_lanes(int link, int late_lane, int late_slots);
+    int earliest;
+    real bit_ns;
+    bit_ns = word_period_ns(RATE_FRL12) / 20.0;
+    earliest = (late_lane + 1 + lsi_checker::random(3)) % 4;
+    for (int k = 0; k < 4; k++) begin
+      lead[4 * link + k] = 0;
+      rx_phase[4 * link + k] = k == earliest ? 0.0 : random_ns(19.0 * bit_ns);
+    end
+    lead[4 * link + late_lane] = late_slots;
+    rx_phase[4 * link + late_lane] = 0.0;
+  endtask
+
+  // Start bound, from the LINK_CTRL write, in slots at FRL 12 Gb/s. The
+  // lanes lock within 64 characters, the late lane's lead and four
+  // super-blocks (a tracker locks SB_BLOCKS + 2 blocks after its first
+  // marker at most), and the sequencer measures two reference periods. A
+  // count try takes at most six super-blocks and 30 slots: a period to
+  // place the lanes, up to one more to the load point, the 41-cycle guard,
+  // the next start of every lane and half a period to the compare. The
+  // launch measures 66 flags and checks 80, 7 slots apart with 50 slots of
+  // path each, and ARM waits up to four super-blocks for count c and GO 40
+  // slots. A failed launch check is not allowed for. 300 ns more covers the
+  // LINK_STATUS polls. A start with one count try takes about 1,550 slots
+  // at 28-slot super-blocks, so four tries leave room for about three more.
+  function automatic real start_bound_ns(int length, int late_slots, int tries);
+    int period;
+    int slots;
+    period = length + 2;
+    slots = 64 + late_slots + 6 * period + tries * (6 * period + 30) + (66 + 80) * 7 + 100 + 4 * period + 40;
+    return real'(slots) * char_time_ns(RATE_FRL12) + 300.0;
+  endfunction
+
+  // the run state within the bound and with at most tries - 1 mismatches
+  task automatic start_within(int link, string what, real enabled_ns, real bound_ns, int tries,
+                              logic [31:0] status_before, output bit ok);
+    logic [31:0] status;
+    int mismatches;
+    do begin
+      apb_read(link_reg(link, LINK_STATUS), status);
+      ok = status[2:0] == 3'(STATE_RUN) && status[8] && status[9];
+      if (!ok)
+        #100.0;
+    end while (!ok && $realtime < enabled_ns + bound_ns);
+    mismatches = int'(status[23:16]) - int'(status_before[23:16]);
+    if (!ok || mismatches >= tries || status[31:24] != status_before[31:24]) begin
+      ok = 0;
+      lsi_checker::fail($sformatf("link %0d, %s: outside the start bound of %0.0f ns for %0d count tries, LINK_STATUS %08h after %0.0f ns, %08h before",
+                                  link, what, bound_ns, tries, status, $realtime - enabled_ns, status_before));
+    end else begin
+      lsi_checker::note($sformatf("link %0d, %s: running %0.0f ns after the enable (bound %0.0f ns), %0d count mismatches",
+                                  link, what, $realtime - enabled_ns, bound_ns, mismatches));
+    end
+  endtask
+
+  task automatic skew_started(int link, string what, real enabled_ns, real bound_ns, int tries,
+                              logic [31:0] status_before);
+    bit ok;
+    start_within(link, what, enabled_ns, bound_ns, tries, status_before, ok);
+    if (!ok)
+      return;
+    link_ready(link, 1);
+    delays_covered(link);
+    link_window(link, 16);
+    link_errors_clean(link);
+  endtask
+
+  // Rx skew near the count check's limit on links at FRL 12 Gb/s with short
+  // super-blocks. Each round starts both links anew, each with its own block
+  // length (26 to 45 slots, one block a super-block, one or two fill slots
+  // after it) and late lane, the reference lane among them, late by the
+  // limit or by less. Both links must start within the bound and pass the
+  // usual end-to-end checks. +block_len, +late_lane and +late_slots run one
+  // round on link 0 alone, and +start_bound_ns replaces the bound.
+  task automatic test_count_skew();
+    localparam int TRIES = 4;
+    int lengths [0:7];
+    int late_lanes [0:7];
+    int short_of_limit [0:7];
+    int rounds;
+    int links;
+    int length [0:1];
+    int late_lane [0:1];
+    int late_slots [0:1];
+    real bound [0:1];
+    real enabled [0:1];
+    logic [31:0] status_before [0:1];
+    string what [0:1];
+    bit single;
+    lengths = '{26, 30, 32, 34, 35, 29, 44, 45};
+    late_lanes = '{2, 0, 0, 2, 3, 1, 2, 0};
+    short_of_limit = '{1, 1, 1, 0, 1, 0, 1, 1};
+    single = $test$plusargs("block_len") || $test$plusargs("late_lane") || $test$plusargs("late_slots");
+    if (single) begin
+      lengths[0] = 26;
+      late_lanes[0] = 2;
+      void'($value$plusargs("block_len=%d", lengths[0]));
+      void'($value$plusargs("late_lane=%d", late_lanes[0]));
+      short_of_limit[0] = 1;
+      if ($value$plusargs("late_slots=%d", late_slots[0]))
+        short_of_limit[0] = skew_limit(lengths[0]) - late_slots[0];
+    end
+    rounds = single ? 1 : 4;
+    links = single ? 1 : 2;
+    sb_frl = 1;
+    bad_parity = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int link = 0; link < links; link++) begin
+        length[link] = lengths[2 * round + link];
+        late_lane[link] = late_lanes[2 * round + link];
+        late_slots[link] = skew_limit(length[link]) - short_of_limit[2 * round + link];
+        bound[link] = start_bound_ns(length[link], late_slots[link], TRIES);
+        void'($value$plusargs("start_bound_ns=%f", bound[link]));
+        what[link] = $sformatf("lane %0d late by %0d slots (limit %0d) at BLOCK_LEN %0d", 4 * link + late_lane[link],
+                               late_slots[link], skew_limit(length[link]), length[link]);
+        lsi_checker::set_strict(link, 0);
+        frl_block = length[link];
+        random_delays(link, 20);
+        skew_lanes(link, late_lane[link], late_slots[link]);
+        apb_read(link_reg(link, LINK_STATUS), status_before[link]);
+        link_up(link, RATE_FRL12, 0, 0, 0, 1, round > 0);
+        enabled[link] = $realtime;
+      end
+      frl_block = 99;
+      fork
+        skew_started(0, what[0], enabled[0], bound[0], TRIES, status_before[0]);
+        if (links > 1)
+          skew_started(1, what[1], enabled[1], bound[1], TRIES, status_before[1]);
+      join
+    end
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -4416,6 +4691,7 @@ module hirson_lsi_tb;
       tx_period[i] = word_period_ns(RATE_FRL12);
       rx_start[i] = 0.0;
       tx_start[i] = 0.0;
+      rx_phase[i] = -1.0;
       lane_cfg[i] = stream_for(i, RATE_FRL12);
       lead[i] = 0;
       error_chars[i] = 0;
@@ -4462,6 +4738,8 @@ module hirson_lsi_tb;
       "impair_newer": test_impair_newer();
       "parity_short": test_parity_short();
       "apb_reset_read": test_apb_reset_read();
+      "impair_six": test_impair_six();
+      "count_skew": test_count_skew();
       default: lsi_checker::fail($sformatf("unknown test %s", test));
     endcase
     for (int link = 0; link < 2; link++)

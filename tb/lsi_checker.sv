@@ -60,11 +60,13 @@ package lsi_checker;
   int impair_last [0:LANES-1];
   int impair_applied [0:LANES-1];
 
-  // an impairment that takes over once the pending one has applied
-  logic [31:0] impair_queued [0:LANES-1];
-  bit impair_waiting [0:LANES-1];
-  int queued_first [0:LANES-1];
-  int queued_last [0:LANES-1];
+  // impairments that take over in turn once the pending one has applied
+  typedef struct packed {
+    logic [31:0] value;
+    int first;
+    int last;
+  } queued_impair_t;
+  queued_impair_t impair_queue [0:LANES-1][$];
   bit strict [0:1];
   bit check_skew [0:1];
   int compensations [0:1];
@@ -172,7 +174,7 @@ package lsi_checker;
       impair_next[l] = '0;
       impair_pending[l] = 0;
       impair_applied[l] = -1;
-      impair_waiting[l] = 0;
+      impair_queue[l].delete();
       rx_block_now[l] = 0;
       lane_skew_checks[l] = 0;
       code_errors[l] = 0;
@@ -242,18 +244,18 @@ package lsi_checker;
     impair_applied[lane] = -1;
   endfunction
 
-  // An IMPAIR scheduled while an earlier one has still to reach the pins.
-  // Each must apply from its own super-block, so the later one is judged
-  // only from the block after the earlier one took effect.
+  // An IMPAIR scheduled while earlier ones have still to reach the pins.
+  // Each must apply from its own super-block, so a later one is judged only
+  // from the block after the one before it took effect.
   function automatic void expect_impair_after(int lane, logic [31:0] value, int first, int last);
-    if (!impair_pending[lane]) begin
+    if (!impair_pending[lane])
       expect_impair(lane, value, first, last);
-      return;
-    end
-    impair_queued[lane] = value;
-    impair_waiting[lane] = 1;
-    queued_first[lane] = first;
-    queued_last[lane] = last;
+    else
+      impair_queue[lane].push_back('{value: value, first: first, last: last});
+  endfunction
+
+  function automatic int impairs_waiting(int lane);
+    return impair_queue[lane].size();
   endfunction
 
   function automatic void build_expect(int lane);
@@ -494,12 +496,13 @@ package lsi_checker;
         return;
       end
     end
-    if (!impair_pending[lane] && impair_waiting[lane]) begin
-      impair_waiting[lane] = 0;
-      impair_next[lane] = impair_queued[lane];
+    if (!impair_pending[lane] && impair_queue[lane].size() > 0) begin
+      queued_impair_t queued;
+      queued = impair_queue[lane].pop_front();
+      impair_next[lane] = queued.value;
       impair_pending[lane] = 1;
-      impair_first[lane] = queued_first[lane];
-      impair_last[lane] = queued_last[lane];
+      impair_first[lane] = queued.first;
+      impair_last[lane] = queued.last;
     end
     whole[lane] = 1;
     confirmed[lane] = synced[lane];
