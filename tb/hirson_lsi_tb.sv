@@ -123,6 +123,7 @@ module hirson_lsi_tb;
   bit sr_stagger;
   logic [31:0] fill_band;
   int evt_sb [0:7];
+  real evt_sb_time [0:7];
   int evt_error [0:7];
   bit apb_busy;
   bit debug;
@@ -278,8 +279,10 @@ module hirson_lsi_tb;
   // events
   always @(posedge core_clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (evt_strobe[i] === 1'b1)
+      if (evt_strobe[i] === 1'b1) begin
         evt_sb[i]++;
+        evt_sb_time[i] = $realtime;
+      end
       if (evt_strobe[8 + i] === 1'b1)
         evt_error[i]++;
     end
@@ -4380,48 +4383,128 @@ module hirson_lsi_tb;
         sb_starts(4 * link + k, count - strobe_count(4 * link + k));
   endtask
 
-  // Six IMPAIRs on link 1 for super-blocks six apart, with bank delays of
-  // 3,300 to 4,000 characters (33 to 40 super-blocks of about 100 slots), so
-  // that all six wait in the banks at once. Each IMPAIR_CFG is written once
-  // every lane has passed the super-block of the IMPAIR before it, so its
-  // read side has taken that one's settings. Every IMPAIR must hold at the
+  // IMPAIRs on link 1, +impairs of them (6) for super-blocks +impair_spacing
+  // apart (6), with bank delays of 3,300 to 4,000 characters (33 to 40
+  // super-blocks of about 100 slots), so that many wait in the banks at
+  // once. A lane holds one IMPAIR until its read side applies it, and the
+  // sequencer forwards a command within 3 super-blocks of its count at once,
+  // so SCHED_CMD and every IMPAIR_CFG of an IMPAIR are written only after
+  // each lane's read side has taken the one before: its super-block start
+  // counted, then the elastic level in slots. Every IMPAIR must hold at the
   // Tx pins from its own super-block, markers and parity, with no drop and
-  // no restart. +impair_later expects each one a super-block late, and
+  // no restart. +impair_later expects each one a super-block late,
   // +impair_passed gives the fourth a count already passed, which the lanes
-  // drop.
+  // drop, and +waiting_least sets the fewest IMPAIRs that a lane must hold
+  // waiting at once.
   localparam int IMPAIRS = 6;
   localparam int IMPAIR_SPACING = 6;
 
-  task automatic impair_outcome(int n, int target, int accepted, logic [31:0] status_before);
-    logic [31:0] status;
-    logic [31:0] drops;
-    apb_read(link_reg(1, LINK_STATUS), status);
-    apb_read(lane_reg(4, DROP_CNT), drops);
-    if (accepted >= target || status[2:0] != 3'(STATE_RUN) || status[31:24] != status_before[31:24] || drops[15:0] != 0)
-      lsi_checker::fail($sformatf("link 1 after IMPAIR %0d of %0d for super-block %0d, accepted at count %0d: LINK_STATUS %08h, %08h before, DROP_CNT %0d on lane 4",
-                                  n + 1, IMPAIRS, target, accepted, status, status_before, drops[15:0]));
+  // Parity mode 1 or 2, an SR or SB move of 1 to 8 characters, and
+  // character 94 other than under the setting before, so every change shows
+  // at the pins. Mode 1 leaves the payload of character 94 to the remainder.
+  function automatic logic [32:0] character_94(logic [31:0] setting);
+    if (setting[1:0] == 2'd0)
+      return {1'b1, 32'd0};
+    return {1'b0, 16'd0, setting[1:0] == 2'd2 ? setting[31:16] : 16'd0};
+  endfunction
+
+  function automatic logic [31:0] impair_setting(logic [31:0] previous);
+    logic [31:0] setting;
+    do begin
+      setting = '0;
+      setting[1:0] = 2'(1 + lsi_checker::random(2));
+      setting[3:2] = 2'(1 + lsi_checker::random(3));
+      setting[15:8] = 8'(1 + lsi_checker::random(8));
+      if (setting[1:0] == 2'd2)
+        setting[31:16] = 16'(lsi_checker::random(65536));
+    end while (character_94(setting) == character_94(previous));
+    return setting;
+  endfunction
+
+  // Super-blocks of a lane's read side that carry an IMPAIR not yet seen at
+  // its Tx pins. The read side is taken to have applied one once the lane's
+  // count has passed its super-block, or has reached it a read lag ago.
+  int impair_targets [$];
+  real read_lag_ns;
+
+  function automatic int impairs_in_bank(int lane);
+    int unread;
+    unread = 0;
+    foreach (impair_targets[i])
+      if (impair_targets[i] > strobe_count(lane)
+          || (impair_targets[i] == strobe_count(lane) && $realtime - evt_sb_time[lane] < read_lag_ns))
+        unread++;
+    return lsi_checker::impairs_waiting(lane) + int'(lsi_checker::impair_pending[lane]) - unread;
+  endfunction
+
+  // every lane's read side past the start of a super-block
+  task automatic read_sides_passed(int link, int count);
+    real ready_at;
+    strobe_counts_reached(link, count);
+    ready_at = 0.0;
+    for (int k = 0; k < 4; k++)
+      if (strobe_count(4 * link + k) == count && evt_sb_time[4 * link + k] + read_lag_ns > ready_at)
+        ready_at = evt_sb_time[4 * link + k] + read_lag_ns;
+    if (ready_at > $realtime)
+      #(ready_at - $realtime);
   endtask
 
+  task automatic impair_outcome(int n, int impairs, int target, int accepted, int events);
+    if (accepted >= target || events != 0)
+      lsi_checker::fail($sformatf("link 1 after IMPAIR %0d of %0d for super-block %0d, accepted at count %0d: %0d error events on lanes 4 to 7",
+                                  n + 1, impairs, target, accepted, events));
+  endtask
+
+  function automatic int link_error_events(int link, int from [0:3]);
+    int events;
+    events = 0;
+    for (int k = 0; k < 4; k++)
+      events += evt_error[4 * link + k] - from[k];
+    return events;
+  endfunction
+
   task automatic test_impair_six();
-    logic [31:0] settings [0:IMPAIRS-1];
+    logic [31:0] settings [];
     logic [31:0] status_before;
+    logic [31:0] status;
     logic [31:0] value;
     string name;
+    int impairs;
+    int spacing;
     int rate;
     int count;
     int block;
     int late;
-    int targets [0:IMPAIRS-1];
-    int accepted [0:IMPAIRS-1];
+    int targets [];
+    int accepted [];
     int errors_before;
+    int events_before [0:3];
     int drops;
     int unseen;
+    int level;
+    int waiting;
+    int waiting_most [0:3];
+    int waiting_least [0:3];
+    int least;
+    bit watching;
     real super_block;
+    real bank_super_blocks;
     real deadline;
 
-    // parity mode 1 or 2, moves of 1 to 8, and character 94 differs from
-    // the setting before, so every change shows at the pins
-    settings = '{32'h5AA5_0306, 32'h0000_0509, 32'h3C3C_010E, 32'h0000_0805, 32'h00FF_0202, 32'hC003_070A};
+    impairs = IMPAIRS;
+    spacing = IMPAIR_SPACING;
+    void'($value$plusargs("impairs=%d", impairs));
+    void'($value$plusargs("impair_spacing=%d", spacing));
+    if (impairs < 1 || spacing < 1) begin
+      lsi_checker::fail($sformatf("%0d IMPAIRs %0d super-blocks apart cannot run", impairs, spacing));
+      return;
+    end
+    settings = new[impairs];
+    targets = new[impairs];
+    accepted = new[impairs];
+    settings[0] = impair_setting(32'd0);
+    for (int n = 1; n < impairs; n++)
+      settings[n] = impair_setting(settings[n - 1]);
     if (!$value$plusargs("rate=%s", name))
       name = "frl12";
     rate = rate_from_name(name);
@@ -4430,35 +4513,68 @@ module hirson_lsi_tb;
     for (int k = 4; k < 8; k++)
       apb_write(lane_reg(k, DROP_CNT), 32'h1);
     apb_read(link_reg(1, LINK_STATUS), status_before);
+
+    // read lag from the elastic levels, which hold without a clock offset
+    level = 0;
+    for (int k = 4; k < 8; k++) begin
+      lane_status(k, value);
+      if (int'(value[14:8]) > level)
+        level = int'(value[14:8]);
+    end
+    read_lag_ns = real'(level + 4) * char_time_ns(rate) + 8.0 * core_period;
     errors_before = lsi_checker::errors;
+    for (int k = 0; k < 4; k++)
+      events_before[k] = evt_error[4 + k];
     super_block = block_ns(4);
 
-    for (int n = 0; n < IMPAIRS; n++) begin
-      for (int k = 4; k < 8; k++)
-        apb_write(lane_reg(k, IMPAIR_CFG), settings[n]);
-      if (n == 0) begin
-        counts_from_strobes(1, count, block);
-        targets[0] = count + 4;
-      end else begin
-        targets[n] = targets[n - 1] + IMPAIR_SPACING;
+    // IMPAIRs waiting on each lane, sampled every core cycle until the
+    // first error, because a broken stream shows no IMPAIR at the pins
+    impair_targets.delete();
+    waiting_most = '{0, 0, 0, 0};
+    watching = 1;
+    fork
+      begin
+        int sample;
+        while (watching && lsi_checker::errors == errors_before) begin
+          @(posedge core_clk);
+          for (int k = 0; k < 4; k++) begin
+            sample = impairs_in_bank(4 + k);
+            if (sample > waiting_most[k])
+              waiting_most[k] = sample;
+          end
+        end
       end
-      if (n == 3 && $test$plusargs("impair_passed"))
-        targets[n] = strobe_count(4) - 1;
-      apb_write(link_reg(1, SCHED_SB), 32'(targets[n]));
+    join_none
+
+    counts_from_strobes(1, count, block);
+    targets[0] = count + 4;
+    apb_write(link_reg(1, SCHED_SB), 32'(targets[0]));
+    for (int n = 0; n < impairs; n++) begin
+      if (n > 0)
+        read_sides_passed(1, targets[n - 1]);
       apb_write(link_reg(1, SCHED_CMD), {12'd0, 4'hF, 8'd0, 5'd0, 3'(OP_IMPAIR)});
       accepted[n] = strobe_count(4);
+      impair_targets.push_back(targets[n]);
       for (int k = 4; k < 8; k++)
         lsi_checker::expect_impair_after(k, settings[n], block + targets[n] - count + late,
                                          block + targets[n] - count + late);
+      for (int k = 4; k < 8; k++)
+        apb_write(lane_reg(k, IMPAIR_CFG), settings[n]);
       lsi_checker::note($sformatf("link 1: IMPAIR %0d of %0d, %08h for super-block %0d (block %0d), accepted at count %0d",
-                                  n + 1, IMPAIRS, settings[n], targets[n], block + targets[n] - count, accepted[n]));
-      if (n > 0)
-        impair_outcome(n - 1, targets[n - 1], accepted[n - 1], status_before);
-      strobe_counts_reached(1, targets[n] + 1);
-      sched_sent(1, super_block);
+                                  n + 1, impairs, settings[n], targets[n], block + targets[n] - count, accepted[n]));
+      for (int k = 4; k < 8; k++)
+        if (accepted[n] < targets[n] && strobe_count(k) >= targets[n])
+          lsi_checker::fail($sformatf("lane %0d at count %0d before IMPAIR_CFG of IMPAIR %0d of %0d for super-block %0d was written: the register writes fall behind at %0d super-blocks apart",
+                                      k, strobe_count(k), n + 1, impairs, targets[n], spacing));
+      impair_outcome(n, impairs, targets[n], accepted[n], link_error_events(1, events_before));
+      if (n + 1 < impairs) begin
+        targets[n + 1] = targets[n] + spacing;
+        if (n + 1 == 3 && $test$plusargs("impair_passed"))
+          targets[n + 1] = strobe_count(4) - 1;
+        apb_write(link_reg(1, SCHED_SB), 32'(targets[n + 1]));
+      end
     end
-    impair_in_bank(1, "the last IMPAIR was applied");
-    impair_outcome(IMPAIRS - 1, targets[IMPAIRS - 1], accepted[IMPAIRS - 1], status_before);
+    strobe_counts_reached(1, targets[impairs - 1] + 1);
 
     // each reaches the pins in turn
     deadline = $realtime + real'(max_delay(1)) * char_time_ns(rate) + 8.0 * super_block;
@@ -4468,6 +4584,7 @@ module hirson_lsi_tb;
       for (int k = 4; k < 8; k++)
         unseen += lsi_checker::impairs_waiting(k) + int'(lsi_checker::impair_pending[k]);
     end while (unseen > 0 && $realtime < deadline);
+    watching = 0;
     link_window(1, 8);
     link_errors_clean(1);
     drops = 0;
@@ -4475,12 +4592,39 @@ module hirson_lsi_tb;
       apb_read(lane_reg(k, DROP_CNT), value);
       drops += int'(value[15:0]);
     end
+    apb_read(link_reg(1, LINK_STATUS), status);
+    if (status[2:0] != 3'(STATE_RUN) || status[31:24] != status_before[31:24])
+      lsi_checker::fail($sformatf("link 1 after %0d IMPAIRs: LINK_STATUS %08h, %08h before", impairs, status,
+                                  status_before));
+
+    // the fewest waiting at once: every IMPAIR of a bank's delay, less a
+    // super-block for the read lag and the one at the pins
+    for (int k = 0; k < 4; k++) begin
+      bank_super_blocks = real'(lsi_checker::delay_chars[4 + k]) / real'(block_chars(lane_cfg[4 + k]) + 2);
+      waiting_least[k] = int'($floor((bank_super_blocks - 2.0) / real'(spacing))) + 1;
+      if (waiting_least[k] > impairs)
+        waiting_least[k] = impairs;
+      if ($value$plusargs("waiting_least=%d", least))
+        waiting_least[k] = least;
+      lsi_checker::note($sformatf("lane %0d delay %0d: at most %0d IMPAIRs waiting at once, at least %0d expected",
+                                  4 + k, lsi_checker::delay_chars[4 + k], waiting_most[k], waiting_least[k]));
+      if (waiting_most[k] < waiting_least[k])
+        lsi_checker::fail($sformatf("lane %0d: at most %0d IMPAIRs waiting in the bank at once, fewer than %0d",
+                                    4 + k, waiting_most[k], waiting_least[k]));
+    end
+    waiting = 0;
+    for (int k = 0; k < 4; k++)
+      if (waiting_most[k] > waiting)
+        waiting = waiting_most[k];
+    lsi_checker::note($sformatf("link 1: at most %0d IMPAIRs waiting at once in one bank", waiting));
+
     if (lsi_checker::errors != errors_before || unseen > 0 || drops > 0)
-      lsi_checker::fail_shown($sformatf("link 1: %0d errors at the Tx pins with six IMPAIRs for super-blocks %0d to %0d, %0d lane IMPAIRs not seen there, DROP_CNT %0d over the lanes",
-                                        lsi_checker::errors - errors_before, targets[0], targets[IMPAIRS - 1], unseen, drops));
+      lsi_checker::fail_shown($sformatf("link 1: %0d errors at the Tx pins with %0d IMPAIRs for super-blocks %0d to %0d, %0d lane IMPAIRs not seen there, DROP_CNT %0d over the lanes",
+                                        lsi_checker::errors - errors_before, impairs, targets[0], targets[impairs - 1],
+                                        unseen, drops));
     else
-      lsi_checker::note($sformatf("link 1: six IMPAIRs for super-blocks %0d to %0d, each at the Tx pins from its own, delays up to %0d characters",
-                                  targets[0], targets[IMPAIRS - 1], max_delay(1)));
+      lsi_checker::note($sformatf("link 1: %0d IMPAIRs for super-blocks %0d to %0d, %0d apart, each at the Tx pins from its own, delays up to %0d characters",
+                                  impairs, targets[0], targets[impairs - 1], spacing, max_delay(1)));
   endtask
 
   // The Rx skew limit of the count check is the smaller of 22 slots and
