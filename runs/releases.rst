@@ -1,8 +1,8 @@
 Releases
 ========
 
-Release 1.4 is built by the flow from ``rtl/``, both levels laid out anew,
-with the spare-cell stages on them. Releases 1.1 to 1.3 were each a change
+Releases 1.4 and 1.5 are built by the flow from ``rtl/``, both levels laid
+out anew, with the spare-cell stages on them. Releases 1.1 to 1.3 were each a change
 on the routed database of the release before: release 1.1 from the frozen
 RTL, release 1.2 an ECO with ``eco/release_1_2.patch``, and release 1.3
 spare cells and a metal-only fix with ``eco/release_1_3.patch``. Their
@@ -306,3 +306,54 @@ drop-in check passes on the netlist and SPEF view (3,376 of 3,376) and
 fails on the Liberty view on the same 640 Tx figures.
 
 Neither run was a ``make signoff`` from a clean clone.
+
+Release 1.5
+-----------
+
+Release 1.5 fixes two function faults of release 1.4, DR-69 (inside
+``lsi_lane``) and DR-70 (the top's link sequencer), and both levels are laid
+out anew from ``rtl/``. The layout and the skew stage's second pass are
+recorded in :doc:`release_1_5`, and the directed runs, each failing on
+release 1.4, in :doc:`bench_release_1_5`.
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone of
+commit ``3d6e4ad`` with an empty build folder ran every step to the end and
+printed::
+
+    signoff: 12528 s, lane-final passed, spare-lane passed, signoff-spare-lane PASS,
+    top-final passed, spare-top passed, spare-check passed, spare-equiv passed,
+    signoff-spare-top OPEN, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The lane is signed off (SIGNOFF PASS, 27 items, in 3,521 s). Setup is
++13.2 ps and hold +7.9 ps (FF), clock pin slew 38.4 ps at TT, IR drop
+0.28%, power 9.97 mW, mutants 28 of 30 and 15 of 20 (survivors 9, 24, 92,
+99, 100, 104 and 109), coverage 98.7% of lines and 98.2% of branches, 200
+spare cells added and 53 nets rerouted.
+
+The top as shipped is SIGNOFF OPEN with 27 items passed, in 7,626 s. Only
+``electrical:port_buffers`` (the same 344 ports) and ``parasitics`` (the
+same 360 nets) are open, on their ``tool:`` rows. ``levels`` reads the
+lane's PASS of the same run, and ``clocks`` passes 16 of 16 items, with the
+port-register skew at 33.5 ps (SS), 28.6 ps (TT) and 29.3 ps (FF) against
+44.4 ps. Setup is +27.3 ps (SS) and hold +10.6 ps (FF), clock pin slew
+56.9 ps at TT, IR drop 1.05% and power 170.9 mW (both estimates), mutants
+29 of 30 and 18 of 20 (survivors 9, 102 and 105), coverage 98.1% of lines
+and 97.1% of branches, bounding box 212,525 um2, 458 spare cells added and
+76 nets rerouted. ``lock`` is not applicable in a clean clone, so both
+levels count one item fewer than the whole runs of release 1.4 in the
+working build.
+
+The skew report passes: flat register setup +17.5 ps (SS) and hold +8.4 ps
+(FF), core_clk insertion 399.6 ps and skew 50.1 ps at SS, Tx bits -45.3 to
++15.2 ps of tx_fclk at SS. The project's checks pass 6 of 6. The drop-in
+check passes on the netlist and SPEF view (3,376 of 3,376 figures) and
+fails on the Liberty view (640 of 3,280, the Tx figures, row ``handoff`` of
+``signoff/pending``). The target exits non-zero because the top's verdict is
+not PASS and the Liberty view's drop-in check fails.
+
+The commits after ``3d6e4ad`` change the testbench, its run lists and bad
+inputs and the records, not the RTL, the constraints or the flow.

@@ -320,6 +320,24 @@ view are estimates.
      - 35,271 synthesized, 458 spare cells added
      - 38%
      - :doc:`release_1_4`
+   * - rel15-1
+     - lsi_lane, release 1.5 RTL, laid out anew with its spare cells, built from a clean clone on commit ``3d6e4ad`` by ``make signoff``
+     - GDS and views, whole sign-off, SIGNOFF PASS (27 items)
+     - +13.2 (sign-off FF)
+     - 0
+     - +7.9 (sign-off FF)
+     - 17,885 synthesized, 200 spare cells added
+     - 57.6%
+     - :doc:`release_1_5`
+   * - rel15-2
+     - hirson_lsi, release 1.5 RTL, laid out anew with ``5_2_setup``, ``5_2_skew`` (two passes, leaves 216 and 207 resized) and its spare cells, same release run
+     - GDS, SIGNOFF OPEN on the two ``tool:`` rows only (27 items passed; clock pin slew 56.9 ps at TT, port-register skew 33.5 ps at SS)
+     - +27.3 (sign-off), +17.5 flat
+     - 0
+     - +10.6 (sign-off FF), +8.4 flat FF
+     - 37,287 synthesized, 458 spare cells added
+     - 38%
+     - :doc:`release_1_5`
 
 The top's utilization counts the lanes and SRAMs as macros over the L-shaped
 core. Its standard cells fill about 11% of the rows.
