@@ -14,10 +14,8 @@ BENCH_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 BENCH_PERIOD_NS := 0.8889
 BENCH_OPTIONS ?=
 
-# Verilator's gate pass spends about 325 of the 385 s that this testbench
-# takes to verilate and leaves the C++ the same size, so it is turned off.
-# -Og compiles the model with about 40% less work than -O1, and a run then
-# takes about 1.4 times as long.
+# Without Verilator's gate pass and at -Og this bench builds in about 150 s
+# at -j 4, against about 410 s with Verilator's defaults.
 BENCH_BUILD := -fno-gate -MAKEFLAGS "OPT_FAST=-Og OPT_SLOW=-Og OPT_GLOBAL=-Og"
 
 .PHONY: bench-build bench-directed bench-faults

@@ -4780,6 +4780,62 @@ module hirson_lsi_tb;
       lsi_checker::fail($sformatf("evt_strobe %04h during core reset", evt_strobe));
   end
 
+  // Each test runs in a process of its own, which the simulator builds as
+  // a function of its own. With every test called from the main process,
+  // the bench was one function that took most of the compiler's time.
+  bit test_started;
+  bit test_claimed;
+  bit test_ended;
+
+  `define BENCH_TEST(NAME, CALL) \
+    initial begin \
+      wait (test_started); \
+      if (test == NAME) begin \
+        test_claimed = 1; \
+        CALL; \
+        test_ended = 1; \
+      end \
+    end
+
+  `BENCH_TEST("workload", test_workload())
+  `BENCH_TEST("skew_frl", test_skew(1))
+  `BENCH_TEST("skew_dp", test_skew(0))
+  `BENCH_TEST("skew_rate", test_skew_rate())
+  `BENCH_TEST("compensate", test_compensate())
+  `BENCH_TEST("burst", test_burst())
+  `BENCH_TEST("delay_change", test_delay_change())
+  `BENCH_TEST("fill_change", test_fill_change())
+  `BENCH_TEST("fill_low", test_fill_low())
+  `BENCH_TEST("fill_sram", test_fill_sram())
+  `BENCH_TEST("fill_restart", test_fill_restart())
+  `BENCH_TEST("fill_gaps", test_fill_gaps())
+  `BENCH_TEST("fill_odd", test_fill_odd())
+  `BENCH_TEST("fill_stall", test_fill_stall())
+  `BENCH_TEST("fill_idle", test_fill_idle())
+  `BENCH_TEST("flush_leave", test_flush_leave())
+  `BENCH_TEST("flush_disable", test_flush_disable())
+  `BENCH_TEST("flush_stopped", test_flush_stopped())
+  `BENCH_TEST("marker_move", test_marker_move())
+  `BENCH_TEST("parity", test_parity())
+  `BENCH_TEST("rate_change", test_rate_change())
+  `BENCH_TEST("impair", test_impair(0))
+  `BENCH_TEST("impair_gen", test_impair(1))
+  `BENCH_TEST("gen_rates", test_gen_rates())
+  `BENCH_TEST("apb", test_apb())
+  `BENCH_TEST("resets", test_resets())
+  `BENCH_TEST("gen_flood", test_gen_flood())
+  `BENCH_TEST("code_seven", test_code_seven())
+  `BENCH_TEST("half_delete", test_half_delete())
+  `BENCH_TEST("sched_insert", test_sched_insert())
+  `BENCH_TEST("sched_comp", test_sched_comp())
+  `BENCH_TEST("impair_restart", test_impair_restart())
+  `BENCH_TEST("impair_newer", test_impair_newer())
+  `BENCH_TEST("parity_short", test_parity_short())
+  `BENCH_TEST("apb_reset_read", test_apb_reset_read())
+  `BENCH_TEST("impair_six", test_impair_six())
+  `BENCH_TEST("count_skew", test_count_skew())
+  `undef BENCH_TEST
+
   initial begin
     core_period = 0.0;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -4846,46 +4902,12 @@ module hirson_lsi_tb;
     reset_all();
     if (test != "apb")
       apb_write(REG_EVT_MASK, 32'h0000_FFFF);
-    case (test)
-      "workload": test_workload();
-      "skew_frl": test_skew(1);
-      "skew_dp": test_skew(0);
-      "skew_rate": test_skew_rate();
-      "compensate": test_compensate();
-      "burst": test_burst();
-      "delay_change": test_delay_change();
-      "fill_change": test_fill_change();
-      "fill_low": test_fill_low();
-      "fill_sram": test_fill_sram();
-      "fill_restart": test_fill_restart();
-      "fill_gaps": test_fill_gaps();
-      "fill_odd": test_fill_odd();
-      "fill_stall": test_fill_stall();
-      "fill_idle": test_fill_idle();
-      "flush_leave": test_flush_leave();
-      "flush_disable": test_flush_disable();
-      "flush_stopped": test_flush_stopped();
-      "marker_move": test_marker_move();
-      "parity": test_parity();
-      "rate_change": test_rate_change();
-      "impair": test_impair(0);
-      "impair_gen": test_impair(1);
-      "gen_rates": test_gen_rates();
-      "apb": test_apb();
-      "resets": test_resets();
-      "gen_flood": test_gen_flood();
-      "code_seven": test_code_seven();
-      "half_delete": test_half_delete();
-      "sched_insert": test_sched_insert();
-      "sched_comp": test_sched_comp();
-      "impair_restart": test_impair_restart();
-      "impair_newer": test_impair_newer();
-      "parity_short": test_parity_short();
-      "apb_reset_read": test_apb_reset_read();
-      "impair_six": test_impair_six();
-      "count_skew": test_count_skew();
-      default: lsi_checker::fail($sformatf("unknown test %s", test));
-    endcase
+    test_started = 1;
+    #0.001;
+    if (!test_claimed)
+      lsi_checker::fail($sformatf("unknown test %s", test));
+    else
+      wait (test_ended);
     for (int link = 0; link < 2; link++)
       lsi_checker::note($sformatf("link %0d: %0d pairwise skew checks, worst %0.3f characters off, %0d fill checks, %0d fill changes",
                                   link, lsi_checker::skew_checks[link], lsi_checker::skew_worst[link],

@@ -258,10 +258,20 @@ package lsi_checker;
     return impair_queue[lane].size();
   endfunction
 
+  // A function is copied by Verilator into every place that calls it, so
+  // the model's block is made at one place here, and the checker's heavy
+  // functions below are each called from one place
   function automatic void build_expect(int lane);
-    tx_block(cfg[lane], impair_now[lane], block[lane], expect_now[lane]);
-    if (impair_pending[lane])
-      tx_block(cfg[lane], impair_next[lane], block[lane], expect_next[lane]);
+    char_t made [0:MAX_CHARS-1];
+    int count;
+    count = impair_pending[lane] ? 2 : 1;
+    for (int k = 0; k < count; k++) begin
+      tx_block(cfg[lane], k == 0 ? impair_now[lane] : impair_next[lane], block[lane], made);
+      if (k == 0)
+        expect_now[lane] = made;
+      else
+        expect_next[lane] = made;
+    end
     match_now[lane] = 1;
     match_next[lane] = impair_pending[lane];
   endfunction
@@ -591,6 +601,10 @@ package lsi_checker;
     logic [15:0] place;
     int low8;
     int p;
+    char_t held [0:2];
+    real held_time [0:2];
+    int held_count;
+    held_count = 0;
     chars_seen[lane]++;
     if (code_error || char_kind(cfg[lane].frl, c) != KIND_FILL)
       others_seen[lane]++;
@@ -599,52 +613,62 @@ package lsi_checker;
       lane_error(lane, "code error at the Tx pins");
       return;
     end
+    // the characters to check, in order: check_char is called at one place
     if (synced[lane]) begin
-      check_char(lane, c, t);
-      return;
-    end
-    if (!known)
-      return;
-    kind = char_kind(cfg[lane].frl, c);
-
-    // FRL: a late data character names its block and place
-    if (cfg[lane].frl) begin
-      if (kind != KIND_DATA)
+      held[0] = c;
+      held_time[0] = t;
+      held_count = 1;
+    end else begin
+      if (!known)
         return;
-      place = data_place(int'(cfg[lane].lane), c[15:0]);
-      low8 = int'(place[15:8]);
-      p = int'(place[7:0]);
-      if (p < 16 || p >= (has_parity(cfg[lane]) ? 94 : block_chars(cfg[lane])))
-        return;
-      start_sync(lane, resolve_block(lane, low8), p);
-      check_char(lane, c, t);
-      return;
-    end
+      kind = char_kind(cfg[lane].frl, c);
 
-    // DP: a marker followed by the block number
-    if (dp_pending[lane] == 0) begin
-      if (is_marker_kind(kind)) begin
+      // FRL: a late data character names its block and place
+      if (cfg[lane].frl) begin
+        if (kind != KIND_DATA)
+          return;
+        place = data_place(int'(cfg[lane].lane), c[15:0]);
+        low8 = int'(place[15:8]);
+        p = int'(place[7:0]);
+        if (p < 16 || p >= (has_parity(cfg[lane]) ? 94 : block_chars(cfg[lane])))
+          return;
+        start_sync(lane, resolve_block(lane, low8), p);
+        held[0] = c;
+        held_time[0] = t;
+        held_count = 1;
+
+      // DP: a marker followed by the block number
+      end else if (dp_pending[lane] == 0) begin
+        if (is_marker_kind(kind)) begin
+          dp_held[lane][0] = c;
+          dp_time[lane] = t;
+          dp_pending[lane] = 1;
+        end
+      end else if (kind != KIND_DATA) begin
+        dp_pending[lane] = is_marker_kind(kind) ? 1 : 0;
         dp_held[lane][0] = c;
         dp_time[lane] = t;
-        dp_pending[lane] = 1;
+      end else if (dp_pending[lane] == 1) begin
+        dp_held[lane][1] = c;
+        dp_pending[lane] = 2;
+      end else begin
+        dp_pending[lane] = 0;
+        start_sync(lane, int'({c[7:0], dp_held[lane][1][7:0]}), 0);
+        position[lane] = 0;
+        held[0] = dp_held[lane][0];
+        held_time[0] = dp_time[lane];
+        held[1] = dp_held[lane][1];
+        held_time[1] = dp_time[lane];
+        held[2] = c;
+        held_time[2] = t;
+        held_count = 3;
       end
-    end else if (kind != KIND_DATA) begin
-      dp_pending[lane] = is_marker_kind(kind) ? 1 : 0;
-      dp_held[lane][0] = c;
-      dp_time[lane] = t;
-    end else if (dp_pending[lane] == 1) begin
-      dp_held[lane][1] = c;
-      dp_pending[lane] = 2;
-    end else begin
-      dp_pending[lane] = 0;
-      start_sync(lane, int'({c[7:0], dp_held[lane][1][7:0]}), 0);
-      position[lane] = 0;
-      check_char(lane, dp_held[lane][0], dp_time[lane]);
-      if (synced[lane])
-        check_char(lane, dp_held[lane][1], dp_time[lane]);
-      if (synced[lane])
-        check_char(lane, c, t);
     end
+
+    // after the first, each only while the lane stays in sync
+    for (int i = 0; i < held_count; i++)
+      if (i == 0 || synced[lane])
+        check_char(lane, held[i], held_time[i]);
   endfunction
 
   function automatic void lost_alignment(int lane);

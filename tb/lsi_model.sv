@@ -369,15 +369,12 @@ package lsi_model;
         block[p] = block[p + 1];
       block[move] = marker;
     end
-    if (has_parity(cfg)) begin
-      case (impair_parity(impair))
-        PARITY_RECOMPUTE, PARITY_AS_RECOMPUTE: rs_fill_parity(block);
-        PARITY_CORRUPT: begin
-          rs_fill_parity(block);
-          block[94][15:0] = block[94][15:0] ^ impair[31:16];
-        end
-        default: ;
-      endcase
+    // one call of rs_fill_parity, since Verilator copies a function into
+    // every place that calls it
+    if (has_parity(cfg) && impair_parity(impair) != PARITY_PASS) begin
+      rs_fill_parity(block);
+      if (impair_parity(impair) == PARITY_CORRUPT)
+        block[94][15:0] = block[94][15:0] ^ impair[31:16];
     end
   endfunction
 

@@ -139,11 +139,10 @@ module lsi_tx_monitor (
       disparity = bits[6:0] == 7'b1111100 ? 1'b0 : 1'b1;
   endfunction
 
-  function automatic void take_frl();
+  // take_frl and take_dp return 1 with a character for the checker, which
+  // is called at one place, since Verilator copies it into every caller
+  function automatic bit take_frl(output char_t plain, output real t, output bit bad);
     logic [17:0] v;
-    char_t plain;
-    real t;
-    bit bad;
     v = 18'(bits);
     t = bit_time(0);
     drop(18);
@@ -152,21 +151,18 @@ module lsi_tx_monitor (
       bad_run++;
       if (bad_run >= 4) begin
         unalign();
-        return;
+        return 0;
       end
     end else begin
       bad_run = 0;
     end
     plain = descramble({v[1:0], v[17:2]});
-    lsi_checker::take_char(lane, plain, t, bad, scrambler_known);
+    return 1;
   endfunction
 
-  function automatic void take_dp();
+  function automatic bit take_dp(output char_t plain, output real t, output bit bad);
     logic [9:0] symbol;
-    char_t plain;
     logic [10:0] entry;
-    real t;
-    bit bad;
     symbol = 10'(bits);
     t = bit_time(0);
     drop(10);
@@ -183,19 +179,25 @@ module lsi_tx_monitor (
       bad_run++;
       if (bad_run >= 4) begin
         unalign();
-        return;
+        return 0;
       end
     end else begin
       bad_run = 0;
     end
     plain = descramble({9'd0, entry[8:0]});
-    lsi_checker::take_char(lane, plain, t, bad, scrambler_known);
+    return 1;
   endfunction
 
   always @(posedge fclk) begin
     time_before = time_now;
     time_now = $realtime;
   end
+
+  // the last character taken from the line
+  char_t taken;
+  real taken_time;
+  bit taken_bad;
+  bit taken_now;
 
   // edge-aligned: the word launched at the rising edge is read at the falling one
   always @(negedge fclk) begin
@@ -221,9 +223,11 @@ module lsi_tx_monitor (
       search();
     while (aligned && count >= (frl ? 18 : 10)) begin
       if (frl)
-        take_frl();
+        taken_now = take_frl(taken, taken_time, taken_bad);
       else
-        take_dp();
+        taken_now = take_dp(taken, taken_time, taken_bad);
+      if (taken_now)
+        lsi_checker::take_char(lane, taken, taken_time, taken_bad, scrambler_known);
     end
   end
 
