@@ -100,8 +100,7 @@ unit-fault-build:
 	$(call unit_build,$(UNIT_DIR)/faults/$(UNIT_FAULT).sv,$(UNIT_DIR)/faults/$(UNIT_FAULT))
 
 # faults of the RTL fault list, each planted in its own copy of the RTL and
-# refused by one directed run; every copy builds the whole bench, so this runs
-# outside CI
+# refused by one directed run; every copy builds the whole bench
 # the release 1.2 list was planted in the release 1.2 patch and runs at
 # commit eb178eb; the present RTL takes the release 1.4 list
 RTL_FAULTS ?= tests/cases/bench_rtl_faults_1_4.txt

@@ -13,7 +13,7 @@ CI_LOG ?= build/ci
 # increment and the make settings of its steps.
 CI_TOP_STEPS := ci-signoff-top
 CI_LANE_STEPS := ci-signoff-lane
-CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit
+CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit ci-bench-rtl-faults
 CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top \
   ci-lane-check ci-lane-check-test ci-scan-lane
 CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=12" \
@@ -132,3 +132,7 @@ ci-bench-directed:
 ci-bench-unit:
 	$(MAKE) --no-print-directory bench-unit
 	$(MAKE) --no-print-directory bench-unit-faults
+
+# faults planted in copies of the RTL, each refused by a directed run
+ci-bench-rtl-faults:
+	$(MAKE) --no-print-directory bench-rtl-faults
