@@ -6,18 +6,18 @@ CASE_DIR = $(LANE_DIR)/cases
 CI_LOG ?= build/ci
 
 # Four tracks run side by side, each step of a track after the one before.
-# The function checks of the top as shipped are the longest, so they get the
-# largest share of the cores and run at full priority. The lane's function
-# checks run a little lower, and the benches and the lane's flow lower still,
-# because they end well before. Each track is given as its steps, its nice
-# increment and the make settings of its steps.
+# The function checks of the two levels are the longest, and their mutants
+# the longest part of them, so they share the cores equally and run at full
+# priority. The benches and the lane's flow run lower, because they end
+# well before. Each track is given as its steps, its nice increment and the
+# make settings of its steps.
 CI_TOP_STEPS := ci-signoff-top
 CI_LANE_STEPS := ci-signoff-lane
 CI_BENCH_STEPS := ci-reset-x ci-bench-directed ci-bench-unit ci-bench-rtl-faults
 CI_FLOW_STEPS := ci-lane-place ci-lane-rules ci-lane-rules-test ci-lane-equiv ci-early-lane ci-early-top \
   ci-lane-check ci-lane-check-test ci-scan-lane
-CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=12" \
-  "$(CI_LANE_STEPS)|2|SIGNOFF_JOBS=5" \
+CI_TRACKS := "$(CI_TOP_STEPS)|0|SIGNOFF_JOBS=8" \
+  "$(CI_LANE_STEPS)|0|SIGNOFF_JOBS=8" \
   "$(CI_BENCH_STEPS)|6|BENCH_JOBS=4" \
   "$(CI_FLOW_STEPS)|6|NUM_THREADS=3 SIGNOFF_JOBS=3"
 CI_STEPS := $(CI_TOP_STEPS) $(CI_LANE_STEPS) $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
