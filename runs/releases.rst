@@ -357,3 +357,30 @@ not PASS and the Liberty view's drop-in check fails.
 
 The commits after ``3d6e4ad`` change the testbench, its run lists and bad
 inputs and the records, not the RTL, the constraints or the flow.
+
+Testbench build
+~~~~~~~~~~~~~~~
+
+The first CI run of release 1.5 failed after 7,258 s. Its function checks
+build the testbench three times a level, and the C++ of each build took
+longer than the sign-off allows: "make had not finished after 60 minutes"
+in the lane's line coverage. Verilator copies a task or function into every
+place that calls it. All tests were called from the main initial block,
+which became one coroutine of about 480,000 lines of C++, and the Tx
+monitor reached the checker's block check through ten call sites, about
+140 MB of C++ in all.
+
+Commit ``808fea5`` starts each test in an initial block of its own and
+calls each heavy checker function from one place. With the sign-off's own
+command line for line coverage, verilating took 126 s (1,078 s before) and
+the C++ 220 s at ``make -j 4``, in at most 2.0 GB; before, the file with
+the main block alone had not compiled after 38 minutes, at 5 GB.
+``make bench-build`` takes about 150 s. All 56 directed runs pass, all 26
+bad inputs are refused, and each run's log is the same as before, line for
+line, but for Verilator's closing statistics.
+
+CI of commit ``808fea5`` from a clean clone with an empty HOME passed 14 of
+14 steps in 1,571 s, beside other bench builds. Since a bench now builds in
+minutes, ``make bench-rtl-faults`` runs in CI (commit ``5c02fb3``), and
+the two levels' function checks share the cores equally (commit
+``cebaaf4``).

@@ -32,8 +32,9 @@ hand-off views. The lane is signed off (SIGNOFF PASS, 27 items). The top,
 `electrical:port_buffers` and `parasitics` are open, on their `tool:` rows
 in `signoff/pending`, and the project's own checks stand in for them. The
 block is therefore not signed off. The commits after `3d6e4ad` change only
-the testbench, its run lists and bad inputs, and the records. CI on them
-passed the whole directed set (see Build and test). Figures that rest on the SRAM's typical-only view are
+the testbench, its run lists and bad inputs, the CI steps and the records,
+not the RTL, the constraints or the flow. CI of commit `cebaaf4` passed 15
+of 15 steps (see Build and test). Figures that rest on the SRAM's typical-only view are
 estimates. Each release and its runs are described in `runs/releases.rst`,
 this release's layout in `runs/release_1_5.rst` and its directed runs in
 `runs/bench_release_1_5.rst`.
@@ -86,6 +87,9 @@ Closed in release 1.5 (release run of `3d6e4ad`):
 - the top as shipped passes 27 items, among them `clocks`, `levels`,
   `slack`, `drc`, `lvs`, `ir`, `power`, `equiv`, `rtl`, `crossings`,
   `bench`, `gatesim`, `coverage`, `mutants` and `goals`
+- the testbench builds in about 150 s instead of about 20 minutes, with
+  every run's log unchanged, so CI passes again (commit `cebaaf4`, 1,454 s)
+  and runs the RTL fault list
 - the skew report on all eight lanes at SS and FF, the project's checks (6
   of 6), and the hand-off views, whose netlist and SPEF view passes
   the drop-in check on 3,376 of 3,376 figures
@@ -119,12 +123,10 @@ Open:
 - the release 1.4 and 1.5 directed runs are not in the sign-off's bench
   set, which already holds its twelve runs, so `gatesim` does not run them
   on the final netlist; the equivalence proofs cover the netlists
-- `make bench-rtl-faults` is outside CI, since each fault builds the whole
-  bench (15 minutes), and holds one fault of the present RTL; the release
+- `make bench-rtl-faults` holds one fault of the present RTL; the release
   1.2 list applies to the release 1.2 patch and runs at commit `eb178eb`
-- CI took 2,103 to 2,302 s on an otherwise idle machine in release 1.4,
-  over the 20 minutes aimed at, and its run on commit `efe1783` had not
-  finished its function checks when this README was written
+- CI of commit `cebaaf4` took 1,454 s, over the 20 minutes aimed at; the
+  mutants of the two levels' function checks are its longest part
 - the stage scripts repeat their opening lines
 
 ## Build and test
@@ -135,21 +137,21 @@ N failed` as its last line and fails if any step fails. Builds go to
 
 CI runs four tracks side by side (`mk/ci.mk`). The function checks of the
 top (`signoff/hirson_lsi.toml`, whose design description and bench set the
-top as shipped shares) get 12 cores at full priority, those of the lane 5
-cores a little lower, and the reset check, the directed runs of every
-release, the bank's unit bench and the lane flow with its checks run lower
-still. On commit `efe1783` CI was run from a clean clone with an empty
-HOME, beside the last hour of the release run: the directed runs of every
-release passed 56 of 56 and refused all 26 bad inputs, and the bank's unit
-bench, the lane flow with its checks, the equivalence, early, scan and reset
-checks passed. Its function checks of both levels had not finished when this
-README was written (their builds had shared the machine with the release
-run). The release 1.4 CI runs took 2,103 to 2,302 s on an otherwise idle
-machine. The longest steps are the function checks of both levels.
+top as shipped shares) and of the lane get 8 jobs each at full priority;
+the reset check, the directed runs of every release, the bank's unit bench,
+the RTL fault list and the lane flow with its checks run lower. CI of
+commit `cebaaf4`, from a clean clone with an empty HOME, passed 15 of 15
+steps in 1,454 s, beside other testbench builds on the machine. Its
+longest steps were the top's function checks (1,454 s, of which the
+mutants 1,452 s) and the lane's (1,292 s). The directed runs of every
+release passed 56 of 56 and refused all 26 bad inputs. The testbench
+builds in about 150 s; before commit `808fea5` its C++ took longer than the
+sign-off's time-out, and the first CI run of release 1.5 failed on that
+(`runs/releases.rst`, Testbench build).
 
 | target | what it does |
 |---|---|
-| `make ci` | function checks, coverage and mutants of the lane and of the top, the lane flow with its checks, equivalence, early checks, scan and reset checks, the directed testbench runs and the bank's unit bench |
+| `make ci` | function checks, coverage and mutants of the lane and of the top, the lane flow with its checks, equivalence, early checks, scan and reset checks, the directed testbench runs, the bank's unit bench and the RTL fault list |
 | `make signoff` | the release run, which builds both levels from RTL to GDS with their spare cells, judges the lane and the top as shipped whole, runs the skew report, the checks and the hand-off views on them, and prints one summary line |
 | `make lane-final` | `lsi_lane` from RTL to GDS, LEF and one timing view per corner |
 | `make top-final` | `hirson_lsi` from RTL to GDS, on the lane's views |
