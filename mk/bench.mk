@@ -3,9 +3,9 @@
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_RUNS ?= tb/directed_runs.txt tb/directed_runs_1_2.txt tb/directed_runs_1_3.txt tb/directed_runs_1_4.txt \
-  tb/directed_runs_1_5.txt
+  tb/directed_runs_1_5.txt tb/directed_runs_1_6.txt
 BENCH_FAULTS ?= tests/cases/bench_faults.txt tests/cases/bench_faults_1_2.txt tests/cases/bench_faults_1_3.txt \
-  tests/cases/bench_faults_1_4.txt tests/cases/bench_faults_1_5.txt
+  tests/cases/bench_faults_1_4.txt tests/cases/bench_faults_1_5.txt tests/cases/bench_faults_1_6.txt
 BENCH_TB ?= tb
 BENCH_FILES = $(addprefix $(BENCH_TB)/,lsi_model.sv lsi_checker.sv lsi_rx_source.sv lsi_tx_monitor.sv \
   lsi_axis_source.sv hirson_lsi_tb.sv fakeram7_2048x39.sv)

@@ -4726,6 +4726,10 @@ module hirson_lsi_tb;
     logic [31:0] status_before [0:1];
     string what [0:1];
     bit single;
+    if ($test$plusargs("phase_steps")) begin
+      count_skew_phases();
+      return;
+    end
     lengths = '{26, 30, 32, 34, 35, 29, 44, 45};
     late_lanes = '{2, 0, 0, 2, 3, 1, 2, 0};
     short_of_limit = '{1, 1, 1, 0, 1, 0, 1, 1};
@@ -4765,6 +4769,420 @@ module hirson_lsi_tb;
         skew_started(0, what[0], enabled[0], bound[0], TRIES, status_before[0]);
         if (links > 1)
           skew_started(1, what[1], enabled[1], bound[1], TRIES, status_before[1]);
+      join
+    end
+  endtask
+
+  // APB writes and reads that meet a core reset, on read-write registers of
+  // the global block, a link, a lane and a link's delay, each written with a
+  // value unlike its reset value
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] reset;
+    logic [31:0] mask;
+  } rw_register_t;
+
+  localparam real PCLK_PERIOD_NS = 10.0;
+
+  function automatic rw_register_t reset_register(int n);
+    case (n % 4)
+      0: return '{REG_SCRATCH, 32'h0000_0000, 32'hFFFF_FFFF};
+      1: return '{link_reg(1, FILL_BAND), 32'h0000_2818, 32'h0000_FFFF};
+      2: return '{lane_reg(5, BLOCK_CFG), 32'h0000_0463, 32'h0000_0FFF};
+      default: return '{link_reg(0, DELAY_0 + 12'h00C), 32'h0000_0000, 32'h0000_3FFF};
+    endcase
+  endfunction
+
+  // BLOCK_LEN keeps bit 4, so BLOCK_CFG stays at 16 slots or more
+  function automatic logic [31:0] reset_written(int n);
+    rw_register_t r;
+    logic [31:0] value;
+    r = reset_register(n);
+    value = (32'h5AC3_96E1 ^ (32'(n) * 32'h0107_1D2B)) & r.mask;
+    if (n % 4 == 2)
+      value = value | 32'h0000_0010;
+    if (value == r.reset)
+      value = value ^ 32'h0000_0001;
+    return value;
+  endfunction
+
+  // One access whose setup phase starts at the third pclk edge from now,
+  // with core_rst_n low from offset ns after that edge (before it where
+  // negative, by up to two pclk periods) for cycles core cycles, or no
+  // reset where cycles is 0. Returns the edge that completed it and the
+  // span of the reset.
+  task automatic access_across_reset(bit write, logic [11:0] address, logic [31:0] value, real offset, int cycles,
+                                     output logic [31:0] rdata, output bit error, output int access_cycles,
+                                     output real ready_at, output real reset_from, output real reset_to);
+    real setup_at;
+    reset_from = -1.0;
+    reset_to = -1.0;
+    @(posedge pclk);
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        setup_at = $realtime;
+        apb_access(write, address, value, 4'hF, rdata, error);
+        ready_at = $realtime;
+      end
+      if (cycles > 0) begin
+        #(2.0 * PCLK_PERIOD_NS + offset);
+        core_rst_n = 0;
+        reset_from = $realtime;
+        repeat (cycles) @(posedge core_clk);
+        core_rst_n <= 1;
+        reset_to = $realtime;
+      end
+    join
+    access_cycles = int'((ready_at - setup_at) / PCLK_PERIOD_NS) - 1;
+  endtask
+
+  // An access that the core carried out before the reset completes in its
+  // usual time. Any other waits with apb_pready low until the reset has
+  // ended. +ready_never_in_reset holds the first to that too.
+  task automatic reset_access_timing(string what, bit carried, int access_cycles, int most_cycles, real ready_at,
+                                     real reset_from, real reset_to);
+    if (carried && access_cycles > most_cycles)
+      lsi_checker::fail($sformatf("%s, carried out before the reset: %0d access-phase cycles, more than %0d", what,
+                                  access_cycles, most_cycles));
+    if ((!carried || $test$plusargs("ready_never_in_reset")) && ready_at >= reset_from && ready_at <= reset_to)
+      lsi_checker::fail($sformatf("%s: apb_pready high at %0.3f ns, while core_rst_n was low from %0.3f to %0.3f ns",
+                                  what, ready_at, reset_from, reset_to));
+    else if (!carried && ready_at < reset_from)
+      lsi_checker::fail($sformatf("%s: completed at %0.3f ns, before the reset from %0.3f ns, with the outcome of an access after it",
+                                  what, ready_at, reset_from));
+  endtask
+
+  // Writes of SCRATCH, FILL_BAND, BLOCK_CFG and DELAY_k, then reads of the
+  // written values, with core_rst_n asserted at each half core cycle from
+  // 14 ns before the setup phase to 31 ns after it, for 16 to 23 core
+  // cycles and every fourth time 64. An access whose setup phase begins 7
+  // core cycles or more into the reset finds the core in reset and must be
+  // carried out after it. Any other was carried out before the reset where
+  // a write reads back the reset value or a read returns the written value,
+  // and the sweep must see both outcomes. +expect_flip, +reset_flip and
+  // +access_cycles plant wrong expectations, and +meet_steps shortens the
+  // sweep.
+  task automatic test_apb_reset_write();
+    rw_register_t r;
+    logic [31:0] value;
+    logic [31:0] read_back;
+    logic [31:0] expect_flip;
+    logic [31:0] reset_flip;
+    bit error;
+    bit in_reset;
+    bit carried;
+    int steps;
+    int most_cycles;
+    int access_cycles;
+    int cycles;
+    int carried_before [0:1];
+    int in_reset_count;
+    real offset;
+    real ready_at;
+    real reset_from;
+    real reset_to;
+    string what;
+    expect_flip = '0;
+    reset_flip = '0;
+    steps = 103;
+    void'($value$plusargs("expect_flip=%h", expect_flip));
+    void'($value$plusargs("reset_flip=%h", reset_flip));
+    void'($value$plusargs("meet_steps=%d", steps));
+
+    // undisturbed accesses set the usual time
+    most_cycles = 0;
+    for (int n = 0; n < 16; n++) begin
+      r = reset_register(n);
+      access_across_reset(n % 2, r.address, reset_written(n), 0.0, 0, read_back, error, access_cycles, ready_at,
+                          reset_from, reset_to);
+      if (access_cycles > most_cycles)
+        most_cycles = access_cycles;
+    end
+    void'($value$plusargs("access_cycles=%d", most_cycles));
+    lsi_checker::note($sformatf("accesses without a reset: at most %0d access-phase cycles", most_cycles));
+
+    carried_before = '{0, 0};
+    in_reset_count = 0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int step = 0; step < steps; step++) begin
+        r = reset_register(step);
+        value = reset_written(step + 7 * write);
+        offset = real'(step) * core_period / 2.0 - 14.0;
+        cycles = step % 4 == 3 ? 64 : CORE_RESET_CYCLES + step % 8;
+        in_reset = -offset >= 7.0 * core_period;
+        if (!write)
+          apb_write(r.address, value);
+        access_across_reset(write, r.address, value, offset, cycles, read_back, error, access_cycles, ready_at,
+                            reset_from, reset_to);
+        what = $sformatf("%s %03h with core_rst_n low from %0.3f ns into the access for %0d cycles",
+                         write ? "write to" : "read of", r.address, offset, cycles);
+        if (error)
+          lsi_checker::fail($sformatf("%s: pslverr", what));
+
+        // a read returns the written value or the reset value, and the
+        // register then holds the reset value
+        if (!write) begin
+          carried = (read_back & r.mask) == (value & r.mask);
+          if (!carried && (read_back & r.mask) != ((r.reset ^ reset_flip) & r.mask))
+            lsi_checker::fail($sformatf("%s: returned %08h, neither the written %08h nor the reset value %08h", what,
+                                        read_back, value, r.reset ^ reset_flip));
+          apb_read(r.address, read_back);
+          if ((read_back & r.mask) != ((r.reset ^ reset_flip) & r.mask))
+            lsi_checker::fail($sformatf("%s: read back %08h after the reset, not the reset value %08h", what, read_back,
+                                        r.reset ^ reset_flip));
+        end
+
+        // a write reads back its value or the reset value, its own value
+        // where it started in the reset
+        if (write) begin
+          apb_read(r.address, read_back);
+          carried = (read_back & r.mask) != (value & r.mask);
+          if (in_reset && (read_back & r.mask) != ((value ^ expect_flip) & r.mask))
+            lsi_checker::fail($sformatf("%s: read back %08h after the reset, expected the written %08h", what,
+                                        read_back, (value ^ expect_flip) & r.mask));
+          else if (carried && (read_back & r.mask) != ((r.reset ^ reset_flip) & r.mask))
+            lsi_checker::fail($sformatf("%s: read back %08h, neither the written %08h nor the reset value %08h", what,
+                                        read_back, value, r.reset ^ reset_flip));
+        end
+
+        if (in_reset && carried)
+          lsi_checker::fail($sformatf("%s: carried out before a reset that had begun %0.3f ns ahead of it", what,
+                                      -offset));
+        if (carried)
+          carried_before[write]++;
+        if (in_reset)
+          in_reset_count++;
+        if (debug)
+          lsi_checker::note($sformatf("%s: %s, %0d access-phase cycles, ready at %0.3f ns, reset %0.3f to %0.3f ns", what,
+                                      carried ? "carried out before" : "after", access_cycles, ready_at, reset_from,
+                                      reset_to));
+        reset_access_timing(what, carried, access_cycles, most_cycles, ready_at, reset_from, reset_to);
+      end
+    end
+    for (int write = 0; write < 2; write++) begin
+      if (carried_before[write] == 0 || carried_before[write] == steps)
+        lsi_checker::fail($sformatf("%0d of %0d %s placements carried out before the reset: the sweep never crosses the core's acknowledge",
+                                    carried_before[write], steps, write ? "write" : "read"));
+      else
+        lsi_checker::note($sformatf("%0d of %0d %s placements carried out before the reset, the others after it",
+                                    carried_before[write], steps, write ? "write" : "read"));
+    end
+    lsi_checker::note($sformatf("%0d accesses started in the reset, each carried out after it", in_reset_count));
+  endtask
+
+  // Two scheduled INSERTs one super-block apart on link 0 at FRL 12 Gb/s,
+  // +pairs times (3), on super-blocks of exactly 16 slots (BLOCK_LEN 16,
+  // SB_BLOCKS 1, no fill in the stream) with lane +late_lane (2) late by
+  // +late_slots, the count check's limit of 7 slots unless given. The
+  // INSERTs carry 1 and 2 fill slots. The second is written once the first has gone
+  // out and must wait until the last lane starts the first insertion, which
+  // leaves it the least time to reach every lane before the earliest one
+  // reads its super-block start. Both must apply at their counts on every
+  // lane, the fill judged at the Tx pins, with no drop and no restart.
+  // FILL_BAND spans the whole buffer, since a compensation DELETE would find
+  // no fill to remove. +second_early writes the second INSERT before the
+  // first goes out, so SCHED_CMD ignores it, and +second_late writes it only
+  // after the read sides have passed the first, so it does not wait.
+  localparam int THIN_SLOTS = 16;
+
+  task automatic thin_levels(string when);
+    logic [31:0] value;
+    int levels [0:3];
+    for (int k = 0; k < 4; k++) begin
+      lane_status(k, value);
+      levels[k] = int'(value[14:8]);
+    end
+    lsi_checker::note($sformatf("link 0 %s: elastic levels %0d %0d %0d %0d", when, levels[0], levels[1], levels[2],
+                                levels[3]));
+  endtask
+
+  // count_after_start for super-blocks shorter than an APB read. A read of
+  // SB_COUNT can take in the next start as well, which only raises it, so
+  // the count is the least of two reads that each begin within
+  // +count_window_ns (2.5 ns) after a strobe, where the whole read path fits
+  // before the next start.
+  task automatic count_at_strobe(int lane, output int count, output int block, output int starts);
+    logic [31:0] value;
+    bit error;
+    int reads;
+    int least;
+    real strobe_at;
+    real after_strobe;
+    real window;
+    window = 2.5;
+    void'($value$plusargs("count_window_ns=%f", window));
+    reads = 0;
+    least = 0;
+    for (int attempt = 0; attempt < 40 && reads < 2; attempt++) begin
+      sb_starts(lane, 1);
+      strobe_at = $realtime;
+      starts = evt_sb[lane];
+      block = lsi_checker::rx_block_now[lane];
+      @(posedge pclk);
+      after_strobe = $realtime - strobe_at;
+      if (after_strobe <= window) begin
+        apb_access(0, lane_reg(lane, SB_COUNT), 32'd0, 4'h0, value, error);
+        if (debug)
+          lsi_checker::note($sformatf("lane %0d: SB_COUNT %0d begun %0.3f ns after strobe %0d", lane, value[15:0],
+                                      after_strobe, starts));
+        if (reads == 0 || int'(value[15:0]) - starts < least)
+          least = int'(value[15:0]) - starts;
+        reads++;
+      end
+    end
+    if (reads < 2)
+      lsi_checker::fail($sformatf("lane %0d: no two SB_COUNT reads began within %0.1f ns of a super-block strobe", lane,
+                                  window));
+    count = least + starts;
+  endtask
+
+  task automatic test_insert_thin();
+    logic [31:0] status;
+    logic [31:0] value;
+    int pairs;
+    int late_lane;
+    int late_slots;
+    int count;
+    int block;
+    int starts;
+    int target;
+    int now;
+    bit ok;
+    pairs = 3;
+    late_lane = 2;
+    void'($value$plusargs("pairs=%d", pairs));
+    void'($value$plusargs("late_lane=%d", late_lane));
+    sb_frl = 1;
+    frl_block = THIN_SLOTS;
+    gap_fill = '{0, 0};
+    gap_fill_extra = '{0, 0};
+    bad_parity = 0;
+    fill_band = 32'h0000_4000;
+    random_delays(0, 20);
+    late_slots = THIN_SLOTS / 2 - 1;
+    void'($value$plusargs("late_slots=%d", late_slots));
+    skew_lanes(0, late_lane, late_slots);
+    link_up(0, RATE_FRL12, 0, 0, 0, 1, 0);
+    link_wait(0, 1, 10000.0, ok);
+    if (!ok)
+      return;
+    link_ready(0, 1);
+    link_window(0, 32);
+    for (int k = 0; k < 4; k++)
+      apb_write(lane_reg(k, DROP_CNT), 32'h1);
+    apb_read(link_reg(0, LINK_STATUS), status);
+    thin_levels("before the INSERTs");
+    for (int pair = 0; pair < pairs; pair++) begin
+      count_at_strobe(0, count, block, starts);
+      target = count + 16;
+      apb_write(link_reg(0, SCHED_SB), 32'(target));
+      apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd1, 5'd0, 3'(OP_INSERT)});
+      apb_write(link_reg(0, SCHED_SB), 32'(target + 1));
+
+      // The first goes out a few cycles after the reference lane counts
+      // target - 3, and SCHED_CMD ignores a write until then. Its strobe
+      // comes 3 cycles after the count, so 8 more leave room.
+      now = count + evt_sb[0] - starts;
+      if (!$test$plusargs("second_early")) begin
+        sb_starts(0, target - 3 - now);
+        repeat (8) @(posedge core_clk);
+      end
+      if ($test$plusargs("second_late"))
+        sb_starts(0, 4);
+      apb_write(link_reg(0, SCHED_CMD), {12'd0, 4'hF, 8'd2, 5'd0, 3'(OP_INSERT)});
+
+      // pending, once the count is due, means waiting for the lanes
+      now = count + evt_sb[0] - starts;
+      if (now < target - 2)
+        sb_starts(0, target - 2 - now);
+      now = count + evt_sb[0] - starts;
+      apb_read(link_reg(0, SCHED_CMD), value);
+      if (value[15:0] != {8'd2, 8'(OP_INSERT)})
+        lsi_checker::fail($sformatf("link 0: SCHED_CMD reads %08h after INSERT 2 for super-block %0d was written at reference count %0d, so it was not accepted",
+                                    value, target + 1, now));
+      else if (!value[31])
+        lsi_checker::fail($sformatf("link 0: INSERT 2 for super-block %0d had gone out by reference count %0d, without waiting for the lanes to apply INSERT 1 for %0d",
+                                    target + 1, now, target));
+      lsi_checker::note($sformatf("link 0: INSERT 1 for super-block %0d and INSERT 2 for %0d, SCHED_CMD %08h at reference count %0d",
+                                  target, target + 1, value, now));
+
+      sched_pins_past(block + target + 1 - count);
+      sched_outcome(0, status, $sformatf("INSERT pair %0d of %0d", pair + 1, pairs), ok);
+      sched_fill(0, block + target - count, 1, "INSERT", target);
+      sched_fill(0, block + target + 1 - count, 2, "INSERT", target + 1);
+      thin_levels($sformatf("after INSERT pair %0d", pair + 1));
+    end
+    link_window(0, 32);
+    link_errors_clean(0);
+  endtask
+
+  // Rx phases of a link for step of steps: every lane at fraction of a
+  // character, the late lane late_slots characters after the earliest, and
+  // the other two lanes stepped across a whole character after the
+  // earliest, one up and one down. The earliest lane turns with the step.
+  task automatic skew_lanes_phased(int link, int late_lane, int late_slots, real fraction, int step, int steps);
+    real character;
+    int earliest;
+    int middle;
+    character = char_time_ns(RATE_FRL12);
+    earliest = (late_lane + 1 + step % 3) % 4;
+    middle = 0;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      lane = 4 * link + k;
+      lead[lane] = k == late_lane ? late_slots : 0;
+      rx_phase[lane] = fraction * character;
+      if (k != late_lane && k != earliest) begin
+        rx_phase[lane] += character * (middle == 0 ? real'(step) + 0.5 : real'(steps - step) - 0.5) / real'(steps);
+        middle++;
+      end
+    end
+  endtask
+
+  // +phase_steps=N: N starts of both links, each with the block length of
+  // +block_len (26) and lane +late_lane (2) late by +late_slots (the limit).
+  // Start j sets the Rx phases at j/N of a character on link 0 and (j + 1/2)/N
+  // on link 1, so the two links cover the character in 2N steps.
+  task automatic count_skew_phases();
+    localparam int TRIES = 4;
+    int steps;
+    int length;
+    int late_lane;
+    int late_slots;
+    real bound;
+    real enabled [0:1];
+    logic [31:0] status_before [0:1];
+    string what [0:1];
+    steps = 6;
+    length = 26;
+    late_lane = 2;
+    void'($value$plusargs("phase_steps=%d", steps));
+    void'($value$plusargs("block_len=%d", length));
+    void'($value$plusargs("late_lane=%d", late_lane));
+    late_slots = skew_limit(length);
+    void'($value$plusargs("late_slots=%d", late_slots));
+    bound = start_bound_ns(length, late_slots, TRIES);
+    void'($value$plusargs("start_bound_ns=%f", bound));
+    sb_frl = 1;
+    bad_parity = 0;
+    frl_block = length;
+    for (int step = 0; step < steps; step++) begin
+      for (int link = 0; link < 2; link++) begin
+        real fraction;
+        fraction = (real'(step) + 0.5 * real'(link)) / real'(steps);
+        what[link] = $sformatf("lane %0d late by %0d slots (limit %0d) at BLOCK_LEN %0d, Rx phase %0.3f of a character",
+                               4 * link + late_lane, late_slots, skew_limit(length), length, fraction);
+        lsi_checker::set_strict(link, 0);
+        random_delays(link, 20);
+        skew_lanes_phased(link, late_lane, late_slots, fraction, step, steps);
+        apb_read(link_reg(link, LINK_STATUS), status_before[link]);
+        link_up(link, RATE_FRL12, 0, 0, 0, 1, step > 0);
+        enabled[link] = $realtime;
+      end
+      fork
+        skew_started(0, what[0], enabled[0], bound, TRIES, status_before[0]);
+        skew_started(1, what[1], enabled[1], bound, TRIES, status_before[1]);
       join
     end
   endtask
@@ -4834,6 +5252,8 @@ module hirson_lsi_tb;
   `BENCH_TEST("apb_reset_read", test_apb_reset_read())
   `BENCH_TEST("impair_six", test_impair_six())
   `BENCH_TEST("count_skew", test_count_skew())
+  `BENCH_TEST("apb_reset_write", test_apb_reset_write())
+  `BENCH_TEST("insert_thin", test_insert_thin())
   `undef BENCH_TEST
 
   initial begin

@@ -630,7 +630,8 @@ package lsi_checker;
         place = data_place(int'(cfg[lane].lane), c[15:0]);
         low8 = int'(place[15:8]);
         p = int'(place[7:0]);
-        if (p < 16 || p >= (has_parity(cfg[lane]) ? 94 : block_chars(cfg[lane])))
+        // a block of 16 characters or fewer has no place 16 to sync on
+        if (p < (block_chars(cfg[lane]) > 16 ? 16 : 1) || p >= (has_parity(cfg[lane]) ? 94 : block_chars(cfg[lane])))
           return;
         start_sync(lane, resolve_block(lane, low8), p);
         held[0] = c;
