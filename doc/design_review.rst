@@ -843,7 +843,8 @@ Release 1.5
 -----------
 
 Release 1.5 fixes two function faults of release 1.4. Both levels are laid
-out anew from the fixed RTL.
+out anew from the fixed RTL. DR-71 was found by a directed run added after
+the release run, and is open.
 
 .. list-table::
    :header-rows: 1
@@ -879,3 +880,18 @@ out anew from the fixed RTL.
        lanes halfway between the latest lane's start and the earliest
        lane's next start, at the first try and at every retry.
      - ``count_skew``
+   * - DR-71
+     - On super-blocks of exactly 16 slots at FRL 12 Gb/s (no fill), with a
+       lane other than the reference lane 7 slots late, the Rx skew limit at
+       S = 16, the counts never agree and the link stays in COUNT, its
+       mismatch count rising by two every 240 ns. It starts with the
+       reference lane late, at 6 slots late, and at 7 slots with one fill
+       slot a gap. Likely cause, read from the RTL and not probed: the
+       period is 27 cycles, the late lane's start comes about 12 cycles
+       after the reference's plus up to 3 cycles of the Rx path, and a stamp
+       past half the period is taken as a lane ahead, so LOAD_COUNT is
+       placed a super-block off for that lane.
+     - serious
+     - open
+     - ``insert_thin`` at its default of 7 slots late, out of the run set
+       while it fails
