@@ -364,3 +364,8 @@ tracer, the abutted lanes and the gate-level clock start) are recorded in
 
 The testbench runs of release 1.3, each seen failing on release 1.2 and
 passing on the release 1.3 patch, are recorded in :doc:`bench_release_1_3`.
+
+The testbench runs added after release 1.5 for the cases that it left open
+(an APB access across a core reset, the thinnest waiting-INSERT margin and
+a sweep of Rx phases in ``count_skew``), and the miss DR-71 that one of
+them found, are recorded in :doc:`bench_release_1_6`.
