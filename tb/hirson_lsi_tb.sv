@@ -136,6 +136,12 @@ module hirson_lsi_tb;
   // Rx clock start of a lane in place of a random one, where 0 or more
   real rx_phase [0:7];
 
+  // super-block length of a lane in place of its link's, where above 0
+  int lane_sb_blocks [0:7];
+
+  // lead of a link's lane 0 in a skew run, where above 0
+  int late_chars [0:1];
+
   // clocks
   initial begin
     real next_edge;
@@ -444,6 +450,8 @@ module hirson_lsi_tb;
     c.frl = rate_is_frl(rate);
     c.block_len = c.frl ? 8'(frl_block) : 8'(dp_block);
     c.sb_blocks = c.frl ? 4'(sb_frl) : 4'(sb_dp);
+    if (lane_sb_blocks[lane] > 0)
+      c.sb_blocks = 4'(lane_sb_blocks[lane]);
     c.sr_period = 8'd4;
     c.sr_offset = sr_stagger ? 8'(lane % 4) : 8'd0;
     c.fill_slots = 8'(gap_fill[lane / 4]);
@@ -992,12 +1000,55 @@ module hirson_lsi_tb;
     link_window(link, 16);
   endtask
 
+  // LOAD_COUNT reaches the lanes halfway between the latest lane's
+  // super-block start and the earliest lane's next one, measured over the
+  // period before, so with Rx skew inside the count check's limit every lane
+  // loads at the same start and the first compare finds the counts equal. A
+  // start, the first after reset or one after a restart, therefore reaches
+  // the run state with the mismatch count of LINK_STATUS unchanged.
+  task automatic start_counted(int link, string what, logic [31:0] status_before, output bit ok);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 20000.0 + 80.0 * real'(sb_length(lane_cfg[4 * link])) * block_ns(4 * link);
+    do begin
+      apb_read(link_reg(link, LINK_STATUS), status);
+      ok = status[23:16] == status_before[23:16];
+      if (ok && status[2:0] != 3'(STATE_RUN))
+        #100.0;
+    end while (ok && status[2:0] != 3'(STATE_RUN) && $realtime < deadline);
+    if (!ok)
+      lsi_checker::fail($sformatf("link %0d %s: count mismatches went from %0d to %0d with Rx skew inside the count check's limit, LINK_STATUS %08h",
+                                  link, what, status_before[23:16], status[23:16], status));
+    else
+      lsi_checker::note($sformatf("link %0d %s: no count mismatch, leads %0d %0d %0d %0d characters, LINK_STATUS %08h", link, what,
+                                  lead[4 * link], lead[4 * link + 1], lead[4 * link + 2], lead[4 * link + 3], status));
+  endtask
+
+  // A skew start or restart without a count mismatch, then its checked
+  // traffic. Lane clocks that stopped and ran again first send what their
+  // launch FIFOs held of the old stream, so the blocks seen are forgotten
+  // then, or they could stand for blocks of the new one with the same number.
+  task automatic skew_started_link(int link, string what, bit forget, logic [31:0] status_before, output bit ok);
+    start_counted(link, what, status_before, ok);
+    if (!ok)
+      return;
+    if (forget) begin
+      link_restarted(link);
+    end else begin
+      link_ready(link, 1);
+      delays_covered(link);
+      link_window(link, 16);
+    end
+  endtask
+
   // Link 0 runs its Tx clocks at an exact ratio to core_clk and its Rx side
   // ppm faster; link 1 runs Tx 23 ppm off the nominal rate and Rx ppm slower.
   // Every lane starts at a random phase. Then link 0 restarts from LINK_CTRL
   // and link 1 through Tx clocks that stop and start at new phases.
   task automatic skew_phase(int rate0, int rate1, bit ends, bit stop_first, bit restart);
     int rates [0:1];
+    logic [31:0] status_before [0:1];
+    bit started [0:1];
     rates[0] = rate0;
     rates[1] = rate1;
     for (int link = 0; link < 2; link++) begin
@@ -1006,7 +1057,12 @@ module hirson_lsi_tb;
         random_leads(link, 4, 1);
       else
         random_leads_odd(link, 5);
+      if (late_chars[link] > 0) begin
+        lead[4 * link] = late_chars[link];
+        rx_phase[4 * link] = 0.0;
+      end
       skew_delays(link, rates[link], ends);
+      apb_read(link_reg(link, LINK_STATUS), status_before[link]);
     end
     if (stop_first) begin
       link_clocks_stop(0);
@@ -1019,17 +1075,11 @@ module hirson_lsi_tb;
     #(random_ns(50.0));
     link_up(1, rate1, 0, -ppm, 23, 1, stop_first);
     fork
-      begin
-        link_ready(0, 1);
-        delays_covered(0);
-        link_window(0, 16);
-      end
-      begin
-        link_ready(1, 1);
-        delays_covered(1);
-        link_window(1, 16);
-      end
+      skew_started_link(0, "start", stop_first, status_before[0], started[0]);
+      skew_started_link(1, "start", stop_first, status_before[1], started[1]);
     join
+    if (!started[0] || !started[1])
+      return;
     skew_note(0, "start");
     skew_note(1, "start");
     link_errors_clean(0);
@@ -1041,6 +1091,7 @@ module hirson_lsi_tb;
       lsi_checker::set_strict(link, 0);
       for (int k = 0; k < 4; k++)
         lsi_checker::restart_lane(4 * link + k);
+      apb_read(link_reg(link, LINK_STATUS), status_before[link]);
     end
     fork
       link_enable(0, 1, 4'hF, 1);
@@ -1055,18 +1106,26 @@ module hirson_lsi_tb;
       end
     join
     fork
-      link_restarted(0);
-      link_restarted(1);
+      skew_started_link(0, "restart", 1, status_before[0], started[0]);
+      skew_started_link(1, "restart", 1, status_before[1], started[1]);
     join
+    if (!started[0] || !started[1])
+      return;
     skew_note(0, "restart");
     skew_note(1, "restart");
     link_errors_clean(0);
     link_errors_clean(1);
   endtask
 
-  // two rates of a kind in each of two phases, with Rx faster on link 0 and
+  // Two rates of a kind in each of two phases, with Rx faster on link 0 and
   // slower on link 1, and the restarts in the second; FRL 3 Gb/s runs in the
-  // directed set only
+  // directed set only. The second DP phase has six blocks of 8 slots to the
+  // super-block, so the count check takes Rx skew up to 22 slots, and link
+  // 0's lane 0 sends 37 characters of fill ahead of its stream on the
+  // earliest Rx clock. Its super-block starts then trail the other lanes' by
+  // 14 to 18.5 slots, 117 to 154 core cycles at 2.7 Gb/s, in the start and
+  // in the LINK_CTRL restart. +late_blocks gives that lane another
+  // super-block length, so its counts never agree.
   task automatic test_skew(bit frl);
     int rates [0:1][0:1];
     if (frl)
@@ -1078,6 +1137,11 @@ module hirson_lsi_tb;
     dp_block = 8;
     for (int phase = 0; phase < 2; phase++) begin
       frl_block = phase == 0 ? 99 : 33;
+      if (!frl && phase == 1) begin
+        sb_dp = 6;
+        late_chars[0] = 37;
+        void'($value$plusargs("late_blocks=%d", lane_sb_blocks[0]));
+      end
       skew_phase(rates[phase][0], rates[phase][1], 0, phase > 0, phase == 1);
     end
     if (frl)
@@ -4826,6 +4890,7 @@ module hirson_lsi_tb;
     gen_ppm = 2000;
     exact_ratio[0] = 0;
     exact_ratio[1] = 0;
+    late_chars = '{0, 0};
     gap_fill = '{1, 1};
     gap_fill_extra = '{1, 1};
     for (int i = 0; i < 8; i++) begin
@@ -4836,6 +4901,7 @@ module hirson_lsi_tb;
       rx_start[i] = 0.0;
       tx_start[i] = 0.0;
       rx_phase[i] = -1.0;
+      lane_sb_blocks[i] = 0;
       lane_cfg[i] = stream_for(i, RATE_FRL12);
       lead[i] = 0;
       error_chars[i] = 0;
