@@ -292,3 +292,33 @@ final patch, with the repository's own ``signoff/hirson_lsi_eco.toml``
 bench,coverage,mutants,gatesim -j 8``): bench 32 of 32, gatesim 24 of 24,
 coverage 98.281% of lines and 97.603% of branches, and mutants 29 of 30 and
 19 of 20, with survivors 9 and 105.
+
+Release 1.5: a check for mutant 102
+-----------------------------------
+
+The release run of commit ``3d6e4ad`` left mutant 102 alive again (its line
+is now ``rtl/link_sequencer.sv:860``). Count in the specification places
+LOAD_COUNT halfway between the latest lane's super-block start and the
+earliest lane's next one since release 1.5 (DR-70), so with Rx skew inside
+the count check's limit every lane loads at the same start, and a correct
+start, first or after a restart, reaches the run state with ``LINK_STATUS``
+bits 23:16 unchanged. The check that release 1.1 had to take out is sound
+on this sequencer. ``start_counted`` (commit ``7ed39f2``) reads
+``LINK_STATUS`` before every start and restart of ``skew_phase``, on both
+links, and fails at the first rise of the mismatch count. It runs in
+``skew_frl`` and ``skew_dp`` of the sign-off set and in every ``skew_rate``
+run.
+
+The mutant needs the lanes' super-block starts spread by more than about
+twice LOAD_GUARD at a restart of link 0, which no run had. The second phase
+of ``skew_dp`` now has super-blocks of six 8-slot blocks (limit 22 slots)
+and link 0's lane 0 37 characters late, so its starts trail the others by
+117 to 154 core cycles at the phase's start and at its ``LINK_CTRL``
+restart. The bad input ``+test=skew_dp +late_blocks=1`` is refused with
+"link 0 start: count mismatches went from 0 to 1". On a bench built
+against the RTL with the mutant planted in link 0's sequencer, ``skew_dp``
+failed with "ERROR 14075.000 ns: link 0 start: count mismatches went from 0
+to 1 with Rx skew inside the count check's limit, LINK_STATUS 00010002";
+the other eleven runs of the sign-off set passed on it, and all twelve on
+the unmutated RTL. The sign-off's own mutant check was not run on this
+bench outside CI.

@@ -33,7 +33,7 @@ hand-off views. The lane is signed off (SIGNOFF PASS, 27 items). The top,
 in `signoff/pending`, and the project's own checks stand in for them. The
 block is therefore not signed off. The commits after `3d6e4ad` change only
 the testbench, its run lists and bad inputs, the CI steps and the records,
-not the RTL, the constraints or the flow. CI of commit `cebaaf4` passed 15
+not the RTL, the constraints or the flow. CI of commit `9c40d1a` passed 15
 of 15 steps (see Build and test). Figures that rest on the SRAM's typical-only view are
 estimates. Each release and its runs are described in `runs/releases.rst`,
 this release's layout in `runs/release_1_5.rst` and its directed runs in
@@ -88,7 +88,7 @@ Closed in release 1.5 (release run of `3d6e4ad`):
   `slack`, `drc`, `lvs`, `ir`, `power`, `equiv`, `rtl`, `crossings`,
   `bench`, `gatesim`, `coverage`, `mutants` and `goals`
 - the testbench builds in about 150 s instead of about 20 minutes, with
-  every run's log unchanged, so CI passes again (commit `cebaaf4`, 1,454 s)
+  every run's log unchanged, so CI passes again (commit `9c40d1a`, 1,400 s)
   and runs the RTL fault list
 - directed runs for an APB write or read across a core reset, two
   scheduled INSERTs on 16-slot super-blocks with a lane 6 slots late, and
@@ -122,7 +122,8 @@ Open:
   edge that drives it, so no run checks that figure
 - the surviving mutants of the release run: top 9 (an aligner constant), 102 (the `S_GUARD` case match
   stuck at 0 for the lane marks of the count check, which then keep the
-  marks of the try before) and 105 (`flag_now` stuck at 0 in the elastic
+  marks of the try before; since commit `7ed39f2` the sign-off run `skew_dp`
+  refuses it, and CI of `9c40d1a` caught it, `runs/top_mutants.rst`) and 105 (`flag_now` stuck at 0 in the elastic
   buffer's GO match, 104 in release 1.4); lane 9 (`frl_mode`
   stuck at 0 where a DP HALF 1 clears the owed removal, which in FRL mode
   clears a flag that is never set there, so no input tells it apart), 24,
@@ -136,7 +137,7 @@ Open:
   on the final netlist; the equivalence proofs cover the netlists
 - `make bench-rtl-faults` holds one fault of the present RTL; the release
   1.2 list applies to the release 1.2 patch and runs at commit `eb178eb`
-- CI of commit `cebaaf4` took 1,454 s, over the 20 minutes aimed at; the
+- CI of commit `9c40d1a` took 1,400 s, over the 20 minutes aimed at; the
   mutants of the two levels' function checks are its longest part
 - the stage scripts repeat their opening lines
 
@@ -151,11 +152,11 @@ top (`signoff/hirson_lsi.toml`, whose design description and bench set the
 top as shipped shares) and of the lane get 8 jobs each at full priority;
 the reset check, the directed runs of every release, the bank's unit bench,
 the RTL fault list and the lane flow with its checks run lower. CI of
-commit `cebaaf4`, from a clean clone with an empty HOME, passed 15 of 15
-steps in 1,454 s, beside other testbench builds on the machine. Its
-longest steps were the top's function checks (1,454 s, of which the
-mutants 1,452 s) and the lane's (1,292 s). The directed runs of every
-release passed 56 of 56 and refused all 26 bad inputs. The testbench
+commit `9c40d1a`, from a clean clone with an empty HOME, passed 15 of 15
+steps in 1,400 s. Its longest steps were the top's function checks
+(1,400 s, of which the mutants 1,397 s, with top survivors 9 and 105 only)
+and the lane's (1,233 s). The directed runs of every release passed and
+refused every bad input. The testbench
 builds in about 150 s; before commit `808fea5` its C++ took longer than the
 sign-off's time-out, and the first CI run of release 1.5 failed on that
 (`runs/releases.rst`, Testbench build).
