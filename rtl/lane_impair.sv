@@ -16,7 +16,8 @@ module lane_impair (
   output logic        impair_valid,
   output logic [18:0] impair_slot,
   output logic        block_valid,
-  output logic        block_parity
+  output logic        block_parity,
+  output logic        block_invert
 );
 
   localparam int QUEUE = 4;
@@ -261,13 +262,18 @@ module lane_impair (
   // Parity settings travel with their blocks. Each block of 99 slots or
   // more that leaves queues one bit for the parity stage behind the bank, and
   // when its parity is replaced, the payload of character 94, which the stage
-  // overwrites, carries the corrupt mask (0 in mode 1).
+  // overwrites, carries the corrupt mask (0 in mode 1). A mask equal to the
+  // fill payload goes inverted, with a second queued bit, because a control
+  // character carrying it would be taken for fill by the bank and the stage.
   logic        long_block;
   logic        out_start;
   logic        mask_char;
   logic [6:0]  out_position;
   logic        block_on;
   logic [15:0] block_mask;
+  logic        mask_invert;
+
+  assign mask_invert = parity_mask == FRL_FILL[15:0];
 
   always_ff @(posedge core_clk) begin
     long_block <= (block_len == 8'd0) || (block_len >= 8'd99);
@@ -284,13 +290,15 @@ module lane_impair (
       block_mask <= '0;
       block_valid <= 1'b0;
       block_parity <= 1'b0;
+      block_invert <= 1'b0;
     end else begin
       block_valid <= valid_1 && out_start && long_block;
       block_parity <= parity_on;
+      block_invert <= mask_invert;
       if (valid_1 && out_start) begin
         out_position <= 7'd1;
         block_on <= parity_on;
-        block_mask <= parity_mask;
+        block_mask <= parity_mask ^ {16{mask_invert}};
       end else if (valid_1 && !line[0].fill && (out_position != 7'd99)) begin
         out_position <= out_position + 7'd1;
       end

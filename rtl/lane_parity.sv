@@ -5,6 +5,7 @@ module lane_parity (
   input  logic [7:0]  block_len,
   input  logic        block_valid,
   input  logic        block_parity,
+  input  logic        block_invert,
   input  logic        link_cmd_valid,
   input  logic [2:0]  link_cmd_op,
   input  logic        in_valid,
@@ -45,6 +46,7 @@ module lane_parity (
   localparam int BLOCKS = 64;
 
   logic [BLOCKS-1:0] block_queue;
+  logic [BLOCKS-1:0] invert_queue;
   logic [5:0]        write_index;
   logic [5:0]        read_index;
   logic              queue_held;
@@ -77,6 +79,7 @@ module lane_parity (
   always_ff @(posedge core_clk) begin
     if (block_valid) begin
       block_queue[write_index] <= block_parity;
+      invert_queue[write_index] <= block_invert;
     end
   end
 
@@ -84,14 +87,19 @@ module lane_parity (
   // codeword; a block without an entry keeps its characters
   logic parity_enable;
   logic block_enable;
+  logic mask_invert;
+  logic block_inverted;
 
   assign parity_enable = block_start ? (long_block && queue_held && block_queue[read_index]) : block_enable;
+  assign mask_invert = block_start ? invert_queue[read_index] : block_inverted;
 
   always_ff @(posedge core_clk) begin
     if (restart) begin
       block_enable <= 1'b0;
+      block_inverted <= 1'b0;
     end else if (block_start) begin
       block_enable <= parity_enable;
+      block_inverted <= mask_invert;
     end
   end
 
@@ -129,6 +137,7 @@ module lane_parity (
   logic [18:0] slot_1;
   logic        replace_1;
   logic        corrupt_1;
+  logic        invert_1;
 
   always_ff @(posedge core_clk) begin
     if (restart) begin
@@ -136,18 +145,21 @@ module lane_parity (
       slot_1 <= '0;
       replace_1 <= 1'b0;
       corrupt_1 <= 1'b0;
+      invert_1 <= 1'b0;
     end else begin
       valid_1 <= in_valid;
       if (in_valid) begin
         slot_1 <= in_slot;
         replace_1 <= codeword_char && parity_enable && parity_char;
         corrupt_1 <= char_position == 7'd94;
+        invert_1 <= (char_position == 7'd94) && mask_invert;
       end
     end
   end
 
   // stage 2: parity payloads, the header kept. The engine has written the
-  // corrupt mask, or 0, into the payload of character 94.
+  // corrupt mask, or 0, into the payload of character 94, inverted where the
+  // mask would make that character fill.
   always_ff @(posedge core_clk) begin
     if (restart) begin
       out_valid <= 1'b0;
@@ -157,7 +169,7 @@ module lane_parity (
       if (valid_1) begin
         out_slot <= slot_1;
         if (replace_1) begin
-          out_slot[15:0] <= parity_word ^ (corrupt_1 ? slot_1[15:0] : 16'h0000);
+          out_slot[15:0] <= parity_word ^ (corrupt_1 ? slot_1[15:0] : 16'h0000) ^ {16{invert_1}};
         end
       end
     end

@@ -199,17 +199,14 @@ module link_sequencer (
 
   // super-block period of the reference lane in core cycles
   logic [15:0] period_count;
-  logic [14:0] half_period;
   logic [1:0]  periods_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (state == S_HOLD)) begin
       period_count <= '0;
-      half_period  <= '0;
       periods_seen <= '0;
     end else if (ref_sb_start) begin
       period_count <= 16'd1;
-      half_period  <= period_count[15:1];
       if (periods_seen != 2'd3) begin
         periods_seen <= periods_seen + 2'd1;
       end
@@ -694,7 +691,11 @@ module link_sequencer (
   // and the earliest lane's next start, so that every lane loads at the same
   // super-block. A lane start shows here 4 cycles after the lane counts it,
   // and LOAD_COUNT sent from S_LOAD applies at lane starts from 5 cycles on.
-  localparam logic signed [17:0] PLACE_LEAD = 18'sd17;
+  // The counts are compared at the same point of a later period, once every
+  // lane is marked, where all lanes hold the count of one super-block
+  // whatever the order of their marks.
+  localparam logic signed [17:0] PLACE_LEAD   = 18'sd17;
+  localparam logic signed [17:0] COMPARE_LEAD = 18'sd2;
 
   logic               phase_open;
   logic [3:0]         phase_seen;
@@ -705,15 +706,20 @@ module link_sequencer (
   logic signed [16:0] phase_late;
   logic [2:0]         place_step;
   logic [1:0]         place_lane;
+  logic signed [17:0] window_middle;
   logic signed [17:0] place_wait;
+  logic signed [17:0] compare_wait;
 
   assign place_lane = 2'(place_step - 3'd1);
 
-  assign place_wait = $signed({3'd0, phase_period[15:1]}) + ((phase_early + phase_late) >>> 1) - PLACE_LEAD;
+  assign window_middle = $signed({3'd0, phase_period[15:1]}) + ((phase_early + phase_late) >>> 1);
+  assign place_wait    = window_middle - PLACE_LEAD;
+  assign compare_wait  = window_middle - COMPARE_LEAD;
 
   // sequence
   logic [15:0] timer;
   logic [3:0]  loaded;
+  logic        middle_armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -724,6 +730,7 @@ module link_sequencer (
       start_failures <= '0;
       timer          <= '0;
       loaded         <= '0;
+      middle_armed   <= 1'b0;
       phase_open     <= 1'b0;
       phase_seen     <= '0;
       phase_period   <= '0;
@@ -802,7 +809,7 @@ module link_sequencer (
         S_PHASE: begin
           if (phase_open || ref_sb_start) begin
             phase_open <= 1'b1;
-            phase_seen <= phase_seen | (lane_sb_start & lane_mask);
+            phase_seen <= (phase_open ? phase_seen : 4'd0) | (lane_sb_start & lane_mask);
           end else begin
             phase_seen <= '0;
           end
@@ -866,15 +873,22 @@ module link_sequencer (
         end
         S_COUNT_MARK: begin
           loaded <= loaded | (lane_sb_start & lane_mask);
+          middle_armed <= ref_sb_start;
+          timer <= compare_wait[15:0];
           if (((loaded | lane_sb_start) & lane_mask) == lane_mask) begin
-            timer <= {1'b0, half_period};
             state <= S_MIDDLE;
           end
         end
+        // from the first reference start at or after the last mark
         S_MIDDLE: begin
-          timer <= timer - 16'd1;
-          if (timer == 16'd0) begin
-            state <= S_COMPARE;
+          if (!middle_armed) begin
+            middle_armed <= ref_sb_start;
+            timer <= compare_wait[15:0];
+          end else begin
+            timer <= timer - 16'd1;
+            if (timer == 16'd0) begin
+              state <= S_COMPARE;
+            end
           end
         end
         S_COMPARE: begin

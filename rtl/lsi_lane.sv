@@ -338,6 +338,7 @@ module lsi_lane #(
   logic [18:0] impair_slot;
   logic        block_valid;
   logic        block_parity;
+  logic        block_invert;
 
   lane_elastic #(.EB_DEPTH(EB_DEPTH)) u_elastic (
     .core_clk       (core_clk),
@@ -385,7 +386,8 @@ module lsi_lane #(
     .impair_valid     (impair_valid),
     .impair_slot      (impair_slot),
     .block_valid      (block_valid),
-    .block_parity     (block_parity)
+    .block_parity     (block_parity),
+    .block_invert     (block_invert)
   );
 
   // Return path. The parity stage and the scrambler reset with the pipeline,
@@ -403,6 +405,7 @@ module lsi_lane #(
     .block_len        (block_len),
     .block_valid      (block_valid),
     .block_parity     (block_parity),
+    .block_invert     (block_invert),
     .link_cmd_valid   (link_cmd_valid_reg),
     .link_cmd_op      (link_cmd_op_reg),
     .in_valid         (bank_in_valid_reg),
