@@ -47,10 +47,20 @@ proc arrival {name} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
-# each late leaf keeps the clock buffer under which its latest register
-# arrives earliest; a larger buffer also loads the net above it. A trial is
-# judged on the wires before routing, which can leave a leaf a few ps over,
-# so a second and third pass judge again on the routed wires.
+proc latest_arrival {registers} {
+  tcl::mathfunc::max {*}[lmap register $registers { arrival $register }]
+}
+
+proc driver_cell {pin} {
+  get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]]
+}
+
+# Late leaves often share one slow parent net, which no leaf size mends, so
+# each parent of late leaves is sized first for the latest of their
+# registers. Each late leaf then keeps the clock buffer under which its
+# latest register arrives earliest; a larger buffer also loads the net above
+# it. A trial is judged on the wires before routing, which can leave a leaf a
+# few ps over, so a second and third pass judge again on the routed wires.
 set phy_nets [get_nets -of_objects [get_ports {rx_* tx_*}]]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set late [late_leaves $clock_port_spread]
@@ -59,11 +69,34 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set snapshot [pin_snapshot]
   set masters [master_snapshot]
   mark_placed_cells
+  set parents [dict create]
+  foreach entry $late {
+    lassign $entry leaf register arrival
+    set parent [driver_cell $leaf/A]
+    if {[string match clkbuf_* $parent]} { dict lappend parents $parent $register }
+  }
+  dict for {parent registers} $parents {
+    set cell [get_cells $parent]
+    set best [get_property $cell ref_name]
+    set before [latest_arrival $registers]
+    set best_arrival $before
+    foreach buffer $clock_buffers {
+      replace_cell $cell $buffer
+      set trial [latest_arrival $registers]
+      if {$trial < $best_arrival} {
+        set best $buffer
+        set best_arrival $trial
+      }
+    }
+    replace_cell $cell $best
+    puts [format "skew: pass %d, parent %s %s, latest of %d registers %.1f to %.1f ps" \
+      $pass $parent $best [llength $registers] $before $best_arrival]
+  }
   foreach entry $late {
     lassign $entry leaf register arrival
     set cell [get_cells $leaf]
     set best [get_property $cell ref_name]
-    set best_arrival $arrival
+    set best_arrival [arrival $register]
     foreach buffer $clock_buffers {
       replace_cell $cell $buffer
       set trial [arrival $register]
