@@ -5251,6 +5251,142 @@ module hirson_lsi_tb;
     end
   endtask
 
+  // Parity mode 2 on codewords whose character 94 is a control character,
+  // on link 1 at +rate (frl12), for +rounds (3) configurations drawn from
+  // the seed: BLOCK_LEN 99, SB_BLOCKS 1 or 2, 1 to 3 fill slots after each
+  // block, DELAY_k 0 to 2,000 and Rx leads up to 4 characters. Lane 4
+  // corrupts with mask 04FB, which under a control header is the FRL fill
+  // character, and lanes 5 to 7 with 0, FB04 and a random mask in turn.
+  // From the super-block after the IMPAIR's, two codewords in three carry a
+  // control character at 94 and the third its data character. Every
+  // codeword must leave the pins whole, character 94 with its own header
+  // and the first remainder character XOR the mask, as the model has it.
+  // +control_least sets the fewest such codewords that each lane must show,
+  // and +parity_header_data expects a data header at 94.
+  task automatic test_parity_control();
+    localparam int WINDOW = 24;
+    logic [15:0] masks [0:3];
+    logic [15:0] others [0:2];
+    logic [31:0] settings [0:3];
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] value;
+    string name;
+    int rate;
+    int rounds;
+    int count;
+    int block;
+    int starts;
+    int ahead;
+    int target;
+    int first;
+    int least;
+    int errors_before;
+    int checked_before [0:3];
+    int checked [0:3];
+    int drops;
+    real limit;
+    if (!$value$plusargs("rate=%s", name))
+      name = "frl12";
+    rate = rate_from_name(name);
+    rounds = 3;
+    void'($value$plusargs("rounds=%d", rounds));
+    least = WINDOW / 2;
+    void'($value$plusargs("control_least=%d", least));
+    lsi_model::parity_header_data = $test$plusargs("parity_header_data");
+    frl_block = 99;
+    bad_parity = 0;
+    settings = '{32'd0, 32'd0, 32'd0, 32'd0};
+    for (int round = 0; round < rounds; round++) begin
+      lsi_checker::set_strict(1, 0);
+      sb_frl = 1 + lsi_checker::random(2);
+      gap_fill[1] = 1 + lsi_checker::random(3);
+      gap_fill_extra[1] = lsi_checker::random(4 - gap_fill[1]);
+      for (int k = 4; k < 8; k++) begin
+        lsi_checker::delay_chars[k] = lsi_checker::random(2001);
+        lsi_model::control_from[k] = -1;
+      end
+      random_leads(1, 4, 1);
+      errors_before = lsi_checker::errors;
+
+      // a restart keeps the settings of the last IMPAIR in force
+      link_up(1, rate, 0, 0, 0, 1, round > 0);
+      for (int k = 0; k < 4; k++)
+        lsi_checker::impair_now[4 + k] = settings[k];
+      link_ready(1, 1);
+      delays_covered(1);
+      link_window(1, 8);
+      for (int k = 4; k < 8; k++)
+        apb_write(lane_reg(k, DROP_CNT), 32'h1);
+      apb_read(link_reg(1, LINK_STATUS), status_before);
+
+      others[0] = 16'h0000;
+      others[1] = 16'hFB04;
+      others[2] = 16'(1 + lsi_checker::random(65535));
+      masks[0] = 16'h04FB;
+      for (int k = 1; k < 4; k++)
+        masks[k] = others[(k - 1 + round) % 3];
+      for (int k = 0; k < 4; k++) begin
+        settings[k] = {masks[k], 16'h0002};
+        lsi_model::control_payload[4 + k] = k == 0 ? 16'h5A3C : 16'(lsi_checker::random(65536));
+        apb_write(lane_reg(4 + k, IMPAIR_CFG), settings[k]);
+        checked_before[k] = lsi_checker::controls_checked[4 + k];
+      end
+
+      // IMPAIR for super-block target, control characters from the next
+      count_after_start(4, count, block, starts);
+      ahead = command_ahead(1);
+      target = count + ahead;
+      first = block + ahead * sb_frl;
+      apb_write(link_reg(1, SCHED_SB), 32'(target));
+      apb_write(link_reg(1, SCHED_CMD), {12'd0, 4'hF, 8'd0, 5'd0, 3'(OP_IMPAIR)});
+      if (count + evt_sb[4] - starts >= target - 3)
+        lsi_checker::fail($sformatf("link 1: IMPAIR for super-block %0d written at reference count %0d", target,
+                                    count + evt_sb[4] - starts));
+      for (int k = 4; k < 8; k++) begin
+        if (lsi_checker::rx_block_now[k] >= first)
+          lsi_checker::fail($sformatf("lane %0d: the source at block %0d, past block %0d of the IMPAIR", k,
+                                      lsi_checker::rx_block_now[k], first));
+        lsi_checker::expect_impair(k, settings[k - 4], first, first);
+        lsi_model::control_from[k] = first + sb_frl;
+      end
+      lsi_checker::note($sformatf("link 1 at %s, SB_BLOCKS %0d, fill %0d and %0d, delays %0d %0d %0d %0d: IMPAIR %08h %08h %08h %08h for super-block %0d (block %0d), control characters at 94 from block %0d",
+                                  rate_name(rate), sb_frl, gap_fill[1], gap_fill[1] + gap_fill_extra[1],
+                                  lsi_checker::delay_chars[4], lsi_checker::delay_chars[5], lsi_checker::delay_chars[6],
+                                  lsi_checker::delay_chars[7], settings[0], settings[1], settings[2], settings[3], target,
+                                  first, first + sb_frl));
+
+      limit = real'((ahead + 4) * sb_frl + 4) * block_ns(4) + real'(max_delay(1)) * char_time_ns(rate);
+      impair_settled(1, 4'hF, limit);
+      link_window(1, WINDOW);
+      for (int k = 0; k < 4; k++) begin
+        checked[k] = lsi_checker::controls_checked[4 + k] - checked_before[k];
+        if (checked[k] < least)
+          lsi_checker::fail($sformatf("lane %0d: %0d codewords with a control character at position 94 fit the model at the Tx pins, fewer than %0d",
+                                      4 + k, checked[k], least));
+      end
+      link_errors_clean(1);
+      drops = 0;
+      for (int k = 4; k < 8; k++) begin
+        apb_read(lane_reg(k, DROP_CNT), value);
+        drops += int'(value[15:0]);
+      end
+      apb_read(link_reg(1, LINK_STATUS), status);
+      if (status[2:0] != 3'(STATE_RUN) || status[31:24] != status_before[31:24] || drops != 0)
+        lsi_checker::fail($sformatf("link 1 after the IMPAIR: LINK_STATUS %08h, %08h before, DROP_CNT %0d over the lanes",
+                                    status, status_before, drops));
+      if (lsi_checker::errors != errors_before)
+        lsi_checker::fail_shown($sformatf("link 1, configuration %0d of %0d: %0d errors with control characters at position 94 under masks %04h %04h %04h %04h",
+                                          round + 1, rounds, lsi_checker::errors - errors_before, masks[0], masks[1],
+                                          masks[2], masks[3]));
+      else
+        lsi_checker::note($sformatf("link 1, configuration %0d of %0d: %0d %0d %0d %0d codewords with a control character at 94 under masks %04h %04h %04h %04h",
+                                    round + 1, rounds, checked[0], checked[1], checked[2], checked[3], masks[0], masks[1],
+                                    masks[2], masks[3]));
+    end
+    sb_frl = 1;
+  endtask
+
   // no port takes a transfer in reset
   // the reset reaches the top's registers at the 5th edge
   int reset_cycles;
@@ -5318,6 +5454,7 @@ module hirson_lsi_tb;
   `BENCH_TEST("count_skew", test_count_skew())
   `BENCH_TEST("apb_reset_write", test_apb_reset_write())
   `BENCH_TEST("insert_thin", test_insert_thin())
+  `BENCH_TEST("parity_control", test_parity_control())
   `undef BENCH_TEST
 
   initial begin

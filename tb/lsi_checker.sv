@@ -91,6 +91,9 @@ package lsi_checker;
   bit parity_check [0:LANES-1];
   int codewords_checked [0:LANES-1];
 
+  // whole codewords that fit the model with a control character at 94
+  int controls_checked [0:LANES-1];
+
   // the Rx source sends a marker only on every n-th block when n > 1
   int marker_period [0:LANES-1];
 
@@ -187,6 +190,7 @@ package lsi_checker;
       settle_block[l] = 0;
       parity_check[l] = 0;
       codewords_checked[l] = 0;
+      controls_checked[l] = 0;
       marker_period[l] = 0;
       seven_left[l] = 0;
       seven_sent[l] = 0;
@@ -514,6 +518,8 @@ package lsi_checker;
       impair_first[lane] = queued.first;
       impair_last[lane] = queued.last;
     end
+    if (synced[lane] && whole[lane] && has_parity(cfg[lane]) && got[lane][94][17:16] == HDR_CTRL)
+      controls_checked[lane]++;
     whole[lane] = 1;
     confirmed[lane] = synced[lane];
     block[lane] = b + 1;

@@ -291,6 +291,14 @@ package lsi_model;
     end
   endfunction
 
+  // The parity stage keeps the header of each character that it replaces.
+  // +parity_header_data expects a data header there instead.
+  bit parity_header_data = 0;
+
+  function automatic logic [1:0] parity_header(logic [1:0] header);
+    return parity_header_data ? HDR_DATA : header;
+  endfunction
+
   // parity over the payloads of characters 0 to 93, written into 94 to 98
   function automatic void rs_fill_parity(inout char_t block [0:MAX_CHARS-1]);
     logic [7:0] remainder [0:9];
@@ -306,7 +314,7 @@ package lsi_model;
       remainder[0] = gf_mul(feedback, rs_generator[0]);
     end
     for (int j = 0; j < 5; j++)
-      block[94 + j] = {HDR_DATA, remainder[9 - 2 * j], remainder[8 - 2 * j]};
+      block[94 + j] = {parity_header(block[94 + j][17:16]), remainder[9 - 2 * j], remainder[8 - 2 * j]};
   endfunction
 
   // a sink's check of a received codeword: the parity in characters 94 to 98
@@ -319,6 +327,31 @@ package lsi_model;
       if (recomputed[j] != block[j])
         return 0;
     return 1;
+  endfunction
+
+  // Control characters in place of the parity character 94 of a lane's
+  // codewords from block control_from on, where that is 0 or more. Two
+  // blocks in three carry one, the payload of control_payload or one
+  // taken from the block number, and the third keeps its data character.
+  int control_from [0:LANES-1];
+  logic [15:0] control_payload [0:LANES-1];
+
+  function automatic bit is_marker_payload(logic [15:0] payload);
+    return payload == FRL_CB || payload == FRL_SB || payload == FRL_SR || payload == FRL_FILL;
+  endfunction
+
+  function automatic char_t control_94(stream_cfg_t cfg, int b);
+    logic [15:0] payload;
+    payload = control_payload[cfg.lane];
+    if (b % 3 == 1)
+      payload = data_payload(int'(cfg.lane), b, 94) ^ 16'h3C5A;
+    if (is_marker_payload(payload))
+      payload = 16'h5A3C;
+    return {HDR_CTRL, payload};
+  endfunction
+
+  function automatic bit has_control_94(stream_cfg_t cfg, int b);
+    return has_parity(cfg) && control_from[cfg.lane] >= 0 && b >= control_from[cfg.lane] && b % 3 != 2;
   endfunction
 
   // received block b of a lane
@@ -334,6 +367,8 @@ package lsi_model;
       rs_fill_parity(block);
       if (cfg.bad_parity && b % 5 == 3)
         block[96][15:8] = block[96][15:8] ^ 8'h5A;
+      if (has_control_94(cfg, b))
+        block[94] = control_94(cfg, b);
     end
   endfunction
 
@@ -569,6 +604,10 @@ package lsi_model;
   function automatic void init();
     rs_init();
     decode_init();
+    for (int lane = 0; lane < LANES; lane++) begin
+      control_from[lane] = -1;
+      control_payload[lane] = 16'h5A3C;
+    end
   endfunction
 
 endpackage
