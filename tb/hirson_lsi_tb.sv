@@ -4691,11 +4691,33 @@ module hirson_lsi_tb;
                                   impairs, targets[0], targets[impairs - 1], spacing, max_delay(1)));
   endtask
 
+  // Super-blocks of blocks of length slots in slots: the shortest with the
+  // fill after each block, the longest with the extra fill of every fourth
+  // gap as well. Both links take the fill of link 0 here.
+  function automatic int sb_slots_least(int length, int blocks);
+    return blocks * (length + gap_fill[0]);
+  endfunction
+
+  function automatic int sb_slots_most(int length, int blocks);
+    return sb_slots_least(length, blocks) + gap_fill_extra[0] * ((blocks + 3) / 4);
+  endfunction
+
   // The Rx skew limit of the count check is the smaller of 22 slots and
-  // S/2 - 1 slots, with S the shortest super-block: one block and one fill
-  // slot here.
-  function automatic int skew_limit(int length);
-    return (length + 1) / 2 - 1 < 22 ? (length + 1) / 2 - 1 : 22;
+  // S/2 - 1 slots, with S the shortest super-block.
+  function automatic int skew_limit(int length, int blocks);
+    int half;
+    half = sb_slots_least(length, blocks) / 2 - 1;
+    return half < 22 ? half : 22;
+  endfunction
+
+  function automatic string skew_case(int lane, int late_slots, int length, int blocks);
+    int least;
+    int most;
+    least = sb_slots_least(length, blocks);
+    most = sb_slots_most(length, blocks);
+    return $sformatf("lane %0d late by %0d slots (limit %0d) at BLOCK_LEN %0d, SB_BLOCKS %0d, S = %0s slots", lane,
+                     late_slots, skew_limit(length, blocks), length, blocks,
+                     least == most ? $sformatf("%0d", least) : $sformatf("%0d to %0d", least, most));
   endfunction
 
   // The link's other three lanes arrive within 20 bits of one another, one
@@ -4714,27 +4736,30 @@ module hirson_lsi_tb;
     rx_phase[4 * link + late_lane] = 0.0;
   endtask
 
-  // Start bound, from the LINK_CTRL write, in slots at FRL 12 Gb/s. The
-  // lanes lock within 64 characters, the late lane's lead and four
-  // super-blocks (a tracker locks SB_BLOCKS + 2 blocks after its first
-  // marker at most), and the sequencer measures two reference periods. A
-  // count try takes at most six super-blocks and 30 slots: a period to
-  // place the lanes, up to one more to the load point, the 41-cycle guard,
-  // the next start of every lane and half a period to the compare. The
-  // launch measures 66 flags and checks 80, 7 slots apart with 50 slots of
-  // path each, and ARM waits up to four super-blocks for count c and GO 40
+  // Start bound, from the LINK_CTRL write, in slots at FRL 12 Gb/s, with
+  // super-blocks of at most P slots. The lanes lock within 64 characters,
+  // the late lane's lead and four super-blocks (a tracker locks SB_BLOCKS +
+  // 2 blocks after its first SB or SR marker at most), and the sequencer
+  // measures two reference periods. A count try takes at most 6P + 30
+  // slots: a period to place the lanes, up to one more to the load point,
+  // the 41-cycle guard (24.3 slots, more than a period at P = 16), the next
+  // start of every lane and half a period to the compare. The launch
+  // measures 66 flags and checks 80, 7 slots apart with 50 slots of path
+  // each, and ARM waits up to four super-blocks for count c and GO 40
   // slots. A failed launch check is not allowed for. 300 ns more covers the
   // LINK_STATUS polls. A start with one count try takes about 1,550 slots
   // at 28-slot super-blocks, so four tries leave room for about three more.
-  function automatic real start_bound_ns(int length, int late_slots, int tries);
+  function automatic real start_bound_ns(int length, int blocks, int late_slots, int tries);
     int period;
     int slots;
-    period = length + 2;
+    period = sb_slots_most(length, blocks);
     slots = 64 + late_slots + 6 * period + tries * (6 * period + 30) + (66 + 80) * 7 + 100 + 4 * period + 40;
     return real'(slots) * char_time_ns(RATE_FRL12) + 300.0;
   endfunction
 
-  // the run state within the bound and with at most tries - 1 mismatches
+  // The run state within the bound, with fewer count mismatches than tries
+  // and no start failure. The start fails as soon as the mismatches reach
+  // tries.
   task automatic start_within(int link, string what, real enabled_ns, real bound_ns, int tries,
                               logic [31:0] status_before, output bit ok);
     logic [31:0] status;
@@ -4742,11 +4767,17 @@ module hirson_lsi_tb;
     do begin
       apb_read(link_reg(link, LINK_STATUS), status);
       ok = status[2:0] == 3'(STATE_RUN) && status[8] && status[9];
-      if (!ok)
+      mismatches = int'(status[23:16]) - int'(status_before[23:16]);
+      if (!ok && mismatches < tries)
         #100.0;
-    end while (!ok && $realtime < enabled_ns + bound_ns);
-    mismatches = int'(status[23:16]) - int'(status_before[23:16]);
-    if (!ok || mismatches >= tries || status[31:24] != status_before[31:24]) begin
+    end while (!ok && mismatches < tries && $realtime < enabled_ns + bound_ns);
+    if (mismatches >= tries) begin
+      ok = 0;
+      lsi_checker::fail($sformatf("link %0d, %s: count mismatches went from %0d to %0d by %0.0f ns after the enable, %s, LINK_STATUS %08h",
+                                  link, what, status_before[23:16], status[23:16], $realtime - enabled_ns,
+                                  tries == 1 ? "no count mismatch allowed" : $sformatf("%0d count tries allowed", tries),
+                                  status));
+    end else if (!ok || status[31:24] != status_before[31:24]) begin
       ok = 0;
       lsi_checker::fail($sformatf("link %0d, %s: outside the start bound of %0.0f ns for %0d count tries, LINK_STATUS %08h after %0.0f ns, %08h before",
                                   link, what, bound_ns, tries, status, $realtime - enabled_ns, status_before));
@@ -4770,19 +4801,27 @@ module hirson_lsi_tb;
 
   // Rx skew near the count check's limit on links at FRL 12 Gb/s with short
   // super-blocks. Each round starts both links anew, each with its own block
-  // length (26 to 45 slots, one block a super-block, one or two fill slots
-  // after it) and late lane, the reference lane among them, late by the
-  // limit or by less. Both links must start within the bound and pass the
-  // usual end-to-end checks. +block_len, +late_lane and +late_slots run one
-  // round on link 0 alone, and +start_bound_ns replaces the bound.
+  // length and late lane, the reference lane among them. The blocks are 26
+  // to 45 slots, one a super-block, with one or two fill slots after each,
+  // and the late lane is at the limit or up to three slots short of it.
+  // With +no_fill the source sends no fill, the super-blocks are 16, 22, 17,
+  // 23, 16 (two blocks of 8), 46, 99 and 16 slots and the late lane is at
+  // the limit. Both links must start within the bound and pass the usual
+  // end-to-end checks. +count_tries (4) is the number of count tries that a
+  // start may take. +block_len, +sb_blocks, +late_lane and +late_slots run
+  // one round on link 0 alone, +late_blocks gives the late lane its own
+  // SB_BLOCKS, and +start_bound_ns replaces the bound.
   task automatic test_count_skew();
-    localparam int TRIES = 4;
     int lengths [0:7];
+    int sb_counts [0:7];
     int late_lanes [0:7];
     int short_of_limit [0:7];
     int rounds;
     int links;
+    int tries;
+    int late_blocks;
     int length [0:1];
+    int blocks [0:1];
     int late_lane [0:1];
     int late_slots [0:1];
     real bound [0:1];
@@ -4790,38 +4829,62 @@ module hirson_lsi_tb;
     logic [31:0] status_before [0:1];
     string what [0:1];
     bit single;
+    bit no_fill;
+    tries = 4;
+    void'($value$plusargs("count_tries=%d", tries));
+    no_fill = $test$plusargs("no_fill");
+    if (no_fill) begin
+      gap_fill = '{0, 0};
+      gap_fill_extra = '{0, 0};
+      fill_band = 32'h0000_4000;
+    end
     if ($test$plusargs("phase_steps")) begin
-      count_skew_phases();
+      count_skew_phases(tries);
       return;
     end
-    lengths = '{26, 30, 32, 34, 35, 29, 44, 45};
-    late_lanes = '{2, 0, 0, 2, 3, 1, 2, 0};
-    short_of_limit = '{1, 1, 1, 0, 1, 0, 1, 1};
-    single = $test$plusargs("block_len") || $test$plusargs("late_lane") || $test$plusargs("late_slots");
+    if (no_fill) begin
+      lengths = '{16, 22, 17, 23, 8, 46, 99, 16};
+      sb_counts = '{1, 1, 1, 1, 2, 1, 1, 1};
+      late_lanes = '{1, 0, 2, 3, 0, 1, 3, 0};
+      short_of_limit = '{0, 0, 0, 0, 0, 0, 0, 0};
+    end else begin
+      lengths = '{26, 30, 32, 34, 35, 29, 44, 45};
+      sb_counts = '{1, 1, 1, 1, 1, 1, 1, 1};
+      late_lanes = '{2, 0, 0, 2, 3, 1, 2, 0};
+      short_of_limit = '{1, 1, 1, 0, 1, 0, 1, 1};
+    end
+    single = $test$plusargs("block_len") || $test$plusargs("late_lane") || $test$plusargs("late_slots")
+          || $test$plusargs("sb_blocks");
     if (single) begin
       lengths[0] = 26;
+      sb_counts[0] = 1;
       late_lanes[0] = 2;
       void'($value$plusargs("block_len=%d", lengths[0]));
+      void'($value$plusargs("sb_blocks=%d", sb_counts[0]));
       void'($value$plusargs("late_lane=%d", late_lanes[0]));
-      short_of_limit[0] = 1;
+      short_of_limit[0] = no_fill ? 0 : 1;
       if ($value$plusargs("late_slots=%d", late_slots[0]))
-        short_of_limit[0] = skew_limit(lengths[0]) - late_slots[0];
+        short_of_limit[0] = skew_limit(lengths[0], sb_counts[0]) - late_slots[0];
     end
     rounds = single ? 1 : 4;
     links = single ? 1 : 2;
-    sb_frl = 1;
     bad_parity = 0;
     for (int round = 0; round < rounds; round++) begin
       for (int link = 0; link < links; link++) begin
         length[link] = lengths[2 * round + link];
+        blocks[link] = sb_counts[2 * round + link];
         late_lane[link] = late_lanes[2 * round + link];
-        late_slots[link] = skew_limit(length[link]) - short_of_limit[2 * round + link];
-        bound[link] = start_bound_ns(length[link], late_slots[link], TRIES);
+        late_slots[link] = skew_limit(length[link], blocks[link]) - short_of_limit[2 * round + link];
+        bound[link] = start_bound_ns(length[link], blocks[link], late_slots[link], tries);
         void'($value$plusargs("start_bound_ns=%f", bound[link]));
-        what[link] = $sformatf("lane %0d late by %0d slots (limit %0d) at BLOCK_LEN %0d", 4 * link + late_lane[link],
-                               late_slots[link], skew_limit(length[link]), length[link]);
+        what[link] = skew_case(4 * link + late_lane[link], late_slots[link], length[link], blocks[link]);
         lsi_checker::set_strict(link, 0);
         frl_block = length[link];
+        sb_frl = blocks[link];
+        for (int k = 0; k < 4; k++)
+          lane_sb_blocks[4 * link + k] = 0;
+        if ($value$plusargs("late_blocks=%d", late_blocks))
+          lane_sb_blocks[4 * link + late_lane[link]] = late_blocks;
         random_delays(link, 20);
         skew_lanes(link, late_lane[link], late_slots[link]);
         apb_read(link_reg(link, LINK_STATUS), status_before[link]);
@@ -4829,10 +4892,11 @@ module hirson_lsi_tb;
         enabled[link] = $realtime;
       end
       frl_block = 99;
+      sb_frl = 1;
       fork
-        skew_started(0, what[0], enabled[0], bound[0], TRIES, status_before[0]);
+        skew_started(0, what[0], enabled[0], bound[0], tries, status_before[0]);
         if (links > 1)
-          skew_started(1, what[1], enabled[1], bound[1], TRIES, status_before[1]);
+          skew_started(1, what[1], enabled[1], bound[1], tries, status_before[1]);
       join
     end
   endtask
@@ -5038,12 +5102,14 @@ module hirson_lsi_tb;
   // Two scheduled INSERTs one super-block apart on link 0 at FRL 12 Gb/s,
   // +pairs times (3), on super-blocks of exactly 16 slots (BLOCK_LEN 16,
   // SB_BLOCKS 1, no fill in the stream) with lane +late_lane (2) late by
-  // +late_slots, the count check's limit of 7 slots unless given. The
-  // INSERTs carry 1 and 2 fill slots. The second is written once the first has gone
-  // out and must wait until the last lane starts the first insertion, which
-  // leaves it the least time to reach every lane before the earliest one
-  // reads its super-block start. Both must apply at their counts on every
-  // lane, the fill judged at the Tx pins, with no drop and no restart.
+  // +late_slots, the count check's limit of 7 slots unless given. The link
+  // must start with no count mismatch, within the bound of one count try
+  // or +start_bound_ns. The INSERTs carry 1 and 2 fill slots. The second is
+  // written once the first has gone out and must wait until the last lane
+  // starts the first insertion, which leaves it the least time to reach
+  // every lane before the earliest one reads its super-block start. Both
+  // must apply at their counts on every lane, the fill judged at the Tx
+  // pins, with no drop and no restart.
   // FILL_BAND spans the whole buffer, since a compensation DELETE would find
   // no fill to remove. +second_early writes the second INSERT before the
   // first goes out, so SCHED_CMD ignores it, and +second_late writes it only
@@ -5113,6 +5179,7 @@ module hirson_lsi_tb;
     int target;
     int now;
     bit ok;
+    real bound;
     pairs = 3;
     late_lane = 2;
     void'($value$plusargs("pairs=%d", pairs));
@@ -5124,11 +5191,14 @@ module hirson_lsi_tb;
     bad_parity = 0;
     fill_band = 32'h0000_4000;
     random_delays(0, 20);
-    late_slots = THIN_SLOTS / 2 - 1;
+    late_slots = skew_limit(THIN_SLOTS, 1);
     void'($value$plusargs("late_slots=%d", late_slots));
+    bound = start_bound_ns(THIN_SLOTS, 1, late_slots, 1);
+    void'($value$plusargs("start_bound_ns=%f", bound));
     skew_lanes(0, late_lane, late_slots);
+    apb_read(link_reg(0, LINK_STATUS), status);
     link_up(0, RATE_FRL12, 0, 0, 0, 1, 0);
-    link_wait(0, 1, 10000.0, ok);
+    start_within(0, skew_case(late_lane, late_slots, THIN_SLOTS, 1), $realtime, bound, 1, status, ok);
     if (!ok)
       return;
     link_ready(0, 1);
@@ -5205,13 +5275,14 @@ module hirson_lsi_tb;
   endtask
 
   // +phase_steps=N: N starts of both links, each with the block length of
-  // +block_len (26) and lane +late_lane (2) late by +late_slots (the limit).
-  // Start j sets the Rx phases at j/N of a character on link 0 and (j + 1/2)/N
-  // on link 1, so the two links cover the character in 2N steps.
-  task automatic count_skew_phases();
-    localparam int TRIES = 4;
+  // +block_len (26), +sb_blocks (1) blocks a super-block and lane +late_lane
+  // (2) late by +late_slots (the limit). Start j sets the Rx phases at j/N
+  // of a character on link 0 and (j + 1/2)/N on link 1, so the two links
+  // cover the character in 2N steps.
+  task automatic count_skew_phases(int tries);
     int steps;
     int length;
+    int blocks;
     int late_lane;
     int late_slots;
     real bound;
@@ -5220,23 +5291,25 @@ module hirson_lsi_tb;
     string what [0:1];
     steps = 6;
     length = 26;
+    blocks = 1;
     late_lane = 2;
     void'($value$plusargs("phase_steps=%d", steps));
     void'($value$plusargs("block_len=%d", length));
+    void'($value$plusargs("sb_blocks=%d", blocks));
     void'($value$plusargs("late_lane=%d", late_lane));
-    late_slots = skew_limit(length);
+    late_slots = skew_limit(length, blocks);
     void'($value$plusargs("late_slots=%d", late_slots));
-    bound = start_bound_ns(length, late_slots, TRIES);
+    bound = start_bound_ns(length, blocks, late_slots, tries);
     void'($value$plusargs("start_bound_ns=%f", bound));
-    sb_frl = 1;
+    sb_frl = blocks;
     bad_parity = 0;
     frl_block = length;
     for (int step = 0; step < steps; step++) begin
       for (int link = 0; link < 2; link++) begin
         real fraction;
         fraction = (real'(step) + 0.5 * real'(link)) / real'(steps);
-        what[link] = $sformatf("lane %0d late by %0d slots (limit %0d) at BLOCK_LEN %0d, Rx phase %0.3f of a character",
-                               4 * link + late_lane, late_slots, skew_limit(length), length, fraction);
+        what[link] = $sformatf("%s, Rx phase %0.3f of a character",
+                               skew_case(4 * link + late_lane, late_slots, length, blocks), fraction);
         lsi_checker::set_strict(link, 0);
         random_delays(link, 20);
         skew_lanes_phased(link, late_lane, late_slots, fraction, step, steps);
@@ -5245,8 +5318,8 @@ module hirson_lsi_tb;
         enabled[link] = $realtime;
       end
       fork
-        skew_started(0, what[0], enabled[0], bound, TRIES, status_before[0]);
-        skew_started(1, what[1], enabled[1], bound, TRIES, status_before[1]);
+        skew_started(0, what[0], enabled[0], bound, tries, status_before[0]);
+        skew_started(1, what[1], enabled[1], bound, tries, status_before[1]);
       join
     end
   endtask
