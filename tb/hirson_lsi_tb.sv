@@ -4842,6 +4842,10 @@ module hirson_lsi_tb;
       count_skew_phases(tries);
       return;
     end
+    if ($test$plusargs("restart_steps")) begin
+      count_skew_restarts(tries);
+      return;
+    end
     if (no_fill) begin
       lengths = '{16, 22, 17, 23, 8, 46, 99, 16};
       sb_counts = '{1, 1, 1, 1, 2, 1, 1, 1};
@@ -5324,6 +5328,177 @@ module hirson_lsi_tb;
     end
   endtask
 
+  // The Tx clock of one lane of a running link stops, which restarts the
+  // link, and runs again fraction of a super-block after a super-block
+  // strobe of the reference lane, once the other lanes are held and two
+  // reference periods measured. The Rx side keeps its lock, so that lane's
+  // Tx side is the last condition of WAIT. The clock starts a quarter
+  // nanosecond off the core clock's edges, and never with a zero delay,
+  // which the simulator would apply to the design only at its next event.
+  task automatic tx_late_restart(int link, int tx_lane, real fraction, real super_block, string what, real bound_ns,
+                                 int tries, output bit ok);
+    logic [31:0] status_before;
+    int lane;
+    real started;
+    lane = 4 * link + tx_lane;
+    lsi_checker::set_strict(link, 0);
+    apb_read(link_reg(link, LINK_STATUS), status_before);
+    tx_run[lane] = 0;
+    #(10.0 * super_block + 100.0);
+    sb_starts(4 * link, 1);
+    tx_start[lane] = fraction * super_block + 0.25;
+    tx_run[lane] = 1;
+    started = $realtime + tx_start[lane];
+    start_within(link, $sformatf("%s, lane %0d Tx clock from %0.3f of a super-block", what, lane, fraction), started,
+                 bound_ns, tries, status_before, ok);
+  endtask
+
+  // A white-box check of each link sequencer, by hierarchical reference,
+  // with +stamp_check: every stamp window of the count placement, from a
+  // reference start in S_PHASE to the next, stamps every enabled lane with
+  // the cycles from the window's first cycle to the lane's own first start
+  // inside it. A wrong stamp shows at the pins only when it moves
+  // LOAD_COUNT across a lane's start, so it is read inside. Windows that
+  // open in the first cycle of S_PHASE, where the lanes seen by an earlier
+  // window can carry over, are counted apart. +stamp_offset plants a wrong
+  // expectation.
+  localparam int SEQUENCER_PHASE = 3;
+
+  bit stamp_check;
+  int stamp_offset;
+  int stamp_windows [0:1];
+  int stamp_windows_first [0:1];
+
+  for (genvar n = 0; n < 2; n++) begin : g_stamp_check
+    bit open;
+    bit judge;
+    int cycle;
+    int first [0:3];
+    int state_before;
+    real opened_at;
+
+    always @(posedge core_clk) begin
+      int state;
+      logic [3:0] starts;
+      logic [3:0] mask;
+      if (stamp_check) begin
+        state = int'(dut.g_link[n].u_sequencer.state);
+        starts = dut.g_link[n].u_sequencer.lane_sb_start;
+        mask = dut.g_link[n].u_sequencer.lane_mask;
+        if (judge) begin
+          judge = 0;
+          stamp_windows[n]++;
+          for (int k = 0; k < 4; k++)
+            if (mask[k] && int'(dut.g_link[n].u_sequencer.phase_stamp[k]) != first[k] + stamp_offset)
+              lsi_checker::fail($sformatf("link %0d stamp window from %0.3f ns: lane %0d stamped %0d, its first super-block start in the window at %0d cycles",
+                                          n, opened_at, 4 * n + k, dut.g_link[n].u_sequencer.phase_stamp[k], first[k]));
+        end
+        if (state != SEQUENCER_PHASE) begin
+          open = 0;
+        end else if (!open && dut.g_link[n].u_sequencer.ref_sb_start) begin
+          open = 1;
+          cycle = 0;
+          opened_at = $realtime;
+          if (state_before != SEQUENCER_PHASE)
+            stamp_windows_first[n]++;
+          for (int k = 0; k < 4; k++)
+            first[k] = starts[k] ? 0 : -1;
+        end else if (open) begin
+          cycle++;
+          for (int k = 0; k < 4; k++)
+            if (starts[k] && first[k] < 0)
+              first[k] = cycle;
+          if (dut.g_link[n].u_sequencer.ref_sb_start) begin
+            open = 0;
+            judge = 1;
+          end
+        end
+        state_before = state;
+      end
+    end
+  end
+
+  // +restart_steps=N: a start of both links as with +phase_steps, then N
+  // restarts of each in which the Tx clock of lane +tx_lane (3) starts late,
+  // at step j of N across a super-block, link 1 half a step after link 0.
+  // The count check thus begins at every point of the reference period,
+  // among them a cycle of a reference start, and every restart must run
+  // within the bound. The bound is counted from the Tx clock's start.
+  // +restart_from and +restart_span narrow the sweep to that part of a
+  // super-block.
+  task automatic count_skew_restarts(int tries);
+    int steps;
+    int length;
+    int blocks;
+    int late_lane;
+    int late_slots;
+    int tx_lane;
+    real bound;
+    real super_block;
+    real from;
+    real span;
+    real enabled [0:1];
+    logic [31:0] status_before [0:1];
+    string what [0:1];
+    bit ok [0:1];
+    steps = 27;
+    from = 0.0;
+    span = 1.0;
+    length = 16;
+    blocks = 1;
+    late_lane = 1;
+    tx_lane = 3;
+    void'($value$plusargs("restart_steps=%d", steps));
+    void'($value$plusargs("restart_from=%f", from));
+    void'($value$plusargs("restart_span=%f", span));
+    void'($value$plusargs("block_len=%d", length));
+    void'($value$plusargs("sb_blocks=%d", blocks));
+    void'($value$plusargs("late_lane=%d", late_lane));
+    void'($value$plusargs("tx_lane=%d", tx_lane));
+    late_slots = skew_limit(length, blocks);
+    void'($value$plusargs("late_slots=%d", late_slots));
+    bound = start_bound_ns(length, blocks, late_slots, tries);
+    void'($value$plusargs("start_bound_ns=%f", bound));
+    super_block = real'(sb_slots_least(length, blocks)) * char_time_ns(RATE_FRL12);
+    sb_frl = blocks;
+    bad_parity = 0;
+    frl_block = length;
+    for (int link = 0; link < 2; link++) begin
+      what[link] = skew_case(4 * link + late_lane, late_slots, length, blocks);
+      lsi_checker::set_strict(link, 0);
+      random_delays(link, 20);
+      skew_lanes(link, late_lane, late_slots);
+      apb_read(link_reg(link, LINK_STATUS), status_before[link]);
+      link_up(link, RATE_FRL12, 0, 0, 0, 1, 0);
+      enabled[link] = $realtime;
+    end
+    fork
+      skew_started(0, what[0], enabled[0], bound, tries, status_before[0]);
+      skew_started(1, what[1], enabled[1], bound, tries, status_before[1]);
+    join
+    stamp_windows = '{0, 0};
+    stamp_windows_first = '{0, 0};
+    for (int step = 0; step < steps; step++) begin
+      fork
+        tx_late_restart(0, tx_lane, from + span * real'(step) / real'(steps), super_block, what[0], bound, tries, ok[0]);
+        tx_late_restart(1, tx_lane, from + span * (real'(step) + 0.5) / real'(steps), super_block, what[1], bound, tries,
+                        ok[1]);
+      join
+      if (!ok[0] || !ok[1])
+        return;
+    end
+    for (int link = 0; link < 2; link++) begin
+      link_restarted(link);
+      link_errors_clean(link);
+      if (stamp_check && stamp_windows_first[link] == 0)
+        lsi_checker::fail($sformatf("link %0d: %0d stamp windows in the restarts, none opened in the first cycle of S_PHASE",
+                                    link, stamp_windows[link]));
+      else if (stamp_check)
+        lsi_checker::note($sformatf("link %0d: %0d stamp windows checked in the restarts, %0d opened in the first cycle of S_PHASE",
+                                    link, stamp_windows[link], stamp_windows_first[link]));
+    end
+  endtask
+
   // Parity mode 2 on codewords whose character 94 is a control character,
   // on link 1 at +rate (frl12), for +rounds (3) configurations drawn from
   // the seed: BLOCK_LEN 99, SB_BLOCKS 1 or 2, 1 to 3 fill slots after each
@@ -5539,6 +5714,11 @@ module hirson_lsi_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     debug = $test$plusargs("debug");
+    stamp_check = $test$plusargs("stamp_check");
+    stamp_offset = 0;
+    void'($value$plusargs("stamp_offset=%d", stamp_offset));
+    stamp_windows = '{0, 0};
+    stamp_windows_first = '{0, 0};
     lsi_model::scrambling = !$test$plusargs("plain");
     void'($value$plusargs("tx_pin_skew_ns=%f", tx_pin_skew));
     lsi_model::init();
