@@ -843,8 +843,7 @@ Release 1.5
 -----------
 
 Release 1.5 fixes two function faults of release 1.4. Both levels are laid
-out anew from the fixed RTL. DR-71 was found by a directed run added after
-the release run, and is open.
+out anew from the fixed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -880,18 +879,50 @@ the release run, and is open.
        lanes halfway between the latest lane's start and the earliest
        lane's next start, at the first try and at every retry.
      - ``count_skew``
+
+Release 1.6
+-----------
+
+Release 1.6 fixes two function faults of release 1.5. Both levels are laid
+out anew from the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - DR-71
-     - On super-blocks of exactly 16 slots at FRL 12 Gb/s (no fill), with a
-       lane other than the reference lane 7 slots late, the Rx skew limit at
-       S = 16, the counts never agree and the link stays in COUNT, its
-       mismatch count rising by two every 240 ns. It starts with the
-       reference lane late, at 6 slots late, and at 7 slots with one fill
-       slot a gap. Likely cause, read from the RTL and not probed: the
-       period is 27 cycles, the late lane's start comes about 12 cycles
-       after the reference's plus up to 3 cycles of the Rx path, and a stamp
-       past half the period is taken as a lane ahead, so LOAD_COUNT is
-       placed a super-block off for that lane.
+     - On super-blocks of 16 slots without fill at FRL 12 Gb/s, with a lane
+       other than the reference lane 7 slots late (the Rx skew limit at
+       S = 16), the counts never agreed and the link stayed in COUNT. The
+       compare came half a measured period after the last lane's mark, and
+       the early lanes counted their next super-block start before it once
+       the skew reached half a period less the status path's latency, so
+       equal loads read as a mismatch. A retry then stamped no lane, because
+       the stamping pass kept the lanes seen in the try before when it began
+       in a cycle of a reference start, and it placed LOAD_COUNT as if no
+       lane were late. At S = 22 with a lane 10 slots late the counts agreed
+       only after one mismatch.
      - serious
-     - open
-     - ``insert_thin`` at its default of 7 slots late, out of the run set
-       while it fails
+     - The counts are compared at the point of the period that LOAD_COUNT
+       aims at, halfway between the latest lane's start and the earliest
+       lane's next start, from the first reference start after the last
+       mark. Each stamping pass begins with no lane seen.
+     - ``insert_thin``, ``count_skew`` with ``+no_fill`` at the limit for
+       S = 16 to 99 and over Rx phases, and 27 restarts with the
+       ``+stamp_check`` window check
+   * - DR-72
+     - In parity mode 2 with corrupt mask ``16'h04FB``, a control character
+       other than a marker or fill at codeword position 94 left the Tx pins
+       as fill, and the remainder moved one character on. The engine wrote
+       the mask into that character's payload and kept its header, so the
+       slot equalled FRL fill. The parity stage skipped it in its position
+       count, and a delay change in the bank could add or remove it.
+     - serious
+     - A mask equal to the fill payload travels inverted, marked by a second
+       queued bit for each block, and the stage inverts it back.
+     - ``parity_control`` at FRL 12 and 8 Gb/s

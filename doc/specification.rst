@@ -459,15 +459,19 @@ mask from ``IMPAIR_CFG`` together with the marker settings, and they hold
 from block 0 of super-block ``sb``, the same codeword whose marker the engine
 moves, until the next IMPAIR. For every FRL block of 99 slots or more that it
 sends into the bank, the engine queues one bit for the parity stage: parity
-replaced (mode 1 to 3) or passed. When parity is replaced, the engine writes
-the corrupt mask (0 in modes 1 and 3) into the payload of character 94, which
-the stage overwrites with the remainder XOR that payload. The engine counts
+replaced (mode 1 to 3) or passed, and a second bit that marks an inverted
+mask. When parity is replaced, the engine writes the corrupt mask (0 in modes
+1 and 3) into the payload of character 94, which the stage overwrites with the
+remainder XOR that payload. A mask of ``16'h04FB`` is written inverted, as
+``16'hFB04``, and the stage inverts it back, because a control character
+carrying the fill payload would be taken for fill. Character 94 therefore never
+looks like fill behind the engine, whatever its header. The engine counts
 character 94 on its own output, and the bank adds and removes only fill, so
 it is the character that the stage replaces. The stage takes one bit at each
 block start of 99 slots or more, and the setting changes only there, so one
 codeword is never split between two settings. The bank holds at most 4,096
-slots, so fewer than 43 such blocks are in flight and the 64-bit queue never
-wraps. A link restart flushes the banks, and the returned stream holds only
+slots, so fewer than 43 such blocks are in flight and the queue of 64
+entries never wraps. A link restart flushes the banks, and the returned stream holds only
 fill until super-block c, so RELEASE drops the queued bits of the flushed
 blocks. The engine keeps the settings of the last IMPAIR applied, so they
 hold from the new data start.
@@ -779,21 +783,27 @@ fall on every enabled lane.
 Count. When all enabled lanes are locked and two super-block periods of the
 reference lane have been measured, the sequencer places LOAD_COUNT with
 argument 0 so that every lane loads at the same super-block start. Over one
-period of the reference lane it stamps each lane's super-block start against
-the reference start, and takes a stamp past half the period as a lane ahead of
-the reference. It then sends LOAD_COUNT to reach the lanes halfway between the
-latest lane's start and the earliest lane's next start. A lane start shows at
+period of the reference lane it stamps each lane's first super-block start
+against the reference start, and takes a stamp past half the period as a lane
+ahead of the reference. Each stamping pass begins with no lane stamped, at the
+first try and at every retry. The sequencer then sends LOAD_COUNT to reach the
+lanes halfway between the latest lane's start and the earliest lane's next
+start. A lane start shows at
 the sequencer 4 cycles after the lane counts it, and a LOAD_COUNT sent applies
 at lane starts from 5 cycles later. The count lives on the write side of the
 elastic buffer, so it works while the lanes are held. The sequencer waits 41
 cycles, longer than the command and status paths together, so that the next
 super-block start of each lane is one at which the count was loaded. It marks
-each lane at that start and compares all counts half a measured super-block
-period after the last lane is marked. Equal counts set ``LINK_STATUS`` bit 8.
+each lane at that start. From the first reference start at or after the last
+mark, it compares all counts at the point of the period that LOAD_COUNT aimed
+at, halfway between the latest lane's start and the earliest lane's next
+start. Every lane then holds the count of the same super-block when the loads
+agree, with half a period less half the Rx skew to spare on either side,
+whatever the order of the marks. Equal counts set ``LINK_STATUS`` bit 8.
 Unequal counts add one to the mismatch count, and the sequencer stamps and
-loads again. Comparing at mid super-block tells two lanes one super-block
-apart from two lanes that are merely skewed, for any Rx skew under half a
-super-block.
+loads again. Two lanes one super-block apart are told from two lanes that are
+merely skewed for any Rx skew under half a super-block, so at every Rx skew up
+to the limit (see Rx skew) the counts agree at the first try.
 
 Compensate. In the run state, at each super-block start of the reference
 lane, the sequencer orders DELETE 1 for every enabled lane when some lane is
