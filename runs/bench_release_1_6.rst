@@ -145,14 +145,14 @@ edge that drives it. The run judges against its own measured time, so it
 does not check the interface's figure. The ``insert_thin`` case at 7 slots
 was the listed miss above and did not reach its INSERTs on release 1.5.
 
-The miss is DR-71 of the design review.
+The miss was DR-71 of the design review, which release 1.6 fixes (below).
 
 Count check at the limit and control characters at position 94
 ---------------------------------------------------------------
 
 Two function faults of release 1.5 have runs here, each failing on the
-release 1.5 RTL, that of ``rtl/``, and passing on the fixed RTL, which is
-not in ``rtl/`` yet. The bench of commit ``b2a4873`` was built once for
+release 1.5 RTL (that of commit ``17b8054``) and passing on the release 1.6
+RTL (commit ``bec63c9``). The bench of commit ``b2a4873`` was built once for
 each with ``make bench-build BENCH_JOBS=4`` (about 3 to 4 minutes).
 
 The first fault is DR-71. With super-blocks of 16 slots and no fill and a

@@ -367,5 +367,6 @@ passing on the release 1.3 patch, are recorded in :doc:`bench_release_1_3`.
 
 The testbench runs added after release 1.5 for the cases that it left open
 (an APB access across a core reset, the thinnest waiting-INSERT margin and
-a sweep of Rx phases in ``count_skew``), and the miss DR-71 that one of
-them found, are recorded in :doc:`bench_release_1_6`.
+a sweep of Rx phases in ``count_skew``), the miss DR-71 that one of them
+found, and the runs of release 1.6 for DR-71 and DR-72, each failing on
+release 1.5, are recorded in :doc:`bench_release_1_6`.
