@@ -8,7 +8,7 @@ BENCH_FAULTS ?= tests/cases/bench_faults.txt tests/cases/bench_faults_1_2.txt te
   tests/cases/bench_faults_1_4.txt tests/cases/bench_faults_1_5.txt tests/cases/bench_faults_1_6.txt
 BENCH_TB ?= tb
 BENCH_FILES = $(addprefix $(BENCH_TB)/,lsi_model.sv lsi_checker.sv lsi_rx_source.sv lsi_tx_monitor.sv \
-  lsi_axis_source.sv hirson_lsi_tb.sv fakeram7_2048x39.sv)
+  lsi_axis_source.sv hirson_lsi_tb.sv fakeram7_2048x39.sv sequencer_stamp_check.sv)
 BENCH_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS := 0.8889

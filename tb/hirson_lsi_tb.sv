@@ -5353,71 +5353,6 @@ module hirson_lsi_tb;
                  bound_ns, tries, status_before, ok);
   endtask
 
-  // A white-box check of each link sequencer, by hierarchical reference,
-  // with +stamp_check: every stamp window of the count placement, from a
-  // reference start in S_PHASE to the next, stamps every enabled lane with
-  // the cycles from the window's first cycle to the lane's own first start
-  // inside it. A wrong stamp shows at the pins only when it moves
-  // LOAD_COUNT across a lane's start, so it is read inside. Windows that
-  // open in the first cycle of S_PHASE, where the lanes seen by an earlier
-  // window can carry over, are counted apart. +stamp_offset plants a wrong
-  // expectation.
-  localparam int SEQUENCER_PHASE = 3;
-
-  bit stamp_check;
-  int stamp_offset;
-  int stamp_windows [0:1];
-  int stamp_windows_first [0:1];
-
-  for (genvar n = 0; n < 2; n++) begin : g_stamp_check
-    bit open;
-    bit judge;
-    int cycle;
-    int first [0:3];
-    int state_before;
-    real opened_at;
-
-    always @(posedge core_clk) begin
-      int state;
-      logic [3:0] starts;
-      logic [3:0] mask;
-      if (stamp_check) begin
-        state = int'(dut.g_link[n].u_sequencer.state);
-        starts = dut.g_link[n].u_sequencer.lane_sb_start;
-        mask = dut.g_link[n].u_sequencer.lane_mask;
-        if (judge) begin
-          judge = 0;
-          stamp_windows[n]++;
-          for (int k = 0; k < 4; k++)
-            if (mask[k] && int'(dut.g_link[n].u_sequencer.phase_stamp[k]) != first[k] + stamp_offset)
-              lsi_checker::fail($sformatf("link %0d stamp window from %0.3f ns: lane %0d stamped %0d, its first super-block start in the window at %0d cycles",
-                                          n, opened_at, 4 * n + k, dut.g_link[n].u_sequencer.phase_stamp[k], first[k]));
-        end
-        if (state != SEQUENCER_PHASE) begin
-          open = 0;
-        end else if (!open && dut.g_link[n].u_sequencer.ref_sb_start) begin
-          open = 1;
-          cycle = 0;
-          opened_at = $realtime;
-          if (state_before != SEQUENCER_PHASE)
-            stamp_windows_first[n]++;
-          for (int k = 0; k < 4; k++)
-            first[k] = starts[k] ? 0 : -1;
-        end else if (open) begin
-          cycle++;
-          for (int k = 0; k < 4; k++)
-            if (starts[k] && first[k] < 0)
-              first[k] = cycle;
-          if (dut.g_link[n].u_sequencer.ref_sb_start) begin
-            open = 0;
-            judge = 1;
-          end
-        end
-        state_before = state;
-      end
-    end
-  end
-
   // +restart_steps=N: a start of both links as with +phase_steps, then N
   // restarts of each in which the Tx clock of lane +tx_lane (3) starts late,
   // at step j of N across a super-block, link 1 half a step after link 0.
@@ -5476,8 +5411,6 @@ module hirson_lsi_tb;
       skew_started(0, what[0], enabled[0], bound, tries, status_before[0]);
       skew_started(1, what[1], enabled[1], bound, tries, status_before[1]);
     join
-    stamp_windows = '{0, 0};
-    stamp_windows_first = '{0, 0};
     for (int step = 0; step < steps; step++) begin
       fork
         tx_late_restart(0, tx_lane, from + span * real'(step) / real'(steps), super_block, what[0], bound, tries, ok[0]);
@@ -5490,12 +5423,6 @@ module hirson_lsi_tb;
     for (int link = 0; link < 2; link++) begin
       link_restarted(link);
       link_errors_clean(link);
-      if (stamp_check && stamp_windows_first[link] == 0)
-        lsi_checker::fail($sformatf("link %0d: %0d stamp windows in the restarts, none opened in the first cycle of S_PHASE",
-                                    link, stamp_windows[link]));
-      else if (stamp_check)
-        lsi_checker::note($sformatf("link %0d: %0d stamp windows checked in the restarts, %0d opened in the first cycle of S_PHASE",
-                                    link, stamp_windows[link], stamp_windows_first[link]));
     end
   endtask
 
@@ -5714,11 +5641,6 @@ module hirson_lsi_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     debug = $test$plusargs("debug");
-    stamp_check = $test$plusargs("stamp_check");
-    stamp_offset = 0;
-    void'($value$plusargs("stamp_offset=%d", stamp_offset));
-    stamp_windows = '{0, 0};
-    stamp_windows_first = '{0, 0};
     lsi_model::scrambling = !$test$plusargs("plain");
     void'($value$plusargs("tx_pin_skew_ns=%f", tx_pin_skew));
     lsi_model::init();
@@ -5791,6 +5713,7 @@ module hirson_lsi_tb;
     if (lsi_checker::skew_checks[0] + lsi_checker::skew_checks[1] > 0)
       $display("FIGURE skew_pair_worst_chars %0.3f",
                lsi_checker::skew_worst[0] > lsi_checker::skew_worst[1] ? lsi_checker::skew_worst[0] : lsi_checker::skew_worst[1]);
+    lsi_checker::stamp_summary();
     if (lsi_checker::errors == 0)
       $display("BENCH PASS");
     else

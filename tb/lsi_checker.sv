@@ -11,6 +11,10 @@ package lsi_checker;
   int errors;
   int messages;
   int warnings;
+
+  // stamp windows of the bound sequencer check, by instance
+  int stamp_windows [string];
+  int stamp_windows_first [string];
   logic [31:0] random_state = 32'h2545F491;
 
   function automatic void seed(int value);
@@ -707,5 +711,14 @@ package lsi_checker;
   // characters made and words sent by each Rx source since its stream began
   int rx_chars [0:LANES-1];
   int rx_words [0:LANES-1];
+
+  function automatic void stamp_summary();
+    foreach (stamp_windows[name])
+      if (stamp_windows_first[name] == 0)
+        fail($sformatf("%s: %0d stamp windows, none opened in the first cycle of S_PHASE", name, stamp_windows[name]));
+      else
+        note($sformatf("%s: %0d stamp windows checked, %0d opened in the first cycle of S_PHASE", name,
+                       stamp_windows[name], stamp_windows_first[name]));
+  endfunction
 
 endpackage
