@@ -80,7 +80,7 @@ views give delays without on-chip variation, so a chip-level run applies the
 the timing groups that have an ``sdf_cond``, and OpenSTA takes them as the
 earlier of two arcs.
 
-The block's LEF has its bounding box as ``SIZE``, 689.256 by 308.34 um, since
+The block's LEF has its bounding box as ``SIZE``, 694.44 by 308.88 um, since
 LEF has no other outline and the kit's technology LEF defines no overlap
 layer. Its obstructions cover M1 to M7 over the L alone, so the notch and every
 layer from M8 up are free. Each notch pin stands 0.08 um inside its edge, and
@@ -225,21 +225,21 @@ top's outline is built around it, so they move when the lane's size changes.
 ==================  ===============================================
 item                figure
 ==================  ===============================================
-outline vertices    (0, 0), (689.256, 0), (689.256, 107.460),
-                    (339.768, 107.460), (339.768, 308.340),
-                    (0, 308.340), in um
-bounding box        689.256 x 308.340 um (212,525 um2)
-bottom bar          689.256 x 107.460 um
+outline vertices    (0, 0), (694.440, 0), (694.440, 108.000),
+                    (339.768, 108.000), (339.768, 308.880),
+                    (0, 308.880), in um
+bounding box        694.440 x 308.880 um (214,499 um2)
+bottom bar          694.440 x 108.000 um
 upper-left arm      339.768 x 200.880 um, above the bar
-notch               349.488 x 200.880 um, outside the outline
-lane partition      77.112 x 72.360 um, eight in R0 abutting the
-                    bottom edge, lane i at x = 1.08 + 87.112 i um
+notch               354.672 x 200.880 um, outside the outline
+lane partition      77.760 x 72.900 um, eight in R0 abutting the
+                    bottom edge, lane i at x = 1.08 + 87.760 i um
                     rounded up to the 0.048 um M5 pitch
 ==================  ===============================================
 
 The die is the L polygon. The notch holds no row, cell, strap or route of the
 block, and the trigger and timestamp unit can abut both notch edges. Between
-the lanes lie channels of 9.96 to 10.01 um, and above them a 35 um strip of top logic. The
+the lanes lie channels of 9.98 to 10.03 um, and above them a 35 um strip of top logic. The
 eight SRAMs stand along the bottom of the arm, 2 um above the strip, in four
 pairs around 25 um logic columns.
 

@@ -1537,7 +1537,7 @@ Floorplan
 
 The outline is an L. The bottom bar runs the full width and the eight partitions
 stand along its bottom edge in lane order, lane 0 at the left, all in R0, with
-channels of 9.96 to 10.01 um (at most 12 um). Above them a top-level strip of 35 um carries the
+channels of 9.98 to 10.03 um (at most 12 um). Above them a top-level strip of 35 um carries the
 channel stages, the generator distribution, the ``core_clk`` trunk and the
 horizontal top routing, because partitions use M1 to M6 and the top can only
 cross them on M7, which is vertical. The upper-left arm holds the banks and the
@@ -1548,13 +1548,13 @@ polygon itself, so the notch holds no row, cell or strap.
 ==================  ===========================  ================================
 region              plan (22,000-cell lanes)     built (present lane netlist)
 ==================  ===========================  ================================
-lane partition      80 x 75 um at 58%            77.11 x 72.36 um, routed cells
-                                                 at 57.1% of the core
-bottom bar          about 710 x 110 um           689.26 x 107.46 um
+lane partition      80 x 75 um at 58%            77.76 x 72.90 um, routed cells
+                                                 at 57.8% of the core
+bottom bar          about 710 x 110 um           694.44 x 108.00 um
 upper-left arm      about 340 x 200 um           339.77 x 200.88 um
-notch               about 370 x 200 um           349.49 x 200.88 um
-bounding box        at most 218,000 um2          689.26 x 308.34 um,
-                                                 212,525 um2
+notch               about 370 x 200 um           354.67 x 200.88 um
+bounding box        at most 218,000 um2          694.44 x 308.88 um,
+                                                 214,499 um2
 ==================  ===========================  ================================
 
 The lane's core is sized for its routed cells at 58% utilization, in the 80 by
