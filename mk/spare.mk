@@ -124,7 +124,7 @@ spare-image: $(SPARE_TOP_DIR)/6_final.gds scripts/eco_image.py
 	  $(SPARE_TOP_DIR)/hirson_lsi_spare.png 1000 $(SPARE_TOP_LEFS) > $(SPARE_TOP_DIR)/logs/image.log 2>&1 \
 	  || { tail -5 $(SPARE_TOP_DIR)/logs/image.log; exit 1; }
 	@cat $(SPARE_TOP_DIR)/logs/image.log
-	cp $(SPARE_TOP_DIR)/hirson_lsi_spare.png runs/release_1_5_routed.png
+	cp $(SPARE_TOP_DIR)/hirson_lsi_spare.png runs/release_1_6_routed.png
 
 # each spare level's final netlist against the RTL, the top with the lanes
 # and SRAMs as boxes

@@ -196,10 +196,12 @@ codeword.
        step later. The Rx side stays locked, so the late Tx side is the last
        condition of WAIT and the count check begins at every cycle of the
        period. Each restart must run with no mismatch within the bound,
-       from the Tx clock's start. ``+stamp_check`` is a white-box check, by
-       hierarchical reference into ``link_sequencer`` (its state, S_PHASE at
-       code 3, ``ref_sb_start``, ``lane_sb_start``, ``lane_mask`` and
-       ``phase_stamp``): every stamp window must stamp each enabled lane with
+       from the Tx clock's start. ``+stamp_check`` is a white-box check, an
+       assertion module bound into ``link_sequencer``
+       (``tb/sequencer_stamp_check.sv``, on its state with S_PHASE at code
+       3, ``ref_sb_start``, ``lane_sb_start``, ``lane_mask`` and
+       ``phase_stamp``) and built only into the directed runs' bench: every
+       stamp window must stamp each enabled lane with
        the cycles to its own first start in it, and at least one window a
        link must open in the first cycle of S_PHASE. Lines at the limit and
        at 4 slots late.
@@ -333,8 +335,12 @@ Bad inputs
 
 Not run or not covered: none of these runs was run on a netlist. The
 retry's stale stamps are checked inside the sequencer, not at the pins,
-and the check names its registers and its S_PHASE code, so a change of
-either breaks the bench's build. Release 1.5 showed no pin failure from a
+and the bound check names its registers and its S_PHASE code, so a change
+of either breaks the directed runs' build. The first version read the
+sequencer by hierarchical reference from the testbench, which the
+sign-off's design rule refuses, and CI failed on it. The check is now bound
+into the sequencer and kept out of the bench set that the sign-off reads,
+so the sign-off's own runs do not check the stamps. Release 1.5 showed no pin failure from a
 stale window, because at the limit the compare point fails first, and no
 RTL with only the compare point fixed was run. No legal stimulus was found
 for a count retry on the fixed RTL: within the limit it agrees at the

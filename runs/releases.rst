@@ -1,7 +1,7 @@
 Releases
 ========
 
-Releases 1.4 and 1.5 are built by the flow from ``rtl/``, both levels laid
+Releases 1.4 to 1.6 are built by the flow from ``rtl/``, both levels laid
 out anew, with the spare-cell stages on them. Releases 1.1 to 1.3 were each a change
 on the routed database of the release before: release 1.1 from the frozen
 RTL, release 1.2 an ECO with ``eco/release_1_2.patch``, and release 1.3
@@ -384,3 +384,67 @@ CI of commit ``808fea5`` from a clean clone with an empty HOME passed 14 of
 minutes, ``make bench-rtl-faults`` runs in CI (commit ``5c02fb3``), and
 the two levels' function checks share the cores equally (commit
 ``cebaaf4``).
+
+Release 1.6
+-----------
+
+Release 1.6 fixes two function faults of release 1.5, DR-71 (the top's link
+sequencer) and DR-72 (inside ``lsi_lane``), and both levels are laid out
+anew from ``rtl/``. The layout and the skew stage's parent sizing are
+recorded in :doc:`release_1_6`, and the directed runs, each failing on
+release 1.5, in :doc:`bench_release_1_6`.
+
+Release run
+~~~~~~~~~~~
+
+The first release run, from a clean clone of commit ``bec63c9``, passed the
+lane (SIGNOFF PASS in 1,713 s) and stopped in the top's skew stage, which
+:doc:`release_1_6` describes. One ``make signoff NUM_THREADS=8
+SIGNOFF_JOBS=8`` from a clean clone of commit ``dda41a1`` with an empty build
+folder then ran every step to the end and printed::
+
+    signoff: 8966 s, lane-final passed, spare-lane passed, signoff-spare-lane PASS,
+    top-final passed, spare-top passed, spare-check passed, spare-equiv passed,
+    signoff-spare-top OPEN, top-skew passed, checks passed, handoff passed,
+    handoff-check-netlist passed, handoff-check-liberty FAILED
+
+The lane is signed off (SIGNOFF PASS, 27 items, in 1,610 s). Setup is
++12.4 ps and hold +5.6 ps (FF), clock pin slew 39.8 ps at TT, IR drop
+0.26%, power 9.75 mW, mutants 28 of 30 and 16 of 20 (survivors 9, 24, 92,
+99, 101 and 105), coverage 98.6% of lines and 98.0% of branches, 200 spare
+cells added and 56 nets rerouted.
+
+The top as shipped is SIGNOFF OPEN with 27 items passed, in 6,310 s. Only
+``electrical:port_buffers`` (the same 344 ports) and ``parasitics`` (the
+same 360 nets) are open, on their ``tool:`` rows. ``levels`` reads the
+lane's PASS of the same run, and ``clocks`` passes 16 of 16 items, with the
+port-register skew at 29.5 ps (SS), 23.9 ps (TT) and 25.2 ps (FF) against
+44.4 ps. Register setup is +58.6 ps (SS) and hold +8.0 ps (FF), clock pin
+slew 56.4 ps at TT, IR drop 0.97% and power 171.1 mW (both estimates),
+mutants 28 of 30 and 18 of 20 (survivors 9, 13, 102 and 105), coverage
+98.0% of lines and 96.9% of branches, bounding box 214,499 um2, 458 spare
+cells added and 76 nets rerouted.
+
+The skew report passes: flat register setup +51.4 ps (SS) and hold +6.4 ps
+(FF), core_clk insertion 397.5 ps and skew 57.0 ps at SS, Tx bits -45.2 to
++15.8 ps of tx_fclk at SS. The project's checks pass 6 of 6. The drop-in
+check passes on the netlist and SPEF view (3,376 of 3,376 figures) and
+fails on the Liberty view (642 of 3,280, the Tx figures, row ``handoff`` of
+``signoff/pending``). The target exits non-zero because the top's verdict is
+not PASS and the Liberty view's drop-in check fails.
+
+Top mutant 13 survives because the sign-off's bench set holds no run with
+mask ``16'h04FB``. The RTL fault list (``make bench-rtl-faults``) plants it
+in a copy of the RTL, and the directed run ``parity_control`` refuses it.
+Top mutant 102, caught in release 1.5, survives again: with the compare
+placed from the first reference start after the marks, stale marks no
+longer move it off the window where all counts agree, and no input that
+tells the mutant apart was found. That reading of the RTL is not proved.
+
+The commits after ``dda41a1`` change the testbench, its run lists and bad
+inputs, the RTL fault list, the documents and the records, not the RTL,
+the constraints or the flow. The testbench's stamp window check reached
+inside the design by hierarchical reference, which the sign-off's design
+rule refuses, and the first CI run of those commits failed on it. Commit
+``b6274a4`` binds the check into the link sequencer for the directed runs
+only.

@@ -48,21 +48,21 @@ hirson_lsi_eco,synth_cells,33811
 hirson_lsi_eco,timed_endpoints,49227
 hirson_lsi_eco,wire_length_um,1.11575e+06
 hirson_lsi_spare,bench_lane_gbps_min,12
-hirson_lsi_spare,bench_skew_pair_worst_chars,0.053
-hirson_lsi_spare,cell_area_um2,7188.26
-hirson_lsi_spare,core_area_um2,210375
-hirson_lsi_spare,die_area_um2,212525
+hirson_lsi_spare,bench_skew_pair_worst_chars,0.085
+hirson_lsi_spare,cell_area_um2,7430.17
+hirson_lsi_spare,core_area_um2,212336
+hirson_lsi_spare,die_area_um2,214499
 hirson_lsi_spare,excepted_endpoints,1006
 hirson_lsi_spare,exceptions,22
-hirson_lsi_spare,hold_slack_ns,0.006222
+hirson_lsi_spare,hold_slack_ns,0.006353
 hirson_lsi_spare,max_delays_ns,12.5556
 hirson_lsi_spare,multicycles,-1
 hirson_lsi_spare,period_ns,0.8889
-hirson_lsi_spare,power_mw,170.887
-hirson_lsi_spare,setup_slack_ns,0.006237
-hirson_lsi_spare,synth_cells,37271
-hirson_lsi_spare,timed_endpoints,51947
-hirson_lsi_spare,wire_length_um,1.00386e+06
+hirson_lsi_spare,power_mw,171.123
+hirson_lsi_spare,setup_slack_ns,0.00578
+hirson_lsi_spare,synth_cells,37741
+hirson_lsi_spare,timed_endpoints,51807
+hirson_lsi_spare,wire_length_um,1.02063e+06
 lsi_lane,bench_lane_gbps_min,12
 lsi_lane,bench_skew_pair_worst_chars,0.053
 lsi_lane,cell_area_um2,2943.7
@@ -80,18 +80,18 @@ lsi_lane,synth_cells,17488
 lsi_lane,timed_endpoints,22949
 lsi_lane,wire_length_um,83892.3
 lsi_lane_spare,bench_lane_gbps_min,12
-lsi_lane_spare,bench_skew_pair_worst_chars,0.053
-lsi_lane_spare,cell_area_um2,3005.55
-lsi_lane_spare,core_area_um2,5261.63
-lsi_lane_spare,die_area_um2,5579.82
+lsi_lane_spare,bench_skew_pair_worst_chars,0.085
+lsi_lane_spare,cell_area_um2,3066.52
+lsi_lane_spare,core_area_um2,5347.94
+lsi_lane_spare,die_area_um2,5668.7
 lsi_lane_spare,excepted_endpoints,1893
 lsi_lane_spare,exceptions,14
-lsi_lane_spare,hold_slack_ns,0.007862
+lsi_lane_spare,hold_slack_ns,0.005606
 lsi_lane_spare,max_delays_ns,12.7556
 lsi_lane_spare,multicycles,-1
 lsi_lane_spare,period_ns,0.8889
-lsi_lane_spare,power_mw,9.96618
-lsi_lane_spare,setup_slack_ns,0.013169
-lsi_lane_spare,synth_cells,17885
-lsi_lane_spare,timed_endpoints,23144
-lsi_lane_spare,wire_length_um,82615.1
+lsi_lane_spare,power_mw,9.75307
+lsi_lane_spare,setup_slack_ns,0.012424
+lsi_lane_spare,synth_cells,18316
+lsi_lane_spare,timed_endpoints,23479
+lsi_lane_spare,wire_length_um,86589.3

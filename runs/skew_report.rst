@@ -24,104 +24,104 @@ with the functional constraints, where it is free, at the core period.
 =====  ======  ==============  =============  =============  ==============  =============  ===============  =============
 lane   corner  Rx setup slack  Rx hold slack  Rx bit spread  Tx setup slack  Tx hold slack  Tx earliest bit  Tx latest bit
 =====  ======  ==============  =============  =============  ==============  =============  ===============  =============
-0      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-1      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-2      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-3      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-4      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-5      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-6      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-7      SS      324.0           146.1          5.6            15.8            15.7           -45.3            15.2
-0      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-1      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-2      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-3      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-4      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-5      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-6      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
-7      FF      349.6           70.2           4.2            13.2            37.8           -17.9            12.4
+0      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+1      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+2      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+3      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+4      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+5      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+6      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+7      SS      320.4           139.6          8.8            15.3            15.8           -45.2            15.8
+0      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+1      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+2      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+3      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+4      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+5      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+6      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
+7      FF      348.7           66.5           4.7            12.6            38.6           -17.2            13.2
 limit          at least 0      at least 0     at most 100    at least 0      at least 0     at least -60     at most 60
 =====  ======  ==============  =============  =============  ==============  =============  ===============  =============
 
 =====  ======  =================  ============  ================  ===========  =================  ==========================
 lane   corner  rx_fclk insertion  rx_fclk skew  tx_clk insertion  tx_clk skew  tx_fclk insertion  marker path less data path
 =====  ======  =================  ============  ================  ===========  =================  ==========================
-0      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-1      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-2      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-3      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-4      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-5      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-6      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-7      SS      79.8               8.3           64.2              8.7          194.8              -49.8
-0      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-1      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-2      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-3      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-4      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-5      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-6      FF      51.5               8.3           39.2              6.5          100.0              -27.2
-7      FF      51.5               8.3           39.2              6.5          100.0              -27.2
+0      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+1      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+2      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+3      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+4      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+5      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+6      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+7      SS      81.2               5.2           66.8              10.6         198.2              -35.2
+0      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+1      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+2      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+3      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+4      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+5      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+6      FF      49.4               5.7           41.3              7.9          101.8              -21.1
+7      FF      49.4               5.7           41.3              7.9          101.8              -21.1
 limit          at most 350        at most 80    at most 350       at most 80   at most 350
 =====  ======  =================  ============  ================  ===========  =================  ==========================
 
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 chain  SS from scan_in, setup  SS from scan_in, hold  SS to scan_out, setup  SS to scan_out, hold  FF from scan_in, setup  FF from scan_in, hold  FF to scan_out, setup  FF to scan_out, hold
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
-0      4718.9                  5077.9                 4692.6                 5208.5                4843.6                  5035.8                 4811.1                 5084.1
-1      4771.2                  5030.2                 4684.4                 5213.8                4876.1                  5004.0                 4809.4                 5085.6
-2      4722.1                  5145.3                 4621.3                 5268.6                4838.4                  5068.4                 4787.6                 5129.1
-3      4798.0                  5084.8                 4671.8                 5232.5                4878.1                  5036.5                 4816.7                 5109.0
-4      4623.5                  5157.3                 4523.3                 5323.8                4798.4                  5077.0                 4743.0                 5144.6
-5      4651.0                  5130.1                 4510.8                 5327.3                4818.1                  5057.7                 4740.9                 5146.9
-6      4610.4                  5239.4                 4546.6                 5340.1                4775.3                  5124.9                 4751.2                 5161.4
-7      4693.7                  5173.6                 4545.9                 5341.0                4819.0                  5089.5                 4744.2                 5170.5
-8      4529.8                  5232.8                 4415.3                 5384.9                4747.2                  5123.2                 4697.6                 5191.7
-9      4568.7                  5196.6                 4544.6                 5277.4                4776.8                  5095.7                 4743.9                 5145.3
-10     4501.4                  5328.4                 4414.0                 5447.0                4726.3                  5169.0                 4690.0                 5216.1
-11     4589.1                  5258.5                 4462.0                 5407.7                4773.5                  5130.3                 4713.4                 5199.4
-12     4504.2                  5273.3                 4372.1                 5421.2                4714.9                  5150.1                 4668.6                 5214.7
-13     4416.5                  5345.0                 4453.8                 5351.5                4684.9                  5178.0                 4704.9                 5181.1
-14     4404.2                  5411.1                 4344.6                 5512.5                4670.9                  5218.5                 4634.9                 5260.4
-15     4466.0                  5360.3                 4345.7                 5507.5                4706.8                  5190.1                 4641.3                 5260.1
-16     4426.5                  5327.2                 4426.0                 5374.9                4650.4                  5198.9                 4695.5                 5192.0
-17     4506.4                  5256.6                 4419.5                 5389.1                4707.6                  5158.1                 4681.4                 5201.2
-18     4314.8                  5481.1                 4208.9                 5627.4                4642.2                  5244.6                 4554.7                 5328.1
-19     4401.3                  5413.6                 4260.4                 5574.7                4684.1                  5210.6                 4611.3                 5288.4
-20     4476.5                  5285.6                 4419.5                 5379.9                4663.6                  5188.7                 4660.9                 5213.8
-21     4521.6                  5225.7                 4426.2                 5375.7                4676.6                  5164.1                 4671.0                 5206.5
-22     4191.1                  5581.2                 4069.4                 5727.5                4585.7                  5295.3                 4530.5                 5358.1
-23     4242.9                  5547.8                 4171.0                 5651.7                4603.8                  5282.4                 4561.7                 5330.7
-24     4422.4                  5342.1                 4406.0                 5389.2                4665.5                  5195.7                 4689.9                 5222.5
-25     4451.2                  5301.3                 4413.1                 5392.3                4680.4                  5172.3                 4695.7                 5217.7
-26     4130.3                  5636.6                 3987.8                 5797.4                4541.5                  5333.5                 4482.4                 5398.8
-27     4186.4                  5594.8                 4059.6                 5738.3                4559.7                  5319.2                 4520.5                 5370.2
-28     4424.0                  5326.9                 4418.3                 5375.3                4676.2                  5177.5                 4679.6                 5212.0
-29     4466.1                  5295.3                 4419.4                 5379.0                4696.1                  5158.1                 4675.0                 5216.2
-30     4055.3                  5700.8                 4000.3                 5787.5                4499.9                  5369.3                 4469.3                 5407.7
-31     4153.2                  5621.8                 4020.9                 5776.9                4554.7                  5325.8                 4471.0                 5409.5
-32     4856.7                  4972.1                 4623.5                 5229.4                4918.3                  4969.0                 4785.6                 5102.0
-33     4825.0                  4987.1                 4494.9                 5336.0                4908.0                  4973.1                 4719.6                 5161.5
-34     4603.1                  5185.2                 4526.6                 5297.9                4781.0                  5092.1                 4748.5                 5144.1
-35     4614.2                  5160.6                 4459.6                 5363.6                4793.6                  5082.4                 4690.2                 5188.5
-36     4479.5                  5277.1                 4401.8                 5407.6                4724.3                  5144.2                 4657.4                 5234.9
-37     4639.0                  5032.1                 4583.9                 5123.5                4696.9                  5009.1                 4669.2                 5055.5
+0      4717.4                  5082.1                 4657.0                 5177.5                4846.4                  5034.5                 4809.4                 5098.7
+1      4747.4                  5052.8                 4629.5                 5209.5                4864.9                  5016.8                 4805.0                 5100.2
+2      4718.8                  5146.4                 4633.2                 5262.3                4836.8                  5070.1                 4799.5                 5121.9
+3      4747.1                  5121.8                 4701.6                 5214.9                4852.5                  5059.5                 4829.5                 5104.2
+4      4607.1                  5174.0                 4500.0                 5308.6                4791.8                  5084.7                 4739.3                 5161.4
+5      4628.0                  5152.0                 4464.5                 5338.9                4804.4                  5073.2                 4736.9                 5162.7
+6      4635.6                  5216.9                 4535.3                 5344.3                4795.5                  5107.2                 4748.1                 5166.3
+7      4648.8                  5203.6                 4619.1                 5283.8                4801.7                  5105.1                 4788.5                 5140.0
+8      4528.6                  5237.4                 4441.1                 5365.8                4749.9                  5124.3                 4706.0                 5193.7
+9      4525.5                  5235.9                 4423.9                 5375.5                4746.7                  5127.4                 4722.4                 5180.2
+10     4477.5                  5347.2                 4407.6                 5448.4                4709.7                  5184.2                 4682.4                 5223.2
+11     4530.8                  5299.9                 4487.5                 5390.0                4743.7                  5157.2                 4725.5                 5195.6
+12     4470.3                  5297.7                 4386.5                 5439.9                4705.7                  5163.7                 4650.2                 5227.2
+13     4490.6                  5277.9                 4458.6                 5375.4                4729.8                  5136.3                 4690.3                 5185.8
+14     4420.3                  5394.9                 4324.6                 5522.8                4689.1                  5202.6                 4628.4                 5268.3
+15     4434.1                  5383.4                 4428.3                 5446.0                4689.1                  5206.0                 4686.0                 5229.1
+16     4428.7                  5335.5                 4423.8                 5404.8                4678.3                  5179.6                 4656.9                 5215.9
+17     4521.8                  5245.0                 4425.7                 5414.6                4712.4                  5144.3                 4676.7                 5200.3
+18     4306.2                  5489.4                 4234.2                 5595.5                4630.4                  5255.3                 4593.0                 5300.7
+19     4347.0                  5453.0                 4318.8                 5533.9                4654.7                  5237.0                 4632.4                 5275.4
+20     4470.0                  5276.8                 4426.9                 5389.2                4688.1                  5159.2                 4651.0                 5218.6
+21     4501.2                  5261.7                 4432.5                 5391.9                4709.4                  5141.0                 4667.4                 5205.5
+22     4191.4                  5586.7                 4057.4                 5740.9                4564.6                  5311.4                 4511.3                 5374.3
+23     4224.1                  5558.0                 4201.3                 5633.0                4578.6                  5302.5                 4565.1                 5332.3
+24     4499.2                  5254.9                 4450.4                 5367.8                4699.5                  5151.5                 4657.4                 5211.4
+25     4505.4                  5248.6                 4448.4                 5367.9                4715.3                  5140.9                 4670.3                 5199.4
+26     4167.5                  5608.7                 4053.1                 5743.0                4554.3                  5320.8                 4511.3                 5374.4
+27     4183.8                  5589.1                 4142.9                 5680.4                4576.8                  5306.9                 4552.0                 5347.2
+28     4466.4                  5290.1                 4447.7                 5366.5                4683.4                  5167.3                 4649.8                 5215.3
+29     4453.1                  5296.8                 4420.9                 5383.9                4684.9                  5168.2                 4647.3                 5215.6
+30     4067.4                  5691.8                 4206.0                 5625.8                4507.4                  5362.5                 4562.3                 5324.4
+31     4037.9                  5713.4                 4062.2                 5747.4                4482.5                  5386.4                 4509.3                 5384.1
+32     4850.8                  4977.9                 4685.5                 5161.4                4919.0                  4967.1                 4828.3                 5082.3
+33     4840.0                  4975.8                 4586.0                 5254.8                4914.5                  4970.8                 4751.0                 5145.8
+34     4745.1                  5060.9                 4444.0                 5359.9                4859.9                  5023.0                 4726.0                 5186.5
+35     4621.9                  5156.8                 4531.2                 5330.9                4799.3                  5079.9                 4708.8                 5171.5
+36     4519.6                  5254.7                 4454.5                 5404.8                4737.3                  5132.4                 4654.8                 5214.9
+37     4638.5                  5032.6                 4590.7                 5117.0                4696.6                  5009.1                 4673.0                 5052.0
 =====  ======================  =====================  =====================  ====================  ======================  =====================  =====================  ====================
 
 ========================================  ======  ======  ===========
 figure                                    SS      FF      limit
 ========================================  ======  ======  ===========
 marker less data path, spread over lanes  0.0     0.0     at most 40
-func, worst register setup slack          17.5    283.9   at least 0
-func, worst register hold slack           28.7    8.4     at least 0
-shift, worst register setup slack         4055.3  4499.9  at least 0
-shift, worst register hold slack          28.7    8.4     at least 0
-scan_en at the core period, setup slack   134.9   415.6   at least 0
-scan_en at the core period, hold slack    186.5   134.5   at least 0
-core_clk insertion, latest                399.6   247.5   at most 600
-core_clk insertion, earliest              300.6   178.8
-core_clk skew                             50.1    39.2    at most 100
-core_clk trunk to a lane pin, latest      204.0   127.6   at most 300
+func, worst register setup slack          51.4    319.8   at least 0
+func, worst register hold slack           24.2    6.4     at least 0
+shift, worst register setup slack         4037.9  4482.5  at least 0
+shift, worst register hold slack          24.2    6.4     at least 0
+scan_en at the core period, setup slack   142.9   419.9   at least 0
+scan_en at the core period, hold slack    139.4   102.5   at least 0
+core_clk insertion, latest                397.5   245.6   at most 600
+core_clk insertion, earliest              290.7   174.4
+core_clk skew                             57.0    40.9    at most 100
+core_clk trunk to a lane pin, latest      214.7   132.3   at most 300
 ========================================  ======  ======  ===========
 
 
